@@ -1,0 +1,398 @@
+raintree plan
+=============
+
+raintree is the echo processor and range tracker of a Ka-band deramp radar altimeter. It takes deramped I and Q samples from the ADC, turns each echo into a 512-bin power spectrum, averages 4 to 128 spectra into a waveform, fits the Brown model to the waveform by maximum likelihood, and closes the range and gain loop on the range-gate port. It is built in IHP SG13G2 at 120 MHz in a ring of 66 pads, as two levels: the top ``raintree`` and the hardened partition ``retrack``. What is seen at the pads and registers is specified in the interface document. This page is the specification of everything inside.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+   * - ``raintree``
+     - pad ring, clocks, resets and test control, ``adc_rx``, ``echo_proc`` (``fft``, ``detect``, the waveform buffers and their arbiter), ``track``, ``cmd_rx``, ``res_tx``, ``rg_tx``, and ``retrack`` as a hard macro
+   * - ``retrack``
+     - ``LANES`` bin lanes with their erf tables, the decay tables, the initial estimate, the accumulators, the 3x3 solver and the parameter update
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+     - SRAMs
+   * - ``adc_rx``
+     - ``adc_clk``
+     - DDR capture, gate of 256 samples, input buffer writes, echo tag and clip flag
+     - ``ibuf`` write port
+   * - ``fft``
+     - ``clk``
+     - window, zero-pad, 512-point radix-2 FFT in place, block floating point
+     - ``ibuf`` read port, ``bank0``, ``bank1``, ``twiddle``
+   * - ``detect``
+     - ``clk``
+     - squares each bin, aligns it by the block exponent, adds it into the active waveform buffer, closes periods
+     - ``wave0``, ``wave1``
+   * - ``retrack``
+     - ``clk``
+     - initial estimate and at most ten Newton steps
+     - ``erf0`` to ``erf{LANES-1}``, ``decay_even``, ``decay_odd``
+   * - ``track``
+     - ``clk``
+     - range and gain loop
+     - none
+   * - ``cmd_rx``
+     - ``cmd_clk``, ``clk``
+     - nibble link, asynchronous FIFO, decoder, registers, reservations, table writes
+     - table write ports
+   * - ``res_tx``
+     - ``clk``
+     - waveform and fit records at ``clk``/2
+     - waveform read
+   * - ``rg_tx``
+     - ``clk``
+     - gate updates at ``clk``/4, gate generation
+     - none
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper in ``rtl/common``, with ``A_DLY`` tied to 1, the byte mask at all ones and the BIST inputs tied off. Read data goes straight into a flip-flop in the wrapper, placed at the macro's pins, so a read issued in cycle t is available from a register in cycle t+2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Word format
+   * - ``ibuf``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - bits 31:20 I, 19:8 Q, 7:6 gate tag, 5 clip, 4:0 zero; echo half h holds sample n at address 256h + n
+   * - ``bank0``, ``bank1``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - bits 31:16 real, 15:0 imaginary, 16-bit two's complement; position p lies in bank (XOR of bits 8 to 0 of p) at word p >> 1
+   * - ``twiddle``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - window w[n] in bits 31:16 at address n, unsigned Q0.16; cosine C[m] in bits 15:0 at address m = 0 to 128, unsigned Q0.16
+   * - ``wave0``, ``wave1``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - bin k at address k: bits 31:26 exponent E, bits 25:0 mantissa M, value M * 2^E
+   * - ``erf0`` to ``erf{LANES-1}``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - entry i: Gaussian CDF in bits 31:16, density in bits 15:0, both unsigned Q0.16, at u = (i - 256)/32 + 1/64
+   * - ``decay_even``, ``decay_odd``
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - decay D[k] of bin k, unsigned Q1.15, in the memory of k's parity at word k >> 1
+
+The host computes the table contents. The reference model gives the ones used in verification: ``C[m] = min(65535, round(65536 cos(2 pi m / 512)))``, a Hann window ``w[n] = min(65535, round(65536 sin^2(pi (n + 0.5) / 256)))``, the erf entries ``min(65535, round(65536 Phi(u)))`` and ``round(65536 phi(u))``, and a decay that falls from 1.0 by 1/4096 a bin.
+
+Echo path arithmetic
+--------------------
+
+Notation: ``>>>`` is an arithmetic shift right (rounds towards minus infinity), ``sat(x, n)`` saturates to an n-bit signed value and ``msb(x)`` is the position of the highest set bit.
+
+Window and first stage
+~~~~~~~~~~~~~~~~~~~~~~
+
+The windowed sample is ``x[n] = (s[n] * w[n]) >>> 12`` for the real part (s = I) and the imaginary part (s = Q), for n = 0 to 255. The sample is 12 bits, so the result always fits in 16 bits. Samples 256 to 511 are zero.
+
+The transform is a decimation-in-time FFT with bit-reversed input positions and natural-order output. Because the upper half of the input is zero, the first stage's butterfly on positions 2j and 2j+1 gives x[rev8(j)] on both outputs, where rev8 reverses the 8 bits of j. Stage 1 therefore reads one sample and one window word, and writes both positions, in every cycle. Stage 1 has no scaling.
+
+Later stages
+~~~~~~~~~~~~
+
+Stage s (2 to 9) has span h = 2^(s-1). Butterfly b (0 to 255) has group g = b >> (s-1) and index k = b mod h. It combines positions p = 2hg + k and q = p + h with the twiddle index t = k * 256 / h::
+
+    c  =  C[t]        if t <= 128  else  -C[256 - t]
+    sn =  C[128 - t]  if t <= 128  else   C[t - 128]
+    tr = (br * c + bi * sn) >>> 16
+    ti = (bi * c - br * sn) >>> 16
+    a' = sat((ar + tr) >>> sh, 16) + j sat((ai + ti) >>> sh, 16)
+    b' = sat((ar - tr) >>> sh, 16) + j sat((ai - ti) >>> sh, 16)
+
+where a = ar + j ai is at position p and b = br + j bi at q. The cosine is read from address t or 256 - t in the first cycle of the butterfly, and the sine from 128 - t or t - 128 in the second.
+
+Block floating point
+~~~~~~~~~~~~~~~~~~~~
+
+The stage shift sh of stage s follows from m, the largest of |real| and |imaginary| over every output of stage s - 1 (with |-32768| = 32768): sh = 2 if m >= 16384, 1 if m >= 8192, and 0 otherwise. A butterfly grows a component by at most 1 + sqrt(2), so inputs below 8192, 16384 and 32768 stay below 32768 with shifts of 0, 1 and 2. The saturation is a safeguard that the bench does not expect to act. The echo's block exponent is e = sum of sh over stages 2 to 9 (0 to 16). A stage starts reading only after the previous stage's last write, which takes the pipeline drain of each stage.
+
+Detection and averaging
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For bin k (0 to 511) the power is ``P = re^2 + im^2`` (32 bits unsigned) and the aligned value is ``v = P << 2e``. It is converted to the waveform format: ``M = v, E = 0`` if v < 2^26, else ``M = v >> (msb(v) - 25), E = msb(v) - 25``. The first echo of a period writes this word. Every later echo reads the bin and writes the sum::
+
+    big, small = (A, B) if A.E >= B.E else (B, A)
+    d = big.E - small.E
+    S = big.M + (small.M >> d if d < 26 else 0)
+    E = big.E
+    if S >= 2^26: S = S >> 1; E = E + 1
+    if E > 63: S = 2^26 - 1; E = 63
+
+Normalized words (M bit 25 set whenever E > 0) stay normalized under this sum, so the word with the larger exponent is the larger value. The detector keeps the largest exponent written into the buffer during the period, which is the waveform exponent ``Emax``, since no bin ever falls.
+
+Periods
+~~~~~~~
+
+A period starts with the first echo that the detector accepts into a free buffer, and takes ``NAVG`` from that moment. It closes when its echo count reaches ``NAVG``, or early, before the first bin of an echo whose gate tag differs from the period's. A full period is fitted when ``fit`` is set and the retracker tables are not reserved. A buffer is free again once its waveform record has been sent and its fit, if any, is done.
+
+Retracker arithmetic
+--------------------
+
+The fit works on a normalized waveform with 16-bit bins. The model of bin k is ``m = N + A D[k] Phi((k - tau) / sigma)``, with the noise N fixed by the initial estimate, and the Newton step is Fisher scoring for speckle (exponential) statistics. The fitted parameters are the amplitude A, the epoch tau and the width sigma. The step is taken in ln A, tau / sigma and ln sigma, which makes the derivatives free of divisions.
+
+Normalization and initial estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bin is read as ``w[k] = M >> (Emax - E + 10)``, and as 0 when that shift reaches 26. One pass over the bins in order gives::
+
+    peak  = max w[k]
+    N     = (sum of w[k] for k = NOISE_START .. NOISE_START + 31) >> 5
+    kedge = first k >= 4 with the largest w[k] - w[k-4]
+    tau0  = (kedge - 2) << 7                 Q9.7
+    A0    = peak - N if peak > N else 0      16 bits
+    sigma0 = SIGMA_INIT                      Q5.11
+
+Pass over the bins
+~~~~~~~~~~~~~~~~~~
+
+Before each pass ``inv_s = floor(2^24 / sigma)`` (at most 32768, since sigma >= 512). Lane j takes the bins k with k mod LANES = j, and for each::
+
+    W     = w[k]
+    dk    = 128 k - tau                          17 bits signed
+    p     = dk * inv_s                           u in Q.20
+    idx   = min(511, max(0, (p >>> 15) + 256))
+    uq    = sat(p >>> 8, 16)                     u in Q3.12
+    Phi   = T[idx] bits 31:16;  phi = T[idx] bits 15:0
+    ad    = (A * D[k]) >> 15
+    g0    = (ad * Phi) >> 16                     A dM/dA
+    m     = N + g0
+    gphi  = (ad * phi) >> 16
+    g1    = -gphi                                sigma dM/dtau
+    g2    = -((gphi * uq) >>> 12)                sigma dM/dsigma
+    mf    = max(m, 256)
+    b     = msb(mf)
+    R     = RECIP[(mf >> (b - 7)) & 127]
+    h_i   = sat((g_i * R) >>> b, 24)             g_i / m in Q7.16
+    e     = sat(((W - m) * R) >>> b, 26)         (W - m) / m in Q9.16
+    f_i   = h_i >>> 8                            Q7.8
+    F_ij += f_i * f_j        for ij = 00, 01, 02, 11, 12, 22
+    G_i  += (e * f_i) >>> 8
+
+with ``RECIP[x] = floor((2^24 + (257 + 2x) / 2) / (257 + 2x))`` for x = 0 to 127, so that R / 2^b is 2^16 / m to within 0.4%. The accumulators are 48 bits, and the lanes' sums are added after the pass.
+
+Solve
+~~~~~
+
+F and G are saturated to 32 bits (Q15.16) and every result below is saturated to 32 bits. With ``mul(a, b) = (a * b) >>> 16`` and ``div(a, b) = sign(a) * ((|a| << 16) // b)``::
+
+    d0  = F00                                  fail 1 if d0 < PIVOT_FLOOR
+    l10 = div(F01, d0);  l20 = div(F02, d0)
+    d1  = F11 - mul(l10, F01)                  fail 1 if d1 < PIVOT_FLOOR
+    t   = F12 - mul(l20, F01)
+    l21 = div(t, d1)
+    d2  = F22 - mul(l20, F02) - mul(l21, t)    fail 1 if d2 < PIVOT_FLOOR
+    y0  = G0
+    y1  = G1 - mul(l10, y0)
+    y2  = G2 - mul(l20, y0) - mul(l21, y1)
+    x2  = div(y2, d2)
+    x1  = div(y1, d1) - mul(l21, x2)
+    x0  = div(y0, d0) - mul(l10, x1) - mul(l20, x2)
+    x_i = min(32768, max(-32768, x_i))         at most half a unit a step
+
+Update and ending
+~~~~~~~~~~~~~~~~~
+
+::
+
+    A'     = A + ((A * x0) >>> 16)
+    tau'   = tau + ((sigma * x1) >>> 20)
+    sigma' = sigma + ((sigma * x2) >>> 16)
+
+The step fails with status 2 if A' is outside 1 to 65535, tau' outside ``TAU_MIN`` to ``TAU_MAX`` or sigma' outside ``max(SIGMA_MIN, 512)`` to ``SIGMA_MAX``, and the record then reports the parameters before the step. The fit converges (status 0) when |tau' - tau| <= ``CONV_TAU``, |sigma' - sigma| <= ``CONV_SIGMA`` and |A' - A| <= A >> 8. After the tenth step without convergence the status is 3. Converged and unconverged fits report the parameters after the last step. The step count is the number of the step in which the fit ended. A zero waveform gives A0 = 0, so F00 = 0 and the fit ends in step 1 with status 1.
+
+Cycle budgets
+-------------
+
+The bank is the XOR of all address bits, so the two words of every butterfly lie in different banks. A butterfly of stages 2 to 9 takes two cycles: one reads both words and the cosine, the other writes both results of an earlier butterfly and reads the sine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, for one echo
+     - Cycles
+   * - buffer handoff across the crossing
+     - 16
+   * - stage 1
+     - 256 + drain
+   * - stages 2 to 9, 512 each
+     - 4,096 + drains
+   * - FFT in all, asserted in the RTL
+     - at most 4,608
+   * - detection: 512 reads and 512 writes of the single-port buffer
+     - 1,040
+   * - total, against one echo every 6,000 cycles
+     - 5,664
+
+A Newton step reads 512 bins through ``LANES`` lanes at one bin every four cycles in each lane, 2,048/``LANES`` cycles, then solves in at most 256 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, from the last sample of a period to the new gate on the pads
+     - Cycles
+   * - handoff, FFT and detection of the last echo
+     - 5,664
+   * - initial estimate, one bin every two cycles
+     - 1,024
+   * - ten steps at ``LANES`` = 2, each 1,024 + 256
+     - 12,800
+   * - loop update and three words on ``rg_*``
+     - 200
+   * - total, against the limit of 24,000
+     - 19,688
+
+Internal interfaces
+-------------------
+
+The two boundaries below are registered on both sides.
+
+``echo_proc`` holds ``fft``, ``detect``, ``bank0``, ``bank1``, ``twiddle``, ``wave0``, ``wave1`` and the waveform arbiter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - clock, datapath reset (active low)
+   * - ``ibuf_ren``, ``ibuf_addr[8:0]``, ``ibuf_rdata[31:0]``
+     - out, out, in
+     - input buffer read port; data two cycles after the request
+   * - ``echo_ready``, ``echo_half``, ``echo_taken``
+     - in, in, out
+     - an echo waits in half ``echo_half``; ``echo_taken`` pulses once stage 1 has read it
+   * - ``fft_hold``, ``fft_idle``
+     - in, out
+     - twiddle reservation, and no transform in progress
+   * - ``tw_we``, ``tw_addr[7:0]``, ``tw_wdata[31:0]``
+     - in
+     - twiddle table write
+   * - ``cfg_navg[7:0]``, ``cfg_fit``
+     - in
+     - period length, fitting enabled
+   * - ``fit_hold``
+     - in
+     - retracker tables reserved: full periods are marked ``not_fitted``
+   * - ``period_done``, ``period_buf``, ``period_echoes[7:0]``, ``period_flags[2:0]``, ``period_emax[5:0]``, ``period_tag[1:0]``, ``period_fit``
+     - out
+     - a period has closed (flags: closed early, clipped, not fitted); ``period_fit`` asks for a fit
+   * - ``buf_release``, ``buf_release_id``
+     - in
+     - the buffer's record has been sent and its fit is done
+   * - ``rt_req``, ``rt_addr[8:0]``, ``rt_buf``, ``rt_valid``, ``rt_data[31:0]``
+     - in, in, in, out, out
+     - retracker reads, served in the cycle asked, data with ``rt_valid`` three cycles later
+   * - ``tx_req``, ``tx_addr[8:0]``, ``tx_buf``, ``tx_grant``, ``tx_valid``, ``tx_data[31:0]``
+     - in, in, in, out, out, out
+     - result link reads, served when the retracker does not read
+
+``retrack`` ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - clock, datapath reset (active low)
+   * - ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, in, out
+     - test; ``scan_out`` is driven once the chains are stitched
+   * - ``fit_start``, ``fit_emax[5:0]``
+     - in
+     - start a fit of the waveform with this exponent
+   * - ``hold``, ``idle``
+     - in, out
+     - reservation of the erf or decay table, and no fit in progress
+   * - ``wave_req``, ``wave_addr[8:0]``, ``wave_valid``, ``wave_data[31:0]``
+     - out, out, in, in
+     - waveform reads, returned in order
+   * - ``cfg_sigma_init``, ``cfg_noise_start``, ``cfg_pivot_floor``, ``cfg_conv_tau``, ``cfg_conv_sigma``, ``cfg_tau_min``, ``cfg_tau_max``, ``cfg_sigma_min``, ``cfg_sigma_max``
+     - in
+     - registers, sampled at ``fit_start``
+   * - ``tbl_we``, ``tbl_sel``, ``tbl_addr[8:0]``, ``tbl_wdata[31:0]``
+     - in
+     - table write, ``tbl_sel`` 0 for erf (every lane), 1 for decay
+   * - ``fit_done``, ``fit_status[1:0]``, ``fit_steps[3:0]``, ``fit_tau[15:0]``, ``fit_sigma[15:0]``, ``fit_amp[15:0]``, ``fit_noise[15:0]``
+     - out
+     - result, held from the ``fit_done`` pulse to the next fit
+
+Clocks
+------
+
+``clk`` enters at the southwest pad. ``adc_clk`` and ``cmd_clk`` are asynchronous to it, and in test mode a clock mux behind a wrapper replaces both with ``clk``. ``res_clk`` and ``rg_clk`` come from divider flip-flops on ``clk`` (``res_clk_div``, ``rg_clk_div``) and leave through the same 16 mA pad as their data. The data flip-flops of ``res_*`` and ``rg_*`` run on the falling edge of ``clk`` and are placed with the dividers at the pads.
+
+Clock gates with a test enable sit in front of the FFT, the detector, the lanes and the solver.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - ``adc_clk``
+     - ``clk``
+     - echo write count, 3 bits
+     - Gray code, two-flop synchronizer
+   * - ``clk``
+     - ``adc_clk``
+     - echo read count, 3 bits
+     - Gray code, two-flop synchronizer
+   * - ``clk``
+     - ``adc_clk``
+     - gate generation, 2 bits
+     - Gray code, two-flop synchronizer
+   * - ``adc_clk``
+     - ``clk``
+     - input buffer words
+     - qualified by the write count
+   * - ``cmd_clk``
+     - ``clk``
+     - FIFO write pointer, 4 bits
+     - Gray code, two-flop synchronizer
+   * - ``clk``
+     - ``cmd_clk``
+     - FIFO read pointer, 4 bits
+     - Gray code, two-flop synchronizer
+   * - ``cmd_clk``
+     - ``clk``
+     - FIFO words
+     - qualified by the write pointer
+   * - pin
+     - ``clk``
+     - ``prf_sync``
+     - two-flop synchronizer
+   * - pin
+     - every domain
+     - ``rst_n``
+     - reset synchronizer
+   * - ``clk``
+     - ``adc_clk``
+     - ADC receiver reset request
+     - reset synchronizer
+
+Floorplan
+---------
+
+The core is square and sized so that the cells and macros of both levels fill 52% of it. Every SRAM has its pins on one edge, faces them to its logic and keeps a 40 um halo. The regions follow the data flow: ``adc_rx`` and ``ibuf`` at the ADC pads on the west, ``fft`` with its banks and twiddle table in the southwest, ``detect`` and the waveform buffers in the south, ``track``, ``rg_tx`` and ``res_tx`` at their pads in the southeast, ``cmd_rx`` with reset and test control under the command pads in the northwest, and ``retrack`` in the northeast, clear of the north and east core edges by about 70 um. ``retrack`` has its waveform and result pins on its south edge and its configuration and table pins on its west edge. The flow scripts derive the sizes from the synthesized areas.
