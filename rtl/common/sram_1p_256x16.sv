@@ -1,0 +1,40 @@
+// Single-port SRAM 256 x 16
+
+module sram_1p_256x16 (
+    input  logic              clk,
+    input  logic              en,
+    input  logic              we,
+    input  logic [7:0]        addr,
+    input  logic [15:0]       wdata,
+    output logic [15:0]       rdata
+);
+
+    logic [15:0] macro_dout;
+
+    // A_DLY is tied high as the datasheet asks
+    RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (en),
+        .A_WEN       (we),
+        .A_REN       (en & ~we),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (macro_dout),
+        .A_BM        ({16{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR ({8{1'b0}}),
+        .A_BIST_DIN  ({16{1'b0}}),
+        .A_BIST_BM   ({16{1'b0}})
+    );
+
+    // capture read data at the macro pins
+    always_ff @(posedge clk) begin
+        rdata <= macro_dout;
+    end
+
+endmodule
