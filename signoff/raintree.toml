@@ -1,0 +1,52 @@
+# raintree: the chip
+include = "signoff/raintree.limits.toml"
+design = "designs/raintree.json"
+patience = 4
+
+[files]
+synth = "build/raintree/synth/1_2_yosys.v"
+odb = "build/raintree/final/6_final.odb"
+gds = "build/raintree/final/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/raintree_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/raintree_shift.sdc"]
+
+# pad cells ride with each corner
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# the hardened partition, from its own run
+[[macro]]
+name = "retrack"
+lef = "build/retrack/views/retrack.lef"
+gds = "build/retrack/final/6_final.gds"
+lib = { slow = "build/retrack/views/retrack_slow.lib", typical = "build/retrack/views/retrack_typ.lib", fast = "build/retrack/views/retrack_fast.lib" }
