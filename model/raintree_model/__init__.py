@@ -1,0 +1,1 @@
+# raintree reference model

@@ -1,0 +1,170 @@
+# Retracker
+
+from dataclasses import dataclass, field
+
+from .echo import MANTISSA_BITS, msb, saturate
+from .tables import RECIP
+
+STATUS_CONVERGED = 0
+STATUS_PIVOT = 1
+STATUS_BOUNDS = 2
+STATUS_STEPS = 3
+MAX_STEPS = 10
+
+
+@dataclass
+class FitResult:
+    status: int
+    steps: int
+    tau: int
+    sigma: int
+    amp: int
+    noise: int
+    tau0: int = 0
+    kedge: int = 0
+    peak: int = 0
+    trace: list = field(default_factory=list)
+
+
+def normalize(words, emax):
+    bins = []
+    for word in words:
+        exponent = word >> MANTISSA_BITS
+        mantissa = word & ((1 << MANTISSA_BITS) - 1)
+        shift = emax - exponent + 10
+        bins.append(mantissa >> shift if shift < MANTISSA_BITS else 0)
+    return bins
+
+
+def initial_estimate(bins, noise_start):
+    peak = max(bins)
+    noise = sum(bins[noise_start:noise_start + 32]) >> 5
+
+    # Steepest rise over four bins, first one wins
+    kedge = 4
+    best = bins[4] - bins[0]
+    for k in range(5, 512):
+        rise = bins[k] - bins[k - 4]
+        if rise > best:
+            best = rise
+            kedge = k
+
+    amp = peak - noise if peak > noise else 0
+    return peak, noise, kedge, (kedge - 2) << 7, amp
+
+
+def accumulate(bins, amp, tau, sigma, noise, erf_table, decay_table):
+    """Fisher matrix F (00, 01, 02, 11, 12, 22) and score G of one pass."""
+    inverse_sigma = (1 << 24) // sigma
+    fisher = [0] * 6
+    score = [0] * 3
+    for k, observed in enumerate(bins):
+        dk = 128 * k - tau
+        p = dk * inverse_sigma
+        index = min(511, max(0, (p >> 15) + 256))
+        uq = saturate(p >> 8, 16)
+        cdf = erf_table[index] >> 16
+        density = erf_table[index] & 0xFFFF
+
+        ad = (amp * decay_table[k]) >> 15
+        g0 = (ad * cdf) >> 16
+        model = noise + g0
+        gphi = (ad * density) >> 16
+        g1 = -gphi
+        g2 = -((gphi * uq) >> 12)
+
+        # Divide by the model through the reciprocal table
+        floor_model = max(model, 256)
+        b = msb(floor_model)
+        reciprocal = RECIP[(floor_model >> (b - 7)) & 127]
+        f = [saturate((g * reciprocal) >> b, 24) >> 8 for g in (g0, g1, g2)]
+        error = saturate(((observed - model) * reciprocal) >> b, 26)
+
+        fisher[0] += f[0] * f[0]
+        fisher[1] += f[0] * f[1]
+        fisher[2] += f[0] * f[2]
+        fisher[3] += f[1] * f[1]
+        fisher[4] += f[1] * f[2]
+        fisher[5] += f[2] * f[2]
+        for i in range(3):
+            score[i] += (error * f[i]) >> 8
+    return fisher, score
+
+
+def mul(a, b):
+    return saturate((a * b) >> 16, 32)
+
+
+def div(a, b):
+    quotient = (abs(a) << 16) // b
+    return saturate(-quotient if a < 0 else quotient, 32)
+
+
+def solve(fisher, score, pivot_floor):
+    """Solve F x = G by LDL, or return None when a pivot is below the floor."""
+    f00, f01, f02, f11, f12, f22 = (saturate(value, 32) for value in fisher)
+    g0, g1, g2 = (saturate(value, 32) for value in score)
+
+    # A pivot of zero or less also fails, because the divisions need a positive pivot
+    floor = max(pivot_floor, 1)
+
+    d0 = f00
+    if d0 < floor:
+        return None
+    l10 = div(f01, d0)
+    l20 = div(f02, d0)
+    d1 = saturate(f11 - mul(l10, f01), 32)
+    if d1 < floor:
+        return None
+    t = saturate(f12 - mul(l20, f01), 32)
+    l21 = div(t, d1)
+    d2 = saturate(f22 - mul(l20, f02) - mul(l21, t), 32)
+    if d2 < floor:
+        return None
+
+    y0 = g0
+    y1 = saturate(g1 - mul(l10, y0), 32)
+    y2 = saturate(g2 - mul(l20, y0) - mul(l21, y1), 32)
+    x2 = div(y2, d2)
+    x1 = saturate(div(y1, d1) - mul(l21, x2), 32)
+    x0 = saturate(div(y0, d0) - mul(l10, x1) - mul(l20, x2), 32)
+    return [min(32768, max(-32768, x)) for x in (x0, x1, x2)]
+
+
+def fit(words, emax, registers, erf_table, decay_table):
+    bins = normalize(words, emax)
+    peak, noise, kedge, tau, amp = initial_estimate(bins, registers["NOISE_START"])
+    sigma = registers["SIGMA_INIT"]
+    sigma_low = max(registers["SIGMA_MIN"], 512)
+    result = FitResult(STATUS_STEPS, MAX_STEPS, tau, sigma, amp, noise, tau0=tau, kedge=kedge, peak=peak)
+
+    for step in range(1, MAX_STEPS + 1):
+        fisher, score = accumulate(bins, amp, tau, sigma, noise, erf_table, decay_table)
+        solution = solve(fisher, score, registers["PIVOT_FLOOR"])
+        result.trace.append((amp, tau, sigma, solution))
+        if solution is None:
+            result.status, result.steps = STATUS_PIVOT, step
+            break
+        x0, x1, x2 = solution
+
+        new_amp = amp + ((amp * x0) >> 16)
+        new_tau = tau + ((sigma * x1) >> 20)
+        new_sigma = sigma + ((sigma * x2) >> 16)
+
+        # Report the parameters before a step that leaves the bounds
+        if not (1 <= new_amp <= 65535
+                and registers["TAU_MIN"] <= new_tau <= registers["TAU_MAX"]
+                and sigma_low <= new_sigma <= registers["SIGMA_MAX"]):
+            result.status, result.steps = STATUS_BOUNDS, step
+            break
+
+        converged = (abs(new_tau - tau) <= registers["CONV_TAU"]
+                     and abs(new_sigma - sigma) <= registers["CONV_SIGMA"]
+                     and abs(new_amp - amp) <= amp >> 8)
+        amp, tau, sigma = new_amp, new_tau, new_sigma
+        if converged:
+            result.status, result.steps = STATUS_CONVERGED, step
+            break
+
+    result.amp, result.tau, result.sigma = amp, tau, sigma
+    return result

@@ -1,0 +1,119 @@
+# Reference model checks
+
+import math
+import random
+
+import numpy
+import pytest
+
+import gen_cases
+from raintree_model import echo, records, registers, retrack, tables, track
+
+
+@pytest.fixture(scope="module")
+def twiddle():
+    return tables.twiddle_words(tables.hann())
+
+
+@pytest.fixture(scope="module")
+def fit_tables():
+    return tables.erf_words(), tables.decay_words()
+
+
+def fit_period(echoes, settings, twiddle, fit_tables):
+    period = echo.Period()
+    for samples in echoes:
+        period.add_echo(samples, twiddle)
+    return period, retrack.fit(period.words, period.emax, settings, *fit_tables)
+
+
+def test_tone_bin_and_exponent(twiddle):
+    # Stage 2 shifts by 2 (x about 24000), stage 3 by 0 (about 6000) and stages 4 to 9 by 1
+    # each, because the coherent sum doubles every stage from 12000
+    samples = [(round(1500 * math.cos(2 * math.pi * 64 * n / 512)),
+                round(1500 * math.sin(2 * math.pi * 64 * n / 512))) for n in range(256)]
+    bins, exponent, shifts = echo.fft(samples, twiddle)
+    powers = [real * real + imaginary * imaginary for real, imaginary in bins]
+    peak_bin = max(range(512), key=lambda k: powers[k])
+    print(f"peak bin {peak_bin}, shifts {shifts}, block exponent {exponent}")
+    assert peak_bin == 64
+    assert shifts == [2, 0, 1, 1, 1, 1, 1, 1]
+    assert exponent == 8
+    assert abs(math.sqrt(powers[64]) - 12000) < 120
+
+
+def test_fft_matches_numpy(twiddle):
+    for samples in gen_cases.ocean_echoes()[:4]:
+        bins, exponent, shifts = echo.fft(samples, twiddle)
+        windowed = [complex(real, imaginary) for real, imaginary in echo.window_samples(samples, twiddle)]
+        reference = numpy.fft.fft(numpy.array(windowed + [0] * 256))
+        result = numpy.array([complex(real, imaginary) for real, imaginary in bins]) * 2 ** exponent
+        error = numpy.abs(result - reference).max() / numpy.abs(reference).max()
+        print(f"block exponent {exponent}, largest error {error:.1e} of the peak")
+        assert error < 0.01
+
+
+def test_float_add_commutes_and_saturates():
+    generator = random.Random(3)
+    for _ in range(2000):
+        first = echo.pack(generator.randrange(64), generator.randrange(1 << 25, 1 << 26))
+        second = echo.pack(generator.randrange(64), generator.randrange(1 << 25, 1 << 26))
+        assert echo.float_add(first, second) == echo.float_add(second, first)
+    largest = echo.pack(63, (1 << 26) - 1)
+    print(f"largest + largest = {echo.float_add(largest, largest):08x}")
+    assert echo.float_add(largest, largest) == largest
+    assert echo.float_add(echo.pack(63, 1 << 25), echo.pack(63, 1 << 25)) == largest
+    assert echo.float_add(echo.pack(0, (1 << 26) - 1), echo.pack(0, 1)) == echo.pack(1, 1 << 25)
+
+
+def test_clean_brown_fit_converges(twiddle, fit_tables):
+    period, fit = fit_period(gen_cases.clean_echoes(), registers.defaults(), twiddle, fit_tables)
+    print(f"status {fit.status}, steps {fit.steps}, epoch {fit.tau / 128:.2f} bins, width {fit.sigma / 2048:.2f} bins")
+    assert fit.status == retrack.STATUS_CONVERGED
+    assert fit.steps <= 10
+    assert abs(fit.tau / 128 - 200.3) < 0.5
+
+
+def test_zero_waveform_fails_in_step_one(twiddle, fit_tables):
+    period, fit = fit_period(gen_cases.zero_echoes(), registers.defaults(), twiddle, fit_tables)
+    print(f"emax {period.emax}, status {fit.status}, steps {fit.steps}")
+    assert period.emax == 0
+    assert (fit.status, fit.steps, fit.amp, fit.noise) == (retrack.STATUS_PIVOT, 1, 0, 0)
+
+
+def test_ocean_periods_converge(twiddle, fit_tables):
+    echoes = gen_cases.ocean_echoes()
+    results = []
+    for start in range(0, 16, 4):
+        period, fit = fit_period(echoes[start:start + 4], registers.defaults(), twiddle, fit_tables)
+        print(f"period at echo {start}: status {fit.status}, steps {fit.steps}, epoch {fit.tau / 128:.2f} bins")
+        results.append((fit.status, round(fit.tau / 128)))
+    assert all(status == retrack.STATUS_CONVERGED and abs(epoch - 200) <= 2 for status, epoch in results)
+
+
+@pytest.mark.parametrize("seed", range(8, 14))
+def test_clean_fit_converges_for_any_seed(seed, twiddle, fit_tables):
+    power = gen_cases.synth.brown_power(tau=200.3, sigma=3.0, amplitude=1.0, noise=0.05)
+    echoes = gen_cases.synth.clean_echoes(power, count=4, rms=350, seed=seed)
+    period, fit = fit_period(echoes, registers.defaults(), twiddle, fit_tables)
+    print(f"seed {seed}: status {fit.status}, steps {fit.steps}, epoch {fit.tau / 128:.2f} bins")
+    assert fit.status == retrack.STATUS_CONVERGED
+
+
+def test_record_framing_and_loop_update():
+    words = [echo.pack(3, (1 << 25) + k) for k in range(512)]
+    waveform = records.waveform_record(0, 4, 4, 0, 3, 0, words)
+    print(f"waveform record {len(waveform)} bytes, header {waveform[:10].hex()}")
+    assert len(waveform) == 2058
+    assert waveform[:10] == bytes([0xA5, 0x57, 0, 0, 4, 4, 0, 3, 0, 0])
+    assert waveform[10:14] == words[0].to_bytes(4, "big")
+
+    settings = registers.defaults()
+    tracker = track.Tracker(settings)
+    fit = retrack.FitResult(status=0, steps=3, tau=16384 + 256, sigma=6000, amp=30000, noise=1500)
+    delay, gain, fails = tracker.update(settings, fit.status, fit.tau, 20, False)
+    assert (delay, gain, fails) == (128, 33, 0)
+    fit_bytes = records.fit_record(1, fit, 20, delay, gain, fails)
+    print(f"fit record {fit_bytes.hex()}")
+    assert len(fit_bytes) == 20
+    assert fit_bytes[4] == 0x30 and fit_bytes[14:17] == bytes([0, 0, 128])
