@@ -203,11 +203,11 @@ Registers are 16 bits wide and write-only. Unused bits are ignored. Each unit sa
      - smallest pivot of the 3x3 solve, Q.16
    * - ``0x0B``
      - ``CONV_TAU``
-     - 2
+     - 8
      - convergence step of the epoch, Q9.7
    * - ``0x0C``
      - ``CONV_SIGMA``
-     - 16
+     - 64
      - convergence step of the width, Q5.11
    * - ``0x0D``
      - ``ACQ_FAILS``
@@ -382,7 +382,7 @@ After a converged fit, with ``track`` set, the tracker computes::
     gain  = gain - 1   if exponent > AGC_TARGET (not below 0)
     gain  = gain + 1   if exponent < AGC_TARGET (not above 63)
 
-and clears the count of failed fits. After a failed fit the delay is kept. The gain falls by 2 if the period clipped, rises by 2 if the waveform exponent is below ``AGC_TARGET``, and is kept otherwise. The count of failed fits then rises, and when it reaches ``ACQ_FAILS`` the delay moves by ``ACQ_STEP`` and the count restarts at 0. Each gain stays within 0 to 63. The loop sends an update after every fit while ``track`` is set, and ``GATE`` sends one at once.
+and clears the count of failed fits. After a failed fit the delay is kept. The gain falls by 2 if the period clipped, and otherwise rises by 2 if the waveform exponent is below ``AGC_TARGET``. It is kept in every other case. The count of failed fits then rises, and the fit record reports this count. When it reaches ``ACQ_FAILS`` the delay moves by ``ACQ_STEP`` and the count restarts at 0 after the record. Each gain stays within 0 to 63. The loop sends an update after every fit while ``track`` is set, and ``GATE`` sends one at once.
 
 Status
 ------

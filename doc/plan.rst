@@ -86,7 +86,7 @@ Every SRAM sits behind a wrapper in ``rtl/common``, with ``A_DLY`` tied to 1, th
      - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
      - decay D[k] of bin k, unsigned Q1.15, in the memory of k's parity at word k >> 1
 
-The host computes the table contents. The reference model gives the ones used in verification: ``C[m] = min(65535, round(65536 cos(2 pi m / 512)))``, a Hann window ``w[n] = min(65535, round(65536 sin^2(pi (n + 0.5) / 256)))``, the erf entries ``min(65535, round(65536 Phi(u)))`` and ``round(65536 phi(u))``, and a decay that falls from 1.0 by 1/4096 a bin.
+The host computes the table contents. Twiddle bits 15:0 above address 128 are not read and are loaded as zero. The reference model gives the ones used in verification: ``C[m] = min(65535, round(65536 cos(2 pi m / 512)))``, a Hann window ``w[n] = min(65535, round(65536 sin^2(pi (n + 0.5) / 256)))``, the erf entries ``min(65535, round(65536 Phi(u)))`` and ``round(65536 phi(u))``, and a decay that falls from 1.0 by 1/4096 a bin, all rounded half up.
 
 Echo path arithmetic
 --------------------
@@ -146,14 +146,17 @@ The fit works on a normalized waveform with 16-bit bins. The model of bin k is `
 Normalization and initial estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bin is read as ``w[k] = M >> (Emax - E + 10)``, and as 0 when that shift reaches 26. One pass over the bins in order gives::
+Each bin is read as ``w[k] = M >> (Emax - E + 11)``, and as 0 when that shift reaches 26, so the largest bin lies between 16384 and 32767 and the amplitude has room to grow. One pass over the bins in order gives::
 
     peak  = max w[k]
     N     = (sum of w[k] for k = NOISE_START .. NOISE_START + 31) >> 5
-    kedge = first k >= 4 with the largest w[k] - w[k-4]
-    tau0  = (kedge - 2) << 7                 Q9.7
+    s[k]  = sum of w[k-j] for j = 0..7  -  sum of w[k-j] for j = 8..15     (k >= 15)
+    kedge = first k >= 15 with the largest s[k]
+    tau0  = (2 kedge - 15) << 6              Q9.7
     A0    = peak - N if peak > N else 0      16 bits
     sigma0 = SIGMA_INIT                      Q5.11
+
+The edge is found as the largest rise between two adjacent 8-bin windows, because a rise over single bins falls on speckle at a few looks.
 
 Pass over the bins
 ~~~~~~~~~~~~~~~~~~
@@ -186,14 +189,14 @@ with ``RECIP[x] = floor((2^24 + (257 + 2x) / 2) / (257 + 2x))`` for x = 0 to 127
 Solve
 ~~~~~
 
-F and G are saturated to 32 bits (Q15.16) and every result below is saturated to 32 bits. With ``mul(a, b) = (a * b) >>> 16`` and ``div(a, b) = sign(a) * ((|a| << 16) // b)``::
+F and G are saturated to 32 bits (Q15.16). Every ``mul`` and ``div`` result, and every value assigned below, is saturated to 32 bits, while the sums inside one line are exact. With ``mul(a, b) = (a * b) >>> 16``, ``div(a, b) = sign(a) * ((|a| << 16) // b)`` and ``floor = max(PIVOT_FLOOR, 1)``::
 
-    d0  = F00                                  fail 1 if d0 < PIVOT_FLOOR
+    d0  = F00                                  fail 1 if d0 < floor
     l10 = div(F01, d0);  l20 = div(F02, d0)
-    d1  = F11 - mul(l10, F01)                  fail 1 if d1 < PIVOT_FLOOR
+    d1  = F11 - mul(l10, F01)                  fail 1 if d1 < floor
     t   = F12 - mul(l20, F01)
     l21 = div(t, d1)
-    d2  = F22 - mul(l20, F02) - mul(l21, t)    fail 1 if d2 < PIVOT_FLOOR
+    d2  = F22 - mul(l20, F02) - mul(l21, t)    fail 1 if d2 < floor
     y0  = G0
     y1  = G1 - mul(l10, y0)
     y2  = G2 - mul(l20, y0) - mul(l21, y1)
@@ -211,7 +214,7 @@ Update and ending
     tau'   = tau + ((sigma * x1) >>> 20)
     sigma' = sigma + ((sigma * x2) >>> 16)
 
-The step fails with status 2 if A' is outside 1 to 65535, tau' outside ``TAU_MIN`` to ``TAU_MAX`` or sigma' outside ``max(SIGMA_MIN, 512)`` to ``SIGMA_MAX``, and the record then reports the parameters before the step. The fit converges (status 0) when |tau' - tau| <= ``CONV_TAU``, |sigma' - sigma| <= ``CONV_SIGMA`` and |A' - A| <= A >> 8. After the tenth step without convergence the status is 3. Converged and unconverged fits report the parameters after the last step. The step count is the number of the step in which the fit ended. A zero waveform gives A0 = 0, so F00 = 0 and the fit ends in step 1 with status 1.
+The bounds are checked first. The step fails with status 2 if A' is outside 1 to 65535, tau' outside ``TAU_MIN`` to ``TAU_MAX`` or sigma' outside ``max(SIGMA_MIN, 512)`` to ``SIGMA_MAX``, and the record then reports the parameters before the step. A fit that fails with status 1 reports the parameters that entered the failing step. The fit converges (status 0) when |tau' - tau| <= ``CONV_TAU``, |sigma' - sigma| <= ``CONV_SIGMA`` and |A' - A| <= A >> 8. After the tenth step without convergence the status is 3. Converged and unconverged fits report the parameters after the last step. The step count is the number of the step in which the fit ended. A zero waveform gives A0 = 0, so F00 = 0 and the fit ends in step 1 with status 1.
 
 Cycle budgets
 -------------
