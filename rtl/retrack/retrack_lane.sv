@@ -1,0 +1,410 @@
+// Retracker bin lane
+
+module retrack_lane #(
+    parameter int LANES = 2,
+    parameter int LANE  = 0
+) (
+    input  logic               clk,
+    input  logic               rst_n,
+
+    input  logic               load,
+    input  logic               start,
+    input  logic        [15:0] amplitude,
+    input  logic        [15:0] noise,
+    input  logic        [15:0] inv_width,
+    input  logic signed [31:0] origin,
+
+    input  logic        [15:0] decay,
+    input  logic        [15:0] wave,
+
+    output logic               erf_read,
+    output logic        [8:0]  erf_index,
+    input  logic        [31:0] erf_word,
+
+    output logic               recip_request,
+    output logic        [6:0]  recip_index,
+    input  logic        [15:0] recip,
+
+    input  logic        [3:0]  sum_select,
+    output logic signed [47:0] sum,
+    output logic               busy
+);
+
+    localparam int DEPTH = 18;
+
+    // Stage n of a bin is the cycle n after its start. A new bin starts every
+    // four cycles, and every shared register below is written in exactly one
+    // stage of each residue modulo four.
+    logic [DEPTH:1] stage;
+    logic [DEPTH:0] at;
+
+    assign at = {stage, start};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage <= '0;
+        end else begin
+            stage <= at[DEPTH-1:0];
+        end
+    end
+
+    assign busy = |stage;
+
+    // step the scaled bin position
+    logic signed [31:0] position;
+    logic        [31:0] lane_offset;
+    logic        [31:0] bin_step;
+
+    assign lane_offset = 32'(LANE * 128) * {16'b0, inv_width};
+    assign bin_step    = 32'(LANES * 128) * {16'b0, inv_width};
+
+    always_ff @(posedge clk) begin
+        if (load) begin
+            position <= origin + signed'(lane_offset);
+        end else if (start) begin
+            position <= position + signed'(bin_step);
+        end
+    end
+
+    // derive the table index and the argument
+    logic signed [16:0] coarse;
+    logic signed [23:0] fine;
+    logic        [8:0]  index;
+    logic signed [15:0] argument;
+    logic signed [15:0] argument_early;
+    logic signed [15:0] argument_late;
+
+    assign coarse = 17'(position >>> 15);
+    assign fine   = 24'(position >>> 8);
+
+    always_comb begin
+        if (coarse < -17'sd256) begin
+            index = 9'd0;
+        end else if (coarse > 17'sd255) begin
+            index = 9'd511;
+        end else begin
+            index = {~coarse[8], coarse[7:0]};
+        end
+    end
+
+    always_comb begin
+        if (fine > 24'sd32767) begin
+            argument = 16'sh7fff;
+        end else if (fine < -24'sd32768) begin
+            argument = -16'sh8000;
+        end else begin
+            argument = fine[15:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (at[0]) begin
+            erf_index      <= index;
+            argument_early <= argument;
+        end
+        if (at[4]) begin
+            argument_late <= argument_early;
+        end
+    end
+
+    assign erf_read = at[1];
+
+    // model multiplier: A D, then ad Phi, ad phi and gphi uq
+    logic        [16:0] model_left;
+    logic signed [16:0] model_right;
+    logic signed [34:0] model_product;
+    logic        [16:0] scaled_amplitude;
+    logic        [16:0] model_high;
+
+    assign scaled_amplitude = model_product[31:15];
+    assign model_high       = model_product[32:16];
+
+    always_ff @(posedge clk) begin
+        if (at[2]) begin
+            model_left  <= {1'b0, amplitude};
+            model_right <= signed'({1'b0, decay});
+        end
+        if (at[4]) begin
+            model_left  <= scaled_amplitude;
+            model_right <= signed'({1'b0, erf_word[31:16]});
+        end
+        if (at[5]) begin
+            model_right <= signed'({1'b0, erf_word[15:0]});
+        end
+        if (at[7]) begin
+            model_left  <= model_high;
+            model_right <= 17'(argument_late);
+        end
+        model_product <= signed'({1'b0, model_left}) * model_right;
+    end
+
+    // form the model value and the gradient terms
+    logic        [17:0] model_value;
+    logic        [17:0] model_late;
+    logic        [16:0] gain_term;
+    logic signed [17:0] shift_term;
+    logic signed [22:0] width_raw;
+    logic signed [20:0] width_term;
+
+    assign width_raw = 23'(model_product >>> 12);
+
+    always_ff @(posedge clk) begin
+        if (at[6]) begin
+            model_value <= {1'b0, noise} + {1'b0, model_high};
+            gain_term   <= model_high;
+        end
+        if (at[7]) begin
+            shift_term <= -signed'({1'b0, model_high});
+        end
+        if (at[10]) begin
+            model_late <= model_value;
+        end
+    end
+
+    assign width_term = 21'(-width_raw);
+
+    // normalize the model value for the reciprocal table
+    logic [17:0] floored;
+    logic [4:0]  leading;
+    logic [4:0]  leading_late;
+    logic [17:0] aligned;
+
+    assign floored = (model_value < 18'd256) ? 18'd256 : model_value;
+
+    always_comb begin
+        leading = 5'd8;
+        for (int bit_index = 9; bit_index < 18; bit_index++) begin
+            if (floored[bit_index]) begin
+                leading = 5'(bit_index);
+            end
+        end
+    end
+
+    assign aligned = floored >> (leading - 5'd7);
+
+    always_ff @(posedge clk) begin
+        if (at[7]) begin
+            recip_index <= aligned[6:0];
+            leading_late <= leading;
+        end
+    end
+
+    assign recip_request = at[8];
+
+    // weight multiplier: g0, g2, g1 and W - m, each times R
+    logic signed [20:0] weight_left;
+    logic signed [16:0] weight_right;
+    logic signed [37:0] weight_product;
+    logic        [4:0]  weight_shift;
+    logic        [4:0]  leading_used;
+
+    always_ff @(posedge clk) begin
+        if (at[8]) begin
+            weight_left  <= signed'({4'b0, gain_term});
+            weight_right <= signed'({1'b0, recip});
+        end
+        if (at[9]) begin
+            weight_left  <= width_term;
+            leading_used <= leading_late;
+        end
+        if (at[10]) begin
+            weight_left <= 21'(shift_term);
+        end
+        if (at[11]) begin
+            weight_left <= 21'(signed'({3'b0, wave}) - signed'({1'b0, model_late}));
+        end
+        weight_product <= weight_left * weight_right;
+    end
+
+    // scale by 2^-b and saturate
+    logic signed [37:0] weight_scaled;
+    logic signed [15:0] fraction;
+    logic signed [25:0] residual;
+
+    assign weight_shift  = at[13] ? leading_used : leading_used + 5'd8;
+    assign weight_scaled = weight_product >>> weight_shift;
+
+    always_comb begin
+        if (weight_scaled > 38'sd32767) begin
+            fraction = 16'sh7fff;
+        end else if (weight_scaled < -38'sd32768) begin
+            fraction = -16'sh8000;
+        end else begin
+            fraction = weight_scaled[15:0];
+        end
+    end
+
+    always_comb begin
+        if (weight_scaled > 38'sd33554431) begin
+            residual = 26'sh1ff_ffff;
+        end else if (weight_scaled < -38'sd33554432) begin
+            residual = -26'sh200_0000;
+        end else begin
+            residual = weight_scaled[25:0];
+        end
+    end
+
+    logic signed [15:0] f0;
+    logic signed [15:0] f1;
+    logic signed [15:0] f2;
+    logic signed [25:0] error;
+
+    always_ff @(posedge clk) begin
+        if (at[10]) begin
+            f0 <= fraction;
+        end
+        if (at[11]) begin
+            f2 <= fraction;
+        end
+        if (at[12]) begin
+            f1 <= fraction;
+        end
+        if (at[13]) begin
+            error <= residual;
+        end
+    end
+
+    // information products, two multipliers for the six pairs
+    logic signed [15:0] first_right;
+    logic signed [15:0] second_left;
+    logic signed [15:0] second_right;
+    logic signed [31:0] first_product;
+    logic signed [31:0] second_product;
+
+    always_ff @(posedge clk) begin
+        if (at[11]) begin
+            first_right <= f0;
+        end
+        if (at[12]) begin
+            first_right  <= f2;
+            second_left  <= f2;
+            second_right <= f2;
+        end
+        if (at[13]) begin
+            first_right  <= f1;
+            second_left  <= f1;
+        end
+        if (at[14]) begin
+            second_right <= f1;
+        end
+        first_product  <= f0 * first_right;
+        second_product <= second_left * second_right;
+    end
+
+    // gradient products
+    logic signed [15:0] error_right;
+    logic signed [41:0] error_product;
+
+    always_ff @(posedge clk) begin
+        if (at[14]) begin
+            error_right <= f0;
+        end
+        if (at[15]) begin
+            error_right <= f2;
+        end
+        if (at[16]) begin
+            error_right <= f1;
+        end
+        error_product <= error * error_right;
+    end
+
+    // accumulate, one adder for each multiplier
+    logic signed [47:0] f00;
+    logic signed [47:0] f01;
+    logic signed [47:0] f02;
+    logic signed [47:0] f11;
+    logic signed [47:0] f12;
+    logic signed [47:0] f22;
+    logic signed [47:0] g0;
+    logic signed [47:0] g1;
+    logic signed [47:0] g2;
+
+    logic signed [47:0] first_total;
+    logic signed [47:0] second_total;
+    logic signed [47:0] error_total;
+
+    always_comb begin
+        if (at[13]) begin
+            first_total = f00;
+        end else if (at[14]) begin
+            first_total = f02;
+        end else begin
+            first_total = f01;
+        end
+        first_total = first_total + 48'(first_product);
+    end
+
+    always_comb begin
+        if (at[14]) begin
+            second_total = f22;
+        end else if (at[15]) begin
+            second_total = f12;
+        end else begin
+            second_total = f11;
+        end
+        second_total = second_total + 48'(second_product);
+    end
+
+    always_comb begin
+        if (at[16]) begin
+            error_total = g0;
+        end else if (at[17]) begin
+            error_total = g2;
+        end else begin
+            error_total = g1;
+        end
+        error_total = error_total + 48'(error_product >>> 8);
+    end
+
+    always_ff @(posedge clk) begin
+        if (load) begin
+            f00 <= '0;
+            f01 <= '0;
+            f02 <= '0;
+            f11 <= '0;
+            f12 <= '0;
+            f22 <= '0;
+            g0  <= '0;
+            g1  <= '0;
+            g2  <= '0;
+        end else begin
+            if (at[13]) begin
+                f00 <= first_total;
+            end
+            if (at[14]) begin
+                f02 <= first_total;
+                f22 <= second_total;
+            end
+            if (at[15]) begin
+                f01 <= first_total;
+                f12 <= second_total;
+            end
+            if (at[16]) begin
+                f11 <= second_total;
+                g0  <= error_total;
+            end
+            if (at[17]) begin
+                g2 <= error_total;
+            end
+            if (at[18]) begin
+                g1 <= error_total;
+            end
+        end
+    end
+
+    // read out the sums in solver order
+    always_comb begin
+        case (sum_select)
+            4'd0:    sum = f00;
+            4'd1:    sum = f01;
+            4'd2:    sum = f02;
+            4'd3:    sum = f11;
+            4'd4:    sum = f12;
+            4'd5:    sum = f22;
+            4'd6:    sum = g0;
+            4'd7:    sum = g1;
+            default: sum = g2;
+        endcase
+    end
+
+endmodule
