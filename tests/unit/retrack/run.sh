@@ -3,24 +3,56 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-lanes=${LANES:-2}
-latency=${LATENCY:-3}
-work=$root/build/retrack_unit/lanes$lanes
+lanes_list=${LANES:-"2 3 4"}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-mkdir -p "$work"
+vectors=$root/build/retrack_unit/vectors
+failures=0
 
 echo "run: generating vectors"
-python3 "$root/tests/unit/retrack/gen_fits.py" "$root/build/retrack_unit/vectors"
+python3 "$root/tests/unit/retrack/gen_fits.py" "$vectors"
 
-echo "run: building LANES=$lanes"
-verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-    +define+FUNCTIONAL -GLANES="$lanes" --top-module tb_retrack --Mdir "$work/obj" \
-    "$root/tests/unit/retrack/tb_retrack.sv" "$root"/rtl/retrack/*.sv \
-    "$root/rtl/common/clock_gate.sv" "$root/rtl/common/sram_1p_512x32.sv" "$root/rtl/common/sram_1p_256x16.sv" \
-    "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
-    > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }
+for lanes in $lanes_list; do
+    work=$root/build/retrack_unit/lanes$lanes
+    mkdir -p "$work"
 
-echo "run: simulating"
-"$work/obj/Vtb_retrack" +vectors="$root/build/retrack_unit/vectors" +latency="$latency" "$@"
+    echo "run: building LANES=$lanes"
+    verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+        +define+FUNCTIONAL -GLANES="$lanes" --top-module tb_retrack --Mdir "$work/obj" \
+        "$root/tests/unit/retrack/tb_retrack.sv" "$root"/rtl/retrack/*.sv \
+        "$root/rtl/common/clock_gate.sv" "$root/rtl/common/sram_1p_512x32.sv" \
+        "$root/rtl/common/sram_1p_256x16.sv" \
+        "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
+        "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+        > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }
+
+    # every fit at the shortest, nominal and longest waveform latency
+    for latency in 1 3 7; do
+        log=$work/latency$latency.log
+        if "$work/obj/Vtb_retrack" +vectors="$vectors" +latency="$latency" > "$log" 2>&1; then
+            echo "run: LANES=$lanes latency $latency: $(grep -E 'PASS' "$log")"
+            grep FIGURE "$log" | sed "s/^/run: LANES=$lanes latency $latency: /"
+        else
+            echo "run: LANES=$lanes latency $latency: FAIL"
+            grep -E "FAIL|Error|Fatal" "$log" | head -10
+            failures=$((failures + 1))
+        fi
+    done
+
+    # a wrong expectation and a late waveform must both be caught
+    for negative in "+corrupt=3 +latency=3" "+latency=8"; do
+        log=$work/negative.log
+        if "$work/obj/Vtb_retrack" +vectors="$vectors" $negative > "$log" 2>&1; then
+            echo "run: LANES=$lanes $negative: passed, but must fail"
+            failures=$((failures + 1))
+        else
+            echo "run: LANES=$lanes $negative: fails as it must ($(grep -m1 -E 'FAIL|Error' "$log"))"
+        fi
+    done
+done
+
+if [ "$failures" -ne 0 ]; then
+    echo "run: FAIL, $failures runs"
+    exit 1
+fi
+echo "run: PASS"

@@ -75,7 +75,7 @@ module tb_retrack;
         .fit_noise       (fit_noise)
     );
 
-    // waveform buffer of the current case, answered after a fixed latency
+    // waveform buffer of the current case; a request in cycle t is answered in cycle t + latency
     int          latency = 3;
     logic [31:0] buffer [512];
     logic [8:0]  request_addr [$];
@@ -84,7 +84,7 @@ module tb_retrack;
     always @(posedge clk) begin
         request_valid.push_back(wave_req);
         request_addr.push_back(wave_addr);
-        if (request_valid.size() > latency) begin
+        if (request_valid.size() >= latency) begin
             wave_valid <= request_valid.pop_front();
             wave_data  <= buffer[request_addr.pop_front()];
         end
