@@ -44,8 +44,13 @@ def clean_echoes():
     return synth.clean_echoes(power, count=4, rms=350, seed=8)
 
 
-def ocean_groups():
-    return [(start, count) for start in range(16) for count in range(1, 5) if start + count <= 16]
+def clean16_echoes():
+    power = synth.brown_power(tau=200.3, sigma=3.0, amplitude=1.0, noise=0.05)
+    return synth.clean_echoes(power, count=16, rms=300, seed=16, noise_rms=8.0)
+
+
+def sliding_groups(echo_count, navg):
+    return [(start, count) for start in range(echo_count) for count in range(1, navg + 1) if start + count <= echo_count]
 
 
 def leading_groups(count):
@@ -54,8 +59,8 @@ def leading_groups(count):
 
 # Every scenario runs with run and fit set and track clear
 SCENARIOS = [
-    dict(name="ocean", echoes=ocean_echoes, navg=4, groups=ocean_groups(), window="hann", registers={}),
-    dict(name="ocean_alt", echoes=ocean_echoes, navg=4, groups=ocean_groups(), window="hamming", registers={}),
+    dict(name="ocean", echoes=ocean_echoes, navg=4, groups=sliding_groups(16, 4), window="hann", registers={}),
+    dict(name="ocean_alt", echoes=ocean_echoes, navg=4, groups=sliding_groups(16, 4), window="hamming", registers={}),
     dict(name="tone", echoes=tone_echoes, navg=128, groups=[(0, 128), (0, 4)], window="hann", registers={}),
     dict(name="noise", echoes=noise_echoes, navg=4, groups=leading_groups(4), window="hann", registers={}),
     dict(name="zero", echoes=zero_echoes, navg=4, groups=[(0, 4)], window="hann", registers={}),
@@ -63,6 +68,7 @@ SCENARIOS = [
     dict(name="slow", echoes=slow_echoes, navg=4, groups=[(0, 4)], window="hann",
          registers={"SIGMA_INIT": 600}),
     dict(name="clean", echoes=clean_echoes, navg=4, groups=leading_groups(4), window="hann", registers={}),
+    dict(name="clean16", echoes=clean16_echoes, navg=4, groups=sliding_groups(16, 4), window="hann", registers={}),
 ]
 
 
@@ -164,6 +170,12 @@ def report_groups(summary):
             print(f"  fit ({start}, {count}): emax {period.emax} status {fit.status} steps {fit.steps}"
                   f" tau {fit.tau} ({fit.tau / 128:.2f} bins) sigma {fit.sigma} ({fit.sigma / 2048:.2f} bins)"
                   f" amp {fit.amp} noise {fit.noise} (start tau {fit.tau0})", flush=True)
+
+    # Count the converged fits
+    fits = [fit for _, _, _, fit in summary if fit is not None]
+    converged = [fit.steps for fit in fits if fit.status == retrack.STATUS_CONVERGED]
+    steps = f", steps {summarize(converged)}" if converged else ""
+    print(f"  {len(converged)} of {len(fits)} fits converged{steps}", flush=True)
 
 
 def main():

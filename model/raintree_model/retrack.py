@@ -31,7 +31,7 @@ def normalize(words, emax):
     for word in words:
         exponent = word >> MANTISSA_BITS
         mantissa = word & ((1 << MANTISSA_BITS) - 1)
-        shift = emax - exponent + 10
+        shift = emax - exponent + 11
         bins.append(mantissa >> shift if shift < MANTISSA_BITS else 0)
     return bins
 
@@ -40,17 +40,12 @@ def initial_estimate(bins, noise_start):
     peak = max(bins)
     noise = sum(bins[noise_start:noise_start + 32]) >> 5
 
-    # Steepest rise over four bins, first one wins
-    kedge = 4
-    best = bins[4] - bins[0]
-    for k in range(5, 512):
-        rise = bins[k] - bins[k - 4]
-        if rise > best:
-            best = rise
-            kedge = k
+    # Largest rise between adjacent 8-bin windows, first one wins
+    rises = [sum(bins[k - 7:k + 1]) - sum(bins[k - 15:k - 7]) for k in range(15, 512)]
+    kedge = 15 + rises.index(max(rises))
 
     amp = peak - noise if peak > noise else 0
-    return peak, noise, kedge, (kedge - 2) << 7, amp
+    return peak, noise, kedge, (2 * kedge - 15) << 6, amp
 
 
 def accumulate(bins, amp, tau, sigma, noise, erf_table, decay_table):
@@ -131,39 +126,43 @@ def solve(fisher, score, pivot_floor):
     return [min(32768, max(-32768, x)) for x in (x0, x1, x2)]
 
 
+def newton_step(bins, amp, tau, sigma, noise, registers, erf_table, decay_table):
+    """One step: the status that ends the fit here (or None), the parameters it reports and the solution."""
+    fisher, score = accumulate(bins, amp, tau, sigma, noise, erf_table, decay_table)
+    solution = solve(fisher, score, registers["PIVOT_FLOOR"])
+    if solution is None:
+        return STATUS_PIVOT, (amp, tau, sigma), solution
+    x0, x1, x2 = solution
+
+    new_amp = amp + ((amp * x0) >> 16)
+    new_tau = tau + ((sigma * x1) >> 20)
+    new_sigma = sigma + ((sigma * x2) >> 16)
+
+    # Check the bounds ahead of convergence, and keep the parameters before the step
+    sigma_low = max(registers["SIGMA_MIN"], 512)
+    if not (1 <= new_amp <= 65535
+            and registers["TAU_MIN"] <= new_tau <= registers["TAU_MAX"]
+            and sigma_low <= new_sigma <= registers["SIGMA_MAX"]):
+        return STATUS_BOUNDS, (amp, tau, sigma), solution
+
+    converged = (abs(new_tau - tau) <= registers["CONV_TAU"]
+                 and abs(new_sigma - sigma) <= registers["CONV_SIGMA"]
+                 and abs(new_amp - amp) <= amp >> 8)
+    return (STATUS_CONVERGED if converged else None), (new_amp, new_tau, new_sigma), solution
+
+
 def fit(words, emax, registers, erf_table, decay_table):
     bins = normalize(words, emax)
     peak, noise, kedge, tau, amp = initial_estimate(bins, registers["NOISE_START"])
     sigma = registers["SIGMA_INIT"]
-    sigma_low = max(registers["SIGMA_MIN"], 512)
     result = FitResult(STATUS_STEPS, MAX_STEPS, tau, sigma, amp, noise, tau0=tau, kedge=kedge, peak=peak)
 
     for step in range(1, MAX_STEPS + 1):
-        fisher, score = accumulate(bins, amp, tau, sigma, noise, erf_table, decay_table)
-        solution = solve(fisher, score, registers["PIVOT_FLOOR"])
+        status, parameters, solution = newton_step(bins, amp, tau, sigma, noise, registers, erf_table, decay_table)
         result.trace.append((amp, tau, sigma, solution))
-        if solution is None:
-            result.status, result.steps = STATUS_PIVOT, step
-            break
-        x0, x1, x2 = solution
-
-        new_amp = amp + ((amp * x0) >> 16)
-        new_tau = tau + ((sigma * x1) >> 20)
-        new_sigma = sigma + ((sigma * x2) >> 16)
-
-        # Report the parameters before a step that leaves the bounds
-        if not (1 <= new_amp <= 65535
-                and registers["TAU_MIN"] <= new_tau <= registers["TAU_MAX"]
-                and sigma_low <= new_sigma <= registers["SIGMA_MAX"]):
-            result.status, result.steps = STATUS_BOUNDS, step
-            break
-
-        converged = (abs(new_tau - tau) <= registers["CONV_TAU"]
-                     and abs(new_sigma - sigma) <= registers["CONV_SIGMA"]
-                     and abs(new_amp - amp) <= amp >> 8)
-        amp, tau, sigma = new_amp, new_tau, new_sigma
-        if converged:
-            result.status, result.steps = STATUS_CONVERGED, step
+        amp, tau, sigma = parameters
+        if status is not None:
+            result.status, result.steps = status, step
             break
 
     result.amp, result.tau, result.sigma = amp, tau, sigma

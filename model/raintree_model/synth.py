@@ -43,7 +43,7 @@ def hann_response(power):
     return numpy.real(numpy.fft.ifft(numpy.fft.fft(power) * numpy.fft.fft(kernel))) / 512, window
 
 
-def clean_echoes(power, count, rms, seed, iterations=2000):
+def clean_echoes(power, count, rms, seed, noise_rms=0.0, iterations=2000):
     """Speckle-free echoes whose windowed spectrum follows the expected one.
 
     The phases come from an alternating projection between the spectrum
@@ -64,6 +64,10 @@ def clean_echoes(power, count, rms, seed, iterations=2000):
 
         # Scale every echo of the set by the same expected power
         samples = samples * rms / math.sqrt(numpy.mean(numpy.abs(samples) ** 2) / 2)
+
+        # Give each echo its own receiver noise, drawn only when asked so that other sets keep their echoes
+        if noise_rms:
+            samples = samples + noise_rms * (generator.standard_normal(256) + 1j * generator.standard_normal(256))
         echoes.append(list(zip(quantize(samples.real).tolist(), quantize(samples.imag).tolist())))
     return echoes
 
