@@ -212,7 +212,7 @@ Registers are 16 bits wide and write-only. Unused bits are ignored. Each unit sa
    * - ``0x0D``
      - ``ACQ_FAILS``
      - 4
-     - failed fits in a row before the gate is stepped, 1 to 15
+     - failed fits in a row before the gate is stepped, 1 to 15 (0 acts as 1)
    * - ``0x0E``
      - ``ACQ_STEP``
      - 1024
@@ -344,7 +344,7 @@ Two kinds of record are sent. A waveform record follows every averaging period. 
    * - 0
      - converged
    * - 1
-     - a pivot of the 3x3 solve fell below ``PIVOT_FLOOR``
+     - a pivot of the 3x3 solve fell below ``PIVOT_FLOOR`` (at least 1)
    * - 2
      - a step left the bounds of ``TAU_MIN`` to ``SIGMA_MAX`` or of the amplitude
    * - 3

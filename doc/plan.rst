@@ -146,7 +146,7 @@ The fit works on a normalized waveform with 16-bit bins. The model of bin k is `
 Normalization and initial estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bin is read as ``w[k] = M >> (Emax - E + 11)``, and as 0 when that shift reaches 26, so the largest bin lies between 16384 and 32767 and the amplitude has room to grow. One pass over the bins in order gives::
+Each bin is read as ``w[k] = M >> (Emax - E + 11)``, and as 0 when that shift reaches 26. When Emax > 0 the largest bin then lies between 16384 and 32767, which leaves the amplitude room to grow. One pass over the bins in order gives::
 
     peak  = max w[k]
     N     = (sum of w[k] for k = NOISE_START .. NOISE_START + 31) >> 5
@@ -156,7 +156,7 @@ Each bin is read as ``w[k] = M >> (Emax - E + 11)``, and as 0 when that shift re
     A0    = peak - N if peak > N else 0      16 bits
     sigma0 = SIGMA_INIT                      Q5.11
 
-The edge is found as the largest rise between two adjacent 8-bin windows, because a rise over single bins falls on speckle at a few looks.
+The edge is found as the largest rise between two adjacent 8-bin windows, which is less sensitive to speckle than a rise over single bins. At four looks the start still often lands far from the edge, and such fits fail, so speckled waveforms need more echoes a period to fit reliably. The initial estimate is not held to the bounds, which apply to the steps only.
 
 Pass over the bins
 ~~~~~~~~~~~~~~~~~~
