@@ -1,0 +1,98 @@
+Design review
+=============
+
+The plan of raintree was reviewed twice before any RTL was written, against the requirements alone. Each review worked concrete cases through the plan step by step (area and pad counts against the floorplan, timing budgets across boundaries and corners, the clock, reset and test plans, and the design's own hazards) and kept only faults that a case could show. Rows R1 to R12 come from the review of the first plan. Rows S1 to S4 come from the review of the revised plan, and two of them replace an earlier fix (S1 replaces the fix of R7, S3 the gain rule of R4). Every fix below is in the specification now.
+
+Severity is high where the chip would give wrong results in normal operation or could not be built, medium where a reachable case would give wrong results or lose throughput, and low where a budget was wrong without a functional fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix in the specification
+     - Covered by
+   * - R1
+     - high
+     - A reset of ``adc_rx`` alone took its Gray echo count from 5 to 0 while the FFT's read count stayed at 5. Three bits changed at once, and the FFT could then transform phantom echoes while ``adc_rx`` overwrote the half being read. A datapath reset alone failed the same way from the read side.
+     - Only ``rst_n`` resets the echo counts, the command FIFO pointers and their synchronizers. An ADC receiver reset drops the echo in progress without advancing the count, and the end of a datapath reset loads the read count from the synchronized write count (raintree interface, Resets).
+     - ``reset_adc``, ``reset_datapath``, ``reset_chip``
+   * - R2
+     - high
+     - In shift, the reset synchronizers and the command reset bits were on the chains. A 0 shifted into the last stage of a synchronizer cleared its domain in mid-shift, and every chain unloaded zeros.
+     - In test mode every domain reset follows ``rst_n`` directly and the command resets are masked. ``rst_n`` is held high during shift (raintree interface, Resets).
+     - scan shift simulation
+   * - R3
+     - medium
+     - A twiddle load takes about 9,800 cycles and an erf load about 19,700, while the FFT and the fit hold those tables most of the time. Words refused during a job had no way back to the host, and the units ran on mixed tables.
+     - A table is written only after its owner has finished its job and granted a reservation (raintree interface, Table loads).
+     - ``table_reload``, ``commands``
+   * - R4
+     - medium
+     - A zero waveform gave zero amplitude and noise, a singular 3x3 system and divisions by zero, yet the epoch still went to ``track`` and moved the gate off the echo for good. Ten steps without convergence ended the same way.
+     - A fit ends with status 1, 2 or 3 on a pivot below ``PIVOT_FLOOR``, a step out of bounds or ten steps without convergence (raintree plan, Update and ending). After a failed fit the delay is kept, and ``ACQ_FAILS`` failures in a row step it by ``ACQ_STEP`` (raintree interface, Range and gain loop). The gain rule is that of S3.
+     - ``fits``
+   * - R5
+     - medium
+     - A full-scale tone through the window reaches about 2^36 in one bin after alignment and 2^43 after 128 echoes, which wraps a 32-bit word. A fixed shift that prevents this rounds one ADC LSB of noise to 0 in every echo.
+     - Each bin is a saturating floating-point word with a 6-bit exponent and a 26-bit mantissa, and the detector adds in that format (raintree plan, Detection and averaging).
+     - ``tone``, ``noise``
+   * - R6
+     - medium
+     - A fixed even/odd split of the fitted buffer gave ``retrack`` half the cycles. At three lanes an iteration took 1,024 cycles instead of 683, and at four lanes ``res_tx`` got no read during a pass.
+     - ``retrack`` is served on every cycle that it asks for. ``res_tx`` reads in the free cycles and holds ``res_valid`` low while it waits (raintree interface, Result link and Meeting requests).
+     - ``workload``
+   * - R7
+     - medium
+     - At one echo every 6,000 cycles and four echoes a period, the new gate reached the pads during the next period. That waveform mixed two gate delays, and ``track`` corrected the same error twice.
+     - A period closes early at a gate change, is flagged ``closed_early`` and is not fitted. The point at which it closes was moved by S1 (raintree interface, Range-gate port).
+     - ``gate_timing``, ``workload``
+   * - R8
+     - low
+     - With the bank chosen by the even/odd address, both words of 2,048 of the 2,304 butterflies fell in one bank, and a butterfly could not read in one cycle and write in the next. The FFT was also budgeted at 4,700 cycles against the 4,608 required.
+     - The bank is the XOR of address bits 8 to 0, and stage 1 writes both outputs of one butterfly a cycle (raintree plan, Cycle budgets).
+     - FFT cycle-count assertion in the RTL, ``workload``
+   * - R9
+     - high
+     - ``retrack`` placed against the north and east core edges left no room beside it for 8 of the 10 north signal pads, and none on the east edge for its I/O supply pair.
+     - ``retrack`` stands about 70 um clear of the north and east core edges, and the nets of the pads over it run in that channel (raintree plan, Floorplan).
+     - placed top level and ``scripts/check_floorplan.py``
+   * - R10
+     - high
+     - ``retrack`` filled 66% of a 1,000 x 900 um outline with cells and SRAMs. With the halos its cells sat at about 76% before the clock tree and repair added 15 to 20%, and at four lanes it overflowed.
+     - The partition is sized at 52% like the rest of the core, about 1,040 x 1,030 um at two lanes, and more lanes need a larger core (Interface budgets, Core and die).
+     - placed top level and ``scripts/check_floorplan.py``
+   * - R11
+     - high
+     - ``res_*`` launched on the rising edge of ``clk`` left 0.09 ns of setup against 7.5 ns into 10 pF. Launched with the forwarded clock's edge, they failed hold by about 0.5 ns.
+     - ``res_*`` and ``rg_*`` leave from flip-flops on the falling edge of ``clk``, through the same 16 mA pad as their clock, and sit with the dividers at the pads (raintree plan, Clocks, and Interface budgets, Forwarded outputs).
+     - sign-off timing of ``res_*`` and ``rg_*`` at both corners, flat pad-to-pad timing
+   * - R12
+     - low
+     - The input clock path through the pad, the test clock mux and the tree is about 1 ns longer than the data path. ``cmd_*`` failed hold by about 0.8 ns at a ``-min`` of 0, and the ADC's falling-edge capture kept only about 0.3 ns of its 2 ns hold.
+     - Delay on ``cmd_*`` data is allotted, and ``adc_rx`` writes ``ibuf`` one register stage after its capture flip-flops (Interface budgets, Input hold).
+     - sign-off timing of ``cmd_*`` and ``adc_*`` at both corners, flat pad-to-pad timing
+   * - S1
+     - high
+     - Closing a period at the ``prf_sync`` pulse put an echo of the old gate, still in the FFT at that pulse, into the first waveform of the new gate.
+     - Each echo is tagged at capture with the gate generation, and the period closes when the first echo with a new tag reaches the detector (raintree interface, Range-gate port).
+     - ``gate_timing``, ``workload``
+   * - S2
+     - high
+     - A table packet that arrived during a fit had nowhere to go. The command link has no flow control, and about 360 words arrive during one fit.
+     - A load is ``RESERVE``, a wait for ``status``, ``TABLE`` and ``RELEASE``. A ``TABLE`` packet without a grant writes nothing and sets ``table_refused`` (raintree interface, Table loads).
+     - ``commands``, ``table_reload``
+   * - S3
+     - medium
+     - Raising the gain after every failed fit drove a saturated receiver deeper into saturation, and the loop could not acquire the echo again.
+     - Every waveform carries a clipped flag. After a failed fit the gain falls if the period clipped and rises only if the waveform exponent is below ``AGC_TARGET`` (raintree interface, Range and gain loop).
+     - ``tone``, ``fits``
+   * - S4
+     - medium
+     - "I on the rising edge" did not say whether the ADC launches I or the chip captures it on that edge, so the capture edges, the sample pairing and the constraints could each be built either way.
+     - The ADC launches I on the rising edge and Q on the falling edge, the chip captures each on the opposite edge, and a sample is an I with the Q launched 20 ns after it (raintree interface, ADC link).
+     - every bench run, since the bench drives the launch edges with the budgeted windows, and sign-off timing of ``adc_*``
+
+None of the covering tests and runs has been run yet. The testbench and its runs, the FFT cycle-count assertion, the scan shift simulation, ``scripts/check_floorplan.py``, the placed top level, sign-off timing and the flat pad-to-pad run do not exist at the time of this review. The only figures checked so far are the budgets in Interface budgets, which are computed from the kit's views and assumed board figures and are not a timing run.
