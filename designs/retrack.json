@@ -1,0 +1,96 @@
+{
+  "top": "retrack",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_1p_256x16.sv",
+    "rtl/common/sram_1p_512x32.sv",
+    "rtl/retrack/retrack_recip.sv",
+    "rtl/retrack/retrack_divider.sv",
+    "rtl/retrack/retrack_fetch.sv",
+    "rtl/retrack/retrack_init.sv",
+    "rtl/retrack/retrack_lane.sv",
+    "rtl/retrack/retrack_solver.sv",
+    "rtl/retrack/retrack_update.sv",
+    "rtl/retrack/retrack_ctrl.sv",
+    "rtl/retrack/retrack.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "raintree_tb",
+    "files": [
+      "rtl/common/sync_bit.sv",
+      "rtl/common/sync_reset.sv",
+      "rtl/common/clock_mux.sv",
+      "rtl/common/clock_gate.sv",
+      "rtl/common/sram_1p_256x16.sv",
+      "rtl/common/sram_1p_256x32.sv",
+      "rtl/common/sram_1p_512x32.sv",
+      "rtl/common/sram_2p_512x32.sv",
+      "rtl/pads/pad_in.sv",
+      "rtl/pads/pad_out.sv",
+      "rtl/pads/pad_vdd.sv",
+      "rtl/pads/pad_vss.sv",
+      "rtl/pads/pad_iovdd.sv",
+      "rtl/pads/pad_iovss.sv",
+      "rtl/echo/fft_butterfly.sv",
+      "rtl/echo/fft.sv",
+      "rtl/echo/detect_power.sv",
+      "rtl/echo/float_add.sv",
+      "rtl/echo/detect.sv",
+      "rtl/echo/wave_arb.sv",
+      "rtl/echo/echo_proc.sv",
+      "rtl/core/clock_reset.sv",
+      "rtl/core/adc_rx.sv",
+      "rtl/core/echo_queue.sv",
+      "rtl/core/cmd_fifo.sv",
+      "rtl/core/cmd_decode.sv",
+      "rtl/core/cmd_regs.sv",
+      "rtl/core/cmd_rx.sv",
+      "rtl/core/period_queue.sv",
+      "rtl/core/track.sv",
+      "rtl/core/rg_tx.sv",
+      "rtl/core/prf_counter.sv",
+      "rtl/core/res_tx.sv",
+      "rtl/core/raintree_core.sv",
+      "rtl/raintree.sv",
+      "tb/raintree_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_core.u_retrack",
+    "plusargs": []
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/raintree_model",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/retrack/config.mk",
+    "sdc": [
+      "constraints/retrack_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
