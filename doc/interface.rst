@@ -91,7 +91,7 @@ Ports
 ADC link
 --------
 
-The ADC launches I with the rising edge of ``adc_clk`` and Q with the falling edge. Each word is valid from 9 ns to 22 ns after its launching edge (at most 9 ns of output delay and at least 2 ns of hold against the following edge). The chip captures I on the falling edge that follows its launch and Q on the next rising edge. One sample is the I launched at a rising edge together with the Q launched at the falling edge 20 ns later. ``adc_frame`` is launched and captured with I.
+The ADC launches I with the rising edge of ``adc_clk`` and Q with the falling edge. At the chip's pins each word is valid from 9 ns to 22 ns after its launching edge, which is at most 9 ns of delay and at least 2 ns of hold against the following edge. The chip captures I on the falling edge that follows its launch and Q on the next rising edge. One sample is the I launched at a rising edge together with the Q launched at the falling edge 20 ns later. ``adc_frame`` is launched and captured with I.
 
 A range gate starts at the first sample whose ``adc_frame`` is 1 after a sample whose ``adc_frame`` was 0, and holds 256 consecutive samples. Frames that rise during a gate are ignored. The next gate needs a new rising edge of ``adc_frame``. A sample clips when I or Q is -2048 or +2047, and the echo is then marked as clipped.
 
@@ -272,7 +272,7 @@ While the twiddle table is reserved, echoes wait in the input buffer or are drop
 Result link
 -----------
 
-``res_clk`` runs continuously at ``clk``/2. ``res_data`` and ``res_valid`` change at the falling edge of ``clk`` that follows each rising edge of ``res_clk``, and the board samples them at the next rising edge of ``res_clk``. A byte is transferred in each ``res_clk`` cycle with ``res_valid`` high. ``res_valid`` can fall inside a record while the link waits for the waveform buffer, and the record then continues with its next byte. Multi-byte fields are sent most significant byte first.
+``res_clk`` runs continuously at ``clk``/2. ``res_data`` and ``res_valid`` change at the falling edge of ``clk`` that follows each rising edge of ``res_clk``, and the board samples them at the next rising edge of ``res_clk``. At the pins, data is valid at least 7.5 ns before that edge and is held at least 1.5 ns after the edge before it. A byte is transferred in each ``res_clk`` cycle with ``res_valid`` high. ``res_valid`` can fall inside a record while the link waits for the waveform buffer, and the record then continues with its next byte. Multi-byte fields are sent most significant byte first.
 
 Two kinds of record are sent. A waveform record follows every averaging period. A fit record follows every fitted period, after that period's waveform record.
 
@@ -355,7 +355,7 @@ The waveform width relates to the significant waveheight through the point-targe
 Range-gate port
 ---------------
 
-``rg_clk`` runs continuously at ``clk``/4. ``rg_data`` and ``rg_strobe`` change at the falling edge of ``clk`` that follows each rising edge of ``rg_clk``, and the board samples them at the next rising edge of ``rg_clk``. A gate update is three words in three consecutive ``rg_clk`` cycles with ``rg_strobe`` high.
+``rg_clk`` runs continuously at ``clk``/4. ``rg_data`` and ``rg_strobe`` change at the falling edge of ``clk`` that follows each rising edge of ``rg_clk``, and the board samples them at the next rising edge of ``rg_clk``. At the pins, data is valid at least 13 ns before that edge and is held at least 1.5 ns after the edge before it. A gate update is three words in three consecutive ``rg_clk`` cycles with ``rg_strobe`` high.
 
 .. list-table::
    :header-rows: 1
