@@ -14,8 +14,12 @@ module detect (
     output logic        bank0_en,
     output logic        bank1_en,
     output logic [7:0]  bank_addr,
-    input  logic [31:0] bank0_rdata,
-    input  logic [31:0] bank1_rdata,
+
+    output logic        busy,
+    output logic        capture,
+    output logic        second,
+    output logic        a_bank,
+    input  logic [31:0] power,
 
     output logic        wave_own,
     output logic        wave_buf,
@@ -202,6 +206,12 @@ module detect (
         parity_delay <= {parity_delay[0], ^bank_bin};
     end
 
+    // square each bin on the butterfly's multipliers
+    assign busy    = (state == RUN) || (state == DRAIN);
+    assign capture = in_flight[2];
+    assign second  = in_flight[3];
+    assign a_bank  = !parity_delay[1];
+
     // read the stored word, then write the sum, on alternate cycles
     assign wave_own   = period_open;
     assign wave_buf   = period_buf;
@@ -214,7 +224,7 @@ module detect (
 
     clock_gate u_gate (
         .clk         (clk),
-        .enable      ((state == RUN) || (state == DRAIN)),
+        .enable      (busy),
         .test_enable (scan_en),
         .gclk        (datapath_clk)
     );
@@ -222,11 +232,10 @@ module detect (
     logic [5:0]  power_exponent;
     logic [25:0] power_mantissa;
 
-    detect_power u_power (
+    detect_convert u_convert (
         .clk            (datapath_clk),
-        .capture        (in_flight[2]),
         .block_exponent (block_exponent),
-        .bin_word       (parity_delay[1] ? bank1_rdata : bank0_rdata),
+        .power          (power),
         .power_exponent (power_exponent),
         .power_mantissa (power_mantissa)
     );

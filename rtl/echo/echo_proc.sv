@@ -57,10 +57,16 @@ module echo_proc (
     logic        fft_bank_we;
     logic [7:0]  fft_bank0_addr;
     logic [7:0]  fft_bank1_addr;
-    logic [31:0] bank0_wdata;
-    logic [31:0] bank1_wdata;
-    logic [31:0] bank0_rdata;
-    logic [31:0] bank1_rdata;
+    logic        fft_capture;
+    logic        fft_second;
+    logic        fft_pair;
+    logic        first_stage;
+    logic        negate;
+    logic        fft_a_bank;
+    logic        swap;
+    logic [1:0]  stage_shift;
+    logic        above_half;
+    logic        above_quarter;
     logic        banks_full;
     logic        banks_read;
     logic [4:0]  block_exponent;
@@ -70,7 +76,6 @@ module echo_proc (
     fft u_fft (
         .clk            (clk),
         .rst_n          (rst_n),
-        .scan_en        (scan_en),
         .echo_ready     (echo_ready),
         .echo_half      (echo_half),
         .echo_taken     (echo_taken),
@@ -81,15 +86,20 @@ module echo_proc (
         .ibuf_rdata     (ibuf_rdata),
         .tw_en          (fft_tw_en),
         .tw_addr        (fft_tw_addr),
-        .tw_rdata       (tw_rdata),
         .bank_en        (fft_bank_en),
         .bank_we        (fft_bank_we),
         .bank0_addr     (fft_bank0_addr),
         .bank1_addr     (fft_bank1_addr),
-        .bank0_wdata    (bank0_wdata),
-        .bank1_wdata    (bank1_wdata),
-        .bank0_rdata    (bank0_rdata),
-        .bank1_rdata    (bank1_rdata),
+        .capture        (fft_capture),
+        .second         (fft_second),
+        .pair           (fft_pair),
+        .first_stage    (first_stage),
+        .negate         (negate),
+        .a_bank         (fft_a_bank),
+        .swap           (swap),
+        .stage_shift    (stage_shift),
+        .above_half     (above_half),
+        .above_quarter  (above_quarter),
         .banks_full     (banks_full),
         .banks_read     (banks_read),
         .block_exponent (block_exponent),
@@ -101,6 +111,11 @@ module echo_proc (
     logic        det_bank0_en;
     logic        det_bank1_en;
     logic [7:0]  det_bank_addr;
+    logic        det_busy;
+    logic        det_capture;
+    logic        det_second;
+    logic        det_a_bank;
+    logic [31:0] power;
     logic        det_own;
     logic        det_buf;
     logic        det_en;
@@ -121,8 +136,11 @@ module echo_proc (
         .bank0_en       (det_bank0_en),
         .bank1_en       (det_bank1_en),
         .bank_addr      (det_bank_addr),
-        .bank0_rdata    (bank0_rdata),
-        .bank1_rdata    (bank1_rdata),
+        .busy           (det_busy),
+        .capture        (det_capture),
+        .second         (det_second),
+        .a_bank         (det_a_bank),
+        .power          (power),
         .wave_own       (det_own),
         .wave_buf       (det_buf),
         .wave_en        (det_en),
@@ -142,6 +160,45 @@ module echo_proc (
         .period_fit     (period_fit),
         .buf_release    (buf_release),
         .buf_release_id (buf_release_id)
+    );
+
+    // butterfly datapath, which also squares the bins for the detector
+    logic        butterfly_clk;
+    logic        square;
+    logic [31:0] bank0_wdata;
+    logic [31:0] bank1_wdata;
+    logic [31:0] bank0_rdata;
+    logic [31:0] bank1_rdata;
+
+    assign square = det_capture || det_second;
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (!fft_idle || det_busy),
+        .test_enable (scan_en),
+        .gclk        (butterfly_clk)
+    );
+
+    fft_butterfly u_butterfly (
+        .clk           (butterfly_clk),
+        .capture       (fft_capture || det_capture),
+        .second        (fft_second || det_second),
+        .square        (square),
+        .first_stage   (first_stage),
+        .pair          (fft_pair),
+        .negate        (negate),
+        .a_bank        (square ? det_a_bank : fft_a_bank),
+        .swap          (swap),
+        .shift         (stage_shift),
+        .ibuf_rdata    (ibuf_rdata),
+        .tw_rdata      (tw_rdata),
+        .bank0_rdata   (bank0_rdata),
+        .bank1_rdata   (bank1_rdata),
+        .bank0_wdata   (bank0_wdata),
+        .bank1_wdata   (bank1_wdata),
+        .above_half    (above_half),
+        .above_quarter (above_quarter),
+        .power         (power)
     );
 
     // FFT banks, shared with the detector once a transform is done
@@ -243,5 +300,12 @@ module echo_proc (
     // table writes and transforms never overlap
     assert property (@(posedge clk) disable iff (!rst_n)
         !(tw_we && !fft_idle));
+
+    // The next transform starts three cycles after the detector's last bank
+    // read, so its first capture comes two cycles after the detector's last square.
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !((fft_capture || fft_second) && square));
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !(det_capture && first_stage));
 
 endmodule

@@ -3,7 +3,6 @@
 module fft (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
 
     input  logic        echo_ready,
     input  logic        echo_half,
@@ -17,16 +16,22 @@ module fft (
 
     output logic        tw_en,
     output logic [7:0]  tw_addr,
-    input  logic [31:0] tw_rdata,
 
     output logic        bank_en,
     output logic        bank_we,
     output logic [7:0]  bank0_addr,
     output logic [7:0]  bank1_addr,
-    output logic [31:0] bank0_wdata,
-    output logic [31:0] bank1_wdata,
-    input  logic [31:0] bank0_rdata,
-    input  logic [31:0] bank1_rdata,
+
+    output logic        capture,
+    output logic        second,
+    output logic        pair,
+    output logic        first_stage,
+    output logic        negate,
+    output logic        a_bank,
+    output logic        swap,
+    output logic [1:0]  stage_shift,
+    input  logic        above_half,
+    input  logic        above_quarter,
 
     output logic        banks_full,
     input  logic        banks_read,
@@ -53,11 +58,9 @@ module fft (
     logic [7:1] in_flight;
     logic [1:0] negate_delay;
     logic [1:0] parity_delay;
-    logic [1:0] stage_shift;
     logic       half_seen;
     logic       quarter_seen;
 
-    logic       first_stage;
     logic       last_stage;
     logic       start;
     logic       issue;
@@ -66,8 +69,6 @@ module fft (
     logic       bank_write;
     logic       drained;
     logic [1:0] next_shift;
-    logic       above_half;
-    logic       above_quarter;
 
     assign first_stage = (span_mask == 8'd0);
     assign last_stage  = span_mask[7];
@@ -80,7 +81,7 @@ module fft (
     assign issue      = (state == READ) && (first_stage || !write_slot);
     assign last_issue = issue && (read_index == 8'd255);
     assign sine_read  = in_flight[1] && !first_stage;
-    assign bank_write = first_stage ? in_flight[5] : in_flight[7];
+    assign bank_write = first_stage ? in_flight[6] : in_flight[7];
     assign drained    = (state == DRAIN) && (in_flight == 7'd0);
     assign next_shift = half_seen ? 2'd2 : (quarter_seen ? 2'd1 : 2'd0);
 
@@ -240,35 +241,13 @@ module fft (
         parity_delay <= {parity_delay[0], parity};
     end
 
-    // gate the datapath clock between transforms
-    logic datapath_clk;
-
-    clock_gate u_gate (
-        .clk         (clk),
-        .enable      (!fft_idle),
-        .test_enable (scan_en),
-        .gclk        (datapath_clk)
-    );
-
-    fft_butterfly u_butterfly (
-        .clk         (datapath_clk),
-        .capture     (in_flight[2]),
-        .first_stage (first_stage),
-        .sine        (in_flight[3] && !first_stage),
-        .pair        (in_flight[4]),
-        .negate      (negate_delay[1]),
-        .a_bank      (parity_delay[1]),
-        .swap        (write_parity),
-        .shift       (stage_shift),
-        .ibuf_rdata  (ibuf_rdata),
-        .tw_rdata    (tw_rdata),
-        .bank0_rdata (bank0_rdata),
-        .bank1_rdata (bank1_rdata),
-        .bank0_wdata (bank0_wdata),
-        .bank1_wdata (bank1_wdata),
-        .above_half    (above_half),
-        .above_quarter (above_quarter)
-    );
+    // drive the butterfly datapath
+    assign capture = in_flight[2];
+    assign second  = in_flight[3] && !first_stage;
+    assign pair    = in_flight[4];
+    assign negate  = negate_delay[1];
+    assign a_bank  = parity_delay[1];
+    assign swap    = write_parity;
 
     // a transform ends within the cycle budget
     logic [12:0] elapsed;

@@ -1,11 +1,12 @@
-// FFT butterfly datapath
+// Butterfly and square datapath
 
 module fft_butterfly (
     input  logic        clk,
 
     input  logic        capture,
+    input  logic        second,
+    input  logic        square,
     input  logic        first_stage,
-    input  logic        sine,
     input  logic        pair,
     input  logic        negate,
     input  logic        a_bank,
@@ -20,7 +21,8 @@ module fft_butterfly (
     output logic [31:0] bank0_wdata,
     output logic [31:0] bank1_wdata,
     output logic        above_half,
-    output logic        above_quarter
+    output logic        above_quarter,
+    output logic [31:0] power
 );
 
     // select the operands
@@ -32,7 +34,9 @@ module fft_butterfly (
     assign b_word = a_bank ? bank0_rdata : bank1_rdata;
     assign cosine = negate ? -signed'({1'b0, tw_rdata[15:0]}) : signed'({1'b0, tw_rdata[15:0]});
 
-    // capture the operands, then the sine one cycle after the cosine
+    // Capture the operands, then the sine one cycle after the cosine. A bin
+    // to square is loaded as both b and coefficient, real part first, so the
+    // rotation below adds re * re and im * im.
     logic signed [15:0] b_real;
     logic signed [15:0] b_imag;
     logic signed [16:0] coefficient;
@@ -47,9 +51,9 @@ module fft_butterfly (
         end else if (capture) begin
             b_real      <= b_word[31:16];
             b_imag      <= b_word[15:0];
-            coefficient <= cosine;
-        end else if (sine) begin
-            coefficient <= signed'({1'b0, tw_rdata[15:0]});
+            coefficient <= square ? 17'(signed'(b_word[31:16])) : cosine;
+        end else if (second) begin
+            coefficient <= square ? 17'(b_imag) : signed'({1'b0, tw_rdata[15:0]});
         end
         if (capture) begin
             a_early <= a_word;
@@ -59,32 +63,62 @@ module fft_butterfly (
         end
     end
 
-    // multiply by the cosine, then by the sine
+    // multiply by the cosine, then by the sine, each in two halves
+    logic signed [24:0] low_real;
+    logic signed [24:0] low_imag;
+    logic signed [23:0] high_real;
+    logic signed [23:0] high_imag;
+
+    split_multiply #(
+        .WIDTH_A (16),
+        .WIDTH_B (17),
+        .LOW     (9)
+    ) u_real (
+        .clk  (clk),
+        .a    (b_real),
+        .b    (coefficient),
+        .low  (low_real),
+        .high (high_real)
+    );
+
+    split_multiply #(
+        .WIDTH_A (16),
+        .WIDTH_B (17),
+        .LOW     (9)
+    ) u_imag (
+        .clk  (clk),
+        .a    (b_imag),
+        .b    (coefficient),
+        .low  (low_imag),
+        .high (high_imag)
+    );
+
+    // join the halves of the cosine products
     logic signed [31:0] product_real;
     logic signed [31:0] product_imag;
-    logic signed [31:0] cosine_real;
-    logic signed [31:0] cosine_imag;
 
     always_ff @(posedge clk) begin
-        product_real <= b_real * coefficient;
-        product_imag <= b_imag * coefficient;
-        cosine_real  <= product_real;
-        cosine_imag  <= product_imag;
+        product_real <= 32'(low_real) + (32'(high_real) <<< 9);
+        product_imag <= 32'(low_imag) + (32'(high_imag) <<< 9);
     end
 
-    // rotate b
+    // rotate b, adding the sine halves straight into the cosine products
     logic signed [32:0] rotated_real;
     logic signed [32:0] rotated_imag;
-    logic signed [16:0] turned_real;
+    logic signed [32:0] turned_real;
     logic signed [16:0] turned_imag;
+    logic signed [16:0] turned_top;
 
-    assign rotated_real = 33'(cosine_real) + 33'(product_imag);
-    assign rotated_imag = 33'(cosine_imag) - 33'(product_real);
+    assign rotated_real = 33'(product_real) + 33'(low_imag) + (33'(high_imag) <<< 9);
+    assign rotated_imag = 33'(product_imag) - 33'(low_real) - (33'(high_real) <<< 9);
 
     always_ff @(posedge clk) begin
-        turned_real <= rotated_real[32:16];
+        turned_real <= rotated_real;
         turned_imag <= rotated_imag[32:16];
     end
+
+    assign turned_top = turned_real[32:16];
+    assign power      = turned_real[31:0];
 
     // add, subtract and scale
     function automatic logic [15:0] scale(input logic signed [17:0] value, input logic [1:0] amount);
@@ -107,8 +141,8 @@ module fft_butterfly (
 
     assign a_real   = a_late[31:16];
     assign a_imag   = a_late[15:0];
-    assign upper    = {scale(18'(a_real) + 18'(turned_real), shift), scale(18'(a_imag) + 18'(turned_imag), shift)};
-    assign lower    = {scale(18'(a_real) - 18'(turned_real), shift), scale(18'(a_imag) - 18'(turned_imag), shift)};
+    assign upper    = {scale(18'(a_real) + 18'(turned_top), shift), scale(18'(a_imag) + 18'(turned_imag), shift)};
+    assign lower    = {scale(18'(a_real) - 18'(turned_top), shift), scale(18'(a_imag) - 18'(turned_imag), shift)};
     assign windowed = {product_real[27:12], product_imag[27:12]};
 
     // steer each result to its bank

@@ -15,18 +15,41 @@ module detect_datapath_tb;
         cycle <= cycle + 1;
     end
 
-    // power conversion, one bin every two cycles
+    // square on the butterfly and convert, one bin every two cycles
     logic        capture = 1'b0;
+    logic        second = 1'b0;
     logic [4:0]  block_exponent = '0;
     logic [31:0] bin_word = '0;
+    logic [31:0] power;
     logic [5:0]  power_exponent;
     logic [25:0] power_mantissa;
 
-    detect_power u_power (
+    fft_butterfly u_butterfly (
+        .clk           (clk),
+        .capture       (capture),
+        .second        (second),
+        .square        (capture || second),
+        .first_stage   (1'b0),
+        .pair          (1'b0),
+        .negate        (1'b0),
+        .a_bank        (1'b1),
+        .swap          (1'b0),
+        .shift         (2'd0),
+        .ibuf_rdata    (32'd0),
+        .tw_rdata      (32'd0),
+        .bank0_rdata   (bin_word),
+        .bank1_rdata   (32'd0),
+        .bank0_wdata   (),
+        .bank1_wdata   (),
+        .above_half    (),
+        .above_quarter (),
+        .power         (power)
+    );
+
+    detect_convert u_convert (
         .clk            (clk),
-        .capture        (capture),
         .block_exponent (block_exponent),
-        .bin_word       (bin_word),
+        .power          (power),
         .power_exponent (power_exponent),
         .power_mantissa (power_mantissa)
     );
@@ -85,6 +108,7 @@ module detect_datapath_tb;
             for (int phase = 0; phase < 2; phase++) begin
                 @(negedge clk);
                 capture  = (phase == 0) && (k < count);
+                second   = (phase == 1) && (k < count);
                 load_old = (phase == 0) && (k < count);
                 if (phase == 0 && k < count) begin
                     bin_word = power_vectors[3 * k];

@@ -135,10 +135,9 @@ def main():
     # Build the benches
     bench = build("echo_proc_tb", [str(ROOT / "tests" / "unit" / "echo" / "echo_proc_tb.sv")] + RTL + WRAPPERS + MODELS,
                   BUILD / "obj_echo", arguments.threads)
-    datapath = build("detect_datapath_tb", [str(ROOT / "tests" / "unit" / "echo" / "detect_datapath_tb.sv"),
-                                            str(ROOT / "rtl" / "echo" / "detect_power.sv"),
-                                            str(ROOT / "rtl" / "echo" / "float_add.sv")],
-                     BUILD / "obj_datapath", arguments.threads)
+    datapath_sources = [str(ROOT / "tests" / "unit" / "echo" / "detect_datapath_tb.sv")]
+    datapath_sources += [str(ROOT / "rtl" / "echo" / f"{name}.sv") for name in ("fft_butterfly", "split_multiply", "detect_convert", "float_add")]
+    datapath = build("detect_datapath_tb", datapath_sources, BUILD / "obj_datapath", arguments.threads)
 
     # Run every scenario, and the variants of the period rules on the ocean echoes
     ocean = str(cases / "ocean")
@@ -200,9 +199,10 @@ def main():
         if flat[0] == 0:
             misses.append("no cell count from yosys")
         say(f"echo_proc {flat[0]} cells, {flat[1]} flip-flops, flattened")
-        for module in ("fft", "fft_butterfly", "detect", "detect_power", "float_add", "wave_arb"):
+        for module in ("echo_proc", "fft", "fft_butterfly", "detect", "detect_convert", "float_add", "split_multiply",
+                       "wave_arb", "sram_1p_256x32", "sram_1p_512x32", "clock_gate"):
             cells, flops = units.get(module, (0, 0))
-            say(f"  {module:14s} {cells:6d} cells {flops:5d} flip-flops")
+            say(f"  {module:14s} {cells:6d} cells {flops:5d} flip-flops, all instances, with hierarchy kept")
 
     if misses:
         for miss in misses:

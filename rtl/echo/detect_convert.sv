@@ -1,30 +1,14 @@
-// Bin power in waveform format
+// Bin power to waveform format
 
-module detect_power (
+module detect_convert (
     input  logic        clk,
 
-    input  logic        capture,
     input  logic [4:0]  block_exponent,
-    input  logic [31:0] bin_word,
+    input  logic [31:0] power,
 
     output logic [5:0]  power_exponent,
     output logic [25:0] power_mantissa
 );
-
-    // square the real part, then the imaginary part
-    logic signed [15:0] operand;
-    logic signed [15:0] imag_waiting;
-    logic [31:0]        square;
-    logic [31:0]        real_square;
-    logic [31:0]        power;
-
-    always_ff @(posedge clk) begin
-        operand      <= capture ? bin_word[31:16] : imag_waiting;
-        imag_waiting <= bin_word[15:0];
-        square       <= operand * operand;
-        real_square  <= square;
-        power        <= real_square + square;
-    end
 
     // locate the leading one and plan the alignment by 2e
     logic [4:0] leading;
