@@ -287,7 +287,7 @@ module retrack #(
     // solver behind its own clock gate
     logic               solver_clk;
     logic [3:0]         sum_select;
-    logic signed [47:0] lane_sum [LANES];
+    logic signed [41:0] lane_sum [LANES];
     logic        [15:0] inv_width;
     logic signed [31:0] origin;
 
@@ -322,18 +322,23 @@ module retrack #(
         .origin         (origin)
     );
 
-    // The lanes use the reciprocal table in different cycles of every
-    // four, so they share one copy of it.
-    logic [LANES-1:0] recip_request;
-    logic [6:0]       recip_index [LANES];
-    logic [6:0]       recip_select;
-    logic [15:0]      recip;
-    logic [LANES-1:0] busy;
+    // The lanes use the reciprocal table and the squarer in different
+    // cycles of every four, so they share one copy of each.
+    logic [LANES-1:0]   recip_request;
+    logic [6:0]         recip_index [LANES];
+    logic [6:0]         recip_select;
+    logic [15:0]        recip;
+    logic [LANES-1:0]   square_request;
+    logic signed [15:0] square_operand [LANES];
+    logic signed [15:0] square_select;
+    logic [LANES-1:0]   busy;
 
     always_comb begin
-        recip_select = '0;
+        recip_select  = '0;
+        square_select = '0;
         for (int lane = 0; lane < LANES; lane++) begin
-            recip_select = recip_select | (recip_index[lane] & {7{recip_request[lane]}});
+            recip_select  = recip_select | (recip_index[lane] & {7{recip_request[lane]}});
+            square_select = square_select | (square_operand[lane] & {16{square_request[lane]}});
         end
     end
 
@@ -341,6 +346,23 @@ module retrack #(
         .index (recip_select),
         .recip (recip)
     );
+
+    // squarer, on a clock gated like the lanes
+    logic               square_clk;
+    logic signed [15:0] square_input;
+    logic signed [31:0] square;
+
+    clock_gate square_gate (
+        .clk         (clk),
+        .enable      (lane_enable),
+        .test_enable (scan_en),
+        .gclk        (square_clk)
+    );
+
+    always_ff @(posedge square_clk) begin
+        square_input <= square_select;
+        square       <= square_input * square_input;
+    end
 
     assign lanes_busy = |busy;
 
@@ -391,6 +413,9 @@ module retrack #(
             .recip_request (recip_request[j]),
             .recip_index   (recip_index[j]),
             .recip         (recip),
+            .square_request (square_request[j]),
+            .square_operand (square_operand[j]),
+            .square         (square),
             .sum_select    (sum_select),
             .sum           (lane_sum[j]),
             .busy          (busy[j])

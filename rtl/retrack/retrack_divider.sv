@@ -10,12 +10,11 @@ module retrack_divider (
     output logic signed [31:0] quotient
 );
 
-    typedef enum logic [2:0] {
+    typedef enum logic [1:0] {
         IDLE,
         MAGNITUDE,
         PREPARE,
-        ITERATE,
-        FINISH
+        ITERATE
     } state_t;
 
     state_t state;
@@ -27,7 +26,6 @@ module retrack_divider (
     logic [33:0]        triple;
     logic               overflow;
     logic [31:0]        remainder;
-    logic [31:0]        shifted;
     logic [31:0]        digits;
 
     logic [33:0] partial;
@@ -38,7 +36,7 @@ module retrack_divider (
     logic [1:0]  digit;
 
     // compare the shifted remainder with one, two and three divisors
-    assign partial    = {remainder, shifted[31:30]};
+    assign partial    = {remainder, numerator[31:30]};
     assign less_one   = {1'b0, partial} - {3'b0, denominator};
     assign less_two   = {1'b0, partial} - {2'b0, denominator, 1'b0};
     assign less_three = {1'b0, partial} - {1'b0, triple};
@@ -83,12 +81,9 @@ module retrack_divider (
                 ITERATE: begin
                     count <= count + 4'd1;
                     if (count == 4'd15) begin
-                        state <= FINISH;
+                        state <= IDLE;
+                        done  <= 1'b1;
                     end
-                end
-                FINISH: begin
-                    state <= IDLE;
-                    done  <= 1'b1;
                 end
                 default: begin
                     state <= IDLE;
@@ -100,12 +95,11 @@ module retrack_divider (
     // datapath
     always_ff @(posedge clk) begin
         case (state)
+            // follow the operands while idle, so the start decision is not on this path
             IDLE: begin
-                if (start) begin
-                    negative    <= dividend[31];
-                    numerator   <= dividend;
-                    denominator <= divisor;
-                end
+                negative    <= dividend[31];
+                numerator   <= dividend;
+                denominator <= divisor;
             end
             MAGNITUDE: begin
                 numerator <= negative ? -numerator : numerator;
@@ -115,24 +109,26 @@ module retrack_divider (
                 overflow  <= {15'b0, numerator[31:15]} >= denominator;
                 triple    <= {2'b0, denominator} + {1'b0, denominator, 1'b0};
                 remainder <= {16'b0, numerator[31:16]};
-                shifted   <= {numerator[15:0], 16'b0};
+                numerator <= {numerator[15:0], 16'b0};
                 digits    <= '0;
             end
             ITERATE: begin
                 remainder <= next_remainder;
-                shifted   <= shifted << 2;
+                numerator <= numerator << 2;
                 digits    <= {digits[29:0], digit};
-            end
-            FINISH: begin
-                if (overflow) begin
-                    quotient <= negative ? 32'sh8000_0000 : 32'sh7fff_ffff;
-                end else begin
-                    quotient <= negative ? -signed'(digits) : signed'(digits);
-                end
             end
             default: begin
             end
         endcase
+    end
+
+    // apply the sign, or saturate
+    always_comb begin
+        if (overflow) begin
+            quotient = negative ? 32'sh8000_0000 : 32'sh7fff_ffff;
+        end else begin
+            quotient = negative ? -signed'(digits) : signed'(digits);
+        end
     end
 
 endmodule

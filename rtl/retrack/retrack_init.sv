@@ -26,8 +26,9 @@ module retrack_init (
     end
 
     // take the bins of the initial pass only
-    logic active;
-    logic accept;
+    logic       active;
+    logic       accept;
+    logic [8:0] count;
 
     assign accept = active && word_valid;
 
@@ -43,7 +44,6 @@ module retrack_init (
 
     // Keep the last sixteen bins. A normalized bin is below 2^15, so the
     // top bit of the word is dropped.
-    logic [8:0]  count;
     logic [14:0] history [16];
     logic [14:0] middle;
     logic [14:0] oldest;

@@ -25,8 +25,12 @@ module retrack_lane #(
     output logic        [6:0]  recip_index,
     input  logic        [15:0] recip,
 
+    output logic               square_request,
+    output logic signed [15:0] square_operand,
+    input  logic signed [31:0] square,
+
     input  logic        [3:0]  sum_select,
-    output logic signed [47:0] sum,
+    output logic signed [41:0] sum,
     output logic               busy
 );
 
@@ -264,39 +268,41 @@ module retrack_lane #(
         end
     end
 
-    // information products, two multipliers for the six pairs
-    logic signed [15:0] first_right;
-    logic signed [15:0] second_left;
-    logic signed [15:0] second_right;
-    logic signed [31:0] first_product;
-    logic signed [31:0] second_product;
-
-    always_ff @(posedge clk) begin
-        if (at[11]) begin
-            first_right <= f0;
-        end
-        if (at[12]) begin
-            first_right  <= f2;
-            second_left  <= f2;
-            second_right <= f2;
-        end
-        if (at[13]) begin
-            first_right  <= f1;
-            second_left  <= f1;
-        end
-        if (at[14]) begin
-            second_right <= f1;
-        end
-        first_product  <= f0 * first_right;
-        second_product <= second_left * second_right;
-    end
-
-    // gradient products
+    // Pair and error multipliers. The pair multiplier forms f0 f0, f0 f2,
+    // f0 f1 and f2 f2, the error multiplier f1 f2 and e f0, e f2, e f1, and
+    // the squarer shared by the lanes forms f1 f1.
+    logic signed [15:0] pair_left;
+    logic signed [15:0] pair_right;
+    logic signed [31:0] pair_product;
+    logic signed [25:0] error_left;
     logic signed [15:0] error_right;
     logic signed [41:0] error_product;
 
     always_ff @(posedge clk) begin
+        if (at[11]) begin
+            pair_left  <= f0;
+            pair_right <= f0;
+        end
+        if (at[12]) begin
+            pair_right <= f2;
+        end
+        if (at[13]) begin
+            pair_right <= f1;
+        end
         if (at[14]) begin
+            pair_left  <= f2;
+            pair_right <= f2;
+        end
+        pair_product <= pair_left * pair_right;
+    end
+
+    always_ff @(posedge clk) begin
+        if (at[13]) begin
+            error_left  <= 26'(f1);
+            error_right <= f2;
+        end
+        if (at[14]) begin
+            error_left  <= error;
             error_right <= f0;
         end
         if (at[15]) begin
@@ -305,56 +311,61 @@ module retrack_lane #(
         if (at[16]) begin
             error_right <= f1;
         end
-        error_product <= error * error_right;
+        error_product <= error_left * error_right;
     end
 
-    // accumulate, one adder for each multiplier
-    logic signed [47:0] f00;
-    logic signed [47:0] f01;
-    logic signed [47:0] f02;
-    logic signed [47:0] f11;
-    logic signed [47:0] f12;
-    logic signed [47:0] f22;
-    logic signed [47:0] g0;
-    logic signed [47:0] g1;
-    logic signed [47:0] g2;
+    assign square_request = at[13];
+    assign square_operand = f1;
 
-    logic signed [47:0] first_total;
-    logic signed [47:0] second_total;
-    logic signed [47:0] error_total;
+    // Accumulate, one adder for each multiplier. A lane sums at most 256
+    // bins, so 40 bits hold every sum of f_i f_j and 42 bits every sum of
+    // the gradient terms, without overflow.
+    logic signed [39:0] f00;
+    logic signed [39:0] f01;
+    logic signed [39:0] f02;
+    logic signed [39:0] f11;
+    logic signed [39:0] f12;
+    logic signed [39:0] f22;
+    logic signed [41:0] g0;
+    logic signed [41:0] g1;
+    logic signed [41:0] g2;
+
+    logic signed [39:0] pair_total;
+    logic signed [41:0] error_addend;
+    logic signed [41:0] error_total;
+    logic signed [39:0] square_total;
 
     always_comb begin
         if (at[13]) begin
-            first_total = f00;
+            pair_total = f00;
         end else if (at[14]) begin
-            first_total = f02;
-        end else begin
-            first_total = f01;
-        end
-        first_total = first_total + 48'(first_product);
-    end
-
-    always_comb begin
-        if (at[14]) begin
-            second_total = f22;
+            pair_total = f02;
         end else if (at[15]) begin
-            second_total = f12;
+            pair_total = f01;
         end else begin
-            second_total = f11;
+            pair_total = f22;
         end
-        second_total = second_total + 48'(second_product);
+        pair_total = pair_total + 40'(pair_product);
     end
 
     always_comb begin
-        if (at[16]) begin
-            error_total = g0;
+        if (at[15]) begin
+            error_total  = 42'(f12);
+            error_addend = error_product;
+        end else if (at[16]) begin
+            error_total  = g0;
+            error_addend = error_product >>> 8;
         end else if (at[17]) begin
-            error_total = g2;
+            error_total  = g2;
+            error_addend = error_product >>> 8;
         end else begin
-            error_total = g1;
+            error_total  = g1;
+            error_addend = error_product >>> 8;
         end
-        error_total = error_total + 48'(error_product >>> 8);
+        error_total = error_total + error_addend;
     end
+
+    assign square_total = f11 + 40'(square);
 
     always_ff @(posedge clk) begin
         if (load) begin
@@ -369,18 +380,18 @@ module retrack_lane #(
             g2  <= '0;
         end else begin
             if (at[13]) begin
-                f00 <= first_total;
+                f00 <= pair_total;
             end
             if (at[14]) begin
-                f02 <= first_total;
-                f22 <= second_total;
+                f02 <= pair_total;
             end
             if (at[15]) begin
-                f01 <= first_total;
-                f12 <= second_total;
+                f01 <= pair_total;
+                f12 <= error_total[39:0];
+                f11 <= square_total;
             end
             if (at[16]) begin
-                f11 <= second_total;
+                f22 <= pair_total;
                 g0  <= error_total;
             end
             if (at[17]) begin
@@ -395,12 +406,12 @@ module retrack_lane #(
     // read out the sums in solver order
     always_comb begin
         case (sum_select)
-            4'd0:    sum = f00;
-            4'd1:    sum = f01;
-            4'd2:    sum = f02;
-            4'd3:    sum = f11;
-            4'd4:    sum = f12;
-            4'd5:    sum = f22;
+            4'd0:    sum = 42'(f00);
+            4'd1:    sum = 42'(f01);
+            4'd2:    sum = 42'(f02);
+            4'd3:    sum = 42'(f11);
+            4'd4:    sum = 42'(f12);
+            4'd5:    sum = 42'(f22);
             4'd6:    sum = g0;
             4'd7:    sum = g1;
             default: sum = g2;

@@ -15,7 +15,7 @@ module retrack_solver #(
     output logic               fail,
 
     output logic        [3:0]  sum_select,
-    input  logic signed [47:0] lane_sum [LANES],
+    input  logic signed [41:0] lane_sum [LANES],
 
     input  logic        [15:0] amplitude,
     input  logic        [15:0] width,
@@ -220,26 +220,32 @@ module retrack_solver #(
         endcase
     end
 
-    // load the lane sums, one register a cycle
-    logic signed [47:0] captured [LANES];
-    logic signed [49:0] total;
+    // load the lane sums, one register a cycle: capture, add, then saturate
+    logic signed [41:0] captured [LANES];
+    logic signed [43:0] sum;
+    logic signed [43:0] total;
+    logic [2:1]         load_stage;
     logic               load_valid;
+    logic [3:0]         capture_target;
     logic [3:0]         load_target;
 
     assign sum_select = op.target;
+    assign load_valid = load_stage[2];
+
+    always_comb begin
+        sum = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            sum = sum + 44'(captured[lane]);
+        end
+    end
 
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < LANES; lane++) begin
             captured[lane] <= lane_sum[lane];
         end
-        load_target <= op.target;
-    end
-
-    always_comb begin
-        total = '0;
-        for (int lane = 0; lane < LANES; lane++) begin
-            total = total + 50'(captured[lane]);
-        end
+        capture_target <= op.target;
+        total          <= sum;
+        load_target    <= capture_target;
     end
 
     // divider
@@ -265,24 +271,28 @@ module retrack_solver #(
         end
     end
 
-    // Multiplier: a 32 x 17 product taken in two passes over the low and
-    // high halves of the second operand, so mul(a, b) is a * b_high plus
-    // (a * b_low) >>> 16.
+    // Multiplier: one 17 x 17 product a cycle, four passes over the halves
+    // of both operands. With a = ah 2^16 + al and b = bh 2^16 + bl,
+    // mul(a, b) = (al bl >>> 16) + ah bl + al bh + (ah bh << 16) exactly,
+    // because every other term is a multiple of 2^16.
     logic signed [31:0] multiply_left;
     logic signed [31:0] multiply_right;
+    logic signed [16:0] left_half;
     logic signed [16:0] right_half;
-    logic signed [33:0] part_low;
-    logic signed [32:0] part_high;
-    logic signed [48:0] low_product;
-    logic signed [48:0] product;
-    logic [4:1]         multiply_stage;
-    logic [3:0]         multiply_target [4:1];
-    logic [1:0]         multiply_base [4:1];
-    logic [4:1]         multiply_negate;
-    logic [4:1]         multiply_open;
+    logic signed [33:0] part;
+    logic signed [47:0] product;
+    logic [7:1]         multiply_stage;
+    logic [3:0]         issued_target;
+    logic [1:0]         issued_base;
+    logic               issued_negate;
+    logic               issued_open;
+    logic [3:0]         multiply_target;
+    logic [1:0]         multiply_base;
+    logic               multiply_negate;
+    logic               multiply_open;
     logic signed [31:0] clamped_left;
 
-    assign multiplier_free = !multiply_stage[1];
+    assign multiplier_free = !(multiply_stage[1] || multiply_stage[2] || multiply_stage[3]);
 
     always_comb begin
         if (left_value > 32'sd32768) begin
@@ -298,35 +308,54 @@ module retrack_solver #(
         if (!rst_n) begin
             multiply_stage <= '0;
         end else begin
-            multiply_stage <= {multiply_stage[3:1], issue && (op.kind == MULTIPLY)};
+            multiply_stage <= {multiply_stage[6:1], issue && (op.kind == MULTIPLY)};
         end
     end
 
+    // Follow the operands while the multiplier is free, so the issue decision
+    // is not on this path, and keep a second copy of the operation for its
+    // write, which overlaps the next operation.
     always_ff @(posedge clk) begin
-        if (issue && (op.kind == MULTIPLY)) begin
-            multiply_left         <= op.clamp ? clamped_left : left_value;
-            multiply_right        <= right_value;
-            multiply_target[1]    <= op.target;
-            multiply_base[1]      <= op.base;
-            multiply_negate[1]    <= op.negate;
-            multiply_open[1]      <= op.open;
+        if (multiplier_free) begin
+            multiply_left  <= op.clamp ? clamped_left : left_value;
+            multiply_right <= right_value;
+            issued_target  <= op.target;
+            issued_base    <= op.base;
+            issued_negate  <= op.negate;
+            issued_open    <= op.open;
         end
-        for (int index = 2; index <= 4; index++) begin
-            multiply_target[index]   <= multiply_target[index-1];
-            multiply_base[index]   <= multiply_base[index-1];
-            multiply_negate[index] <= multiply_negate[index-1];
-            multiply_open[index]   <= multiply_open[index-1];
+        if (multiply_stage[4]) begin
+            multiply_target <= issued_target;
+            multiply_base   <= issued_base;
+            multiply_negate <= issued_negate;
+            multiply_open   <= issued_open;
         end
     end
 
-    assign right_half = multiply_stage[1] ? signed'({1'b0, multiply_right[15:0]})
-                                          : 17'(signed'(multiply_right[31:16]));
+    // select the halves of each pass
+    always_comb begin
+        if (multiply_stage[1] || multiply_stage[3]) begin
+            left_half = signed'({1'b0, multiply_left[15:0]});
+        end else begin
+            left_half = 17'(signed'(multiply_left[31:16]));
+        end
+        if (multiply_stage[1] || multiply_stage[2]) begin
+            right_half = signed'({1'b0, multiply_right[15:0]});
+        end else begin
+            right_half = 17'(signed'(multiply_right[31:16]));
+        end
+    end
 
+    // multiply and accumulate the passes
     always_ff @(posedge clk) begin
-        part_low    <= signed'({1'b0, multiply_left[15:0]}) * right_half;
-        part_high   <= signed'(multiply_left[31:16]) * right_half;
-        low_product <= (49'(part_high) <<< 16) + 49'(part_low);
-        product     <= (49'(part_high) <<< 16) + 49'(part_low) + (low_product >>> 16);
+        part <= left_half * right_half;
+        if (multiply_stage[2]) begin
+            product <= 48'(part >>> 16);
+        end else if (multiply_stage[3] || multiply_stage[4]) begin
+            product <= product + 48'(part);
+        end else if (multiply_stage[5]) begin
+            product <= product + (48'(part) <<< 16);
+        end
     end
 
     // write back with saturation
@@ -334,6 +363,7 @@ module retrack_solver #(
     logic signed [33:0] partial;
     logic signed [34:0] base;
     logic signed [34:0] difference;
+    logic signed [34:0] difference_late;
     logic signed [31:0] multiply_result;
 
     function automatic logic signed [31:0] saturate(input logic signed [49:0] value);
@@ -349,31 +379,32 @@ module retrack_solver #(
     assign product_value = saturate(50'(product));
 
     always_comb begin
-        case (multiply_base[4])
-            BASE_TARGET:  base = 35'(file[multiply_target[4]]);
+        case (multiply_base)
+            BASE_TARGET:  base = 35'(file[multiply_target]);
             BASE_PARTIAL: base = 35'(partial);
             default:      base = '0;
         endcase
     end
 
-    assign difference      = multiply_negate[4] ? base - 35'(product_value) : base + 35'(product_value);
-    assign multiply_result = saturate(50'(difference));
+    assign difference      = multiply_negate ? base - 35'(product_value) : base + 35'(product_value);
+    assign multiply_result = saturate(50'(difference_late));
 
     always_ff @(posedge clk) begin
-        if (multiply_stage[4] && multiply_open[4]) begin
-            partial <= difference[33:0];
+        difference_late <= difference;
+        if (multiply_stage[7] && multiply_open) begin
+            partial <= difference_late[33:0];
         end
     end
 
     always_ff @(posedge clk) begin
         for (int index = 0; index <= 10; index++) begin
             if (load_valid && (load_target == 4'(index))) begin
-                file[index] <= saturate(total);
+                file[index] <= saturate(50'(total));
             end
             if (divider_done && (divider_target == 4'(index))) begin
                 file[index] <= quotient;
             end
-            if (multiply_stage[4] && !multiply_open[4] && (multiply_target[4] == 4'(index))) begin
+            if (multiply_stage[7] && !multiply_open && (multiply_target == 4'(index))) begin
                 file[index] <= multiply_result;
             end
         end
@@ -386,12 +417,12 @@ module retrack_solver #(
             failed       <= 1'b0;
             pc           <= '0;
             pending      <= '0;
-            load_valid   <= 1'b0;
+            load_stage   <= '0;
             divider_busy <= 1'b0;
             done         <= 1'b0;
         end else begin
             done       <= 1'b0;
-            load_valid <= issue && (op.kind == LOAD);
+            load_stage <= {load_stage[1], issue && (op.kind == LOAD)};
 
             if (run_solve) begin
                 running <= 1'b1;
@@ -424,7 +455,7 @@ module retrack_solver #(
                     pending[index] <= 1'b1;
                 end else if ((load_valid && (load_target == 4'(index)))
                              || (divider_done && (divider_target == 4'(index)))
-                             || (multiply_stage[4] && (multiply_target[4] == 4'(index)))) begin
+                             || (multiply_stage[7] && (multiply_target == 4'(index)))) begin
                     pending[index] <= 1'b0;
                 end
             end
@@ -432,7 +463,7 @@ module retrack_solver #(
     end
 
     assign fail = failed;
-    assign busy = running || divider_busy || (multiply_stage != '0) || load_valid || done;
+    assign busy = running || divider_busy || (multiply_stage != '0) || (load_stage != '0) || done;
 
     // results
     assign step_amplitude = file[R0];

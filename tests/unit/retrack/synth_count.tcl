@@ -19,7 +19,7 @@ read_slang {*}$sources --top retrack -G LANES=$lanes
 
 # map to the kit
 chformal -remove
-synth -top retrack {*}$::env(SYNTH_OPTIONS)
+synth -top retrack -flatten {*}$::env(SYNTH_OPTIONS)
 dfflibmap -liberty $lib
 abc -liberty $lib
 opt_clean
