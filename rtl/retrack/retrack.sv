@@ -422,28 +422,32 @@ module retrack #(
         );
     end
 
-    // register the outputs
+    // register the outputs, reset so that none is unknown after reset
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            idle     <= 1'b1;
-            wave_req <= 1'b0;
-            fit_done <= 1'b0;
+            idle       <= 1'b1;
+            wave_req   <= 1'b0;
+            wave_addr  <= '0;
+            fit_done   <= 1'b0;
+            fit_status <= '0;
+            fit_steps  <= '0;
+            fit_tau    <= '0;
+            fit_sigma  <= '0;
+            fit_amp    <= '0;
+            fit_noise  <= '0;
         end else begin
-            idle     <= idle_state;
-            wave_req <= fetch_req;
-            fit_done <= done;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        wave_addr <= fetch_addr;
-        if (done) begin
-            fit_status <= status;
-            fit_steps  <= steps;
-            fit_tau    <= epoch;
-            fit_sigma  <= width;
-            fit_amp    <= amplitude;
-            fit_noise  <= noise;
+            idle      <= idle_state;
+            wave_req  <= fetch_req;
+            wave_addr <= fetch_addr;
+            fit_done  <= done;
+            if (done) begin
+                fit_status <= status;
+                fit_steps  <= steps;
+                fit_tau    <= epoch;
+                fit_sigma  <= width;
+                fit_amp    <= amplitude;
+                fit_noise  <= noise;
+            end
         end
     end
 

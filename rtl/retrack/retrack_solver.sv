@@ -451,7 +451,7 @@ module retrack_solver #(
             end
 
             for (int index = 0; index <= 10; index++) begin
-                if (issue && (op.kind inside {LOAD, DIVIDE, MULTIPLY}) && (op.target == 4'(index))) begin
+                if (issue && (op.kind != CHECK) && (op.target == 4'(index))) begin
                     pending[index] <= 1'b1;
                 end else if ((load_valid && (load_target == 4'(index)))
                              || (divider_done && (divider_target == 4'(index)))

@@ -51,6 +51,25 @@ for lanes in $lanes_list; do
     done
 done
 
+# four-state run of a few fits, with the unknown check after reset
+work=$root/build/retrack_unit/iverilog
+mkdir -p "$work"
+echo "run: four-state simulation"
+iverilog -g2012 -gsupported-assertions -gno-specify -DFUNCTIONAL -o "$work/tb.vvp" -s tb_retrack \
+    "$root/tests/unit/retrack/tb_retrack.sv" "$root"/rtl/retrack/*.sv \
+    "$root/rtl/common/clock_gate.sv" "$root/rtl/common/sram_1p_512x32.sv" \
+    "$root/rtl/common/sram_1p_256x16.sv" \
+    "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+    > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }
+if vvp -n "$work/tb.vvp" +vectors="$vectors" +limit=4 > "$work/run.log" 2>&1 && grep -q "PASS" "$work/run.log"; then
+    echo "run: four-state: $(grep PASS "$work/run.log")"
+else
+    echo "run: four-state: FAIL"
+    grep -E "FAIL|FATAL|Error" "$work/run.log" | head -10
+    failures=$((failures + 1))
+fi
+
 if [ "$failures" -ne 0 ]; then
     echo "run: FAIL, $failures runs"
     exit 1

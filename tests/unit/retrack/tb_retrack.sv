@@ -81,7 +81,13 @@ module tb_retrack;
     logic [8:0]  request_addr [$];
     logic        request_valid [$];
 
+    // the waveform buffers share the datapath reset, so a reset drops the reads in flight
     always @(posedge clk) begin
+        if (!rst_n) begin
+            request_valid.delete();
+            request_addr.delete();
+            wave_valid <= 1'b0;
+        end
         request_valid.push_back(wave_req);
         request_addr.push_back(wave_addr);
         if (request_valid.size() >= latency) begin
@@ -94,20 +100,17 @@ module tb_retrack;
     string       directory;
     int          cases;
     int          corrupt = -1;
+    int          limit = 0;
     logic [31:0] fits [MAX_CASES * RECORD];
     logic [31:0] erf [512];
     logic [31:0] decay [512];
 
-    task automatic write_table(input logic select, input logic [31:0] words [512]);
-        for (int address = 0; address < 512; address++) begin
-            @(negedge clk);
-            tbl_we    = 1'b1;
-            tbl_sel   = select;
-            tbl_addr  = 9'(address);
-            tbl_wdata = words[address];
-        end
+    task automatic write_word(input logic select, input int address, input logic [31:0] word);
         @(negedge clk);
-        tbl_we = 1'b0;
+        tbl_we    = 1'b1;
+        tbl_sel   = select;
+        tbl_addr  = 9'(address);
+        tbl_wdata = word;
     endtask
 
     int errors = 0;
@@ -120,12 +123,76 @@ module tb_retrack;
         end
     endtask
 
+    // Run one case and check it, or stop it after the given number of
+    // cycles for a reset.
+    int reset_points [3] = '{600, 1600, 2200};
+
+    task automatic run_case(input int number, input int stop);
+        int base;
+        int cycles;
+        int want [6];
+        string name;
+        base = number * RECORD;
+        name = $sformatf("case %0d", number);
+
+        // set up the case
+        for (int bin = 0; bin < 512; bin++) begin
+            buffer[bin] = fits[base + 10 + bin];
+        end
+        for (int index = 0; index < 9; index++) begin
+            cfg[index] = fits[base + 1 + index][15:0];
+        end
+        want[0] = int'(fits[base + 522][9:8]);
+        want[1] = int'(fits[base + 522][3:0]);
+        for (int index = 0; index < 4; index++) begin
+            want[2 + index] = int'(fits[base + 523 + index][15:0]);
+        end
+        if (number == corrupt) begin
+            want[2] = want[2] + 1;
+        end
+
+        // run the fit
+        fit_emax  = fits[base][5:0];
+        fit_start = 1'b1;
+        @(negedge clk);
+        fit_start = 1'b0;
+        cycles = 1;
+        while (!fit_done) begin
+            @(negedge clk);
+            cycles++;
+            if (cycles == stop) begin
+                $display("tb_retrack: %s stopped by a reset after %0d cycles", name, cycles);
+                return;
+            end
+            if (cycles > 2 * BUDGET) begin
+                $fatal(1, "%s: no fit_done after %0d cycles", name, cycles);
+            end
+        end
+        if (cycles > longest) begin
+            longest = cycles;
+        end
+
+        check(name, "status", int'(fit_status), want[0]);
+        check(name, "steps", int'(fit_steps), want[1]);
+        check(name, "tau", int'(fit_tau), want[2]);
+        check(name, "sigma", int'(fit_sigma), want[3]);
+        check(name, "amp", int'(fit_amp), want[4]);
+        check(name, "noise", int'(fit_noise), want[5]);
+        $display("tb_retrack: %s status %0d steps %0d tau %0d sigma %0d amp %0d noise %0d, %0d cycles",
+                 name, fit_status, fit_steps, fit_tau, fit_sigma, fit_amp, fit_noise, cycles);
+
+        // the result holds until the next fit
+        repeat (5) @(negedge clk);
+        check(name, "held tau", int'(fit_tau), want[2]);
+    endtask
+
     initial begin
         if (!$value$plusargs("vectors=%s", directory)) begin
             $fatal(1, "no +vectors=DIR given");
         end
         void'($value$plusargs("latency=%d", latency));
         void'($value$plusargs("corrupt=%d", corrupt));
+        void'($value$plusargs("limit=%d", limit));
         $readmemh({directory, "/erf.hex"}, erf);
         $readmemh({directory, "/decay.hex"}, decay);
         begin
@@ -139,16 +206,22 @@ module tb_retrack;
         if (cases > MAX_CASES) begin
             $fatal(1, "%0d cases, more than %0d", cases, MAX_CASES);
         end
+        if (limit > 0 && limit < cases) begin
+            cases = limit;
+        end
         $readmemh({directory, "/fits.hex"}, fits);
         foreach (cfg[index]) begin
             cfg[index] = '0;
         end
         $display("tb_retrack: LANES %0d, %0d cases, waveform latency %0d", LANES, cases, latency);
 
-        // reset
+        // reset, then no control output may be unknown
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
         repeat (4) @(negedge clk);
+        if ((^{idle, wave_req, fit_done, fit_status, fit_steps, scan_out}) === 1'bx) begin
+            $fatal(1, "control output unknown after reset");
+        end
 
         // load the tables under a reservation
         hold = 1'b1;
@@ -156,67 +229,49 @@ module tb_retrack;
         if (!idle) begin
             $fatal(1, "retrack not idle under hold");
         end
-        write_table(1'b0, erf);
-        write_table(1'b1, decay);
+        for (int address = 0; address < 512; address++) begin
+            write_word(1'b0, address, erf[address]);
+        end
+        for (int address = 0; address < 512; address++) begin
+            write_word(1'b1, address, decay[address]);
+        end
+        @(negedge clk);
+        tbl_we = 1'b0;
         repeat (2) @(negedge clk);
         hold = 1'b0;
         $display("tb_retrack: tables loaded");
 
         for (int number = 0; number < cases; number++) begin
-            int base;
-            int cycles;
-            int want [6];
-            string name;
-            base = number * RECORD;
-            name = $sformatf("case %0d", number);
-
-            // set up the case
-            for (int bin = 0; bin < 512; bin++) begin
-                buffer[bin] = fits[base + 10 + bin];
-            end
-            for (int index = 0; index < 9; index++) begin
-                cfg[index] = fits[base + 1 + index][15:0];
-            end
-            want[0] = int'(fits[base + 522][9:8]);
-            want[1] = int'(fits[base + 522][3:0]);
-            for (int index = 0; index < 4; index++) begin
-                want[2 + index] = int'(fits[base + 523 + index][15:0]);
-            end
-            if (number == corrupt) begin
-                want[2] = want[2] + 1;
-            end
-
-            // run the fit
-            @(negedge clk);
-            fit_emax  = fits[base][5:0];
-            fit_start = 1'b1;
-            @(negedge clk);
-            fit_start = 1'b0;
-            cycles = 1;
-            while (!fit_done) begin
-                @(negedge clk);
-                cycles++;
-                if (cycles > 2 * BUDGET) begin
-                    $fatal(1, "%s: no fit_done after %0d cycles", name, cycles);
-                end
-            end
-            if (cycles > longest) begin
-                longest = cycles;
-            end
-
-            check(name, "status", int'(fit_status), want[0]);
-            check(name, "steps", int'(fit_steps), want[1]);
-            check(name, "tau", int'(fit_tau), want[2]);
-            check(name, "sigma", int'(fit_sigma), want[3]);
-            check(name, "amp", int'(fit_amp), want[4]);
-            check(name, "noise", int'(fit_noise), want[5]);
-            $display("tb_retrack: %s status %0d steps %0d tau %0d sigma %0d amp %0d noise %0d, %0d cycles",
-                     name, fit_status, fit_steps, fit_tau, fit_sigma, fit_amp, fit_noise, cycles);
-
-            // the result holds until the next fit
-            repeat (5) @(negedge clk);
-            check(name, "held tau", int'(fit_tau), want[2]);
+            run_case(number, 0);
         end
+
+        // A reset during the initial pass, a lane pass and a solve, each
+        // followed by a fit that starts in the first cycle after reset.
+        foreach (reset_points[index]) begin
+            run_case(0, reset_points[index]);
+            @(negedge clk);
+            rst_n = 1'b0;
+            repeat (2) @(negedge clk);
+            rst_n = 1'b1;
+            run_case(0, 0);
+        end
+
+        // a fit request under a reservation is not taken
+        hold = 1'b1;
+        repeat (3) @(negedge clk);
+        fit_start = 1'b1;
+        @(negedge clk);
+        fit_start = 1'b0;
+        repeat (3 * BUDGET / 2) begin
+            @(negedge clk);
+            if (fit_done || !idle) begin
+                $display("FAIL fit started under hold");
+                errors++;
+                break;
+            end
+        end
+        hold = 1'b0;
+        run_case(1, 0);
 
         $display("FIGURE fit_cycles %0d", longest);
         $display("tb_retrack: longest fit %0d cycles against a budget of %0d", longest, BUDGET);
