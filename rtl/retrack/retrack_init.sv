@@ -70,7 +70,7 @@ module retrack_init (
         end
     end
 
-    // first stage: window rise and noise window
+    // window rise and noise window
     logic signed [19:0] rise;
     logic [16:0]        window_offset;
     logic               step_valid;
@@ -102,7 +102,7 @@ module retrack_init (
         end
     end
 
-    // second stage: peak, noise sum and steepest rise
+    // peak, noise sum and steepest rise
     logic [14:0]        peak;
     logic [19:0]        noise_sum;
     logic signed [19:0] best_rise;

@@ -95,7 +95,7 @@ module retrack_lane #(
         if (fine > 24'sd32767) begin
             argument = 16'sh7fff;
         end else if (fine < -24'sd32768) begin
-            argument = -16'sh8000;
+            argument = 16'sh8000;
         end else begin
             argument = fine[15:0];
         end
@@ -113,7 +113,7 @@ module retrack_lane #(
 
     assign erf_read = at[1];
 
-    // model multiplier: A D, then ad Phi, ad phi and gphi uq
+    // model products A D, ad Phi, ad phi and gphi uq
     logic        [16:0] model_left;
     logic signed [16:0] model_right;
     logic signed [34:0] model_product;
@@ -195,7 +195,7 @@ module retrack_lane #(
 
     assign recip_request = at[8];
 
-    // weight multiplier: g0, g2, g1 and W - m, each times R
+    // weight products g0 R, g2 R, g1 R and (W - m) R
     logic signed [20:0] weight_left;
     logic signed [16:0] weight_right;
     logic signed [37:0] weight_product;
@@ -232,7 +232,7 @@ module retrack_lane #(
         if (weight_scaled > 38'sd32767) begin
             fraction = 16'sh7fff;
         end else if (weight_scaled < -38'sd32768) begin
-            fraction = -16'sh8000;
+            fraction = 16'sh8000;
         end else begin
             fraction = weight_scaled[15:0];
         end
@@ -242,7 +242,7 @@ module retrack_lane #(
         if (weight_scaled > 38'sd33554431) begin
             residual = 26'sh1ff_ffff;
         end else if (weight_scaled < -38'sd33554432) begin
-            residual = -26'sh200_0000;
+            residual = 26'sh200_0000;
         end else begin
             residual = weight_scaled[25:0];
         end

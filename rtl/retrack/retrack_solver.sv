@@ -49,11 +49,11 @@ module retrack_solver #(
     localparam logic [3:0] R9  = 4'd9;
     localparam logic [3:0] R10 = 4'd10;
 
-    // first operand: a register, the epoch times 2^15, or 256
+    // other first operands
     localparam logic [3:0] EPOCH_SCALED = 4'd11;
     localparam logic [3:0] CONSTANT_256 = 4'd12;
 
-    // second operand: a register, the amplitude, the width, or twice R9
+    // other second operands
     localparam logic [3:0] AMPLITUDE    = 4'd11;
     localparam logic [3:0] WIDTH        = 4'd12;
     localparam logic [3:0] INVERSE_TWICE = 4'd13;
@@ -86,10 +86,10 @@ module retrack_solver #(
         return op;
     endfunction
 
-    // Multiply modes: the base that the product is added to or taken from,
-    // and where the result goes. A two-term difference is saturated only at
-    // its end, so OPEN keeps the first difference unsaturated in a partial
-    // register and CLOSE takes it from there.
+    // The multiply mode sets the base that the product is added to or taken
+    // from, and where the result goes. A two-term difference is saturated
+    // only at its end, so OPEN keeps the first difference unsaturated in a
+    // partial register and CLOSE takes it from there.
     localparam logic [1:0] BASE_ZERO    = 2'd0;
     localparam logic [1:0] BASE_TARGET  = 2'd1;
     localparam logic [1:0] BASE_PARTIAL = 2'd2;
@@ -101,10 +101,18 @@ module retrack_solver #(
     localparam logic [4:0] OPEN     = {BASE_TARGET,  3'b110};
     localparam logic [4:0] CLOSE    = {BASE_PARTIAL, 3'b100};
 
-    // Registers: R0 F00, d0, q0, x0, then the amplitude step; R1 F01, then
-    // l21; R2 F02; R3 F11, d1, q1, x1, then the epoch step; R4 F12, then t;
-    // R5 F22, then d2; R6 G0; R7 G1, then y1; R8 G2, y2, x2, then the width
-    // step; R9 l10, then 2^24 / sigma; R10 l20, then the first position.
+    // register use, in program order
+    //   R0    F00, d0, q0, x0, amplitude step
+    //   R1    F01, l21
+    //   R2    F02
+    //   R3    F11, d1, q1, x1, epoch step
+    //   R4    F12, t
+    //   R5    F22, d2
+    //   R6    G0
+    //   R7    G1, y1
+    //   R8    G2, y2, x2, width step
+    //   R9    l10, then 2^24 / sigma for the pass
+    //   R10   l20, then the first bin position
     op_t op;
     logic [5:0] pc;
 
@@ -220,7 +228,7 @@ module retrack_solver #(
         endcase
     end
 
-    // load the lane sums, one register a cycle: capture, add, then saturate
+    // load the lane sums, one register a cycle
     logic signed [41:0] captured [LANES];
     logic signed [43:0] sum;
     logic signed [43:0] total;
@@ -370,7 +378,7 @@ module retrack_solver #(
         if (value > 50'sh0_7fff_ffff) begin
             return 32'sh7fff_ffff;
         end else if (value < -50'sh0_8000_0000) begin
-            return -32'sh8000_0000;
+            return 32'sh8000_0000;
         end else begin
             return value[31:0];
         end

@@ -62,7 +62,7 @@ module retrack_update (
     assign epoch_step     = 17'(step_epoch >>> 4);
     assign width_step     = 17'(step_width);
 
-    // first cycle: new values and step sizes
+    // new values and step sizes
     logic               evaluate_late;
     logic signed [17:0] new_amplitude;
     logic signed [17:0] new_epoch;
@@ -86,7 +86,7 @@ module retrack_update (
         end
     end
 
-    // second cycle: bounds and convergence
+    // bounds and convergence
     logic amplitude_inside;
     logic epoch_inside;
     logic width_inside;
@@ -116,7 +116,7 @@ module retrack_update (
         end
     end
 
-    // parameters: initial estimate, then every step inside the bounds
+    // load the initial estimate, then every step inside the bounds
     always_ff @(posedge clk) begin
         if (begin_fit) begin
             width <= sigma_init;
