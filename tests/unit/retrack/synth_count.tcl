@@ -2,7 +2,8 @@
 
 yosys -import
 
-set lanes $::env(LANES)
+set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 2}]
+set options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]
 set root [file normalize [file dirname [info script]]/../../..]
 set lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -19,7 +20,7 @@ read_slang {*}$sources --top retrack -G LANES=$lanes
 
 # map to the kit
 chformal -remove
-synth -top retrack -flatten {*}$::env(SYNTH_OPTIONS)
+synth -top retrack -flatten {*}$options
 dfflibmap -liberty $lib
 abc -liberty $lib
 opt_clean
