@@ -243,7 +243,7 @@ module fft (
 
     // drive the butterfly datapath
     assign capture = in_flight[2];
-    assign second  = in_flight[3] && !first_stage;
+    assign second  = in_flight[3];
     assign pair    = in_flight[4];
     assign negate  = negate_delay[1];
     assign a_bank  = parity_delay[1];

@@ -12,8 +12,6 @@ module float_add (
     output logic [31:0] sum_word
 );
 
-    localparam logic [5:0] MANTISSA_BITS = 6'd26;
-
     // hold the stored word, or zero for the first echo of a period
     logic [31:0] old;
 
@@ -47,7 +45,7 @@ module float_add (
     assign lesser_mantissa = old_bigger ? new_mantissa : old[25:0];
 
     always_ff @(posedge clk) begin
-        aligned          <= (distance < MANTISSA_BITS) ? lesser_mantissa >> distance : 26'd0;
+        aligned          <= lesser_mantissa >> distance;
         aligned_exponent <= big_exponent;
     end
 

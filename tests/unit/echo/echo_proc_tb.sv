@@ -108,6 +108,7 @@ module echo_proc_tb;
     int    reset_after;
     int    seed;
     int    fit_enable;
+    int    clip_echo;
     int    errors = 0;
 
     // model vectors
@@ -132,7 +133,7 @@ module echo_proc_tb;
 
     function automatic logic clipped_of(input int echo);
         logic clip;
-        clip = 1'b0;
+        clip = (echo == clip_echo);
         for (int n = 0; n < 256; n++) begin
             logic [11:0] i_sample;
             logic [11:0] q_sample;
@@ -171,8 +172,11 @@ module echo_proc_tb;
             logic        clip;
             i_sample = samples[echo * 256 + n][23:12];
             q_sample = samples[echo * 256 + n][11:0];
-            clip = (i_sample == 12'h800 || i_sample == 12'h7ff || q_sample == 12'h800 || q_sample == 12'h7ff);
-            ibuf_mem[half * 256 + n] = {i_sample, q_sample, tag_of(echo), clip, 5'd0};
+            clip = (i_sample == 12'h800 || i_sample == 12'h7ff || q_sample == 12'h800 || q_sample == 12'h7ff)
+                || (echo == clip_echo && n == 77);
+
+            // only sample 0 carries the echo's tag
+            ibuf_mem[half * 256 + n] = {i_sample, q_sample, tag_of(echo) ^ 2'(n), clip, 5'd0};
         end
         echo_of_half[half] = echo;
         written = written + 1;
@@ -199,6 +203,7 @@ module echo_proc_tb;
     logic [1:0] open_tag;
     logic       open_clip;
     int         dropped = 0;
+    logic       first_of_period [$];
 
     task automatic close_period(input logic early);
         period_t period;
@@ -240,6 +245,7 @@ module echo_proc_tb;
         end
         open_clip = open_clip || clip;
         open_echoes = open_echoes + 1;
+        first_of_period.push_back(open_echoes == 1);
         if (open_echoes == open_length) begin
             close_period(1'b0);
         end
@@ -302,6 +308,100 @@ module echo_proc_tb;
         end
     end
 
+    // count the buffer accesses of each echo, and check that readers touch only their own buffer
+    int wave_reads = 0;
+    int wave_writes = 0;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            for (int buffer = 0; buffer < 2; buffer++) begin
+                logic enabled;
+                logic writing;
+                logic detector;
+                logic wanted;
+                enabled  = buffer == 0 ? dut.wave0.en : dut.wave1.en;
+                writing  = buffer == 0 ? dut.wave0.we : dut.wave1.we;
+                detector = dut.det_own && (dut.det_buf == 1'(buffer));
+                wanted   = (rt_req && rt_buf == 1'(buffer)) || (tx_grant && tx_buf == 1'(buffer));
+                if (detector && enabled) begin
+                    wave_reads  = wave_reads + int'(!writing);
+                    wave_writes = wave_writes + int'(writing);
+                end
+                if (!detector && enabled !== wanted) begin
+                    $display("tb: ERROR wave%0d enabled %0d at cycle %0d for readers asking %0d", buffer, enabled, cycle, wanted);
+                    errors = errors + 1;
+                end
+            end
+            if (dut.u_detect.drained) begin
+                logic first;
+                first = first_of_period.pop_front();
+                if (wave_writes != 512 || wave_reads != (first ? 0 : 512)) begin
+                    $display("tb: ERROR echo %0d made %0d reads and %0d writes, first of its period %0d",
+                             in_detector, wave_reads, wave_writes, first);
+                    errors = errors + 1;
+                end
+                wave_reads  = 0;
+                wave_writes = 0;
+            end
+        end
+    end
+
+    // count every access to the banks, the table and the input buffer
+    longint bank_reads [2] = '{0, 0};
+    longint bank_writes [2] = '{0, 0};
+    longint table_reads = 0;
+    longint table_writes = 0;
+    longint sample_reads = 0;
+    int     detections = 0;
+    int     table_loads = 0;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            bank_reads[0]  += longint'(dut.bank0.en && !dut.bank0.we);
+            bank_writes[0] += longint'(dut.bank0.en && dut.bank0.we);
+            bank_reads[1]  += longint'(dut.bank1.en && !dut.bank1.we);
+            bank_writes[1] += longint'(dut.bank1.en && dut.bank1.we);
+            table_reads    += longint'(dut.twiddle.en && !dut.twiddle.we);
+            table_writes   += longint'(dut.twiddle.en && dut.twiddle.we);
+            sample_reads   += longint'(ibuf_ren);
+            detections     += int'(dut.u_detect.drained);
+        end
+    end
+
+    // A transform reads each bank once for every butterfly of stages 2 to 9,
+    // writes it 2,304 times, and reads the table 256 + 8 x 512 times. The
+    // detector reads each bank 256 times.
+    task automatic check_access_totals();
+        longint want_reads;
+        want_reads = 2048 * longint'(transforms) + 256 * longint'(detections);
+        for (int bank = 0; bank < 2; bank++) begin
+            if (bank_reads[bank] != want_reads || bank_writes[bank] != 2304 * longint'(transforms)) begin
+                $display("tb: ERROR bank%0d read %0d and written %0d times, expected %0d and %0d",
+                         bank, bank_reads[bank], bank_writes[bank], want_reads, 2304 * longint'(transforms));
+                errors = errors + 1;
+            end
+        end
+        if (table_reads != 4352 * longint'(transforms) || table_writes != 256 * longint'(table_loads)
+            || sample_reads != 256 * longint'(transforms)) begin
+            $display("tb: ERROR table read %0d and written %0d times, input buffer read %0d times, for %0d transforms",
+                     table_reads, table_writes, sample_reads, transforms);
+            errors = errors + 1;
+        end
+        $display("tb: access totals checked: %0d transforms, %0d detections, %0d table loads",
+                 transforms, detections, table_loads);
+    endtask
+
+    // no transform starts while the table is reserved
+    logic fft_hold_before = 1'b0;
+
+    always @(posedge clk) begin
+        fft_hold_before <= fft_hold;
+        if (rst_n && fft_idle_before && !fft_idle && fft_hold_before) begin
+            $display("tb: ERROR transform started at cycle %0d while the table was reserved", cycle);
+            errors = errors + 1;
+        end
+    end
+
     // check every closed period and queue its buffer for reading
     period_t to_read [$];
     int      periods_checked = 0;
@@ -343,7 +443,8 @@ module echo_proc_tb;
         if (g < 0) begin
             $display("tb: ERROR no model group for echoes %0d to %0d", start, start + count - 1);
             errors = errors + 1;
-        end else if (groups[g * BLOCK_LINES + 1] !== {16'd0, 2'd0, period_emax, 7'd0, period_flags[1]}) begin
+        end else if (groups[g * BLOCK_LINES + 1][13:8] !== period_emax
+                     || (clip_echo < 0 && groups[g * BLOCK_LINES + 1][0] !== period_flags[1])) begin
             $display("tb: ERROR group (%0d, %0d) emax %0d clipped %0d, model line %08x",
                      start, count, period_emax, period_flags[1], groups[g * BLOCK_LINES + 1]);
             errors = errors + 1;
@@ -472,6 +573,7 @@ module echo_proc_tb;
 
     // hold the FFT now and then and rewrite the table while it is idle
     task automatic load_twiddle();
+        table_loads = table_loads + 1;
         for (int n = 0; n < 256; n++) begin
             @(negedge clk);
             tw_we    = 1'b1;
@@ -488,6 +590,7 @@ module echo_proc_tb;
         while (!fft_idle) begin
             @(negedge clk);
         end
+        repeat ($urandom_range(0, 1500)) @(negedge clk);
         load_twiddle();
         repeat ($urandom_range(1, 3000)) @(negedge clk);
         fft_hold = 1'b0;
@@ -504,6 +607,9 @@ module echo_proc_tb;
         repeat (16) @(negedge clk);
         written = taken;
         expected.delete();
+        first_of_period.delete();
+        wave_reads = 0;
+        wave_writes = 0;
         to_read.delete();
         pending_release.delete();
         release_at.delete();
@@ -534,6 +640,7 @@ module echo_proc_tb;
         if (!$value$plusargs("reset_after=%d", reset_after)) reset_after = -1;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("fit=%d", fit_enable)) fit_enable = 1;
+        if (!$value$plusargs("clip_echo=%d", clip_echo)) clip_echo = -1;
         cfg_fit = 1'(fit_enable);
         void'($urandom(seed));
 
@@ -596,6 +703,10 @@ module echo_proc_tb;
             end
         end
 
+        // a reset abandons a transform part way, so its totals are not checked
+        if (reset_after < 0) begin
+            check_access_totals();
+        end
         if (expected.size() != 0) begin
             $display("tb: ERROR %0d predicted periods never closed", expected.size());
             errors = errors + 1;

@@ -135,9 +135,9 @@ def main():
     # Build the benches
     bench = build("echo_proc_tb", [str(ROOT / "tests" / "unit" / "echo" / "echo_proc_tb.sv")] + RTL + WRAPPERS + MODELS,
                   BUILD / "obj_echo", arguments.threads)
-    datapath_sources = [str(ROOT / "tests" / "unit" / "echo" / "detect_datapath_tb.sv")]
+    datapath_sources = [str(ROOT / "tests" / "unit" / "echo" / "datapath_tb.sv")]
     datapath_sources += [str(ROOT / "rtl" / "echo" / f"{name}.sv") for name in ("fft_butterfly", "split_multiply", "detect_convert", "float_add")]
-    datapath = build("detect_datapath_tb", datapath_sources, BUILD / "obj_datapath", arguments.threads)
+    datapath = build("datapath_tb", datapath_sources, BUILD / "obj_datapath", arguments.threads)
 
     # Run every scenario, and the variants of the period rules on the ocean echoes
     ocean = str(cases / "ocean")
@@ -150,6 +150,7 @@ def main():
         ("ocean_drops", bench, [f"+cases={ocean}", "+release_wait=6", f"+twiddle={tables / 'twiddle.hex'}"]),
         ("ocean_holds", bench, [f"+cases={ocean}", "+hold_every=3", "+seed=5", f"+twiddle={tables / 'twiddle.hex'}"]),
         ("ocean_fit_hold", bench, [f"+cases={ocean}", "+fit_hold_every=2", f"+twiddle={tables / 'twiddle.hex'}"]),
+        ("ocean_clip", bench, [f"+cases={ocean}", "+clip_echo=5", f"+twiddle={tables / 'twiddle.hex'}"]),
         ("ocean_fit_off", bench, [f"+cases={ocean}", "+fit=0", f"+twiddle={tables / 'twiddle.hex'}"]),
         ("ocean_reset", bench, [f"+cases={ocean}", "+reset_after=5", f"+twiddle={tables / 'twiddle.hex'}"]),
         ("datapath", datapath, [f"+vectors={vectors}", "+count=20000"]),
@@ -158,10 +159,11 @@ def main():
     # A wrong window and a corrupted model word must both fail
     corrupted = BUILD / "vectors_corrupted"
     corrupted.mkdir(exist_ok=True)
-    shutil.copy(vectors / "sums.hex", corrupted / "sums.hex")
-    lines = (vectors / "power.hex").read_text().split("\n")
-    lines[3 * 100 + 2] = f"{int(lines[3 * 100 + 2], 16) ^ 1:08x}"
-    (corrupted / "power.hex").write_text("\n".join(lines))
+    for name in ("window.hex", "power.hex", "sums.hex"):
+        shutil.copy(vectors / name, corrupted / name)
+    lines = (vectors / "butterfly.hex").read_text().split("\n")
+    lines[6 * 100 + 4] = f"{int(lines[6 * 100 + 4], 16) ^ 1:08x}"
+    (corrupted / "butterfly.hex").write_text("\n".join(lines))
     expected_failures = [
         ("ocean_wrong_window", bench, [f"+cases={ocean}", f"+twiddle={tables / 'twiddle_alt.hex'}"]),
         ("datapath_corrupted", datapath, [f"+vectors={corrupted}", "+count=20000"]),
