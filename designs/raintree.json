@@ -15,9 +15,10 @@
     "rtl/pads/pad_vss.sv",
     "rtl/pads/pad_iovdd.sv",
     "rtl/pads/pad_iovss.sv",
+    "rtl/echo/split_multiply.sv",
     "rtl/echo/fft_butterfly.sv",
     "rtl/echo/fft.sv",
-    "rtl/echo/detect_power.sv",
+    "rtl/echo/detect_convert.sv",
     "rtl/echo/float_add.sv",
     "rtl/echo/detect.sv",
     "rtl/echo/wave_arb.sv",
