@@ -109,6 +109,9 @@ module echo_proc_tb;
     int    seed;
     int    fit_enable;
     int    clip_echo;
+    int    reset_in_detection;
+    int    navg_change_at;
+    int    navg_after;
     int    errors = 0;
 
     // model vectors
@@ -128,7 +131,7 @@ module echo_proc_tb;
     endfunction
 
     function automatic logic [1:0] tag_of(input int echo);
-        return 2'(int'(echo >= tag_first) + int'(echo >= tag_second));
+        return {echo >= tag_first, echo >= tag_second};
     endfunction
 
     function automatic logic clipped_of(input int echo);
@@ -596,13 +599,22 @@ module echo_proc_tb;
         fft_hold = 1'b0;
     endtask
 
-    // reset the datapath in the middle of a transform
-    task automatic datapath_reset();
-        repeat (1000) @(negedge clk);
+    // Reset the datapath in the middle of a transform or of a detection, with
+    // the next echo waiting so that the FFT starts in the first cycle after it.
+    task automatic datapath_reset(ref int next_echo);
+        if (reset_in_detection) begin
+            while (!dut.u_detect.busy) begin
+                @(negedge clk);
+            end
+            repeat (300) @(negedge clk);
+        end else begin
+            repeat (1000) @(negedge clk);
+        end
         while (reading || to_read.size() != 0) begin
             @(negedge clk);
         end
-        $display("tb: datapath reset at cycle %0d, echo %0d in the FFT", cycle, in_transform);
+        $display("tb: datapath reset at cycle %0d, echo %0d in the FFT, echo %0d in the detector",
+                 cycle, fft_idle ? -1 : in_transform, dut.u_detect.busy ? in_detector : -1);
         rst_n = 1'b0;
         repeat (16) @(negedge clk);
         written = taken;
@@ -616,7 +628,18 @@ module echo_proc_tb;
         free_buf = 2'b11;
         last_buf = 1'b1;
         open = 1'b0;
+        if (next_echo < echo_count) begin
+            write_echo(next_echo);
+            next_echo = next_echo + 1;
+        end
         rst_n = 1'b1;
+
+        // the echo is taken at the first rising edge after the release
+        @(negedge clk);
+        if (fft_idle) begin
+            $display("tb: ERROR no transform started at the first edge after the reset");
+            errors = errors + 1;
+        end
     endtask
 
     // main sequence
@@ -641,6 +664,9 @@ module echo_proc_tb;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("fit=%d", fit_enable)) fit_enable = 1;
         if (!$value$plusargs("clip_echo=%d", clip_echo)) clip_echo = -1;
+        if (!$value$plusargs("reset_in_detection=%d", reset_in_detection)) reset_in_detection = 0;
+        if (!$value$plusargs("navg_change_at=%d", navg_change_at)) navg_change_at = -1;
+        if (!$value$plusargs("navg_after=%d", navg_after)) navg_after = 4;
         cfg_fit = 1'(fit_enable);
         void'($urandom(seed));
 
@@ -681,13 +707,17 @@ module echo_proc_tb;
                 if (hold_every > 0 && next_echo % hold_every == 0) begin
                     hold_and_reload();
                 end
+                if (next_echo == navg_change_at) begin
+                    navg = navg_after;
+                    cfg_navg = 8'(navg_after);
+                end
                 if (fit_hold_every > 0) begin
                     fit_hold = (next_echo / fit_hold_every) % 2 == 1;
                 end
             end
             if (reset_after >= 0 && !reset_done && taken > reset_after) begin
                 reset_done = 1;
-                datapath_reset();
+                datapath_reset(next_echo);
             end
         end
 

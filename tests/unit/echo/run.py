@@ -151,8 +151,11 @@ def main():
         ("ocean_holds", bench, [f"+cases={ocean}", "+hold_every=3", "+seed=5", f"+twiddle={tables / 'twiddle.hex'}"]),
         ("ocean_fit_hold", bench, [f"+cases={ocean}", "+fit_hold_every=2", f"+twiddle={tables / 'twiddle.hex'}"]),
         ("ocean_clip", bench, [f"+cases={ocean}", "+clip_echo=5", f"+twiddle={tables / 'twiddle.hex'}"]),
-        ("ocean_fit_off", bench, [f"+cases={ocean}", "+fit=0", f"+twiddle={tables / 'twiddle.hex'}"]),
+        ("ocean_fit_off", bench, [f"+cases={ocean}", "+fit=0", "+fit_hold_every=2", f"+twiddle={tables / 'twiddle.hex'}"]),
+        ("ocean_navg_change", bench, [f"+cases={ocean}", "+navg_change_at=5", "+navg_after=3", f"+twiddle={tables / 'twiddle.hex'}"]),
         ("ocean_reset", bench, [f"+cases={ocean}", "+reset_after=5", f"+twiddle={tables / 'twiddle.hex'}"]),
+        ("ocean_reset_detect", bench, [f"+cases={ocean}", "+reset_after=2", "+reset_in_detection=1",
+                                       f"+twiddle={tables / 'twiddle.hex'}"]),
         ("datapath", datapath, [f"+vectors={vectors}", "+count=20000"]),
     ]
 
