@@ -153,7 +153,8 @@ module fft (
     logic [7:0] twiddle_step;
 
     assign span_top     = span_mask & ~{1'b0, span_mask[7:1]};
-    assign twiddle_step = {<<{span_top}};
+    assign twiddle_step = {span_top[0], span_top[1], span_top[2], span_top[3],
+                           span_top[4], span_top[5], span_top[6], span_top[7]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -227,7 +228,8 @@ module fft (
     assign twiddle_negative = twiddle_index[7] && (twiddle_index[6:0] != 7'd0);
     assign cosine_addr      = twiddle_negative ? 8'd0 - twiddle_index : twiddle_index;
     assign sine_addr        = twiddle_negative ? {1'b0, twiddle_index[6:0]} : 8'd128 - twiddle_index;
-    assign reversed_index   = {<<{read_index}};
+    assign reversed_index   = {read_index[0], read_index[1], read_index[2], read_index[3],
+                               read_index[4], read_index[5], read_index[6], read_index[7]};
 
     assign tw_en   = issue || sine_read;
     assign tw_addr = first_stage ? reversed_index : (sine_read ? sine_addr : cosine_addr);
