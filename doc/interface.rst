@@ -267,7 +267,7 @@ Three tables are loaded through the command link.
 
 A load is three packets. ``RESERVE`` asks the owning unit to finish its current job and start no new one. The reservation is granted once the unit is idle, and ``status`` is then high. The host must wait for ``status`` before it sends ``TABLE``. ``TABLE`` words go to consecutive addresses, and words past the table's end are dropped. ``RELEASE`` ends the reservation, the unit resumes, and ``status`` falls. A ``TABLE`` packet for a table that is not granted writes nothing and sets the ``table_refused`` flag of the next waveform record. Only one table can be reserved at a time. A ``RESERVE`` while another table is reserved replaces that reservation.
 
-While the twiddle table is reserved, echoes wait in the input buffer or are dropped as above. While a retracker table is reserved, full periods are not fitted. Their waveform records carry the ``not_fitted`` flag. The tables hold no defined content after power-up and keep their content through every reset.
+While the twiddle table is reserved, echoes wait in the input buffer or are dropped as above. While a retracker table is reserved, full periods are not fitted. Their waveform records carry the ``not_fitted`` flag, which is set only for a full period closed while ``fit`` is set and a retracker table is reserved. The tables hold no defined content after power-up and keep their content through every reset.
 
 Result link
 -----------
@@ -403,6 +403,8 @@ Meeting requests
      - cannot occur: the next FFT starts only after the detector has read the banks
    * - period closes while both waveform buffers are in use
      - echoes are dropped until a buffer is free; the PRF count shows them
+   * - a buffer is released in the cycle that an echo looks for a free buffer
+     - the echo is dropped, as if no buffer were free
    * - retracker and result link read the fitted buffer in one cycle
      - the retracker is served, and the result link waits with ``res_valid`` low
    * - fit record ready while a waveform record is being sent
