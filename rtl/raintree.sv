@@ -14,15 +14,15 @@ module raintree (
 
     input  logic        prf_sync,
 
-    output logic        res_clk,
-    output logic        res_valid,
-    output logic [7:0]  res_data,
+    output wire         res_clk,
+    output wire         res_valid,
+    output wire  [7:0]  res_data,
 
-    output logic        rg_clk,
-    output logic        rg_strobe,
-    output logic [11:0] rg_data,
+    output wire         rg_clk,
+    output wire         rg_strobe,
+    output wire  [11:0] rg_data,
 
-    output logic        status,
+    output wire         status,
     input  logic        test_mode,
     input  logic        scan_en
 );

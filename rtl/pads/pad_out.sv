@@ -2,7 +2,7 @@
 
 module pad_out (
     input  logic core,
-    output logic pad
+    output wire  pad
 );
 
     // the flow joins the supply pins
