@@ -48,7 +48,7 @@ Ports
    * - ``prf_sync``
      - in
      - async
-     - pulse repetition marker, one pulse per transmitted pulse
+     - pulse repetition marker, one pulse per transmitted pulse, high and low for at least two ``clk`` cycles each
    * - ``res_clk``
      - out
      - ``clk``/2
@@ -265,7 +265,7 @@ Three tables are loaded through the command link.
      - retracker
      - decay of bin k in bits 15:0 of word k
 
-A load is three packets. ``RESERVE`` asks the owning unit to finish its current job and start no new one. The reservation is granted once the unit is idle, and ``status`` is then high. The host must wait for ``status`` before it sends ``TABLE``. ``TABLE`` words go to consecutive addresses, and words past the table's end are dropped. ``RELEASE`` ends the reservation, the unit resumes, and ``status`` falls. A ``TABLE`` packet for a table that is not granted writes nothing and sets the ``table_refused`` flag of the next waveform record. Only one table can be reserved at a time. A ``RESERVE`` while another table is reserved replaces that reservation.
+A load is three packets. ``RESERVE`` asks the owning unit to finish its current job and start no new one. The reservation is granted once the unit is idle, and ``status`` is then high. The host must wait for ``status`` before it sends ``TABLE``. ``TABLE`` words go to consecutive addresses, and words past the table's end are dropped. ``RELEASE`` ends the reservation, the unit resumes, and ``status`` falls. A ``TABLE`` packet for a table that is not granted writes nothing and sets the ``table_refused`` flag of the next waveform record. Only one table can be reserved at a time. A ``RESERVE`` while another table is reserved replaces that reservation, and a ``RESERVE`` of the table already reserved restarts the grant. A ``RESERVE`` of table 3 is ignored, and ``RELEASE`` ends any reservation whatever its table number.
 
 While the twiddle table is reserved, echoes wait in the input buffer or are dropped as above. While a retracker table is reserved, full periods are not fitted. Their waveform records carry the ``not_fitted`` flag, which is set only for a full period closed while ``fit`` is set and a retracker table is reserved. The tables hold no defined content after power-up and keep their content through every reset.
 
@@ -286,11 +286,11 @@ Two kinds of record are sent. A waveform record follows every averaging period. 
    * - 1
      - ``0x57``
    * - 2 to 3
-     - period number, counting every period from reset
+     - period number, from 0 after ``rst_n`` or a datapath reset
    * - 4
      - echo count of the period
    * - 5
-     - PRF count: ``prf_sync`` pulses since the previous waveform record, saturating at 255
+     - PRF count: ``prf_sync`` pulses between the close of the previous period and the close of this one (from reset for the first), saturating at 255
    * - 6
      - flags: bit 0 ``closed_early``, bit 1 ``clipped``, bit 2 ``not_fitted``, bit 3 ``table_refused``, bit 4 ``bad_opcode``
    * - 7
@@ -369,7 +369,7 @@ Range-gate port
    * - 3
      - gain in bits 5:0, bits 11:6 zero
 
-Between updates ``rg_strobe`` is low and ``rg_data`` holds the last word. The gate delay counts in 1/128 of a bin, like the epoch.
+Between updates ``rg_strobe`` is low for at least one ``rg_clk`` cycle and ``rg_data`` holds the last word. The gate delay counts in 1/128 of a bin, like the epoch.
 
 The board applies a new gate from the first ``prf_sync`` pulse after the update's last word. The chip counts the same pulse as a new gate generation (two bits, wrapping), and tags every echo that starts after it. When the first echo of a new tag reaches the detector, the current averaging period is closed before that echo is added, so every waveform holds echoes of one gate and one gain. A period closed in this way is sent with the ``closed_early`` flag and is not fitted.
 
@@ -382,7 +382,7 @@ After a converged fit, with ``track`` set, the tracker computes::
     gain  = gain - 1   if exponent > AGC_TARGET (not below 0)
     gain  = gain + 1   if exponent < AGC_TARGET (not above 63)
 
-and clears the count of failed fits. After a failed fit the delay is kept. The gain falls by 2 if the period clipped, and otherwise rises by 2 if the waveform exponent is below ``AGC_TARGET``. It is kept in every other case. The count of failed fits then rises, and the fit record reports this count. When it reaches ``ACQ_FAILS`` the delay moves by ``ACQ_STEP`` and the count restarts at 0 after the record. Each gain stays within 0 to 63. The loop sends an update after every fit while ``track`` is set, and ``GATE`` sends one at once.
+and clears the count of failed fits. After a failed fit the delay is kept. The gain falls by 2 if the period clipped, and otherwise rises by 2 if the waveform exponent is below ``AGC_TARGET``. It is kept in every other case. The count of failed fits then rises, and the fit record reports this count. When it reaches ``ACQ_FAILS`` the delay moves by ``ACQ_STEP`` and the count restarts at 0 after the record. Each gain stays within 0 to 63. The loop sends an update after every fit while ``track`` is set, and ``GATE`` sends one at once. With ``track`` clear the tracker keeps its delay, gain and count of failed fits, and the fit record reports them unchanged. ``GATE`` keeps the count of failed fits. The fit record reports the gate in force after the update.
 
 Status
 ------
@@ -445,6 +445,6 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. The ADC receiver ignores samples, and the command link ignores nibbles, until their domain has left reset. The result link and the range-gate port hold ``res_valid`` and ``rg_strobe`` low in reset. The side of a crossing that is not in reset sees the side in reset as empty.
 
-Only ``rst_n`` resets the echo counts of the input buffer, the command FIFO pointers, the gate generation and their synchronizers, because a Gray count that jumps back to zero changes several bits at once. An ADC receiver reset drops the echo in progress without advancing the write count. At the end of a datapath reset the FFT's read count is loaded from the synchronized write count, so echoes that were waiting are dropped. The tracker restarts from ``GATE_HI``, ``GATE_LO`` and ``GAIN_INIT`` and sends nothing until the next ``GATE`` command or fit.
+Only ``rst_n`` resets the echo counts of the input buffer, the command FIFO pointers, the gate generation and their synchronizers, because a Gray count that jumps back to zero changes several bits at once. An ADC receiver reset drops the echo in progress without advancing the write count. At the end of a datapath reset the FFT's read count is loaded from the synchronized write count, so echoes that were waiting are dropped. The tracker restarts from ``GATE_HI``, ``GATE_LO`` and ``GAIN_INIT`` as they stand when the reset ends, and sends nothing until the next ``GATE`` command or fit. During the reset the read count steps up to the write count one echo at a time, so the Gray count never changes two bits at once, and the reset lasts 18 ``clk`` cycles with its release.
 
 In test mode every domain reset follows ``rst_n`` directly and the command resets are masked, so a shift cannot clear its own chains. ``rst_n`` is held high during shift and pulsed on the return to normal operation.

@@ -382,6 +382,10 @@ Crossings
      - ``clk``
      - FIFO words
      - qualified by the write pointer
+   * - ``clk``
+     - ``adc_clk``
+     - ``CTRL.run``, a level, applied when a gate starts
+     - two-flop synchronizer
    * - pin
      - ``clk``
      - ``prf_sync``
