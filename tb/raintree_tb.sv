@@ -1,0 +1,2201 @@
+// raintree top-level testbench
+
+`timescale 1ns/1ps
+
+module raintree_tb;
+
+  // Pins
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic adc_clk = 1'b0;
+  logic adc_frame = 1'b0;
+  logic [11:0] adc_data = 12'd0;
+  logic cmd_clk = 1'b0;
+  logic cmd_valid = 1'b0;
+  logic [3:0] cmd_data = 4'd0;
+  logic prf_sync = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  wire res_clk;
+  wire res_valid;
+  wire [7:0] res_data;
+  wire rg_clk;
+  wire rg_strobe;
+  wire [11:0] rg_data;
+  wire status;
+
+  raintree dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .adc_clk(adc_clk),
+    .adc_frame(adc_frame),
+    .adc_data(adc_data),
+    .cmd_clk(cmd_clk),
+    .cmd_valid(cmd_valid),
+    .cmd_data(cmd_data),
+    .prf_sync(prf_sync),
+    .res_clk(res_clk),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .rg_clk(rg_clk),
+    .rg_strobe(rg_strobe),
+    .rg_data(rg_data),
+    .status(status),
+    .test_mode(test_mode),
+    .scan_en(scan_en)
+  );
+
+  // Sizes
+  localparam int SAMPLES = 256;
+  localparam int BINS = 512;
+  localparam int BLOCK_LINES = 520;
+  localparam int WAVEFORM_BYTES = 2058;
+  localparam int FIT_BYTES = 20;
+  localparam int MAX_ECHOES = 1024;
+  localparam int ECHO_WORDS = 65536;
+  localparam int GROUP_WORDS = 131072;
+  localparam real ADC_PERIOD = 40.0;
+  localparam real CMD_PERIOD = 40.0;
+
+  // Opcodes
+  localparam logic [7:0] OP_WRITE = 8'h01;
+  localparam logic [7:0] OP_RESERVE = 8'h02;
+  localparam logic [7:0] OP_TABLE = 8'h03;
+  localparam logic [7:0] OP_RELEASE = 8'h04;
+  localparam logic [7:0] OP_RESET = 8'h05;
+  localparam logic [7:0] OP_GATE = 8'h06;
+
+  // Registers
+  localparam int R_CTRL = 0;
+  localparam int R_NAVG = 1;
+  localparam int R_GATE_HI = 2;
+  localparam int R_GATE_LO = 3;
+  localparam int R_GAIN_INIT = 4;
+  localparam int R_TAU_REF = 5;
+  localparam int R_LOOP_K = 6;
+  localparam int R_AGC_TARGET = 7;
+  localparam int R_SIGMA_INIT = 8;
+  localparam int R_ACQ_FAILS = 13;
+  localparam int R_ACQ_STEP = 14;
+  localparam int R_SIGMA_MAX = 18;
+  localparam int REGISTERS = 19;
+  localparam int CTRL_RUN = 1;
+  localparam int CTRL_FIT = 2;
+  localparam int CTRL_TRACK = 4;
+  int reset_value [REGISTERS] = '{0, 4, 0, 0, 32, 16384, 128, 32, 4096, 8, 16, 8, 64, 4, 1024, 2048, 63488, 512,
+                                  63488};
+
+  // Tables and twiddle contents
+  localparam int TABLE_TWIDDLE = 0;
+  localparam int TABLE_ERF = 1;
+  localparam int TABLE_DECAY = 2;
+  localparam int WINDOW_NONE = 0;
+  localparam int WINDOW_HANN = 1;
+  localparam int WINDOW_HAMMING = 2;
+
+  // Scenarios
+  localparam int OCEAN = 0;
+  localparam int OCEAN_ALT = 1;
+  localparam int TONE = 2;
+  localparam int NOISE = 3;
+  localparam int ZERO = 4;
+  localparam int NOEDGE = 5;
+  localparam int SLOW = 6;
+  localparam int CLEAN = 7;
+  localparam int CLEAN16 = 8;
+  localparam int SCENARIOS = 9;
+  string scenario_name [SCENARIOS] = '{"ocean", "ocean_alt", "tone", "noise", "zero", "noedge", "slow", "clean",
+                                       "clean16"};
+
+  // Run settings
+  string test_name = "workload";
+  string cases_dir = "tests/cases";
+  real clk_period = 8.333;
+  real adc_phase = 3.7;
+  real cmd_phase = 11.9;
+  int errors = 0;
+
+  // Messages
+  function automatic string stamp();
+    return $sformatf("[%9.3f us]", $realtime / 1000.0);
+  endfunction
+
+  function automatic void note(string text);
+    $display("%s %s", stamp(), text);
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    $display("%s ERROR %s", stamp(), text);
+    if (errors >= 20) begin
+      $display("%s stopping after %0d errors", stamp(), errors);
+      finish_run();
+    end
+  endfunction
+
+  function automatic real cycles(real ns);
+    return ns / clk_period;
+  endfunction
+
+  function automatic real after_cycles(real count);
+    return $realtime + count * clk_period;
+  endfunction
+
+  task automatic wait_until(real time_ns);
+    if (time_ns > $realtime)
+      #(time_ns - $realtime);
+  endtask
+
+  task automatic wait_cycles(real count);
+    #(count * clk_period);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+
+  function automatic int group_key(int scenario, int start, int count);
+    return scenario * 65536 + start * 256 + count;
+  endfunction
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  function automatic int clamp_navg(int value);
+    if (value < 4)
+      return 4;
+    if (value > 128)
+      return 128;
+    return value;
+  endfunction
+
+  function automatic string window_name(int window);
+    case (window)
+      WINDOW_HANN: return "Hann";
+      WINDOW_HAMMING: return "Hamming";
+      default: return "none";
+    endcase
+  endfunction
+
+  // Registers that the retracker samples at the start of a fit
+  function automatic bit fit_register(int address);
+    return address >= R_SIGMA_INIT && address <= R_SIGMA_MAX && address != R_ACQ_FAILS && address != R_ACQ_STEP;
+  endfunction
+
+  function automatic int signed16(int value);
+    return (value & 16'h8000) ? (value & 16'hFFFF) - 65536 : (value & 16'hFFFF);
+  endfunction
+
+  function automatic logic [31:0] header(logic [7:0] opcode, logic [7:0] address, logic [15:0] value);
+    return {opcode, address, value};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Bench state
+
+  // One averaging period as the bench expects it
+  class Period;
+    int ids [$];
+    int tag;
+    int navg;
+    bit fit_enabled;
+    bit closed_early;
+    bit optional_period;
+    bit full;
+    int number;
+    real last_sample_ns;
+    bit clipped_seen;
+    logic [31:0] words [512];
+    int emax;
+    bit clipped;
+    bit fit_known;
+    int fit_status;
+    int fit_steps;
+    int fit_tau;
+    int fit_sigma;
+    int fit_amp;
+    int fit_noise;
+    string label;
+  endclass
+
+  // Vectors
+  logic [31:0] echo_memory [ECHO_WORDS];
+  logic [31:0] group_memory [GROUP_WORDS];
+  logic [32:0] table_raw [512];
+  logic [32:0] meta_raw [64];
+  logic [31:0] twiddle_hann [256];
+  logic [31:0] twiddle_hamming [256];
+  logic [31:0] erf_words [512];
+  logic [31:0] decay_words [512];
+  int echo_base [SCENARIOS];
+  int echo_total [SCENARIOS];
+  int group_base [SCENARIOS];
+  int group_total [SCENARIOS];
+  int scenario_navg [SCENARIOS];
+  int scenario_setting [SCENARIOS][REGISTERS];
+  bit scenario_loaded [SCENARIOS];
+  int group_at [int];
+  int echo_fill = 0;
+  int group_fill = 0;
+
+  // Echoes sent
+  int echo_scenario [MAX_ECHOES];
+  int echo_index [MAX_ECHOES];
+  int echo_tag [MAX_ECHOES];
+  int echo_window [MAX_ECHOES];
+  real echo_frame_ns [MAX_ECHOES];
+  real echo_start_ns [MAX_ECHOES];
+  real echo_last_ns [MAX_ECHOES];
+  bit echo_dropped [MAX_ECHOES];
+  bit echo_optional [MAX_ECHOES];
+  bit echo_stream [MAX_ECHOES];
+  int echo_spurious [MAX_ECHOES];
+  int echoes_sent = 0;
+  int latest_tag = -1;
+  int echoes_done = 0;
+
+  // Register copies and table state
+  int shadow [REGISTERS];
+  int twiddle_window = WINDOW_NONE;
+  bit erf_loaded = 0;
+  bit decay_loaded = 0;
+  int reserved_table = -1;
+  bit twiddle_hold = 0;
+  real hold_start_ns [$];
+  real hold_end_ns [$];
+  int table_granted = -1;
+
+  // Gates as the board applies them
+  int generation = 0;
+  bit update_pending = 0;
+  int pending_delay = 0;
+  int pending_gain = 0;
+  int gate_delay_of [4];
+  int gate_gain_of [4];
+  real last_update_ns = -1.0e9;
+  real pulse_ns [$];
+  int prf_base = 0;
+  int prf_alt_base = -1;
+
+  // Periods and records
+  Period open_period;
+  Period waveform_queue [$];
+  Period fit_queue [$];
+  int period_next = 0;
+  bit period_number_loose = 0;
+  int waveform_records = 0;
+  int fit_records = 0;
+  bit refused_pending = 0;
+  real refused_ns = 0.0;
+  bit bad_pending = 0;
+  real bad_ns = 0.0;
+  real datapath_reset_ns = -1.0e9;
+  real adc_reset_ns = -1.0e9;
+  real run_change_ns = -1.0e9;
+
+  // Loop state
+  int loop_delay = 0;
+  int loop_gain = 32;
+  int loop_fails = 0;
+
+  // Gate updates
+  int expect_delay [$];
+  int expect_gain [$];
+  real expect_origin_ns [$];
+  bit expect_optional [$];
+  string expect_label [$];
+  int seen_delay [$];
+  int seen_gain [$];
+  real seen_ns [$];
+  int updates_matched = 0;
+  int fit_updates_matched = 0;
+  bit update_seen_since_reset = 0;
+  int last_gate_word = 0;
+
+  // Figures
+  real echo_cycles_max = -1.0;
+  real latency_cycles_max = -1.0;
+
+  // Echo streams
+  int stream_last = -1;
+  int stream_scenario = OCEAN;
+  bit stream_on = 0;
+  int stream_echoes = 0;
+  int stream_first = -1;
+  int alternate_fits = 0;
+
+  // ADC driver and echo launcher
+  int adc_queue [$];
+  int adc_echo = -1;
+  int adc_sample = 0;
+  logic [11:0] adc_i = 12'd0;
+  logic [11:0] adc_q = 12'd0;
+  logic adc_frame_value = 1'b0;
+  int launch_queue [$];
+  real echo_lead_cycles [MAX_ECHOES];
+  int pulse_requests = 0;
+  int pulses_served = 0;
+
+  // Command link
+  int cmd_edges = 0;
+  real command_done_ns = 0.0;
+  logic [31:0] packet_words [$];
+  int packet_lengths [$];
+  real packet_not_before [$];
+  bit packet_optional [$];
+  int packets_issued = 0;
+  int packets_done = 0;
+  bit packet_sent [int];
+
+  // Status, result link and range-gate port
+  real status_rise_ns = -1.0;
+  byte unsigned record_bytes [$];
+  real record_start_ns = 0.0;
+  real fit_record_ns = -1.0;
+  real res_change_ns = -1.0;
+  real res_rise_ns = -1.0;
+  real monitor_from_ns = 1.0e12;
+  logic [11:0] gate_words [$];
+  real rg_change_ns = -1.0;
+  real rg_rise_ns = -1.0;
+
+  // ---------------------------------------------------------------------------
+  // Bench methods, kept out of line so that the build stays small
+
+  class Bench;
+
+    static function automatic bit read_table(string name, int size);
+      string path;
+      path = {cases_dir, "/tables/", name};
+      if (!file_exists(path)) begin
+        fail($sformatf("table file %s is missing", path));
+        return 0;
+      end
+      for (int i = 0; i < 512; i++)
+        table_raw[i] = 33'h1_0000_0000;
+      $readmemh(path, table_raw, 0, size - 1);
+      for (int i = 0; i < size; i++)
+        if (table_raw[i][32]) begin
+          fail($sformatf("table file %s has no line %0d", path, i));
+          return 0;
+        end
+      return 1;
+    endfunction
+
+    static function automatic bit load_tables();
+      if (!read_table("twiddle.hex", 256))
+        return 0;
+      for (int i = 0; i < 256; i++)
+        twiddle_hann[i] = table_raw[i][31:0];
+      if (!read_table("twiddle_alt.hex", 256))
+        return 0;
+      for (int i = 0; i < 256; i++)
+        twiddle_hamming[i] = table_raw[i][31:0];
+      if (!read_table("erf.hex", 512))
+        return 0;
+      for (int i = 0; i < 512; i++)
+        erf_words[i] = table_raw[i][31:0];
+      if (!read_table("decay.hex", 512))
+        return 0;
+      for (int i = 0; i < 512; i++)
+        decay_words[i] = table_raw[i][31:0];
+      return 1;
+    endfunction
+
+    static function automatic bit load_scenario(int scenario);
+      string folder;
+      int line;
+      int base;
+      int start;
+      int count;
+      int address;
+      folder = {cases_dir, "/", scenario_name[scenario]};
+      if (scenario_loaded[scenario])
+        return 1;
+      for (int r = 0; r < REGISTERS; r++)
+        scenario_setting[scenario][r] = reset_value[r];
+
+      // Read the run parameters
+      if (!file_exists({folder, "/meta.hex"}) || !file_exists({folder, "/echoes.hex"})
+          || !file_exists({folder, "/groups.hex"})) begin
+        fail($sformatf("vectors of scenario %s are missing in %s", scenario_name[scenario], folder));
+        return 0;
+      end
+      for (int i = 0; i < 64; i++)
+        meta_raw[i] = 33'h1_0000_0000;
+      $readmemh({folder, "/meta.hex"}, meta_raw);
+      echo_total[scenario] = int'(meta_raw[0][31:0]);
+      scenario_navg[scenario] = int'(meta_raw[1][31:0]);
+      group_total[scenario] = int'(meta_raw[2][31:0]);
+      if (meta_raw[2][32] || echo_total[scenario] < 1 || echo_total[scenario] > 128 || group_total[scenario] < 1
+          || group_total[scenario] > 128) begin
+        fail($sformatf("%s/meta.hex has no valid echo and group counts", folder));
+        return 0;
+      end
+      line = 3;
+      while (line < 64 && !meta_raw[line][32] && meta_raw[line][31:0] != 32'hFFFF_FFFF) begin
+        address = int'(meta_raw[line][31:16]);
+        if (address < REGISTERS)
+          scenario_setting[scenario][address] = int'(meta_raw[line][15:0]);
+        line++;
+      end
+      if (line >= 64 || meta_raw[line][32]) begin
+        fail($sformatf("%s/meta.hex does not end with ffffffff", folder));
+        return 0;
+      end
+
+      // Read the echoes
+      echo_base[scenario] = echo_fill;
+      echo_fill += echo_total[scenario] * SAMPLES;
+      if (echo_fill > ECHO_WORDS) begin
+        fail("echo memory of the bench is too lesser");
+        return 0;
+      end
+      for (int i = echo_base[scenario]; i < echo_fill; i++)
+        echo_memory[i] = 32'hFFFF_FFFF;
+      $readmemh({folder, "/echoes.hex"}, echo_memory, echo_base[scenario], echo_fill - 1);
+      for (int i = echo_base[scenario]; i < echo_fill; i++)
+        if (echo_memory[i][31:24] != 8'd0) begin
+          fail($sformatf("%s/echoes.hex has no valid line %0d", folder, i - echo_base[scenario]));
+          return 0;
+        end
+
+      // Read the groups and index them
+      group_base[scenario] = group_fill;
+      group_fill += group_total[scenario] * BLOCK_LINES;
+      if (group_fill > GROUP_WORDS) begin
+        fail("group memory of the bench is too lesser");
+        return 0;
+      end
+      for (int i = group_base[scenario]; i < group_fill; i++)
+        group_memory[i] = 32'hDEAD_BEEF;
+      $readmemh({folder, "/groups.hex"}, group_memory, group_base[scenario], group_fill - 1);
+      for (int g = 0; g < group_total[scenario]; g++) begin
+        base = group_base[scenario] + g * BLOCK_LINES;
+        start = int'(group_memory[base][31:16]);
+        count = int'(group_memory[base][15:0]);
+        if (group_memory[base + 517] != 0 || group_memory[base + 518] != 0 || group_memory[base + 519] != 0
+            || count < 1 || count > 128 || start + count > echo_total[scenario]) begin
+          fail($sformatf("%s/groups.hex block %0d is malformed", folder, g));
+          return 0;
+        end
+        group_at[group_key(scenario, start, count)] = base;
+      end
+      scenario_loaded[scenario] = 1;
+      note($sformatf("loaded %s: %0d echoes, NAVG %0d, %0d groups", scenario_name[scenario], echo_total[scenario],
+                     scenario_navg[scenario], group_total[scenario]));
+      return check_composition(scenario);
+    endfunction
+
+    static function automatic logic [31:0] float_add(logic [31:0] first, logic [31:0] second);
+      logic [31:0] greater;
+      logic [31:0] lesser;
+      int difference;
+      longint sum;
+      int exponent;
+      if (first[31:26] >= second[31:26]) begin
+        greater = first;
+        lesser = second;
+      end else begin
+        greater = second;
+        lesser = first;
+      end
+      difference = int'(greater[31:26]) - int'(lesser[31:26]);
+      sum = longint'(greater[25:0]) + ((difference < 26) ? (longint'(lesser[25:0]) >> difference) : 0);
+      exponent = int'(greater[31:26]);
+      if (sum >= 64'd67108864) begin
+        sum = sum >> 1;
+        exponent++;
+      end
+      if (exponent > 63) begin
+        sum = 64'd67108863;
+        exponent = 63;
+      end
+      return {exponent[5:0], sum[25:0]};
+    endfunction
+
+    // Check that the first multi-echo group equals the sum of its single echoes
+    static function automatic bit check_composition(int scenario);
+      int base;
+      int start;
+      int count;
+      int single;
+      logic [31:0] word;
+      for (int g = 0; g < group_total[scenario]; g++) begin
+        base = group_base[scenario] + g * BLOCK_LINES;
+        start = int'(group_memory[base][31:16]);
+        count = int'(group_memory[base][15:0]);
+        if (count < 2)
+          continue;
+        for (int k = 0; k < count; k++)
+          if (!group_at.exists(group_key(scenario, start + k, 1)))
+            return 1;
+        for (int b = 0; b < BINS; b++) begin
+          word = group_memory[group_at[group_key(scenario, start, 1)] + 2 + b];
+          for (int k = 1; k < count; k++) begin
+            single = group_at[group_key(scenario, start + k, 1)];
+            word = float_add(word, group_memory[single + 2 + b]);
+          end
+          if (word != group_memory[base + 2 + b]) begin
+            fail($sformatf("%s group (%0d, %0d) bin %0d is %08h, the sum of its echoes is %08h", scenario_name[scenario],
+                           start, count, b, group_memory[base + 2 + b], word));
+            return 0;
+          end
+        end
+        return 1;
+      end
+      return 1;
+    endfunction
+
+    static function automatic int pulses_before(real time_ns);
+      int count = 0;
+      foreach (pulse_ns[i])
+        if (pulse_ns[i] <= time_ns)
+          count++;
+      return count;
+    endfunction
+
+    static function automatic bit hold_at(real time_ns);
+      foreach (hold_start_ns[i])
+        if (time_ns >= hold_start_ns[i] && (hold_end_ns[i] < 0.0 || time_ns < hold_end_ns[i]))
+          return 1;
+      return 0;
+    endfunction
+
+    static function automatic bit hold_changes_near(real time_ns, real before_ns, real after_ns);
+      foreach (hold_start_ns[i]) begin
+        if (hold_start_ns[i] > time_ns - before_ns && hold_start_ns[i] < time_ns + after_ns)
+          return 1;
+        if (hold_end_ns[i] > time_ns - before_ns && hold_end_ns[i] < time_ns + after_ns)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    static function automatic int group_scenario(int id);
+      if (echo_scenario[id] == OCEAN && echo_window[id] == WINDOW_HAMMING)
+        return OCEAN_ALT;
+      if (echo_window[id] == WINDOW_HANN)
+        return echo_scenario[id];
+      return -1;
+    endfunction
+
+    static function automatic string period_text(Period p);
+      string text;
+      text = "";
+      foreach (p.ids[k])
+        text = {text, (k == 0) ? "" : " ", $sformatf("%0d", echo_index[p.ids[k]])};
+      return $sformatf("%s echoes [%s] tag %0d", scenario_name[echo_scenario[p.ids[0]]], text, p.tag);
+    endfunction
+
+    static function automatic bit fit_registers_match(int scenario);
+      for (int r = R_SIGMA_INIT; r <= R_SIGMA_MAX; r++)
+        if (fit_register(r) && shadow[r] != scenario_setting[scenario][r])
+          return 0;
+      return 1;
+    endfunction
+
+    // Fill in what the record of a period must hold
+    static function automatic bit expect_period(Period p);
+      int scenario;
+      int start;
+      int base;
+      int single;
+      bit consecutive;
+      scenario = group_scenario(p.ids[0]);
+      start = echo_index[p.ids[0]];
+      consecutive = 1;
+      foreach (p.ids[k]) begin
+        if (group_scenario(p.ids[k]) < 0) begin
+          fail($sformatf("echo %0d of %s was transformed with no known twiddle table", echo_index[p.ids[k]],
+                         period_text(p)));
+          return 0;
+        end
+        if (group_scenario(p.ids[k]) != scenario || echo_index[p.ids[k]] != start + k)
+          consecutive = 0;
+      end
+
+      // Take a whole group from the model when one matches
+      if (consecutive && group_at.exists(group_key(scenario, start, p.ids.size()))) begin
+        base = group_at[group_key(scenario, start, p.ids.size())];
+        for (int b = 0; b < BINS; b++)
+          p.words[b] = group_memory[base + 2 + b];
+        p.emax = int'(group_memory[base + 1][15:8]);
+        p.clipped = group_memory[base + 1][0];
+        p.fit_known = group_memory[base + 514][31] && fit_registers_match(scenario);
+        p.fit_status = int'(group_memory[base + 514][9:8]);
+        p.fit_steps = int'(group_memory[base + 514][7:0]);
+        p.fit_tau = int'(group_memory[base + 515][31:16]);
+        p.fit_sigma = int'(group_memory[base + 515][15:0]);
+        p.fit_amp = int'(group_memory[base + 516][31:16]);
+        p.fit_noise = int'(group_memory[base + 516][15:0]);
+        p.label = $sformatf("%s (%0d, %0d)", scenario_name[scenario], start, p.ids.size());
+        return 1;
+      end
+
+      // Otherwise add up the single echoes as the detector does
+      p.clipped = 0;
+      p.fit_known = 0;
+      p.label = "sum of single echoes";
+      foreach (p.ids[k]) begin
+        if (!group_at.exists(group_key(group_scenario(p.ids[k]), echo_index[p.ids[k]], 1))) begin
+          fail($sformatf("no model group covers %s", period_text(p)));
+          return 0;
+        end
+        single = group_at[group_key(group_scenario(p.ids[k]), echo_index[p.ids[k]], 1)];
+        p.clipped |= group_memory[single + 1][0];
+        for (int b = 0; b < BINS; b++)
+          p.words[b] = (k == 0) ? group_memory[single + 2 + b] : float_add(p.words[b], group_memory[single + 2 + b]);
+      end
+      p.emax = 0;
+      for (int b = 0; b < BINS; b++)
+        if (int'(p.words[b][31:26]) > p.emax)
+          p.emax = int'(p.words[b][31:26]);
+      return 1;
+    endfunction
+
+    static function automatic void close_period(bit early);
+      open_period.closed_early = early;
+      open_period.full = (open_period.ids.size() == open_period.navg);
+      waveform_queue.push_back(open_period);
+      open_period = null;
+    endfunction
+
+    // Place a finished echo in its period, in the order the detector sees it
+    static function automatic void model_echo(int id);
+      if (echo_dropped[id])
+        return;
+      if (!echo_optional[id] && echo_last_ns[id] > datapath_reset_ns - 40.0 * clk_period
+          && echo_last_ns[id] < datapath_reset_ns + 100.0 * clk_period)
+        fail($sformatf("bench schedule: echo %0d ends too close to a datapath reset", id));
+      echo_window[id] = twiddle_hold ? -1 : twiddle_window;
+      if (open_period != null && open_period.tag != echo_tag[id])
+        close_period(1);
+      if (open_period != null && open_period.optional_period)
+        fail("bench schedule: an optional period would hold two echoes");
+      if (open_period == null) begin
+        open_period = new();
+        open_period.tag = echo_tag[id];
+        open_period.navg = clamp_navg(shadow[R_NAVG]);
+        open_period.fit_enabled = (shadow[R_CTRL] & CTRL_FIT) != 0;
+        open_period.optional_period = echo_optional[id];
+      end
+      open_period.ids.push_back(id);
+      open_period.last_sample_ns = echo_last_ns[id];
+      if (open_period.ids.size() == open_period.navg)
+        close_period(0);
+    endfunction
+
+    // Index of the next stream echo, so that every period holds consecutive model echoes
+    static function automatic int stream_index(int tag);
+      bit fresh;
+      int navg;
+      fresh = (open_period == null) || (open_period.tag != tag);
+      navg = clamp_navg(shadow[R_NAVG]);
+      if (fresh || stream_last + 1 >= echo_total[stream_scenario]) begin
+        if (stream_last + navg < echo_total[stream_scenario])
+          stream_last = stream_last + 1;
+        else
+          stream_last = 0;
+      end else
+        stream_last = stream_last + 1;
+      return stream_last;
+    endfunction
+
+    // rst_n clears every domain
+    static function automatic void model_chip_reset();
+      if (seen_delay.size() > 0)
+        fail($sformatf("gate update delay %06h gain %0d was not expected", seen_delay[0], seen_gain[0]));
+      if (adc_echo >= 0)
+        echo_dropped[adc_echo] = 1;
+      open_period = null;
+      waveform_queue.delete();
+      fit_queue.delete();
+      expect_delay.delete();
+      expect_gain.delete();
+      expect_origin_ns.delete();
+      expect_optional.delete();
+      expect_label.delete();
+      seen_delay.delete();
+      seen_gain.delete();
+      seen_ns.delete();
+      record_bytes.delete();
+      gate_words.delete();
+      generation = 0;
+      update_pending = 0;
+      pulse_ns.delete();
+      prf_base = 0;
+      prf_alt_base = -1;
+      foreach (shadow[r])
+        shadow[r] = reset_value[r];
+      loop_delay = 0;
+      loop_gain = reset_value[R_GAIN_INIT];
+      loop_fails = 0;
+      period_next = 0;
+      period_number_loose = 0;
+      refused_pending = 0;
+      bad_pending = 0;
+      reserved_table = -1;
+      if (twiddle_hold)
+        resolve_twiddle_hold();
+      foreach (hold_end_ns[i])
+        if (hold_end_ns[i] < 0.0)
+          hold_end_ns[i] = $realtime;
+      table_granted = -1;
+      run_change_ns = $realtime;
+      update_seen_since_reset = 0;
+    endfunction
+
+    // A datapath reset drops periods, fits and waiting echoes, and restarts the tracker
+    static function automatic void model_datapath_reset();
+      if (record_bytes.size() > 1900 || (record_bytes.size() > 1 && record_bytes[1] == 8'h46))
+        fail("bench schedule: datapath reset near the end of a record");
+      if (update_pending)
+        fail("bench schedule: datapath reset while a gate update waits for its PRF pulse");
+      if (refused_pending || bad_pending)
+        fail("bench schedule: datapath reset while a sticky flag is pending");
+      if (seen_delay.size() > 0)
+        fail($sformatf("gate update delay %06h gain %0d was not expected", seen_delay[0], seen_gain[0]));
+      for (int i = 0; i < echoes_sent; i++)
+        if (!echo_optional[i] && !echo_dropped[i] && echo_last_ns[i] > $realtime - 40.0 * clk_period)
+          fail($sformatf("bench schedule: echo %0d ended just before a datapath reset", i));
+      open_period = null;
+      waveform_queue.delete();
+      fit_queue.delete();
+      foreach (expect_optional[i])
+        expect_optional[i] = 1;
+      loop_delay = ((shadow[R_GATE_HI] & 12'hFFF) << 12) | (shadow[R_GATE_LO] & 12'hFFF);
+      loop_gain = shadow[R_GAIN_INIT] & 6'h3F;
+      loop_fails = 0;
+      period_number_loose = 1;
+      prf_alt_base = pulses_before($realtime);
+      datapath_reset_ns = $realtime;
+      update_seen_since_reset = 0;
+    endfunction
+
+    // An ADC receiver reset drops the echo being captured
+    static function automatic void model_adc_reset();
+      if (adc_echo >= 0 && adc_sample < SAMPLES) begin
+        if (adc_sample > SAMPLES - 30 && !echo_optional[adc_echo])
+          fail($sformatf("bench schedule: ADC reset at the end of echo %0d", adc_echo));
+        echo_dropped[adc_echo] = 1;
+        note($sformatf("echo %0d dropped by the ADC receiver reset at sample %0d", adc_echo, adc_sample));
+      end
+      adc_reset_ns = $realtime;
+    endfunction
+
+    static function automatic void resolve_twiddle_hold();
+      for (int i = 0; i < echoes_sent; i++)
+        if (echo_window[i] < 0)
+          echo_window[i] = twiddle_window;
+      twiddle_hold = 0;
+    endfunction
+
+    static function automatic void expect_update(int delay, int gain, real origin_ns, bit optional_update, string label);
+      expect_delay.push_back(delay & 24'hFFFFFF);
+      expect_gain.push_back(gain & 6'h3F);
+      expect_origin_ns.push_back(origin_ns);
+      expect_optional.push_back(optional_update);
+      expect_label.push_back(label);
+      match_updates();
+    endfunction
+
+    static function automatic void match_updates();
+      while (expect_delay.size() > 0 && seen_delay.size() > 0) begin
+        if (seen_delay[0] != expect_delay[0] || seen_gain[0] != expect_gain[0]) begin
+          if (expect_optional[0]) begin
+            note($sformatf("optional gate update (%s) did not appear", expect_label[0]));
+            pop_expected_update();
+            continue;
+          end
+          fail($sformatf("gate update at %.3f us: delay %06h gain %0d, expected delay %06h gain %0d (%s)",
+                         seen_ns[0] / 1000.0, seen_delay[0], seen_gain[0], expect_delay[0], expect_gain[0],
+                         expect_label[0]));
+        end else begin
+          note($sformatf("gate update checked: delay %06h gain %0d (%s)", seen_delay[0], seen_gain[0],
+                         expect_label[0]));
+          if (expect_origin_ns[0] > 0.0) begin
+            fit_updates_matched++;
+            if (cycles(seen_ns[0] - expect_origin_ns[0]) > latency_cycles_max)
+              latency_cycles_max = cycles(seen_ns[0] - expect_origin_ns[0]);
+          end
+        end
+        updates_matched++;
+        pop_expected_update();
+        void'(seen_delay.pop_front());
+        void'(seen_gain.pop_front());
+        void'(seen_ns.pop_front());
+      end
+    endfunction
+
+    static function automatic void pop_expected_update();
+      void'(expect_delay.pop_front());
+      void'(expect_gain.pop_front());
+      void'(expect_origin_ns.pop_front());
+      void'(expect_optional.pop_front());
+      void'(expect_label.pop_front());
+    endfunction
+
+    static function automatic int expected_updates_left();
+      int count = 0;
+      foreach (expect_optional[i])
+        if (!expect_optional[i])
+          count++;
+      return count;
+    endfunction
+
+    static function automatic void echo_start(int id);
+      real now;
+      now = $realtime;
+      echo_start_ns[id] = now;
+      echo_tag[id] = generation;
+      latest_tag = generation;
+      if (echo_stream[id])
+        echo_index[id] = stream_index(generation);
+      if (!rst_n || (shadow[R_CTRL] & CTRL_RUN) == 0)
+        echo_dropped[id] = 1;
+      if (now - run_change_ns < 100.0 * clk_period)
+        fail($sformatf("bench schedule: echo %0d starts too close to a change of run", id));
+      if (pulse_ns.size() > 0 && now - pulse_ns[pulse_ns.size() - 1] < 400.0)
+        fail($sformatf("bench schedule: echo %0d starts too close to a PRF pulse", id));
+      if (!echo_optional[id] && now > adc_reset_ns - 100.0 && now < adc_reset_ns + 600.0)
+        fail($sformatf("bench schedule: echo %0d starts too close to an ADC receiver reset", id));
+      if (echo_optional[id] && now > adc_reset_ns - 100.0 && now < adc_reset_ns + 600.0)
+        note($sformatf("echo %0d starts %.0f ns after the ADC receiver reset command", id, now - adc_reset_ns));
+    endfunction
+
+    static function automatic void echo_finish(int id);
+      echo_last_ns[id] = $realtime;
+      echoes_done++;
+      model_echo(id);
+    endfunction
+
+    static function automatic void adc_next_sample();
+      logic [31:0] word;
+      if (adc_echo >= 0 && adc_sample == SAMPLES) begin
+        echo_finish(adc_echo);
+        adc_echo = -1;
+      end
+      if (adc_echo < 0 && adc_queue.size() > 0 && echo_frame_ns[adc_queue[0]] <= $realtime) begin
+        adc_echo = adc_queue.pop_front();
+        adc_sample = 0;
+        echo_start(adc_echo);
+      end
+      if (adc_echo >= 0) begin
+        word = echo_memory[echo_base[echo_scenario[adc_echo]] + echo_index[adc_echo] * SAMPLES + adc_sample];
+        adc_i = word[23:12];
+        adc_q = word[11:0];
+        adc_frame_value = (adc_sample == 0) || (adc_sample == echo_spurious[adc_echo]);
+        adc_sample++;
+      end else begin
+        adc_i = 12'($urandom);
+        adc_q = 12'($urandom);
+        adc_frame_value = 1'b0;
+      end
+    endfunction
+
+    // Queue an echo with its PRF pulse ahead of the frame
+    static task automatic echo_at(int scenario, int index, real frame_ns, real pulse_lead_cycles, bit optional_echo,
+                           output int id);
+      id = echoes_sent;
+      if (echoes_sent >= MAX_ECHOES) begin
+        fail("too many echoes for the bench");
+        finish_run();
+      end
+      echoes_sent++;
+      echo_scenario[id] = scenario;
+      echo_index[id] = index;
+      echo_stream[id] = (index < 0);
+      echo_tag[id] = -1;
+      echo_window[id] = WINDOW_NONE;
+      echo_frame_ns[id] = frame_ns;
+      echo_start_ns[id] = -1.0;
+      echo_last_ns[id] = -1.0;
+      echo_dropped[id] = 0;
+      echo_optional[id] = optional_echo;
+      echo_spurious[id] = -1;
+      echo_lead_cycles[id] = pulse_lead_cycles;
+      launch_queue.push_back(id);
+    endtask
+
+    static task automatic wait_echo(int id, real timeout_cycles);
+      real limit;
+      limit = after_cycles(timeout_cycles);
+      while (echo_last_ns[id] < 0.0 && $realtime < limit)
+        #(ADC_PERIOD);
+      if (echo_last_ns[id] < 0.0)
+        fail($sformatf("echo %0d was not sent in time", id));
+    endtask
+
+    static function automatic void board_pulse();
+      pulse_ns.push_back($realtime);
+      if (update_pending) begin
+        generation = (generation + 1) % 4;
+        gate_delay_of[generation] = pending_delay;
+        gate_gain_of[generation] = pending_gain;
+        update_pending = 0;
+        note($sformatf("PRF pulse applies gate delay %06h gain %0d as tag %0d", pending_delay, pending_gain,
+                       generation));
+      end
+    endfunction
+
+    static task automatic prf_pulse();
+      int ticket;
+      ticket = pulse_requests;
+      pulse_requests++;
+      wait (pulses_served > ticket);
+    endtask
+
+    // Act on a packet once its header has been taken by the chip
+    static function automatic void command_effect(logic [31:0] words [$], bit optional_update);
+      logic [7:0] opcode;
+      int address;
+      int value;
+      int number;
+      opcode = words[0][31:24];
+      address = int'(words[0][23:16]);
+      value = int'(words[0][15:0]);
+      number = int'(words[0][17:16]);
+      case (opcode)
+        OP_WRITE: begin
+          if (address < REGISTERS) begin
+            if (address == R_CTRL && ((shadow[R_CTRL] ^ value) & CTRL_RUN) != 0)
+              run_change_ns = $realtime;
+            shadow[address] = value;
+          end
+        end
+        OP_RESERVE: begin
+          reserved_table = number;
+          if (number == TABLE_TWIDDLE)
+            twiddle_hold = 1;
+          else begin
+            hold_start_ns.push_back($realtime);
+            hold_end_ns.push_back(-1.0);
+          end
+        end
+        OP_TABLE: begin
+          if (status === 1'b1 && table_granted == number && reserved_table == number && words.size() > 1) begin
+            if (number == TABLE_TWIDDLE)
+              twiddle_window = table_window(words);
+            else if (number == TABLE_ERF)
+              erf_loaded = table_matches(words, TABLE_ERF);
+            else if (number == TABLE_DECAY)
+              decay_loaded = table_matches(words, TABLE_DECAY);
+          end else begin
+            refused_pending = 1;
+            refused_ns = $realtime;
+            note($sformatf("TABLE packet for table %0d without a granted reservation", number));
+          end
+        end
+        OP_RELEASE: begin
+          if (twiddle_hold && reserved_table == TABLE_TWIDDLE)
+            resolve_twiddle_hold();
+          foreach (hold_end_ns[i])
+            if (hold_end_ns[i] < 0.0)
+              hold_end_ns[i] = $realtime;
+          reserved_table = -1;
+        end
+        OP_RESET: begin
+          if (value & 1)
+            model_datapath_reset();
+          if (value & 2)
+            model_adc_reset();
+        end
+        OP_GATE: begin
+          loop_delay = ((shadow[R_GATE_HI] & 12'hFFF) << 12) | (shadow[R_GATE_LO] & 12'hFFF);
+          loop_gain = shadow[R_GAIN_INIT] & 6'h3F;
+          expect_update(loop_delay, loop_gain, -1.0, optional_update, "GATE command");
+        end
+        default: begin
+          bad_pending = 1;
+          bad_ns = $realtime;
+        end
+      endcase
+    endfunction
+
+    static function automatic int table_window(logic [31:0] words [$]);
+      bit hann;
+      bit hamming;
+      hann = (words.size() == 257);
+      hamming = (words.size() == 257);
+      for (int i = 0; i < 256 && i + 1 < words.size(); i++) begin
+        hann &= (words[i + 1] == twiddle_hann[i]);
+        hamming &= (words[i + 1] == twiddle_hamming[i]);
+      end
+      if (words[0][15:0] != 0)
+        return WINDOW_NONE;
+      return hann ? WINDOW_HANN : hamming ? WINDOW_HAMMING : WINDOW_NONE;
+    endfunction
+
+    static function automatic bit table_matches(logic [31:0] words [$], int number);
+      if (words.size() != 513 || words[0][15:0] != 0)
+        return 0;
+      for (int i = 0; i < 512; i++)
+        if (words[i + 1] != ((number == TABLE_ERF) ? erf_words[i] : decay_words[i]))
+          return 0;
+      return 1;
+    endfunction
+
+    // Queue a packet for the command link and wait until it has been sent
+    static task automatic send_packet(logic [31:0] words [$], real not_before_ns, bit optional_update, output bit sent);
+      int ticket;
+      ticket = packets_issued;
+      packets_issued++;
+      foreach (words[i])
+        packet_words.push_back(words[i]);
+      packet_lengths.push_back(words.size());
+      packet_not_before.push_back(not_before_ns);
+      packet_optional.push_back(optional_update);
+      wait (packets_done > ticket);
+      sent = packet_sent[ticket];
+    endtask
+
+    static task automatic command(logic [31:0] word);
+      logic [31:0] words [$];
+      bit sent;
+      words.push_back(word);
+      send_packet(words, 0.0, 0, sent);
+      if (!sent)
+        fail($sformatf("command %08h was cut by a reset", word));
+    endtask
+
+    static task automatic write_register(int address, int value);
+      command(header(OP_WRITE, 8'(address), 16'(value)));
+    endtask
+
+    static task automatic wait_status(logic value, real timeout_cycles, string what);
+      real limit;
+      limit = after_cycles(timeout_cycles);
+      while (status !== value && $realtime < limit)
+        #(4.0 * clk_period);
+      if (status !== value)
+        fail($sformatf("status did not go %0d within %0.0f cycles (%s)", value, timeout_cycles, what));
+    endtask
+
+    // Reserve, load and release one table
+    static task automatic load_table(int number, int window);
+      logic [31:0] words [$];
+      bit sent;
+      string name;
+      name = (number == TABLE_TWIDDLE) ? {window_name(window), " twiddle"} : (number == TABLE_ERF) ? "erf" : "decay";
+      note($sformatf("loading the %s table", name));
+      command(header(OP_RESERVE, 8'(number), 16'd0));
+      wait_status(1'b1, 40000.0, {"reservation of the ", name, " table"});
+      words.push_back(header(OP_TABLE, 8'(number), 16'd0));
+      for (int i = 0; i < ((number == TABLE_TWIDDLE) ? 256 : 512); i++)
+        if (number == TABLE_TWIDDLE)
+          words.push_back((window == WINDOW_HAMMING) ? twiddle_hamming[i] : twiddle_hann[i]);
+        else if (number == TABLE_ERF)
+          words.push_back(erf_words[i]);
+        else
+          words.push_back(decay_words[i]);
+      send_packet(words, 0.0, 0, sent);
+      if (!sent)
+        fail({"the ", name, " table packet was cut by a reset"});
+      command(header(OP_RELEASE, 8'(number), 16'd0));
+      wait_status(1'b0, 400.0, {"release of the ", name, " table"});
+      note($sformatf("%s table loaded", name));
+    endtask
+
+    static task automatic gate_now(string what);
+      int matched_before;
+      matched_before = updates_matched;
+      command(header(OP_GATE, 8'd0, 16'd0));
+      wait_updates(matched_before + 1, 2000.0, what);
+    endtask
+
+    static task automatic gate_command(int delay, int gain, string what);
+      write_register(R_GATE_HI, (delay >> 12) & 12'hFFF);
+      write_register(R_GATE_LO, delay & 12'hFFF);
+      write_register(R_GAIN_INIT, gain);
+      gate_now(what);
+    endtask
+
+    static function automatic void result_byte(byte unsigned value);
+      int length;
+      if (record_bytes.size() == 0) begin
+        record_start_ns = $realtime;
+        if (value != 8'hA5) begin
+          fail($sformatf("result byte %02h outside a record", value));
+          return;
+        end
+      end
+      if (record_bytes.size() == 1 && value != 8'h57 && value != 8'h46) begin
+        fail($sformatf("record type %02h", value));
+        record_bytes.delete();
+        return;
+      end
+      record_bytes.push_back(value);
+      length = (record_bytes.size() < 2) ? 0 : (record_bytes[1] == 8'h57) ? WAVEFORM_BYTES : FIT_BYTES;
+      if (record_bytes.size() == length) begin
+        if (length == WAVEFORM_BYTES)
+          check_waveform();
+        else
+          check_fit();
+        record_bytes.delete();
+      end
+    endfunction
+
+    static function automatic int field(int first, int count);
+      int value = 0;
+      for (int i = 0; i < count; i++)
+        value = (value << 8) | record_bytes[first + i];
+      return value;
+    endfunction
+
+    static function automatic void check_waveform();
+      Period p;
+      int tag;
+      int number;
+      int flags;
+      int expected_flags;
+      int care;
+      int prf;
+      int high;
+      int low;
+      int chosen;
+      bit held;
+      bit ambiguous;
+      bit clipped;
+      int mismatches;
+      logic [31:0] word;
+      real t;
+      t = record_start_ns;
+      tag = record_bytes[8];
+
+      // Periods whose only echo the chip may have dropped
+      while (waveform_queue.size() > 0 && waveform_queue[0].optional_period && waveform_queue[0].tag != tag) begin
+        note($sformatf("optional period of %s is absent", period_text(waveform_queue[0])));
+        void'(waveform_queue.pop_front());
+      end
+      if (waveform_queue.size() == 0) begin
+        fail($sformatf("unexpected waveform record: period %0d, %0d echoes, tag %0d", field(2, 2), record_bytes[4],
+                       tag));
+        return;
+      end
+      p = waveform_queue.pop_front();
+      waveform_records++;
+      if (!expect_period(p))
+        return;
+
+      // Period number
+      number = field(2, 2);
+      if (period_number_loose && (number == 0 || number == period_next))
+        period_next = number;
+      if (number != period_next)
+        fail($sformatf("waveform record period number %0d, expected %0d", number, period_next));
+      period_number_loose = 0;
+      p.number = number;
+      period_next = (number + 1) & 16'hFFFF;
+
+      // Echo and PRF counts
+      if (record_bytes[4] != p.ids.size())
+        fail($sformatf("period %0d: echo count %0d, expected %0d (%s)", number, record_bytes[4], p.ids.size(),
+                       period_text(p)));
+      prf = record_bytes[5];
+      high = pulses_before(t);
+      low = pulses_before(t - 1500.0 * clk_period);
+      chosen = -1;
+      for (int option = 0; option < 2; option++) begin
+        int base;
+        base = (option == 0) ? prf_base : prf_alt_base;
+        if (base < 0 || chosen >= 0)
+          continue;
+        if (prf >= ((low - base > 255) ? 255 : low - base) && prf <= ((high - base > 255) ? 255 : high - base))
+          chosen = base;
+      end
+      if (chosen < 0) begin
+        fail($sformatf("period %0d: PRF count %0d, expected %0d to %0d", number, prf, low - prf_base,
+                       high - prf_base));
+        chosen = prf_base;
+      end
+      prf_base = chosen + prf;
+      prf_alt_base = -1;
+
+      // Flags
+      flags = record_bytes[6];
+      expected_flags = (p.closed_early ? 1 : 0) | (p.clipped ? 2 : 0);
+      care = 8'hE7;
+      held = hold_at(t);
+      ambiguous = p.full && p.fit_enabled && hold_changes_near(t, 4500.0 * clk_period, 50.0 * clk_period);
+      if (p.full && p.fit_enabled && held)
+        expected_flags |= 4;
+      if (ambiguous)
+        care &= ~4;
+      if (refused_pending && refused_ns < t - 300.0 * clk_period) begin
+        care |= 8;
+        expected_flags |= 8;
+      end else if (!refused_pending)
+        care |= 8;
+      if (bad_pending && bad_ns < t - 300.0 * clk_period) begin
+        care |= 16;
+        expected_flags |= 16;
+      end else if (!bad_pending)
+        care |= 16;
+      if ((flags & care) != (expected_flags & care))
+        fail($sformatf("period %0d: flags %02h, expected %02h (checked bits %02h)", number, flags, expected_flags,
+                       care));
+      if (flags & 8)
+        refused_pending = 0;
+      if (flags & 16)
+        bad_pending = 0;
+      p.clipped_seen = (flags & 2) != 0;
+
+      // Exponent, tag and bins
+      if (record_bytes[7] != p.emax)
+        fail($sformatf("period %0d: waveform exponent %0d, expected %0d", number, record_bytes[7], p.emax));
+      if (tag != p.tag)
+        fail($sformatf("period %0d: tag %0d, expected %0d", number, tag, p.tag));
+      if (record_bytes[9] != 0)
+        fail($sformatf("period %0d: byte 9 is %02h", number, record_bytes[9]));
+      mismatches = 0;
+      for (int b = 0; b < BINS; b++) begin
+        word = field(10 + 4 * b, 4);
+        if (word != p.words[b]) begin
+          mismatches++;
+          if (mismatches <= 4)
+            fail($sformatf("period %0d bin %0d: %08h, expected %08h (%s)", number, b, word, p.words[b], p.label));
+        end
+      end
+      if (mismatches > 4)
+        fail($sformatf("period %0d: %0d of 512 bins differ", number, mismatches));
+
+      // A full period is fitted unless fitting is off or a retracker table is held
+      if (p.full && p.fit_enabled && ((ambiguous && (flags & 4) == 0) || (!ambiguous && !held)))
+        fit_queue.push_back(p);
+      if (p.full && cycles(t - p.last_sample_ns) > echo_cycles_max)
+        echo_cycles_max = cycles(t - p.last_sample_ns);
+      note($sformatf("waveform record period %0d: %0d echoes, PRF %0d, flags %02h, exponent %0d, tag %0d (gate %06h gain %0d), %0d cycles after the last sample, %s: %s",
+                     number, record_bytes[4], prf, flags, record_bytes[7], tag, gate_delay_of[tag & 3],
+                     gate_gain_of[tag & 3], int'(cycles(t - p.last_sample_ns)), p.label,
+                     (mismatches == 0) ? "bins match" : "bins differ"));
+    endfunction
+
+    static function automatic void check_fit();
+      Period p;
+      int number;
+      int fit_status;
+      int steps;
+      int tau;
+      int sigma;
+      int amp;
+      int exponent;
+      int noise;
+      int delay;
+      int gain;
+      int fails;
+      int reported;
+      longint offset;
+      number = field(2, 2);
+      if (fit_queue.size() == 0) begin
+        fail($sformatf("unexpected fit record for period %0d", number));
+        return;
+      end
+      p = fit_queue.pop_front();
+      fit_records++;
+      fit_status = record_bytes[4] & 3;
+      steps = record_bytes[4] >> 4;
+      tau = field(5, 2);
+      sigma = field(7, 2);
+      amp = field(9, 2);
+      exponent = record_bytes[11];
+      noise = field(12, 2);
+      delay = field(14, 3);
+      gain = record_bytes[17];
+      fails = record_bytes[18];
+      if (number != p.number)
+        fail($sformatf("fit record period %0d, expected %0d", number, p.number));
+      if ((record_bytes[4] & 8'h0C) != 0 || record_bytes[19] != 0)
+        fail($sformatf("fit record of period %0d has reserved bits set", number));
+      if (exponent != p.emax)
+        fail($sformatf("fit record of period %0d: exponent %0d, expected %0d", number, exponent, p.emax));
+      if (p.fit_known) begin
+        if (fit_status != p.fit_status || steps != p.fit_steps || tau != p.fit_tau || sigma != p.fit_sigma
+            || amp != p.fit_amp || noise != p.fit_noise)
+          fail($sformatf("fit of period %0d: status %0d steps %0d tau %0d sigma %0d amp %0d noise %0d, expected status %0d steps %0d tau %0d sigma %0d amp %0d noise %0d (%s)",
+                         number, fit_status, steps, tau, sigma, amp, noise, p.fit_status, p.fit_steps, p.fit_tau,
+                         p.fit_sigma, p.fit_amp, p.fit_noise, p.label));
+      end
+
+      if (p.fit_known && echo_scenario[p.ids[0]] == OCEAN && echo_window[p.ids[0]] == WINDOW_HAMMING)
+        alternate_fits++;
+
+      // Range and gain loop, from the fit as sent
+      if ((shadow[R_CTRL] & CTRL_TRACK) != 0) begin
+        if (fit_status == 0) begin
+          offset = (longint'(tau - shadow[R_TAU_REF]) * longint'(shadow[R_LOOP_K])) >>> 8;
+          loop_delay = int'((longint'(loop_delay) + offset) & 64'hFFFFFF);
+          if (exponent > shadow[R_AGC_TARGET] && loop_gain > 0)
+            loop_gain--;
+          else if (exponent < shadow[R_AGC_TARGET] && loop_gain < 63)
+            loop_gain++;
+          loop_fails = 0;
+          reported = 0;
+        end else begin
+          if (p.clipped_seen)
+            loop_gain = (loop_gain < 2) ? 0 : loop_gain - 2;
+          else if (exponent < shadow[R_AGC_TARGET])
+            loop_gain = (loop_gain > 61) ? 63 : loop_gain + 2;
+          loop_fails++;
+          reported = loop_fails;
+          if (loop_fails >= ((shadow[R_ACQ_FAILS] == 0) ? 1 : shadow[R_ACQ_FAILS])) begin
+            loop_delay = (loop_delay + signed16(shadow[R_ACQ_STEP])) & 24'hFFFFFF;
+            loop_fails = 0;
+          end
+        end
+        if (delay != loop_delay || gain != loop_gain || fails != reported)
+          fail($sformatf("fit record of period %0d: gate %06h gain %0d failures %0d, expected %06h %0d %0d", number,
+                         delay, gain, fails, loop_delay, loop_gain, reported));
+        expect_update(loop_delay, loop_gain, p.last_sample_ns, 0, $sformatf("fit of period %0d", number));
+      end
+      note($sformatf("fit record period %0d: status %0d, %0d steps, tau %0d sigma %0d amp %0d noise %0d, gate %06h gain %0d failures %0d, %s",
+                     number, fit_status, steps, tau, sigma, amp, noise, delay, gain, fails,
+                     p.fit_known ? {"compared with ", p.label} : "fit values not compared"));
+    endfunction
+
+    static function automatic void gate_update_seen();
+      int delay;
+      int gain;
+      delay = (int'(gate_words[0]) << 12) | int'(gate_words[1]);
+      gain = int'(gate_words[2][5:0]);
+      if (gate_words[2][11:6] != 0)
+        fail($sformatf("third gate word %03h has bits 11:6 set", gate_words[2]));
+      last_gate_word = int'(gate_words[2]);
+      update_seen_since_reset = 1;
+      gate_words.delete();
+      last_update_ns = $realtime;
+      update_pending = 1;
+      pending_delay = delay;
+      pending_gain = gain;
+      seen_delay.push_back(delay);
+      seen_gain.push_back(gain);
+      seen_ns.push_back($realtime);
+      match_updates();
+      if (seen_delay.size() > 4)
+        fail($sformatf("gate update delay %06h gain %0d was not expected", delay, gain));
+    endfunction
+
+    // Drop a record or update that a reset cut short
+    static task automatic drop_cut_traffic(real delay_cycles);
+      wait_cycles(delay_cycles);
+      if (record_bytes.size() != 0)
+        note($sformatf("record cut by the reset after %0d bytes", record_bytes.size()));
+      record_bytes.delete();
+      gate_words.delete();
+    endtask
+
+    static task automatic chip_reset(real low_ns);
+      rst_n = 1'b0;
+      model_chip_reset();
+      note($sformatf("rst_n low for %.0f ns", low_ns));
+      #(low_ns - 0.5);
+      if (res_valid !== 1'b0 || rg_strobe !== 1'b0 || status !== 1'b0)
+        fail("res_valid, rg_strobe or status is not low in reset");
+      #0.5;
+      rst_n = 1'b1;
+      monitor_from_ns = $realtime + 20.0 * clk_period;
+    endtask
+
+    static task automatic reset_command(int bits, real not_before_ns);
+      logic [31:0] words [$];
+      bit sent;
+      words.push_back(header(OP_RESET, 8'd0, 16'(bits)));
+      send_packet(words, not_before_ns, 0, sent);
+      if (!sent)
+        fail("RESET command was cut by rst_n");
+      note($sformatf("RESET %0d taken at %.3f us", bits, command_done_ns / 1000.0));
+      if (bits & 1)
+        fork
+          drop_cut_traffic(40.0);
+        join_none
+    endtask
+
+    static task automatic power_up();
+      rst_n = 1'b0;
+      model_chip_reset();
+      #(500.0);
+      rst_n = 1'b1;
+      monitor_from_ns = $realtime + 20.0 * clk_period;
+      note("reset released");
+    endtask
+
+    static task automatic set_control(int value);
+      write_register(R_CTRL, value);
+      wait_cycles(120.0);
+    endtask
+
+    static task automatic pulse_now();
+      prf_pulse();
+      wait_cycles(40.0);
+    endtask
+
+    // Wait for every closed period, fit and update to be checked
+    static task automatic drain(real timeout_cycles);
+      real limit;
+      limit = after_cycles(timeout_cycles);
+      while ($realtime < limit && (waiting_records() > 0 || expected_updates_left() > 0 || record_bytes.size() > 0))
+        wait_cycles(200.0);
+      if (waiting_records() > 0)
+        fail($sformatf("%0d waveform and %0d fit records never arrived", waiting_records() - fit_queue.size(),
+                       fit_queue.size()));
+      if (expected_updates_left() > 0)
+        fail($sformatf("%0d gate updates never arrived, first expected delay %06h gain %0d (%s)",
+                       expected_updates_left(), expect_delay[0], expect_gain[0], expect_label[0]));
+      if (seen_delay.size() > 0)
+        fail($sformatf("gate update delay %06h gain %0d was not expected", seen_delay[0], seen_gain[0]));
+    endtask
+
+    static function automatic int waiting_records();
+      int count;
+      count = fit_queue.size();
+      foreach (waveform_queue[i])
+        if (!waveform_queue[i].optional_period)
+          count++;
+      return count;
+    endfunction
+
+    static task automatic wait_records(int waveforms, int fits, real timeout_cycles, string what);
+      real limit;
+      limit = after_cycles(timeout_cycles);
+      while ($realtime < limit && (waveform_records < waveforms || fit_records < fits))
+        wait_cycles(100.0);
+      if (waveform_records < waveforms || fit_records < fits)
+        fail($sformatf("%s: %0d of %0d waveform and %0d of %0d fit records after %0.0f cycles", what,
+                       waveform_records, waveforms, fit_records, fits, timeout_cycles));
+    endtask
+
+    static task automatic wait_updates(int count, real timeout_cycles, string what);
+      real limit;
+      limit = after_cycles(timeout_cycles);
+      while ($realtime < limit && updates_matched < count)
+        wait_cycles(20.0);
+      if (updates_matched < count)
+        fail($sformatf("%s: %0d of %0d gate updates after %0.0f cycles", what, updates_matched, count,
+                       timeout_cycles));
+    endtask
+
+    // Sustained echoes, one every spacing cycles, each with its PRF pulse 2,500 cycles ahead
+    static task automatic stream(int scenario, real first_frame_ns, real spacing_cycles, int limit, bit spurious_frames);
+      int id;
+      real frame;
+      stream_on = 1;
+      stream_scenario = scenario;
+      frame = first_frame_ns;
+      while (stream_on && stream_echoes < limit) begin
+        echo_at(scenario, -1, frame, 2500.0, 0, id);
+        if (stream_first < 0)
+          stream_first = id;
+
+        // A second frame pulse inside every third gate must be ignored
+        if (spurious_frames && stream_echoes % 3 == 1)
+          echo_spurious[id] = 100;
+        stream_echoes++;
+        wait_until(frame + 10.0);
+        frame = frame + spacing_cycles * clk_period;
+      end
+      stream_on = 0;
+    endtask
+
+    // Echoes of one scenario in a burst; the first PRF pulse applies a pending gate
+    static task automatic burst(int scenario, int first, int count, real spacing_cycles, output int last_id);
+      real frame;
+      frame = after_cycles(1200.0);
+      for (int k = 0; k < count; k++) begin
+        echo_at(scenario, first + k, frame, 1000.0, 0, last_id);
+        frame = frame + spacing_cycles * clk_period;
+      end
+    endtask
+
+    // One echo whose PRF pulse applies the gate just sent
+    static task automatic single_echo(int scenario, int index, bit optional_echo, output int id);
+      echo_at(scenario, index, after_cycles(1500.0), 1000.0, optional_echo, id);
+    endtask
+
+    // Sustained echoes with fit and track, until two fitted periods have moved the gate
+    static task automatic run_workload(bit reload);
+      real first;
+      int target_tag;
+      logic [31:0] words [$];
+      bit sent;
+      if (!load_scenario(reload ? OCEAN : CLEAN16) || (reload && !load_scenario(OCEAN_ALT)))
+        return;
+      power_up();
+      load_table(TABLE_TWIDDLE, WINDOW_HANN);
+      set_control(CTRL_RUN | CTRL_FIT | CTRL_TRACK);
+      gate_command(24'h012345, 32, "first GATE command");
+      pulse_now();
+
+      // Load the retracker tables while the first period fills
+      first = after_cycles(20500.0);
+      stream_on = 1;
+      fork
+        begin
+          load_table(TABLE_ERF, WINDOW_NONE);
+          load_table(TABLE_DECAY, WINDOW_NONE);
+        end
+        stream(reload ? OCEAN : CLEAN16, first, 6000.0, 200, 1);
+      join_none
+
+      // Refused table write, then a twiddle reload at the end of the first full period
+      if (reload) begin
+        wait_until(first + 21000.0 * clk_period);
+        note("TABLE packet with no reservation");
+        words.push_back(header(OP_TABLE, 8'(TABLE_TWIDDLE), 16'd0));
+        for (int i = 0; i < 4; i++)
+          words.push_back(32'hFFFF_FFFF);
+        send_packet(words, 0.0, 0, sent);
+        wait_echo(stream_first + 3, 10000.0);
+        wait_cycles(200.0);
+        if (waveform_queue.size() == 0 || !waveform_queue[waveform_queue.size() - 1].full)
+          fail("the twiddle reload did not start at the end of a full period");
+        note("reloading the twiddle table with the Hamming window");
+        load_table(TABLE_TWIDDLE, WINDOW_HAMMING);
+      end
+
+      // Run until the second fitted period has moved the gate, and one echo carries it
+      wait (fit_updates_matched >= 2 || !stream_on);
+      target_tag = (generation + 1) % 4;
+      note($sformatf("second fitted update seen, the stream stops at the first echo of tag %0d", target_tag));
+      while (stream_on && latest_tag != target_tag)
+        wait_cycles(500.0);
+      stream_on = 0;
+      drain(40000.0);
+      if (!erf_loaded || !decay_loaded || (reload && twiddle_window != WINDOW_HAMMING))
+        fail("a table was not loaded as planned");
+      if (reload && alternate_fits == 0)
+        fail("no fit after the reload was compared with the Hamming model");
+      if (!reload) begin
+        if (echo_cycles_max < 0.0 || latency_cycles_max < 0.0)
+          fail("the workload measured no full period or no fitted update");
+        else begin
+          $display("FIGURE echo_cycles %0d", int'(echo_cycles_max + 0.999));
+          $display("FIGURE latency_cycles %0d", int'(latency_cycles_max + 0.999));
+        end
+      end
+    endtask
+
+    // Fits that fail, one that does not converge, one that converges, and the loop's answers
+    static task automatic run_fits();
+      int last;
+      int matched_before;
+      int scenario;
+      string label;
+      int scenarios [$];
+      scenarios = '{ZERO, SLOW, CLEAN, NOEDGE};
+      foreach (scenarios[i])
+        if (!load_scenario(scenarios[i]))
+          return;
+      power_up();
+      load_table(TABLE_TWIDDLE, WINDOW_HANN);
+      load_table(TABLE_ERF, WINDOW_NONE);
+      load_table(TABLE_DECAY, WINDOW_NONE);
+      set_control(CTRL_RUN | CTRL_FIT | CTRL_TRACK);
+      write_register(R_ACQ_FAILS, 2);
+      write_register(R_ACQ_STEP, 16'hFC00);
+      gate_command(24'h004000, 40, "GATE command");
+      foreach (scenarios[i]) begin
+        scenario = scenarios[i];
+        label = scenario_name[scenario];
+        note($sformatf("fit of the %s scenario", scenario_name[scenario]));
+        for (int r = R_SIGMA_INIT; r <= R_SIGMA_MAX; r++)
+          if (fit_register(r) && shadow[r] != scenario_setting[scenario][r])
+            write_register(r, scenario_setting[scenario][r]);
+        matched_before = updates_matched;
+        burst(scenario, 0, 4, 4800.0, last);
+        wait_records(waveform_records + 1, fit_records + 1, 45000.0, label);
+        wait_updates(matched_before + 1, 2000.0, label);
+      end
+      drain(2000.0);
+    endtask
+
+    // Full-scale tone over 128 echoes
+    static task automatic run_tone();
+      real first;
+      if (!load_scenario(TONE))
+        return;
+      power_up();
+      load_table(TABLE_TWIDDLE, WINDOW_HANN);
+      set_control(CTRL_RUN | CTRL_FIT | CTRL_TRACK);
+      write_register(R_NAVG, scenario_navg[TONE]);
+      gate_command(24'h020000, 50, "GATE command");
+      pulse_now();
+      first = after_cycles(2000.0);
+      stream_on = 1;
+      fork
+        begin
+          load_table(TABLE_ERF, WINDOW_NONE);
+          load_table(TABLE_DECAY, WINDOW_NONE);
+        end
+        stream(TONE, first, 6000.0, scenario_navg[TONE], 0);
+      join_none
+      wait_records(1, 1, real'(scenario_navg[TONE]) * 6000.0 + 40000.0, "tone period");
+      drain(4000.0);
+    endtask
+
+    // Noise only, four echoes, against the model
+    static task automatic run_noise();
+      int last;
+      if (!load_scenario(NOISE))
+        return;
+      power_up();
+      load_table(TABLE_TWIDDLE, WINDOW_HANN);
+      set_control(CTRL_RUN);
+      burst(NOISE, 0, 4, 4800.0, last);
+      wait_records(1, 0, 40000.0, "noise period");
+      drain(2000.0);
+    endtask
+
+    // A new gate applies while the last old-gate echo is in the FFT
+    static task automatic run_gate_timing();
+      int first;
+      int second;
+      int third;
+      int fourth;
+      real start;
+      if (!load_scenario(OCEAN))
+        return;
+      power_up();
+      load_table(TABLE_TWIDDLE, WINDOW_HANN);
+      set_control(CTRL_RUN);
+
+      // Two echoes of the first gate, then a gate update during the second one
+      start = after_cycles(1500.0);
+      echo_at(OCEAN, 0, start, 1000.0, 0, first);
+      echo_at(OCEAN, 1, start + 6000.0 * clk_period, 1000.0, 0, second);
+      wait_echo(second, 10000.0);
+      gate_command(24'h001000, 33, "GATE command");
+
+      // The pulse lands mid-FFT of the second echo, and the third echo carries the new tag
+      wait_until(echo_last_ns[second] + 1500.0 * clk_period);
+      note("PRF pulse while the second echo is in the FFT");
+      prf_pulse();
+      echo_at(OCEAN, 2, after_cycles(600.0), 0.0, 0, third);
+      wait_echo(third, 3000.0);
+      wait_records(1, 0, 20000.0, "period closed by the new tag");
+      if (record_start_ns < echo_last_ns[third] + 4000.0 * clk_period)
+        fail($sformatf("old-gate period closed %.0f cycles after the new-tag echo, before it reached the detector",
+                       cycles(record_start_ns - echo_last_ns[third])));
+
+      // Close the new-gate period with a third gate
+      gate_command(24'h001100, 34, "second GATE command");
+      single_echo(OCEAN, 5, 0, fourth);
+      wait_records(2, 0, 25000.0, "period of the new gate");
+      drain(2000.0);
+    endtask
+
+    // Registers, flags and a reservation during a fit
+    static task automatic run_commands();
+      int id;
+      int first;
+      logic [31:0] words [$];
+      bit sent;
+      if (!load_scenario(OCEAN))
+        return;
+      power_up();
+      load_table(TABLE_TWIDDLE, WINDOW_HANN);
+      load_table(TABLE_ERF, WINDOW_NONE);
+      load_table(TABLE_DECAY, WINDOW_NONE);
+      set_control(CTRL_RUN | CTRL_FIT);
+
+      // Gate registers with unused bits set, then writes to addresses with no register
+      note("GATE with unused register bits set, and writes to unused addresses");
+      write_register(R_GATE_HI, 16'hF123);
+      write_register(R_GATE_LO, 16'hA456);
+      write_register(R_GAIN_INIT, 16'hFFC5);
+      write_register(8'h13, 16'hFFFF);
+      write_register(8'h21, 6);
+      write_register(8'h22, 16'h0777);
+      write_register(8'h24, 9);
+      write_register(8'h81, 7);
+      write_register(8'hE4, 11);
+      write_register(8'hFF, 16'h1234);
+      gate_now("GATE command");
+
+      // Bad opcodes set the flag of the next waveform record only
+      note("bad opcodes 00, 07 and FF");
+      command(32'h0000_0000);
+      command(32'h0701_0005);
+      command(32'hFF00_0000);
+
+      // A NAVG write once the first period has started applies to the second
+      burst(OCEAN, 0, 4, 4800.0, id);
+      first = id - 3;
+      wait_echo(first + 1, 12000.0);
+      wait_cycles(1500.0);
+      note("NAVG 5 written during the first period");
+      write_register(R_NAVG, 5);
+      wait_echo(id, 15000.0);
+      for (int k = 0; k < 5; k++)
+        echo_at(OCEAN, 4 + k, echo_frame_ns[id] + 4800.0 * (k + 1) * clk_period, 1000.0, 0, first);
+
+      // RESERVE the decay table while the first period is being fitted
+      wait_records(1, 0, 12000.0, "first period");
+      wait_cycles(300.0);
+      note("RESERVE of the decay table during the fit");
+      command(header(OP_RESERVE, 8'(TABLE_DECAY), 16'd0));
+      wait_status(1'b1, 20000.0, "reservation during a fit");
+      wait_records(1, 1, 200.0, "fit during the reservation");
+      if (status_rise_ns < fit_record_ns - 200.0 * clk_period)
+        fail($sformatf("status rose at %.3f us, matched_before the fit record at %.3f us", status_rise_ns / 1000.0,
+                       fit_record_ns / 1000.0));
+      words.push_back(header(OP_TABLE, 8'(TABLE_DECAY), 16'd0));
+      for (int i = 0; i < 512; i++)
+        words.push_back(decay_words[i]);
+      send_packet(words, 0.0, 0, sent);
+      note("NAVG 4 written during the second period");
+      write_register(R_NAVG, 4);
+      command(header(OP_RELEASE, 8'(TABLE_DECAY), 16'd0));
+      wait_status(1'b0, 400.0, "release of the decay table");
+      if (!decay_loaded)
+        fail("the decay table reload was not taken");
+
+      // The five-echo period closed while the table was held, the next one is fitted again
+      wait_records(2, 1, 30000.0, "five-echo period");
+      burst(OCEAN, 9, 4, 4800.0, id);
+      wait_records(3, 2, 50000.0, "period after the reload");
+      drain(2000.0);
+    endtask
+
+    // Datapath reset in mid-echo, mid-packet, mid-record, and around the first cycle after it
+    static task automatic run_reset_datapath();
+      real offset;
+      int id;
+      int fourth;
+      int x;
+      int y;
+      real start;
+      logic [31:0] words [$];
+      bit sent;
+      if (!load_scenario(OCEAN))
+        return;
+      power_up();
+      load_table(TABLE_TWIDDLE, WINDOW_HANN);
+      set_control(CTRL_RUN);
+      write_register(R_GATE_HI, 16'h0002);
+      write_register(R_GATE_LO, 16'h0003);
+
+      // Reset while echo 2 is captured, echo 1 is detected and a period is open
+      note("datapath reset in mid-echo and mid-period, with a GATE packet behind it");
+      start = after_cycles(1500.0);
+      for (int k = 0; k < 3; k++)
+        echo_at(OCEAN, k, start + 6000.0 * k * clk_period, 1000.0, 0, id);
+      reset_command(1, start + 12600.0 * clk_period);
+      words.push_back(header(OP_GATE, 8'd0, 16'd0));
+      send_packet(words, 0.0, 0, sent);
+      wait_updates(1, 2000.0, "GATE after the datapath reset");
+      echo_at(OCEAN, 3, start + 18000.0 * clk_period, 1000.0, 0, fourth);
+      wait_records(1, 0, 20000.0, "first echo after the datapath reset");
+
+      // Reset both domains while a waveform record is on the link and echo 5 is captured
+      note("datapath and ADC receiver reset together, in mid-record and mid-echo");
+      write_register(R_GATE_LO, 16'h0004);
+      gate_now("second GATE");
+      single_echo(OCEAN, 4, 0, id);
+      wait_echo(id, 3000.0);
+      echo_at(OCEAN, 5, echo_last_ns[id] + 4600.0 * clk_period, 0.0, 0, x);
+      while (record_bytes.size() < 400 && $realtime < echo_last_ns[id] + 12000.0 * clk_period)
+        wait_cycles(50.0);
+      if (record_bytes.size() < 400)
+        fail("no waveform record to cut");
+      reset_command(3, 0.0);
+      write_register(R_GATE_LO, 16'h0005);
+      gate_now("third GATE");
+      single_echo(OCEAN, 6, 0, id);
+      wait_echo(id, 4000.0);
+      write_register(R_GATE_LO, 16'h0006);
+      gate_now("fourth GATE");
+      single_echo(OCEAN, 7, 0, y);
+      wait_records(2, 0, 20000.0, "echo after the combined reset");
+
+      // Sweep the end of an echo across the end of the reset
+      for (int point = 0; point < 4; point++) begin
+        offset = 8.0 + 12.0 * point;
+        write_register(R_GATE_LO, 16'h0010 + point);
+        gate_now("sweep GATE");
+        single_echo(OCEAN, 8 + point, 1, x);
+        while (echo_start_ns[x] < 0.0)
+          #(ADC_PERIOD);
+        reset_command(1, echo_start_ns[x] + SAMPLES * ADC_PERIOD - offset * clk_period - 340.0);
+        note($sformatf("sweep point %0d: echo %0d ends %.1f cycles after the RESET word", point, x,
+                       cycles(echo_start_ns[x] + SAMPLES * ADC_PERIOD - command_done_ns)));
+        wait_echo(x, 2000.0);
+        write_register(R_GATE_LO, 16'h0020 + point);
+        gate_now("sweep GATE");
+        single_echo(OCEAN, 12 + point, 0, y);
+        wait_echo(y, 4000.0);
+        wait_cycles(12000.0);
+      end
+      drain(2000.0);
+    endtask
+
+    // ADC receiver reset in mid-echo and mid-packet, and a sweep of frames over its end
+    static task automatic run_reset_adc();
+      real offset;
+      int id;
+      int x;
+      real start;
+      real word_ns;
+      logic [31:0] words [$];
+      bit sent;
+      if (!load_scenario(OCEAN))
+        return;
+      power_up();
+      load_table(TABLE_TWIDDLE, WINDOW_HANN);
+      set_control(CTRL_RUN);
+
+      // Echo 2 is dropped, the period fills from echoes 0, 1, 3 and 4
+      note("ADC receiver reset in mid-echo and mid-period, with a register write behind it");
+      start = after_cycles(1500.0);
+      for (int k = 0; k < 5; k++)
+        echo_at(OCEAN, k, start + 6000.0 * k * clk_period, 2500.0, 0, id);
+      reset_command(2, start + 12500.0 * clk_period);
+      words.push_back(header(OP_WRITE, 8'(R_GATE_LO), 16'h0ABC));
+      send_packet(words, 0.0, 0, sent);
+      wait_records(1, 0, 40000.0, "period around the dropped echo");
+
+      // Frames swept across the end of the reset, each echo under its own gate
+      for (int point = 0; point < 6; point++) begin
+        offset = 200.0 + 80.0 * point;
+        write_register(R_GATE_HI, 16'h0001 + point);
+        gate_now("sweep GATE");
+        pulse_now();
+        wait_cycles(200.0);
+        reset_command(2, 0.0);
+        word_ns = command_done_ns;
+        echo_at(OCEAN, 5 + point, word_ns + offset, 0.0, (offset < 600.0), x);
+        wait_echo(x, 2000.0);
+        wait_cycles(5000.0);
+      end
+
+      // A last echo under a new gate closes the last sweep period
+      gate_now("closing GATE");
+      single_echo(OCEAN, 12, 0, id);
+      wait_echo(id, 3000.0);
+      drain(30000.0);
+    endtask
+
+    // rst_n at its minimum length, swept over a command word crossing into clk
+    static task automatic run_reset_chip();
+      real offset;
+      real fall;
+      real phase;
+      int a;
+      int b;
+      logic [31:0] words [$];
+      bit sent;
+      if (!load_scenario(OCEAN))
+        return;
+      power_up();
+      load_table(TABLE_TWIDDLE, WINDOW_HANN);
+      set_control(CTRL_RUN);
+      write_register(R_GAIN_INIT, 5);
+      for (int point = 0; point < 8; point++) begin
+        offset = -1.3 + 0.9 * point;
+
+        // Traffic: an echo being captured and a GATE word crossing into clk
+        echo_at(OCEAN, 15, after_cycles(200.0), 0.0, 0, a);
+        wait_cycles(600.0);
+        words.delete();
+        words.push_back(header(OP_GATE, 8'd0, 16'd0));
+        send_packet(words, 0.0, 1, sent);
+        fall = command_done_ns + offset * clk_period;
+
+        // Keep the release clear of a cmd_clk edge so that the third edge is well defined
+        phase = fall + 200.0 - cmd_phase - CMD_PERIOD * $floor((fall + 200.0 - cmd_phase) / CMD_PERIOD);
+        if (phase < 5.0)
+          fall = fall + 5.0 - phase;
+        if (phase > 35.0)
+          fall = fall - (phase - 35.0);
+        wait_until(fall);
+        note($sformatf("reset point %0d: rst_n falls %.2f cycles after the GATE word", point,
+                       cycles(fall - command_done_ns)));
+        chip_reset(200.0);
+
+        // First packet at the third cmd_clk edge, then a GATE that shows it
+        write_register(R_GAIN_INIT, 20 + point);
+        write_register(R_CTRL, CTRL_RUN);
+        gate_now("GATE after rst_n");
+        if (point % 3 != 0) begin
+          wait_cycles(300.0);
+          continue;
+        end
+
+        // One echo under the new gate, closed by a second gate
+        single_echo(OCEAN, point, 0, a);
+        wait_echo(a, 3000.0);
+        gate_now("second GATE after rst_n");
+        single_echo(OCEAN, point + 1, 0, b);
+        wait_records(waveform_records + 1, 0, 20000.0, "echo after rst_n");
+      end
+      drain(2000.0);
+    endtask
+
+  endclass
+
+  // ---------------------------------------------------------------------------
+  // Processes
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(adc_phase);
+    forever #(ADC_PERIOD / 2.0) adc_clk = ~adc_clk;
+  end
+
+  initial begin
+    #(cmd_phase);
+    forever #(CMD_PERIOD / 2.0) cmd_clk = ~cmd_clk;
+  end
+
+  // Drive each word inverted outside its valid window, so a wrong capture edge reads garbage
+  always @(posedge adc_clk) begin
+    Bench::adc_next_sample();
+    #2.0;
+    adc_data = ~adc_i;
+    adc_frame = ~adc_frame_value;
+    #7.0;
+    adc_data = adc_i;
+    adc_frame = adc_frame_value;
+    #13.0;
+    adc_data = ~adc_q;
+    adc_frame = ~adc_frame_value;
+    #7.0;
+    adc_data = adc_q;
+  end
+
+  // Launch echoes in order, each after its PRF pulse
+  initial begin : echo_launcher
+    int id;
+    forever begin
+      wait (launch_queue.size() > 0);
+      id = launch_queue[0];
+      if (echo_lead_cycles[id] > 0.0) begin
+        wait_until(echo_frame_ns[id] - echo_lead_cycles[id] * clk_period);
+        Bench::prf_pulse();
+      end
+      wait_until(echo_frame_ns[id]);
+      adc_queue.push_back(id);
+      void'(launch_queue.pop_front());
+    end
+  end
+
+  initial begin : pulse_server
+    real width;
+    forever begin
+      wait (pulse_requests > pulses_served);
+      while (!rst_n || rg_strobe === 1'b1 || $realtime - last_update_ns < 30.0 * clk_period)
+        #(clk_period);
+      prf_sync = 1'b1;
+      Bench::board_pulse();
+      width = 110.0 + real'($urandom_range(0, 190));
+      #(width);
+      prf_sync = 1'b0;
+      pulses_served++;
+    end
+  end
+
+  always @(posedge cmd_clk or negedge rst_n)
+    if (!rst_n)
+      cmd_edges = 0;
+    else
+      cmd_edges = cmd_edges + 1;
+
+  // Command link: the first nibble is taken no earlier than the third cmd_clk edge after reset
+  initial begin : command_server
+    logic [31:0] words [$];
+    real not_before_ns;
+    bit optional_update;
+    bit sent;
+    int length;
+    forever begin
+      wait (packet_lengths.size() > 0);
+      length = packet_lengths.pop_front();
+      not_before_ns = packet_not_before.pop_front();
+      optional_update = packet_optional.pop_front();
+      words.delete();
+      for (int i = 0; i < length; i++)
+        words.push_back(packet_words.pop_front());
+      sent = 0;
+
+      // Wait for an edge after which the first nibble may be driven
+      forever begin
+        @(posedge cmd_clk);
+        #1.0;
+        if (rst_n && cmd_edges >= 2 && $realtime >= not_before_ns)
+          break;
+      end
+      #(real'($urandom_range(2, 18)) - 1.0);
+
+      // Drive the nibbles, most significant first
+      for (int w = 0; w < length && (w == 0 || rst_n); w++)
+        for (int n = 7; n >= 0 && rst_n; n--) begin
+          if (w != 0 || n != 7) begin
+            @(posedge cmd_clk);
+            if (w == 1 && n == 7 && rst_n && words[0][31:24] != OP_TABLE)
+              Bench::command_effect(words, optional_update);
+            #(real'($urandom_range(2, 18)));
+          end
+          if (rst_n) begin
+            cmd_valid = 1'b1;
+            cmd_data = words[w][4 * n +: 4];
+          end
+        end
+      if (rst_n) begin
+        @(posedge cmd_clk);
+        command_done_ns = $realtime;
+        if (rst_n) begin
+          sent = 1;
+          if (length == 1 || words[0][31:24] == OP_TABLE)
+            Bench::command_effect(words, optional_update);
+        end
+        #(real'($urandom_range(2, 18)));
+      end
+      cmd_valid = 1'b0;
+      cmd_data = 4'($urandom);
+
+      // Keep cmd_valid low for two sampled cycles between packets
+      @(posedge cmd_clk);
+      @(posedge cmd_clk);
+      packet_sent[packets_done] = sent;
+      packets_done++;
+    end
+  end
+
+  always @(status) begin
+    if (rst_n && $realtime > 0.0) begin
+      if (status === 1'b1) begin
+        if (reserved_table < 0)
+          fail("status rose with no reservation asked");
+        table_granted = reserved_table;
+        status_rise_ns = $realtime;
+      end else if (status === 1'b0) begin
+        if (reserved_table >= 0 && table_granted == reserved_table)
+          fail("status fell before the reservation was released");
+        table_granted = -1;
+      end
+    end
+  end
+
+  always @(res_data or res_valid) begin
+    res_change_ns = $realtime;
+    if ($realtime == res_rise_ns && $realtime > monitor_from_ns)
+      fail("res_data or res_valid changed at the rising edge of res_clk");
+  end
+
+  always @(posedge res_clk) begin
+    if (rst_n && $realtime > monitor_from_ns) begin
+      if (res_rise_ns > monitor_from_ns && ($realtime - res_rise_ns > 2.0 * clk_period + 0.01
+                                            || $realtime - res_rise_ns < 2.0 * clk_period - 0.01))
+        fail($sformatf("res_clk period %.3f ns", $realtime - res_rise_ns));
+      if (res_change_ns == $realtime)
+        fail("res_data or res_valid changed at the rising edge of res_clk");
+      if ($isunknown({res_valid, res_data, rg_clk, rg_strobe, rg_data, status}))
+        fail("an output is X or Z");
+      if (res_valid === 1'b1)
+        Bench::result_byte(res_data);
+    end
+    res_rise_ns = $realtime;
+  end
+
+  always @(rg_data or rg_strobe) begin
+    rg_change_ns = $realtime;
+    if ($realtime == rg_rise_ns && $realtime > monitor_from_ns)
+      fail("rg_data or rg_strobe changed at the rising edge of rg_clk");
+  end
+
+  always @(posedge rg_clk) begin
+    if (rst_n && $realtime > monitor_from_ns) begin
+      if (rg_rise_ns > monitor_from_ns && ($realtime - rg_rise_ns > 4.0 * clk_period + 0.01
+                                           || $realtime - rg_rise_ns < 4.0 * clk_period - 0.01))
+        fail($sformatf("rg_clk period %.3f ns", $realtime - rg_rise_ns));
+      if (rg_change_ns == $realtime)
+        fail("rg_data or rg_strobe changed at the rising edge of rg_clk");
+      if ($isunknown({res_clk, res_valid, res_data, rg_strobe, rg_data, status}))
+        fail("an output is X or Z");
+      if (rg_strobe === 1'b1) begin
+        gate_words.push_back(rg_data);
+        if (gate_words.size() == 3)
+          Bench::gate_update_seen();
+      end else begin
+        if (gate_words.size() != 0) begin
+          fail($sformatf("gate update of %0d words", gate_words.size()));
+          gate_words.delete();
+        end
+        if (update_seen_since_reset && rg_data !== 12'(last_gate_word))
+          fail($sformatf("rg_data changed to %03h between updates", rg_data));
+      end
+    end
+    rg_rise_ns = $realtime;
+  end
+
+  always @(fit_records)
+    fit_record_ns = record_start_ns;
+
+  initial begin
+    real limit_us;
+    foreach (shadow[r])
+      shadow[r] = reset_value[r];
+    for (int i = 0; i < SCENARIOS; i++)
+      scenario_loaded[i] = 0;
+    for (int g = 0; g < 4; g++) begin
+      gate_delay_of[g] = 0;
+      gate_gain_of[g] = reset_value[R_GAIN_INIT];
+    end
+    open_period = null;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    note($sformatf("test %s, clk period %.3f ns, vectors in %s", test_name, clk_period, cases_dir));
+    if (!Bench::load_tables())
+      finish_run();
+
+    // Watchdog
+    case (test_name)
+      "tone": limit_us = 9000.0;
+      "workload", "table_reload": limit_us = 2500.0;
+      default: limit_us = 2000.0;
+    endcase
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %.0f us", test_name, limit_us));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload": Bench::run_workload(0);
+      "table_reload": Bench::run_workload(1);
+      "fits": Bench::run_fits();
+      "tone": Bench::run_tone();
+      "noise": Bench::run_noise();
+      "gate_timing": Bench::run_gate_timing();
+      "commands": Bench::run_commands();
+      "reset_datapath": Bench::run_reset_datapath();
+      "reset_adc": Bench::run_reset_adc();
+      "reset_chip": Bench::run_reset_chip();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    note($sformatf("%0d echoes sent, %0d waveform and %0d fit records and %0d gate updates checked", echoes_sent,
+                   waveform_records, fit_records, updates_matched));
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,8 @@
+// Supply pad model for local bench runs
+
+module sg13g2_IOPadVdd (iovdd, iovss, vdd, vss);
+  inout iovdd;
+  inout iovss;
+  inout vdd;
+  inout vss;
+endmodule

@@ -1,0 +1,10 @@
+// Two-input multiplexer model for local bench runs
+
+module sg13g2_mux2_2 (X, A0, A1, S);
+  output X;
+  input A0;
+  input A1;
+  input S;
+
+  assign X = S ? A1 : A0;
+endmodule
