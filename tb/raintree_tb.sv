@@ -113,7 +113,9 @@ module raintree_tb;
   real clk_period = 8.333;
   real adc_phase = 3.7;
   real cmd_phase = 11.9;
+  real cmd_period = CMD_PERIOD;
   int errors = 0;
+  bit finished = 0;
 
   // Messages
   function automatic string stamp();
@@ -121,18 +123,25 @@ module raintree_tb;
   endfunction
 
   function automatic void note(string text);
-    $display("%s %s", stamp(), text);
+    if (!finished)
+      $display("%s %s", stamp(), text);
   endfunction
 
+  // Nothing is printed after the verdict, which must stay the last line
   function automatic void finish_run();
+    if (finished)
+      return;
     if (errors == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    finished = 1;
     $finish;
   endfunction
 
   function automatic void fail(string text);
+    if (finished)
+      return;
     errors++;
     $display("%s ERROR %s", stamp(), text);
     if (errors >= 20) begin
@@ -269,6 +278,12 @@ module raintree_tb;
 
   // Register copies and table state
   int shadow [REGISTERS];
+  logic [31:0] twiddle_content [256];
+  logic [31:0] erf_content [512];
+  logic [31:0] decay_content [512];
+  bit twiddle_known [256];
+  bit erf_known [512];
+  bit decay_known [512];
   int twiddle_window = WINDOW_NONE;
   bit erf_loaded = 0;
   bit decay_loaded = 0;
@@ -368,6 +383,7 @@ module raintree_tb;
   real res_change_ns = -1.0;
   real res_rise_ns = -1.0;
   real monitor_from_ns = 1.0e12;
+  int valid_gaps = 0;
   logic [11:0] gate_words [$];
   real rg_change_ns = -1.0;
   real rg_rise_ns = -1.0;
@@ -987,13 +1003,8 @@ module raintree_tb;
           end
         end
         OP_TABLE: begin
-          if (status === 1'b1 && table_granted == number && reserved_table == number && words.size() > 1) begin
-            if (number == TABLE_TWIDDLE)
-              twiddle_window = table_window(words);
-            else if (number == TABLE_ERF)
-              erf_loaded = table_matches(words, TABLE_ERF);
-            else if (number == TABLE_DECAY)
-              decay_loaded = table_matches(words, TABLE_DECAY);
+          if (status === 1'b1 && table_granted == number && reserved_table == number) begin
+            table_write(number, words);
           end else begin
             refused_pending = 1;
             refused_ns = $realtime;
@@ -1026,27 +1037,39 @@ module raintree_tb;
       endcase
     endfunction
 
-    static function automatic int table_window(logic [31:0] words [$]);
+    // Write a table from its start address on, dropping words past its end
+    static function automatic void table_write(int number, logic [31:0] words [$]);
+      int address;
       bit hann;
       bit hamming;
-      hann = (words.size() == 257);
-      hamming = (words.size() == 257);
-      for (int i = 0; i < 256 && i + 1 < words.size(); i++) begin
-        hann &= (words[i + 1] == twiddle_hann[i]);
-        hamming &= (words[i + 1] == twiddle_hamming[i]);
+      for (int i = 1; i < words.size(); i++) begin
+        address = int'(words[0][15:0]) + i - 1;
+        if (number == TABLE_TWIDDLE && address < 256) begin
+          twiddle_content[address] = words[i];
+          twiddle_known[address] = 1;
+        end else if (number == TABLE_ERF && address < 512) begin
+          erf_content[address] = words[i];
+          erf_known[address] = 1;
+        end else if (number == TABLE_DECAY && address < 512) begin
+          decay_content[address] = words[i];
+          decay_known[address] = 1;
+        end
       end
-      if (words[0][15:0] != 0)
-        return WINDOW_NONE;
-      return hann ? WINDOW_HANN : hamming ? WINDOW_HAMMING : WINDOW_NONE;
-    endfunction
 
-    static function automatic bit table_matches(logic [31:0] words [$], int number);
-      if (words.size() != 513 || words[0][15:0] != 0)
-        return 0;
-      for (int i = 0; i < 512; i++)
-        if (words[i + 1] != ((number == TABLE_ERF) ? erf_words[i] : decay_words[i]))
-          return 0;
-      return 1;
+      // Name the twiddle contents, and mark the retracker tables loaded when they hold the model's
+      hann = 1;
+      hamming = 1;
+      for (int i = 0; i < 256; i++) begin
+        hann &= twiddle_known[i] && twiddle_content[i] == twiddle_hann[i];
+        hamming &= twiddle_known[i] && twiddle_content[i] == twiddle_hamming[i];
+      end
+      twiddle_window = hann ? WINDOW_HANN : hamming ? WINDOW_HAMMING : WINDOW_NONE;
+      erf_loaded = 1;
+      decay_loaded = 1;
+      for (int i = 0; i < 512; i++) begin
+        erf_loaded &= erf_known[i] && erf_content[i] == erf_words[i];
+        decay_loaded &= decay_known[i] && decay_content[i] == decay_words[i];
+      end
     endfunction
 
     // Queue a packet for the command link and wait until it has been sent
@@ -1513,6 +1536,8 @@ module raintree_tb;
     static task automatic burst(int scenario, int first, int count, real spacing_cycles, output int last_id);
       real frame;
       frame = after_cycles(1200.0);
+      if (echoes_sent > 0 && echo_frame_ns[echoes_sent - 1] + spacing_cycles * clk_period > frame)
+        frame = echo_frame_ns[echoes_sent - 1] + spacing_cycles * clk_period;
       for (int k = 0; k < count; k++) begin
         echo_at(scenario, first + k, frame, 1000.0, 0, last_id);
         frame = frame + spacing_cycles * clk_period;
@@ -1577,10 +1602,11 @@ module raintree_tb;
         fail("a table was not loaded as planned");
       if (reload && alternate_fits == 0)
         fail("no fit after the reload was compared with the Hamming model");
+      note($sformatf("res_valid was low in %0d res_clk cycles inside records", valid_gaps));
       if (!reload) begin
         if (echo_cycles_max < 0.0 || latency_cycles_max < 0.0)
           fail("the workload measured no full period or no fitted update");
-        else begin
+        else if (!finished) begin
           $display("FIGURE echo_cycles %0d", int'(echo_cycles_max + 0.999));
           $display("FIGURE latency_cycles %0d", int'(latency_cycles_max + 0.999));
         end
@@ -1614,7 +1640,7 @@ module raintree_tb;
           if (fit_register(r) && shadow[r] != scenario_setting[scenario][r])
             write_register(r, scenario_setting[scenario][r]);
         matched_before = updates_matched;
-        burst(scenario, 0, 4, 4800.0, last);
+        burst(scenario, 0, 4, 6000.0, last);
         wait_records(waveform_records + 1, fit_records + 1, 45000.0, label);
         wait_updates(matched_before + 1, 2000.0, label);
       end
@@ -1645,16 +1671,24 @@ module raintree_tb;
       drain(4000.0);
     endtask
 
-    // Noise only, four echoes, against the model
+    // Noise only: periods of one, two and three echoes closed by a new gate, then a full one that is fitted
     static task automatic run_noise();
       int last;
       if (!load_scenario(NOISE))
         return;
       power_up();
       load_table(TABLE_TWIDDLE, WINDOW_HANN);
-      set_control(CTRL_RUN);
-      burst(NOISE, 0, 4, 4800.0, last);
-      wait_records(1, 0, 40000.0, "noise period");
+      load_table(TABLE_ERF, WINDOW_NONE);
+      load_table(TABLE_DECAY, WINDOW_NONE);
+      set_control(CTRL_RUN | CTRL_FIT | CTRL_TRACK);
+      gate_command(24'h003000, 30, "GATE command");
+      for (int count = 1; count <= 4; count++) begin
+        burst(NOISE, 0, count, 6000.0, last);
+        wait_echo(last, 30000.0);
+        if (count < 4)
+          gate_now("GATE that closes the period");
+      end
+      wait_records(4, 1, 40000.0, "noise periods");
       drain(2000.0);
     endtask
 
@@ -1696,6 +1730,25 @@ module raintree_tb;
       drain(2000.0);
     endtask
 
+    // Four echoes in quick succession: the fourth finds both input halves full and is dropped
+    static task automatic run_input_full();
+      int id;
+      real start;
+      if (!load_scenario(OCEAN))
+        return;
+      power_up();
+      load_table(TABLE_TWIDDLE, WINDOW_HANN);
+      set_control(CTRL_RUN);
+      start = after_cycles(3000.0);
+      for (int k = 0; k < 4; k++)
+        echo_at(OCEAN, k, start + 1300.0 * k * clk_period, 600.0, 0, id);
+      echo_dropped[id] = 1;
+      note($sformatf("echo %0d starts while echoes 1 and 2 wait in both input halves", id));
+      echo_at(OCEAN, 4, start + 9000.0 * clk_period, 600.0, 0, id);
+      wait_records(1, 0, 40000.0, "period around the dropped echo");
+      drain(2000.0);
+    endtask
+
     // Registers, flags and a reservation during a fit
     static task automatic run_commands();
       int id;
@@ -1724,6 +1777,20 @@ module raintree_tb;
       write_register(8'hFF, 16'h1234);
       gate_now("GATE command");
 
+      // Twiddle words past the end of the table must be dropped, not wrapped
+      note("TABLE packet that runs past the end of the twiddle table");
+      command(header(OP_RESERVE, 8'(TABLE_TWIDDLE), 16'd0));
+      wait_status(1'b1, 2000.0, "reservation of the twiddle table");
+      words.push_back(header(OP_TABLE, 8'(TABLE_TWIDDLE), 16'd252));
+      for (int i = 252; i < 256; i++)
+        words.push_back(twiddle_hann[i]);
+      for (int i = 0; i < 4; i++)
+        words.push_back(32'hFFFF_FFFF);
+      send_packet(words, 0.0, 0, sent);
+      command(header(OP_RELEASE, 8'(TABLE_TWIDDLE), 16'd0));
+      wait_status(1'b0, 400.0, "release of the twiddle table");
+      words.delete();
+
       // Bad opcodes set the flag of the next waveform record only
       note("bad opcodes 00, 07 and FF");
       command(32'h0000_0000);
@@ -1731,7 +1798,7 @@ module raintree_tb;
       command(32'hFF00_0000);
 
       // A NAVG write once the first period has started applies to the second
-      burst(OCEAN, 0, 4, 4800.0, id);
+      burst(OCEAN, 0, 4, 6000.0, id);
       first = id - 3;
       wait_echo(first + 1, 12000.0);
       wait_cycles(1500.0);
@@ -1739,7 +1806,7 @@ module raintree_tb;
       write_register(R_NAVG, 5);
       wait_echo(id, 15000.0);
       for (int k = 0; k < 5; k++)
-        echo_at(OCEAN, 4 + k, echo_frame_ns[id] + 4800.0 * (k + 1) * clk_period, 1000.0, 0, first);
+        echo_at(OCEAN, 4 + k, echo_frame_ns[id] + 6000.0 * (k + 1) * clk_period, 1000.0, 0, first);
 
       // RESERVE the decay table while the first period is being fitted
       wait_records(1, 0, 12000.0, "first period");
@@ -1749,14 +1816,14 @@ module raintree_tb;
       wait_status(1'b1, 20000.0, "reservation during a fit");
       wait_records(1, 1, 200.0, "fit during the reservation");
       if (status_rise_ns < fit_record_ns - 200.0 * clk_period)
-        fail($sformatf("status rose at %.3f us, matched_before the fit record at %.3f us", status_rise_ns / 1000.0,
+        fail($sformatf("status rose at %.3f us, before the fit record at %.3f us", status_rise_ns / 1000.0,
                        fit_record_ns / 1000.0));
+      note("NAVG 4 written during the second period");
+      write_register(R_NAVG, 4);
       words.push_back(header(OP_TABLE, 8'(TABLE_DECAY), 16'd0));
       for (int i = 0; i < 512; i++)
         words.push_back(decay_words[i]);
       send_packet(words, 0.0, 0, sent);
-      note("NAVG 4 written during the second period");
-      write_register(R_NAVG, 4);
       command(header(OP_RELEASE, 8'(TABLE_DECAY), 16'd0));
       wait_status(1'b0, 400.0, "release of the decay table");
       if (!decay_loaded)
@@ -1764,7 +1831,7 @@ module raintree_tb;
 
       // The five-echo period closed while the table was held, the next one is fitted again
       wait_records(2, 1, 30000.0, "five-echo period");
-      burst(OCEAN, 9, 4, 4800.0, id);
+      burst(OCEAN, 9, 4, 6000.0, id);
       wait_records(3, 2, 50000.0, "period after the reload");
       drain(2000.0);
     endtask
@@ -1781,6 +1848,7 @@ module raintree_tb;
       bit sent;
       if (!load_scenario(OCEAN))
         return;
+      cmd_period = 39.97;
       power_up();
       load_table(TABLE_TWIDDLE, WINDOW_HANN);
       set_control(CTRL_RUN);
@@ -1820,12 +1888,13 @@ module raintree_tb;
       single_echo(OCEAN, 7, 0, y);
       wait_records(2, 0, 20000.0, "echo after the combined reset");
 
-      // Sweep the end of an echo across the end of the reset
-      for (int point = 0; point < 4; point++) begin
-        offset = 8.0 + 12.0 * point;
+      // Sweep the end of an echo across the end of the reset. cmd_clk runs 0.075% fast in this run, so the
+      // RESET word drifts against the ADC samples and the sweep reaches every clk cycle, not every fifth.
+      for (int point = 0; point < 14; point++) begin
+        offset = 4.0 + 1.25 * point;
         write_register(R_GATE_LO, 16'h0010 + point);
         gate_now("sweep GATE");
-        single_echo(OCEAN, 8 + point, 1, x);
+        single_echo(OCEAN, point % 8, 1, x);
         while (echo_start_ns[x] < 0.0)
           #(ADC_PERIOD);
         reset_command(1, echo_start_ns[x] + SAMPLES * ADC_PERIOD - offset * clk_period - 340.0);
@@ -1834,7 +1903,7 @@ module raintree_tb;
         wait_echo(x, 2000.0);
         write_register(R_GATE_LO, 16'h0020 + point);
         gate_now("sweep GATE");
-        single_echo(OCEAN, 12 + point, 0, y);
+        single_echo(OCEAN, 8 + point % 8, 0, y);
         wait_echo(y, 4000.0);
         wait_cycles(12000.0);
       end
@@ -1867,33 +1936,36 @@ module raintree_tb;
       wait_records(1, 0, 40000.0, "period around the dropped echo");
 
       // Frames swept across the end of the reset, each echo under its own gate
-      for (int point = 0; point < 6; point++) begin
-        offset = 200.0 + 80.0 * point;
-        write_register(R_GATE_HI, 16'h0001 + point);
+      for (int point = 0; point < 12; point++) begin
+        offset = 200.0 + 40.0 * point;
+        write_register(R_GATE_HI, 16'h0101 + point);
         gate_now("sweep GATE");
         pulse_now();
         wait_cycles(200.0);
         reset_command(2, 0.0);
         word_ns = command_done_ns;
-        echo_at(OCEAN, 5 + point, word_ns + offset, 0.0, (offset < 600.0), x);
+        echo_at(OCEAN, (5 + point) % 16, word_ns + offset, 0.0, (offset < 600.0), x);
         wait_echo(x, 2000.0);
         wait_cycles(5000.0);
       end
 
       // A last echo under a new gate closes the last sweep period
       gate_now("closing GATE");
-      single_echo(OCEAN, 12, 0, id);
+      single_echo(OCEAN, 1, 0, id);
       wait_echo(id, 3000.0);
       drain(30000.0);
     endtask
 
-    // rst_n at its minimum length, swept over a command word crossing into clk
+    // rst_n at its minimum length, swept over a command word and an echo crossing into clk
     static task automatic run_reset_chip();
       real offset;
       real fall;
       real phase;
+      real mark;
+      string label;
       int a;
       int b;
+      bit by_echo;
       logic [31:0] words [$];
       bit sent;
       if (!load_scenario(OCEAN))
@@ -1902,16 +1974,18 @@ module raintree_tb;
       load_table(TABLE_TWIDDLE, WINDOW_HANN);
       set_control(CTRL_RUN);
       write_register(R_GAIN_INIT, 5);
-      for (int point = 0; point < 8; point++) begin
-        offset = -1.3 + 0.9 * point;
+      for (int point = 0; point < 20; point++) begin
+        by_echo = (point >= 16);
+        offset = by_echo ? -1.0 + 1.0 * (point - 16) : -2.0 + 0.5 * point;
 
-        // Traffic: an echo being captured and a GATE word crossing into clk
+        // Traffic: an echo being captured and a GATE or RESET word crossing into clk
         echo_at(OCEAN, 15, after_cycles(200.0), 0.0, 0, a);
         wait_cycles(600.0);
         words.delete();
-        words.push_back(header(OP_GATE, 8'd0, 16'd0));
+        words.push_back((point % 2 == 0) ? header(OP_GATE, 8'd0, 16'd0) : header(OP_RESET, 8'd0, 16'd3));
         send_packet(words, 0.0, 1, sent);
-        fall = command_done_ns + offset * clk_period;
+        mark = by_echo ? echo_start_ns[a] + SAMPLES * ADC_PERIOD : command_done_ns;
+        fall = mark + offset * clk_period;
 
         // Keep the release clear of a cmd_clk edge so that the third edge is well defined
         phase = fall + 200.0 - cmd_phase - CMD_PERIOD * $floor((fall + 200.0 - cmd_phase) / CMD_PERIOD);
@@ -1920,24 +1994,30 @@ module raintree_tb;
         if (phase > 35.0)
           fall = fall - (phase - 35.0);
         wait_until(fall);
-        note($sformatf("reset point %0d: rst_n falls %.2f cycles after the GATE word", point,
-                       cycles(fall - command_done_ns)));
+        if (by_echo)
+          label = "last sample of an echo";
+        else if (point % 2 == 0)
+          label = "GATE word";
+        else
+          label = "RESET word";
+        note($sformatf("reset point %0d: rst_n falls %.2f cycles after the %s", point, cycles(fall - mark), label));
         chip_reset(200.0);
 
         // First packet at the third cmd_clk edge, then a GATE that shows it
         write_register(R_GAIN_INIT, 20 + point);
         write_register(R_CTRL, CTRL_RUN);
         gate_now("GATE after rst_n");
-        if (point % 3 != 0) begin
+        if (point % 4 != 0 && point != 19) begin
+          pulse_now();
           wait_cycles(300.0);
           continue;
         end
 
         // One echo under the new gate, closed by a second gate
-        single_echo(OCEAN, point, 0, a);
+        single_echo(OCEAN, point % 15, 0, a);
         wait_echo(a, 3000.0);
         gate_now("second GATE after rst_n");
-        single_echo(OCEAN, point + 1, 0, b);
+        single_echo(OCEAN, (point + 1) % 15, 0, b);
         wait_records(waveform_records + 1, 0, 20000.0, "echo after rst_n");
       end
       drain(2000.0);
@@ -1959,9 +2039,10 @@ module raintree_tb;
     forever #(ADC_PERIOD / 2.0) adc_clk = ~adc_clk;
   end
 
+  // The period is read every half cycle, so that a run can let cmd_clk drift against adc_clk
   initial begin
     #(cmd_phase);
-    forever #(CMD_PERIOD / 2.0) cmd_clk = ~cmd_clk;
+    forever #(cmd_period / 2.0) cmd_clk = ~cmd_clk;
   end
 
   // Drive each word inverted outside its valid window, so a wrong capture edge reads garbage
@@ -2110,6 +2191,8 @@ module raintree_tb;
         fail("an output is X or Z");
       if (res_valid === 1'b1)
         Bench::result_byte(res_data);
+      else if (record_bytes.size() > 0)
+        valid_gaps++;
     end
     res_rise_ns = $realtime;
   end
@@ -2152,6 +2235,12 @@ module raintree_tb;
     real limit_us;
     foreach (shadow[r])
       shadow[r] = reset_value[r];
+    for (int i = 0; i < 512; i++) begin
+      erf_known[i] = 0;
+      decay_known[i] = 0;
+      if (i < 256)
+        twiddle_known[i] = 0;
+    end
     for (int i = 0; i < SCENARIOS; i++)
       scenario_loaded[i] = 0;
     for (int g = 0; g < 4; g++) begin
@@ -2170,6 +2259,7 @@ module raintree_tb;
     case (test_name)
       "tone": limit_us = 9000.0;
       "workload", "table_reload": limit_us = 2500.0;
+      "reset_datapath": limit_us = 3500.0;
       default: limit_us = 2000.0;
     endcase
     fork
@@ -2187,6 +2277,7 @@ module raintree_tb;
       "tone": Bench::run_tone();
       "noise": Bench::run_noise();
       "gate_timing": Bench::run_gate_timing();
+      "input_full": Bench::run_input_full();
       "commands": Bench::run_commands();
       "reset_datapath": Bench::run_reset_datapath();
       "reset_adc": Bench::run_reset_adc();

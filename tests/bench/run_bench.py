@@ -26,6 +26,7 @@ RUNS = [
     "+test=noise",
     "+test=commands",
     "+test=gate_timing",
+    "+test=input_full",
 ]
 
 SRAM_MODELS = [
@@ -87,14 +88,15 @@ def run(plusargs, period, cases):
 
 
 def corrupt_cases(target):
-    # Flip one bit of one bin in every scenario's first group, so that each compared record must fail
+    # Flip the lowest I bit of sample 128 of every echo, so that the chip transforms other samples than the model
     shutil.rmtree(target, ignore_errors=True)
     shutil.copytree(ROOT / "tests" / "cases", target)
-    for groups in sorted(target.glob("*/groups.hex")):
-        lines = groups.read_text().splitlines()
-        lines[2 + 100] = f"{int(lines[2 + 100], 16) ^ 0x10:08x}"
-        groups.write_text("\n".join(lines) + "\n")
-    print(f"bench: vectors with one flipped bin bit in {target}", flush=True)
+    for echoes in sorted(target.glob("*/echoes.hex")):
+        lines = echoes.read_text().splitlines()
+        for first in range(0, len(lines), 256):
+            lines[first + 128] = f"{int(lines[first + 128], 16) ^ 0x1000:06x}"
+        echoes.write_text("\n".join(lines) + "\n")
+    print(f"bench: vectors with one flipped sample bit in every echo in {target}", flush=True)
 
 
 def main():
@@ -134,9 +136,12 @@ def main():
                 print(f"bench:   {figure}", flush=True)
 
     # Summary
-    expected = "BENCH FAIL" if arguments.corrupt else "BENCH PASS"
-    passed = sum(1 for _, _, verdict in results if verdict.startswith(expected))
     print(f"bench: {total:.1f} s of simulation in {len(results)} runs", flush=True)
+    if arguments.corrupt:
+        caught = sum(1 for _, _, verdict in results if verdict.startswith("BENCH FAIL"))
+        print(f"bench: {caught} of {len(results)} runs failed on the corrupted vectors, as they must", flush=True)
+        return 0 if caught == len(results) else 1
+    passed = sum(1 for _, _, verdict in results if verdict == "BENCH PASS")
     print(f"bench: {passed} passed, {len(results) - passed} failed", flush=True)
     return 0 if passed == len(results) else 1
 
