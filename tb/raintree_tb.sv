@@ -1469,7 +1469,8 @@ module raintree_tb;
     static task automatic drain(real timeout_cycles);
       real limit;
       limit = after_cycles(timeout_cycles);
-      while ($realtime < limit && (waiting_records() > 0 || expected_updates_left() > 0 || record_bytes.size() > 0))
+      while ($realtime < limit && (waiting_records() > 0 || expected_updates_left() > 0 || record_bytes.size() > 0
+                                   || launch_queue.size() > 0 || adc_queue.size() > 0 || adc_echo >= 0))
         wait_cycles(200.0);
       if (waiting_records() > 0)
         fail($sformatf("%0d waveform and %0d fit records never arrived", waiting_records() - fit_queue.size(),
