@@ -1,0 +1,183 @@
+raintree verification
+=====================
+
+The top-level testbench ``tb/raintree_tb.sv`` checks ``raintree`` at its pins against the reference model. It is written from the raintree interface alone and never looks inside ``dut``. It plays the board: it drives the ADC, the command link and ``prf_sync`` with the timing that the interface gives, applies each gate update at the first ``prf_sync`` pulse after its last word, and reads every byte of the result link and every word of the range-gate port. Every record and every gate update is compared with an expectation that the bench builds itself, so a run passes only when the chip's outputs match exactly.
+
+Running the bench
+-----------------
+
+You build and run every run locally with::
+
+    python3 tests/bench/run_bench.py
+
+The script builds the bench with Verilator (``--binary --timing``) from the file list in ``designs/raintree.json``, with the kit's SRAM models (``FUNCTIONAL`` defined) and the small pad, clock gate and multiplexer models in ``tests/bench/models/``. Sign-off builds its own cell models from Liberty, so those files serve local runs only. Logs go to ``build/bench/logs/``. Use ``--only NAME`` to pick runs and ``--no-build`` to reuse the last build. Two runs go in parallel by default (``--threads``).
+
+``--corrupt`` copies ``tests/cases`` to ``build/bench/corrupt_cases``, flips one bit of sample 128 of every echo, and runs the bench on that copy. Every run must then print ``BENCH FAIL``, which shows that the comparisons can fail.
+
+Sign-off runs the same bench with ``signoff run signoff/raintree.toml --only design,bench``. Each run is selected by its plusarg, and ``+period_ns`` sets the ``clk`` period.
+
+What the bench drives
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Stimulus
+   * - ``clk``
+     - 8.333 ns, or ``+period_ns``
+   * - ``adc_clk``, ``adc_frame``, ``adc_data``
+     - 40 ns. I is launched at the rising edge and Q at the falling edge, each valid from 9 ns to 22 ns after its edge. Outside that window the bench drives the inverted word, so a capture on the wrong edge reads other data. ``adc_frame`` is high for the first sample of a gate, and every third echo of a stream carries a second frame pulse at sample 100 that must be ignored. Idle samples are random.
+   * - ``cmd_clk``, ``cmd_valid``, ``cmd_data``
+     - 40 ns (39.97 ns in ``reset_datapath``, so that the link drifts against the ADC). Each nibble changes 2 ns to 18 ns after a rising edge, and packets are separated by at least two idle cycles. After ``rst_n`` the first nibble is taken at the third rising edge.
+   * - ``prf_sync``
+     - one pulse of 110 ns to 300 ns ahead of each echo, held back while a gate update is on the pins and for 30 cycles after it
+   * - ``rst_n``
+     - 500 ns at power-up, exactly 200 ns in ``reset_chip``
+   * - ``test_mode``, ``scan_en``
+     - 0
+
+Tables are loaded through the command link in every run, because their content is undefined after power-up. A twiddle load takes about 10,000 ``clk`` cycles and the erf and decay tables about 20,000 each.
+
+What the bench checks
+---------------------
+
+The bench keeps its own account of the chip. Each echo is tagged with the gate generation in force at its first sample, and a period closes at ``NAVG`` echoes or before the first echo with another tag. The waveform of a period comes from the model's group of the same echoes when one exists. Otherwise the bench adds the single-echo groups in the detector's floating-point format, which lets it check periods with a dropped echo, five echoes, or echoes transformed with two twiddle tables. When a scenario is loaded, the bench checks that its first multi-echo group equals the sum of its single echoes.
+
+Every run checks the following:
+
+* the framing of both record types, and no byte outside a record;
+* each waveform record's period number, echo count, PRF count, flags, exponent, tag and 512 bins;
+* each fit record's period number, exponent, and, when the period matches a model group fitted with the same registers, its status, steps, epoch, width, amplitude and noise;
+* with ``track`` set, the new gate delay, gain and failure count in each fit record, computed by the rules of the raintree interface (Range and gain loop) from the fit as sent, and the gate update that follows;
+* every gate update on ``rg_*`` against the expected sequence of ``GATE`` commands and fits, with exactly three strobed words and ``rg_data`` held between updates;
+* ``status`` rising only for a requested reservation and falling only after ``RELEASE``, and ``res_valid``, ``rg_strobe`` and ``status`` low in reset;
+* ``res_clk`` at twice and ``rg_clk`` at four times the ``clk`` period, and no change of ``res_*`` or ``rg_*`` at the rising edge of their clock;
+* no output pin X or Z at any sample after reset;
+* a watchdog on the whole run, and a time-out on every wait.
+
+The waveform comparison tolerates gaps in ``res_valid`` inside a record.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Run
+     - What it checks
+     - Review findings
+   * - ``workload``
+     - Sustained ``clean16`` echoes, one every 6,000 cycles, with ``NAVG`` 4 and ``fit`` and ``track`` set, until two fitted periods have moved the gate. Each fitted update closes the next period early, which is then sent with ``closed_early`` and not fitted. It prints ``FIGURE echo_cycles`` (the longest time from the last sample of a full period to the first byte of its waveform record) and ``FIGURE latency_cycles`` (the longest time from the last sample of a fitted period to the last word of its gate update), and the number of ``res_clk`` cycles with ``res_valid`` low inside records.
+     - R6, R7, R8, S1, S4
+   * - ``table_reload``
+     - The sustained ``ocean`` workload with a ``TABLE`` packet that has no reservation (nothing written, ``table_refused`` in the next record), then a reload of the twiddle table with the Hamming window at the end of the first full period. Echoes that arrive during the reservation wait in the input buffer, and every later period is compared with ``ocean_alt``, including one fit.
+     - R3, S2
+   * - ``fits``
+     - ``zero`` (status 1), ``slow`` (status 3, with its own ``SIGMA_INIT``), ``clean`` (converged) and ``noedge`` (status 1) in that order, with ``ACQ_FAILS`` 2 and a negative ``ACQ_STEP``. This covers the gain after a failed fit, the failure count, the acquisition step and the delay update of a converged fit.
+     - R4, S3
+   * - ``tone``
+     - 128 clipping tone echoes in one period with ``NAVG`` 128. The bins saturate without wrapping, ``clipped`` is set, and the failed fit of the clipped period lowers the gain by 2.
+     - R5, S3
+   * - ``noise``
+     - Noise of 1 LSB rms in periods of one, two and three echoes closed by a ``GATE``, then a full period of four that is fitted.
+     - R5
+   * - ``commands``
+     - A ``GATE`` with unused register bits set, writes to seven addresses that have no register (some of them aliases of real ones if the address were decoded short), a twiddle ``TABLE`` that runs past the end of the table, bad opcodes 00, 07 and FF (``bad_opcode`` in the next record only), a ``NAVG`` write inside an open period that applies from the next one, and a ``RESERVE`` of the decay table during a fit. ``status`` must rise only after the fit record, the five-echo period closed during the reservation carries ``not_fitted``, and the period after the reload is fitted again.
+     - R3, S2
+   * - ``gate_timing``
+     - A gate update and its ``prf_sync`` pulse while the last echo of the old gate is in the FFT. That echo stays in the old period, which closes only after the first new-tag echo has been transformed.
+     - S1, R7
+   * - ``input_full``
+     - Four echoes 1,300 cycles apart. The fourth starts while two echoes wait in both input halves and is dropped whole, which the PRF count shows.
+     - none (interface, Meeting requests)
+   * - ``reset_datapath``
+     - A datapath ``RESET`` while an echo is captured, another is detected and a ``GATE`` packet follows on the link, then the next echo and the ``GATE`` are checked. A datapath and ADC receiver reset together while a waveform record is on the link and an echo is captured. Then 14 points that sweep the end of an echo across the end of the reset, about one ``clk`` cycle apart. Each echo there may be dropped or kept, but a kept echo must be exact.
+     - R1
+   * - ``reset_adc``
+     - An ADC receiver ``RESET`` in mid-echo and mid-period with a register write behind it. The dropped echo leaves a period of the other four, and the written register shows in the next ``GATE``. Then 12 frames placed 200 ns to 640 ns after the ``RESET`` word, 40 ns apart, each under its own gate. A frame inside the reset may be dropped, and the one at 640 ns must be taken.
+     - R1
+   * - ``reset_chip``
+     - ``rst_n`` for exactly 200 ns while an echo is captured, at 16 points from 2 cycles before to 5.5 cycles after a ``GATE`` or ``RESET`` word has been taken by ``cmd_clk``, and at 4 points around the last sample of an echo. After each reset the first packet is taken at the third ``cmd_clk`` edge and shows in the next ``GATE`` update, and at 6 points an echo is checked against the model.
+     - R1
+   * - every run
+     - The ADC launch edges and windows, and the X check.
+     - S4
+
+Results
+-------
+
+The runs were last made on the RTL listed in ``designs/raintree.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Simulated time
+     - Records and updates checked
+   * - ``workload``
+     - pass
+     - 0.94 ms
+     - 4 waveform, 2 fit, 3 updates
+   * - ``table_reload``
+     - pass
+     - 1.06 ms
+     - 4 waveform, 2 fit, 3 updates
+   * - ``fits``
+     - pass
+     - 1.5 ms
+     - 4 waveform, 4 fit, 5 updates
+   * - ``tone``
+     - pass
+     - 6.6 ms
+     - 1 waveform, 1 fit, 2 updates
+   * - ``noise``
+     - pass
+     - 0.98 ms
+     - 4 waveform, 1 fit, 5 updates
+   * - ``commands``
+     - pass
+     - 1.3 ms
+     - 3 waveform, 2 fit, 1 update
+   * - ``gate_timing``
+     - pass
+     - 0.37 ms
+     - 2 waveform, 2 updates
+   * - ``input_full``
+     - pass
+     - 0.34 ms
+     - 1 waveform
+   * - ``reset_datapath``
+     - pass
+     - 2.6 ms
+     - 6 waveform, 32 updates
+   * - ``reset_adc``
+     - pass
+     - 1.2 ms
+     - 12 waveform, 13 updates
+   * - ``reset_chip``
+     - pass
+     - 1.1 ms
+     - 6 waveform, 28 updates
+
+The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 11,502, against the specification's limits of 6,000 and 24,000. The eleven runs take about 12 s of Verilator time together on this machine, of which ``tone`` takes about 4 s, and the bench builds in about 15 s. ``--corrupt`` makes all eleven runs fail. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised.
+
+Readings and limits
+-------------------
+
+The bench reads the specification as follows where it leaves a choice:
+
+* After a datapath reset, the first waveform record may restart the period number at 0 or continue it, and its PRF count may count from the reset or from the last record. Later records must follow on.
+* With ``track`` clear, the gate, gain and failure count in a fit record are not checked, and no gate update may follow.
+* The PRF count is compared with the pulses sent before the record's first byte. A pulse less than 1,500 cycles before that byte may fall on either side.
+* ``not_fitted`` is not checked for a period that closes within 4,500 cycles after a retracker reservation starts or ends.
+
+These are not covered:
+
+* The X check never fires under Verilator, which has no X or Z. The four-state Icarus simulation of the reset covers unknown outputs.
+* An echo cannot be sent in the first ``adc_clk`` cycle after ``rst_n``, because ``CTRL`` then clears ``run``.
+* No period is dropped for want of a waveform buffer, and a ``GATE`` and a fit update never meet in one cycle.
+* A ``RESERVE`` that replaces another reservation is not sent.
+* The bench keeps its own schedule clear of the cases above and of ambiguous timing. It reports ``bench schedule`` as an error when a step of its own would fall inside such a window.
