@@ -1192,7 +1192,6 @@ module raintree_tb;
       int chosen;
       bit held;
       bit ambiguous;
-      bit clipped;
       int mismatches;
       logic [31:0] word;
       real t;
@@ -1583,6 +1582,8 @@ module raintree_tb;
         for (int i = 0; i < 4; i++)
           words.push_back(32'hFFFF_FFFF);
         send_packet(words, 0.0, 0, sent);
+        if (!sent)
+          fail("a packet was cut by a reset");
         wait_echo(stream_first + 3, 10000.0);
         wait_cycles(200.0);
         if (waveform_queue.size() == 0 || !waveform_queue[waveform_queue.size() - 1].full)
@@ -1788,6 +1789,8 @@ module raintree_tb;
       for (int i = 0; i < 4; i++)
         words.push_back(32'hFFFF_FFFF);
       send_packet(words, 0.0, 0, sent);
+      if (!sent)
+        fail("a packet was cut by a reset");
       command(header(OP_RELEASE, 8'(TABLE_TWIDDLE), 16'd0));
       wait_status(1'b0, 400.0, "release of the twiddle table");
       words.delete();
@@ -1825,6 +1828,8 @@ module raintree_tb;
       for (int i = 0; i < 512; i++)
         words.push_back(decay_words[i]);
       send_packet(words, 0.0, 0, sent);
+      if (!sent)
+        fail("a packet was cut by a reset");
       command(header(OP_RELEASE, 8'(TABLE_DECAY), 16'd0));
       wait_status(1'b0, 400.0, "release of the decay table");
       if (!decay_loaded)
@@ -1864,6 +1869,8 @@ module raintree_tb;
       reset_command(1, start + 12600.0 * clk_period);
       words.push_back(header(OP_GATE, 8'd0, 16'd0));
       send_packet(words, 0.0, 0, sent);
+      if (!sent)
+        fail("a packet was cut by a reset");
       wait_updates(1, 2000.0, "GATE after the datapath reset");
       echo_at(OCEAN, 3, start + 18000.0 * clk_period, 1000.0, 0, fourth);
       wait_records(1, 0, 20000.0, "first echo after the datapath reset");
@@ -1934,6 +1941,8 @@ module raintree_tb;
       reset_command(2, start + 12500.0 * clk_period);
       words.push_back(header(OP_WRITE, 8'(R_GATE_LO), 16'h0ABC));
       send_packet(words, 0.0, 0, sent);
+      if (!sent)
+        fail("a packet was cut by a reset");
       wait_records(1, 0, 40000.0, "period around the dropped echo");
 
       // Frames swept across the end of the reset, each echo under its own gate
@@ -1985,6 +1994,8 @@ module raintree_tb;
         words.delete();
         words.push_back((point % 2 == 0) ? header(OP_GATE, 8'd0, 16'd0) : header(OP_RESET, 8'd0, 16'd3));
         send_packet(words, 0.0, 1, sent);
+        if (!sent)
+          fail("a packet was cut by a reset");
         mark = by_echo ? echo_start_ns[a] + SAMPLES * ADC_PERIOD : command_done_ns;
         fall = mark + offset * clk_period;
 
