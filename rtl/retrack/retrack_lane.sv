@@ -34,7 +34,7 @@ module retrack_lane #(
     output logic               busy
 );
 
-    localparam int DEPTH = 18;
+    localparam int DEPTH = 17;
 
     // Stage n of a bin is the cycle n after its start. A new bin starts every
     // four cycles, and every shared register below is written in exactly one
@@ -81,23 +81,20 @@ module retrack_lane #(
     assign coarse = 17'(position >>> 15);
     assign fine   = 24'(position >>> 8);
 
+    // clamp and saturate where the bits above the result differ from its sign
     always_comb begin
-        if (coarse < -17'sd256) begin
-            index = 9'd0;
-        end else if (coarse > 17'sd255) begin
-            index = 9'd511;
-        end else begin
+        if (coarse[16:8] == {9{coarse[16]}}) begin
             index = {~coarse[8], coarse[7:0]};
+        end else begin
+            index = coarse[16] ? 9'd0 : 9'd511;
         end
     end
 
     always_comb begin
-        if (fine > 24'sd32767) begin
-            argument = 16'sh7fff;
-        end else if (fine < -24'sd32768) begin
-            argument = 16'sh8000;
-        end else begin
+        if (fine[23:15] == {9{fine[23]}}) begin
             argument = fine[15:0];
+        end else begin
+            argument = fine[23] ? 16'sh8000 : 16'sh7fff;
         end
     end
 
@@ -229,22 +226,18 @@ module retrack_lane #(
     assign weight_scaled = weight_product >>> weight_shift;
 
     always_comb begin
-        if (weight_scaled > 38'sd32767) begin
-            fraction = 16'sh7fff;
-        end else if (weight_scaled < -38'sd32768) begin
-            fraction = 16'sh8000;
-        end else begin
+        if (weight_scaled[37:15] == {23{weight_scaled[37]}}) begin
             fraction = weight_scaled[15:0];
+        end else begin
+            fraction = weight_scaled[37] ? 16'sh8000 : 16'sh7fff;
         end
     end
 
     always_comb begin
-        if (weight_scaled > 38'sd33554431) begin
-            residual = 26'sh1ff_ffff;
-        end else if (weight_scaled < -38'sd33554432) begin
-            residual = 26'sh200_0000;
-        end else begin
+        if (weight_scaled[37:25] == {13{weight_scaled[37]}}) begin
             residual = weight_scaled[25:0];
+        end else begin
+            residual = weight_scaled[37] ? 26'sh200_0000 : 26'sh1ff_ffff;
         end
     end
 
@@ -268,9 +261,10 @@ module retrack_lane #(
         end
     end
 
-    // Pair and error multipliers. The pair multiplier forms f0 f0, f0 f2,
-    // f0 f1 and f2 f2, the error multiplier f1 f2 and e f0, e f2, e f1, and
-    // the squarer shared by the lanes forms f1 f1.
+    // Pair and error multipliers, fed straight from the f and e registers.
+    // The pair multiplier forms f0 f0, f0 f2, f0 f1 and f2 f2, the error
+    // multiplier f1 f2 and e f0, e f2, e f1, and the squarer shared by the
+    // lanes forms f1 f1.
     logic signed [15:0] pair_left;
     logic signed [15:0] pair_right;
     logic signed [31:0] pair_product;
@@ -278,39 +272,15 @@ module retrack_lane #(
     logic signed [15:0] error_right;
     logic signed [41:0] error_product;
 
-    always_ff @(posedge clk) begin
-        if (at[11]) begin
-            pair_left  <= f0;
-            pair_right <= f0;
-        end
-        if (at[12]) begin
-            pair_right <= f2;
-        end
-        if (at[13]) begin
-            pair_right <= f1;
-        end
-        if (at[14]) begin
-            pair_left  <= f2;
-            pair_right <= f2;
-        end
-        pair_product <= pair_left * pair_right;
+    always_comb begin
+        pair_left   = at[15] ? f2 : f0;
+        pair_right  = at[12] ? f0 : at[13] ? f2 : at[14] ? f1 : f2;
+        error_left  = at[13] ? 26'(f1) : error;
+        error_right = at[13] ? f2 : at[14] ? f0 : at[15] ? f2 : f1;
     end
 
     always_ff @(posedge clk) begin
-        if (at[13]) begin
-            error_left  <= 26'(f1);
-            error_right <= f2;
-        end
-        if (at[14]) begin
-            error_left  <= error;
-            error_right <= f0;
-        end
-        if (at[15]) begin
-            error_right <= f2;
-        end
-        if (at[16]) begin
-            error_right <= f1;
-        end
+        pair_product  <= pair_left * pair_right;
         error_product <= error_left * error_right;
     end
 
@@ -349,13 +319,13 @@ module retrack_lane #(
     end
 
     always_comb begin
-        if (at[15]) begin
+        if (at[14]) begin
             error_total  = 42'(f12);
             error_addend = error_product;
-        end else if (at[16]) begin
+        end else if (at[15]) begin
             error_total  = g0;
             error_addend = error_product >>> 8;
-        end else if (at[17]) begin
+        end else if (at[16]) begin
             error_total  = g2;
             error_addend = error_product >>> 8;
         end else begin
@@ -384,20 +354,18 @@ module retrack_lane #(
             end
             if (at[14]) begin
                 f02 <= pair_total;
+                f12 <= error_total[39:0];
             end
             if (at[15]) begin
                 f01 <= pair_total;
-                f12 <= error_total[39:0];
                 f11 <= square_total;
+                g0  <= error_total;
             end
             if (at[16]) begin
                 f22 <= pair_total;
-                g0  <= error_total;
+                g2  <= error_total;
             end
             if (at[17]) begin
-                g2 <= error_total;
-            end
-            if (at[18]) begin
                 g1 <= error_total;
             end
         end

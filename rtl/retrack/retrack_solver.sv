@@ -214,7 +214,7 @@ module retrack_solver #(
     logic issue;
     logic below_floor;
 
-    assign below_floor = left_value < signed'({16'b0, floor_level});
+    assign below_floor = left_value[31] || ((left_value[30:16] == 15'd0) && (left_value[15:0] < floor_level));
 
     always_comb begin
         case (op.kind)
@@ -228,32 +228,24 @@ module retrack_solver #(
         endcase
     end
 
-    // load the lane sums, one register a cycle
-    logic signed [41:0] captured [LANES];
+    // load the lane sums, one register a cycle: add, then saturate
     logic signed [43:0] sum;
     logic signed [43:0] total;
-    logic [2:1]         load_stage;
     logic               load_valid;
-    logic [3:0]         capture_target;
     logic [3:0]         load_target;
 
     assign sum_select = op.target;
-    assign load_valid = load_stage[2];
 
     always_comb begin
         sum = '0;
         for (int lane = 0; lane < LANES; lane++) begin
-            sum = sum + 44'(captured[lane]);
+            sum = sum + 44'(lane_sum[lane]);
         end
     end
 
     always_ff @(posedge clk) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            captured[lane] <= lane_sum[lane];
-        end
-        capture_target <= op.target;
-        total          <= sum;
-        load_target    <= capture_target;
+        total       <= sum;
+        load_target <= op.target;
     end
 
     // divider
@@ -302,13 +294,12 @@ module retrack_solver #(
 
     assign multiplier_free = !(multiply_stage[1] || multiply_stage[2] || multiply_stage[3]);
 
+    // clamp to -32768 .. 32768, one more than a 16-bit value holds
     always_comb begin
-        if (left_value > 32'sd32768) begin
-            clamped_left = 32'sd32768;
-        end else if (left_value < -32'sd32768) begin
-            clamped_left = -32'sd32768;
-        end else begin
+        if ((left_value[31:15] == {17{left_value[31]}}) || (left_value == 32'sd32768)) begin
             clamped_left = left_value;
+        end else begin
+            clamped_left = left_value[31] ? -32'sd32768 : 32'sd32768;
         end
     end
 
@@ -375,12 +366,10 @@ module retrack_solver #(
     logic signed [31:0] multiply_result;
 
     function automatic logic signed [31:0] saturate(input logic signed [49:0] value);
-        if (value > 50'sh0_7fff_ffff) begin
-            return 32'sh7fff_ffff;
-        end else if (value < -50'sh0_8000_0000) begin
-            return 32'sh8000_0000;
-        end else begin
+        if (value[49:31] == {19{value[49]}}) begin
             return value[31:0];
+        end else begin
+            return value[49] ? 32'sh8000_0000 : 32'sh7fff_ffff;
         end
     endfunction
 
@@ -425,12 +414,12 @@ module retrack_solver #(
             failed       <= 1'b0;
             pc           <= '0;
             pending      <= '0;
-            load_stage   <= '0;
+            load_valid   <= 1'b0;
             divider_busy <= 1'b0;
             done         <= 1'b0;
         end else begin
             done       <= 1'b0;
-            load_stage <= {load_stage[1], issue && (op.kind == LOAD)};
+            load_valid <= issue && (op.kind == LOAD);
 
             if (run_solve) begin
                 running <= 1'b1;
@@ -471,7 +460,7 @@ module retrack_solver #(
     end
 
     assign fail = failed;
-    assign busy = running || divider_busy || (multiply_stage != '0) || (load_stage != '0) || done;
+    assign busy = running || divider_busy || (multiply_stage != '0) || load_valid || done;
 
     // results
     assign step_amplitude = file[R0];

@@ -62,57 +62,74 @@ module retrack_update (
     assign epoch_step     = 17'(step_epoch >>> 4);
     assign width_step     = 17'(step_width);
 
-    // new values and step sizes
-    logic               evaluate_late;
-    logic signed [17:0] new_amplitude;
-    logic signed [17:0] new_epoch;
-    logic signed [17:0] new_width;
-    logic        [16:0] amplitude_change;
-    logic        [16:0] epoch_change;
-    logic        [16:0] width_change;
+    // check A, tau and sigma in turn
+    logic [2:0]         turn;
+    logic signed [16:0] step;
+    logic        [15:0] value;
+    logic        [15:0] low;
+    logic        [15:0] high;
+    logic        [15:0] tolerance;
+    logic signed [17:0] next;
+    logic        [16:0] change;
+    logic        [15:0] new_amplitude;
+    logic        [15:0] new_epoch;
+    logic        [15:0] new_width;
 
-    function automatic logic [16:0] magnitude(input logic signed [16:0] value);
-        return value[16] ? 17'(-value) : 17'(value);
-    endfunction
-
-    always_ff @(posedge clk) begin
-        if (evaluate) begin
-            new_amplitude    <= signed'({2'b0, amplitude}) + 18'(amplitude_step);
-            new_epoch        <= signed'({2'b0, epoch}) + 18'(epoch_step);
-            new_width        <= signed'({2'b0, width}) + 18'(width_step);
-            amplitude_change <= magnitude(amplitude_step);
-            epoch_change     <= magnitude(epoch_step);
-            width_change     <= magnitude(width_step);
+    always_comb begin
+        if (turn[0]) begin
+            step      = amplitude_step;
+            value     = amplitude;
+            low       = 16'd1;
+            high      = 16'd65535;
+            tolerance = {8'b0, amplitude[15:8]};
+        end else if (turn[1]) begin
+            step      = epoch_step;
+            value     = epoch;
+            low       = limit_tau_min;
+            high      = limit_tau_max;
+            tolerance = limit_conv_tau;
+        end else begin
+            step      = width_step;
+            value     = width;
+            low       = limit_sigma_low;
+            high      = limit_sigma_max;
+            tolerance = limit_conv_sigma;
         end
     end
 
-    // bounds and convergence
-    logic amplitude_inside;
-    logic epoch_inside;
-    logic width_inside;
-
-    assign amplitude_inside = (new_amplitude >= 18'sd1) && (new_amplitude <= 18'sd65535);
-    assign epoch_inside     = (new_epoch >= signed'({2'b0, limit_tau_min}))
-                           && (new_epoch <= signed'({2'b0, limit_tau_max}));
-    assign width_inside     = (new_width >= signed'({2'b0, limit_sigma_low}))
-                           && (new_width <= signed'({2'b0, limit_sigma_max}));
+    assign next   = signed'({2'b0, value}) + 18'(step);
+    assign change = step[16] ? 17'(-step) : 17'(step);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            evaluate_late <= 1'b0;
-            verdict       <= 1'b0;
+            turn    <= '0;
+            verdict <= 1'b0;
         end else begin
-            evaluate_late <= evaluate;
-            verdict       <= evaluate_late;
+            turn    <= {turn[1:0], evaluate};
+            verdict <= turn[2];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (evaluate_late) begin
-            out_of_bounds <= !(amplitude_inside && epoch_inside && width_inside);
-            converged     <= (epoch_change <= {1'b0, limit_conv_tau})
-                          && (width_change <= {1'b0, limit_conv_sigma})
-                          && (amplitude_change <= {9'b0, amplitude[15:8]});
+        if (evaluate) begin
+            out_of_bounds <= 1'b0;
+            converged     <= 1'b1;
+        end else if (turn != '0) begin
+            if ((next < signed'({2'b0, low})) || (next > signed'({2'b0, high}))) begin
+                out_of_bounds <= 1'b1;
+            end
+            if (change > {1'b0, tolerance}) begin
+                converged <= 1'b0;
+            end
+        end
+        if (turn[0]) begin
+            new_amplitude <= next[15:0];
+        end
+        if (turn[1]) begin
+            new_epoch <= next[15:0];
+        end
+        if (turn[2]) begin
+            new_width <= next[15:0];
         end
     end
 
@@ -125,9 +142,9 @@ module retrack_update (
             epoch     <= init_epoch;
             noise     <= init_noise;
         end else if (verdict && !out_of_bounds) begin
-            amplitude <= new_amplitude[15:0];
-            epoch     <= new_epoch[15:0];
-            width     <= new_width[15:0];
+            amplitude <= new_amplitude;
+            epoch     <= new_epoch;
+            width     <= new_width;
         end
     end
 
