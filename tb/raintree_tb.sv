@@ -57,6 +57,12 @@ module raintree_tb;
   localparam real ADC_PERIOD = 40.0;
   localparam real CMD_PERIOD = 40.0;
 
+  // Packet kinds: taken by the chip, taken with an update that a reset may cut, or driven from the
+  // release of rst_n so that its first nibbles fall before the chip may take them
+  localparam int PACKET_TAKEN = 0;
+  localparam int PACKET_OPTIONAL = 1;
+  localparam int PACKET_AT_RELEASE = 2;
+
   // Opcodes
   localparam logic [7:0] OP_WRITE = 8'h01;
   localparam logic [7:0] OP_RESERVE = 8'h02;
@@ -370,7 +376,7 @@ module raintree_tb;
   logic [31:0] packet_words [$];
   int packet_lengths [$];
   real packet_not_before [$];
-  bit packet_optional [$];
+  int packet_kind [$];
   int packets_issued = 0;
   int packets_done = 0;
   bit packet_sent [int];
@@ -1073,7 +1079,7 @@ module raintree_tb;
     endfunction
 
     // Queue a packet for the command link and wait until it has been sent
-    static task automatic send_packet(logic [31:0] words [$], real not_before_ns, bit optional_update, output bit sent);
+    static task automatic send_packet(logic [31:0] words [$], real not_before_ns, int kind, output bit sent);
       int ticket;
       ticket = packets_issued;
       packets_issued++;
@@ -1081,7 +1087,7 @@ module raintree_tb;
         packet_words.push_back(words[i]);
       packet_lengths.push_back(words.size());
       packet_not_before.push_back(not_before_ns);
-      packet_optional.push_back(optional_update);
+      packet_kind.push_back(kind);
       wait (packets_done > ticket);
       sent = packet_sent[ticket];
     endtask
@@ -1090,7 +1096,7 @@ module raintree_tb;
       logic [31:0] words [$];
       bit sent;
       words.push_back(word);
-      send_packet(words, 0.0, 0, sent);
+      send_packet(words, 0.0, PACKET_TAKEN, sent);
       if (!sent)
         fail($sformatf("command %08h was cut by a reset", word));
     endtask
@@ -1125,7 +1131,7 @@ module raintree_tb;
           words.push_back(erf_words[i]);
         else
           words.push_back(decay_words[i]);
-      send_packet(words, 0.0, 0, sent);
+      send_packet(words, 0.0, PACKET_TAKEN, sent);
       if (!sent)
         fail({"the ", name, " table packet was cut by a reset"});
       command(header(OP_RELEASE, 8'(number), 16'd0));
@@ -1435,7 +1441,7 @@ module raintree_tb;
       logic [31:0] words [$];
       bit sent;
       words.push_back(header(OP_RESET, 8'd0, 16'(bits)));
-      send_packet(words, not_before_ns, 0, sent);
+      send_packet(words, not_before_ns, PACKET_TAKEN, sent);
       if (!sent)
         fail("RESET command was cut by rst_n");
       note($sformatf("RESET %0d taken at %.3f us", bits, command_done_ns / 1000.0));
@@ -1581,7 +1587,7 @@ module raintree_tb;
         words.push_back(header(OP_TABLE, 8'(TABLE_TWIDDLE), 16'd0));
         for (int i = 0; i < 4; i++)
           words.push_back(32'hFFFF_FFFF);
-        send_packet(words, 0.0, 0, sent);
+        send_packet(words, 0.0, PACKET_TAKEN, sent);
         if (!sent)
           fail("a packet was cut by a reset");
         wait_echo(stream_first + 3, 10000.0);
@@ -1633,6 +1639,9 @@ module raintree_tb;
       set_control(CTRL_RUN | CTRL_FIT | CTRL_TRACK);
       write_register(R_ACQ_FAILS, 2);
       write_register(R_ACQ_STEP, 16'hFC00);
+      write_register(R_TAU_REF, 20000);
+      write_register(R_LOOP_K, 200);
+      write_register(R_AGC_TARGET, 10);
       gate_command(24'h004000, 40, "GATE command");
       foreach (scenarios[i]) begin
         scenario = scenarios[i];
@@ -1732,22 +1741,45 @@ module raintree_tb;
       drain(2000.0);
     endtask
 
-    // Four echoes in quick succession: the fourth finds both input halves full and is dropped
-    static task automatic run_input_full();
+    // Echoes dropped when both input halves, and then both waveform buffers, are in use
+    static task automatic run_buffers_full();
       int id;
+      int dropped;
       real start;
       if (!load_scenario(OCEAN))
         return;
       power_up();
       load_table(TABLE_TWIDDLE, WINDOW_HANN);
       set_control(CTRL_RUN);
+
+      // The fourth of four echoes 1,300 cycles apart finds echoes 1 and 2 in both input halves
       start = after_cycles(3000.0);
       for (int k = 0; k < 4; k++)
         echo_at(OCEAN, k, start + 1300.0 * k * clk_period, 600.0, 0, id);
       echo_dropped[id] = 1;
-      note($sformatf("echo %0d starts while echoes 1 and 2 wait in both input halves", id));
+      note($sformatf("echo %0d starts while two echoes wait in both input halves", id));
       echo_at(OCEAN, 4, start + 9000.0 * clk_period, 600.0, 0, id);
       wait_records(1, 0, 40000.0, "period around the dropped echo");
+
+      // A fitted period holds one buffer and a one-echo period the other when the next tag arrives
+      note("both waveform buffers in use when a new period starts");
+      load_table(TABLE_ERF, WINDOW_NONE);
+      load_table(TABLE_DECAY, WINDOW_NONE);
+      set_control(CTRL_RUN | CTRL_FIT);
+      burst(OCEAN, 0, 4, 6000.0, id);
+      wait_echo(id, 30000.0);
+      gate_now("GATE for the one-echo period");
+      echo_at(OCEAN, 4, echo_frame_ns[id] + 6000.0 * clk_period, 2500.0, 0, id);
+      wait_echo(id, 10000.0);
+      gate_now("GATE for the dropped echo");
+      echo_at(OCEAN, 5, echo_frame_ns[id] + 6000.0 * clk_period, 2500.0, 0, dropped);
+      echo_dropped[dropped] = 1;
+      echo_at(OCEAN, 6, echo_frame_ns[dropped] + 6000.0 * clk_period, 2500.0, 0, id);
+      wait_echo(id, 20000.0);
+      note($sformatf("echo %0d reached the detector with no free buffer, echo %0d finds one", dropped, id));
+      gate_now("GATE that closes the last period");
+      echo_at(OCEAN, 7, echo_frame_ns[id] + 6000.0 * clk_period, 2500.0, 0, id);
+      wait_records(4, 1, 40000.0, "periods around the full buffers");
       drain(2000.0);
     endtask
 
@@ -1788,9 +1820,17 @@ module raintree_tb;
         words.push_back(twiddle_hann[i]);
       for (int i = 0; i < 4; i++)
         words.push_back(32'hFFFF_FFFF);
-      send_packet(words, 0.0, 0, sent);
+      send_packet(words, 0.0, PACKET_TAKEN, sent);
       if (!sent)
         fail("a packet was cut by a reset");
+      note("TABLE packets that start past the end of the twiddle table");
+      for (int start = 16'h0104; start <= 16'h0204; start += 16'h0100) begin
+        words.delete();
+        words.push_back(header(OP_TABLE, 8'(TABLE_TWIDDLE), 16'(start)));
+        words.push_back(32'hFFFF_FFFF);
+        words.push_back(32'h0000_0000);
+        send_packet(words, 0.0, PACKET_TAKEN, sent);
+      end
       command(header(OP_RELEASE, 8'(TABLE_TWIDDLE), 16'd0));
       wait_status(1'b0, 400.0, "release of the twiddle table");
       words.delete();
@@ -1827,9 +1867,15 @@ module raintree_tb;
       words.push_back(header(OP_TABLE, 8'(TABLE_DECAY), 16'd0));
       for (int i = 0; i < 512; i++)
         words.push_back(decay_words[i]);
-      send_packet(words, 0.0, 0, sent);
+      send_packet(words, 0.0, PACKET_TAKEN, sent);
       if (!sent)
         fail("a packet was cut by a reset");
+      note("TABLE packet that starts past the end of the decay table");
+      words.delete();
+      words.push_back(header(OP_TABLE, 8'(TABLE_DECAY), 16'd712));
+      words.push_back(32'h0000_0000);
+      words.push_back(32'h0000_7FFF);
+      send_packet(words, 0.0, PACKET_TAKEN, sent);
       command(header(OP_RELEASE, 8'(TABLE_DECAY), 16'd0));
       wait_status(1'b0, 400.0, "release of the decay table");
       if (!decay_loaded)
@@ -1868,7 +1914,7 @@ module raintree_tb;
         echo_at(OCEAN, k, start + 6000.0 * k * clk_period, 1000.0, 0, id);
       reset_command(1, start + 12600.0 * clk_period);
       words.push_back(header(OP_GATE, 8'd0, 16'd0));
-      send_packet(words, 0.0, 0, sent);
+      send_packet(words, 0.0, PACKET_TAKEN, sent);
       if (!sent)
         fail("a packet was cut by a reset");
       wait_updates(1, 2000.0, "GATE after the datapath reset");
@@ -1940,7 +1986,7 @@ module raintree_tb;
         echo_at(OCEAN, k, start + 6000.0 * k * clk_period, 2500.0, 0, id);
       reset_command(2, start + 12500.0 * clk_period);
       words.push_back(header(OP_WRITE, 8'(R_GATE_LO), 16'h0ABC));
-      send_packet(words, 0.0, 0, sent);
+      send_packet(words, 0.0, PACKET_TAKEN, sent);
       if (!sent)
         fail("a packet was cut by a reset");
       wait_records(1, 0, 40000.0, "period around the dropped echo");
@@ -1964,6 +2010,13 @@ module raintree_tb;
       single_echo(OCEAN, 1, 0, id);
       wait_echo(id, 3000.0);
       drain(30000.0);
+    endtask
+
+    static task automatic send_early_gate();
+      logic [31:0] words [$];
+      bit sent;
+      words.push_back(header(OP_GATE, 8'd0, 16'd0));
+      send_packet(words, 0.0, PACKET_AT_RELEASE, sent);
     endtask
 
     // rst_n at its minimum length, swept over a command word and an echo crossing into clk
@@ -1993,7 +2046,7 @@ module raintree_tb;
         wait_cycles(600.0);
         words.delete();
         words.push_back((point % 2 == 0) ? header(OP_GATE, 8'd0, 16'd0) : header(OP_RESET, 8'd0, 16'd3));
-        send_packet(words, 0.0, 1, sent);
+        send_packet(words, 0.0, PACKET_OPTIONAL, sent);
         if (!sent)
           fail("a packet was cut by a reset");
         mark = by_echo ? echo_start_ns[a] + SAMPLES * ADC_PERIOD : command_done_ns;
@@ -2013,6 +2066,13 @@ module raintree_tb;
         else
           label = "RESET word";
         note($sformatf("reset point %0d: rst_n falls %.2f cycles after the %s", point, cycles(fall - mark), label));
+
+        // At odd points a GATE starts at the first cmd_clk edge after release. Its first two nibbles fall
+        // in reset, so the chip sees six and must drop them as a partial word.
+        if (point % 2 == 1)
+          fork
+            send_early_gate();
+          join_none
         chip_reset(200.0);
 
         // First packet at the third cmd_clk edge, then a GATE that shows it
@@ -2114,6 +2174,7 @@ module raintree_tb;
   initial begin : command_server
     logic [31:0] words [$];
     real not_before_ns;
+    int kind;
     bit optional_update;
     bit sent;
     int length;
@@ -2121,27 +2182,34 @@ module raintree_tb;
       wait (packet_lengths.size() > 0);
       length = packet_lengths.pop_front();
       not_before_ns = packet_not_before.pop_front();
-      optional_update = packet_optional.pop_front();
+      kind = packet_kind.pop_front();
+      optional_update = (kind == PACKET_OPTIONAL);
       words.delete();
       for (int i = 0; i < length; i++)
         words.push_back(packet_words.pop_front());
       sent = 0;
 
       // Wait for an edge after which the first nibble may be driven
-      forever begin
-        @(posedge cmd_clk);
+      if (kind == PACKET_AT_RELEASE) begin
+        wait (!rst_n);
+        wait (rst_n);
         #1.0;
-        if (rst_n && cmd_edges >= 2 && $realtime >= not_before_ns)
-          break;
+      end else begin
+        forever begin
+          @(posedge cmd_clk);
+          #1.0;
+          if (rst_n && cmd_edges >= 2 && $realtime >= not_before_ns)
+            break;
+        end
+        #(real'($urandom_range(2, 18)) - 1.0);
       end
-      #(real'($urandom_range(2, 18)) - 1.0);
 
       // Drive the nibbles, most significant first
       for (int w = 0; w < length && (w == 0 || rst_n); w++)
         for (int n = 7; n >= 0 && rst_n; n--) begin
           if (w != 0 || n != 7) begin
             @(posedge cmd_clk);
-            if (w == 1 && n == 7 && rst_n && words[0][31:24] != OP_TABLE)
+            if (w == 1 && n == 7 && rst_n && words[0][31:24] != OP_TABLE && kind != PACKET_AT_RELEASE)
               Bench::command_effect(words, optional_update);
             #(real'($urandom_range(2, 18)));
           end
@@ -2155,7 +2223,7 @@ module raintree_tb;
         command_done_ns = $realtime;
         if (rst_n) begin
           sent = 1;
-          if (length == 1 || words[0][31:24] == OP_TABLE)
+          if ((length == 1 || words[0][31:24] == OP_TABLE) && kind != PACKET_AT_RELEASE)
             Bench::command_effect(words, optional_update);
         end
         #(real'($urandom_range(2, 18)));
@@ -2289,7 +2357,7 @@ module raintree_tb;
       "tone": Bench::run_tone();
       "noise": Bench::run_noise();
       "gate_timing": Bench::run_gate_timing();
-      "input_full": Bench::run_input_full();
+      "buffers_full": Bench::run_buffers_full();
       "commands": Bench::run_commands();
       "reset_datapath": Bench::run_reset_datapath();
       "reset_adc": Bench::run_reset_adc();

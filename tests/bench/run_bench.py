@@ -26,7 +26,7 @@ RUNS = [
     "+test=noise",
     "+test=commands",
     "+test=gate_timing",
-    "+test=input_full",
+    "+test=buffers_full",
 ]
 
 SRAM_MODELS = [
