@@ -75,7 +75,7 @@ Runs
      - The sustained ``ocean`` workload with a ``TABLE`` packet that has no reservation (nothing written, ``table_refused`` in the next record), then a reload of the twiddle table with the Hamming window at the end of the first full period. Echoes that arrive during the reservation wait in the input buffer, and every later period is compared with ``ocean_alt``, including one fit.
      - R3, S2
    * - ``fits``
-     - ``zero`` (status 1), ``slow`` (status 3, with its own ``SIGMA_INIT``), ``clean`` (converged) and ``noedge`` (status 1) in that order, with ``ACQ_FAILS`` 2 and a negative ``ACQ_STEP``. This covers the gain after a failed fit, the failure count, the acquisition step and the delay update of a converged fit.
+     - ``zero`` (status 1), ``slow`` (status 3, with its own ``SIGMA_INIT``), ``clean`` (converged) and ``noedge`` (status 1) in that order, with ``ACQ_FAILS`` 2, a negative ``ACQ_STEP``, and ``TAU_REF``, ``LOOP_K`` and ``AGC_TARGET`` away from their reset values. This covers each gain rule after a failed fit, the failure count, the acquisition step and the delay and gain update of a converged fit.
      - R4, S3
    * - ``tone``
      - 128 clipping tone echoes in one period with ``NAVG`` 128. The bins saturate without wrapping, ``clipped`` is set, and the failed fit of the clipped period lowers the gain by 2.
@@ -84,14 +84,14 @@ Runs
      - Noise of 1 LSB rms in periods of one, two and three echoes closed by a ``GATE``, then a full period of four that is fitted.
      - R5
    * - ``commands``
-     - A ``GATE`` with unused register bits set, writes to seven addresses that have no register (some of them aliases of real ones if the address were decoded short), a twiddle ``TABLE`` that runs past the end of the table, bad opcodes 00, 07 and FF (``bad_opcode`` in the next record only), a ``NAVG`` write inside an open period that applies from the next one, and a ``RESERVE`` of the decay table during a fit. ``status`` must rise only after the fit record, the five-echo period closed during the reservation carries ``not_fitted``, and the period after the reload is fitted again.
+     - A ``GATE`` with unused register bits set, writes to seven addresses that have no register (some of them aliases of real ones if the address were decoded short), a twiddle ``TABLE`` that runs past the end of the table and two that start past it, a decay ``TABLE`` that starts past its end, bad opcodes 00, 07 and FF (``bad_opcode`` in the next record only), a ``NAVG`` write inside an open period that applies from the next one, and a ``RESERVE`` of the decay table during a fit. ``status`` must rise only after the fit record, the five-echo period closed during the reservation carries ``not_fitted``, and the period after the reload is fitted again.
      - R3, S2
    * - ``gate_timing``
      - A gate update and its ``prf_sync`` pulse while the last echo of the old gate is in the FFT. That echo stays in the old period, which closes only after the first new-tag echo has been transformed.
      - S1, R7
-   * - ``input_full``
-     - Four echoes 1,300 cycles apart. The fourth starts while two echoes wait in both input halves and is dropped whole, which the PRF count shows.
-     - none (interface, Meeting requests)
+   * - ``buffers_full``
+     - Four echoes 1,300 cycles apart. The fourth starts while two echoes wait in both input halves and is dropped whole, which the PRF count shows. Then a new tag reaches the detector while one waveform buffer is being fitted and the other holds a one-echo period, so that echo is dropped and the next one starts a period.
+     - none (raintree interface, Meeting requests)
    * - ``reset_datapath``
      - A datapath ``RESET`` while an echo is captured, another is detected and a ``GATE`` packet follows on the link, then the next echo and the ``GATE`` are checked. A datapath and ADC receiver reset together while a waveform record is on the link and an echo is captured. Then 14 points that sweep the end of an echo across the end of the reset, about one ``clk`` cycle apart. Each echo there may be dropped or kept, but a kept echo must be exact.
      - R1
@@ -99,7 +99,7 @@ Runs
      - An ADC receiver ``RESET`` in mid-echo and mid-period with a register write behind it. The dropped echo leaves a period of the other four, and the written register shows in the next ``GATE``. Then 12 frames placed 200 ns to 640 ns after the ``RESET`` word, 40 ns apart, each under its own gate. A frame inside the reset may be dropped, and the one at 640 ns must be taken.
      - R1
    * - ``reset_chip``
-     - ``rst_n`` for exactly 200 ns while an echo is captured, at 16 points from 2 cycles before to 5.5 cycles after a ``GATE`` or ``RESET`` word has been taken by ``cmd_clk``, and at 4 points around the last sample of an echo. After each reset the first packet is taken at the third ``cmd_clk`` edge and shows in the next ``GATE`` update, and at 6 points an echo is checked against the model.
+     - ``rst_n`` for exactly 200 ns while an echo is captured, at 16 points from 2 cycles before to 5.5 cycles after a ``GATE`` or ``RESET`` word has been taken by ``cmd_clk``, and at 4 points around the last sample of an echo. After each reset the first packet is taken at the third ``cmd_clk`` edge and shows in the next ``GATE`` update, and at 6 points an echo is checked against the model. At the odd points a ``GATE`` packet starts at the first edge after release, so the chip sees only its last six nibbles and must send no update.
      - R1
    * - every run
      - The ADC launch edges and windows, and the X check.
@@ -145,10 +145,10 @@ The runs were last made on the RTL listed in ``designs/raintree.json``.
      - pass
      - 0.37 ms
      - 2 waveform, 2 updates
-   * - ``input_full``
+   * - ``buffers_full``
      - pass
-     - 0.34 ms
-     - 1 waveform
+     - 1.1 ms
+     - 4 waveform, 1 fit, 3 updates
    * - ``reset_datapath``
      - pass
      - 2.6 ms
@@ -164,6 +164,8 @@ The runs were last made on the RTL listed in ``designs/raintree.json``.
 
 The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 11,502, against the specification's limits of 6,000 and 24,000. The eleven runs take about 12 s of Verilator time together on this machine, of which ``tone`` takes about 4 s, and the bench builds in about 15 s. ``--corrupt`` makes all eleven runs fail. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised.
 
+The last mutant run of sign-off on these runs caught 23 of the 30 faults drawn over all modules, against a bar of 26, and 17 of the 20 drawn in control logic. Of the seven survivors, two are lost resets with no effect at the pins (``fit_tau`` in ``retrack`` and the first stage of an echo count synchronizer), one is on the test-mode input of the ADC clock multiplexer, two are in saturation that these vectors never reach (the butterfly and the solver's division), one is bit 0 of the even decay memory, which the decay table never sets, and one is in the release of a waveform buffer (``period_queue``).
+
 Readings and limits
 -------------------
 
@@ -176,8 +178,10 @@ The bench reads the specification as follows where it leaves a choice:
 
 These are not covered:
 
-* The X check never fires under Verilator, which has no X or Z. The four-state Icarus simulation of the reset covers unknown outputs.
+* The X check never fires under Verilator, which has no X or Z. Unknown outputs after reset are left to the four-state Icarus simulation.
 * An echo cannot be sent in the first ``adc_clk`` cycle after ``rst_n``, because ``CTRL`` then clears ``run``.
-* No period is dropped for want of a waveform buffer, and a ``GATE`` and a fit update never meet in one cycle.
-* A ``RESERVE`` that replaces another reservation is not sent.
+* The fit registers other than ``SIGMA_INIT`` run only at their reset values, because the vectors hold no fit made with other values.
+* The decay table steps by 8, so its three low bits are always 0 and a fault there shows in no fit.
+* A ``GATE`` and a fit update never meet in one cycle, and a ``RESERVE`` never replaces another reservation.
+* The saturation of the butterfly and of the solver's division never act on these vectors.
 * The bench keeps its own schedule clear of the cases above and of ambiguous timing. It reports ``bench schedule`` as an error when a step of its own would fall inside such a window.
