@@ -80,7 +80,19 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_datapath",
+      "+test=reset_adc",
+      "+test=reset_chip",
+      "+test=table_reload",
+      "+test=fits",
+      "+test=tone",
+      "+test=noise",
+      "+test=commands",
+      "+test=gate_timing",
+      "+test=buffers_full"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/raintree_model",
