@@ -74,7 +74,19 @@
     ],
     "seconds": 40,
     "instance": "dut.u_core.u_retrack",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_datapath",
+      "+test=reset_adc",
+      "+test=reset_chip",
+      "+test=table_reload",
+      "+test=fits",
+      "+test=tone",
+      "+test=noise",
+      "+test=commands",
+      "+test=gate_timing",
+      "+test=buffers_full"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/raintree_model",
