@@ -1,0 +1,25 @@
+# retrack constraints
+
+# core clock
+create_clock -name clk -period 8.333 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads at the top
+set data_inputs [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.02 [all_outputs]
+
+# registered ports, budgeted from the top
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 2.0 $data_inputs
+set_input_delay {*}$outside -min 0.1 $data_inputs
+set_output_delay {*}$outside -max 2.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

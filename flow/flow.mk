@@ -1,0 +1,104 @@
+# Physical flow through detailed placement
+
+FLOW_BUILD   ?= build
+FLOW_THREADS ?= 8
+FLOW_LEVELS   = retrack raintree
+
+DESIGN_JSON_retrack  ?= designs/retrack.json
+DESIGN_JSON_raintree ?= designs/raintree.json
+
+STAMP = flow/stamp.sh
+STAGE = $(MAKE) --no-print-directory -f flow/stage.mk FLOW_BUILD=$(FLOW_BUILD) THREADS=$(FLOW_THREADS)
+ORFS  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=base
+
+FLOW_COMMON = flow/stage.mk flow/stamp.sh flow/load.tcl flow/checks.tcl flow/stitch.tcl
+level_config = flow/$(1)/config.mk $(wildcard constraints/$(1)*.sdc)
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
+
+.PHONY: FORCE
+FORCE:
+
+.SECONDARY:
+
+# synthesis
+$(FLOW_BUILD)/%/synth/1_synth.stamp: FORCE
+	@$(STAMP) $@ $(call level_config,$*) $(wildcard flow/$*/synth_*.tcl) flow/design_files.py $(DESIGN_JSON_$*) \
+	    $(shell python3 flow/design_files.py $(DESIGN_JSON_$*))
+
+$(FLOW_BUILD)/%/synth/1_2_yosys.v: $(FLOW_BUILD)/%/synth/1_synth.stamp
+	@echo "flow: $* synthesis"
+	@mkdir -p $(FLOW_BUILD)/$*/logs
+	/usr/bin/time -f 'synth wall %e s, peak %M kB' -o $(FLOW_BUILD)/$*/logs/synth.time \
+	    $(ORFS) DESIGN_CONFIG=flow/$*/config.mk DESIGN_JSON=$(DESIGN_JSON_$*) \
+	    WORK_HOME=$(FLOW_BUILD)/$*/orfs do-yosys-canonicalize do-yosys
+	cp $(FLOW_BUILD)/$*/orfs/results/ihp-sg13g2/$*/base/1_2_yosys.v $@
+	cp $(FLOW_BUILD)/$*/orfs/reports/ihp-sg13g2/$*/base/synth_stat.txt $(FLOW_BUILD)/$*/synth/synth_stat.txt
+	@cat $(FLOW_BUILD)/$*/logs/synth.time
+
+# physical stages, each from the database before it, rerun when the
+# content of an input changes
+define physical_stage
+$$(FLOW_BUILD)/%/$(1)_$(2).stamp: $$(FLOW_BUILD)/%/$(3) FORCE
+	@$$(STAMP) $$@ $$< $$(FLOW_COMMON) $$(call level_config,$$*) $$(call stage_script,$$*,$(2)) \
+	    $$(wildcard flow/$$*/*.txt flow/$$*/*.tcl) $$(EXTRA_$(2)_$$*) THREADS=$$(FLOW_THREADS)
+
+$$(FLOW_BUILD)/%/$(1)_$(2).odb: $$(FLOW_BUILD)/%/$(1)_$(2).stamp
+	@$$(STAGE) LEVEL=$$* STAGE=$(2) DESIGN_JSON=$$(DESIGN_JSON_$$*)
+endef
+
+$(eval $(call physical_stage,2,floorplan,synth/1_2_yosys.v))
+$(eval $(call physical_stage,3,scan,2_floorplan.odb))
+$(eval $(call physical_stage,4,pdn,3_scan.odb))
+$(eval $(call physical_stage,5,global_place,4_pdn.odb))
+$(eval $(call physical_stage,6,detail_place,5_global_place.odb))
+
+# the top places retrack from the abstract of its placed database
+RETRACK_VIEWS = $(foreach view,retrack.lef retrack_slow.lib retrack_fast.lib retrack_typ.lib,$(FLOW_BUILD)/retrack/views/$(view))
+
+$(FLOW_BUILD)/retrack/views/views.stamp: $(FLOW_BUILD)/retrack/6_detail_place.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(call level_config,retrack) flow/abstract.tcl
+
+$(RETRACK_VIEWS) &: $(FLOW_BUILD)/retrack/views/views.stamp
+	@for corner in slow fast typ; do \
+	    $(STAGE) LEVEL=retrack STAGE=abstract CORNERS=$$corner DESIGN_JSON=$(DESIGN_JSON_retrack) || exit 1; \
+	done
+
+EXTRA_floorplan_raintree = $(RETRACK_VIEWS)
+$(FLOW_BUILD)/raintree/2_floorplan.stamp: $(RETRACK_VIEWS)
+
+# targets by stage, for both levels or one
+.PHONY: synth floorplan global_place place views
+synth: $(foreach level,$(FLOW_LEVELS),synth-$(level))
+floorplan: $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
+global_place: $(foreach level,$(FLOW_LEVELS),global_place-$(level))
+place: $(foreach level,$(FLOW_LEVELS),place-$(level))
+views: $(RETRACK_VIEWS)
+
+synth-%: $(FLOW_BUILD)/%/synth/1_2_yosys.v ;
+floorplan-%: $(FLOW_BUILD)/%/2_floorplan.odb ;
+scan-%: $(FLOW_BUILD)/%/3_scan.odb ;
+pdn-%: $(FLOW_BUILD)/%/4_pdn.odb ;
+global_place-%: $(FLOW_BUILD)/%/5_global_place.odb ;
+place-%: $(FLOW_BUILD)/%/6_detail_place.odb ;
+
+# floorplan and scan targets of a placed level
+.PHONY: check_floorplan check_floorplan_test ci-flow
+check_floorplan: $(foreach level,$(FLOW_LEVELS),check_floorplan-$(level))
+
+check_floorplan-%: $(FLOW_BUILD)/%/6_detail_place.odb
+	scripts/check_floorplan.py $* --build $(FLOW_BUILD)
+
+# the check must refuse signals routed above Metal5
+check_floorplan_test:
+	@echo "check_floorplan_test: a settings file that routes signals on TopMetal1"
+	@if scripts/check_floorplan.py retrack --settings-only \
+	        --config tests/cases/check_floorplan/top_layer_topmetal1.mk > $(FLOW_BUILD)/check_floorplan_test.log 2>&1; then \
+	    echo "check_floorplan_test: FAIL, the check passed a bad routing layer"; exit 1; \
+	fi
+	@grep -q "^FAIL  routing layers" $(FLOW_BUILD)/check_floorplan_test.log \
+	    || { echo "check_floorplan_test: FAIL, the check failed for another reason"; cat $(FLOW_BUILD)/check_floorplan_test.log; exit 1; }
+	@echo "check_floorplan_test: PASS, the check refused it"
+
+# the partition through global placement, with the floorplan check on it
+ci-flow: check_floorplan_test $(FLOW_BUILD)/retrack/5_global_place.odb
+	scripts/check_floorplan.py retrack --build $(FLOW_BUILD) --db $(FLOW_BUILD)/retrack/5_global_place.odb

@@ -1,0 +1,212 @@
+# raintree floorplan
+
+source flow/load.tcl
+
+read_views
+read_verilog $build/synth/1_2_yosys.v
+link_design raintree
+read_constraints
+apply_session_settings
+
+# drop the buffers that synthesis left, timing repair sizes its own
+remove_buffers
+
+# measure the top's own cells and SRAMs, and the partition's outline
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set top_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isPad] || [$master getName] eq "retrack"} {
+        continue
+    }
+    set top_area [expr {$top_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set partition [lindex [get_cells -hierarchical -filter "ref_name == retrack"] 0]
+set partition [$block findInst [get_full_name $partition]]
+set partition_width [expr {[[$partition getMaster] getWidth] / double($dbu)}]
+set partition_height [expr {[[$partition getMaster] getHeight] / double($dbu)}]
+
+# SRAMs by their wrapper's instance name
+proc sram {name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "*$name/u_macro" [$inst getName]]} {
+            return $inst
+        }
+    }
+    error "no SRAM named $name"
+}
+proc width {inst} {
+    return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc height {inst} {
+    return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# The input buffer and the first FFT bank run along the south edge with
+# their pins up, under the FFT. The second bank, the twiddle table and the
+# waveform buffers stand in a column on the west edge with their pins
+# down, each over a band of its own logic. The partition takes the
+# north-east corner.
+set south_row [list [sram ibuf] [sram bank0]]
+set west_column [list [sram bank1] [sram twiddle] [sram wave0] [sram wave1]]
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set clearance $::env(PARTITION_CLEARANCE)
+
+# Size the core square so that the top's region beside the partition holds
+# its cells and SRAMs at the utilization, and no smaller than the SRAM row
+# and column need with their logic beside them.
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set side_for_area [expr {sqrt($top_area / $utilization + ($partition_width + $clearance) * ($partition_height + $clearance))}]
+set side_for_row [expr {$::env(SOUTH_EAST_CORNER) - 2 * $halo}]
+foreach inst $south_row {
+    set side_for_row [expr {$side_for_row + [width $inst] + 2 * $halo}]
+}
+set column_width 0.0
+foreach inst $west_column {
+    set column_width [expr {max($column_width, [width $inst])}]
+}
+set side_for_column [expr {$partition_width + $clearance + $column_width + $halo + $::env(WEST_LOGIC_WIDTH)}]
+set side [expr {max($side_for_area, $side_for_row, $side_for_column)}]
+puts [format "flow: core side %.1f um for the area, %.1f for the SRAM row, %.1f for the column" \
+    $side_for_area $side_for_row $side_for_column]
+
+# whole sites and rows (30.24 um is 63 sites and 8 rows), with the pad ring outside
+set site_width 0.48
+set row_height 3.78
+set grid_step 30.24
+set side [expr {ceil($side / $grid_step) * $grid_step}]
+set ring [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET) + $::env(PAD_DEPTH) + $::env(CORE_TO_PADS)}]
+set ring [expr {ceil($ring / $grid_step) * $grid_step}]
+set die [expr {$side + 2 * $ring}]
+puts [format "flow: top %.0f um2, partition %.1f x %.1f um, core %.1f um, die %.1f um" \
+    $top_area $partition_width $partition_height $side $die]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die $die] \
+    -core_area [list $ring $ring [expr {$ring + $side}] [expr {$ring + $side}]]
+source $platform/make_tracks.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# pad ring
+set io_offset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
+make_fake_io_site -name IOLibSite -width 1 -height $::env(PAD_DEPTH)
+make_fake_io_site -name IOLibCSite -width $::env(PAD_DEPTH) -height $::env(PAD_DEPTH)
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $io_offset
+
+# pad cell of a signal port, found through the port's net
+proc signal_pad {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isPad]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    error "pads.txt: no pad on port $port"
+}
+
+# supply pad of a kind on an edge, found by its master
+set supply_masters [dict create VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss]
+proc supply_pad {kind edge} {
+    global supply_masters
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq [dict get $supply_masters $kind]
+            && [string match "*_$edge*" [$inst getName]]} {
+            return [$inst getName]
+        }
+    }
+    error "pads.txt: no $kind pad for the $edge edge"
+}
+
+set rows [dict create west IO_WEST south IO_SOUTH east IO_EAST north IO_NORTH]
+set edges [dict create]
+set list_file [open flow/raintree/pads.txt]
+foreach line [split [read $list_file] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    set edge [lindex $line 0]
+    foreach name [lrange $line 1 end] {
+        if {[dict exists $supply_masters $name]} {
+            dict lappend edges $edge [supply_pad $name $edge]
+        } else {
+            dict lappend edges $edge [signal_pad $name]
+        }
+    }
+}
+close $list_file
+
+# every pad must be listed once
+set listed [concat {*}[dict values $edges]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isPad] && [[$inst getMaster] getType] ne "PAD_SPACER"} {
+        if {[llength [lsearch -all -exact $listed [$inst getName]]] != 1} {
+            error "pads.txt: pad [$inst getName] is listed [llength [lsearch -all -exact $listed [$inst getName]]] times"
+        }
+    }
+}
+dict for {edge pads} $edges {
+    place_pads -row [dict get $rows $edge] {*}$pads
+}
+
+place_corners sg13g2_Corner
+set fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+foreach row [dict values $rows] {
+    place_io_fill -row $row {*}$fillers
+}
+connect_by_abutment
+foreach name $listed {
+    place_bondpad -bond bondpad_70x70 $name -offset [list 5.0 [expr {-double($::env(IO_BONDPAD_SIZE))}]]
+}
+remove_io_rows
+
+# partition in the north-east corner, clear of both core edges
+set core_left $ring
+set core_bottom $ring
+set core_right [expr {$ring + $side}]
+set core_top [expr {$ring + $side}]
+set left [expr {floor(($core_right - $clearance - $partition_width) / $site_width) * $site_width}]
+set bottom [expr {floor(($core_top - $clearance - $partition_height) / $row_height) * $row_height}]
+place_macro -macro_name [$partition getName] -location [list $left $bottom] -orientation R0 -exact
+$partition setPlacementStatus FIRM
+puts [format "flow: macro %s at %.2f %.2f R0" [$partition getName] $left $bottom]
+
+# place an SRAM on the site and row grid
+proc place_sram {inst x y orientation} {
+    global site_width row_height
+    set x [expr {floor($x / $site_width) * $site_width}]
+    set y [expr {floor($y / $row_height) * $row_height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    puts [format "flow: macro %s at %.2f %.2f %s" [$inst getName] $x $y $orientation]
+}
+
+# south row from the west, pins up (MX puts the pin edge on top)
+set x $core_left
+foreach inst $south_row {
+    place_sram $inst $x $core_bottom MX
+    set x [expr {$x + [width $inst] + 2 * $halo}]
+}
+
+# west column from the south row's top, pins down
+set south_top 0.0
+foreach inst $south_row {
+    set south_top [expr {max($south_top, $core_bottom + [height $inst])}]
+}
+set y [expr {$south_top + $::env(FFT_LOGIC_HEIGHT)}]
+foreach inst $west_column {
+    place_sram $inst $core_left [expr {ceil($y / $row_height) * $row_height}] R0
+    set y [expr {$y + [height $inst] + 2 * $halo + $::env(COLUMN_LOGIC_HEIGHT)}]
+}
+
+# keep rows out of each macro and its halo
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# give each tie cell its own load
+foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout $library/$cell/$pin
+}
+
+save_image -resolution 4.0 $reports/2_floorplan.png
+save_stage 2_floorplan

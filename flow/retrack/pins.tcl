@@ -1,0 +1,82 @@
+# retrack pin placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+
+# west pins stay below the macros on the west edge, clear of their halo
+set west_top [expr {[$core yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] <= [$core xMin]} {
+        set west_top [expr {min($west_top, [[$inst getBBox] yMin] / double($dbu) - $halo)}]
+    }
+}
+
+# read the edge of every port from the list
+set regions [dict create south bottom west left north top east right]
+set sides [dict create]
+set fixed {}
+set listed {}
+set list_file [open flow/retrack/pins.txt]
+foreach line [split [read $list_file] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $line pattern edge position
+    set ports [get_ports -quiet $pattern]
+    if {[llength $ports] == 0} {
+        error "pins.txt: $pattern matches no port"
+    }
+    foreach port $ports {
+        set name [get_full_name $port]
+        if {$name in $listed} {
+            continue
+        }
+        lappend listed $name
+        if {$position ne ""} {
+            lappend fixed [list $name $edge $position]
+        } else {
+            dict lappend sides $edge $name
+        }
+    }
+}
+close $list_file
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {SIGNAL CLOCK} && [$port getName] ni $listed} {
+        error "pins.txt: port [$port getName] has no edge"
+    }
+}
+
+# pins with a position, on the layer across their edge
+foreach entry $fixed {
+    lassign $entry name edge position
+    switch $edge {
+        south { set location [list [expr {$position * $die_width}] 0] }
+        north { set location [list [expr {$position * $die_width}] $die_height] }
+        west  { set location [list 0 [expr {$position * $die_height}]] }
+        east  { set location [list $die_width [expr {$position * $die_height}]] }
+    }
+    if {$edge in {south north}} {
+        set layer $::env(PIN_LAYER_VERTICAL)
+    } else {
+        set layer $::env(PIN_LAYER_HORIZONTAL)
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.5 1.0} -force_to_die_boundary
+}
+
+# the rest along their edges, ordered by the placed cells
+dict for {edge names} $sides {
+    if {$edge eq "west"} {
+        set span [format "%.2f-%.2f" [expr {[$core yMin] / double($dbu)}] $west_top]
+    } else {
+        set span *
+    }
+    set_io_pin_constraint -pin_names $names -region [dict get $regions $edge]:$span
+}
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
+    -corner_avoidance 20 -min_distance 2
