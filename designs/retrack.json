@@ -85,7 +85,8 @@
       "+test=noise",
       "+test=commands",
       "+test=gate_timing",
-      "+test=buffers_full"
+      "+test=buffers_full",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -81,6 +81,8 @@ module raintree_tb;
   localparam int R_LOOP_K = 6;
   localparam int R_AGC_TARGET = 7;
   localparam int R_SIGMA_INIT = 8;
+  localparam int R_CONV_TAU = 11;
+  localparam int R_CONV_SIGMA = 12;
   localparam int R_ACQ_FAILS = 13;
   localparam int R_ACQ_STEP = 14;
   localparam int R_SIGMA_MAX = 18;
@@ -109,9 +111,25 @@ module raintree_tb;
   localparam int SLOW = 6;
   localparam int CLEAN = 7;
   localparam int CLEAN16 = 8;
-  localparam int SCENARIOS = 9;
+  localparam int CLEAN16_TENSTEP = 9;
+  localparam int CLEAN_REGISTERS = 10;
+  localparam int SLOW_BOUNDS = 11;
+  localparam int CLEAN_DECAY = 12;
+  localparam int THRESHOLD = 13;
+  localparam int SCENARIOS = 14;
   string scenario_name [SCENARIOS] = '{"ocean", "ocean_alt", "tone", "noise", "zero", "noedge", "slow", "clean",
-                                       "clean16"};
+                                       "clean16", "clean16_tenstep", "clean_registers", "slow_bounds",
+                                       "clean_decay", "threshold"};
+
+  // A scenario that repeats the echoes of another with other fit registers or another decay table
+  int scenario_base [SCENARIOS] = '{OCEAN, OCEAN_ALT, TONE, NOISE, ZERO, NOEDGE, SLOW, CLEAN, CLEAN16, CLEAN16,
+                                    CLEAN, SLOW, CLEAN, THRESHOLD};
+  localparam int DECAY_NONE = 0;
+  localparam int DECAY_LINEAR = 1;
+  localparam int DECAY_EXP = 2;
+  int scenario_decay [SCENARIOS] = '{DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR,
+                                     DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR,
+                                     DECAY_LINEAR, DECAY_LINEAR, DECAY_EXP, DECAY_LINEAR};
 
   // Run settings
   string test_name = "workload";
@@ -172,6 +190,13 @@ module raintree_tb;
   task automatic wait_cycles(real count);
     #(count * clk_period);
   endtask
+
+  // Command nibbles change 2 ns to 18 ns after a cmd_clk edge, or half a cycle after a clk edge in test mode
+  function automatic real link_delay();
+    if (test_mode)
+      return clk_period / 2.0;
+    return real'($urandom_range(2, 18));
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Helpers
@@ -236,6 +261,8 @@ module raintree_tb;
     logic [31:0] words [512];
     int emax;
     bit clipped;
+    int fit_setting [REGISTERS];
+    int decay;
     bit fit_known;
     int fit_status;
     int fit_steps;
@@ -244,6 +271,7 @@ module raintree_tb;
     int fit_amp;
     int fit_noise;
     string label;
+    string fit_label;
   endclass
 
   // Vectors
@@ -255,6 +283,7 @@ module raintree_tb;
   logic [31:0] twiddle_hamming [256];
   logic [31:0] erf_words [512];
   logic [31:0] decay_words [512];
+  logic [31:0] decay_exp_words [512];
   int echo_base [SCENARIOS];
   int echo_total [SCENARIOS];
   int group_base [SCENARIOS];
@@ -293,6 +322,7 @@ module raintree_tb;
   int twiddle_window = WINDOW_NONE;
   bit erf_loaded = 0;
   bit decay_loaded = 0;
+  int decay_table = DECAY_NONE;
   int reserved_table = -1;
   bit twiddle_hold = 0;
   real hold_start_ns [$];
@@ -336,6 +366,7 @@ module raintree_tb;
   int expect_delay [$];
   int expect_gain [$];
   real expect_origin_ns [$];
+  int expect_steps [$];
   bit expect_optional [$];
   string expect_label [$];
   int seen_delay [$];
@@ -349,6 +380,9 @@ module raintree_tb;
   // Figures
   real echo_cycles_max = -1.0;
   real latency_cycles_max = -1.0;
+  real latency_by_steps [16];
+  int ten_step_fits = 0;
+  int fits_compared = 0;
 
   // Echo streams
   int stream_last = -1;
@@ -434,6 +468,10 @@ module raintree_tb;
         return 0;
       for (int i = 0; i < 512; i++)
         decay_words[i] = table_raw[i][31:0];
+      if (!read_table("decay_exp.hex", 512))
+        return 0;
+      for (int i = 0; i < 512; i++)
+        decay_exp_words[i] = table_raw[i][31:0];
       return 1;
     endfunction
 
@@ -447,6 +485,8 @@ module raintree_tb;
       folder = {cases_dir, "/", scenario_name[scenario]};
       if (scenario_loaded[scenario])
         return 1;
+      if (scenario_base[scenario] != scenario && !load_scenario(scenario_base[scenario]))
+        return 0;
       for (int r = 0; r < REGISTERS; r++)
         scenario_setting[scenario][r] = reset_value[r];
 
@@ -519,7 +559,46 @@ module raintree_tb;
       scenario_loaded[scenario] = 1;
       note($sformatf("loaded %s: %0d echoes, NAVG %0d, %0d groups", scenario_name[scenario], echo_total[scenario],
                      scenario_navg[scenario], group_total[scenario]));
+      if (!check_base(scenario))
+        return 0;
       return check_composition(scenario);
+    endfunction
+
+    // A scenario on the echoes of another must hold the same echoes and waveforms
+    static function automatic bit check_base(int scenario);
+      int base;
+      int start;
+      int count;
+      int other;
+      base = scenario_base[scenario];
+      if (base == scenario)
+        return 1;
+      if (echo_total[scenario] != echo_total[base]) begin
+        fail($sformatf("%s and %s differ in their echo counts", scenario_name[scenario], scenario_name[base]));
+        return 0;
+      end
+      for (int i = 0; i < echo_total[scenario] * SAMPLES; i++)
+        if (echo_memory[echo_base[scenario] + i] != echo_memory[echo_base[base] + i]) begin
+          fail($sformatf("%s and %s differ in echo sample %0d", scenario_name[scenario], scenario_name[base], i));
+          return 0;
+        end
+      for (int g = 0; g < group_total[scenario]; g++) begin
+        start = int'(group_memory[group_base[scenario] + g * BLOCK_LINES][31:16]);
+        count = int'(group_memory[group_base[scenario] + g * BLOCK_LINES][15:0]);
+        if (!group_at.exists(group_key(base, start, count))) begin
+          fail($sformatf("%s has group (%0d, %0d), which %s lacks", scenario_name[scenario], start, count,
+                         scenario_name[base]));
+          return 0;
+        end
+        other = group_at[group_key(base, start, count)];
+        for (int line = 1; line < 514; line++)
+          if (group_memory[group_base[scenario] + g * BLOCK_LINES + line] != group_memory[other + line]) begin
+            fail($sformatf("%s and %s differ in line %0d of group (%0d, %0d)", scenario_name[scenario],
+                           scenario_name[base], line, start, count));
+            return 0;
+          end
+      end
+      return 1;
     endfunction
 
     static function automatic logic [31:0] float_add(logic [31:0] first, logic [31:0] second);
@@ -611,7 +690,7 @@ module raintree_tb;
       if (echo_scenario[id] == OCEAN && echo_window[id] == WINDOW_HAMMING)
         return OCEAN_ALT;
       if (echo_window[id] == WINDOW_HANN)
-        return echo_scenario[id];
+        return scenario_base[echo_scenario[id]];
       return -1;
     endfunction
 
@@ -623,9 +702,12 @@ module raintree_tb;
       return $sformatf("%s echoes [%s] tag %0d", scenario_name[echo_scenario[p.ids[0]]], text, p.tag);
     endfunction
 
-    static function automatic bit fit_registers_match(int scenario);
+    // The fit registers and decay table that a period's fit starts with, against a scenario's
+    static function automatic bit fit_settings_match(Period p, int scenario);
+      if (p.decay != scenario_decay[scenario])
+        return 0;
       for (int r = R_SIGMA_INIT; r <= R_SIGMA_MAX; r++)
-        if (fit_register(r) && shadow[r] != scenario_setting[scenario][r])
+        if (fit_register(r) && p.fit_setting[r] != scenario_setting[scenario][r])
           return 0;
       return 1;
     endfunction
@@ -657,14 +739,25 @@ module raintree_tb;
           p.words[b] = group_memory[base + 2 + b];
         p.emax = int'(group_memory[base + 1][15:8]);
         p.clipped = group_memory[base + 1][0];
-        p.fit_known = group_memory[base + 514][31] && fit_registers_match(scenario);
-        p.fit_status = int'(group_memory[base + 514][9:8]);
-        p.fit_steps = int'(group_memory[base + 514][7:0]);
-        p.fit_tau = int'(group_memory[base + 515][31:16]);
-        p.fit_sigma = int'(group_memory[base + 515][15:0]);
-        p.fit_amp = int'(group_memory[base + 516][31:16]);
-        p.fit_noise = int'(group_memory[base + 516][15:0]);
+        p.fit_known = 0;
         p.label = $sformatf("%s (%0d, %0d)", scenario_name[scenario], start, p.ids.size());
+
+        // Take the fit from the loaded scenario on these echoes that ran with the same settings
+        for (int s = 0; s < SCENARIOS && !p.fit_known; s++) begin
+          if (!scenario_loaded[s] || scenario_base[s] != scenario || !group_at.exists(group_key(s, start, p.ids.size())))
+            continue;
+          base = group_at[group_key(s, start, p.ids.size())];
+          if (!group_memory[base + 514][31] || !fit_settings_match(p, s))
+            continue;
+          p.fit_known = 1;
+          p.fit_status = int'(group_memory[base + 514][9:8]);
+          p.fit_steps = int'(group_memory[base + 514][7:0]);
+          p.fit_tau = int'(group_memory[base + 515][31:16]);
+          p.fit_sigma = int'(group_memory[base + 515][15:0]);
+          p.fit_amp = int'(group_memory[base + 516][31:16]);
+          p.fit_noise = int'(group_memory[base + 516][15:0]);
+          p.fit_label = $sformatf("%s (%0d, %0d)", scenario_name[s], start, p.ids.size());
+        end
         return 1;
       end
 
@@ -692,6 +785,9 @@ module raintree_tb;
     static function automatic void close_period(bit early);
       open_period.closed_early = early;
       open_period.full = (open_period.ids.size() == open_period.navg);
+      foreach (shadow[r])
+        open_period.fit_setting[r] = shadow[r];
+      open_period.decay = decay_table;
       waveform_queue.push_back(open_period);
       open_period = null;
     endfunction
@@ -749,6 +845,7 @@ module raintree_tb;
       expect_delay.delete();
       expect_gain.delete();
       expect_origin_ns.delete();
+      expect_steps.delete();
       expect_optional.delete();
       expect_label.delete();
       seen_delay.delete();
@@ -826,10 +923,12 @@ module raintree_tb;
       twiddle_hold = 0;
     endfunction
 
-    static function automatic void expect_update(int delay, int gain, real origin_ns, bit optional_update, string label);
+    static function automatic void expect_update(int delay, int gain, real origin_ns, int steps, bit optional_update,
+                                                 string label);
       expect_delay.push_back(delay & 24'hFFFFFF);
       expect_gain.push_back(gain & 6'h3F);
       expect_origin_ns.push_back(origin_ns);
+      expect_steps.push_back(steps);
       expect_optional.push_back(optional_update);
       expect_label.push_back(label);
       match_updates();
@@ -853,6 +952,8 @@ module raintree_tb;
             fit_updates_matched++;
             if (cycles(seen_ns[0] - expect_origin_ns[0]) > latency_cycles_max)
               latency_cycles_max = cycles(seen_ns[0] - expect_origin_ns[0]);
+            if (cycles(seen_ns[0] - expect_origin_ns[0]) > latency_by_steps[expect_steps[0]])
+              latency_by_steps[expect_steps[0]] = cycles(seen_ns[0] - expect_origin_ns[0]);
           end
         end
         updates_matched++;
@@ -867,6 +968,7 @@ module raintree_tb;
       void'(expect_delay.pop_front());
       void'(expect_gain.pop_front());
       void'(expect_origin_ns.pop_front());
+      void'(expect_steps.pop_front());
       void'(expect_optional.pop_front());
       void'(expect_label.pop_front());
     endfunction
@@ -1026,15 +1128,19 @@ module raintree_tb;
           reserved_table = -1;
         end
         OP_RESET: begin
-          if (value & 1)
-            model_datapath_reset();
-          if (value & 2)
-            model_adc_reset();
+          if (test_mode)
+            note("RESET command masked in test mode");
+          else begin
+            if (value & 1)
+              model_datapath_reset();
+            if (value & 2)
+              model_adc_reset();
+          end
         end
         OP_GATE: begin
           loop_delay = ((shadow[R_GATE_HI] & 12'hFFF) << 12) | (shadow[R_GATE_LO] & 12'hFFF);
           loop_gain = shadow[R_GAIN_INIT] & 6'h3F;
-          expect_update(loop_delay, loop_gain, -1.0, optional_update, "GATE command");
+          expect_update(loop_delay, loop_gain, -1.0, 0, optional_update, "GATE command");
         end
         default: begin
           bad_pending = 1;
@@ -1048,6 +1154,7 @@ module raintree_tb;
       int address;
       bit hann;
       bit hamming;
+      bit exponential;
       for (int i = 1; i < words.size(); i++) begin
         address = int'(words[0][15:0]) + i - 1;
         if (number == TABLE_TWIDDLE && address < 256) begin
@@ -1072,10 +1179,18 @@ module raintree_tb;
       twiddle_window = hann ? WINDOW_HANN : hamming ? WINDOW_HAMMING : WINDOW_NONE;
       erf_loaded = 1;
       decay_loaded = 1;
+      exponential = 1;
       for (int i = 0; i < 512; i++) begin
         erf_loaded &= erf_known[i] && erf_content[i] == erf_words[i];
         decay_loaded &= decay_known[i] && decay_content[i] == decay_words[i];
+        exponential &= decay_known[i] && decay_content[i] == decay_exp_words[i];
       end
+      decay_table = decay_loaded ? DECAY_LINEAR : exponential ? DECAY_EXP : DECAY_NONE;
+      decay_loaded |= exponential;
+
+      // A fit is compared with the model only when both retracker tables hold the model's
+      if (!erf_loaded)
+        decay_table = DECAY_NONE;
     endfunction
 
     // Queue a packet for the command link and wait until it has been sent
@@ -1114,23 +1229,24 @@ module raintree_tb;
         fail($sformatf("status did not go %0d within %0.0f cycles (%s)", value, timeout_cycles, what));
     endtask
 
-    // Reserve, load and release one table
-    static task automatic load_table(int number, int window);
+    // Reserve, load and release one table; the content argument picks the window or the decay
+    static task automatic load_table(int number, int content);
       logic [31:0] words [$];
       bit sent;
       string name;
-      name = (number == TABLE_TWIDDLE) ? {window_name(window), " twiddle"} : (number == TABLE_ERF) ? "erf" : "decay";
+      name = (number == TABLE_TWIDDLE) ? {window_name(content), " twiddle"} : (number == TABLE_ERF) ? "erf"
+             : (content == DECAY_EXP) ? "exponential decay" : "decay";
       note($sformatf("loading the %s table", name));
       command(header(OP_RESERVE, 8'(number), 16'd0));
       wait_status(1'b1, 40000.0, {"reservation of the ", name, " table"});
       words.push_back(header(OP_TABLE, 8'(number), 16'd0));
       for (int i = 0; i < ((number == TABLE_TWIDDLE) ? 256 : 512); i++)
         if (number == TABLE_TWIDDLE)
-          words.push_back((window == WINDOW_HAMMING) ? twiddle_hamming[i] : twiddle_hann[i]);
+          words.push_back((content == WINDOW_HAMMING) ? twiddle_hamming[i] : twiddle_hann[i]);
         else if (number == TABLE_ERF)
           words.push_back(erf_words[i]);
         else
-          words.push_back(decay_words[i]);
+          words.push_back((content == DECAY_EXP) ? decay_exp_words[i] : decay_words[i]);
       send_packet(words, 0.0, PACKET_TAKEN, sent);
       if (!sent)
         fail({"the ", name, " table packet was cut by a reset"});
@@ -1355,11 +1471,15 @@ module raintree_tb;
             || amp != p.fit_amp || noise != p.fit_noise)
           fail($sformatf("fit of period %0d: status %0d steps %0d tau %0d sigma %0d amp %0d noise %0d, expected status %0d steps %0d tau %0d sigma %0d amp %0d noise %0d (%s)",
                          number, fit_status, steps, tau, sigma, amp, noise, p.fit_status, p.fit_steps, p.fit_tau,
-                         p.fit_sigma, p.fit_amp, p.fit_noise, p.label));
+                         p.fit_sigma, p.fit_amp, p.fit_noise, p.fit_label));
       end
 
       if (p.fit_known && echo_scenario[p.ids[0]] == OCEAN && echo_window[p.ids[0]] == WINDOW_HAMMING)
         alternate_fits++;
+      if (p.fit_known)
+        fits_compared++;
+      if (p.fit_known && steps == 10)
+        ten_step_fits++;
 
       // Range and gain loop, from the fit as sent
       if ((shadow[R_CTRL] & CTRL_TRACK) != 0) begin
@@ -1387,11 +1507,11 @@ module raintree_tb;
         if (delay != loop_delay || gain != loop_gain || fails != reported)
           fail($sformatf("fit record of period %0d: gate %06h gain %0d failures %0d, expected %06h %0d %0d", number,
                          delay, gain, fails, loop_delay, loop_gain, reported));
-        expect_update(loop_delay, loop_gain, p.last_sample_ns, 0, $sformatf("fit of period %0d", number));
+        expect_update(loop_delay, loop_gain, p.last_sample_ns, steps, 0, $sformatf("fit of period %0d", number));
       end
       note($sformatf("fit record period %0d: status %0d, %0d steps, tau %0d sigma %0d amp %0d noise %0d, gate %06h gain %0d failures %0d, %s",
                      number, fit_status, steps, tau, sigma, amp, noise, delay, gain, fails,
-                     p.fit_known ? {"compared with ", p.label} : "fit values not compared"));
+                     p.fit_known ? {"compared with ", p.fit_label} : "fit values not compared"));
     endfunction
 
     static function automatic void gate_update_seen();
@@ -1555,13 +1675,15 @@ module raintree_tb;
       echo_at(scenario, index, after_cycles(1500.0), 1000.0, optional_echo, id);
     endtask
 
-    // Sustained echoes with fit and track, until two fitted periods have moved the gate
+    // Sustained echoes with fit and track, until two fitted periods have moved the gate, and in the workload
+    // two more whose fits run all ten steps
     static task automatic run_workload(bit reload);
       real first;
       int target_tag;
       logic [31:0] words [$];
       bit sent;
-      if (!load_scenario(reload ? OCEAN : CLEAN16) || (reload && !load_scenario(OCEAN_ALT)))
+      if (!load_scenario(reload ? OCEAN : CLEAN16) || (reload && !load_scenario(OCEAN_ALT))
+          || (!reload && !load_scenario(CLEAN16_TENSTEP)))
         return;
       power_up();
       load_table(TABLE_TWIDDLE, WINDOW_HANN);
@@ -1575,7 +1697,7 @@ module raintree_tb;
       fork
         begin
           load_table(TABLE_ERF, WINDOW_NONE);
-          load_table(TABLE_DECAY, WINDOW_NONE);
+          load_table(TABLE_DECAY, DECAY_LINEAR);
         end
         stream(reload ? OCEAN : CLEAN16, first, 6000.0, 200, 1);
       join_none
@@ -1598,10 +1720,18 @@ module raintree_tb;
         load_table(TABLE_TWIDDLE, WINDOW_HAMMING);
       end
 
-      // Run until the second fitted period has moved the gate, and one echo carries it
+      // Without convergence limits every later fit takes ten steps, which gives the longest latency
       wait (fit_updates_matched >= 2 || !stream_on);
+      if (!reload) begin
+        note("second fitted update seen, CONV_TAU and CONV_SIGMA set to 0 for the next fits");
+        write_register(R_CONV_TAU, 0);
+        write_register(R_CONV_SIGMA, 0);
+        wait (fit_updates_matched >= 4 || !stream_on);
+      end
+
+      // Run until the last fitted period has moved the gate, and one echo carries it
       target_tag = (generation + 1) % 4;
-      note($sformatf("second fitted update seen, the stream stops at the first echo of tag %0d", target_tag));
+      note($sformatf("last fitted update seen, the stream stops at the first echo of tag %0d", target_tag));
       while (stream_on && latest_tag != target_tag)
         wait_cycles(500.0);
       stream_on = 0;
@@ -1610,32 +1740,41 @@ module raintree_tb;
         fail("a table was not loaded as planned");
       if (reload && alternate_fits == 0)
         fail("no fit after the reload was compared with the Hamming model");
+      if (!reload && ten_step_fits < 2)
+        fail($sformatf("%0d ten-step fits were compared with the model, expected 2", ten_step_fits));
       note($sformatf("res_valid was low in %0d res_clk cycles inside records", valid_gaps));
       if (!reload) begin
         if (echo_cycles_max < 0.0 || latency_cycles_max < 0.0)
           fail("the workload measured no full period or no fitted update");
         else if (!finished) begin
+          foreach (latency_by_steps[steps])
+            if (latency_by_steps[steps] > 0.0)
+              note($sformatf("longest latency of the fits that ended in step %0d: %0d cycles", steps,
+                             int'(latency_by_steps[steps] + 0.999)));
           $display("FIGURE echo_cycles %0d", int'(echo_cycles_max + 0.999));
           $display("FIGURE latency_cycles %0d", int'(latency_cycles_max + 0.999));
         end
       end
     endtask
 
-    // Fits that fail, one that does not converge, one that converges, and the loop's answers
+    // Fits that fail, one that does not converge, one that converges, and the loop's answers, then fits with
+    // other registers and with the exponential decay table
     static task automatic run_fits();
       int last;
       int matched_before;
       int scenario;
       string label;
       int scenarios [$];
-      scenarios = '{ZERO, SLOW, CLEAN, NOEDGE};
+      int compared_before;
+      scenarios = '{ZERO, SLOW, CLEAN, NOEDGE, CLEAN_REGISTERS, SLOW_BOUNDS, CLEAN_DECAY};
+      compared_before = 0;
       foreach (scenarios[i])
         if (!load_scenario(scenarios[i]))
           return;
       power_up();
       load_table(TABLE_TWIDDLE, WINDOW_HANN);
       load_table(TABLE_ERF, WINDOW_NONE);
-      load_table(TABLE_DECAY, WINDOW_NONE);
+      load_table(TABLE_DECAY, DECAY_LINEAR);
       set_control(CTRL_RUN | CTRL_FIT | CTRL_TRACK);
       write_register(R_ACQ_FAILS, 2);
       write_register(R_ACQ_STEP, 16'hFC00);
@@ -1650,10 +1789,15 @@ module raintree_tb;
         for (int r = R_SIGMA_INIT; r <= R_SIGMA_MAX; r++)
           if (fit_register(r) && shadow[r] != scenario_setting[scenario][r])
             write_register(r, scenario_setting[scenario][r]);
+        if (decay_table != scenario_decay[scenario])
+          load_table(TABLE_DECAY, scenario_decay[scenario]);
         matched_before = updates_matched;
         burst(scenario, 0, 4, 6000.0, last);
         wait_records(waveform_records + 1, fit_records + 1, 45000.0, label);
         wait_updates(matched_before + 1, 2000.0, label);
+        if (fits_compared == compared_before)
+          fail($sformatf("the fit of the %s scenario was not compared with the model", label));
+        compared_before = fits_compared;
       end
       drain(2000.0);
     endtask
@@ -1674,7 +1818,7 @@ module raintree_tb;
       fork
         begin
           load_table(TABLE_ERF, WINDOW_NONE);
-          load_table(TABLE_DECAY, WINDOW_NONE);
+          load_table(TABLE_DECAY, DECAY_LINEAR);
         end
         stream(TONE, first, 6000.0, scenario_navg[TONE], 0);
       join_none
@@ -1690,7 +1834,7 @@ module raintree_tb;
       power_up();
       load_table(TABLE_TWIDDLE, WINDOW_HANN);
       load_table(TABLE_ERF, WINDOW_NONE);
-      load_table(TABLE_DECAY, WINDOW_NONE);
+      load_table(TABLE_DECAY, DECAY_LINEAR);
       set_control(CTRL_RUN | CTRL_FIT | CTRL_TRACK);
       gate_command(24'h003000, 30, "GATE command");
       for (int count = 1; count <= 4; count++) begin
@@ -1710,7 +1854,7 @@ module raintree_tb;
       int third;
       int fourth;
       real start;
-      if (!load_scenario(OCEAN))
+      if (!load_scenario(OCEAN) || !load_scenario(THRESHOLD))
         return;
       power_up();
       load_table(TABLE_TWIDDLE, WINDOW_HANN);
@@ -1738,6 +1882,12 @@ module raintree_tb;
       gate_command(24'h001100, 34, "second GATE command");
       single_echo(OCEAN, 5, 0, fourth);
       wait_records(2, 0, 25000.0, "period of the new gate");
+
+      // Each threshold echo brings one stage 2 output word to exactly 8192 in magnitude, so the stage 3 shift
+      // depends on that word alone
+      gate_command(24'h001200, 35, "third GATE command");
+      burst(THRESHOLD, 0, 8, 6000.0, fourth);
+      wait_records(5, 0, 60000.0, "threshold periods");
       drain(2000.0);
     endtask
 
@@ -1764,7 +1914,7 @@ module raintree_tb;
       // A fitted period holds one buffer and a one-echo period the other when the next tag arrives
       note("both waveform buffers in use when a new period starts");
       load_table(TABLE_ERF, WINDOW_NONE);
-      load_table(TABLE_DECAY, WINDOW_NONE);
+      load_table(TABLE_DECAY, DECAY_LINEAR);
       set_control(CTRL_RUN | CTRL_FIT);
       burst(OCEAN, 0, 4, 6000.0, id);
       wait_echo(id, 30000.0);
@@ -1794,7 +1944,7 @@ module raintree_tb;
       power_up();
       load_table(TABLE_TWIDDLE, WINDOW_HANN);
       load_table(TABLE_ERF, WINDOW_NONE);
-      load_table(TABLE_DECAY, WINDOW_NONE);
+      load_table(TABLE_DECAY, DECAY_LINEAR);
       set_control(CTRL_RUN | CTRL_FIT);
 
       // Gate registers with unused bits set, then writes to addresses with no register
@@ -1884,7 +2034,11 @@ module raintree_tb;
       // The five-echo period closed while the table was held, the next one is fitted again
       wait_records(2, 1, 30000.0, "five-echo period");
       burst(OCEAN, 9, 4, 6000.0, id);
-      wait_records(3, 2, 50000.0, "period after the reload");
+
+      // Three more full periods at the sustained rate, so that fitted periods take both waveform buffers in turn
+      // and each buffer must be free again for the period after next
+      burst(OCEAN, 0, 12, 6000.0, id);
+      wait_records(6, 5, 110000.0, "fitted periods in both buffers");
       drain(2000.0);
     endtask
 
@@ -2012,6 +2166,33 @@ module raintree_tb;
       drain(30000.0);
     endtask
 
+    // Test mode with scan_en low: clk runs the ADC receiver and the command link, and RESET is masked
+    static task automatic run_test_mode();
+      int id;
+      if (!load_scenario(CLEAN))
+        return;
+      power_up();
+      load_table(TABLE_TWIDDLE, WINDOW_HANN);
+      load_table(TABLE_ERF, WINDOW_NONE);
+      load_table(TABLE_DECAY, DECAY_LINEAR);
+      set_control(CTRL_RUN | CTRL_FIT | CTRL_TRACK);
+      gate_command(24'h002000, 36, "GATE command");
+
+      // A RESET of both domains during the second echo must change nothing
+      burst(CLEAN, 0, 4, 6000.0, id);
+      while (echo_start_ns[id - 2] < 0.0)
+        wait_cycles(20.0);
+      wait_cycles(60.0);
+      note("RESET of the datapath and the ADC receiver while the second echo is captured");
+      command(header(OP_RESET, 8'd0, 16'd3));
+      if (echo_last_ns[id - 2] >= 0.0)
+        fail("bench schedule: the RESET came after the second echo");
+      wait_records(1, 1, 40000.0, "period in test mode");
+      if (fits_compared == 0)
+        fail("the fit in test mode was not compared with the model");
+      drain(4000.0);
+    endtask
+
     static task automatic send_early_gate();
       logic [31:0] words [$];
       bit sent;
@@ -2106,15 +2287,16 @@ module raintree_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // Test mode replaces adc_clk and cmd_clk with clk, so the bench holds both pins low then
   initial begin
     #(adc_phase);
-    forever #(ADC_PERIOD / 2.0) adc_clk = ~adc_clk;
+    forever #(ADC_PERIOD / 2.0) adc_clk = test_mode ? 1'b0 : ~adc_clk;
   end
 
   // The period is read every half cycle, so that a run can let cmd_clk drift against adc_clk
   initial begin
     #(cmd_phase);
-    forever #(cmd_period / 2.0) cmd_clk = ~cmd_clk;
+    forever #(cmd_period / 2.0) cmd_clk = test_mode ? 1'b0 : ~cmd_clk;
   end
 
   // Drive each word inverted outside its valid window, so a wrong capture edge reads garbage
@@ -2132,6 +2314,21 @@ module raintree_tb;
     #7.0;
     adc_data = adc_q;
   end
+
+  // In test mode I is launched at the rising edge of clk and Q at the falling edge
+  always @(posedge clk)
+    if (test_mode) begin
+      Bench::adc_next_sample();
+      #1.0;
+      adc_data = adc_i;
+      adc_frame = adc_frame_value;
+    end
+
+  always @(negedge clk)
+    if (test_mode) begin
+      #1.0;
+      adc_data = adc_q;
+    end
 
   // Launch echoes in order, each after its PRF pulse
   initial begin : echo_launcher
@@ -2164,7 +2361,17 @@ module raintree_tb;
     end
   end
 
-  always @(posedge cmd_clk or negedge rst_n)
+  // The command link runs on cmd_clk, or on clk in test mode
+  event link_edge;
+
+  always @(posedge cmd_clk)
+    -> link_edge;
+
+  always @(posedge clk)
+    if (test_mode)
+      -> link_edge;
+
+  always @(link_edge or negedge rst_n)
     if (!rst_n)
       cmd_edges = 0;
     else
@@ -2196,22 +2403,22 @@ module raintree_tb;
         #1.0;
       end else begin
         forever begin
-          @(posedge cmd_clk);
+          @(link_edge);
           #1.0;
           if (rst_n && cmd_edges >= 2 && $realtime >= not_before_ns)
             break;
         end
-        #(real'($urandom_range(2, 18)) - 1.0);
+        #(link_delay() - 1.0);
       end
 
       // Drive the nibbles, most significant first
       for (int w = 0; w < length && (w == 0 || rst_n); w++)
         for (int n = 7; n >= 0 && rst_n; n--) begin
           if (w != 0 || n != 7) begin
-            @(posedge cmd_clk);
+            @(link_edge);
             if (w == 1 && n == 7 && rst_n && words[0][31:24] != OP_TABLE && kind != PACKET_AT_RELEASE)
               Bench::command_effect(words, optional_update);
-            #(real'($urandom_range(2, 18)));
+            #(link_delay());
           end
           if (rst_n) begin
             cmd_valid = 1'b1;
@@ -2219,21 +2426,21 @@ module raintree_tb;
           end
         end
       if (rst_n) begin
-        @(posedge cmd_clk);
+        @(link_edge);
         command_done_ns = $realtime;
         if (rst_n) begin
           sent = 1;
           if ((length == 1 || words[0][31:24] == OP_TABLE) && kind != PACKET_AT_RELEASE)
             Bench::command_effect(words, optional_update);
         end
-        #(real'($urandom_range(2, 18)));
+        #(link_delay());
       end
       cmd_valid = 1'b0;
       cmd_data = 4'($urandom);
 
       // Keep cmd_valid low for two sampled cycles between packets
-      @(posedge cmd_clk);
-      @(posedge cmd_clk);
+      @(link_edge);
+      @(link_edge);
       packet_sent[packets_done] = sent;
       packets_done++;
     end
@@ -2330,6 +2537,7 @@ module raintree_tb;
     open_period = null;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
+    test_mode = (test_name == "test_mode");
     void'($value$plusargs("period_ns=%f", clk_period));
     note($sformatf("test %s, clk period %.3f ns, vectors in %s", test_name, clk_period, cases_dir));
     if (!Bench::load_tables())
@@ -2338,6 +2546,8 @@ module raintree_tb;
     // Watchdog
     case (test_name)
       "tone": limit_us = 9000.0;
+      "fits": limit_us = 3500.0;
+      "commands": limit_us = 3000.0;
       "workload", "table_reload": limit_us = 2500.0;
       "reset_datapath": limit_us = 3500.0;
       default: limit_us = 2000.0;
@@ -2362,6 +2572,7 @@ module raintree_tb;
       "reset_datapath": Bench::run_reset_datapath();
       "reset_adc": Bench::run_reset_adc();
       "reset_chip": Bench::run_reset_chip();
+      "test_mode": Bench::run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d echoes sent, %0d waveform and %0d fit records and %0d gate updates checked", echoes_sent,

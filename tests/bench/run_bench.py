@@ -27,6 +27,7 @@ RUNS = [
     "+test=commands",
     "+test=gate_timing",
     "+test=buffers_full",
+    "+test=test_mode",
 ]
 
 SRAM_MODELS = [
