@@ -35,9 +35,9 @@ What the bench drives
    * - ``rst_n``
      - 500 ns at power-up, exactly 200 ns in ``reset_chip``
    * - ``test_mode``, ``scan_en``
-     - 0
+     - 0, except in the ``test_mode`` run, which holds ``test_mode`` at 1 and ``scan_en`` at 0 from power-up. That run holds ``adc_clk`` and ``cmd_clk`` low, launches I at each rising edge of ``clk`` and Q at each falling edge, and drives each command nibble for one ``clk`` cycle.
 
-Tables are loaded through the command link in every run, because their content is undefined after power-up. A twiddle load takes about 10,000 ``clk`` cycles and the erf and decay tables about 20,000 each.
+Tables are loaded through the command link in every run, because their content is undefined after power-up. A twiddle load takes about 10,000 ``clk`` cycles and the erf and decay tables about 20,000 each. The bench keeps track of which decay table is loaded, the linear one or the exponential one of the test vectors.
 
 What the bench checks
 ---------------------
@@ -48,7 +48,7 @@ Every run checks the following:
 
 * the framing of both record types, and no byte outside a record;
 * each waveform record's period number, echo count, PRF count, flags, exponent, tag and 512 bins;
-* each fit record's period number, exponent, and, when the period matches a model group fitted with the same registers, its status, steps, epoch, width, amplitude and noise;
+* each fit record's period number, exponent, and, when the period matches a model group fitted with the same fit registers and decay table as the chip held when the period closed, its status, steps, epoch, width, amplitude and noise;
 * with ``track`` set, the new gate delay, gain and failure count in each fit record, computed by the rules of the raintree interface (Range and gain loop) from the fit as sent, and the gate update that follows;
 * every gate update on ``rg_*`` against the expected sequence of ``GATE`` commands and fits, with exactly three strobed words and ``rg_data`` held between updates;
 * ``status`` rising only for a requested reservation and falling only after ``RELEASE``, and ``res_valid``, ``rg_strobe`` and ``status`` low in reset;
@@ -69,13 +69,13 @@ Runs
      - What it checks
      - Review findings
    * - ``workload``
-     - Sustained ``clean16`` echoes, one every 6,000 cycles, with ``NAVG`` 4 and ``fit`` and ``track`` set, until two fitted periods have moved the gate. Each fitted update closes the next period early, which is then sent with ``closed_early`` and not fitted. It prints ``FIGURE echo_cycles`` (the longest time from the last sample of a full period to the first byte of its waveform record) and ``FIGURE latency_cycles`` (the longest time from the last sample of a fitted period to the last word of its gate update), and the number of ``res_clk`` cycles with ``res_valid`` low inside records.
-     - R6, R7, R8, S1, S4
+     - Sustained ``clean16`` echoes, one every 6,000 cycles, with ``NAVG`` 4 and ``fit`` and ``track`` set, until two fitted periods have moved the gate. ``CONV_TAU`` and ``CONV_SIGMA`` are then set to 0, and the stream goes on until two more fitted periods, whose fits run all ten steps (``clean16_tenstep``), have moved the gate. Each fitted update closes the next period early, which is then sent with ``closed_early`` and not fitted. It prints ``FIGURE echo_cycles`` (the longest time from the last sample of a full period to the first byte of its waveform record) and ``FIGURE latency_cycles`` (the longest time from the last sample of a fitted period to the last word of its gate update, over all fitted periods), the longest latency for each step count, and the number of ``res_clk`` cycles with ``res_valid`` low inside records.
+     - R4, R6, R7, R8, S1, S4
    * - ``table_reload``
      - The sustained ``ocean`` workload with a ``TABLE`` packet that has no reservation (nothing written, ``table_refused`` in the next record), then a reload of the twiddle table with the Hamming window at the end of the first full period. Echoes that arrive during the reservation wait in the input buffer, and every later period is compared with ``ocean_alt``, including one fit.
      - R3, S2
    * - ``fits``
-     - ``zero`` (status 1), ``slow`` (status 3, with its own ``SIGMA_INIT``), ``clean`` (converged) and ``noedge`` (status 1) in that order, with ``ACQ_FAILS`` 2, a negative ``ACQ_STEP``, and ``TAU_REF``, ``LOOP_K`` and ``AGC_TARGET`` away from their reset values. This covers each gain rule after a failed fit, the failure count, the acquisition step and the delay and gain update of a converged fit.
+     - ``zero`` (status 1), ``slow`` (status 3, with its own ``SIGMA_INIT``), ``clean`` (converged) and ``noedge`` (status 1) in that order, with ``ACQ_FAILS`` 2, a negative ``ACQ_STEP``, and ``TAU_REF``, ``LOOP_K`` and ``AGC_TARGET`` away from their reset values. This covers each gain rule after a failed fit, the failure count, the acquisition step and the delay and gain update of a converged fit. Then ``clean_registers`` (every fit register away from reset), ``slow_bounds`` (status 2 on ``SIGMA_MAX``) and, after a load of the exponential decay table, ``clean_decay``. Every one of the seven fits must be compared with the model.
      - R4, S3
    * - ``tone``
      - 128 clipping tone echoes in one period with ``NAVG`` 128. The bins saturate without wrapping, ``clipped`` is set, and the failed fit of the clipped period lowers the gain by 2.
@@ -84,10 +84,10 @@ Runs
      - Noise of 1 LSB rms in periods of one, two and three echoes closed by a ``GATE``, then a full period of four that is fitted.
      - R5
    * - ``commands``
-     - A ``GATE`` with unused register bits set, writes to seven addresses that have no register (some of them aliases of real ones if the address were decoded short), a twiddle ``TABLE`` that runs past the end of the table and two that start past it, a decay ``TABLE`` that starts past its end, bad opcodes 00, 07 and FF (``bad_opcode`` in the next record only), a ``NAVG`` write inside an open period that applies from the next one, and a ``RESERVE`` of the decay table during a fit. ``status`` must rise only after the fit record, the five-echo period closed during the reservation carries ``not_fitted``, and the period after the reload is fitted again.
+     - A ``GATE`` with unused register bits set, writes to seven addresses that have no register (some of them aliases of real ones if the address were decoded short), a twiddle ``TABLE`` that runs past the end of the table and two that start past it, a decay ``TABLE`` that starts past its end, bad opcodes 00, 07 and FF (``bad_opcode`` in the next record only), a ``NAVG`` write inside an open period that applies from the next one, and a ``RESERVE`` of the decay table during a fit. ``status`` must rise only after the fit record, the five-echo period closed during the reservation carries ``not_fitted``, and the period after the reload is fitted again. Three more full periods follow at one echo every 6,000 cycles with ``track`` clear, so fitted periods fill both waveform buffers in turn and each buffer must be released in time for the period after next.
      - R3, S2
    * - ``gate_timing``
-     - A gate update and its ``prf_sync`` pulse while the last echo of the old gate is in the FFT. That echo stays in the old period, which closes only after the first new-tag echo has been transformed.
+     - A gate update and its ``prf_sync`` pulse while the last echo of the old gate is in the FFT. That echo stays in the old period, which closes only after the first new-tag echo has been transformed. Then the eight ``threshold`` echoes in two periods, in which the stage 3 shift of each echo rests on one stage 2 word of exactly +8192 or -8192, once for each bank, part and sign.
      - S1, R7
    * - ``buffers_full``
      - Four echoes 1,300 cycles apart. The fourth starts while two echoes wait in both input halves and is dropped whole, which the PRF count shows. Then a new tag reaches the detector while one waveform buffer is being fitted and the other holds a one-echo period, so that echo is dropped and the next one starts a period.
@@ -101,6 +101,9 @@ Runs
    * - ``reset_chip``
      - ``rst_n`` for exactly 200 ns while an echo is captured, at 16 points from 2 cycles before to 5.5 cycles after a ``GATE`` or ``RESET`` word has been taken by ``cmd_clk``, and at 4 points around the last sample of an echo. After each reset the first packet is taken at the third ``cmd_clk`` edge and shows in the next ``GATE`` update, and at 6 points an echo is checked against the model. At the odd points a ``GATE`` packet starts at the first edge after release, so the chip sees only its last six nibbles and must send no update.
      - R1
+   * - ``test_mode``
+     - Test mode with ``scan_en`` low from power-up, with ``clk`` in place of ``adc_clk`` and ``cmd_clk``. The tables are loaded at one nibble per ``clk`` cycle, four ``clean`` echoes are captured at one sample per ``clk`` cycle, and the period is fitted and moves the gate. A ``RESET`` of the datapath and the ADC receiver during the second echo must change nothing, because test mode masks the command resets.
+     - R2
    * - every run
      - The ADC launch edges and windows, and the X check.
      - S4
@@ -119,16 +122,16 @@ The runs were last made on the RTL listed in ``designs/raintree.json``.
      - Records and updates checked
    * - ``workload``
      - pass
-     - 0.94 ms
-     - 4 waveform, 2 fit, 3 updates
+     - 1.64 ms
+     - 8 waveform, 4 fit, 5 updates
    * - ``table_reload``
      - pass
-     - 1.06 ms
-     - 4 waveform, 2 fit, 3 updates
+     - 1.10 ms
+     - 4 waveform, 3 fit, 4 updates
    * - ``fits``
      - pass
-     - 1.5 ms
-     - 4 waveform, 4 fit, 5 updates
+     - 2.53 ms
+     - 7 waveform, 7 fit, 8 updates
    * - ``tone``
      - pass
      - 6.6 ms
@@ -139,12 +142,12 @@ The runs were last made on the RTL listed in ``designs/raintree.json``.
      - 4 waveform, 1 fit, 5 updates
    * - ``commands``
      - pass
-     - 1.3 ms
-     - 3 waveform, 2 fit, 1 update
+     - 1.83 ms
+     - 6 waveform, 5 fit, 1 update
    * - ``gate_timing``
      - pass
-     - 0.37 ms
-     - 2 waveform, 2 updates
+     - 0.82 ms
+     - 5 waveform, 3 updates
    * - ``buffers_full``
      - pass
      - 1.1 ms
@@ -161,10 +164,51 @@ The runs were last made on the RTL listed in ``designs/raintree.json``.
      - pass
      - 1.1 ms
      - 6 waveform, 28 updates
+   * - ``test_mode``
+     - pass
+     - 0.35 ms
+     - 1 waveform, 1 fit, 2 updates
 
-The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 11,502, against the specification's limits of 6,000 and 24,000. The eleven runs take about 12 s of Verilator time together on this machine, of which ``tone`` takes about 4 s, and the bench builds in about 15 s. ``--corrupt`` makes all eleven runs fail. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised.
+The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 19,002, against the specification's limits of 6,000 and 24,000. The latency comes from the ten-step fits. The two fits that converge in four steps took at most 11,526 cycles. The plan's budget for ten steps is 19,688 cycles. The twelve runs take about 11 s of Verilator time together under sign-off (13.6 s in the local runner), of which ``tone`` takes about 4 s, and the bench builds in about 15 s. ``--corrupt`` makes all twelve runs fail. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised.
 
-The last mutant run of sign-off on these runs caught 23 of the 30 faults drawn over all modules, against a bar of 26, and 17 of the 20 drawn in control logic. Of the seven survivors, two are lost resets with no effect at the pins (``fit_tau`` in ``retrack`` and the first stage of an echo count synchronizer), one is on the test-mode input of the ADC clock multiplexer, two are in saturation that these vectors never reach (the butterfly and the solver's division), one is bit 0 of the even decay memory, which the decay table never sets, and one is in the release of a waveform buffer (``period_queue``).
+Mutants
+-------
+
+The last sign-off mutant run (``signoff run signoff/raintree.toml --only lock,design,bench,mutants``) caught 27 of the 30 faults drawn over all modules, against a bar of 26, and 17 of the 20 drawn in control logic, against a bar of 14. One more was set aside by sign-off's own rule. Compared with the eleven runs before, the new tests caught these four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - bit 0 of the even decay memory's write data stuck at 0
+     - ``fits``, with the exponential decay table (``clean_decay`` amplitude 22,006 against 22,007)
+   * - the test clock input of the ADC clock multiplexer stuck at 0
+     - ``test_mode``, where no echo is captured
+   * - one bit of the stage 3 shift comparison on bank 1 (imaginary part at -8192)
+     - ``gate_timing``, with the ``threshold`` echoes
+   * - the buffer release condition of ``period_queue`` for buffer 1
+     - ``commands``, with fitted periods in both buffers
+
+These survive, and no pin-level test was found for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Reason
+   * - the positive saturation value of the solver's division, bit 0 stuck at 0
+     - No vector saturates a division to a positive value. In a search with the reference model over every scenario, with ``PIVOT_FLOOR`` 0, 1 and 16 and several ``SIGMA_INIT`` and ``NOISE_START`` values, the largest positive quotient reached 0.3% of 2^31. 3,000 random waveforms and 400 fits with altered erf tables reached none. The error term stays below 128 and each derivative term is 0 or at least one unit, so ``div(y0, d0)`` cannot reach 2^31, and the other divisions would need a nearly singular Fisher matrix with a large score.
+   * - ``fit_tau`` of ``retrack`` not reset
+     - The fit result is defined from the ``fit_done`` pulse on. The fit record and the tracker read it only after that pulse, and every reset that clears them clears the fit, so its value before the first fit never reaches a pin.
+   * - the first stage of the echo write count synchronizer (bit 0) not reset
+     - The stage samples the write count, which ``rst_n`` holds at 0, in each of the 24 or more ``clk`` cycles of the shortest allowed reset, so it leaves every reset at 0.
+   * - ``word_valid`` of the command FIFO not reset (control)
+     - The flag follows the FIFO pointers, which ``rst_n`` clears, so it is 0 after the first ``clk`` edge of a reset of the allowed length.
+   * - a constant in the ``period_fit`` logic of ``detect`` under a new tag (control)
+     - No run fails with it, including the periods closed by a new tag in ``workload``, ``gate_timing``, ``noise`` and ``buffers_full``. The cause was not found at the pins.
+   * - bit 6 of the bin count of the initial estimate in ``retrack`` inverted (control)
+     - No run fails with it, including ``clean_registers`` with ``NOISE_START`` at 20. The cause was not found at the pins.
 
 Readings and limits
 -------------------
@@ -175,13 +219,15 @@ The bench reads the specification as follows where it leaves a choice:
 * With ``track`` clear, the gate, gain and failure count in a fit record are not checked, and no gate update may follow.
 * The PRF count is compared with the pulses sent before the record's first byte. A pulse less than 1,500 cycles before that byte may fall on either side.
 * ``not_fitted`` is not checked for a period that closes within 4,500 cycles after a retracker reservation starts or ends.
+* A fit uses the fit registers and the decay table that stand when its period closes.
+* Test mode with ``scan_en`` low runs the chip as in normal operation, with ``clk`` in place of ``adc_clk`` and ``cmd_clk``, and a ``RESET`` command has no effect.
 
 These are not covered:
 
 * The X check never fires under Verilator, which has no X or Z. Unknown outputs after reset are left to the four-state Icarus simulation.
 * An echo cannot be sent in the first ``adc_clk`` cycle after ``rst_n``, because ``CTRL`` then clears ``run``.
-* The fit registers other than ``SIGMA_INIT`` run only at their reset values, because the vectors hold no fit made with other values.
-* The decay table steps by 8, so its three low bits are always 0 and a fault there shows in no fit.
+* ``TAU_MIN`` and ``TAU_MAX`` never end a fit, and ``PIVOT_FLOOR`` ends one only at its reset value.
+* The erf table is loaded only with the model's content.
 * A ``GATE`` and a fit update never meet in one cycle, and a ``RESERVE`` never replaces another reservation.
-* The saturation of the butterfly and of the solver's division never act on these vectors.
+* The saturation of the butterfly cannot act, because its inputs are bounded as the plan shows, whatever the twiddle table holds. The solver's division never saturates to a positive value on these vectors.
 * The bench keeps its own schedule clear of the cases above and of ambiguous timing. It reports ``bench schedule`` as an error when a step of its own would fall inside such a window.
