@@ -290,6 +290,10 @@ module retrack #(
     logic signed [41:0] lane_sum [LANES];
     logic        [15:0] inv_width;
     logic signed [31:0] origin;
+    logic               lend;
+    logic signed [16:0] lend_left;
+    logic signed [16:0] lend_right;
+    logic signed [37:0] lend_product [LANES];
 
     clock_gate solver_gate (
         .clk         (clk),
@@ -310,6 +314,10 @@ module retrack #(
         .busy           (solver_busy),
         .done           (solver_done),
         .fail           (solver_fail),
+        .lend           (lend),
+        .lend_left      (lend_left),
+        .lend_right     (lend_right),
+        .lend_product   (lend_product[0]),
         .sum_select     (sum_select),
         .lane_sum       (lane_sum),
         .amplitude      (amplitude),
@@ -366,20 +374,28 @@ module retrack #(
 
     assign lanes_busy = |busy;
 
-    // lanes, each with its clock gate and its copy of the erf table
+    // Lanes, each with its clock gate and its copy of the erf table. Lane 0
+    // also runs while the solver borrows its weight multiplier.
     logic erf_write;
 
     assign erf_write = tbl_we_q && !tbl_sel_q;
 
     for (genvar j = 0; j < LANES; j++) begin : lane
+        logic        gate_enable;
         logic        lane_clk;
         logic        erf_read;
         logic [8:0]  erf_index;
         logic [31:0] erf_word;
 
+        if (j == 0) begin : lender
+            assign gate_enable = lane_enable || solver_enable;
+        end else begin : plain
+            assign gate_enable = lane_enable;
+        end
+
         clock_gate gate (
             .clk         (clk),
-            .enable      (lane_enable),
+            .enable      (gate_enable),
             .test_enable (scan_en),
             .gclk        (lane_clk)
         );
@@ -413,6 +429,10 @@ module retrack #(
             .recip_request (recip_request[j]),
             .recip_index   (recip_index[j]),
             .recip         (recip),
+            .lend          (lend),
+            .lend_left     (lend_left),
+            .lend_right    (lend_right),
+            .lend_product  (lend_product[j]),
             .square_request (square_request[j]),
             .square_operand (square_operand[j]),
             .square         (square),

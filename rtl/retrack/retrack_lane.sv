@@ -29,6 +29,11 @@ module retrack_lane #(
     output logic signed [15:0] square_operand,
     input  logic signed [31:0] square,
 
+    input  logic               lend,
+    input  logic signed [16:0] lend_left,
+    input  logic signed [16:0] lend_right,
+    output logic signed [37:0] lend_product,
+
     input  logic        [3:0]  sum_select,
     output logic signed [41:0] sum,
     output logic               busy
@@ -192,7 +197,8 @@ module retrack_lane #(
 
     assign recip_request = at[8];
 
-    // weight products g0 R, g2 R, g1 R and (W - m) R
+    // Weight products g0 R, g2 R, g1 R and (W - m) R. Between passes the
+    // solver lends this multiplier for its 17 x 17 products.
     logic signed [20:0] weight_left;
     logic signed [16:0] weight_right;
     logic signed [37:0] weight_product;
@@ -214,8 +220,14 @@ module retrack_lane #(
         if (at[11]) begin
             weight_left <= 21'(signed'({3'b0, wave}) - signed'({1'b0, model_late}));
         end
+        if ((LANE == 0) && lend) begin
+            weight_left  <= 21'(lend_left);
+            weight_right <= lend_right;
+        end
         weight_product <= weight_left * weight_right;
     end
+
+    assign lend_product = weight_product;
 
     // scale by 2^-b and saturate
     logic signed [37:0] weight_scaled;

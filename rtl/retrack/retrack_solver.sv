@@ -14,6 +14,11 @@ module retrack_solver #(
     output logic               done,
     output logic               fail,
 
+    output logic               lend,
+    output logic signed [16:0] lend_left,
+    output logic signed [16:0] lend_right,
+    input  logic signed [37:0] lend_product,
+
     output logic        [3:0]  sum_select,
     input  logic signed [41:0] lane_sum [LANES],
 
@@ -271,17 +276,19 @@ module retrack_solver #(
         end
     end
 
-    // Multiplier: one 17 x 17 product a cycle, four passes over the halves
-    // of both operands. With a = ah 2^16 + al and b = bh 2^16 + bl,
-    // mul(a, b) = (al bl >>> 16) + ah bl + al bh + (ah bh << 16) exactly,
-    // because every other term is a multiple of 2^16.
+    // Multiply on the weight multiplier of lane 0, one 17 x 17 product a
+    // cycle in four passes over the halves of both operands. With
+    // a = ah 2^16 + al and b = bh 2^16 + bl, mul(a, b) is
+    // (al bl >>> 16) + ah bl + al bh + (ah bh << 16) exactly, because every
+    // other term is a multiple of 2^16. A half goes out in stage n and its
+    // product comes back in stage n + 2.
     logic signed [31:0] multiply_left;
     logic signed [31:0] multiply_right;
     logic signed [16:0] left_half;
     logic signed [16:0] right_half;
     logic signed [33:0] part;
     logic signed [47:0] product;
-    logic [7:1]         multiply_stage;
+    logic [8:1]         multiply_stage;
     logic [3:0]         issued_target;
     logic [1:0]         issued_base;
     logic               issued_negate;
@@ -307,7 +314,7 @@ module retrack_solver #(
         if (!rst_n) begin
             multiply_stage <= '0;
         end else begin
-            multiply_stage <= {multiply_stage[6:1], issue && (op.kind == MULTIPLY)};
+            multiply_stage <= {multiply_stage[7:1], issue && (op.kind == MULTIPLY)};
         end
     end
 
@@ -346,13 +353,17 @@ module retrack_solver #(
     end
 
     // multiply and accumulate the passes
+    assign lend       = |multiply_stage[4:1];
+    assign lend_left  = left_half;
+    assign lend_right = right_half;
+    assign part       = 34'(lend_product);
+
     always_ff @(posedge clk) begin
-        part <= left_half * right_half;
-        if (multiply_stage[2]) begin
+        if (multiply_stage[3]) begin
             product <= 48'(part >>> 16);
-        end else if (multiply_stage[3] || multiply_stage[4]) begin
+        end else if (multiply_stage[4] || multiply_stage[5]) begin
             product <= product + 48'(part);
-        end else if (multiply_stage[5]) begin
+        end else if (multiply_stage[6]) begin
             product <= product + (48'(part) <<< 16);
         end
     end
@@ -388,7 +399,7 @@ module retrack_solver #(
 
     always_ff @(posedge clk) begin
         difference_late <= difference;
-        if (multiply_stage[7] && multiply_open) begin
+        if (multiply_stage[8] && multiply_open) begin
             partial <= difference_late[33:0];
         end
     end
@@ -401,7 +412,7 @@ module retrack_solver #(
             if (divider_done && (divider_target == 4'(index))) begin
                 file[index] <= quotient;
             end
-            if (multiply_stage[7] && !multiply_open && (multiply_target == 4'(index))) begin
+            if (multiply_stage[8] && !multiply_open && (multiply_target == 4'(index))) begin
                 file[index] <= multiply_result;
             end
         end
@@ -452,7 +463,7 @@ module retrack_solver #(
                     pending[index] <= 1'b1;
                 end else if ((load_valid && (load_target == 4'(index)))
                              || (divider_done && (divider_target == 4'(index)))
-                             || (multiply_stage[7] && (multiply_target == 4'(index)))) begin
+                             || (multiply_stage[8] && (multiply_target == 4'(index)))) begin
                     pending[index] <= 1'b0;
                 end
             end
