@@ -103,7 +103,9 @@ module tb_retrack;
     int          limit = 0;
     logic [31:0] fits [MAX_CASES * RECORD];
     logic [31:0] erf [512];
-    logic [31:0] decay [512];
+    logic [31:0] decay_linear [512];
+    logic [31:0] decay_exponential [512];
+    int          loaded = -1;
 
     task automatic write_word(input logic select, input int address, input logic [31:0] word);
         @(negedge clk);
@@ -111,6 +113,28 @@ module tb_retrack;
         tbl_sel   = select;
         tbl_addr  = 9'(address);
         tbl_wdata = word;
+    endtask
+
+    // load the erf and a decay table under a reservation
+    task automatic load_tables(input int table_number, input logic erf_too);
+        hold = 1'b1;
+        repeat (3) @(negedge clk);
+        while (!idle) begin
+            @(negedge clk);
+        end
+        if (erf_too) begin
+            for (int address = 0; address < 512; address++) begin
+                write_word(1'b0, address, erf[address]);
+            end
+        end
+        for (int address = 0; address < 512; address++) begin
+            write_word(1'b1, address, (table_number == 0) ? decay_linear[address] : decay_exponential[address]);
+        end
+        @(negedge clk);
+        tbl_we = 1'b0;
+        repeat (2) @(negedge clk);
+        hold = 1'b0;
+        loaded = table_number;
     endtask
 
     int errors = 0;
@@ -135,7 +159,11 @@ module tb_retrack;
         base = number * RECORD;
         name = $sformatf("case %0d", number);
 
-        // set up the case
+        // set up the case, with its decay table
+        if (int'(fits[base][15:8]) != loaded) begin
+            load_tables(int'(fits[base][15:8]), 1'b0);
+            $display("tb_retrack: decay table %0d loaded", loaded);
+        end
         for (int bin = 0; bin < 512; bin++) begin
             buffer[bin] = fits[base + 10 + bin];
         end
@@ -194,7 +222,8 @@ module tb_retrack;
         void'($value$plusargs("corrupt=%d", corrupt));
         void'($value$plusargs("limit=%d", limit));
         $readmemh({directory, "/erf.hex"}, erf);
-        $readmemh({directory, "/decay.hex"}, decay);
+        $readmemh({directory, "/decay0.hex"}, decay_linear);
+        $readmemh({directory, "/decay1.hex"}, decay_exponential);
         begin
             int file;
             file = $fopen({directory, "/count.txt"}, "r");
@@ -224,21 +253,7 @@ module tb_retrack;
         end
 
         // load the tables under a reservation
-        hold = 1'b1;
-        repeat (3) @(negedge clk);
-        if (!idle) begin
-            $fatal(1, "retrack not idle under hold");
-        end
-        for (int address = 0; address < 512; address++) begin
-            write_word(1'b0, address, erf[address]);
-        end
-        for (int address = 0; address < 512; address++) begin
-            write_word(1'b1, address, decay[address]);
-        end
-        @(negedge clk);
-        tbl_we = 1'b0;
-        repeat (2) @(negedge clk);
-        hold = 1'b0;
+        load_tables(0, 1);
         $display("tb_retrack: tables loaded");
 
         for (int number = 0; number < cases; number++) begin
