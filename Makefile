@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all ci model cases bench early signoff clean
+.PHONY: all ci model cases bench bench-retrack xcheck early signoff clean
 
 all: ci
 
@@ -22,10 +22,27 @@ bench:
 
 -include flow/flow.mk
 
-# checks that run on every landing
-ci: model bench ci-flow
+# four-state reset check in Icarus
+xcheck:
+	bash scripts/run_xcheck.sh
 
+# retrack tested in place by the top's bench
+bench-retrack:
+	signoff run signoff/retrack.toml --only lock,design,bench -j $(JOBS) --out build/ci/retrack-function
+
+# constraints and taps of each level before routing
+early: ci-flow synth-raintree
+	signoff run signoff/retrack.toml --early build/retrack/5_global_place.odb -j $(JOBS) --out build/ci/retrack-early
+	signoff run signoff/raintree.toml --early build/raintree/synth/1_2_yosys.v -j $(JOBS) --out build/ci/raintree-early
+
+# checks that run on every landing
+ci: model xcheck bench bench-retrack early
+
+# full sign-off of each level, retrack first
 signoff: signoff-retrack signoff-raintree
+
+signoff-%:
+	signoff run signoff/$*.toml -j $(JOBS)
 
 clean:
 	rm -rf build/ci

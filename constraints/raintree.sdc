@@ -80,8 +80,8 @@ set_multicycle_path 4 -setup -start -from [get_clocks clk] -to $rg_outputs
 # hold stays against the rg_clk edge before the data changes
 set_multicycle_path 3 -hold -start -from [get_clocks clk] -to $rg_outputs
 
-# status, read by the host through its own synchronizer
-set_output_delay -clock clk -max -5.0 [get_ports status]
+# status, read by the host through its own synchronizer, so only the pad and board time count
+set_output_delay -clock clk -max 0.0 [get_ports status]
 set_output_delay -clock clk -min 0.0 [get_ports status]
 
 # asynchronous inputs

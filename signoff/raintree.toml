@@ -16,6 +16,12 @@ sdc = ["constraints/raintree_func.sdc"]
 name = "shift"
 sdc = ["constraints/raintree_shift.sdc"]
 
+# status is a level that the host reads through its own synchronizer, so it is given the whole cycle
+[[timing.port]]
+name = ["status"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
 # pad cells ride with each corner
 [[corner]]
 name = "slow_1p08V_125C"

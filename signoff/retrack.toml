@@ -44,3 +44,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# port budgets of the partition, given by the top: every port is registered on both sides
+[[timing.port]]
+name = ["*"]
+input_ns = [0.1, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
