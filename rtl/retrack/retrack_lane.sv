@@ -39,7 +39,7 @@ module retrack_lane #(
     output logic               busy
 );
 
-    localparam int DEPTH = 17;
+    localparam int DEPTH = 18;
 
     // Stage n of a bin is the cycle n after its start. A new bin starts every
     // four cycles, and every shared register below is written in exactly one
@@ -273,10 +273,9 @@ module retrack_lane #(
         end
     end
 
-    // Pair and error multipliers, fed straight from the f and e registers.
-    // The pair multiplier forms f0 f0, f0 f2, f0 f1 and f2 f2, the error
-    // multiplier f1 f2 and e f0, e f2, e f1, and the squarer shared by the
-    // lanes forms f1 f1.
+    // Pair and error multipliers. The pair multiplier forms f0 f0, f0 f2,
+    // f0 f1 and f2 f2, the error multiplier f1 f2 and e f0, e f2, e f1, and
+    // the squarer shared by the lanes forms f1 f1.
     logic signed [15:0] pair_left;
     logic signed [15:0] pair_right;
     logic signed [31:0] pair_product;
@@ -284,15 +283,39 @@ module retrack_lane #(
     logic signed [15:0] error_right;
     logic signed [41:0] error_product;
 
-    always_comb begin
-        pair_left   = at[15] ? f2 : f0;
-        pair_right  = at[12] ? f0 : at[13] ? f2 : at[14] ? f1 : f2;
-        error_left  = at[13] ? 26'(f1) : error;
-        error_right = at[13] ? f2 : at[14] ? f0 : at[15] ? f2 : f1;
+    always_ff @(posedge clk) begin
+        if (at[11]) begin
+            pair_left  <= f0;
+            pair_right <= f0;
+        end
+        if (at[12]) begin
+            pair_right <= f2;
+        end
+        if (at[13]) begin
+            pair_right <= f1;
+        end
+        if (at[14]) begin
+            pair_left  <= f2;
+            pair_right <= f2;
+        end
+        pair_product <= pair_left * pair_right;
     end
 
     always_ff @(posedge clk) begin
-        pair_product  <= pair_left * pair_right;
+        if (at[13]) begin
+            error_left  <= 26'(f1);
+            error_right <= f2;
+        end
+        if (at[14]) begin
+            error_left  <= error;
+            error_right <= f0;
+        end
+        if (at[15]) begin
+            error_right <= f2;
+        end
+        if (at[16]) begin
+            error_right <= f1;
+        end
         error_product <= error_left * error_right;
     end
 
@@ -331,13 +354,13 @@ module retrack_lane #(
     end
 
     always_comb begin
-        if (at[14]) begin
+        if (at[15]) begin
             error_total  = 42'(f12);
             error_addend = error_product;
-        end else if (at[15]) begin
+        end else if (at[16]) begin
             error_total  = g0;
             error_addend = error_product >>> 8;
-        end else if (at[16]) begin
+        end else if (at[17]) begin
             error_total  = g2;
             error_addend = error_product >>> 8;
         end else begin
@@ -366,18 +389,20 @@ module retrack_lane #(
             end
             if (at[14]) begin
                 f02 <= pair_total;
-                f12 <= error_total[39:0];
             end
             if (at[15]) begin
                 f01 <= pair_total;
+                f12 <= error_total[39:0];
                 f11 <= square_total;
-                g0  <= error_total;
             end
             if (at[16]) begin
                 f22 <= pair_total;
-                g2  <= error_total;
+                g0  <= error_total;
             end
             if (at[17]) begin
+                g2 <= error_total;
+            end
+            if (at[18]) begin
                 g1 <= error_total;
             end
         end

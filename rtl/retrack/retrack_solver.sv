@@ -233,24 +233,37 @@ module retrack_solver #(
         endcase
     end
 
-    // load the lane sums, one register a cycle: add, then saturate
-    logic signed [43:0] sum;
+    // Load the lane sums, one register a cycle: select, add the low and
+    // high halves, carry into the high half, then saturate. The split keeps
+    // each add within a cycle in an area-driven mapping.
+    logic [22:0]        low_sum;
+    logic signed [22:0] high_sum;
+    logic [22:0]        low_part;
+    logic signed [22:0] high_part;
     logic signed [43:0] total;
+    logic [3:1]         load_stage;
     logic               load_valid;
+    logic [3:0]         part_target;
     logic [3:0]         load_target;
 
-    assign sum_select = op.target;
-
     always_comb begin
-        sum = '0;
+        low_sum  = '0;
+        high_sum = '0;
         for (int lane = 0; lane < LANES; lane++) begin
-            sum = sum + 44'(lane_sum[lane]);
+            low_sum  = low_sum + 23'(lane_sum[lane][20:0]);
+            high_sum = high_sum + 23'(signed'(lane_sum[lane][41:21]));
         end
     end
 
+    assign load_valid = load_stage[3];
+
     always_ff @(posedge clk) begin
-        total       <= sum;
-        load_target <= op.target;
+        sum_select  <= op.target;
+        low_part    <= low_sum;
+        high_part   <= high_sum;
+        total       <= {high_part + 23'(low_part[22:21]), low_part[20:0]};
+        part_target <= sum_select;
+        load_target <= part_target;
     end
 
     // divider
@@ -425,12 +438,12 @@ module retrack_solver #(
             failed       <= 1'b0;
             pc           <= '0;
             pending      <= '0;
-            load_valid   <= 1'b0;
+            load_stage   <= '0;
             divider_busy <= 1'b0;
             done         <= 1'b0;
         end else begin
             done       <= 1'b0;
-            load_valid <= issue && (op.kind == LOAD);
+            load_stage <= {load_stage[2:1], issue && (op.kind == LOAD)};
 
             if (run_solve) begin
                 running <= 1'b1;
@@ -471,7 +484,7 @@ module retrack_solver #(
     end
 
     assign fail = failed;
-    assign busy = running || divider_busy || (multiply_stage != '0) || load_valid || done;
+    assign busy = running || divider_busy || (multiply_stage != '0) || (load_stage != '0) || done;
 
     // results
     assign step_amplitude = file[R0];
