@@ -32,6 +32,10 @@ create_generated_clock -name res_clk -source [pad_core_pin res_clk] -divide_by 1
 create_generated_clock -name rg_clk_div -source [get_ports clk] -divide_by 4 [pad_core_pin rg_clk]
 create_generated_clock -name rg_clk -source [pad_core_pin rg_clk] -divide_by 1 [get_ports rg_clk]
 
+# The forwarded clocks run from their dividers through the pads, which the
+# tree builder never touches, so they are propagated from the start.
+set_propagated_clock [get_clocks {res_clk_div res_clk rg_clk_div rg_clk}]
+
 # margins on every clock
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -90,6 +94,13 @@ set_output_delay -clock clk -min 0.0 [get_ports status]
 set_max_delay 8.333 -from [get_ports {rst_n prf_sync}]
 set_false_path -hold -from [get_ports {rst_n prf_sync}]
 
+# partition scan inputs behind the ADC pins
+# The partition reads scan_in only in shift, when its scan_en selects it.
+# Its timing view cannot show that select, so in normal operation the ADC
+# pins are not timed into those inputs.
+set partition_scan_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == retrack"] -filter "name =~ scan_in*"]
+set_false_path -from [get_ports {adc_data[*]}] -to $partition_scan_inputs
+
 # crossings between clk and the ADC clock
 # The Gray counts, the gate generation and the reset request pass through
 # two-flop synchronizers, so each path is bounded to one clk period.
@@ -99,10 +110,13 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks adc_clk]
 
-# crossing from the command clock to clk
+# crossings between clk and the command clock
 # The FIFO's write pointer passes through two-flop synchronizers and its
 # words are read only after the pointer, so each path is bounded to one
-# clk period. Nothing crosses back.
+# clk period. From clk, only the scan chains' links cross, and they carry
+# data only in shift, when both sides run on clk.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks cmd_clk] -to [get_clocks clk]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cmd_clk]
 # no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks cmd_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cmd_clk]

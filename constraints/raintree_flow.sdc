@@ -22,10 +22,26 @@ create_generated_clock -name adc_clk_test -source [get_ports clk] -divide_by 1 [
 create_generated_clock -name cmd_clk_test -source [get_ports clk] -divide_by 1 [test_clock_pin cmd_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks {adc_clk_test cmd_clk_test}]
 set_clock_uncertainty -hold 0.05 [get_clocks {adc_clk_test cmd_clk_test}]
-# a mux passes one of the two clocks at a time
-set_clock_groups -physically_exclusive -group adc_clk -group adc_clk_test
-set_clock_groups -physically_exclusive -group cmd_clk -group cmd_clk_test
+# A mux passes one of its two clocks at a time, so no path runs between
+# them. False paths stand in for exclusive clock groups, which crash the
+# resizer's required times in this OpenROAD.
+foreach {port_clock test_clock} {adc_clk adc_clk_test cmd_clk cmd_clk_test} {
+    set_false_path -from [get_clocks $port_clock] -to [get_clocks $test_clock]
+    set_false_path -from [get_clocks $test_clock] -to [get_clocks $port_clock]
+}
 
-# test inputs, timed in the flow like the tester's scan pins at the core period
-set_input_delay -clock clk -max 2.08 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk -min 0.0 [get_ports {scan_en test_mode}]
+# scan enable, timed in the flow like the tester's scan pins at the core period
+set_input_delay -clock clk -max 2.08 [get_ports scan_en]
+set_input_delay -clock clk -min 0.0 [get_ports scan_en]
+# scan_en changes only while clk replaces the port clocks, so it is not
+# timed into the ADC and command clocks
+set_false_path -from [get_ports scan_en] -to [get_clocks {adc_clk cmd_clk}]
+# The tester turns scan_en over at the 40 ns shift period, close to five
+# clk periods, so the flow gives its tree four periods.
+set_multicycle_path 4 -setup -from [get_ports scan_en]
+set_multicycle_path 3 -hold -from [get_ports scan_en]
+
+# prf_sync against clk, so that the flow sees its synchronizer's input as
+# constrained; the set_max_delay above still bounds the path
+set_input_delay -clock clk -max 0.0 [get_ports prf_sync]
+set_input_delay -clock clk -min 0.0 [get_ports prf_sync]

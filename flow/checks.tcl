@@ -1,13 +1,23 @@
 # Flow checks that stop a stage
 
-# Every timing endpoint must be constrained.
+# Every timing endpoint must be constrained. A forwarded clock's own port
+# is no endpoint.
 proc check_constrained {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
     set errors [sta::check_timing_cmd 0 0 0 0 1 0 0]
     set count 0
     foreach error $errors {
-        puts "flow: [lindex $error 0]"
         foreach object [lrange $error 1 end] {
-            puts "flow:   $object"
+            if {$object in $clock_ports} {
+                puts "flow: $object carries a forwarded clock"
+                continue
+            }
+            puts "flow: unconstrained $object"
             incr count
         }
     }

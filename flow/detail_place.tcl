@@ -56,9 +56,19 @@ proc remove_buffer_chains {} {
             }
         }
     }
-    puts "flow: removing [llength $names] buffers in chains"
-    if {[llength $names] > 0} {
-        remove_buffers {*}$names
+    # Hand over the cells themselves, since remove_buffers takes every buffer
+    # in the design when a name fails to match.
+    set cells {}
+    foreach name $names {
+        set cell [get_cells -quiet $name]
+        if {[llength $cell] != 1} {
+            error "flow: buffer $name does not match one cell"
+        }
+        lappend cells $cell
+    }
+    puts "flow: removing [llength $cells] buffers in chains"
+    if {[llength $cells] > 0} {
+        rsz::remove_buffers_cmd $cells
     }
 }
 
@@ -69,7 +79,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 remove_buffer_chains
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+    -sequence "unbuffer,sizeup,swap,clone"
+remove_buffer_chains
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -22,7 +22,7 @@ FORCE:
 
 # synthesis
 $(FLOW_BUILD)/%/synth/1_synth.stamp: FORCE
-	@$(STAMP) $@ $(call level_config,$*) $(wildcard flow/$*/synth_*.tcl) flow/design_files.py $(DESIGN_JSON_$*) \
+	@$(STAMP) $@ flow/$*/config.mk $(wildcard flow/$*/synth_*.tcl) flow/design_files.py $(DESIGN_JSON_$*) \
 	    $(shell python3 flow/design_files.py $(DESIGN_JSON_$*))
 
 $(FLOW_BUILD)/%/synth/1_2_yosys.v: $(FLOW_BUILD)/%/synth/1_synth.stamp
@@ -40,7 +40,7 @@ $(FLOW_BUILD)/%/synth/1_2_yosys.v: $(FLOW_BUILD)/%/synth/1_synth.stamp
 define physical_stage
 $$(FLOW_BUILD)/%/$(1)_$(2).stamp: $$(FLOW_BUILD)/%/$(3) FORCE
 	@$$(STAMP) $$@ $$< $$(FLOW_COMMON) $$(call level_config,$$*) $$(call stage_script,$$*,$(2)) \
-	    $$(wildcard flow/$$*/*.txt flow/$$*/*.tcl) $$(EXTRA_$(2)_$$*) THREADS=$$(FLOW_THREADS)
+	    flow/$$*/physical.mk $$(wildcard flow/$$*/*.txt flow/$$*/*.tcl) $$(EXTRA_$(2)_$$*) THREADS=$$(FLOW_THREADS)
 
 $$(FLOW_BUILD)/%/$(1)_$(2).odb: $$(FLOW_BUILD)/%/$(1)_$(2).stamp
 	@$$(STAGE) LEVEL=$$* STAGE=$(2) DESIGN_JSON=$$(DESIGN_JSON_$$*)
@@ -56,7 +56,7 @@ $(eval $(call physical_stage,6,detail_place,5_global_place.odb))
 RETRACK_VIEWS = $(foreach view,retrack.lef retrack_slow.lib retrack_fast.lib retrack_typ.lib,$(FLOW_BUILD)/retrack/views/$(view))
 
 $(FLOW_BUILD)/retrack/views/views.stamp: $(FLOW_BUILD)/retrack/6_detail_place.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) $(call level_config,retrack) flow/abstract.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(call level_config,retrack) flow/retrack/physical.mk flow/abstract.tcl
 
 $(RETRACK_VIEWS) &: $(FLOW_BUILD)/retrack/views/views.stamp
 	@for corner in slow fast typ; do \
@@ -102,3 +102,7 @@ check_floorplan_test:
 # the partition through global placement, with the floorplan check on it
 ci-flow: check_floorplan_test $(FLOW_BUILD)/retrack/5_global_place.odb
 	scripts/check_floorplan.py retrack --build $(FLOW_BUILD) --db $(FLOW_BUILD)/retrack/5_global_place.odb
+
+# slow-corner timing of a placed level, in a session of its own
+report-%: $(FLOW_BUILD)/%/6_detail_place.odb
+	@$(STAGE) LEVEL=$* STAGE=report CORNERS=slow DESIGN_JSON=$(DESIGN_JSON_$*)

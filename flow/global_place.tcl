@@ -23,7 +23,11 @@ if {![info exists ::env(DONT_BUFFER_PORTS)] || !$::env(DONT_BUFFER_PORTS)} {
 }
 check_constrained
 
-global_placement -timing_driven -routability_driven -density $density
+if {$::env(GPL_TIMING_DRIVEN)} {
+    global_placement -timing_driven -routability_driven -density $density
+} else {
+    global_placement -routability_driven -density $density
+}
 
 # slew, capacitance and fanout
 estimate_parasitics -placement

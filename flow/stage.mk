@@ -1,6 +1,7 @@
 # One OpenROAD stage of one level
 
 include flow/$(LEVEL)/config.mk
+include flow/$(LEVEL)/physical.mk
 
 export LEVEL
 export STAGE

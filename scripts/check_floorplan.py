@@ -297,14 +297,14 @@ def main():
     parser.add_argument("level", choices=["retrack", "raintree"])
     parser.add_argument("--db", help="placed database, by default the level's detailed placement")
     parser.add_argument("--floorplan", help="floorplan database, by default the level's")
-    parser.add_argument("--config", help="flow settings, by default flow/LEVEL/config.mk")
+    parser.add_argument("--config", help="flow settings, by default flow/LEVEL/physical.mk")
     parser.add_argument("--build", default="build")
     parser.add_argument("--settings-only", action="store_true", help="check the flow settings alone")
     arguments = parser.parse_args(sys.argv[1:])
     level = arguments.level
 
     print(f"check_floorplan: {level}", flush=True)
-    settings = read_settings(arguments.config or f"flow/{level}/config.mk")
+    settings = read_settings(arguments.config or f"flow/{level}/physical.mk")
     try:
         limits = tomllib.load(open(f"signoff/{level}.limits.toml", "rb"))
     except (OSError, tomllib.TOMLDecodeError) as error:

@@ -48,25 +48,3 @@ export DONT_BUFFER_PORTS = 1
 # corners
 export CORNERS   = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
-
-# floorplan
-export CORE_UTILIZATION  = 52
-export MACRO_PLACE_HALO  = 40 40
-export PARTITION_CLEARANCE = 70
-export FFT_LOGIC_HEIGHT  = 250
-export WEST_LOGIC_WIDTH  = 120
-export COLUMN_LOGIC_HEIGHT = 100
-export SOUTH_EAST_CORNER = 300
-export PAD_DEPTH         = 180
-export IO_BONDPAD_SIZE   = 70
-export IO_SEALRING_OFFSET = 70
-export CORE_TO_PADS      = 70
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
-
-# power grid
-export SUPPLY_TOP_LAYER = TopMetal2
-
-# placement
-export PLACE_DENSITY      = 0.60
-export SETUP_SLACK_MARGIN = 0.0

@@ -28,19 +28,3 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 # corners
 export CORNERS   = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
-
-# floorplan
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.95
-export MACRO_PLACE_HALO  = 40 40
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
-export PIN_LAYER_HORIZONTAL = Metal3
-export PIN_LAYER_VERTICAL   = Metal4
-
-# power grid
-export SUPPLY_TOP_LAYER = TopMetal1
-
-# placement
-export PLACE_DENSITY     = 0.60
-export SETUP_SLACK_MARGIN = 0.0
