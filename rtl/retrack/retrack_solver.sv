@@ -301,7 +301,7 @@ module retrack_solver #(
     logic signed [16:0] right_half;
     logic signed [33:0] part;
     logic signed [47:0] product;
-    logic [8:1]         multiply_stage;
+    logic [9:1]         multiply_stage;
     logic [3:0]         issued_target;
     logic [1:0]         issued_base;
     logic               issued_negate;
@@ -327,7 +327,7 @@ module retrack_solver #(
         if (!rst_n) begin
             multiply_stage <= '0;
         end else begin
-            multiply_stage <= {multiply_stage[7:1], issue && (op.kind == MULTIPLY)};
+            multiply_stage <= {multiply_stage[8:1], issue && (op.kind == MULTIPLY)};
         end
     end
 
@@ -381,12 +381,15 @@ module retrack_solver #(
         end
     end
 
-    // write back with saturation
+    // Write back: saturate the product, add it to its base, then saturate
+    // and write, each in its own cycle. The write keeps a third copy of the
+    // target, because the next operation may already be in stage 4.
     logic signed [31:0] product_value;
     logic signed [33:0] partial;
     logic signed [34:0] base;
     logic signed [34:0] difference;
-    logic signed [34:0] difference_late;
+    logic [3:0]         write_target;
+    logic               write_open;
     logic signed [31:0] multiply_result;
 
     function automatic logic signed [31:0] saturate(input logic signed [49:0] value);
@@ -397,8 +400,6 @@ module retrack_solver #(
         end
     endfunction
 
-    assign product_value = saturate(50'(product));
-
     always_comb begin
         case (multiply_base)
             BASE_TARGET:  base = 35'(file[multiply_target]);
@@ -407,13 +408,15 @@ module retrack_solver #(
         endcase
     end
 
-    assign difference      = multiply_negate ? base - 35'(product_value) : base + 35'(product_value);
-    assign multiply_result = saturate(50'(difference_late));
+    assign multiply_result = saturate(50'(difference));
 
     always_ff @(posedge clk) begin
-        difference_late <= difference;
-        if (multiply_stage[8] && multiply_open) begin
-            partial <= difference_late[33:0];
+        product_value <= saturate(50'(product));
+        difference    <= multiply_negate ? base - 35'(product_value) : base + 35'(product_value);
+        write_target  <= multiply_target;
+        write_open    <= multiply_open;
+        if (multiply_stage[9] && write_open) begin
+            partial <= difference[33:0];
         end
     end
 
@@ -425,7 +428,7 @@ module retrack_solver #(
             if (divider_done && (divider_target == 4'(index))) begin
                 file[index] <= quotient;
             end
-            if (multiply_stage[8] && !multiply_open && (multiply_target == 4'(index))) begin
+            if (multiply_stage[9] && !write_open && (write_target == 4'(index))) begin
                 file[index] <= multiply_result;
             end
         end
@@ -476,7 +479,7 @@ module retrack_solver #(
                     pending[index] <= 1'b1;
                 end else if ((load_valid && (load_target == 4'(index)))
                              || (divider_done && (divider_target == 4'(index)))
-                             || (multiply_stage[8] && (multiply_target == 4'(index)))) begin
+                             || (multiply_stage[9] && (write_target == 4'(index)))) begin
                     pending[index] <= 1'b0;
                 end
             end
