@@ -80,12 +80,14 @@ def check_settings(settings, limits):
     return halo[0]
 
 
-# signal pins stay on the routing layers
+# signal pins stay on the routing layers, apart from the pads' bond pins
 def check_layers(block, tech, top_layer):
     top_number = tech.findLayer(top_layer).getRoutingLevel()
     high = set()
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        if any(iterm.getInst().getMaster().isPad() for iterm in bterm.getNet().getITerms()):
             continue
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
@@ -95,21 +97,24 @@ def check_layers(block, tech, top_layer):
            (f", first {sorted(high)[:3]}" if high else ""))
 
 
-def utilization(block):
-    core = block.getCoreArea()
-    core_area = microns(block, core.dx()) * microns(block, core.dy())
+# area of the cells and macros, with a partition counted by its content
+def content_area(block, partitions):
     used = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isCore() or master.isBlock():
+        if master.getName() in partitions:
+            used += partitions[master.getName()]
+        elif master.isCore() or master.isBlock():
             used += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    return 100.0 * used / core_area
+    return used
 
 
-def check_utilization(floorplan, target):
-    value = utilization(floorplan.getChip().getBlock())
+def check_utilization(floorplan, target, partitions):
+    block = floorplan.getChip().getBlock()
+    core = block.getCoreArea()
+    value = 100.0 * content_area(block, partitions) / (microns(block, core.dx()) * microns(block, core.dy()))
     report("core size", value <= target + UTILIZATION_SLACK,
-           f"cells and macros fill {value:.1f}% of the core at the floorplan, target {target:.0f}%")
+           f"cells and macros of every level fill {value:.1f}% of the core at the floorplan, target {target:.0f}%")
 
 
 # pin edge of an SRAM: the lower edge of its view, moved by the orientation
@@ -313,8 +318,12 @@ def main():
     if arguments.settings_only:
         finish(level)
 
+    partitions = {}
+    if level == "raintree":
+        partition = read_db(f"{arguments.build}/retrack/2_floorplan.odb").getChip().getBlock()
+        partitions["retrack"] = content_area(partition, {})
     floorplan = read_db(arguments.floorplan or f"{arguments.build}/{level}/2_floorplan.odb")
-    check_utilization(floorplan, float(settings["CORE_UTILIZATION"]))
+    check_utilization(floorplan, float(settings["CORE_UTILIZATION"]), partitions)
 
     database = read_db(arguments.db or f"{arguments.build}/{level}/6_detail_place.odb")
     block = database.getChip().getBlock()
