@@ -97,9 +97,10 @@ set_false_path -hold -from [get_ports {rst_n prf_sync}]
 # partition scan inputs behind the ADC pins
 # The partition reads scan_in only in shift, when its scan_en selects it.
 # Its timing view cannot show that select, so in normal operation the ADC
-# pins are not timed into those inputs.
+# pins are bounded into those inputs at half an adc_clk period, which
+# covers the ADC's 9 ns output delay, instead of one clk period.
 set partition_scan_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == retrack"] -filter "name =~ scan_in*"]
-set_false_path -from [get_ports {adc_data[*]}] -to $partition_scan_inputs
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {adc_data[*]}] -to $partition_scan_inputs
 
 # crossings between clk and the ADC clock
 # The Gray counts, the gate generation and the reset request pass through
