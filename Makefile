@@ -32,7 +32,7 @@ bench-retrack:
 
 # constraints and taps of each level before routing
 early: ci-flow synth-raintree
-	signoff run signoff/retrack.toml --early build/retrack/5_global_place.odb -j $(JOBS) --out build/ci/retrack-early
+	signoff run signoff/retrack.toml --early build/retrack/6_detail_place.odb -j $(JOBS) --out build/ci/retrack-early
 	signoff run signoff/raintree.toml --early build/raintree/synth/1_2_yosys.v -j $(JOBS) --out build/ci/raintree-early
 
 # checks that run on every landing

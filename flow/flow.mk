@@ -99,9 +99,11 @@ check_floorplan_test:
 	    || { echo "check_floorplan_test: FAIL, the check failed for another reason"; cat $(FLOW_BUILD)/check_floorplan_test.log; exit 1; }
 	@echo "check_floorplan_test: PASS, the check refused it"
 
-# the partition through global placement, with the floorplan check on it
-ci-flow: check_floorplan_test $(FLOW_BUILD)/retrack/5_global_place.odb
-	scripts/check_floorplan.py retrack --build $(FLOW_BUILD) --db $(FLOW_BUILD)/retrack/5_global_place.odb
+# the partition through detailed placement, with the floorplan check on it
+# The halos are kept only from legalization on, so the check reads the
+# detailed placement.
+ci-flow: check_floorplan_test $(FLOW_BUILD)/retrack/6_detail_place.odb
+	scripts/check_floorplan.py retrack --build $(FLOW_BUILD) --db $(FLOW_BUILD)/retrack/6_detail_place.odb
 
 # slow-corner timing of a placed level, in a session of its own
 report-%: $(FLOW_BUILD)/%/6_detail_place.odb
