@@ -56,6 +56,26 @@ Levels and units
      - gate updates at ``clk``/4, gate generation
      - none
 
+Size
+----
+
+The first synthesis of both levels in the flow gave the counts below, with ``LANES`` at 2. Each lane adds a 512x32 table and about 16,000 cells, so 2 lanes come nearest the requirements' estimate of about 33,000 cells, and ``LANES`` is 2. The retracker is about twice the plan's estimate, because every bin of a Newton pass takes eighteen multiplies and a reciprocal in each lane, so the chip holds about 65,600 cells in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells after synthesis
+     - Of which
+   * - ``raintree``
+     - 16,856
+     - 66 pads and 7 SRAMs; ``retrack`` counted as one macro
+   * - ``retrack``
+     - 48,700
+     - 3,713 buffers, 6 SRAMs, two lanes of about 15,800 cells each
+
+The flow sizes each core from its own cells and macros at 52%. The partition's core is 1,265 x 1,202 um and the top's core is 1,935 um square in a die of 2,722 um, where the cells and SRAMs of both levels fill 40% of the top's core and the top's own cells fill 61% of what the partition leaves.
+
 Memories
 --------
 
