@@ -95,4 +95,4 @@ Severity is high where the chip would give wrong results in normal operation or 
      - The ADC launches I on the rising edge and Q on the falling edge, the chip captures each on the opposite edge, and a sample is an I with the Q launched 20 ns after it (raintree interface, ADC link).
      - every bench run, since the bench drives the launch edges with the budgeted windows, and sign-off timing of ``adc_*``
 
-None of the covering tests and runs has been run yet. The testbench and its runs, the FFT cycle-count assertion, the scan shift simulation, ``scripts/check_floorplan.py``, the placed top level, sign-off timing and the flat pad-to-pad run do not exist at the time of this review. The only figures checked so far are the budgets in Interface budgets, which are computed from the kit's views and assumed board figures and are not a timing run.
+The bench runs named here pass on the RTL of commit 568e5d8 (twelve runs, sign-off bench check), the FFT cycle-count assertion holds in every run, and the floorplan check passes on the placed partition of run P3. The scan shift simulation, sign-off timing at both corners and the flat pad-to-pad run have not been run, because the clock trees, scan stitching and routing do not exist yet. The budgets in Interface budgets are computed from the kit's views and assumed board figures and are not a timing run.
