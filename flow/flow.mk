@@ -105,6 +105,6 @@ check_floorplan_test:
 ci-flow: check_floorplan_test $(FLOW_BUILD)/retrack/6_detail_place.odb
 	scripts/check_floorplan.py retrack --build $(FLOW_BUILD) --db $(FLOW_BUILD)/retrack/6_detail_place.odb
 
-# slow-corner timing of a placed level, in a session of its own
+# slow-corner timing of a placed level in normal operation, in a session of its own
 report-%: $(FLOW_BUILD)/%/6_detail_place.odb
-	@$(STAGE) LEVEL=$* STAGE=report CORNERS=slow DESIGN_JSON=$(DESIGN_JSON_$*)
+	@$(STAGE) LEVEL=$* STAGE=report CORNERS=slow SDC_FILE=constraints/$*_func.sdc DESIGN_JSON=$(DESIGN_JSON_$*)

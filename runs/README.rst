@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run of the flow that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns of setup uncertainty, from placement parasitics with the core clock still ideal, so the hold column is not yet meaningful. Overflow is the global placer's density overflow, since no run has been routed, and no run has reached DRC.
+Each row is a run of the flow that decided something. Timing is at the slow corner (1.08 V, 125 C) in normal operation with 5% OCV and 0.25 ns of setup uncertainty, from placement parasitics with the core clock still ideal, so the hold column is not yet meaningful. Overflow is the global placer's density overflow, since no run has been routed, and no run has reached DRC.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +27,8 @@ Each row is a run of the flow that decided something. Timing is at the slow corn
    * - :doc:`placement_first`, after
      - retrack
      - detailed placement
-     - -0.16
-     - -2.62
+     - -0.14
+     - -1.14
      - -0.40
      - 0.194
      - not run
@@ -45,8 +45,8 @@ Each row is a run of the flow that decided something. Timing is at the slow corn
    * - :doc:`placement_first`, after
      - raintree
      - detailed placement
-     - -0.01
-     - -0.01
+     - -0.05
+     - -0.05
      - -3.15
      - 0.099
      - not run

@@ -1,7 +1,7 @@
 First placement of both levels
 ==============================
 
-Both levels were taken from the RTL at commit ``a4d6c2f`` (with the retracker edits then in the working tree) through synthesis, floorplan, scan replacement and stitching, power grid, global placement and detailed placement with ``make place``, on 8 threads. The placed partition's abstract then went into the top. The slow-corner figures were read with ``make report-retrack report-raintree``, which loads the slow corner alone.
+Both levels were taken from the RTL at commit ``a4d6c2f`` (with the retracker edits then in the working tree) through synthesis, floorplan, scan replacement and stitching, power grid, global placement and detailed placement with ``make place``, on 8 threads. The placed partition's abstract then went into the top. The slow-corner figures were read with ``make report-retrack report-raintree``, which loads the slow corner alone and the constraints of normal operation.
 
 Repair strung buffers along the worst paths
 -------------------------------------------
@@ -36,14 +36,14 @@ Results
      - raintree after
    * - WNS, slow corner (ns)
      - -2.09
-     - -0.16
+     - -0.14
      - -4.90
-     - -0.01
+     - -0.05
    * - TNS, slow corner (ns)
      - -16.74
-     - -2.62
+     - -1.14
      - -1,693.48
-     - -0.01
+     - -0.05
    * - placed cells
      - 58,585
      - 54,451
@@ -55,7 +55,9 @@ Results
      - 2,299
      - 2,299
 
-With both corners loaded, the top reads -0.28 ns, because the forwarded clock's pad is then timed at the fast corner (1.90 ns into 10 pF against 6.01 ns for the data). The slow session alone gives the figure above.
+The "before" figures come from the flow's own sessions, with both corners loaded and the test inputs free. There the top reads -0.41 ns. Its worst path runs from ``datapath_reset_active`` through the reset synchronizer's test bypass into the partition's ``rst_n``, which normal operation never uses, and the forwarded clock's pad is timed at the fast corner (1.90 ns into 10 pF against 6.01 ns for the data).
+
+The partition's timing view still carries 3.63 ns of clock delay from its unbuffered clock net, which the top takes off every setup check into it. That will shrink once the partition has a tree.
 
 The remaining worst paths are these:
 
@@ -69,7 +71,7 @@ The remaining worst paths are these:
    * - retrack
      - ``lane[1].datapath/error_right``
      - ``lane[1].datapath/error_product``
-     - -0.16
+     - -0.14
    * - retrack
      - ``solver/divider.numerator``
      - ``solver/divider.remainder``
@@ -83,13 +85,13 @@ The remaining worst paths are these:
      - ``solver/high_part``
      - -0.10
    * - raintree
-     - ``u_clock_reset/datapath_reset_active``
+     - ``u_clock_reset/u_datapath_reset/stage``
      - ``u_retrack/rst_n``
-     - -0.01
+     - -0.05
    * - raintree
      - ``u_echo/u_butterfly/coefficient``
-     - ``u_echo/u_butterfly/u_imag/low``
-     - 0.10
+     - ``u_echo/u_butterfly/u_real/low``
+     - 0.12
 
 Sizes and times
 ---------------
