@@ -192,7 +192,7 @@ Registers are 16 bits wide and write-only. Unused bits are ignored. Each unit sa
    * - ``0x08``
      - ``SIGMA_INIT``
      - 4096
-     - first width of the fit, bins in Q5.11 (2.0)
+     - first width of the fit, bins in Q5.11 (2.0); must be at least 512
    * - ``0x09``
      - ``NOISE_START``
      - 8

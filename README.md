@@ -8,7 +8,7 @@ raintree is the echo processor and range tracker of a Ka-band deramp radar altim
 
 ## Targets and results
 
-The bench figures come from `signoff run signoff/raintree.toml --only lock,design,bench,mutants` on commit 86d7bcd (the RTL of commit 568e5d8). The layout figures are placed, not routed, and come from run P3 in `runs/README.rst` (flow of commit a9ff3bc, RTL of commit 568e5d8), at the slow corner with ideal clocks and placement parasitics.
+The bench figures come from `signoff run signoff/raintree.toml --only lock,design,bench,mutants` on commit 86d7bcd, whose RTL is that of commit a4d6c2f. The layout figures are placed, not routed, and come from run P3 in `runs/README.rst` (flow of commit a9ff3bc, RTL of commit 568e5d8), at the slow corner with ideal clocks and placement parasitics.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
