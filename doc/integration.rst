@@ -50,4 +50,4 @@ Known limits
 
 * Speckled waveforms averaged over four echoes often fail to fit, because the initial edge estimate lands on speckle. Use 16 echoes or more a period for ocean returns.
 * The retracker is about twice the cell count that the plan expected at two lanes, so the core is larger than the requirements' estimate.
-* Scan chains are replaced but the stitching, the shift simulation and the hand-off of routed views are still open.
+* Four scan chains are stitched by location in each level, without lockup latches, and no shift simulation has run yet. Routed views are still open.

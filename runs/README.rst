@@ -51,3 +51,46 @@ Each row is a run of the flow that decided something. Timing is at the slow corn
      - 0.099
      - not run
      - 299,009
+   * - placement-scan-enable.rst (P1)
+     - retrack
+     - detailed placement
+     - -33.95
+     - -130,212
+     - not judged
+     - not read
+     - not run
+     - 659,077
+   * - placement-solver-path.rst (P2)
+     - retrack
+     - detailed placement
+     - -0.68
+     - -6.53
+     - -0.40
+     - not read
+     - not run
+     - 704,036
+   * - placement-solver-path.rst (P3)
+     - retrack
+     - detailed placement
+     - -0.16
+     - -2.62
+     - -0.40
+     - not read
+     - not run
+     - 697,392
+   * - placement-solver-path.rst (P3)
+     - raintree
+     - detailed placement
+     - -0.28
+     - -0.41
+     - -3.15
+     - not read
+     - not run
+     - 299,009
+
+Runs P1 to P3 were read in the flow's own sessions, with both corners loaded and the test inputs free, and the ``placement_first`` rows with the slow corner alone and the constraints of normal operation, as each record says. The records name the commits of the flow and the RTL behind each run.
+
+Pictures
+--------
+
+``pictures/raintree_placed.png`` and ``pictures/retrack_placed.png`` are the placed layouts of run P3, drawn by the flow's detailed placement stage.

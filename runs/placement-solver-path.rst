@@ -1,7 +1,7 @@
-First placed timing of both levels
-==================================
+The solver's borrowed multiplier
+===============================
 
-Runs P2 and P3 took both levels through detailed placement on the designed floorplan, once the scan enable was buffered (see the scan enable record). P3 ran from commit a9ff3bc with the retracker RTL of commit 568e5d8, with ``make place-raintree`` and six threads. Its stage times were 500 s for the retracker's synthesis, 146 s for its global placement and 68 s for its detailed placement, and under 2 minutes for the whole top level.
+Runs P2 and P3 took both levels through detailed placement on the designed floorplan, once the scan enable was buffered (see placement-scan-enable.rst). P3 ran from commit a9ff3bc with the retracker RTL of commit 568e5d8, with ``make place-raintree`` and six threads. Its stage times were 500 s for the retracker's synthesis, 146 s for its global placement and 68 s for its detailed placement, and under 2 minutes for the whole top level.
 
 In P2 the retracker missed by 0.68 ns. Its worst paths ran from the solver's step counter through the operand select of a lane multiplier that the solver borrowed between passes, and back into the solver's adder::
 

@@ -19,7 +19,7 @@ The bench figures come from `signoff run signoff/raintree.toml --only lock,desig
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff ... --only mutants` |
 | Cells | about 33,000 in all | 65,556 after synthesis: 16,856 top (pads and macros included) and 48,700 `retrack` (3,713 buffers included) | run P3 |
 | `LANES` | 2 to 4 | 2 | |
-| Placed setup slack, slow corner, ideal clocks | about -0.42 ns or better | `retrack` -0.16 ns (TNS -2.62), `raintree` -0.28 ns (TNS -0.41) | run P3 |
+| Placed setup slack, slow corner, ideal clocks | about -0.42 ns or better | `retrack` -0.16 ns (TNS -2.62), `raintree` -0.28 ns (TNS -0.41); with the slow corner alone and the functional constraints, -0.14 ns and -0.05 ns | run P3; `runs/placement_first.rst` |
 | Core utilization at start | 52% | `retrack` 53.9% of its core at the floorplan; the top 60.7% with the partition as one macro, which is 40.4% for the cells and SRAMs of both levels; 60.4% and 62.0% after scan and repair; die 2,722 um and core 1,935 um square | run P3 |
 | Setup and hold at slow and fast with parasitics | no violation | not run | |
 | Clock insertion 3.5 ns, skew 0.6 ns | | not run | |
@@ -30,7 +30,7 @@ The bench figures come from `signoff run signoff/raintree.toml --only lock,desig
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the reference model and its vectors, the RTL of both levels at full size, the self-checking top-level testbench with its twelve runs, the four-state reset check, the constraints of both modes, the budget sheet, and the flow through detailed placement on the designed floorplan.
 
-Open: the clock trees, routing, GDS, scan stitching and its shift simulation, the flat pad-to-pad timing run, coverage, and every layout, timing and deck check of the sign-off command. The retracker is about twice the planned size at two lanes (see the plan, "Levels and units"), so the chip holds more cells than the requirements' estimate of 33,000. Fits of speckled waveforms at four looks often fail (tests/cases/README.rst, "Known misses").
+Open: the clock trees, routing, GDS, lockup latches and a shift simulation of the four stitched scan chains, the flat pad-to-pad timing run, coverage, and every layout, timing and deck check of the sign-off command. The retracker is about twice the planned size at two lanes (see the plan, "Levels and units"), so the chip holds more cells than the requirements' estimate of 33,000. Fits of speckled waveforms at four looks often fail (tests/cases/README.rst, "Known misses").
 
 ## Using the repository
 
