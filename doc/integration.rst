@@ -45,6 +45,95 @@ Tables after power-up
 
 The twiddle, erf and decay tables have no defined content after power-up and survive every reset. The host must load all three, each between a ``RESERVE`` and a ``RELEASE``, before it sets ``run`` in ``CTRL``. The reference model (``model/raintree_model/tables.py``) computes the contents that verification uses.
 
+Figures outside sign-off
+------------------------
+
+Four figures of the requirements are not judged by the sign-off command, and the repository measures them with its own scripts. Run them from the top of the checkout after ``make signoff``::
+
+    make figures
+
+The target copies each level's final database (the detailed placement while no final database exists) into ``build/figures``, runs the four scripts and writes ``build/figures/summary.txt``. Each script prints a ``PASS`` or ``FAIL`` line for every judged figure and exits with 0 when all pass, 1 on a miss, and 2 when an input is missing, unreadable or from another run. ``make figures-test`` runs each script on the inputs in ``tests/cases/figures``, once on a good input and at least once on a bad one, and expects the exit status and the line that names the fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Script
+     - Reads
+     - Limit
+   * - chip utilization
+     - ``scripts/utilization.py``
+     - both levels' databases
+     - cells and macros of both levels at most 52% of the top's core
+   * - static drop
+     - ``scripts/ir_share.py``
+     - ``report.json`` and ``ir/NET.voltage.csv`` of both sign-off runs
+     - 2% of the supply at the top, 1% in ``retrack``, 3% for the two added
+   * - strap and via current
+     - ``scripts/strap_current.py``
+     - ``ir/NET.current.csv`` of each run, the database that the run read, the technology LEF
+     - ``DCCURRENTDENSITY`` of each layer
+   * - echo time and latency
+     - ``scripts/performance.py``
+     - the workload's bench log
+     - the goals of ``signoff/raintree.limits.toml``, 6,000 and 24,000 cycles
+
+Utilization
+~~~~~~~~~~~
+
+Cell area counts every standard cell except fill and decap cells. Macro area counts the SRAMs, and at the top it also counts ``retrack`` by its outline. The chip's figure replaces that outline by the partition's own cells and SRAMs, so it is the share of the top's core that both levels fill. Only this figure is judged. The level figures are printed beside it, because each level's core is sized at 52% from its synthesized content and then grows by scan, the clock tree and repair.
+
+The placed databases of the current flow give the figures below. They will change once the tree and routing are in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (um2)
+     - Macros (um2)
+     - Core (um2)
+     - Utilization
+   * - ``retrack``
+     - 696,869
+     - 215,694
+     - 1,517,455
+     - 60.1%
+   * - ``raintree``, ``retrack`` by its outline
+     - 298,980
+     - 2,029,332
+     - 3,745,618
+     - 62.2%
+   * - ``raintree`` outside the outline
+     - 298,980
+     - 458,555
+     - 2,174,841
+     - 34.8%
+   * - chip
+     - 995,850
+     - 674,249
+     - 3,745,618
+     - 44.6%
+
+Static drop
+~~~~~~~~~~~
+
+Each level's sign-off run analyses its own grid with ideal sources, the partition at its pins on TopMetal1 and the top at its supply pads. The drops therefore add. The script takes the worst drop of every supply net in each run, and then adds the top's worst drop at the supply pins of ``u_core/u_retrack`` to the partition's worst drop on the net of the same name. A power net is measured from the supply and a ground net from 0 V. The supply is the one that the run analysed, which the script derives from the run's ``ir_drop_mv`` and ``ir_drop_pct`` figures, and both runs must agree on it.
+
+Strap current
+~~~~~~~~~~~~~
+
+Every segment of ``NET.current.csv`` is found in the database. A segment on one layer is divided by the width of the wire across its current and held to the layer's limit in mA/um. A segment between two layers is divided by the cut count of the via on each cut layer that it crosses and held to that layer's limit in mA per cut. The worst ratio of each layer is reported. Segments inside the supply pins of cells and macros are reported on ``NOTE`` lines but not judged, since those pins follow the cell views' own rules. The database must have the digest that the run recorded among its inputs. A segment that lies on no wire, pin or via of its net stops the script, so nothing is skipped silently.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench prints ``FIGURE echo_cycles`` and ``FIGURE latency_cycles`` in its sustained workload. The script reads the log of the sign-off run (``build/signoff/raintree/bench/run.test=workload.log``), else that of ``make bench``, else that of the bench runner, and only from a run that ended in ``BENCH PASS``. It converts cycles to time with the period of ``clk`` in the limits file, and it also prints the highest echo rate that the echo time sustains. At 8.333 ns the goals are 50 us an echo (20 kHz) and 200 us of latency. The measured cycle counts are listed under Results in the raintree verification document.
+
+What has not run
+~~~~~~~~~~~~~~~~
+
+No level has a routed database or a sign-off run of the ir check yet, so the static drop and the strap current have run only on the cases in ``tests/cases/figures``, and ``make figures`` fails on them until those runs exist.
+
 Known limits
 ------------
 
