@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all ci model cases bench bench-retrack xcheck early signoff clean
+.PHONY: all ci model cases bench bench-retrack xcheck early layout signoff clean
 
 all: ci
 
@@ -16,9 +16,9 @@ model:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# testbench, design files and lock, through the sign-off command
+# testbench, coverage, mutants, design files and lock, through the sign-off command
 bench:
-	signoff run signoff/raintree.toml --only lock,design,bench,mutants -j $(JOBS) --out build/ci/raintree-function
+	signoff run signoff/raintree.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/ci/raintree-function
 
 -include flow/flow.mk
 
@@ -38,11 +38,21 @@ early: ci-flow synth-raintree
 # checks that run on every landing
 ci: model xcheck bench bench-retrack early
 
-# full sign-off of each level, retrack first
-signoff: signoff-retrack signoff-raintree
+# full sign-off of each level, retrack first, from the GDS of each, then
+# the checks of the project's own across both levels
+layout: gds-retrack views-final gds-raintree
+
+signoff: layout
+	signoff run signoff/retrack.toml -j $(JOBS) --out build/signoff/retrack
+	signoff run signoff/raintree.toml -j $(JOBS) --out build/signoff/raintree
+	$(MAKE) scan-shift clock-tree flat-timing figures
 
 signoff-%:
-	signoff run signoff/$*.toml -j $(JOBS)
+	signoff run signoff/$*.toml -j $(JOBS) --out build/signoff/$*
+
+-include tests/scan/scan.mk
+-include tests/flat/flat.mk
+-include tests/figures/figures.mk
 
 clean:
 	rm -rf build/ci

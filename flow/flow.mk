@@ -1,7 +1,9 @@
 # Physical flow through detailed placement
 
 FLOW_BUILD   ?= build
-FLOW_THREADS ?= 8
+# Every stage runs on eight threads, since placement, the tree and routing
+# depend on the thread count and a rebuild must repeat them exactly.
+override FLOW_THREADS := 8
 FLOW_LEVELS   = retrack raintree
 
 DESIGN_JSON_retrack  ?= designs/retrack.json
@@ -11,7 +13,7 @@ STAMP = flow/stamp.sh
 STAGE = $(MAKE) --no-print-directory -f flow/stage.mk FLOW_BUILD=$(FLOW_BUILD) THREADS=$(FLOW_THREADS)
 ORFS  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=base
 
-FLOW_COMMON = flow/stage.mk flow/stamp.sh flow/load.tcl flow/checks.tcl flow/stitch.tcl
+FLOW_COMMON = flow/stage.mk flow/stamp.sh flow/load.tcl flow/checks.tcl flow/stitch.tcl flow/buffers.tcl
 level_config = flow/$(1)/config.mk $(wildcard constraints/$(1)*.sdc)
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 
@@ -52,6 +54,21 @@ $(eval $(call physical_stage,4,pdn,3_scan.odb))
 $(eval $(call physical_stage,5,global_place,4_pdn.odb))
 $(eval $(call physical_stage,6,detail_place,5_global_place.odb))
 
+# clock tree and routing stages, with settings and hooks of their own, so
+# that a change to them leaves the placement alone
+define route_stage
+$$(FLOW_BUILD)/%/$(1)_$(2).stamp: $$(FLOW_BUILD)/%/$(3) FORCE
+	@$$(STAMP) $$@ $$< $$(FLOW_COMMON) $$(call level_config,$$*) flow/$(2).tcl flow/$$*/route.mk \
+	    $$(wildcard flow/$$*/route/*) $$(EXTRA_$(2)_$$*) THREADS=$$(FLOW_THREADS)
+
+$$(FLOW_BUILD)/%/$(1)_$(2).odb: $$(FLOW_BUILD)/%/$(1)_$(2).stamp
+	@$$(STAGE) LEVEL=$$* STAGE=$(2) DESIGN_JSON=$$(DESIGN_JSON_$$*)
+endef
+
+$(eval $(call route_stage,7,cts,6_detail_place.odb))
+$(eval $(call route_stage,8,global_route,7_cts.odb))
+$(eval $(call route_stage,9,detail_route,8_global_route.odb))
+
 # the top places retrack from the abstract of its placed database
 RETRACK_VIEWS = $(foreach view,retrack.lef retrack_slow.lib retrack_fast.lib retrack_typ.lib,$(FLOW_BUILD)/retrack/views/$(view))
 
@@ -62,6 +79,52 @@ $(RETRACK_VIEWS) &: $(FLOW_BUILD)/retrack/views/views.stamp
 	@for corner in slow fast typ; do \
 	    $(STAGE) LEVEL=retrack STAGE=abstract CORNERS=$$corner DESIGN_JSON=$(DESIGN_JSON_retrack) || exit 1; \
 	done
+
+# views of the clocked partition, for the top's tree and routing
+RETRACK_CTS_VIEWS = $(foreach view,retrack.lef retrack_slow.lib retrack_fast.lib retrack_typ.lib,$(FLOW_BUILD)/retrack/views_cts/$(view))
+
+$(FLOW_BUILD)/retrack/views_cts/views.stamp: $(FLOW_BUILD)/retrack/7_cts.odb FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(call level_config,retrack) flow/retrack/route.mk flow/abstract.tcl
+
+$(RETRACK_CTS_VIEWS) &: $(FLOW_BUILD)/retrack/views_cts/views.stamp
+	@for corner in slow fast typ; do \
+	    $(STAGE) LEVEL=retrack STAGE=abstract CORNERS=$$corner ABSTRACT_SOURCE=7_cts \
+	        ABSTRACT_DIR=$(FLOW_BUILD)/retrack/views_cts DESIGN_JSON=$(DESIGN_JSON_retrack) || exit 1; \
+	done
+
+# final database, netlist, parasitics and GDS of a routed level
+$(FLOW_BUILD)/%/final/final.stamp: $(FLOW_BUILD)/%/9_detail_route.odb FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(call level_config,$*) flow/final.tcl flow/$*/route.mk THREADS=$(FLOW_THREADS)
+
+$(FLOW_BUILD)/%/final/6_final.odb: $(FLOW_BUILD)/%/final/final.stamp
+	@$(STAGE) LEVEL=$* STAGE=final DESIGN_JSON=$(DESIGN_JSON_$*)
+
+$(FLOW_BUILD)/%/final/gds.stamp: $(FLOW_BUILD)/%/final/6_final.odb FORCE
+	@$(STAMP) $@ $< flow/gds.sh $(EXTRA_gds_$*)
+
+$(FLOW_BUILD)/%/final/6_final.gds: $(FLOW_BUILD)/%/final/gds.stamp
+	@/usr/bin/time -f 'gds wall %e s, peak %M kB' -o $(FLOW_BUILD)/$*/logs/gds.time \
+	    flow/gds.sh $* $$($(MAKE) --no-print-directory -s -f flow/stage.mk LEVEL=$* lefs)
+
+# views of the routed partition, with its extracted parasitics, for sign-off at the top
+RETRACK_FINAL_VIEWS = $(foreach view,retrack.lef retrack_slow.lib retrack_fast.lib retrack_typ.lib,$(FLOW_BUILD)/retrack/final/$(view))
+
+$(FLOW_BUILD)/retrack/final/views.stamp: $(FLOW_BUILD)/retrack/final/6_final.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_BUILD)/retrack/final/6_final.spef $(FLOW_COMMON) flow/abstract.tcl
+
+$(RETRACK_FINAL_VIEWS) &: $(FLOW_BUILD)/retrack/final/views.stamp
+	@for corner in slow fast typ; do \
+	    $(STAGE) LEVEL=retrack STAGE=abstract CORNERS=$$corner ABSTRACT_SOURCE=final/6_final \
+	        ABSTRACT_SPEF=$(FLOW_BUILD)/retrack/final/6_final.spef \
+	        ABSTRACT_DIR=$(FLOW_BUILD)/retrack/final DESIGN_JSON=$(DESIGN_JSON_retrack) || exit 1; \
+	done
+
+EXTRA_cts_raintree = $(RETRACK_CTS_VIEWS)
+$(FLOW_BUILD)/raintree/7_cts.stamp: $(RETRACK_CTS_VIEWS)
+EXTRA_gds_raintree = $(FLOW_BUILD)/retrack/final/6_final.gds
+$(FLOW_BUILD)/raintree/final/gds.stamp: $(FLOW_BUILD)/retrack/final/6_final.gds
 
 EXTRA_floorplan_raintree = $(RETRACK_VIEWS)
 $(FLOW_BUILD)/raintree/2_floorplan.stamp: $(RETRACK_VIEWS)
@@ -80,6 +143,12 @@ scan-%: $(FLOW_BUILD)/%/3_scan.odb ;
 pdn-%: $(FLOW_BUILD)/%/4_pdn.odb ;
 global_place-%: $(FLOW_BUILD)/%/5_global_place.odb ;
 place-%: $(FLOW_BUILD)/%/6_detail_place.odb ;
+cts-%: $(FLOW_BUILD)/%/7_cts.odb ;
+global_route-%: $(FLOW_BUILD)/%/8_global_route.odb ;
+detail_route-%: $(FLOW_BUILD)/%/9_detail_route.odb ;
+final-%: $(FLOW_BUILD)/%/final/6_final.odb ;
+gds-%: $(FLOW_BUILD)/%/final/6_final.gds ;
+views-final: $(RETRACK_FINAL_VIEWS)
 
 # floorplan and scan targets of a placed level
 .PHONY: check_floorplan check_floorplan_test ci-flow

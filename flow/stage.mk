@@ -2,6 +2,7 @@
 
 include flow/$(LEVEL)/config.mk
 include flow/$(LEVEL)/physical.mk
+-include flow/$(LEVEL)/route.mk
 
 export LEVEL
 export STAGE
@@ -22,3 +23,8 @@ run:
 	    openroad -no_init -no_splash -threads $(THREADS) -exit $(SCRIPT) 2>&1 \
 	    | tee $(LEVEL_BUILD)/logs/$(STAGE).log
 	@cat $(LEVEL_BUILD)/logs/$(STAGE).time
+
+# macro views that the GDS merge takes cells from
+.PHONY: lefs
+lefs:
+	@echo $(ADDITIONAL_LEFS) $(BLOCK_LEFS)

@@ -1,0 +1,62 @@
+#!/bin/bash
+# GDS of a routed level
+set -euo pipefail
+
+level=$1
+build=${FLOW_BUILD:-build}/$level/final
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
+shift
+
+# read each LEF by a path from the DEF's folder, since klayout resolves
+# them there and drops the vias of any it cannot find
+lefs=("$platform/lef/sg13g2_tech.lef" "$platform/lef/sg13g2_stdcell.lef" "$@")
+gds_files="$platform/gds/sg13g2_stdcell.gds"
+for lef in "${lefs[@]:2}"; do
+    name=$(basename "$lef" .lef)
+    case $name in
+        RM_IHPSG13_*) gds_files="$gds_files $sram/gds/$name.gds" ;;
+        sg13g2_io) gds_files="$gds_files $platform/gds/sg13g2_io.gds" ;;
+        bondpad_70x70) gds_files="$gds_files $platform/gds/bondpad_70x70.gds" ;;
+        retrack) gds_files="$gds_files ${FLOW_BUILD:-build}/retrack/final/6_final.gds" ;;
+        *) echo "gds: no GDS known for $lef" >&2; exit 1 ;;
+    esac
+done
+
+echo "gds: technology for $level"
+$PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py \
+    --template $platform/sg13g2.lyt --output $build/klayout.lyt \
+    --lef-files "${lefs[@]}" --reference-dir $build \
+    --map-files $(ls $platform/*map 2>/dev/null)
+
+echo "gds: merging $level"
+klayout -zz -rd design_name=$level -rd in_def=$build/6_final.def \
+    -rd in_files="$gds_files" -rd seal_file= -rd out_file=$build/6_final.gds \
+    -rd tech_file=$build/klayout.lyt -rd layer_map= \
+    -r $FLOW_HOME/util/def2stream.py
+
+# seal ring and metal fill on the chip
+if [ "$level" = raintree ]; then
+    scripts=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/scripts
+    die=$($PYTHON_EXE -c "
+import klayout.db as db
+layout = db.Layout()
+layout.read('$build/6_final.gds')
+box = layout.top_cell().dbbox()
+print(f'{box.width():.3f} {box.height():.3f} {box.left:.3f} {box.bottom:.3f}')")
+    read -r width height left bottom <<< "$die"
+    echo "gds: seal ring round $width x $height um"
+    mv $build/6_final.gds $build/6_merged.gds
+    PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout \
+        klayout -n sg13g2 -zz -r $scripts/sealring.py -rd input=$build/6_merged.gds \
+        -rd width=$width -rd height=$height -rd offset_x=$left -rd offset_y=$bottom \
+        -rd output=$build/6_sealed.gds
+
+    # Activ and poly fill is left out, since on a die this size the kit's
+    # script does not finish it in reasonable time.
+    echo "gds: metal fill"
+    PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout \
+        klayout -n sg13g2 -zz -r $scripts/filler.py -rd no_activ \
+        -rd output_file=$build/6_final.gds $build/6_sealed.gds
+fi
+ls -l $build/6_final.gds

@@ -1,0 +1,15 @@
+# retrack clock tree and routing settings
+
+# clock tree
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 100
+export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUF         = sg13g2_buf_16
+export HOLD_SLACK_MARGIN    = 0.05
+
+# routing
+export MIN_CLOCK_LAYER = Metal3
+export SLEW_MARGIN     = 20
+export CAP_MARGIN      = 20
+export FILL_CELLS      = sg13g2_fill_1 sg13g2_fill_2
