@@ -159,6 +159,10 @@ SCENARIOS = [
          decay="exp"),
     dict(name="threshold", echoes=threshold_echoes, navg=4, groups=sliding_groups(8, 4), window="hann",
          registers={}),
+    dict(name="zero_floor", echoes=zero_echoes, navg=4, groups=[(0, 4)], window="hann",
+         registers={"PIVOT_FLOOR": 0}),
+    dict(name="threshold_sigma", echoes=threshold_echoes, navg=4, groups=[(0, 4)], window="hann",
+         registers={"SIGMA_MIN": 0}),
 ]
 
 

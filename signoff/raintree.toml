@@ -56,3 +56,24 @@ name = "retrack"
 lef = "build/retrack/views/retrack.lef"
 gds = "build/retrack/final/6_final.gds"
 lib = { slow = "build/retrack/views/retrack_slow.lib", typical = "build/retrack/views/retrack_typ.lib", fast = "build/retrack/views/retrack_fast.lib" }
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "fft"
+text = ["default: begin"]
+reason = "the state register holds only the three codes that the sequencer assigns, so the default arm has no input that leads to it"
+
+[[coverage.exclude]]
+module = "float_add"
+text = ["total_exponent == 6'd63"]
+reason = "a bin is below 2^32 before alignment and the block exponent shifts it by at most 32 bits, so one echo gives an exponent of at most 38 and 128 echoes at most 45, far from the saturation at 63"
+
+[[coverage.exclude]]
+module = "retrack_lane"
+text = ["weight_scaled[37:25]", "26'sh200_0000"]
+reason = "the normalized bin is at most 32767 and every division is by at least 256, so the error term (W - m) / m lies between -1 and 128, and each weight that shares the multiplier stays below 128 in magnitude, well inside the 26-bit residual in Q9.16"
+
+[[coverage.exclude]]
+module = "res_tx"
+text = ["if (held != 2'd0) begin"]
+reason = "at LANES = 2 the retracker reads the fitted buffer at most every second cycle, so the two-word buffer, filled during the header, never empties while the link takes one word every eight cycles"

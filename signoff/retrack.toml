@@ -52,3 +52,9 @@ input_ns = [0.1, 2.0]
 output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "retrack_lane"
+text = ["weight_scaled[37:25]", "26'sh200_0000"]
+reason = "the normalized bin is at most 32767 and every division is by at least 256, so the error term (W - m) / m lies between -1 and 128, and each weight that shares the multiplier stays below 128 in magnitude, well inside the 26-bit residual in Q9.16"

@@ -116,20 +116,23 @@ module raintree_tb;
   localparam int SLOW_BOUNDS = 11;
   localparam int CLEAN_DECAY = 12;
   localparam int THRESHOLD = 13;
-  localparam int SCENARIOS = 14;
+  localparam int ZERO_FLOOR = 14;
+  localparam int THRESHOLD_SIGMA = 15;
+  localparam int SCENARIOS = 16;
   string scenario_name [SCENARIOS] = '{"ocean", "ocean_alt", "tone", "noise", "zero", "noedge", "slow", "clean",
                                        "clean16", "clean16_tenstep", "clean_registers", "slow_bounds",
-                                       "clean_decay", "threshold"};
+                                       "clean_decay", "threshold", "zero_floor", "threshold_sigma"};
 
   // A scenario that repeats the echoes of another with other fit registers or another decay table
   int scenario_base [SCENARIOS] = '{OCEAN, OCEAN_ALT, TONE, NOISE, ZERO, NOEDGE, SLOW, CLEAN, CLEAN16, CLEAN16,
-                                    CLEAN, SLOW, CLEAN, THRESHOLD};
+                                    CLEAN, SLOW, CLEAN, THRESHOLD, ZERO, THRESHOLD};
   localparam int DECAY_NONE = 0;
   localparam int DECAY_LINEAR = 1;
   localparam int DECAY_EXP = 2;
   int scenario_decay [SCENARIOS] = '{DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR,
                                      DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR,
-                                     DECAY_LINEAR, DECAY_LINEAR, DECAY_EXP, DECAY_LINEAR};
+                                     DECAY_LINEAR, DECAY_LINEAR, DECAY_EXP, DECAY_LINEAR, DECAY_LINEAR,
+                                     DECAY_LINEAR};
 
   // Run settings
   string test_name = "workload";
@@ -1758,7 +1761,7 @@ module raintree_tb;
     endtask
 
     // Fits that fail, one that does not converge, one that converges, and the loop's answers, then fits with
-    // other registers and with the exponential decay table
+    // other registers, with a pivot floor and a width floor of 0, and with the exponential decay table
     static task automatic run_fits();
       int last;
       int matched_before;
@@ -1766,7 +1769,7 @@ module raintree_tb;
       string label;
       int scenarios [$];
       int compared_before;
-      scenarios = '{ZERO, SLOW, CLEAN, NOEDGE, CLEAN_REGISTERS, SLOW_BOUNDS, CLEAN_DECAY};
+      scenarios = '{ZERO, SLOW, CLEAN, NOEDGE, CLEAN_REGISTERS, SLOW_BOUNDS, ZERO_FLOOR, THRESHOLD_SIGMA, CLEAN_DECAY};
       compared_before = 0;
       foreach (scenarios[i])
         if (!load_scenario(scenarios[i]))
@@ -1791,6 +1794,14 @@ module raintree_tb;
             write_register(r, scenario_setting[scenario][r]);
         if (decay_table != scenario_decay[scenario])
           load_table(TABLE_DECAY, scenario_decay[scenario]);
+
+        // Start the failed fits of exponent 0 and 6 at gain 62, so the second rise stops at 63
+        if (scenario == ZERO_FLOOR)
+          gate_command(24'h004000, 62, "GATE at gain 62");
+
+        // Aim the gain loop at the exponent of the converged fit, so the gain stays where it is
+        if (scenario == CLEAN_DECAY)
+          write_register(R_AGC_TARGET, int'(group_memory[group_at[group_key(CLEAN_DECAY, 0, 4)] + 1][15:8]));
         matched_before = updates_matched;
         burst(scenario, 0, 4, 6000.0, last);
         wait_records(waveform_records + 1, fit_records + 1, 45000.0, label);
@@ -1805,6 +1816,7 @@ module raintree_tb;
     // Full-scale tone over 128 echoes
     static task automatic run_tone();
       real first;
+      int last;
       if (!load_scenario(TONE))
         return;
       power_up();
@@ -1823,6 +1835,13 @@ module raintree_tb;
         stream(TONE, first, 6000.0, scenario_navg[TONE], 0);
       join_none
       wait_records(1, 1, real'(scenario_navg[TONE]) * 6000.0 + 40000.0, "tone period");
+      drain(4000.0);
+
+      // A clipped period of four whose fit fails at gain 1 takes the gain to its floor
+      write_register(R_NAVG, 4);
+      gate_command(24'h020000, 1, "GATE at gain 1");
+      burst(TONE, 0, 4, 6000.0, last);
+      wait_records(2, 2, 45000.0, "clipped period at gain 1");
       drain(4000.0);
     endtask
 
@@ -2515,6 +2534,54 @@ module raintree_tb;
     rg_rise_ns = $realtime;
   end
 
+  // Launch windows of the forwarded outputs
+  // The multicycle paths on res_* and rg_* in the functional constraints time each output from the falling
+  // clk edge that follows a rise of its forwarded clock. At that edge, before its flip-flops switch, the last
+  // change of the output must lie at or before the previous such edge (setup) and before the capture edge
+  // between them (hold).
+  real res_launch_ns = -1.0e9;
+  real rg_launch_ns = -1.0e9;
+  int reset_launches = 0;
+
+  // A datapath reset clears res_valid and rg_strobe at the rising clk edge where it asserts, so a change
+  // within 30 cycles of the RESET word that leaves them low is counted and reported instead.
+  function automatic bit reset_change(real change_ns, logic valid);
+    return change_ns >= datapath_reset_ns && change_ns < datapath_reset_ns + 30.0 * clk_period && valid === 1'b0;
+  endfunction
+
+  always @(negedge clk) begin
+    if (res_clk === 1'b1) begin
+      if (rst_n && res_launch_ns > monitor_from_ns && res_change_ns > res_launch_ns + 0.001
+          && reset_change(res_change_ns, res_valid)) begin
+        reset_launches++;
+        note($sformatf("res_* changed at %.3f ns, off the launch edge, in a datapath reset", res_change_ns));
+      end else if (rst_n && res_launch_ns > monitor_from_ns) begin
+        res_setup_window: assert (res_change_ns <= res_launch_ns + 0.001 || res_change_ns >= res_rise_ns)
+          else $error("res_data or res_valid changed at %.3f ns, inside the setup window from %.3f ns to the res_clk rise at %.3f ns",
+                      res_change_ns, res_launch_ns, res_rise_ns);
+        res_hold_window: assert (res_change_ns < res_rise_ns)
+          else $error("res_data or res_valid changed at %.3f ns, between the res_clk rise at %.3f ns and its launch edge",
+                      res_change_ns, res_rise_ns);
+      end
+      res_launch_ns = $realtime;
+    end
+    if (rg_clk === 1'b1 && $realtime - rg_rise_ns < clk_period) begin
+      if (rst_n && rg_launch_ns > monitor_from_ns && rg_change_ns > rg_launch_ns + 0.001
+          && reset_change(rg_change_ns, rg_strobe)) begin
+        reset_launches++;
+        note($sformatf("rg_* changed at %.3f ns, off the launch edge, in a datapath reset", rg_change_ns));
+      end else if (rst_n && rg_launch_ns > monitor_from_ns) begin
+        rg_setup_window: assert (rg_change_ns <= rg_launch_ns + 0.001 || rg_change_ns >= rg_rise_ns)
+          else $error("rg_data or rg_strobe changed at %.3f ns, inside the setup window from %.3f ns to the rg_clk rise at %.3f ns",
+                      rg_change_ns, rg_launch_ns, rg_rise_ns);
+        rg_hold_window: assert (rg_change_ns < rg_rise_ns)
+          else $error("rg_data or rg_strobe changed at %.3f ns, between the rg_clk rise at %.3f ns and its launch edge",
+                      rg_change_ns, rg_rise_ns);
+      end
+      rg_launch_ns = $realtime;
+    end
+  end
+
   always @(fit_records)
     fit_record_ns = record_start_ns;
 
@@ -2546,7 +2613,7 @@ module raintree_tb;
     // Watchdog
     case (test_name)
       "tone": limit_us = 9000.0;
-      "fits": limit_us = 3500.0;
+      "fits": limit_us = 4500.0;
       "commands": limit_us = 3000.0;
       "workload", "table_reload": limit_us = 2500.0;
       "reset_datapath": limit_us = 3500.0;
@@ -2575,6 +2642,9 @@ module raintree_tb;
       "test_mode": Bench::run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (reset_launches > 0)
+      note($sformatf("%0d changes of res_* or rg_* off their launch edge, each where a datapath reset asserted",
+                     reset_launches));
     note($sformatf("%0d echoes sent, %0d waveform and %0d fit records and %0d gate updates checked", echoes_sent,
                    waveform_records, fit_records, updates_matched));
     finish_run();
