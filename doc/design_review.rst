@@ -23,7 +23,7 @@ Severity is high where the chip would give wrong results in normal operation or 
      - high
      - In shift, the reset synchronizers and the command reset bits were on the chains. A 0 shifted into the last stage of a synchronizer cleared its domain in mid-shift, and every chain unloaded zeros.
      - In test mode every domain reset follows ``rst_n`` directly and the command resets are masked. ``rst_n`` is held high during shift (raintree interface, Resets).
-     - scan shift simulation
+     - ``test_mode`` for the masked command resets, and the scan shift simulation of every chain on the final netlist of the full sign-off run of each level (listed miss until it passes)
    * - R3
      - medium
      - A twiddle load takes about 9,800 cycles and an erf load about 19,700, while the FFT and the fit hold those tables most of the time. Words refused during a job had no way back to the host, and the units ran on mixed tables.
@@ -33,7 +33,7 @@ Severity is high where the chip would give wrong results in normal operation or 
      - medium
      - A zero waveform gave zero amplitude and noise, a singular 3x3 system and divisions by zero, yet the epoch still went to ``track`` and moved the gate off the echo for good. Ten steps without convergence ended the same way.
      - A fit ends with status 1, 2 or 3 on a pivot below ``PIVOT_FLOOR``, a step out of bounds or ten steps without convergence (raintree plan, Update and ending). After a failed fit the delay is kept, and ``ACQ_FAILS`` failures in a row step it by ``ACQ_STEP`` (raintree interface, Range and gain loop). The gain rule is that of S3.
-     - ``fits``
+     - ``fits``, and the ten-step fits of ``workload``
    * - R5
      - medium
      - A full-scale tone through the window reaches about 2^36 in one bin after alignment and 2^43 after 128 echoes, which wraps a 32-bit word. A fixed shift that prevents this rounds one ADC LSB of noise to 0 in every echo.
@@ -43,7 +43,7 @@ Severity is high where the chip would give wrong results in normal operation or 
      - medium
      - A fixed even/odd split of the fitted buffer gave ``retrack`` half the cycles. At three lanes an iteration took 1,024 cycles instead of 683, and at four lanes ``res_tx`` got no read during a pass.
      - ``retrack`` is served on every cycle that it asks for. ``res_tx`` reads in the free cycles and holds ``res_valid`` low while it waits (raintree interface, Result link and Meeting requests).
-     - ``workload``
+     - ``workload``, which compares every result byte while the retracker reads the same buffer. At ``LANES`` = 2 the retracker leaves every second cycle free, so ``res_valid`` never falls inside a record and the wait is a listed miss
    * - R7
      - medium
      - At one echo every 6,000 cycles and four echoes a period, the new gate reached the pads during the next period. That waveform mixed two gate delays, and ``track`` corrected the same error twice.
@@ -58,22 +58,22 @@ Severity is high where the chip would give wrong results in normal operation or 
      - high
      - ``retrack`` placed against the north and east core edges left no room beside it for 8 of the 10 north signal pads, and none on the east edge for its I/O supply pair.
      - ``retrack`` stands about 70 um clear of the north and east core edges, and the nets of the pads over it run in that channel (raintree plan, Floorplan).
-     - placed top level and ``scripts/check_floorplan.py``
+     - the floorplan check of each placed level in CI, and the full sign-off run of each level (listed miss until it passes)
    * - R10
      - high
      - ``retrack`` filled 66% of a 1,000 x 900 um outline with cells and SRAMs. With the halos its cells sat at about 76% before the clock tree and repair added 15 to 20%, and at four lanes it overflowed.
      - The partition is sized at 52% like the rest of the core, about 1,040 x 1,030 um at two lanes, and more lanes need a larger core (Interface budgets, Core and die).
-     - placed top level and ``scripts/check_floorplan.py``
+     - the cell counts of the first synthesis (raintree plan, Size), the floorplan check of each placed level in CI, and the full sign-off run of each level (listed miss until it passes)
    * - R11
      - high
      - ``res_*`` launched on the rising edge of ``clk`` left 0.09 ns of setup against 7.5 ns into 10 pF. Launched with the forwarded clock's edge, they failed hold by about 0.5 ns.
      - ``res_*`` and ``rg_*`` leave from flip-flops on the falling edge of ``clk``, through the same 16 mA pad as their clock, and sit with the dividers at the pads (raintree plan, Clocks, and Interface budgets, Forwarded outputs).
-     - sign-off timing of ``res_*`` and ``rg_*`` at both corners, flat pad-to-pad timing
+     - ``res_setup_window``, ``res_hold_window``, ``rg_setup_window`` and ``rg_hold_window`` in every bench run, which show that the outputs change only at the launch edge that the multicycle paths assume, except where a datapath reset asserts (listed miss). Timing of ``res_*`` and ``rg_*`` at both corners and the flat pad-to-pad timing in the full sign-off run of each level (listed miss until it passes)
    * - R12
      - low
      - The input clock path through the pad, the test clock mux and the tree is about 1 ns longer than the data path. ``cmd_*`` failed hold by about 0.8 ns at a ``-min`` of 0, and the ADC's falling-edge capture kept only about 0.3 ns of its 2 ns hold.
      - Delay on ``cmd_*`` data is allotted, and ``adc_rx`` writes ``ibuf`` one register stage after its capture flip-flops (Interface budgets, Input hold).
-     - sign-off timing of ``cmd_*`` and ``adc_*`` at both corners, flat pad-to-pad timing
+     - every bench run, which drives ``adc_*`` and ``cmd_*`` only inside their budgeted windows. Hold of ``cmd_*`` and ``adc_*`` at both corners and the flat pad-to-pad timing in the full sign-off run of each level (listed miss until it passes)
    * - S1
      - high
      - Closing a period at the ``prf_sync`` pulse put an echo of the old gate, still in the FFT at that pulse, into the first waveform of the new gate.
@@ -93,6 +93,6 @@ Severity is high where the chip would give wrong results in normal operation or 
      - medium
      - "I on the rising edge" did not say whether the ADC launches I or the chip captures it on that edge, so the capture edges, the sample pairing and the constraints could each be built either way.
      - The ADC launches I on the rising edge and Q on the falling edge, the chip captures each on the opposite edge, and a sample is an I with the Q launched 20 ns after it (raintree interface, ADC link).
-     - every bench run, since the bench drives the launch edges with the budgeted windows, and sign-off timing of ``adc_*``
+     - every bench run, since the bench drives the launch edges with the budgeted windows, and timing of ``adc_*`` in the full sign-off run of each level (listed miss until it passes)
 
-The bench runs named here pass on the RTL of commit 568e5d8 (twelve runs, sign-off bench check), the FFT cycle-count assertion holds in every run, and the floorplan check passes on the placed partition of run P3. The scan shift simulation, sign-off timing at both corners and the flat pad-to-pad run have not been run, because the clock trees, scan stitching and routing do not exist yet. The budgets in Interface budgets are computed from the kit's views and assumed board figures and are not a timing run.
+The twelve bench runs named here pass on the RTL of commit a4d6c2f under sign-off's bench, coverage and mutant checks, and the FFT cycle-count assertion and the four output window assertions hold in every run. The floorplan check passes on the placed partition of run P3. The full sign-off run of each level, which holds the scan shift simulation, timing at both corners and the flat pad-to-pad run, has not passed yet, so every row that names it is a listed miss until it does. The budgets in Interface budgets are computed from the kit's views and assumed board figures and are not a timing run.

@@ -52,7 +52,7 @@ Every run checks the following:
 * with ``track`` set, the new gate delay, gain and failure count in each fit record, computed by the rules of the raintree interface (Range and gain loop) from the fit as sent, and the gate update that follows;
 * every gate update on ``rg_*`` against the expected sequence of ``GATE`` commands and fits, with exactly three strobed words and ``rg_data`` held between updates;
 * ``status`` rising only for a requested reservation and falling only after ``RELEASE``, and ``res_valid``, ``rg_strobe`` and ``status`` low in reset;
-* ``res_clk`` at twice and ``rg_clk`` at four times the ``clk`` period, and no change of ``res_*`` or ``rg_*`` at the rising edge of their clock;
+* ``res_clk`` at twice and ``rg_clk`` at four times the ``clk`` period, and every change of ``res_*`` and ``rg_*`` at the falling ``clk`` edge that follows a rise of their clock (see Forwarded output windows);
 * no output pin X or Z at any sample after reset;
 * a watchdog on the whole run, and a time-out on every wait.
 
@@ -75,10 +75,10 @@ Runs
      - The sustained ``ocean`` workload with a ``TABLE`` packet that has no reservation (nothing written, ``table_refused`` in the next record), then a reload of the twiddle table with the Hamming window at the end of the first full period. Echoes that arrive during the reservation wait in the input buffer, and every later period is compared with ``ocean_alt``, including one fit.
      - R3, S2
    * - ``fits``
-     - ``zero`` (status 1), ``slow`` (status 3, with its own ``SIGMA_INIT``), ``clean`` (converged) and ``noedge`` (status 1) in that order, with ``ACQ_FAILS`` 2, a negative ``ACQ_STEP``, and ``TAU_REF``, ``LOOP_K`` and ``AGC_TARGET`` away from their reset values. This covers each gain rule after a failed fit, the failure count, the acquisition step and the delay and gain update of a converged fit. Then ``clean_registers`` (every fit register away from reset), ``slow_bounds`` (status 2 on ``SIGMA_MAX``) and, after a load of the exponential decay table, ``clean_decay``. Every one of the seven fits must be compared with the model.
+     - ``zero`` (status 1), ``slow`` (status 3, with its own ``SIGMA_INIT``), ``clean`` (converged) and ``noedge`` (status 1) in that order, with ``ACQ_FAILS`` 2, a negative ``ACQ_STEP``, and ``TAU_REF``, ``LOOP_K`` and ``AGC_TARGET`` away from their reset values. This covers each gain rule after a failed fit, the failure count, the acquisition step and the delay and gain update of a converged fit. Then ``clean_registers`` (every fit register away from reset) and ``slow_bounds`` (status 2 on ``SIGMA_MAX``). A ``GATE`` then sets the gain to 62, and ``zero_floor`` (``PIVOT_FLOOR`` 0, which must act as 1) and ``threshold_sigma`` (``SIGMA_MIN`` 0, which must act as 512) both fail, so the gain rises to 63 and stays there. Last, with ``AGC_TARGET`` equal to its exponent and after a load of the exponential decay table, ``clean_decay`` converges and keeps the gain. Every one of the nine fits must be compared with the model.
      - R4, S3
    * - ``tone``
-     - 128 clipping tone echoes in one period with ``NAVG`` 128. The bins saturate without wrapping, ``clipped`` is set, and the failed fit of the clipped period lowers the gain by 2.
+     - 128 clipping tone echoes in one period with ``NAVG`` 128. The bins saturate without wrapping, ``clipped`` is set, and the failed fit of the clipped period lowers the gain by 2. Then a period of four tone echoes with ``NAVG`` 4 after a ``GATE`` at gain 1, whose failed fit takes the gain to 0 and not below.
      - R5, S3
    * - ``noise``
      - Noise of 1 LSB rms in periods of one, two and three echoes closed by a ``GATE``, then a full period of four that is fitted.
@@ -130,12 +130,12 @@ The runs were last made on the RTL listed in ``designs/raintree.json``.
      - 4 waveform, 3 fit, 4 updates
    * - ``fits``
      - pass
-     - 2.53 ms
-     - 7 waveform, 7 fit, 8 updates
+     - 3.06 ms
+     - 9 waveform, 9 fit, 11 updates
    * - ``tone``
      - pass
-     - 6.6 ms
-     - 1 waveform, 1 fit, 2 updates
+     - 6.96 ms
+     - 2 waveform, 2 fit, 4 updates
    * - ``noise``
      - pass
      - 0.98 ms
@@ -169,7 +169,81 @@ The runs were last made on the RTL listed in ``designs/raintree.json``.
      - 0.35 ms
      - 1 waveform, 1 fit, 2 updates
 
-The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 19,002, against the specification's limits of 6,000 and 24,000. The latency comes from the ten-step fits. The two fits that converge in four steps took at most 11,526 cycles. The plan's budget for ten steps is 19,688 cycles. The twelve runs take about 11 s of Verilator time together under sign-off (13.6 s in the local runner), of which ``tone`` takes about 4 s, and the bench builds in about 15 s. ``--corrupt`` makes all twelve runs fail. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised.
+The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 19,070, against the specification's limits of 6,000 and 24,000. The latency comes from the ten-step fits. The two fits that converge in four steps took at most 11,554 cycles. The plan's budget for ten steps is 19,688 cycles. The twelve runs take about 12 s of Verilator time together under sign-off (13.8 s in the local runner), of which ``tone`` takes about 4 s, and the bench builds in about 15 s. ``--corrupt`` makes all twelve runs fail. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised (see Coverage).
+
+Forwarded output windows
+------------------------
+
+The functional constraints time ``res_*`` and ``rg_*`` with multicycle paths, which assume that each output changes only at the falling ``clk`` edge that follows a rise of its forwarded clock. Four assertions in the bench hold every run to that assumption. Each is evaluated at that launch edge, before the output flip-flops switch, against the time of the last change at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Assertion
+     - Exception in ``constraints/raintree.sdc``
+     - Fails when the outputs changed
+   * - ``res_setup_window``
+     - ``set_multicycle_path 2 -setup -start -from [get_clocks clk] -to $res_outputs``
+     - after the previous launch edge and before the ``res_clk`` rise that captures them
+   * - ``res_hold_window``
+     - ``set_multicycle_path 1 -hold -start -from [get_clocks clk] -to $res_outputs``
+     - at or after a ``res_clk`` rise and before the next launch edge
+   * - ``rg_setup_window``
+     - ``set_multicycle_path 4 -setup -start -from [get_clocks clk] -to $rg_outputs``
+     - after the previous launch edge and before the ``rg_clk`` rise that captures them
+   * - ``rg_hold_window``
+     - ``set_multicycle_path 3 -hold -start -from [get_clocks clk] -to $rg_outputs``
+     - at or after an ``rg_clk`` rise and before the next launch edge
+
+The checks start 20 ``clk`` cycles after ``rst_n`` rises and pause while it is low. The retrack constraints have no multicycle or false path, and the other exceptions of ``constraints/raintree.sdc`` are on asynchronous inputs or between asynchronous clocks, so they have no assertion here.
+
+Each assertion was seen to fail once in ``workload`` on a deliberately wrong check, made as a temporary edit of the bench and then reverted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Temporary edit
+     - Assertion that fired
+   * - the ``res_*`` launch edge taken as the falling edge with ``res_clk`` low
+     - ``res_hold_window``, at 464.46 us
+   * - the ``rg_*`` launch edge taken as the second falling edge after the ``rg_clk`` rise
+     - ``rg_hold_window``, at 86.94 us
+   * - a change at the previous ``res_*`` launch edge counted inside the setup window
+     - ``res_setup_window``, at 464.46 us
+   * - a change at the previous ``rg_*`` launch edge counted inside the setup window
+     - ``rg_setup_window``, at 86.94 us
+
+A datapath reset clears ``res_valid``, ``res_data``, ``rg_strobe`` and ``rg_data`` as soon as it asserts, and that happens at a rising ``clk`` edge, so these changes fall outside the windows. The bench counts a change within 30 cycles after a ``RESET`` word that leaves ``res_valid`` or ``rg_strobe`` low, prints it, and does not hold it to the assertions. ``reset_datapath`` shows 14 such changes and ``reset_chip`` one. This is a listed miss. The record or gate update that the reset cuts is lost in any case, but the path from the reset through the clear pins of these flip-flops launches at the rising edge, which the multicycle paths do not describe.
+
+Coverage
+--------
+
+Sign-off measures line and branch coverage over all twelve runs (``signoff run signoff/raintree.toml --only lock,design,bench,coverage,mutants`` for the chip, and ``signoff run signoff/retrack.toml --only lock,design,bench,coverage`` for the partition in place). The bar is 90% of each, and ``make bench`` runs the chip's check on every landing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines before
+     - Branches before
+     - Lines now
+     - Branches now
+   * - ``raintree``
+     - 99.42% (1,543 of 1,552)
+     - 97.77% (789 of 807)
+     - 99.81% (1,538 of 1,541)
+     - 99.12% (792 of 799)
+   * - ``retrack``
+     - 99.30% (710 of 715)
+     - 97.36% (369 of 379)
+     - 99.58% (708 of 711)
+     - 98.67% (370 of 375)
+
+The gain limits of the range and gain loop, a converged fit at ``AGC_TARGET``, and ``PIVOT_FLOOR`` and ``SIGMA_MIN`` below their floors were reached by the new fits in ``fits`` and ``tone``. Four groups of code that no input reaches are excluded in the sign-off configuration of each level, each with its reason: the default arm of the FFT's state machine, the exponent saturation of the waveform adder, the saturation of the retracker's error term, and the empty buffer of the result link, which at ``LANES`` = 2 never runs dry. These stay uncovered:
+
+* the report of the gate in a fit record when a ``GATE`` and the fit's update meet in one cycle (two branches of ``track``);
+* the saturation of the solver's division and of its 32-bit results (five points in ``retrack``), which no vector reaches (see Mutants).
 
 Mutants
 -------
@@ -226,7 +300,7 @@ These are not covered:
 
 * The X check never fires under Verilator, which has no X or Z. Unknown outputs after reset are left to the four-state Icarus simulation.
 * An echo cannot be sent in the first ``adc_clk`` cycle after ``rst_n``, because ``CTRL`` then clears ``run``.
-* ``TAU_MIN`` and ``TAU_MAX`` never end a fit, and ``PIVOT_FLOOR`` ends one only at its reset value.
+* ``TAU_MIN`` and ``TAU_MAX`` never end a fit, and ``PIVOT_FLOOR`` ends one only at its reset value and at 0.
 * The erf table is loaded only with the model's content.
 * A ``GATE`` and a fit update never meet in one cycle, and a ``RESERVE`` never replaces another reservation.
 * The saturation of the butterfly cannot act, because its inputs are bounded as the plan shows, whatever the twiddle table holds. The solver's division never saturates to a positive value on these vectors.
