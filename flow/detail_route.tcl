@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 
 # route
 set stage 9_detail_route
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+set route_args [list \
     -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
