@@ -305,3 +305,60 @@ These are not covered:
 * A ``GATE`` and a fit update never meet in one cycle, and a ``RESERVE`` never replaces another reservation.
 * The saturation of the butterfly cannot act, because its inputs are bounded as the plan shows, whatever the twiddle table holds. The solver's division never saturates to a positive value on these vectors.
 * The bench keeps its own schedule clear of the cases above and of ambiguous timing. It reports ``bench schedule`` as an error when a step of its own would fall inside such a window.
+
+Scan shift
+----------
+
+The scan shift simulation loads random bits through every chain of the gate-level netlists of both levels and checks them at the scan-out pads. It runs the top netlist with the ``retrack`` netlist in place of the partition's black box, the kit's cell, pad and SRAM models, and ``tests/scan/scan_shift_tb.sv`` in Icarus. The bench holds ``test_mode``, ``scan_en`` and ``rst_n`` high, clocks ``clk`` at 25 MHz, drives ``adc_data[3:0]`` a quarter period after each rising edge and samples ``res_data[3:0]`` a quarter period before the next one.
+
+You run it on the final netlists of both levels with::
+
+    make scan-shift
+
+``make scan-shift-placed`` writes netlists from the detailed placement databases first and runs the same check on them. ``SCAN_TOP`` and ``SCAN_BLOCK`` name other netlists. Output goes to ``build/scan/``.
+
+Before it simulates, ``scripts/scan_shift.py`` traces each chain in the netlist. It starts at the ``adc_data`` pad, follows the scan data pins through buffers and inverters into ``scan_in`` of the partition, out of its ``scan_out`` and through the top's flip-flops, and must end on the flip-flop that drives the chain's ``res_data`` pad. Every scan flip-flop of both levels must lie on one of the four chains, and no flip-flop may lack scan. Each flip-flop's clock is traced back to the ``clk`` pad through the tree, the clock gates and the test clock multiplexers, which gives its edge.
+
+The traced length counts the edges. A falling-edge flip-flop that follows a rising one takes the bit that the rising one took half a cycle before, so it holds no bit of its own. Each chain therefore shifts in two cycles fewer than it has flip-flops: one at the first falling-edge flip-flop of the top, which follows the partition's rising ones, and one at the ``res_data`` flip-flop at the end. The run lasts 500 cycles longer than the longest chain. For each chain the script then finds every delay at which the pads repeat the driven bits, and the chain passes only when that delay is exactly the traced length and every pattern after it arrives with no mismatch and no X or Z. Chains that cannot be traced, a missing netlist, model or tool, a compile or simulation error and a truncated result file all fail.
+
+Icarus evaluates the kit's flip-flop models in the same time step as their clock, so a flip-flop deeper in the clock tree than its neighbour takes the neighbour's new value. The script therefore gives every flip-flop model a copy with 0.1 ns on ``Q`` (``build/scan/<run>/cells.v``). On a netlist of ``retrack`` after clock tree synthesis, the kit's models without that delay lost 1 to 20 bits a chain and about half of the patterns mismatched.
+
+Failure test
+------------
+
+``make scan-shift-test`` ties the scan data pin of the middle ``retrack`` flip-flop of chain 2 to 0 in a copy of the netlists. It passes only when the simulation fails chain 2 and passes the other three, and the trace of the copy also fails chain 2::
+
+    scan: chain  flops  traced  simulated  patterns  mismatches  unknown  result
+    scan:     2   1542    1540       none       501         261        0  FAIL
+    scan: PASS: the simulation and the trace both fail chain 2 of the cut netlist, as they must
+
+Results
+-------
+
+The final netlists have not been simulated yet. These runs used netlists written from the databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlists
+     - Flip-flops per chain
+     - Shift length per chain
+     - Result
+     - Run time
+   * - detailed placement of both levels
+     - 1,541, 1,543, 1,542, 1,543
+     - 1,539, 1,541, 1,540, 1,541
+     - pass, 500 to 502 patterns a chain
+     - 84 s
+   * - ``retrack`` after clock tree synthesis, top at detailed placement
+     - 1,541, 1,543, 1,542, 1,543
+     - 1,539, 1,541, 1,540, 1,541
+     - pass
+     - 84 s
+   * - the first of these with chain 2 cut
+     - as above
+     - as above
+     - chain 2 fails with 261 mismatches in 501 patterns, the others pass
+     - 77 s
+
+The simulation has no timing. Shift hold and setup are left to the ``shift`` mode of sign-off timing. Capture is not simulated, and the SRAMs and the partition's functional logic are exercised only as far as shift moves them. Each chain's first falling-edge flip-flop in the top always holds the same bit as the last ``retrack`` flip-flop, so ATPG cannot set the two apart.
