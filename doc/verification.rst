@@ -102,7 +102,7 @@ Runs
      - ``rst_n`` for exactly 200 ns while an echo is captured, at 16 points from 2 cycles before to 5.5 cycles after a ``GATE`` or ``RESET`` word has been taken by ``cmd_clk``, and at 4 points around the last sample of an echo. After each reset the first packet is taken at the third ``cmd_clk`` edge and shows in the next ``GATE`` update, and at 6 points an echo is checked against the model. At the odd points a ``GATE`` packet starts at the first edge after release, so the chip sees only its last six nibbles and must send no update.
      - R1
    * - ``test_mode``
-     - Test mode with ``scan_en`` low from power-up, with ``clk`` in place of ``adc_clk`` and ``cmd_clk``. The tables are loaded at one nibble per ``clk`` cycle, four ``clean`` echoes are captured at one sample per ``clk`` cycle, and the period is fitted and moves the gate. A ``RESET`` of the datapath and the ADC receiver during the second echo must change nothing, because test mode masks the command resets.
+     - Test mode with ``scan_en`` low from power-up, with ``clk`` in place of ``adc_clk`` and ``cmd_clk``. The tables are loaded at one nibble per ``clk`` cycle, four ``clean`` echoes are captured at one sample per ``clk`` cycle, and the period is fitted and moves the gate. A ``RESET`` of the datapath and the ADC receiver during the second echo must change nothing, because test mode masks the command resets. Every domain then runs on ``clk``, so each fit applies its update in a repeatable cycle. With ``LOOP_K`` 0 and ``AGC_TARGET`` at the period's exponent, a converged fit leaves the gate as it is. A first period of four echoes measures the time from its last sample to the fit's update, and in each later period, started a multiple of four cycles after the last, a ``GATE`` word is placed one cycle later, from 3 cycles before the fit's update to 3 after. The sweep stops at the first period that sends one update instead of two, where the ``GATE`` met the fit's update and won (raintree interface, Meeting requests), and the run fails if none does.
      - R2
    * - every run
      - The ADC launch edges and windows, and the X check.
@@ -166,10 +166,10 @@ The runs were last made on the RTL listed in ``designs/raintree.json``.
      - 6 waveform, 28 updates
    * - ``test_mode``
      - pass
-     - 0.35 ms
-     - 1 waveform, 1 fit, 2 updates
+     - 1.52 ms
+     - 5 waveform, 5 fit, 9 updates
 
-The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 19,070, against the specification's limits of 6,000 and 24,000. The latency comes from the ten-step fits. The two fits that converge in four steps took at most 11,554 cycles. The plan's budget for ten steps is 19,688 cycles. The twelve runs take about 12 s of Verilator time together under sign-off (13.8 s in the local runner), of which ``tone`` takes about 4 s, and the bench builds in about 15 s. ``--corrupt`` makes all twelve runs fail. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised (see Coverage).
+The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 19,070, against the specification's limits of 6,000 and 24,000. The latency comes from the ten-step fits. The two fits that converge in four steps took at most 11,554 cycles. The plan's budget for ten steps is 19,688 cycles. The twelve runs take 11.6 s of Verilator time together in the last sign-off run, and 14 s to 19 s in the local runner on a busy machine, of which ``tone`` takes about 4 s and ``test_mode`` about 1 s. The bench builds in about 15 s. ``--corrupt`` makes all twelve runs fail. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised (see Coverage).
 
 Forwarded output windows
 ------------------------
@@ -233,17 +233,14 @@ Sign-off measures line and branch coverage over all twelve runs (``signoff run s
      - 99.42% (1,543 of 1,552)
      - 97.77% (789 of 807)
      - 99.81% (1,538 of 1,541)
-     - 99.12% (792 of 799)
+     - 99.37% (794 of 799)
    * - ``retrack``
      - 99.30% (710 of 715)
      - 97.36% (369 of 379)
      - 99.58% (708 of 711)
      - 98.67% (370 of 375)
 
-The gain limits of the range and gain loop, a converged fit at ``AGC_TARGET``, and ``PIVOT_FLOOR`` and ``SIGMA_MIN`` below their floors were reached by the new fits in ``fits`` and ``tone``. Four groups of code that no input reaches are excluded in the sign-off configuration of each level, each with its reason: the default arm of the FFT's state machine, the exponent saturation of the waveform adder, the saturation of the retracker's error term, and the empty buffer of the result link, which at ``LANES`` = 2 never runs dry. These stay uncovered:
-
-* the report of the gate in a fit record when a ``GATE`` and the fit's update meet in one cycle (two branches of ``track``);
-* the saturation of the solver's division and of its 32-bit results (five points in ``retrack``), which no vector reaches (see Mutants).
+The gain limits of the range and gain loop, a converged fit at ``AGC_TARGET``, and ``PIVOT_FLOOR`` and ``SIGMA_MIN`` below their floors were reached by the new fits in ``fits`` and ``tone``, and a ``GATE`` that meets a fit's update by the sweep in ``test_mode``. The sweep was seen to fail once, with ``no GATE met a fit update in one cycle``, when a temporary edit cut it to its first two ``GATE`` points. Four groups of code that no input reaches are excluded in the sign-off configuration of each level, each with its reason: the default arm of the FFT's state machine, the exponent saturation of the waveform adder, the saturation of the retracker's error term, and the empty buffer of the result link, which at ``LANES`` = 2 never runs dry. Only the saturation of the solver's division and of its 32-bit results stays uncovered (five points in ``retrack``), because no vector reaches it (see Mutants).
 
 Mutants
 -------
@@ -302,7 +299,7 @@ These are not covered:
 * An echo cannot be sent in the first ``adc_clk`` cycle after ``rst_n``, because ``CTRL`` then clears ``run``.
 * ``TAU_MIN`` and ``TAU_MAX`` never end a fit, and ``PIVOT_FLOOR`` ends one only at its reset value and at 0.
 * The erf table is loaded only with the model's content.
-* A ``GATE`` and a fit update never meet in one cycle, and a ``RESERVE`` never replaces another reservation.
+* A ``RESERVE`` never replaces another reservation.
 * The saturation of the butterfly cannot act, because its inputs are bounded as the plan shows, whatever the twiddle table holds. The solver's division never saturates to a positive value on these vectors.
 * The bench keeps its own schedule clear of the cases above and of ambiguous timing. It reports ``bench schedule`` as an error when a step of its own would fall inside such a window.
 

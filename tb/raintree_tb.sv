@@ -379,6 +379,8 @@ module raintree_tb;
   int fit_updates_matched = 0;
   bit update_seen_since_reset = 0;
   int last_gate_word = 0;
+  int updates_seen = 0;
+  bit meeting_sweep = 0;
 
   // Figures
   real echo_cycles_max = -1.0;
@@ -1510,7 +1512,8 @@ module raintree_tb;
         if (delay != loop_delay || gain != loop_gain || fails != reported)
           fail($sformatf("fit record of period %0d: gate %06h gain %0d failures %0d, expected %06h %0d %0d", number,
                          delay, gain, fails, loop_delay, loop_gain, reported));
-        expect_update(loop_delay, loop_gain, p.last_sample_ns, steps, 0, $sformatf("fit of period %0d", number));
+        expect_update(loop_delay, loop_gain, p.last_sample_ns, steps, meeting_sweep,
+                      $sformatf("fit of period %0d", number));
       end
       note($sformatf("fit record period %0d: status %0d, %0d steps, tau %0d sigma %0d amp %0d noise %0d, gate %06h gain %0d failures %0d, %s",
                      number, fit_status, steps, tau, sigma, amp, noise, delay, gain, fails,
@@ -1525,6 +1528,7 @@ module raintree_tb;
       if (gate_words[2][11:6] != 0)
         fail($sformatf("third gate word %03h has bits 11:6 set", gate_words[2]));
       last_gate_word = int'(gate_words[2]);
+      updates_seen++;
       update_seen_since_reset = 1;
       gate_words.delete();
       last_update_ns = $realtime;
@@ -2210,6 +2214,84 @@ module raintree_tb;
       if (fits_compared == 0)
         fail("the fit in test mode was not compared with the model");
       drain(4000.0);
+      meet_gate_and_fit();
+      drain(4000.0);
+    endtask
+
+    // A GATE taken in the cycle where a fit's update applies wins, and the fit's update is not sent. Test mode
+    // runs every domain on clk, so each period's fit applies in the same cycle after its last sample and a sweep
+    // of the GATE word over seven cycles must meet it once.
+    static task automatic meet_gate_and_fit();
+      real tick;
+      real edge_ns;
+      real base;
+      real gate_delay_ns;
+      real fit_delay_ns;
+      real target;
+      int id;
+      int seen_before;
+      int waveforms_before;
+      int fits_before;
+      bit met;
+      logic [31:0] words [$];
+      bit sent;
+
+      // Measure the clk period as simulated, because the schedule below counts whole cycles
+      @(posedge clk);
+      edge_ns = $realtime;
+      @(posedge clk);
+      tick = $realtime - edge_ns;
+
+      // A converged fit then leaves the gate as it is, so every outcome sends the same three words
+      note("GATE and fit updates swept into one cycle");
+      write_register(R_LOOP_K, 0);
+      write_register(R_AGC_TARGET, int'(group_memory[group_at[group_key(CLEAN, 0, 4)] + 1][15:8]));
+      gate_now("GATE ahead of the sweep");
+      gate_delay_ns = last_update_ns - command_done_ns;
+
+      // Start each period a multiple of four cycles after the last, so every fit meets rg_clk in one phase
+      @(posedge clk);
+      base = $realtime + 2000.0 * tick - 0.25 * tick;
+      meeting_sweep = 1;
+      met = 0;
+      fit_delay_ns = 0.0;
+      for (int point = 0; point < 8 && !met; point++) begin
+        for (int k = 0; k < 4; k++)
+          echo_at(CLEAN, k, base + (36000.0 * point + 6000.0 * k) * tick, 1000.0, 0, id);
+        wait_echo(id, 40000.0);
+        seen_before = updates_seen;
+        waveforms_before = waveform_records;
+        fits_before = fit_records;
+
+        // Point 0 measures the fit's update, the others place a GATE word from 3 cycles before it to 3 after
+        if (point > 0) begin
+          target = echo_last_ns[id] + fit_delay_ns - gate_delay_ns + real'(point - 4) * tick;
+          words.delete();
+          words.push_back(header(OP_GATE, 8'd0, 16'd0));
+          send_packet(words, target - 8.0 * tick + 0.5, PACKET_OPTIONAL, sent);
+          note($sformatf("sweep point %0d: GATE word taken %.0f cycles from the expected fit update", point,
+                         (command_done_ns - target) / tick + real'(point - 4)));
+        end
+        wait_records(waveforms_before + 1, fits_before + 1, 20000.0, "period of the sweep");
+        wait_cycles(600.0);
+        if (point == 0) begin
+          fit_delay_ns = last_update_ns - echo_last_ns[id];
+          if (updates_seen - seen_before != 1)
+            fail($sformatf("%0d gate updates after the first fit of the sweep, expected 1",
+                           updates_seen - seen_before));
+        end else if (updates_seen - seen_before == 1) begin
+          met = 1;
+          note($sformatf("sweep point %0d: the GATE met the fit update and only its own update was sent", point));
+        end else if (updates_seen - seen_before != 2)
+          fail($sformatf("%0d gate updates at sweep point %0d, expected 1 or 2", updates_seen - seen_before, point));
+
+        // Drop the update that the meeting left out
+        while (seen_delay.size() == 0 && expect_optional.size() > 0 && expect_optional[0])
+          pop_expected_update();
+      end
+      meeting_sweep = 0;
+      if (!met)
+        fail("no GATE met a fit update in one cycle");
     endtask
 
     static task automatic send_early_gate();
@@ -2617,6 +2699,7 @@ module raintree_tb;
       "commands": limit_us = 3000.0;
       "workload", "table_reload": limit_us = 2500.0;
       "reset_datapath": limit_us = 3500.0;
+      "test_mode": limit_us = 4000.0;
       default: limit_us = 2000.0;
     endcase
     fork
