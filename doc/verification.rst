@@ -214,12 +214,12 @@ Each assertion was seen to fail once in ``workload`` on a deliberately wrong che
    * - a change at the previous ``rg_*`` launch edge counted inside the setup window
      - ``rg_setup_window``, at 86.94 us
 
-A datapath reset clears ``res_valid``, ``res_data``, ``rg_strobe`` and ``rg_data`` as soon as it asserts, and that happens at a rising ``clk`` edge, so these changes fall outside the windows. The bench counts a change within 30 cycles after a ``RESET`` word that leaves ``res_valid`` or ``rg_strobe`` low, prints it, and does not hold it to the assertions. ``reset_datapath`` shows 14 such changes and ``reset_chip`` one. This is a listed miss. The record or gate update that the reset cuts is lost in any case, but the path from the reset through the clear pins of these flip-flops launches at the rising edge, which the multicycle paths do not describe.
+A datapath reset clears ``res_valid``, ``res_data``, ``rg_strobe`` and ``rg_data`` as soon as it asserts, and that happens at a rising ``clk`` edge, so these changes fall outside the windows. The bench counts a change within 30 cycles after a ``RESET`` word that leaves ``res_valid`` or ``rg_strobe`` low, prints it, and does not hold it to the assertions. ``reset_datapath`` shows 15 such changes and ``reset_chip`` one. This is a listed miss. The record or gate update that the reset cuts is lost in any case, but the path from the reset through the clear pins of these flip-flops launches at the rising edge, which the multicycle paths do not describe.
 
 Coverage
 --------
 
-Sign-off measures line and branch coverage over all twelve runs (``signoff run signoff/raintree.toml --only lock,design,bench,coverage,mutants`` for the chip, and ``signoff run signoff/retrack.toml --only lock,design,bench,coverage`` for the partition in place). The bar is 90% of each, and ``make bench`` runs the chip's check on every landing.
+Sign-off measures line and branch coverage over all twelve runs (``signoff run signoff/raintree.toml --only lock,design,bench,coverage,mutants`` for the chip, and ``signoff run signoff/retrack.toml --only lock,design,bench,coverage`` for the partition in place). The bar is 90% of each, and ``make bench`` runs the chip's check on every landing. The figures before are those of the same commands on the bench of commit 7463473. The counts fall where exclusions take points out.
 
 .. list-table::
    :header-rows: 1
