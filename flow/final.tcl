@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 source flow/checks.tcl
-open_stage 9_detail_route
+open_stage 10_eco
 set_propagated_clock [all_clocks]
 set final $build/final
 file mkdir $final

@@ -68,6 +68,7 @@ endef
 $(eval $(call route_stage,7,cts,6_detail_place.odb))
 $(eval $(call route_stage,8,global_route,7_cts.odb))
 $(eval $(call route_stage,9,detail_route,8_global_route.odb))
+$(eval $(call route_stage,10,eco,9_detail_route.odb))
 
 # the top places retrack from the abstract of its placed database
 RETRACK_VIEWS = $(foreach view,retrack.lef retrack_slow.lib retrack_fast.lib retrack_typ.lib,$(FLOW_BUILD)/retrack/views/$(view))
@@ -94,7 +95,7 @@ $(RETRACK_CTS_VIEWS) &: $(FLOW_BUILD)/retrack/views_cts/views.stamp
 	done
 
 # final database, netlist, parasitics and GDS of a routed level
-$(FLOW_BUILD)/%/final/final.stamp: $(FLOW_BUILD)/%/9_detail_route.odb FORCE
+$(FLOW_BUILD)/%/final/final.stamp: $(FLOW_BUILD)/%/10_eco.odb FORCE
 	@mkdir -p $(dir $@)
 	@$(STAMP) $@ $< $(FLOW_COMMON) $(call level_config,$*) flow/final.tcl flow/$*/route.mk THREADS=$(FLOW_THREADS)
 
@@ -146,6 +147,7 @@ place-%: $(FLOW_BUILD)/%/6_detail_place.odb ;
 cts-%: $(FLOW_BUILD)/%/7_cts.odb ;
 global_route-%: $(FLOW_BUILD)/%/8_global_route.odb ;
 detail_route-%: $(FLOW_BUILD)/%/9_detail_route.odb ;
+eco-%: $(FLOW_BUILD)/%/10_eco.odb ;
 final-%: $(FLOW_BUILD)/%/final/6_final.odb ;
 gds-%: $(FLOW_BUILD)/%/final/6_final.gds ;
 views-final: $(RETRACK_FINAL_VIEWS)

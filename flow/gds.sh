@@ -29,6 +29,9 @@ $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py \
     --lef-files "${lefs[@]}" --reference-dir $build \
     --map-files $(ls $platform/*map 2>/dev/null)
 
+# The SRAMs' GDS holds these bit-cell frame cells empty by design.
+export GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
+
 echo "gds: merging $level"
 klayout -zz -rd design_name=$level -rd in_def=$build/6_final.def \
     -rd in_files="$gds_files" -rd seal_file= -rd out_file=$build/6_final.gds \

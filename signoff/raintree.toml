@@ -50,12 +50,18 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
-# the hardened partition, from its own run
+# the hardened partition, from its routed database and extracted parasitics
 [[macro]]
 name = "retrack"
-lef = "build/retrack/views/retrack.lef"
+lef = "build/retrack/final/retrack.lef"
 gds = "build/retrack/final/6_final.gds"
-lib = { slow = "build/retrack/views/retrack_slow.lib", typical = "build/retrack/views/retrack_typ.lib", fast = "build/retrack/views/retrack_fast.lib" }
+lib = { slow = "build/retrack/final/retrack_slow.lib", typical = "build/retrack/final/retrack_typ.lib", fast = "build/retrack/final/retrack_fast.lib" }
+
+# The output pads' own Liberty limits lie below the 10 pF board load, while
+# their delay tables reach it, so their pad pins are held to the tables.
+[[timing.macro_pin]]
+name = ["u_pad_res_*/u_cell/pad", "u_pad_rg_*/u_cell/pad", "u_pad_status/u_cell/pad"]
+reason = "board load of 10 pF on every output, above the pad's max_capacitance but inside its delay tables"
 
 # code that no input reaches
 [[coverage.exclude]]

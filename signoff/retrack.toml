@@ -58,3 +58,14 @@ load_ff = 20.0
 module = "retrack_lane"
 text = ["weight_scaled[37:25]", "26'sh200_0000"]
 reason = "the normalized bin is at most 32767 and every division is by at least 256, so the error term (W - m) / m lies between -1 and 128, and each weight that shares the multiplier stays below 128 in magnitude, well inside the 26-bit residual in Q9.16"
+
+# structure: a constant output bit and an unread test input
+[[allow]]
+what = "constant_output"
+names = ["fit_noise[15]"]
+reason = "normalized bins are at most 32767, so the mean of 32 of them never sets bit 15; the port keeps the fit record's 16-bit noise word"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top muxes the partition's clock and reset in test mode, and its clock gates take scan_en as their test enable, so the partition itself has no use for test_mode; the port stays so that its scan interface matches the plan"

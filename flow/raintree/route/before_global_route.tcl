@@ -1,5 +1,7 @@
 # Antenna diodes at the partition's edge
 
+source flow/raintree/route/forwarded.tcl
+
 # The partition's abstract carries no antenna areas, so the router cannot
 # see the gates behind its inputs nor the drivers behind its outputs. Put a
 # diode beside each input pin of the partition and beside each gate that

@@ -1,0 +1,82 @@
+# Timing and electrical ECO on the routed database
+
+source flow/load.tcl
+source flow/checks.tcl
+open_stage 9_detail_route
+set_propagated_clock [all_clocks]
+set stage 10_eco
+set block [ord::get_db_block]
+
+# parasitics from the routed wires, as sign-off extracts them
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+
+# where every cell stands before the edits
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# repair slew, capacitance and timing
+# The margins stand for the slow corner's wire capacitance, 12% above the
+# nominal extraction that this session reads.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 -verbose
+detailed_placement
+
+# drop the wires of every net whose pins moved or changed, so that the
+# router connects them afresh
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+}
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "flow: [dict size $changed] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+
+# route again, with the fill back in the rows
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    puts "flow: antenna repair round $round"
+    remove_fillers
+    repair_antennas -ratio_margin 10
+    detailed_placement
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# record what is left
+set drc_count 0
+if {[file exists $reports/${stage}_drc.rpt]} {
+    set drc_count [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/${stage}_drc.rpt]]]
+}
+set report [open $reports/${stage}_violations.txt w]
+puts $report "drc_violations $drc_count"
+puts $report "antenna_nets [check_antennas]"
+close $report
+puts [exec cat $reports/${stage}_violations.txt]
+
+save_image -resolution 2.0 $reports/$stage.png
+save_stage $stage
