@@ -18,16 +18,20 @@ proc test_clock_pin {port} {
 # test_mode is free in the flow, so clk reaches the ADC and command flip-flops
 # through their muxes too. It is renamed at each mux's test input, so that it
 # can be kept apart from the port clock that it replaces in test mode.
-create_generated_clock -name adc_clk_test -source [get_ports clk] -divide_by 1 [test_clock_pin adc_clk]
-create_generated_clock -name cmd_clk_test -source [get_ports clk] -divide_by 1 [test_clock_pin cmd_clk]
-set_clock_uncertainty -setup 0.25 [get_clocks {adc_clk_test cmd_clk_test}]
-set_clock_uncertainty -hold 0.05 [get_clocks {adc_clk_test cmd_clk_test}]
-# A mux passes one of its two clocks at a time, so no path runs between
-# them. False paths stand in for exclusive clock groups, which crash the
-# resizer's required times in this OpenROAD.
-foreach {port_clock test_clock} {adc_clk adc_clk_test cmd_clk cmd_clk_test} {
-    set_false_path -from [get_clocks $port_clock] -to [get_clocks $test_clock]
-    set_false_path -from [get_clocks $test_clock] -to [get_clocks $port_clock]
+# The tree builder stops on a second clock at the muxes (CTS-0114), so the
+# test clocks are made only once the tree is built.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    create_generated_clock -name adc_clk_test -source [get_ports clk] -divide_by 1 [test_clock_pin adc_clk]
+    create_generated_clock -name cmd_clk_test -source [get_ports clk] -divide_by 1 [test_clock_pin cmd_clk]
+    set_clock_uncertainty -setup 0.25 [get_clocks {adc_clk_test cmd_clk_test}]
+    set_clock_uncertainty -hold 0.05 [get_clocks {adc_clk_test cmd_clk_test}]
+    # A mux passes one of its two clocks at a time, so no path runs between
+    # them. False paths stand in for exclusive clock groups, which crash the
+    # resizer's required times in this OpenROAD.
+    foreach {port_clock test_clock} {adc_clk adc_clk_test cmd_clk cmd_clk_test} {
+        set_false_path -from [get_clocks $port_clock] -to [get_clocks $test_clock]
+        set_false_path -from [get_clocks $test_clock] -to [get_clocks $port_clock]
+    }
 }
 
 # scan enable, timed in the flow like the tester's scan pins at the core period
