@@ -194,3 +194,66 @@ The sheet is a first estimate, and the following are not in it:
 - The clock trees are the assumed structures above, not a placed tree. The typical corner is not computed.
 - The board and neighbour figures are assumptions until the board design gives them.
 - The cell area is an estimate until the first synthesis of both levels.
+
+Flat timing against the budgets
+-------------------------------
+
+The budgets above are checked on the whole chip by two scripts of the project's own, which read the netlists of both levels into one OpenSTA session, with the partition's netlist in place of its abstract and each level's parasitics stitched at the partition's pins. Each mode and corner runs in a session of its own, because a session with several corners mixes their latencies on the forwarded clocks. Run them from the top of the checkout::
+
+    make clock-tree
+    make flat-timing
+
+Both read the final netlists and extracted parasitics of each level by default. With ``FLAT_SOURCE=7_cts`` or ``FLAT_SOURCE=6_detail_place`` they read a copy of that stage's database of each level instead, with wires estimated from the placement, so you can follow the figures before routing. Before the tree is built the timing run uses ideal clocks. Figures and paths are written to ``build/flat`` (or ``build/flat/<stage>``), and ``summary.txt`` there holds the comparison. Each script exits with 1 when a limit or budget is missed, and the comparison exits with 2 when a file or a line of figures cannot be read. ``make clock-tree-test`` and ``make flat-timing-test`` show each of them refusing a bad input.
+
+The clock tree report measures, in normal operation and without the derates, the latency of the active edge from the ``clk`` pad to every register and SRAM clock pin of both levels. The skew is the spread of those latencies over the ``clk`` domain, and ``adc_clk`` and ``cmd_clk`` are reported on their own. The limits are the specification's, 3.5 ns of insertion and 0.6 ns of skew. The report also times each forwarded clock against its data at the pads, against the receiver window of the raintree interface: data valid 7.5 ns (``res_*``) or 13 ns (``rg_*``) before the sampling edge, and held 1.5 ns after the edge before it.
+
+The timing run reports setup and hold over the chip in both modes at the slow and fast corners, the pad paths in the groups of this sheet, and the worst path of each side through every pin of the partition. The time that such a path spends outside the partition is counted from the mean clock arrival at the partition's registers, as the partition's own constraints count it. For an input it runs to the first pin inside, and for an output it runs from the last pin inside, so the whole wire of the crossing net is counted as outside. It must lie inside the partition's port budget of its sign-off configuration, 0.1 to 2.0 ns on inputs and 0 to 2.0 ns on outputs. Paths from or to a pad are held to the pad's own constraint instead.
+
+The figures below come from the clock tree databases of both levels with estimated wires. They are estimates, because no level had been routed and extracted together with the other.
+
+=====================================  =========  =========  =====
+Figure (ns)                            Slow       Fast       Limit
+=====================================  =========  =========  =====
+``clk`` insertion, latest pin          4.33       2.30       3.5
+``clk`` insertion, earliest pin        1.50       0.77
+``clk`` skew                           2.82       1.53       0.6
+``raintree`` pins                      1.50-4.33  0.77-2.30
+``retrack`` pins                       3.63-4.12  1.91-2.30
+falling-edge pins (22)                 3.40-4.33  1.59-2.30
+``res_*`` data valid before the edge   10.87      11.58      7.5
+``res_*`` data held after the edge     4.44       3.99       1.5
+``rg_*`` data valid before the edge    27.06      28.38      13.0
+``rg_*`` data held after the edge      4.23       3.90       1.5
+=====================================  =========  =========  =====
+
+The tree misses both limits at the slow corner. The earliest pins are the top's SRAMs (``wave1`` at 1.50 ns), while the partition's registers arrive 2.1 ns later, so the top's tree does not yet allow for the partition's own insertion. The latest pins are the falling-edge ``res_data`` flip-flops, which pay for the slower falling arc of the clock pad and their inverter. The forwarded outputs keep their windows at both corners.
+
+The pad paths keep positive slack at both corners in normal operation, except ``status``, and the flat margins lie within about 1 ns of this sheet's. Scan-in differs in both checks. Its worst setup path is the data input of the falling-edge ADC capture flip-flops, which the shift mode also times and which gets half a period. Its hold fails into the first flip-flop of a chain in the partition, clocked at 3.94 ns, because the six delay cells that the sheet allots have not been placed yet.
+
+==============  ======  ============  ============  ===========  ==========
+Pads            Corner  Sheet setup   Flat setup    Sheet hold   Flat hold
+==============  ======  ============  ============  ===========  ==========
+``adc_*`` I     slow    11.27         10.46         0.38         0.35
+``adc_*`` Q     slow    10.45         9.74          1.29         1.15
+``cmd_*``       slow    19.79         19.71         0.81         0.45
+``res_*``       slow    2.99          2.45          2.63         2.80
+``rg_*``        slow    14.15         13.21         2.15         2.10
+``res_*``       fast    3.95          3.51          2.62         2.62
+``rg_*``        fast    15.12         14.87         2.14         2.06
+scan-in         slow    26.80         10.94         1.09         -2.00
+scan-out        slow    0.13          0.83          28.30        27.48
+``status``      slow                  -1.26                      7.55
+==============  ======  ============  ============  ===========  ==========
+
+At the boundary, 222 of the 233 timed inputs reach the partition less than 0.1 ns after its mean clock arrival at the slow corner (the worst 0.63 ns before it), because its registers are clocked 1.9 ns after the top's. Hold fails on 147 of them (worst -0.40 ns). Every output needs more than the 2.0 ns outside (``wave_req`` 6.60 ns), for the same reason and because the waveform address and the fit results cross the die to ``echo_proc`` and ``track``. One scan link from the partition into the falling-edge ``rg_strobe`` flip-flop fails setup in normal operation by 1.61 ns, since its scan data input is timed in every mode and gets half a period.
+
+=======================  =========  =========  ===========  ===========
+Chip (ns)                Func slow  Func fast  Shift slow   Shift fast
+=======================  =========  =========  ===========  ===========
+setup WNS                -1.61      0.41       -0.74        5.14
+setup TNS                -8.59      0.00       -0.74        0.00
+hold WNS                 -0.40      -0.39      -2.07        -1.23
+hold TNS                 -26.61     -49.81     -55.38       -66.11
+=======================  =========  =========  ===========  ===========
+
+The top's constraints bound the ADC pins into the partition's scan inputs at a partition pin, which is a hierarchical pin in the flat netlist and no endpoint. The timing run therefore sets the same 20 ns bound through those pins. Not yet run: the final netlists with extracted parasitics of both levels, the typical corner, and a parasitic extraction by corner, since the flow writes one nominal SPEF for each level.

@@ -1,0 +1,119 @@
+# Flat timing of both levels
+
+FLAT_DIR     ?= build/flat
+FLAT_THREADS ?= 2
+FLAT_CORNERS ?= slow fast
+FLAT_MODES   ?= func shift
+
+# The final netlists with extracted parasitics, or a stage database of each
+# level (6_detail_place, 7_cts) with wires estimated from the placement.
+FLAT_SOURCE ?= final
+
+ifeq ($(FLAT_SOURCE),final)
+FLAT_NETLISTS = build/raintree/final/6_final.v build/retrack/final/6_final.v
+# each level's parasitics of the corner, or its one nominal extraction
+flat_spefs    = $$(for level in raintree retrack; do \
+                    spef=build/$$level/final/6_final_$(1).spef; \
+                    test -f $$spef || spef=build/$$level/final/6_final.spef; \
+                    echo $$spef; \
+                done)
+FLAT_VIEWS    =
+FLAT_OUT      = $(FLAT_DIR)
+else
+FLAT_STAGE_DIR = $(FLAT_DIR)/$(FLAT_SOURCE)
+FLAT_NETLISTS  = $(FLAT_STAGE_DIR)/raintree.v $(FLAT_STAGE_DIR)/retrack.v
+flat_spefs     = $(FLAT_STAGE_DIR)/raintree.spef $(FLAT_STAGE_DIR)/retrack.spef
+FLAT_VIEWS     = $(foreach level,raintree retrack,$(FLAT_STAGE_DIR)/$(level).v $(FLAT_STAGE_DIR)/$(level).spef)
+FLAT_OUT       = $(FLAT_STAGE_DIR)
+endif
+
+# Before the tree is built the clock is one unbuffered net, so the timing
+# run takes ideal clocks. The clock tree report always propagates them.
+FLAT_TIMING_CLOCKS = $(if $(filter 5_global_place 6_detail_place,$(FLAT_SOURCE)),ideal,propagated)
+
+FLAT_STA = /usr/bin/time -f '%e s, peak %M kB' sta -no_init -no_splash -threads $(FLAT_THREADS) -exit
+
+.PHONY: flat-timing clock-tree clock-tree-test flat-timing-test
+
+# one session for each mode and corner, then the comparison with the budgets
+flat-timing: $(FLAT_VIEWS)
+	@mkdir -p $(FLAT_OUT)/logs
+	@set -o pipefail; for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        echo "flat-timing: $$mode mode at the $$corner corner"; \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SPEFS="$(call flat_spefs,$$corner)" \
+	            FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_CLOCKS=$(FLAT_TIMING_CLOCKS) FLAT_OUT=$(FLAT_OUT) \
+	            $(FLAT_STA) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_OUT)/logs/timing_$${mode}_$$corner.log \
+	            || exit 1; \
+	    done; \
+	done
+	python3 scripts/flat/compare_budget.py --figures $(FLAT_OUT) \
+	    --sessions $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner))) \
+	    --summary $(FLAT_OUT)/summary.txt
+
+# insertion, skew and forwarded clocks in normal operation, each corner alone
+clock-tree: $(FLAT_VIEWS)
+	@mkdir -p $(FLAT_OUT)/logs
+	@set -o pipefail; status=0; for corner in $(FLAT_CORNERS); do \
+	    echo "clock-tree: $$corner corner"; \
+	    FLAT_MODE=func FLAT_CORNER=$$corner FLAT_SPEFS="$(call flat_spefs,$$corner)" \
+	        FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_CLOCKS=propagated FLAT_OUT=$(FLAT_OUT) \
+	        $(FLAT_STA) scripts/clock_tree_report.tcl 2>&1 | tee $(FLAT_OUT)/logs/clock_tree_$$corner.log \
+	        || status=1; \
+	done; exit $$status
+
+# The report must refuse a skew limit of 0.1 ns and a clock cut at its pad.
+clock-tree-test: $(FLAT_VIEWS)
+	@mkdir -p $(FLAT_DIR)/test
+	@for case in skew_limit:"FAIL clk skew .* max 0.100 ns" clock_cut:"FAIL clk reaches no register or SRAM clock pin"; do \
+	    name=$${case%%:*}; expected=$${case#*:}; \
+	    echo "clock-tree-test: $$name"; \
+	    if FLAT_CASE=tests/cases/flat/$$name.case FLAT_MODE=func FLAT_CORNER=slow \
+	            FLAT_SPEFS="$(call flat_spefs,slow)" FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_CLOCKS=propagated \
+	            FLAT_OUT=$(FLAT_DIR)/test $(FLAT_STA) scripts/clock_tree_report.tcl \
+	            > $(FLAT_DIR)/test/clock_tree_$$name.log 2>&1; then \
+	        echo "clock-tree-test: FAIL, the report passed $$name"; exit 1; \
+	    fi; \
+	    grep -q "$$expected" $(FLAT_DIR)/test/clock_tree_$$name.log \
+	        || { echo "clock-tree-test: FAIL, $$name failed for another reason"; \
+	             tail -20 $(FLAT_DIR)/test/clock_tree_$$name.log; exit 1; }; \
+	    grep "$$expected" $(FLAT_DIR)/test/clock_tree_$$name.log; \
+	    echo "clock-tree-test: PASS, the report refused $$name"; \
+	done
+
+# The comparison must pass figures inside the budgets and refuse them
+# against a partition budget of 0.2 ns.
+flat-timing-test:
+	@mkdir -p $(FLAT_DIR)/test
+	@echo "flat-timing-test: figures inside every budget"
+	@python3 scripts/flat/compare_budget.py --figures tests/cases/flat/figures --sessions func_slow \
+	    --summary $(FLAT_DIR)/test/inside.txt > $(FLAT_DIR)/test/inside.log 2>&1 \
+	    || { echo "flat-timing-test: FAIL, figures inside the budgets were refused"; cat $(FLAT_DIR)/test/inside.log; exit 1; }
+	@echo "flat-timing-test: the same figures against a partition budget of 0.2 ns"
+	@if python3 scripts/flat/compare_budget.py --figures tests/cases/flat/figures --sessions func_slow \
+	        --partition-budget tests/cases/flat/tight_boundary.toml \
+	        --summary $(FLAT_DIR)/test/tight.txt > $(FLAT_DIR)/test/tight.log 2>&1; then \
+	    echo "flat-timing-test: FAIL, the comparison passed a 0.2 ns budget"; exit 1; \
+	fi
+	@grep -q "^MISS func_slow inputs: 1 take more than 0.20 ns outside, fit_start 0.950 ns" $(FLAT_DIR)/test/tight.log \
+	    || { echo "flat-timing-test: FAIL, the comparison failed for another reason"; cat $(FLAT_DIR)/test/tight.log; exit 1; }
+	@echo "flat-timing-test: PASS, the comparison refused it"
+
+# Copy a level's stage database once. It is not a prerequisite, so that
+# this fragment never starts the flow. Remove the copy to take a newer one.
+$(FLAT_DIR)/%.odb:
+	@test -f build/$(notdir $*)/$(notdir $(*D)).odb || { echo "flat: missing build/$(notdir $*)/$(notdir $(*D)).odb"; exit 1; }
+	@mkdir -p $(@D)
+	cp build/$(notdir $*)/$(notdir $(*D)).odb $@
+
+FLAT_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+FLAT_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+        RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(FLAT_SRAM_LIB)/$(sram)_slow_1p08V_125C.lib)
+
+# netlist and estimated wires of a level's stage database
+$(FLAT_DIR)/%.v $(FLAT_DIR)/%.spef &: $(FLAT_DIR)/%.odb scripts/flat/placed_views.tcl
+	FLAT_DB=$< FLAT_NETLIST=$(FLAT_DIR)/$*.v FLAT_SPEF=$(FLAT_DIR)/$*.spef \
+	    FLAT_LIBS="$(FLAT_SLOW_LIBS) $(if $(filter raintree,$(notdir $*)),build/retrack/views/retrack_slow.lib)" \
+	    openroad -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat/placed_views.tcl
