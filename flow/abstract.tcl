@@ -3,6 +3,9 @@
 source flow/load.tcl
 set source_stage [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "6_detail_place"}]
 set views [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "$build/views"}]
+if {$source_stage ne "6_detail_place"} {
+    set ::clock_tree_built 1
+}
 open_stage $source_stage
 
 # Each view is written in a session with its own corner alone, since with

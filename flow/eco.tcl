@@ -2,13 +2,14 @@
 
 source flow/load.tcl
 source flow/checks.tcl
+set ::clock_tree_built 1
 open_stage 9_detail_route
 set_propagated_clock [all_clocks]
 set stage 10_eco
 set block [ord::get_db_block]
 
-# parasitics from the routed wires, as sign-off extracts them
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source flow/extract.tcl
+extract_routed $reports/${stage}_before.spef
 report_worst_slack -max
 report_worst_slack -min
 
@@ -24,7 +25,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 -verbose
 detailed_placement
 

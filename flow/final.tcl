@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 source flow/checks.tcl
+set ::clock_tree_built 1
 open_stage 10_eco
 set_propagated_clock [all_clocks]
 set final $build/final
@@ -18,9 +19,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 write_verilog -remove_cells [lsort -unique $physical] $final/6_final.v
 
-# parasitics from the routed wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/6_final.spef
+source flow/extract.tcl
+extract_routed $final/6_final.spef
 
 # timing with extracted parasitics
 set stage 10_final

@@ -68,6 +68,8 @@ endef
 $(eval $(call route_stage,7,cts,6_detail_place.odb))
 $(eval $(call route_stage,8,global_route,7_cts.odb))
 $(eval $(call route_stage,9,detail_route,8_global_route.odb))
+EXTRA_eco_retrack = flow/extract.tcl
+EXTRA_eco_raintree = flow/extract.tcl
 $(eval $(call route_stage,10,eco,9_detail_route.odb))
 
 # the top places retrack from the abstract of its placed database
@@ -97,7 +99,7 @@ $(RETRACK_CTS_VIEWS) &: $(FLOW_BUILD)/retrack/views_cts/views.stamp
 # final database, netlist, parasitics and GDS of a routed level
 $(FLOW_BUILD)/%/final/final.stamp: $(FLOW_BUILD)/%/10_eco.odb FORCE
 	@mkdir -p $(dir $@)
-	@$(STAMP) $@ $< $(FLOW_COMMON) $(call level_config,$*) flow/final.tcl flow/$*/route.mk THREADS=$(FLOW_THREADS)
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(call level_config,$*) flow/final.tcl flow/extract.tcl flow/$*/route.mk THREADS=$(FLOW_THREADS)
 
 $(FLOW_BUILD)/%/final/6_final.odb: $(FLOW_BUILD)/%/final/final.stamp
 	@$(STAGE) LEVEL=$* STAGE=final DESIGN_JSON=$(DESIGN_JSON_$*)

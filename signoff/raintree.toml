@@ -83,3 +83,10 @@ reason = "the normalized bin is at most 32767 and every division is by at least 
 module = "res_tx"
 text = ["if (held != 2'd0) begin"]
 reason = "at LANES = 2 the retracker reads the fitted buffer at most every second cycle, so the two-word buffer, filled during the header, never empties while the link takes one word every eight cycles"
+
+# scan flip-flops and chains, added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = []
+stage = "layout"
+reason = "the flow swaps every flip-flop for its scan twin and stitches the chains after placement, from the partition's scan_out pins to the res_data flip-flops"

@@ -69,3 +69,10 @@ reason = "normalized bins are at most 32767, so the mean of 32 of them never set
 what = "unread_input"
 names = ["test_mode"]
 reason = "the top muxes the partition's clock and reset in test mode, and its clock gates take scan_en as their test enable, so the partition itself has no use for test_mode; the port stays so that its scan interface matches the plan"
+
+# scan flip-flops and chains, added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for its scan twin and stitches the chains after placement; the RTL ties scan_out low"

@@ -1,5 +1,9 @@
 # Antenna diodes at the partition's edge
 
+# read the constraints as they stand once the tree is built
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 source flow/raintree/route/forwarded.tcl
 
 # The partition's abstract carries no antenna areas, so the router cannot
