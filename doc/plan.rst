@@ -69,12 +69,35 @@ The first synthesis of both levels in the flow gave the counts below, with ``LAN
      - Of which
    * - ``raintree``
      - 16,856
-     - 66 pads and 7 SRAMs; ``retrack`` counted as one macro
+     - 66 pads and 6 SRAMs; ``retrack`` counted as one macro
    * - ``retrack``
-     - 48,700
-     - 3,713 buffers, 6 SRAMs, two lanes of about 15,800 cells each
+     - 48,730
+     - 3,713 buffers, 4 SRAMs, two lanes of about 15,800 cells each
 
 The flow sizes each core from its own cells and macros at 52%. The partition's core is 1,265 x 1,202 um and the top's core is 1,935 um square in a die of 2,722 um, where the cells and SRAMs of both levels fill 40% of the top's core and the top's own cells fill 61% of what the partition leaves.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a4d6c2f, the last commit that changes ``rtl/``. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and that reason is given with the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - ``LANES``
+     - 2
+   * - ``raintree`` cells after synthesis
+     - 16,856, with ``retrack`` as one macro
+   * - ``retrack`` cells after synthesis
+     - 48,730 (44,973 logic cells)
+   * - Die
+     - 2,721.6 um square, seal ring included
+   * - Top core
+     - 1,935.4 um square
+   * - ``retrack`` outline
+     - 1,282.56 x 1,224.72 um, core 1,262.40 x 1,202.04 um, at 52% of its core for cells and SRAMs at the floorplan
 
 Memories
 --------

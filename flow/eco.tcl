@@ -8,10 +8,20 @@ set_propagated_clock [all_clocks]
 set stage 10_eco
 set block [ord::get_db_block]
 
-source flow/extract.tcl
-extract_routed $reports/${stage}_before.spef
+# Extraction rewrites the wires it reads, which the router then refuses,
+# so it runs in a session of its own and this one reads its SPEF.
+set ::env(SPEF_SOURCE) 9_detail_route
+set ::env(SPEF_FILE) $reports/${stage}_before.spef
+exec openroad -no_init -no_splash -threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}] -exit flow/spef.tcl >@ stdout 2>@ stderr
+read_spef $::env(SPEF_FILE)
 report_worst_slack -max
 report_worst_slack -min
+
+# the level's own edits ahead of repair, which name the nets they rewire
+set ::eco_nets {}
+if {[file exists flow/$level/eco/edits.tcl]} {
+    source flow/$level/eco/edits.tcl
+}
 
 # where every cell stands before the edits
 set before {}
@@ -32,6 +42,9 @@ detailed_placement
 # drop the wires of every net whose pins moved or changed, so that the
 # router connects them afresh
 set changed {}
+foreach net $::eco_nets {
+    dict set changed [$net getName] $net
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
