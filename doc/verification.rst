@@ -245,7 +245,30 @@ The gain limits of the range and gain loop, a converged fit at ``AGC_TARGET``, a
 Mutants
 -------
 
-The last sign-off mutant run (``signoff run signoff/raintree.toml --only lock,design,bench,mutants``) caught 27 of the 30 faults drawn over all modules, against a bar of 26, and 17 of the 20 drawn in control logic, against a bar of 14. One more was set aside by sign-off's own rule. Compared with the eleven runs before, the new tests caught these four:
+Sign-off draws mutants at each level, with ``signoff run signoff/raintree.toml --only lock,design,bench,mutants`` for the chip and ``signoff run signoff/retrack.toml --only lock,design,bench,mutants`` for the partition, which the same bench tests in place as ``dut.u_core.u_retrack``. Each level must catch 26 of the 30 faults drawn over all modules and 14 of the 20 drawn in control logic. The draw depends on the RTL alone, so the runs before and after drew the same faults, apart from those that sign-off replaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules before
+     - All modules now
+     - Control before
+     - Control now
+   * - ``raintree``
+     - 27 of 30
+     - 27 of 30
+     - 17 of 20
+     - 17 of 20
+   * - ``retrack``
+     - 25 of 30
+     - 27 of 30
+     - 12 of 20
+     - 13 of 20
+
+The partition's control figure is one short of its bar and is a listed miss. In each draw of the partition sign-off set aside two faults by its own rule, and its proofs showed two of the control faults equivalent. The negative saturation of a solver word was set aside in the last run and counted as a survivor in the run before, so of the two faults gained over all modules one comes from that rule and one from a new test.
+
+At the chip level one fault was set aside by sign-off's own rule, and the tests added for coverage caught these four:
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +284,47 @@ The last sign-off mutant run (``signoff run signoff/raintree.toml --only lock,de
    * - the buffer release condition of ``period_queue`` for buffer 1
      - ``commands``, with fitted periods in both buffers
 
-These survive, and no pin-level test was found for them:
+Two new steps of ``fits`` caught two faults of the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - bit 0 of the position offset of lane 1 inverted, which adds one unit to ``p`` of every odd bin
+     - ``slow_start``. With the fault the fit converges in step 8 instead of ending with status 3 after ten steps. Its start width was found with the reference model, with the fault modelled, over start widths from 520 to 4,000, because the fault shows only in a step where ``p`` of the odd bins lies one unit below a multiple of 256 (here the fourth)
+   * - the convergence flag set whenever the width passes its test, so that the width test alone decides
+     - ``clean_conv_sigma`` (``CONV_SIGMA`` 65535). With the fault the fit converges in step 1 instead of step 3
+
+Two more steps were aimed at survivors and catch none of them. ``fits`` resets the datapath 120 cycles before the end of a fit, inside its last solve, and then fits the same echoes again, which must match the model. ``commands`` rewrites every even decay word in its own ``TABLE`` packet while the decay table is reserved. The twelve runs took 23.8 s of Verilator time together on a loaded machine, of which ``fits`` took 4.2 s (2.7 s before) and ``tone`` 7.7 s.
+
+These survive in the partition. Each reason was checked by simulating the partition's ports with the fault on and off over the runs named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Reason
+   * - the test enable of lane 0's clock gate inverted
+     - The lane clock then runs in every cycle, and every run passes, so in normal operation the gate only saves power. The fault stops the chains of the lane in shift, which is simulated on the netlists only (see Scan shift).
+   * - bit 2 of the bin count of the initial estimate stuck at 0 in ``count >= 16``
+     - The fault is equivalent. A 9-bit count is at least 16 exactly when one of its bits 8 to 4 is set, so bit 2 never decides the comparison. Sign-off's proof did not finish in its time.
+   * - the solver's ``running`` flag not reset
+     - The flag stays set through a datapath reset inside a solve, yet no port of the partition changed in ``fits``, with the reset placed at 9 points from 10 to 1,000 cycles before the end of the fit, so the next fit runs as without the fault.
+   * - the negative saturation value of one solver word, bit 31 stuck at 0 (set aside in the last run)
+     - The word holds ``l10`` and ``inv_s`` in turn. ``inv_s`` is positive, and ``l10 = div(F01, d0)`` cannot fall below -2^31, because every ``f0`` is a non-negative integer and every ``f1`` is at least -32768, so ``|F01|`` is at most 32768 ``F00``.
+   * - ``fit_status`` and ``fit_noise`` loaded in every cycle instead of at ``fit_done`` (two faults, control)
+     - The ports then follow the fit while it runs and hold the result from ``fit_done`` on, as without the fault (``fits``). The top reads them only before the next fit starts. A fit record leaves at most about 18,000 cycles after its period closes (a ten-step fit and one waveform record ahead of it). The next full period closes four echoes later, and each echo takes at least 5,376 cycles of FFT issue and detection, so no fit starts within 21,500 cycles.
+   * - the best rise of the initial estimate updated only between steps, and its edge bin in every cycle (two faults, control)
+     - The estimate takes one bin every two cycles, and the rise and bin change only when a bin is taken, so the first fault delays each update of the best rise by one cycle and the second repeats the update of the edge bin. Waveform reads are served in the cycle asked, so no two steps fall in adjacent cycles. No port changed in any of the twelve runs.
+   * - the odd decay memory enabled at every odd fetch bin (control)
+     - Table writes reach the partition only while it is idle, and the fetch then rests on bin 512, so a write of an even word never also writes the odd memory. No port changed in any of the twelve runs, including the even-word rewrite in ``commands``.
+   * - ``running`` left set after a failed pivot check (control)
+     - A fit that fails with status 1 then raises ``fit_done`` 8 cycles later with the same result. The specification gives no cycle for the end of a fit, so no check at the pins can hold it.
+   * - the result port of the solver's register file left open while the lane sums load (control)
+     - The extra write puts a solve result into the word of ``F00`` while the sums are loaded, and that word is loaded again before it is read. No port changed in any of the twelve runs.
+
+These survive at the chip level, and no pin-level test was found for them:
 
 .. list-table::
    :header-rows: 1

@@ -163,6 +163,10 @@ SCENARIOS = [
          registers={"PIVOT_FLOOR": 0}),
     dict(name="threshold_sigma", echoes=threshold_echoes, navg=4, groups=[(0, 4)], window="hann",
          registers={"SIGMA_MIN": 0}),
+    dict(name="slow_start", echoes=slow_echoes, navg=4, groups=[(0, 4)], window="hann",
+         registers={"SIGMA_INIT": 2158}),
+    dict(name="clean_conv_sigma", echoes=clean_echoes, navg=4, groups=[(0, 4)], window="hann",
+         registers={"CONV_SIGMA": 65535}),
 ]
 
 

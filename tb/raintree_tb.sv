@@ -118,21 +118,24 @@ module raintree_tb;
   localparam int THRESHOLD = 13;
   localparam int ZERO_FLOOR = 14;
   localparam int THRESHOLD_SIGMA = 15;
-  localparam int SCENARIOS = 16;
+  localparam int SLOW_START = 16;
+  localparam int CLEAN_CONV_SIGMA = 17;
+  localparam int SCENARIOS = 18;
   string scenario_name [SCENARIOS] = '{"ocean", "ocean_alt", "tone", "noise", "zero", "noedge", "slow", "clean",
                                        "clean16", "clean16_tenstep", "clean_registers", "slow_bounds",
-                                       "clean_decay", "threshold", "zero_floor", "threshold_sigma"};
+                                       "clean_decay", "threshold", "zero_floor", "threshold_sigma", "slow_start",
+                                       "clean_conv_sigma"};
 
   // A scenario that repeats the echoes of another with other fit registers or another decay table
   int scenario_base [SCENARIOS] = '{OCEAN, OCEAN_ALT, TONE, NOISE, ZERO, NOEDGE, SLOW, CLEAN, CLEAN16, CLEAN16,
-                                    CLEAN, SLOW, CLEAN, THRESHOLD, ZERO, THRESHOLD};
+                                    CLEAN, SLOW, CLEAN, THRESHOLD, ZERO, THRESHOLD, SLOW, CLEAN};
   localparam int DECAY_NONE = 0;
   localparam int DECAY_LINEAR = 1;
   localparam int DECAY_EXP = 2;
   int scenario_decay [SCENARIOS] = '{DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR,
                                      DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR,
                                      DECAY_LINEAR, DECAY_LINEAR, DECAY_EXP, DECAY_LINEAR, DECAY_LINEAR,
-                                     DECAY_LINEAR};
+                                     DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR};
 
   // Run settings
   string test_name = "workload";
@@ -1765,7 +1768,8 @@ module raintree_tb;
     endtask
 
     // Fits that fail, one that does not converge, one that converges, and the loop's answers, then fits with
-    // other registers, with a pivot floor and a width floor of 0, and with the exponential decay table
+    // other registers, another start width, no width limit on convergence, a pivot floor and a width floor of 0,
+    // and the exponential decay table, and last a datapath reset inside a fit
     static task automatic run_fits();
       int last;
       int matched_before;
@@ -1773,7 +1777,8 @@ module raintree_tb;
       string label;
       int scenarios [$];
       int compared_before;
-      scenarios = '{ZERO, SLOW, CLEAN, NOEDGE, CLEAN_REGISTERS, SLOW_BOUNDS, ZERO_FLOOR, THRESHOLD_SIGMA, CLEAN_DECAY};
+      scenarios = '{ZERO, SLOW, CLEAN, NOEDGE, CLEAN_REGISTERS, SLOW_BOUNDS, SLOW_START, CLEAN_CONV_SIGMA, ZERO_FLOOR,
+                    THRESHOLD_SIGMA, CLEAN_DECAY};
       compared_before = 0;
       foreach (scenarios[i])
         if (!load_scenario(scenarios[i]))
@@ -1814,7 +1819,33 @@ module raintree_tb;
           fail($sformatf("the fit of the %s scenario was not compared with the model", label));
         compared_before = fits_compared;
       end
+      reset_in_solve(last);
       drain(2000.0);
+    endtask
+
+    // A datapath reset in the last solve of a fit, then the same period fitted again, which must match the
+    // model from a clean start. The fit of the period before, on the same echoes, gives the time of the solve.
+    static task automatic reset_in_solve(int last);
+      real fit_ns;
+      real end_ns;
+      int matched_before;
+      int compared_before;
+      fit_ns = fit_record_ns - echo_last_ns[last];
+      burst(CLEAN_DECAY, 0, 4, 6000.0, last);
+      wait_echo(last, 30000.0);
+      end_ns = echo_last_ns[last] + fit_ns;
+      reset_command(1, end_ns - 120.0 * clk_period - 9.0 * cmd_period);
+      note($sformatf("datapath RESET taken %.0f cycles before the end of the fit", cycles(end_ns - command_done_ns)));
+
+      // Fit the same echoes after the reset
+      wait_cycles(200.0);
+      matched_before = updates_matched;
+      compared_before = fits_compared;
+      burst(CLEAN_DECAY, 0, 4, 6000.0, last);
+      wait_records(waveform_records + 1, fit_records + 1, 45000.0, "fit after the reset in a solve");
+      wait_updates(matched_before + 1, 2000.0, "fit after the reset in a solve");
+      if (fits_compared == compared_before)
+        fail("the fit after the reset in a solve was not compared with the model");
     endtask
 
     // Full-scale tone over 128 echoes
@@ -2049,6 +2080,15 @@ module raintree_tb;
       words.push_back(32'h0000_0000);
       words.push_back(32'h0000_7FFF);
       send_packet(words, 0.0, PACKET_TAKEN, sent);
+
+      // Rewrite each even decay word alone with the value it holds, which must leave its odd neighbour as it is
+      note("even decay words rewritten one packet each");
+      for (int k = 0; k < 512; k += 2) begin
+        words.delete();
+        words.push_back(header(OP_TABLE, 8'(TABLE_DECAY), 16'(k)));
+        words.push_back(decay_words[k]);
+        send_packet(words, 0.0, PACKET_TAKEN, sent);
+      end
       command(header(OP_RELEASE, 8'(TABLE_DECAY), 16'd0));
       wait_status(1'b0, 400.0, "release of the decay table");
       if (!decay_loaded)
@@ -2695,7 +2735,7 @@ module raintree_tb;
     // Watchdog
     case (test_name)
       "tone": limit_us = 9000.0;
-      "fits": limit_us = 4500.0;
+      "fits": limit_us = 5500.0;
       "commands": limit_us = 3000.0;
       "workload", "table_reload": limit_us = 2500.0;
       "reset_datapath": limit_us = 3500.0;
