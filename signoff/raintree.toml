@@ -90,3 +90,45 @@ hold = { scan_en = 0 }
 ports = []
 stage = "layout"
 reason = "the flow swaps every flip-flop for its scan twin and stitches the chains after placement, from the partition's scan_out pins to the res_data flip-flops"
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["prf_sync"]
+to = ["u_core.u_prf_counter.u_prf_sync.meta"]
+reason = "the PRF pulse comes from the radar's own timing, asynchronous to clk, and is synchronized before its edge is detected"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_rx.write_count[2]", "u_core.u_adc_rx.write_gray", "u_core.u_cmd_rx.u_fifo.write_count[3]", "u_core.u_cmd_rx.u_fifo.write_gray", "u_core.u_cmd_rx.u_regs.run", "u_core.u_echo_queue.read_count[2]", "u_core.u_echo_queue.read_gray", "u_core.u_prf_counter.gate_gray"]
+reason = "Gray-coded pointers and counts of the input buffer, the command FIFO, the echo queue and the gate generation, and the static run bit, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_clock_reset.adc_reset_active"]
+modes = ["func"]
+reason = "the chip reset and the ADC reset request are asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_core.u_clock_reset.adc_reset_active"]
+modes = ["shift"]
+reason = "in test mode the domain resets come straight from rst_n, which the tester holds high while it shifts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cmd_rx.u_fifo.storage"]
+to = ["u_core.u_cmd_rx.u_fifo.word"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written, and are held until then"
+
+[[crossing]]
+scheme = "static"
+from = ["adc_data"]
+to = ["u_core.u_retrack.scan_in"]
+reason = "adc_data[3:0] reach the partition's scan inputs, which are read only while scan_en shifts in test mode with clk replacing adc_clk"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_retrack.fit_noise[15]"]
+to = ["u_core.u_res_tx.byte_data"]
+reason = "the partition ties its noise word's bit 15 low, since normalized bins never reach it, so its view gives that pin no clock"

@@ -76,3 +76,9 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for its scan twin and stitches the chains after placement; the RTL ties scan_out low"
+
+# The initial estimate's history is a two-dimensional array, which synthesis
+# maps to flip-flops under a bit numbering of its own.
+[[retimed]]
+registers = ["init.history*"]
+reason = "synthesis flattens the 16-entry history array into flip-flops with its own indices, so their names do not match the RTL's"
