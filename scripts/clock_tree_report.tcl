@@ -98,7 +98,7 @@ proc judge {name value limit relation} {
 figure "corner $corner"
 figure "mode $mode"
 figure "clocks $clocks"
-figure "wires $spefs"
+figure "wires [join $spefs]"
 
 # report every domain, and hold the core clock to the limits
 foreach source {clk adc_clk cmd_clk} {

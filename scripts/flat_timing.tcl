@@ -14,7 +14,7 @@ proc figure {line} {
 }
 
 figure "session $mode $corner $clocks"
-figure "wires $spefs"
+figure "wires [join $spefs]"
 
 # whole chip
 sta::find_timing_cmd 1

@@ -50,10 +50,11 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
-# the hardened partition, from its routed database and extracted parasitics
+# the hardened partition: timing from its routed database and extracted
+# parasitics, and the abstract that the top was placed and routed with
 [[macro]]
 name = "retrack"
-lef = "build/retrack/final/retrack.lef"
+lef = "build/retrack/views_cts/retrack.lef"
 gds = "build/retrack/final/6_final.gds"
 lib = { slow = "build/retrack/final/retrack_slow.lib", typical = "build/retrack/final/retrack_typ.lib", fast = "build/retrack/final/retrack_fast.lib" }
 
@@ -111,7 +112,7 @@ reason = "the chip reset and the ADC reset request are asserted asynchronously a
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "u_core.u_clock_reset.adc_reset_active"]
+from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the domain resets come straight from rst_n, which the tester holds high while it shifts"
 

@@ -36,6 +36,8 @@ puts "flow: $trunk_nets trunk nets under the upper-layer rule"
 source flow/raintree/route/forwarded.tcl
 
 # Delay on the tester's inputs
+# The four cells stand 8 um apart, since two of the nets between cells left
+# in one spot were never routed.
 # In shift mode the tester drives its inputs with no hold time against clk
 # at the pins, while the tree reaches their flip-flops 2 to 3.5 ns after the
 # pad at slow (sign-off: prf_sync hold -1.90 ns, adc_data[0] -1.63 ns).
@@ -71,10 +73,10 @@ foreach port {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_da
         }
     }
     set driver_net $net
-    for {set stage 0} {$stage < 4} {incr stage} {
-        set name "tester_delay_${delayed}_$stage"
+    for {set step 0} {$step < 4} {incr step} {
+        set name "tester_delay_${delayed}_$step"
         set cell [odb::dbInst_create $block $delay_master $name]
-        $cell setLocation $x $y
+        $cell setLocation [expr {$x + $step * 8 * $dbu}] $y
         $cell setPlacementStatus PLACED
         set next [odb::dbNet_create $block "${name}_net"]
         [$cell findITerm A] connect $driver_net
