@@ -190,7 +190,7 @@ What the sheet leaves out
 
 The sheet is a first estimate, and the following are not in it:
 
-- On-chip wires are modelled only as 0.025 pF of load. The flat pad-to-pad timing run with extracted parasitics must agree with this sheet, and it has not been run yet.
+- On-chip wires are modelled only as 0.025 pF of load. The flat pad-to-pad run with extracted parasitics is compared with the sheet below.
 - The clock trees are the assumed structures above, not a placed tree. The typical corner is not computed.
 - The board and neighbour figures are assumptions until the board design gives them.
 - The cell area is an estimate until the first synthesis of both levels.

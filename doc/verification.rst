@@ -395,7 +395,7 @@ Failure test
 Results
 -------
 
-The final netlists have not been simulated yet. These runs used netlists written from the databases.
+The first routed pass gave the first row, on the final netlists of both levels. The other rows used netlists written from the stage databases.
 
 .. list-table::
    :header-rows: 1
@@ -405,6 +405,11 @@ The final netlists have not been simulated yet. These runs used netlists written
      - Shift length per chain
      - Result
      - Run time
+   * - final netlists of both levels (runs R3 and R4)
+     - 1,541, 1,543, 1,542, 1,543
+     - 1,539, 1,541, 1,540, 1,541
+     - pass, 500 to 502 patterns a chain, no mismatch and no X
+     - 87 to 135 s
    * - detailed placement of both levels
      - 1,541, 1,543, 1,542, 1,543
      - 1,539, 1,541, 1,540, 1,541

@@ -29,11 +29,19 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
+# let the router follow every change from here
+remove_fillers
+global_route -start_incremental
+
+# the level's own edits that add cells, once the router follows the changes,
+# since cells and nets made before that get no routing
+if {[file exists flow/$level/eco/added_cells.tcl]} {
+    source flow/$level/eco/added_cells.tcl
+}
+
 # repair slew, capacitance and timing
 # The margins stand for the slow corner's wire capacitance, 12% above the
 # nominal extraction that this session reads.
-remove_fillers
-global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 -verbose

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run of the flow that decided something. Timing is at the slow corner (1.08 V, 125 C) in normal operation with 5% OCV and 0.25 ns of setup uncertainty, from placement parasitics with the core clock still ideal, so the hold column is not yet meaningful. Overflow is the global placer's density overflow, since no run has been routed, and no run has reached DRC.
+Each row is a run of the flow that decided something. Setup is at the slow corner (1.08 V, 125 C) in normal operation with 5% OCV and 0.25 ns of setup uncertainty. In the routed runs R1 to R4 the figures are the sign-off command's, each corner alone with extracted parasitics, hold is the worst over every corner and mode, overflow is the global router's and DRC is the kit's deck on the GDS. In the placed runs the figures come from placement parasitics with the core clock still ideal, so their hold column is not meaningful, and overflow is the global placer's density overflow.
 
 .. list-table::
    :header-rows: 1
@@ -15,6 +15,42 @@ Each row is a run of the flow that decided something. Timing is at the slow corn
      - Overflow
      - DRC
      - Cell area (um2)
+   * - :doc:`route_first` (R1)
+     - retrack
+     - routed, GDS, sign-off
+     - -0.31
+     - -6.92
+     - +0.021
+     - 0
+     - 0
+     - 770,284
+   * - :doc:`route_first` (R2)
+     - raintree
+     - routed, GDS, sign-off
+     - -1.22
+     - -10.00
+     - -1.90 (shift)
+     - 0
+     - not reached
+     - see R4
+   * - :doc:`route_first` (R3)
+     - retrack
+     - ECO, GDS, sign-off
+     - -0.27
+     - -5.57
+     - +0.054
+     - 0
+     - 0
+     - 770,487
+   * - :doc:`route_first` (R4)
+     - raintree
+     - ECO, GDS, sign-off
+     - R4_SETUP
+     - R4_TNS
+     - R4_HOLD
+     - 0
+     - R4_DRC
+     - R4_AREA
    * - :doc:`placement_first`, before
      - retrack
      - detailed placement
@@ -90,7 +126,49 @@ Each row is a run of the flow that decided something. Timing is at the slow corn
 
 Runs P1 to P3 were read in the flow's own sessions, with both corners loaded and the test inputs free, and the ``placement_first`` rows with the slow corner alone and the constraints of normal operation, as each record says. The records name the commits of the flow and the RTL behind each run.
 
+The routed runs were made with the flow of the commits named in their record, from the RTL of commit a4d6c2f. Stage wall times of the routed pass, on eight threads with other runs beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - retrack (s)
+     - raintree (s)
+   * - synthesis
+     - 487
+     - 22
+   * - floorplan, scan, grid
+     - 4
+     - 5
+   * - global placement
+     - 125
+     - 67
+   * - detailed placement
+     - 78
+     - 35
+   * - clock tree
+     - 187
+     - 42
+   * - global routing
+     - 540
+     - 131
+   * - detailed routing
+     - 1,117
+     - 838
+   * - ECO with rerouting
+     - 356
+     - 302
+   * - final views and extraction
+     - 44
+     - 19
+   * - GDS (top: with seal ring and metal fill)
+     - 9
+     - 345
+   * - sign-off, whole run
+     - 1,735
+     - R4_SIGNOFF_TIME
+
 Pictures
 --------
 
-``pictures/raintree_placed.png`` and ``pictures/retrack_placed.png`` are the placed layouts of run P3, drawn by the flow's detailed placement stage.
+``pictures/raintree_placed.png`` and ``pictures/retrack_placed.png`` are the placed layouts of run P3, drawn by the flow's detailed placement stage. ``pictures/raintree_routed.png`` and ``pictures/retrack_routed.png`` are the routed layouts of runs R4 and R3, drawn from the final databases.

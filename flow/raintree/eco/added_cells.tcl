@@ -1,0 +1,58 @@
+# Tester input delays
+
+set block [ord::get_db_block]
+
+# In shift mode the tester drives its inputs with no hold time against clk
+# at the pins, while the tree reaches their flip-flops 2 to 3.5 ns after the
+# pad at slow (sign-off: prf_sync hold -1.90 ns, adc_data[0] -1.63 ns).
+# Four delay cells behind each of these pads give the data that time. The
+# same inputs have 9 ns or more of setup to spare in normal operation.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delayed 0
+foreach port {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5] adc_data[6] adc_data[7]
+              adc_data[8] adc_data[9] adc_data[10] adc_data[11] adc_frame cmd_data[0] cmd_data[1] cmd_data[2]
+              cmd_data[3] cmd_valid prf_sync} {
+    set pad ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[[$iterm getInst] findITerm p2c] ne "NULL"} {
+            set pad [$iterm getInst]
+        }
+    }
+    if {$pad eq ""} {
+        error "eco: no input pad on $port"
+    }
+    set core_pin [$pad findITerm p2c]
+    set net [$core_pin getNet]
+    set box [$core_pin getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 10 * $dbu), [$core xMax] - 20 * $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 10 * $dbu), [$core yMax] - 20 * $dbu)}]
+
+    # move the pad's loads behind a chain of four
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $core_pin} {
+            lappend loads $iterm
+        }
+    }
+    set driver_net $net
+    for {set step 0} {$step < 4} {incr step} {
+        set name "tester_delay_${delayed}_$step"
+        set cell [odb::dbInst_create $block $delay_master $name]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set next [odb::dbNet_create $block "${name}_net"]
+        [$cell findITerm A] connect $driver_net
+        [$cell findITerm X] connect $next
+        lappend ::eco_nets $driver_net
+        set driver_net $next
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $driver_net
+    }
+    lappend ::eco_nets $driver_net
+    incr delayed
+}
+puts "flow: $delayed tester inputs behind four delay cells"
