@@ -209,51 +209,51 @@ The clock tree report measures, in normal operation and without the derates, the
 
 The timing run reports setup and hold over the chip in both modes at the slow and fast corners, the pad paths in the groups of this sheet, and the worst path of each side through every pin of the partition. The time that such a path spends outside the partition is counted from the mean clock arrival at the partition's registers, as the partition's own constraints count it. For an input it runs to the first pin inside, and for an output it runs from the last pin inside, so the whole wire of the crossing net is counted as outside. It must lie inside the partition's port budget of its sign-off configuration, 0.1 to 2.0 ns on inputs and 0 to 2.0 ns on outputs. Paths from or to a pad are held to the pad's own constraint instead.
 
-The figures below come from the clock tree databases of both levels with estimated wires. They are estimates, because no level had been routed and extracted together with the other.
+The figures below come from the final netlists of both levels and their extracted parasitics, after the ECO of runs R3 and R4 (flow of commit c4a426e, RTL of commit a4d6c2f). The flow writes one nominal SPEF for each level, so the slow and fast sessions share its wires.
 
 =====================================  =========  =========  =====
 Figure (ns)                            Slow       Fast       Limit
 =====================================  =========  =========  =====
-``clk`` insertion, latest pin          4.33       2.30       3.5
-``clk`` insertion, earliest pin        1.50       0.77
-``clk`` skew                           2.82       1.53       0.6
-``raintree`` pins                      1.50-4.33  0.77-2.30
-``retrack`` pins                       3.63-4.12  1.91-2.30
-falling-edge pins (22)                 3.40-4.33  1.59-2.30
-``res_*`` data valid before the edge   10.87      11.58      7.5
-``res_*`` data held after the edge     4.44       3.99       1.5
-``rg_*`` data valid before the edge    27.06      28.38      13.0
-``rg_*`` data held after the edge      4.23       3.90       1.5
+``clk`` insertion, latest pin          3.76       1.82       3.5
+``clk`` insertion, earliest pin        1.28       0.61
+``clk`` skew                           2.48       1.22       0.6
+``raintree`` register pins             1.98-3.76  0.94-1.82
+``retrack`` pins                       3.03-3.45  1.48-1.68
+falling-edge pins (22)                 3.21-3.76  1.45-1.82
+``res_*`` data valid before the edge   11.09      11.77      7.5
+``res_*`` data held after the edge     4.57       4.09       1.5
+``rg_*`` data valid before the edge    27.64      28.57      13.0
+``rg_*`` data held after the edge      4.18       3.93       1.5
 =====================================  =========  =========  =====
 
-The tree misses both limits at the slow corner. The earliest pins are the top's SRAMs (``wave1`` at 1.50 ns), while the partition's registers arrive 2.1 ns later, so the top's tree does not yet allow for the partition's own insertion. The latest pins are the falling-edge ``res_data`` flip-flops, which pay for the slower falling arc of the clock pad and their inverter. The forwarded outputs keep their windows at both corners.
+The tree misses both limits. The earliest pins are the top's SRAMs (``wave1`` at 1.28 ns), which are clocked about 0.7 ns before the earliest of the top's registers, more than the 0.3 ns that the plan allows. The partition's registers arrive 1.0 to 1.5 ns after the top's, so the top's tree does not yet allow for the partition's own insertion. The latest pins are the falling-edge ``res_data`` flip-flops at the pads, which pay for the slower falling arc of the clock pad and their inverter. The forwarded outputs keep their windows at both corners.
 
-The pad paths keep positive slack at both corners in normal operation, except ``status``, and the flat margins lie within about 1 ns of this sheet's. Scan-in differs in both checks. Its worst setup path is the data input of the falling-edge ADC capture flip-flops, which the shift mode also times and which gets half a period. Its hold fails into the first flip-flop of a chain in the partition, clocked at 3.94 ns, because the six delay cells that the sheet allots have not been placed yet.
+Every pad path keeps positive slack at both corners in both modes. The flat setup margins lie about 4 ns under this sheet's on the ADC inputs, where the delay cells of the tester's inputs take part of them, and 2.6 ns under it on the command inputs. Scan-in differs most, because its worst setup path in the flat run is the data input of the falling-edge ADC capture flip-flops, which the shift mode times at half a period. The other groups lie within 0.5 ns of the sheet.
 
 ==============  ======  ============  ============  ===========  ==========
 Pads            Corner  Sheet setup   Flat setup    Sheet hold   Flat hold
 ==============  ======  ============  ============  ===========  ==========
-``adc_*`` I     slow    11.27         10.46         0.38         0.35
-``adc_*`` Q     slow    10.45         9.74          1.29         1.15
-``cmd_*``       slow    19.79         19.71         0.81         0.45
-``res_*``       slow    2.99          2.45          2.63         2.80
-``rg_*``        slow    14.15         13.21         2.15         2.10
-``res_*``       fast    3.95          3.51          2.62         2.62
-``rg_*``        fast    15.12         14.87         2.14         2.06
-scan-in         slow    26.80         10.94         1.09         -2.00
-scan-out        slow    0.13          0.83          28.30        27.48
-``status``      slow                  -1.26                      7.55
+``adc_*`` I     slow    11.27         7.26          0.38         2.74
+``adc_*`` Q     slow    10.45         6.54          1.29         3.54
+``cmd_*``       slow    19.79         17.22         0.81         2.61
+``res_*``       slow    2.99          2.71          2.63         2.94
+``rg_*``        slow    14.15         13.74         2.15         2.03
+``res_*``       fast    3.95          3.74          2.62         2.74
+``rg_*``        fast    15.12         15.03         2.14         2.08
+scan-in         slow    26.80         7.17          1.09         0.62
+scan-out        slow    0.13          1.21          28.30        27.22
+``status``      slow                  0.14                       6.83
 ==============  ======  ============  ============  ===========  ==========
 
-At the boundary, 222 of the 233 timed inputs reach the partition less than 0.1 ns after its mean clock arrival at the slow corner (the worst 0.63 ns before it), because its registers are clocked 1.9 ns after the top's. Hold fails on 147 of them (worst -0.40 ns). Every output needs more than the 2.0 ns outside (``wave_req`` 6.60 ns), for the same reason and because the waveform address and the fit results cross the die to ``echo_proc`` and ``track``. One scan link from the partition into the falling-edge ``rg_strobe`` flip-flop fails setup in normal operation by 1.61 ns, since its scan data input is timed in every mode and gets half a period.
+At the boundary every path meets its timing, but the partition's port budgets are not kept: 83 of the 85 outputs need more than the 2.0 ns outside at the slow corner (``wave_req`` 6.87 ns), and 4 inputs need more than 2.0 ns (``wave_data[29]`` 2.15 ns). The partition's late clock and the crossing of the die to ``echo_proc`` and ``track`` cause both.
 
 =======================  =========  =========  ===========  ===========
 Chip (ns)                Func slow  Func fast  Shift slow   Shift fast
 =======================  =========  =========  ===========  ===========
-setup WNS                -1.61      0.41       -0.74        5.14
-setup TNS                -8.59      0.00       -0.74        0.00
-hold WNS                 -0.40      -0.39      -2.07        -1.23
-hold TNS                 -26.61     -49.81     -55.38       -66.11
+setup WNS                -0.98      2.56       0.09         5.58
+setup TNS                -6.47      0.00       0.00         0.00
+hold WNS                 0.15       0.04       0.15         0.02
+hold TNS                 0.00       0.00       0.00         0.00
 =======================  =========  =========  ===========  ===========
 
-The top's constraints bound the ADC pins into the partition's scan inputs at a partition pin, which is a hierarchical pin in the flat netlist and no endpoint. The timing run therefore sets the same 20 ns bound through those pins. Not yet run: the final netlists with extracted parasitics of both levels, the typical corner, and a parasitic extraction by corner, since the flow writes one nominal SPEF for each level.
+The top's constraints bound the ADC pins into the partition's scan inputs at a partition pin, which is a hierarchical pin in the flat netlist and no endpoint. The timing run therefore sets the same 20 ns bound through those pins. Not run: the typical corner, and a parasitic extraction by corner.

@@ -366,6 +366,13 @@ These are not covered:
 * The saturation of the butterfly cannot act, because its inputs are bounded as the plan shows, whatever the twiddle table holds. The solver's division never saturates to a positive value on these vectors.
 * The bench keeps its own schedule clear of the cases above and of ambiguous timing. It reports ``bench schedule`` as an error when a step of its own would fall inside such a window.
 
+Random start states
+-------------------
+
+Sign-off's gatesim runs the bench on the final netlists from three random starts and from all ones. At the top, where the partition runs as its RTL, one random start in the routed pass (run R2, seed 2) made the first fit after reset fail with status 1 in step 1, while every later fit was correct. The RTL bench alone, built with random initial values, fails the same way from 3 of 60 seeds.
+
+The cause is the valid-bit shift register ``stage`` of lane 1 in ``retrack_lane``. Its only clear is the asynchronous datapath reset, and lane 1's clock gate is open only when the lanes run, so the lane sees no clock edge during reset. A simulation whose reset is already low at time 0 never runs the clear, and the stray valid bits then add products into the first pass. In silicon the clear is level-sensitive, so this is a weakness of the RTL against simulation from an unknown state rather than a fault of the chip. Clearing ``stage`` when a pass is loaded makes all 60 seeds pass, and it is an RTL change after the freeze, with this finding as its reason. The solver's ``pending`` and ``running`` and the divider's state sit behind the solver's clock gate in the same way and were not seen to fail. The final run R4 passed gatesim from every start, so no row stands in ``signoff/pending`` for it.
+
 Scan shift
 ----------
 
