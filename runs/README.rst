@@ -45,12 +45,12 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
    * - :doc:`route_first` (R4)
      - raintree
      - ECO, GDS, sign-off
-     - R4_SETUP
-     - R4_TNS
-     - R4_HOLD
+     - -1.33
+     - -10.88
+     - +0.021 (shift, fast)
      - 0
-     - R4_DRC
-     - R4_AREA
+     - 2,065 markers in the decks that finished
+     - not recorded
    * - :doc:`placement_first`, before
      - retrack
      - detailed placement
@@ -166,7 +166,7 @@ The routed runs were made with the flow of the commits named in their record, fr
      - 345
    * - sign-off, whole run
      - 1,735
-     - R4_SIGNOFF_TIME
+     - over 3,600, DRC unfinished at the time of writing
 
 Pictures
 --------

@@ -46,7 +46,18 @@ The first tree at the top was built with the tree builder limited to the nets th
 
 With both corners loaded, the forwarded clocks took the slow corner's latency through their pads against the fast corner's data, and the flow read a hold miss of 3.6 ns on ``rg_data`` where the fast corner alone gives +2.1 ns. The flow therefore leaves the hold of the forwarded outputs to sign-off.
 
-R2, the first sign-off of the routed top, found one trunk net open at a buffer's Metal1 pin, with minimum-area markers on Metal3, and shift-mode hold misses of up to 1.9 ns on the tester's inputs. The ECO now keeps the trunk rule on Metal3 to Metal5 and reroutes the trunk, and puts four delay cells behind each of the 19 tester inputs. The results of R4 are in the table of runs and in ``signoff/pending``.
+R2, the first sign-off of the routed top, found one trunk net open at a buffer's Metal1 pin, with minimum-area markers on Metal3, and shift-mode hold misses of up to 1.9 ns on the tester's inputs. The ECO now keeps the trunk rule on Metal3 to Metal5 and reroutes the trunk, and puts four delay cells behind each of the 19 tester inputs. The router was given no layer for the trunk, and the final DEF shows its two nets on Metal1 to Metal4 with no Metal5 segment, so the plan's Metal5 trunk is not yet built. R4 then ran clean of opens, with LVS, parasitics, electrical, IR, crossings, equivalence, rtl, gatesim and mutants passing. What it leaves is in ``signoff/pending``:
+
+- setup at the slow corner from the FFT's span mask to the bank0 SRAM's address (-1.33 ns), since the tree clocks the SRAMs 0.7 ns or more before the registers
+- port skew of the forwarded-output flip-flops at the pads (1.32 ns at slow)
+- the range-gate outputs in shift mode (-0.09 ns)
+- 2,065 DRC markers in the decks that had finished when this was written, from the chip's metal fill, its missing Activ fill and the fill near the pads::
+
+    449 Pad.fR_M2, 90 Pad.fR_TM2, 66 Pad.fR_TM1 ...   (back end)
+    986 M2.d, 167 M3.d, 47 M4.d, 18 M5.d              (minimum area)
+    12 M3Fil.h, 10 M2Fil.h, 7 M4Fil.h, 7 AFil.g2 ...  (fill)
+
+Two of the kit's decks had run for over 50 minutes and not finished when this record was written, so the run has no verdict here.
 
 Left unchecked
 --------------

@@ -25,15 +25,15 @@ The layout figures come from the first routed pass (runs R3 and R4 in `runs/READ
 | Clock skew over the same pins | at most 0.6 ns | 2.48 ns at slow, 1.22 ns at fast | `make clock-tree` |
 | Forwarded clocks against their data | 7.5 ns setup and 13.0 ns at the receiver | `res_clk` 11.09 ns, `rg_clk` 27.63 ns valid before the edge; 4.57 and 4.18 ns held after | `make clock-tree` |
 | Scan chains | four, shifting | four of 1,541 to 1,543 flip-flops, every pattern out at its traced length | `make scan-shift` |
-| Static IR drop | 2% top, 1% `retrack` | `retrack` 0.10% | sign-off ir |
-| DRC and LVS | no violation | `retrack` clean; top see `signoff/pending` | sign-off drc, lvs |
+| Static IR drop | 2% top, 1% `retrack` | `retrack` 0.10%; top passes the sign-off check | sign-off ir |
+| DRC and LVS | no violation | `retrack` clean; top LVS clean, top DRC 2,065 markers from the chip's fill and pads in the decks that had finished (run R4) | sign-off drc, lvs |
 | Die and core | 52% at the floorplan | die 2,721.6 um square, core 1,935.4 um; `retrack` 1,282.6 x 1,224.7 um | the plan, "RTL freeze" |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model, the RTL of both levels at full size and its freeze, the testbench with its twelve runs and the output-window assertions, coverage in CI, the four-state reset check, the constraints of both modes, the flow from synthesis to GDS for both levels with a scripted ECO stage, the scan chains and their shift simulation, and the project's own scripts for the clock tree, flat timing, utilization, IR share, strap current and latency.
 
-Open, each with its figure in `signoff/pending`: setup at the slow corner in the partition's divider and at the top's FFT bank address; the top's clock tree, whose insertion and skew miss the specification's limits and whose SRAMs are clocked about 1 ns early; the port skew of the forwarded-output flip-flops at the pads; `retrack`'s control mutants (13 of 20); the partition's random RTL comparison; the first fit from one random start at the top; the Activ and poly fill of the chip, which was not run. The divider needs one restoring step a cycle, which is the first RTL change after the freeze. The retracker is about twice the planned size at two lanes, and fits of speckled waveforms at four looks often fail (tests/cases/README.rst, "Known misses").
+Open, each with its figure in `signoff/pending`: the top's DRC markers from the chip's fill and its pads; setup at the slow corner in the partition's divider and at the top's FFT bank address; the top's clock tree, whose insertion and skew miss the specification's limits, whose SRAMs are clocked about 0.7 ns early and whose trunk runs on Metal1 to Metal4 instead of Metal5; the port skew of the forwarded-output flip-flops at the pads; `retrack`'s control mutants (13 of 20); the partition's random RTL comparison; the first fit from one random start at the top; the Activ and poly fill of the chip, which was not run. The divider needs one restoring step a cycle, which is the first RTL change after the freeze. The retracker is about twice the planned size at two lanes, and fits of speckled waveforms at four looks often fail (tests/cases/README.rst, "Known misses").
 
 The sign-off command reads the bond pads' pins on TopMetal2 as signal wiring above Metal5; that item stands in `signoff/pending` as a fault of the command, and the floorplan check's routing-layer test stands in for it.
 
