@@ -1,7 +1,7 @@
 First routed pass
 =================
 
-Both levels were taken from detailed placement through the clock tree, global and detailed routing, an ECO on the routed database, extraction and GDS, and each was run through the full sign-off. The RTL is that of commit a4d6c2f, the freeze. The runs are R1 to R4 in the table of runs. Figures from the sign-off command are at each corner alone with its own parasitics; figures from the flow are from its sessions with both corners loaded, which read the forwarded outputs wrongly (see below).
+Both levels were taken from detailed placement through the clock tree, global and detailed routing, an ECO on the routed database, extraction and GDS, and each was run through the full sign-off. The RTL is that of commit a4d6c2f, the freeze. R3 was built by the flow of commit dc34e66 and R4 by that of commit c4a426e. The runs are R1 to R4 in the table of runs. Figures from the sign-off command are at each corner alone with its own parasitics; figures from the flow are from its sessions with both corners loaded, which read the forwarded outputs wrongly (see below).
 
 The partition
 -------------

@@ -8,7 +8,7 @@ raintree is the echo processor and range tracker of a Ka-band deramp radar altim
 
 ## Targets and results
 
-The layout figures come from the first routed pass (runs R3 and R4 in `runs/README.rst`), built by the flow of commit dc34e66 from the RTL of commit a4d6c2f: sign-off figures are per corner with extracted parasitics and 5% OCV. The bench figures come from the same sign-off runs. The clock and flat figures come from the project's own scripts on the same final netlists and parasitics.
+The layout figures come from the first routed pass (runs R3 and R4 in `runs/README.rst`), built by the flow of commit dc34e66 for `retrack` (R3) and of commit c4a426e for the top (R4), from the RTL of commit a4d6c2f: sign-off figures are per corner with extracted parasitics and 5% OCV. The bench figures come from the same sign-off runs. The clock and flat figures come from the project's own scripts on the same final netlists and parasitics.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
