@@ -4,7 +4,7 @@ raintree is the echo processor and range tracker of a Ka-band deramp radar altim
 
 ![raintree routed](runs/pictures/raintree_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have been through the full sign-off in both modes at the three corners. Neither level passes yet: the open items are listed in `signoff/pending` and below. The RTL is frozen at commit a4d6c2f (see the plan, "RTL freeze").
+**Status: not signed off.** Both levels are routed to GDS and have been through the full sign-off in both modes at the three corners, except two of the kit's DRC decks on the top, which had not finished when these figures were written. Neither level passes yet: the open items are listed in `signoff/pending` and below. The RTL is frozen at commit a4d6c2f (see the plan, "RTL freeze").
 
 ## Targets and results
 
