@@ -23,28 +23,42 @@ module retrack_divider (
     logic               negative;
     logic [31:0]        numerator;
     logic [31:0]        denominator;
+    logic [33:0]        triple;
     logic               overflow;
     logic [31:0]        remainder;
     logic [31:0]        digits;
 
-    // two restoring steps a cycle
-    logic [32:0] first_partial;
-    logic [33:0] first_less;
-    logic        first_digit;
-    logic [31:0] first_remainder;
-    logic [32:0] second_partial;
-    logic [33:0] second_less;
-    logic        second_digit;
-    logic [31:0] second_remainder;
+    // two quotient bits a cycle
+    // The pair is found by comparing the shifted remainder with one, two and
+    // three times the divisor side by side, which gives the digits of two
+    // restoring steps with a single subtraction in front of the remainder.
+    logic [33:0] partial;
+    logic [34:0] less_one;
+    logic [34:0] less_two;
+    logic [34:0] less_three;
+    logic [1:0]  pair;
+    logic [31:0] next_remainder;
 
-    assign first_partial    = {remainder, numerator[31]};
-    assign first_less       = {1'b0, first_partial} - {2'b0, denominator};
-    assign first_digit      = !first_less[33];
-    assign first_remainder  = first_digit ? first_less[31:0] : first_partial[31:0];
-    assign second_partial   = {first_remainder, numerator[30]};
-    assign second_less      = {1'b0, second_partial} - {2'b0, denominator};
-    assign second_digit     = !second_less[33];
-    assign second_remainder = second_digit ? second_less[31:0] : second_partial[31:0];
+    assign partial    = {remainder, numerator[31:30]};
+    assign less_one   = {1'b0, partial} - {3'b0, denominator};
+    assign less_two   = {1'b0, partial} - {2'b0, denominator, 1'b0};
+    assign less_three = {1'b0, partial} - {1'b0, triple};
+
+    always_comb begin
+        if (!less_three[34]) begin
+            pair           = 2'd3;
+            next_remainder = less_three[31:0];
+        end else if (!less_two[34]) begin
+            pair           = 2'd2;
+            next_remainder = less_two[31:0];
+        end else if (!less_one[34]) begin
+            pair           = 2'd1;
+            next_remainder = less_one[31:0];
+        end else begin
+            pair           = 2'd0;
+            next_remainder = partial[31:0];
+        end
+    end
 
     // sequence
     always_ff @(posedge clk or negedge rst_n) begin
@@ -99,11 +113,12 @@ module retrack_divider (
                 remainder <= {16'b0, numerator[31:16]};
                 numerator <= {numerator[15:0], 16'b0};
                 digits    <= '0;
+                triple    <= {2'b0, denominator} + {1'b0, denominator, 1'b0};
             end
             ITERATE: begin
-                remainder <= second_remainder;
+                remainder <= next_remainder;
                 numerator <= numerator << 2;
-                digits    <= {digits[29:0], first_digit, second_digit};
+                digits    <= {digits[29:0], pair};
             end
             default: begin
             end

@@ -52,6 +52,11 @@ module retrack_lane #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage <= '0;
+        end else if (load) begin
+            // Clear the valid bits when a pass is loaded as well. Lane 1's
+            // clock gate is shut during reset, so the reset alone leaves them
+            // unknown in a simulation that starts with reset asserted.
+            stage <= '0;
         end else begin
             stage <= at[DEPTH-1:0];
         end
