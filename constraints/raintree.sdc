@@ -84,9 +84,12 @@ set_multicycle_path 4 -setup -start -from [get_clocks clk] -to $rg_outputs
 # hold stays against the rg_clk edge before the data changes
 set_multicycle_path 3 -hold -start -from [get_clocks clk] -to $rg_outputs
 
-# status, read by the host through its own synchronizer, so only the pad and board time count
-set_output_delay -clock clk -max 0.0 [get_ports status]
+# status, read by the host through its own synchronizer
+# Only the flip-flop, the pad and the board count, so the bound starts at
+# the flip-flop's clock pin and leaves the tree's insertion out, as for the
+# asynchronous inputs below.
 set_output_delay -clock clk -min 0.0 [get_ports status]
+set_max_delay 8.333 -ignore_clock_latency -to [get_ports status]
 
 # asynchronous inputs
 # rst_n and prf_sync enter through synchronizers, so they are bounded to

@@ -32,3 +32,29 @@ write_timing_model -library_name retrack_$corner $views/retrack_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/retrack.lef
 }
+
+# register latency behind the clock pin, which the top's tree allows for
+# It is measured without the derates, as the top's balance is, and with
+# the clock root buffer that drives the pin at the top.
+if {$source_stage ne "6_detail_place" && $corner eq "slow"} {
+    unset_timing_derate
+    set_driving_cell -lib_cell $::env(CTS_ROOT_BUF) -pin X [get_ports clk]
+    sta::find_timing_cmd 1
+    set latencies {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path ne "NULL"} {
+            lappend latencies [expr {[$path arrival] * 1e9}]
+        }
+    }
+    if {[llength $latencies] == 0} {
+        error "abstract: no register clock pin has an arrival"
+    }
+    set latencies [lsort -real $latencies]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set file [open $views/retrack_clock.txt w]
+    puts $file [format "clock_latency_slow pins %d min %.4f mean %.4f max %.4f" [llength $latencies] \
+        [lindex $latencies 0] $mean [lindex $latencies end]]
+    close $file
+    puts "abstract: [exec cat $views/retrack_clock.txt]"
+}

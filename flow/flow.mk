@@ -84,7 +84,7 @@ $(RETRACK_VIEWS) &: $(FLOW_BUILD)/retrack/views/views.stamp
 	done
 
 # views of the clocked partition, for the top's tree and routing
-RETRACK_CTS_VIEWS = $(foreach view,retrack.lef retrack_slow.lib retrack_fast.lib retrack_typ.lib,$(FLOW_BUILD)/retrack/views_cts/$(view))
+RETRACK_CTS_VIEWS = $(foreach view,retrack.lef retrack_slow.lib retrack_fast.lib retrack_typ.lib retrack_clock.txt,$(FLOW_BUILD)/retrack/views_cts/$(view))
 
 $(FLOW_BUILD)/retrack/views_cts/views.stamp: $(FLOW_BUILD)/retrack/7_cts.odb FORCE
 	@mkdir -p $(dir $@)

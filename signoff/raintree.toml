@@ -8,6 +8,12 @@ synth = "build/raintree/synth/1_2_yosys.v"
 odb = "build/raintree/final/6_final.odb"
 gds = "build/raintree/final/6_final.gds"
 
+# The kit's extra rule decks take over an hour each on this die and are
+# left out, as a release run leaves them out above 10,000 cells. The
+# partition's own run keeps them.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/raintree_func.sdc"]

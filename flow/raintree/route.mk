@@ -19,6 +19,16 @@ export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF         = sg13g2_buf_16
 export HOLD_SLACK_MARGIN    = 0.05
 
+# balance with the partition, from its clocked views
+# Stage delays are the slow corner's for a lightly loaded cell, rounded up,
+# so that a chain falls short of its delay rather than passing it.
+export RETRACK_INSTANCE      = u_core/u_retrack
+export RETRACK_CLOCK_FILE    = $(RETRACK_CTS_DIR)/retrack_clock.txt
+export CLOCK_DELAY_CELL      = sg13g2_dlygate4sd3_1
+export CLOCK_DELAY_STAGE_NS  = 0.6
+export CLOCK_BUFFER_CELL     = sg13g2_buf_4
+export CLOCK_BUFFER_STAGE_NS = 0.14
+
 # routing
 export MIN_CLOCK_LAYER = Metal3
 export SLEW_MARGIN     = 20

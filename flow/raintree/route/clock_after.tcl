@@ -64,6 +64,7 @@ while {1} {
     }
     set driver [lindex $loads 0]
 }
+set driver_trunk_end $driver
 lassign [$driver getLocation] end_x end_y
 puts [format "flow: trunk of %d nets from %.1f %.1f to %s at %.1f %.1f, then %d loads" $length \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$driver getName] \
@@ -93,4 +94,5 @@ foreach port {res_clk rg_clk} {
     puts "flow: [llength $loads] loads of [$divider getName] moved behind a buffer"
 }
 
+source flow/raintree/route/clock_balance.tcl
 source flow/raintree/route/forwarded.tcl
