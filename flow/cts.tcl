@@ -10,14 +10,10 @@ if {[file exists flow/$level/route/clock.tcl]} {
     source flow/$level/route/clock.tcl
 }
 
-# build the tree, below the level's trunk where it has one
+# build the tree
 # The kit's fanout limit of 8 binds clock nets too, so leaves hold 8 sinks.
 repair_clock_inverters
-set tree_nets {}
-if {[llength [info procs ::clock_tree_nets]] > 0} {
-    set tree_nets [list -clk_nets [::clock_tree_nets]]
-}
-clock_tree_synthesis {*}$tree_nets -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
@@ -35,12 +31,13 @@ if {[file exists flow/$level/route/clock_after.tcl]} {
 }
 
 # repair hold at the fast corner and setup at the slow one
+set setup_margin [expr {[info exists ::env(CTS_SETUP_MARGIN)] ? $::env(CTS_SETUP_MARGIN) : $::env(SETUP_SLACK_MARGIN)}]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 remove_buffer_chains
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -sequence "unbuffer,sizeup,swap,clone"
 remove_buffer_chains
 estimate_parasitics -placement

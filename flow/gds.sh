@@ -55,11 +55,13 @@ print(f'{box.width():.3f} {box.height():.3f} {box.left:.3f} {box.bottom:.3f}')")
         -rd width=$width -rd height=$height -rd offset_x=$left -rd offset_y=$bottom \
         -rd output=$build/6_sealed.gds
 
-    # Activ and poly fill is left out, since on a die this size the kit's
-    # script does not finish it in reasonable time.
+    # Activ fill comes from the project's own script, since on a die this
+    # size the kit's does not finish its Activ and GatPoly step.
+    echo "gds: Activ fill"
+    $PYTHON_EXE flow/fill_activ.py $build/6_sealed.gds $build/6_activ.gds
     echo "gds: metal fill"
     PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout \
         klayout -n sg13g2 -zz -r $scripts/filler.py -rd no_activ \
-        -rd output_file=$build/6_final.gds $build/6_sealed.gds
+        -rd output_file=$build/6_final.gds $build/6_activ.gds
 fi
 ls -l $build/6_final.gds
