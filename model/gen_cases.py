@@ -23,6 +23,10 @@ def tone_echoes():
     return synth.tone(count=128, frequency_bin=100, peak=2100)
 
 
+def low_tone_echoes():
+    return synth.tone(count=4, frequency_bin=7, peak=1000)
+
+
 def noise_echoes():
     return synth.noise(count=4, rms=1.0, seed=4)
 
@@ -167,6 +171,7 @@ SCENARIOS = [
          registers={"SIGMA_INIT": 2158}),
     dict(name="clean_conv_sigma", echoes=clean_echoes, navg=4, groups=[(0, 4)], window="hann",
          registers={"CONV_SIGMA": 65535}),
+    dict(name="low_tone", echoes=low_tone_echoes, navg=4, groups=[(0, 4)], window="hann", registers={}),
 ]
 
 

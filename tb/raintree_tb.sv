@@ -120,22 +120,23 @@ module raintree_tb;
   localparam int THRESHOLD_SIGMA = 15;
   localparam int SLOW_START = 16;
   localparam int CLEAN_CONV_SIGMA = 17;
-  localparam int SCENARIOS = 18;
+  localparam int LOW_TONE = 18;
+  localparam int SCENARIOS = 19;
   string scenario_name [SCENARIOS] = '{"ocean", "ocean_alt", "tone", "noise", "zero", "noedge", "slow", "clean",
                                        "clean16", "clean16_tenstep", "clean_registers", "slow_bounds",
                                        "clean_decay", "threshold", "zero_floor", "threshold_sigma", "slow_start",
-                                       "clean_conv_sigma"};
+                                       "clean_conv_sigma", "low_tone"};
 
   // A scenario that repeats the echoes of another with other fit registers or another decay table
   int scenario_base [SCENARIOS] = '{OCEAN, OCEAN_ALT, TONE, NOISE, ZERO, NOEDGE, SLOW, CLEAN, CLEAN16, CLEAN16,
-                                    CLEAN, SLOW, CLEAN, THRESHOLD, ZERO, THRESHOLD, SLOW, CLEAN};
+                                    CLEAN, SLOW, CLEAN, THRESHOLD, ZERO, THRESHOLD, SLOW, CLEAN, LOW_TONE};
   localparam int DECAY_NONE = 0;
   localparam int DECAY_LINEAR = 1;
   localparam int DECAY_EXP = 2;
   int scenario_decay [SCENARIOS] = '{DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR,
                                      DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR,
                                      DECAY_LINEAR, DECAY_LINEAR, DECAY_EXP, DECAY_LINEAR, DECAY_LINEAR,
-                                     DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR};
+                                     DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR, DECAY_LINEAR};
 
   // Run settings
   string test_name = "workload";
@@ -1880,10 +1881,11 @@ module raintree_tb;
       drain(4000.0);
     endtask
 
-    // Noise only: periods of one, two and three echoes closed by a new gate, then a full one that is fitted
+    // Noise in periods of one, two and three echoes closed by a new gate and in a fitted full one, then a clean
+    // and a low tone period fitted after it
     static task automatic run_noise();
       int last;
-      if (!load_scenario(NOISE))
+      if (!load_scenario(NOISE) || !load_scenario(CLEAN) || !load_scenario(LOW_TONE))
         return;
       power_up();
       load_table(TABLE_TWIDDLE, WINDOW_HANN);
@@ -1898,6 +1900,18 @@ module raintree_tb;
           gate_now("GATE that closes the period");
       end
       wait_records(4, 1, 40000.0, "noise periods");
+      drain(2000.0);
+
+      // Fit a clean period next, because the noise fit stops the solve at its last pivot
+      note("clean period fitted after the failed pivot of the noise fit");
+      burst(CLEAN, 0, 4, 6000.0, last);
+      wait_records(5, 2, 45000.0, "clean period after the noise fit");
+      drain(2000.0);
+
+      // Every rise of the low tone is negative or 0, so the edge is the first of the tied zero rises
+      note("low tone, whose largest rise is 0 and tied");
+      burst(LOW_TONE, 0, 4, 6000.0, last);
+      wait_records(6, 3, 45000.0, "low tone period");
       drain(2000.0);
     endtask
 
