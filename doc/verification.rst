@@ -247,6 +247,8 @@ Mutants
 
 Sign-off draws mutants at each level, with ``signoff run signoff/raintree.toml --only lock,design,bench,mutants`` for the chip and ``signoff run signoff/retrack.toml --only lock,design,bench,mutants`` for the partition, which the same bench tests in place as ``dut.u_core.u_retrack``. Each level must catch 26 of the 30 faults drawn over all modules and 14 of the 20 drawn in control logic. The draw depends on the RTL alone, so the runs before and after drew the same faults, apart from those that sign-off replaced.
 
+The figures before are those of the same commands on commit 4f46178, whose divider finds two quotient bits at once and whose lanes clear their valid bits on load. The figures now come from the bench as it stands, on the same RTL.
+
 .. list-table::
    :header-rows: 1
 
@@ -261,14 +263,14 @@ Sign-off draws mutants at each level, with ``signoff run signoff/raintree.toml -
      - 17 of 20
      - 17 of 20
    * - ``retrack``
-     - 25 of 30
+     - 27 of 30
      - 27 of 30
      - 12 of 20
-     - 13 of 20
+     - 12 of 20
 
-The partition's control figure is one short of its bar and is a listed miss. In each draw of the partition sign-off set aside two faults by its own rule, and its proofs showed two of the control faults equivalent. The negative saturation of a solver word was set aside in the last run and counted as a survivor in the run before, so of the two faults gained over all modules one comes from that rule and one from a new test.
+The partition's control figure is two short of its bar and is a listed miss. The run before the divider change caught 13 of 20. The new divider replaced a control fault of the old one, which ``buffers_full`` caught, with the enable of the even decay memory, which survives. In the last draw of the partition sign-off set aside 24 faults by its own rule, and its proofs showed two of the control faults and three of the others equivalent. The saturation value of a solver word, which earlier runs set aside or counted as a survivor, is now proved equivalent. At the chip level sign-off set aside one fault.
 
-At the chip level one fault was set aside by sign-off's own rule, and the tests added for coverage caught these four:
+The tests added for coverage caught these four faults at the chip level:
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +286,7 @@ At the chip level one fault was set aside by sign-off's own rule, and the tests 
    * - the buffer release condition of ``period_queue`` for buffer 1
      - ``commands``, with fitted periods in both buffers
 
-Two new steps of ``fits`` caught two faults of the partition:
+Two steps of ``fits`` caught two faults of the partition:
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +298,16 @@ Two new steps of ``fits`` caught two faults of the partition:
    * - the convergence flag set whenever the width passes its test, so that the width test alone decides
      - ``clean_conv_sigma`` (``CONV_SIGMA`` 65535). With the fault the fit converges in step 1 instead of step 3
 
-Two more steps were aimed at survivors and catch none of them. ``fits`` resets the datapath 120 cycles before the end of a fit, inside its last solve, and then fits the same echoes again, which must match the model. ``commands`` rewrites every even decay word in its own ``TABLE`` packet while the decay table is reserved. The twelve runs took 23.8 s of Verilator time together on a loaded machine, of which ``fits`` took 4.2 s (2.7 s before) and ``tone`` 7.7 s.
+Four more steps were aimed at survivors and catch none of them, although each one matches the model:
+
+* ``fits`` resets the datapath 120 cycles before the end of a fit, inside its last solve, and then fits the same echoes again.
+* ``commands`` rewrites every even decay word in its own ``TABLE`` packet while the decay table is reserved.
+* ``noise`` fits a ``clean`` period after its own fitted period, whose solve stops with status 1 at the third pivot, so the solver starts again after a solve that ended early.
+* ``noise`` then fits ``low_tone``. Its rises from bin 15 to bin 29 are negative and every later one is 0, so the edge estimate must take bin 30, the first of the tied largest rises, and the record of its status 2 fit shows the start that follows from it. An expected epoch taken from the last tied rise instead made the run fail.
+
+A check at the partition's ports caught both faults of the result ports in ``fits`` and passed every run without a fault. It held ``fit_status``, ``fit_steps``, ``fit_tau``, ``fit_sigma``, ``fit_amp`` and ``fit_noise`` to change only in a cycle with ``fit_done`` high, because the plan defines them as held from the ``fit_done`` pulse to the next fit. Sign-off's design check refuses a bench that reaches inside ``dut`` (``bench/inside``), for a ``bind`` to the partition's module as for a hierarchical reference, so the check is not part of the bench. A bench of the partition alone could hold these ports, and it could also return waveform reads in adjacent cycles, which the partition's interface allows and the top never does.
+
+The twelve runs took 17.6 s of Verilator time together in the partition's last sign-off run and 15.0 s in the chip's, against 19.9 s before. In the local runner with four runs in parallel, ``noise`` takes 1.6 s, about 1 s more than before.
 
 These survive in the partition. Each reason was checked by simulating the partition's ports with the fault on and off over the runs named.
 
@@ -311,18 +322,18 @@ These survive in the partition. Each reason was checked by simulating the partit
      - The fault is equivalent. A 9-bit count is at least 16 exactly when one of its bits 8 to 4 is set, so bit 2 never decides the comparison. Sign-off's proof did not finish in its time.
    * - the solver's ``running`` flag not reset
      - The flag stays set through a datapath reset inside a solve, yet no port of the partition changed in ``fits``, with the reset placed at 9 points from 10 to 1,000 cycles before the end of the fit, so the next fit runs as without the fault.
-   * - the negative saturation value of one solver word, bit 31 stuck at 0 (set aside in the last run)
-     - The word holds ``l10`` and ``inv_s`` in turn. ``inv_s`` is positive, and ``l10 = div(F01, d0)`` cannot fall below -2^31, because every ``f0`` is a non-negative integer and every ``f1`` is at least -32768, so ``|F01|`` is at most 32768 ``F00``.
    * - ``fit_status`` and ``fit_noise`` loaded in every cycle instead of at ``fit_done`` (two faults, control)
-     - The ports then follow the fit while it runs and hold the result from ``fit_done`` on, as without the fault (``fits``). The top reads them only before the next fit starts. A fit record leaves at most about 18,000 cycles after its period closes (a ten-step fit and one waveform record ahead of it). The next full period closes four echoes later, and each echo takes at least 5,376 cycles of FFT issue and detection, so no fit starts within 21,500 cycles.
+     - The ports then follow the fit while it runs and hold the result from ``fit_done`` on, as without the fault. The top reads them only before the next fit starts. A fit record leaves at most about 18,000 cycles after its period closes (a ten-step fit and one waveform record ahead of it). The next full period closes four echoes later, and each echo takes at least 5,376 cycles of FFT issue and detection, so no fit starts within 21,500 cycles. The check at the partition's ports above catches both.
    * - the best rise of the initial estimate updated only between steps, and its edge bin in every cycle (two faults, control)
-     - The estimate takes one bin every two cycles, and the rise and bin change only when a bin is taken, so the first fault delays each update of the best rise by one cycle and the second repeats the update of the edge bin. Waveform reads are served in the cycle asked, so no two steps fall in adjacent cycles. No port changed in any of the twelve runs.
+     - The estimate takes one bin every two cycles, and the rise and bin change only when a bin is taken, so the first fault delays each update of the best rise by one cycle and the second repeats the update of the edge bin. Waveform reads are served in the cycle asked, so no two steps fall in adjacent cycles. No port changed in any of the twelve runs, including ``low_tone``, whose largest rise is a tie, and a waveform whose largest rise is at bin 511, tried with a changed copy of the vectors.
    * - the odd decay memory enabled at every odd fetch bin (control)
      - Table writes reach the partition only while it is idle, and the fetch then rests on bin 512, so a write of an even word never also writes the odd memory. No port changed in any of the twelve runs, including the even-word rewrite in ``commands``.
+   * - the even decay memory enabled at every decay fetch, odd bins included (control)
+     - The extra reads fall exactly in the cycles where the fetch reads the odd memory. Table writes reach the partition only while it is idle, so they never meet these reads. No port changed in any of the twelve runs, so the enable only saves power.
    * - ``running`` left set after a failed pivot check (control)
-     - A fit that fails with status 1 then raises ``fit_done`` 8 cycles later with the same result. The specification gives no cycle for the end of a fit, so no check at the pins can hold it.
+     - A fit that fails with status 1 then raises ``fit_done`` later with the same result, 8 cycles later after a failure at the first pivot (``fits``) and 60 cycles later after one at the third (``noise``). The specification gives no cycle for the end of a fit, so no check at the pins can hold it.
    * - the result port of the solver's register file left open while the lane sums load (control)
-     - The extra write puts a solve result into the word of ``F00`` while the sums are loaded, and that word is loaded again before it is read. No port changed in any of the twelve runs.
+     - The extra write puts a solve result into the word of ``F00`` while the sums are loaded, and that word is loaded again before it is read. No port changed in any of the twelve runs, including the ``clean`` fit after a solve that stopped at the third pivot.
 
 These survive at the chip level, and no pin-level test was found for them:
 
