@@ -82,3 +82,14 @@ reason = "the flow swaps every flip-flop for its scan twin and stitches the chai
 [[retimed]]
 registers = ["init.history*"]
 reason = "synthesis flattens the 16-entry history array into flip-flops with its own indices, so their names do not match the RTL's"
+
+# the unit bench, which drives the partition's own ports
+[[extra_bench]]
+top = "tb_retrack"
+files = ["tests/unit/retrack/tb_retrack.sv"]
+plusargs = [
+    "+vectors=tests/cases/retrack_unit +latency=1",
+    "+vectors=tests/cases/retrack_unit +latency=7",
+    "+vectors=tests/cases/retrack_unit +jitter=1 +seed=1",
+    "+vectors=tests/cases/retrack_unit +jitter=1 +seed=2",
+]

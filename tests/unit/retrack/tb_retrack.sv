@@ -4,11 +4,18 @@
 
 module tb_retrack;
 
-    parameter int LANES = 2;
+    // Sign-off builds the partition at its own lane count, so the lane
+    // count is overridden only when the unit script defines it.
+`ifdef RETRACK_LANES
+    localparam int LANES = `RETRACK_LANES;
+`else
+    localparam int LANES = 2;
+`endif
 
     localparam int RECORD = 1 + 9 + 512 + 5;
     localparam int MAX_CASES = 256;
-    localparam int BUDGET = 1024 + 10 * (2048 / LANES + 256) + 200;
+    localparam int STEP = 2048 / LANES + 256;
+    localparam int BUDGET = 1024 + 10 * STEP + 200;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
@@ -34,11 +41,26 @@ module tb_retrack;
     logic [15:0] fit_noise;
     logic [3:0]  scan_out;
 
-    always #4.1665 clk = ~clk;
+    // clock, at +period_ns when given
+    real half_period = 4.1665;
 
+    initial begin
+        real period = 8.333;
+        if ($value$plusargs("period_ns=%f", period)) begin
+            half_period = period / 2.0;
+        end
+        forever begin
+            #(half_period) clk = ~clk;
+        end
+    end
+
+`ifdef RETRACK_LANES
     retrack #(
         .LANES (LANES)
     ) dut (
+`else
+    retrack dut (
+`endif
         .clk             (clk),
         .rst_n           (rst_n),
         .test_mode       (1'b0),
@@ -75,25 +97,151 @@ module tb_retrack;
         .fit_noise       (fit_noise)
     );
 
-    // waveform buffer of the current case; a request in cycle t is answered in cycle t + latency
+    // bench random numbers, xorshift32 from +seed
+    int unsigned state = 32'h1234_5678;
+
+    function automatic int unsigned random_word();
+        state = state ^ (state << 13);
+        state = state ^ (state >> 17);
+        state = state ^ (state << 5);
+        return state;
+    endfunction
+
+    // Waveform buffer of the current case. A read requested in cycle t is
+    // returned in cycle t + latency, or with +jitter after 1 to 7 cycles in
+    // request order, so that some words come back in adjacent cycles.
     int          latency = 3;
+    int          jitter = 0;
+    int          cycle = 0;
+    int          last_due = 0;
     logic [31:0] buffer [512];
     logic [8:0]  request_addr [$];
-    logic        request_valid [$];
+    int          request_due [$];
 
     // the waveform buffers share the datapath reset, so a reset drops the reads in flight
     always @(posedge clk) begin
+        int delay;
+        cycle <= cycle + 1;
+        wave_valid <= 1'b0;
         if (!rst_n) begin
-            request_valid.delete();
+            request_due.delete();
             request_addr.delete();
-            wave_valid <= 1'b0;
+            last_due = cycle;
+        end else begin
+            if (wave_req) begin
+                delay = (jitter != 0) ? 1 + int'(random_word() % 7) : latency;
+                last_due = (cycle + delay - 1 > last_due) ? cycle + delay - 1 : last_due + 1;
+                request_due.push_back(last_due);
+                request_addr.push_back(wave_addr);
+            end
+            if (request_due.size() > 0 && request_due[0] == cycle) begin
+                void'(request_due.pop_front());
+                wave_valid <= 1'b1;
+                wave_data  <= buffer[request_addr.pop_front()];
+            end
         end
-        request_valid.push_back(wave_req);
-        request_addr.push_back(wave_addr);
-        if (request_valid.size() >= latency) begin
-            wave_valid <= request_valid.pop_front();
-            wave_data  <= buffer[request_addr.pop_front()];
+    end
+
+    int errors = 0;
+
+    string current = "reset";
+
+    task automatic report(input string message);
+        $display("FAIL %s", message);
+        errors++;
+    endtask
+
+    task automatic port_error(input string message);
+        report($sformatf("%s, cycle %0d: %s", current, cycle, message));
+    endtask
+
+    // Port monitor. The result ports take a new value only with the
+    // fit_done pulse and hold it through the next fit until its own pulse.
+    // Every fit reads the bins in order once for the initial estimate and
+    // once more in each step, and a step lasts at most 2,048 / LANES + 256
+    // cycles from its first read.
+    logic        fitting = 1'b0;
+    logic        result_known = 1'b0;
+    logic        done_before = 1'b0;
+    logic [69:0] result_before;
+    int          reads;
+    int          since_start = 0;
+    int          step_start = 0;
+    logic [511:0] pass_bins;
+    int          monitor_fits = 0;
+
+    wire [69:0] result = {fit_status, fit_steps, fit_tau, fit_sigma, fit_amp, fit_noise};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fitting      = 1'b0;
+            result_known = 1'b0;
+            done_before  = 1'b0;
+        end else begin
+            // results change only with fit_done
+            if (result_known && !fit_done && result !== result_before) begin
+                port_error($sformatf("fit result changed from %h to %h without fit_done", result_before, result));
+            end
+            if (fit_done && done_before) begin
+                port_error("fit_done high for more than one cycle");
+            end
+            if (fit_done && !fitting) begin
+                port_error("fit_done without a fit in progress");
+            end
+
+            // Idle falls two cycles after the start is taken and rises with
+            // fit_done, which is why a reservation waits three cycles
+            // before it looks at idle.
+            if (fitting && since_start > 2 && !fit_done && idle) begin
+                port_error("idle high during a fit");
+            end
+            if (!fitting && !idle) begin
+                port_error("idle low with no fit in progress");
+            end
+            since_start++;
+
+            // reads: the initial pass in bin order, then every bin once a step
+            if (wave_req) begin
+                if (reads % 512 == 0) begin
+                    if (reads >= 1024 && cycle - step_start > STEP) begin
+                        port_error($sformatf("step %0d took %0d cycles", reads / 512 - 1, cycle - step_start));
+                    end
+                    step_start = cycle;
+                end
+                if (!fitting) begin
+                    port_error($sformatf("waveform read of bin %0d outside a fit", wave_addr));
+                end else if (reads < 512 && int'(wave_addr) != reads) begin
+                    port_error($sformatf("initial pass read bin %0d as read %0d", wave_addr, reads));
+                end else if (reads >= 512 && pass_bins[wave_addr]) begin
+                    port_error($sformatf("bin %0d read twice in one step", wave_addr));
+                end
+                pass_bins[wave_addr] = 1'b1;
+                reads++;
+                if (reads % 512 == 0) begin
+                    pass_bins = '0;
+                end
+            end
+
+            if (fit_done) begin
+                if (fitting && reads != 512 * (1 + int'(fit_steps))) begin
+                    port_error($sformatf("%0d waveform reads in a fit of %0d steps", reads, fit_steps));
+                end
+                if (fitting && reads >= 1024 && cycle - step_start > STEP) begin
+                    port_error($sformatf("last step took %0d cycles", cycle - step_start));
+                end
+                fitting = 1'b0;
+                result_known = 1'b1;
+                monitor_fits++;
+            end
+            if (fit_start && !hold) begin
+                fitting     = 1'b1;
+                since_start = 1;
+                reads       = 0;
+                pass_bins   = '0;
+            end
+            done_before = fit_done;
         end
+        result_before = result;
     end
 
     // vectors
@@ -102,6 +250,7 @@ module tb_retrack;
     int          corrupt = -1;
     int          limit = 0;
     logic [31:0] fits [MAX_CASES * RECORD];
+    logic [31:0] count [1];
     logic [31:0] erf [512];
     logic [31:0] decay_linear [512];
     logic [31:0] decay_exponential [512];
@@ -137,13 +286,11 @@ module tb_retrack;
         loaded = table_number;
     endtask
 
-    int errors = 0;
     int longest = 0;
 
     task automatic check(input string name, input string field, input int got, input int want);
         if (got != want) begin
-            $display("FAIL %s %s: got %0d, expected %0d", name, field, got, want);
-            errors++;
+            report($sformatf("%s %s: got %0d, expected %0d", name, field, got, want));
         end
     endtask
 
@@ -158,6 +305,7 @@ module tb_retrack;
         string name;
         base = number * RECORD;
         name = $sformatf("case %0d", number);
+        current = name;
 
         // set up the case, with its decay table
         if (int'(fits[base][15:8]) != loaded) begin
@@ -179,13 +327,17 @@ module tb_retrack;
             want[2] = want[2] + 1;
         end
 
-        // run the fit
+        // Run the fit. The registers are only sampled at fit_start, so they
+        // take random values while the fit runs.
         fit_emax  = fits[base][5:0];
         fit_start = 1'b1;
         @(negedge clk);
         fit_start = 1'b0;
         cycles = 1;
         while (!fit_done) begin
+            foreach (cfg[index]) begin
+                cfg[index] = 16'(random_word());
+            end
             @(negedge clk);
             cycles++;
             if (cycles == stop) begin
@@ -193,7 +345,9 @@ module tb_retrack;
                 return;
             end
             if (cycles > 2 * BUDGET) begin
-                $fatal(1, "%s: no fit_done after %0d cycles", name, cycles);
+                report($sformatf("%s: no fit_done after %0d cycles", name, cycles));
+                $display("BENCH FAIL");
+                $fatal(1, "tb_retrack: fit hangs");
             end
         end
         if (cycles > longest) begin
@@ -214,41 +368,60 @@ module tb_retrack;
         check(name, "held tau", int'(fit_tau), want[2]);
     endtask
 
+    // watchdog on the whole run, armed once the case count is known
+    int watchdog_cycles = 0;
+
     initial begin
+        wait (watchdog_cycles > 0);
+        repeat (watchdog_cycles) @(posedge clk);
+        $display("FAIL watchdog: still running after %0d cycles", watchdog_cycles);
+        $display("BENCH FAIL");
+        $fatal(1, "tb_retrack: watchdog");
+    end
+
+    initial begin
+        int seed = 0;
         if (!$value$plusargs("vectors=%s", directory)) begin
+            $display("BENCH FAIL");
             $fatal(1, "no +vectors=DIR given");
         end
         void'($value$plusargs("latency=%d", latency));
+        void'($value$plusargs("jitter=%d", jitter));
         void'($value$plusargs("corrupt=%d", corrupt));
         void'($value$plusargs("limit=%d", limit));
-        $readmemh({directory, "/erf.hex"}, erf);
-        $readmemh({directory, "/decay0.hex"}, decay_linear);
-        $readmemh({directory, "/decay1.hex"}, decay_exponential);
-        begin
-            int file;
-            file = $fopen({directory, "/count.txt"}, "r");
-            if (file == 0 || $fscanf(file, "%d", cases) != 1) begin
-                $fatal(1, "cannot read %s/count.txt", directory);
-            end
-            $fclose(file);
+        if ($value$plusargs("seed=%d", seed)) begin
+            state = 32'h1234_5678 ^ seed;
         end
-        if (cases > MAX_CASES) begin
-            $fatal(1, "%0d cases, more than %0d", cases, MAX_CASES);
+        count[0] = '1;
+        $readmemh({directory, "/count.hex"}, count);
+        cases = int'(count[0]);
+        if (cases <= 0 || cases > MAX_CASES) begin
+            $display("BENCH FAIL");
+            $fatal(1, "cannot read a case count of 1 to %0d from %s/count.hex", MAX_CASES, directory);
         end
         if (limit > 0 && limit < cases) begin
             cases = limit;
         end
+        $readmemh({directory, "/erf.hex"}, erf);
+        $readmemh({directory, "/decay0.hex"}, decay_linear);
+        $readmemh({directory, "/decay1.hex"}, decay_exponential);
         $readmemh({directory, "/fits.hex"}, fits);
         foreach (cfg[index]) begin
             cfg[index] = '0;
         end
-        $display("tb_retrack: LANES %0d, %0d cases, waveform latency %0d", LANES, cases, latency);
+        watchdog_cycles = (cases + 12) * (BUDGET + 1200);
+        if (jitter != 0) begin
+            $display("tb_retrack: LANES %0d, %0d cases, waveform latency 1 to 7, seed %0d", LANES, cases, seed);
+        end else begin
+            $display("tb_retrack: LANES %0d, %0d cases, waveform latency %0d", LANES, cases, latency);
+        end
 
         // reset, then no control output may be unknown
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
         repeat (4) @(negedge clk);
         if ((^{idle, wave_req, fit_done, fit_status, fit_steps, scan_out}) === 1'bx) begin
+            $display("BENCH FAIL");
             $fatal(1, "control output unknown after reset");
         end
 
@@ -271,6 +444,22 @@ module tb_retrack;
             run_case(0, 0);
         end
 
+        // a fit request in reset is not taken
+        @(negedge clk);
+        rst_n = 1'b0;
+        fit_start = 1'b1;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+        fit_start = 1'b0;
+        repeat (50) begin
+            @(negedge clk);
+            if (!idle || wave_req || fit_done) begin
+                report("fit started by a request in reset");
+                break;
+            end
+        end
+        run_case(1, 0);
+
         // a fit request under a reservation is not taken
         hold = 1'b1;
         repeat (3) @(negedge clk);
@@ -280,8 +469,7 @@ module tb_retrack;
         repeat (3 * BUDGET / 2) begin
             @(negedge clk);
             if (fit_done || !idle) begin
-                $display("FAIL fit started under hold");
-                errors++;
+                report("fit started under hold");
                 break;
             end
         end
@@ -291,12 +479,15 @@ module tb_retrack;
         $display("FIGURE fit_cycles %0d", longest);
         $display("tb_retrack: longest fit %0d cycles against a budget of %0d", longest, BUDGET);
         if (longest > BUDGET) begin
-            errors++;
+            report("longest fit over its budget");
         end
         if (errors != 0) begin
+            $display("tb_retrack: %0d errors", errors);
+            $display("BENCH FAIL");
             $fatal(1, "tb_retrack: FAIL, %0d errors", errors);
         end
-        $display("tb_retrack: PASS, %0d cases", cases);
+        $display("tb_retrack: %0d cases and %0d fits checked", cases, monitor_fits);
+        $display("BENCH PASS");
         $finish;
     end
 
