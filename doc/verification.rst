@@ -242,12 +242,64 @@ Sign-off measures line and branch coverage over all twelve runs (``signoff run s
 
 The gain limits of the range and gain loop, a converged fit at ``AGC_TARGET``, and ``PIVOT_FLOOR`` and ``SIGMA_MIN`` below their floors were reached by the new fits in ``fits`` and ``tone``, and a ``GATE`` that meets a fit's update by the sweep in ``test_mode``. The sweep was seen to fail once, with ``no GATE met a fit update in one cycle``, when a temporary edit cut it to its first two ``GATE`` points. Four groups of code that no input reaches are excluded in the sign-off configuration of each level, each with its reason: the default arm of the FFT's state machine, the exponent saturation of the waveform adder, the saturation of the retracker's error term, and the empty buffer of the result link, which at ``LANES`` = 2 never runs dry. Only the saturation of the solver's division and of its 32-bit results stays uncovered (five points in ``retrack``), because no vector reaches it (see Mutants).
 
+Partition unit bench
+--------------------
+
+The chip bench reaches ``retrack`` only through the pins, where every waveform read returns three cycles after it is asked and the results are read long after ``fit_done``. The unit bench ``tests/unit/retrack/tb_retrack.sv`` drives the partition's own ports instead, and sign-off runs it as an extra bench of the partition (``[[extra_bench]]`` in ``signoff/retrack.toml``). Sign-off counts it for coverage and mutants but not at a release, and its ``bench`` check runs the chip bench alone. The extra bench reads its fits from ``tests/cases/retrack_unit``, the first fitted group of every scenario and five cases of the generator's own, 24 in all, so it runs from a clean checkout. Each fit is compared field by field with the reference model, and a monitor holds the ports to the plan's port table (Internal interfaces) in every cycle:
+
+* The six result ports change only in a cycle with ``fit_done`` high, from the first ``fit_done`` after reset on.
+* ``fit_done`` is a one-cycle pulse and comes only during a fit.
+* ``idle`` is low from the third cycle after a fit starts until ``fit_done``, and high otherwise.
+* The initial estimate reads bins 0 to 511 in order, each step then reads every bin once, and a fit reads 512 (1 + ``fit_steps``) words.
+* Each step ends at most 2,048 / ``LANES`` + 256 cycles after its first read.
+* The fit registers take random values from the cycle after ``fit_start`` to ``fit_done``, so a fit matches the model only when they were sampled at ``fit_start``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Waveform reads
+   * - ``+latency=1``
+     - returned in the next cycle
+   * - ``+latency=7``
+     - returned after 7 cycles
+   * - ``+jitter=1 +seed=1``, ``+jitter=1 +seed=2``
+     - each returned after 1 to 7 cycles, drawn for every read, in request order, so that some words come back in adjacent cycles
+
+Every run also resets the partition three times in mid-fit with a fit in the first cycle after each reset, holds ``fit_start`` high through a reset, and asks for a fit under ``hold``. A watchdog ends a run that takes more than (cases + 12) times (the fit budget + 1,200) cycles. The four runs took 0.34 s to 0.59 s of Verilator time each in the sign-off run below, about 1.9 s together, against 15.1 s for the twelve runs of the chip bench.
+
+The bench reads the plan as follows:
+
+* "Held from the ``fit_done`` pulse to the next fit" means held until the next fit's own ``fit_done``, so the results may not follow a fit while it runs.
+* The plan does not say when ``idle`` falls. The partition keeps it high for two cycles after it takes ``fit_start``, so a reservation that looked at ``idle`` in those cycles would meet a fit. The bench waits three cycles after it raises ``hold``.
+* The plan gives no largest latency for waveform reads. The bench stays within 7 cycles, since the queue assertion in ``retrack_fetch`` fires at 8.
+
+Each new check was seen to fail. Mutants 96 and 98 below fail the result check (``fit result changed from 0464271a456f410590 to 3464271a456f410590 without fit_done``). Temporary edits of the bench, since reverted, made the other checks fail on the committed vectors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Temporary edit
+     - First failure
+   * - step limit lowered by 30 cycles
+     - ``case 0, cycle 3356: step 1 took 1253 cycles``
+   * - reads expected as 512 ``fit_steps``
+     - ``case 0, cycle 7083: 2560 waveform reads in a fit of 4 steps``
+   * - ``idle`` expected low from the second cycle after ``fit_start``
+     - ``case 0, cycle 1040: idle high during a fit``
+   * - expected epoch of case 3 in ``tests/cases/retrack_unit/fits.hex`` raised by one
+     - ``case 3 tau: got 25637, expected 25638`` in all four runs, and ``tests/unit/retrack/run.sh`` reports that the file differs from the generator's output
+   * - a reset sweep every 3 cycles from 30 to 2,400 cycles into a fit (for survivor 28)
+     - the watchdog, ``still running after 548064 cycles``, before its limit was raised for the sweep
+
+``tests/unit/retrack/run.sh`` runs the same checks on all 239 fits at ``LANES`` 2, 3 and 4, at latencies 1, 3 and 7 and with both jitter seeds, and the four sign-off runs on the committed subset. The whole script takes about 80 s.
+
 Mutants
 -------
 
-Sign-off draws mutants at each level, with ``signoff run signoff/raintree.toml --only lock,design,bench,mutants`` for the chip and ``signoff run signoff/retrack.toml --only lock,design,bench,mutants`` for the partition, which the same bench tests in place as ``dut.u_core.u_retrack``. Each level must catch 26 of the 30 faults drawn over all modules and 14 of the 20 drawn in control logic. The draw depends on the RTL alone, so the runs before and after drew the same faults, apart from those that sign-off replaced.
+Sign-off draws mutants at each level, with ``signoff run signoff/raintree.toml --only lock,design,bench,mutants`` for the chip and ``signoff run signoff/retrack.toml --only lock,design,bench,coverage,mutants -j 4`` for the partition, which the chip bench tests in place as ``dut.u_core.u_retrack`` and the unit bench tests alone. Each level must catch 26 of the 30 faults drawn over all modules and 14 of the 20 drawn in control logic. The draw depends on the RTL alone, so the runs before and after drew the same faults, apart from those that sign-off replaced.
 
-The figures before are those of the same commands on commit 4f46178, whose divider finds two quotient bits at once and whose lanes clear their valid bits on load. The figures now come from the bench as it stands, on the same RTL.
+The figures before are those of the chip bench alone on commit af66696. The partition's figures now come from the run with the unit bench as an extra bench (``--out build/mut/retrack_extra``), on the same RTL, which took 347 s for mutants and about 8 minutes in all. The chip's figures were not run again, because neither its bench nor its RTL changed.
 
 .. list-table::
    :header-rows: 1
@@ -266,9 +318,9 @@ The figures before are those of the same commands on commit 4f46178, whose divid
      - 27 of 30
      - 27 of 30
      - 12 of 20
-     - 12 of 20
+     - 15 of 20
 
-The partition's control figure is two short of its bar and is a listed miss. The run before the divider change caught 13 of 20. The new divider replaced a control fault of the old one, which ``buffers_full`` caught, with the enable of the even decay memory, which survives. In the last draw of the partition sign-off set aside 24 faults by its own rule, and its proofs showed two of the control faults and three of the others equivalent. The saturation value of a solver word, which earlier runs set aside or counted as a survivor, is now proved equivalent. At the chip level sign-off set aside one fault.
+The partition's control figure now meets its bar, but only with the extra bench. Sign-off notes that the chip bench alone still catches 12 of 20 (60%), which is the figure that binds at a release, so the partition's control bar stays missed at a release. The same run reports that nothing fails any more under the pending row for the partition's control mutants, and fails the check until that row is removed. Coverage is unchanged at 99.6% of lines and 98.7% of branches. The run before the divider change caught 13 of 20. The new divider replaced a control fault of the old one, which ``buffers_full`` caught, with the enable of the even decay memory, which survives. In the last draw of the partition sign-off set aside 24 faults by its own rule, and its proofs showed two of the control faults and three of the others equivalent. The saturation value of a solver word, which earlier runs set aside or counted as a survivor, is now proved equivalent. At the chip level sign-off set aside one fault.
 
 The tests added for coverage caught these four faults at the chip level:
 
@@ -305,11 +357,23 @@ Four more steps were aimed at survivors and catch none of them, although each on
 * ``noise`` fits a ``clean`` period after its own fitted period, whose solve stops with status 1 at the third pivot, so the solver starts again after a solve that ended early.
 * ``noise`` then fits ``low_tone``. Its rises from bin 15 to bin 29 are negative and every later one is 0, so the edge estimate must take bin 30, the first of the tied largest rises, and the record of its status 2 fit shows the start that follows from it. An expected epoch taken from the last tied rise instead made the run fail.
 
-A check at the partition's ports caught both faults of the result ports in ``fits`` and passed every run without a fault. It held ``fit_status``, ``fit_steps``, ``fit_tau``, ``fit_sigma``, ``fit_amp`` and ``fit_noise`` to change only in a cycle with ``fit_done`` high, because the plan defines them as held from the ``fit_done`` pulse to the next fit. Sign-off's design check refuses a bench that reaches inside ``dut`` (``bench/inside``), for a ``bind`` to the partition's module as for a hierarchical reference, so the check is not part of the bench. A bench of the partition alone could hold these ports, and it could also return waveform reads in adjacent cycles, which the partition's interface allows and the top never does.
+The unit bench caught three control faults of the partition, all in the run ``+jitter=1 +seed=1``, which sign-off runs first:
 
-The twelve runs took 17.6 s of Verilator time together in the partition's last sign-off run and 15.0 s in the chip's, against 19.9 s before. In the local runner with four runs in parallel, ``noise`` takes 1.6 s, about 1 s more than before.
+.. list-table::
+   :header-rows: 1
 
-These survive in the partition. Each reason was checked by simulating the partition's ports with the fault on and off over the runs named.
+   * - Fault
+     - Caught by
+   * - ``fit_status`` loaded in every cycle instead of at ``fit_done`` (mutant 96)
+     - the result check. The status follows the fit while it runs, and changes from 0 to 3 during the ten-step fit of case 2 after the converged fit of case 1
+   * - ``fit_noise`` loaded in every cycle instead of at ``fit_done`` (mutant 98)
+     - the result check, in case 1, as the next initial estimate finds its noise
+   * - the best rise of the initial estimate updated only between steps (mutant 99)
+     - words that come back in adjacent cycles. The edge estimate then changes, and case 3 fails with status 2 in step 1 instead of converging in step 3
+
+Sign-off's design check refuses a bench that reaches inside ``dut`` (``bench/inside``), so the chip bench cannot hold the partition's ports itself.
+
+These survive in the partition. Each reason was checked by simulating the partition's ports with the fault on and off over the runs named, and every fault below was also run through the unit bench on all 239 fits at ``LANES`` = 2, at latencies 1, 3 and 7 and with both jitter seeds, with no port changed.
 
 .. list-table::
    :header-rows: 1
@@ -321,17 +385,15 @@ These survive in the partition. Each reason was checked by simulating the partit
    * - bit 2 of the bin count of the initial estimate stuck at 0 in ``count >= 16``
      - The fault is equivalent. A 9-bit count is at least 16 exactly when one of its bits 8 to 4 is set, so bit 2 never decides the comparison. Sign-off's proof did not finish in its time.
    * - the solver's ``running`` flag not reset
-     - The flag stays set through a datapath reset inside a solve, yet no port of the partition changed in ``fits``, with the reset placed at 9 points from 10 to 1,000 cycles before the end of the fit, so the next fit runs as without the fault.
-   * - ``fit_status`` and ``fit_noise`` loaded in every cycle instead of at ``fit_done`` (two faults, control)
-     - The ports then follow the fit while it runs and hold the result from ``fit_done`` on, as without the fault. The top reads them only before the next fit starts. A fit record leaves at most about 18,000 cycles after its period closes (a ten-step fit and one waveform record ahead of it). The next full period closes four echoes later, and each echo takes at least 5,376 cycles of FFT issue and detection, so no fit starts within 21,500 cycles. The check at the partition's ports above catches both.
-   * - the best rise of the initial estimate updated only between steps, and its edge bin in every cycle (two faults, control)
-     - The estimate takes one bin every two cycles, and the rise and bin change only when a bin is taken, so the first fault delays each update of the best rise by one cycle and the second repeats the update of the edge bin. Waveform reads are served in the cycle asked, so no two steps fall in adjacent cycles. No port changed in any of the twelve runs, including ``low_tone``, whose largest rise is a tie, and a waveform whose largest rise is at bin 511, tried with a changed copy of the vectors.
+     - The flag stays set through a datapath reset inside a solve, yet no port of the partition changed in ``fits``, with the reset placed at 9 points from 10 to 1,000 cycles before the end of the fit, so the next fit runs as without the fault. In the unit bench a temporary sweep reset four fits (cases 0, 7, 17 and 20) every 3 cycles from 30 to 2,400 cycles after their start, each followed by a fit in the first cycle after reset, and no port changed.
+   * - the edge bin of the initial estimate updated in every cycle instead of only when a bin is taken (control)
+     - The rise and the bin change only when a bin is taken, and the best rise has already taken them by the next cycle, so the extra updates repeat the last one. The only cycle in which they differ follows ``fit_start``, which clears the rise, and bin 15 always sets the edge bin again. Words in adjacent cycles remove the repeats rather than add any. No port changed with ``low_tone`` (a tied largest rise) or with eight waveforms in which a single-bin spike competes with a step edge, tried with temporary vectors.
    * - the odd decay memory enabled at every odd fetch bin (control)
      - Table writes reach the partition only while it is idle, and the fetch then rests on bin 512, so a write of an even word never also writes the odd memory. No port changed in any of the twelve runs, including the even-word rewrite in ``commands``.
    * - the even decay memory enabled at every decay fetch, odd bins included (control)
      - The extra reads fall exactly in the cycles where the fetch reads the odd memory. Table writes reach the partition only while it is idle, so they never meet these reads. No port changed in any of the twelve runs, so the enable only saves power.
    * - ``running`` left set after a failed pivot check (control)
-     - A fit that fails with status 1 then raises ``fit_done`` later with the same result, 8 cycles later after a failure at the first pivot (``fits``) and 60 cycles later after one at the third (``noise``). The specification gives no cycle for the end of a fit, so no check at the pins can hold it.
+     - Every solve then takes 15 cycles more with the same result. In the unit bench at ``LANES`` = 2 a step takes 1,270 cycles instead of 1,255 against its budget of 1,280, a ten-step fit 13,715 instead of 13,565 against 14,024, and a fit that fails at the first pivot ends 8 cycles later. The specification gives only these budgets, which the fault keeps, so no check at the ports can hold it.
    * - the result port of the solver's register file left open while the lane sums load (control)
      - The extra write puts a solve result into the word of ``F00`` while the sums are loaded, and that word is loaded again before it is read. No port changed in any of the twelve runs, including the ``clean`` fit after a solve that stopped at the third pivot.
 
