@@ -88,6 +88,7 @@ set_multicycle_path 3 -hold -start -from [get_clocks clk] -to $rg_outputs
 # Only the flip-flop, the pad and the board count, so the bound starts at
 # the flip-flop's clock pin and leaves the tree's insertion out, as for the
 # asynchronous inputs below.
+set_output_delay -clock clk -max 0.0 [get_ports status]
 set_output_delay -clock clk -min 0.0 [get_ports status]
 set_max_delay 8.333 -ignore_clock_latency -to [get_ports status]
 

@@ -5,7 +5,9 @@ set block [ord::get_db_block]
 # In shift mode the tester drives its inputs with no hold time against clk
 # at the pins, while the tree reaches their flip-flops 2 to 3.5 ns after the
 # pad at slow (sign-off: prf_sync hold -1.90 ns, adc_data[0] -1.63 ns).
-# Four delay cells behind each of these pads give the data that time. The
+# Five delay cells behind each of these pads give the data that time.
+# The fifth came with the balanced tree, which reaches them later (run R7:
+# adc_data[3] hold -0.19 ns at slow, prf_sync -0.14 ns at fast, in shift). The
 # same inputs have 9 ns or more of setup to spare in normal operation.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -29,7 +31,7 @@ foreach port {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_da
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 10 * $dbu), [$core xMax] - 20 * $dbu)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 10 * $dbu), [$core yMax] - 20 * $dbu)}]
 
-    # move the pad's loads behind a chain of four
+    # move the pad's loads behind a chain of five
     set loads {}
     foreach iterm [$net getITerms] {
         if {$iterm ne $core_pin} {
@@ -37,7 +39,7 @@ foreach port {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_da
         }
     }
     set driver_net $net
-    for {set step 0} {$step < 4} {incr step} {
+    for {set step 0} {$step < 5} {incr step} {
         set name "tester_delay_${delayed}_$step"
         set cell [odb::dbInst_create $block $delay_master $name]
         $cell setLocation $x $y
@@ -55,4 +57,4 @@ foreach port {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_da
     lappend ::eco_nets $driver_net
     incr delayed
 }
-puts "flow: $delayed tester inputs behind four delay cells"
+puts "flow: $delayed tester inputs behind five delay cells"

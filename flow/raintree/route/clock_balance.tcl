@@ -226,8 +226,32 @@ insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -net [get_full_name [get_nets -o
     -load_pins $pad_pins -location [list [expr {double($trunk_x) / $dbu}] [expr {double($trunk_y) / $dbu}]] \
     -buffer_name clkbuf_pads -net_name clk_pads
 [[lindex $pad_inverters 0] getNet] setSigType CLOCK
+
+# Split them into groups of at most 8 in the order of their angle round
+# the core's centre, each behind a buffer at its middle, since the kit's
+# fanout limit of 8 binds the clock too.
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+set ordered {}
+foreach iterm $pad_inverters {
+    lassign [iterm_location $iterm] x y
+    lappend ordered [list [expr {atan2($y * $dbu - $centre_y, $x * $dbu - $centre_x)}] $iterm $x $y]
+}
+set ordered [lsort -real -index 0 $ordered]
+set groups [expr {int(ceil([llength $ordered] / 8.0))}]
+set size [expr {int(ceil([llength $ordered] / double($groups)))}]
+for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+    set group [lrange $ordered $first [expr {$first + $size - 1}]]
+    set pins [lmap entry $group {sta_pin [lindex $entry 1]}]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 3}]] / [llength $group]}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
+        -load_pins $pins -location [list $x $y] -buffer_name clkbuf_pads_group
+    [[lindex $group 0 1] getNet] setSigType CLOCK
+}
 repair_clock_nets
-balance_note "[llength $pad_inverters] inverters of falling-edge flip-flops fed from the trunk on a net of their own"
+balance_note "[llength $pad_inverters] inverters of falling-edge flip-flops fed from the trunk on a net of their own, in $groups groups"
 
 # two passes, the second on the arrivals that the first gave, then a
 # measurement alone
