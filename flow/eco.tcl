@@ -29,14 +29,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
-# repair on the extracted parasitics, where the level asks for it
-set early_repair [expr {[info exists ::env(ECO_REPAIR_BEFORE_ROUTER)] && $::env(ECO_REPAIR_BEFORE_ROUTER)}]
-if {$early_repair} {
-    set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.2}]
-    repair_design -slew_margin 15 -cap_margin 15
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-}
-
 # let the router follow every change from here
 remove_fillers
 global_route -start_incremental
@@ -49,14 +41,14 @@ if {[file exists flow/$level/eco/added_cells.tcl]} {
 
 # repair slew, capacitance and timing
 # The margins stand for the slow corner's wire capacitance, 12% above the
-# nominal extraction that this session reads. Once the incremental router
-# runs, the resizer reads no parasitics from the SPEF (EST-0027, wire load
-# models), so a level can have slew, load and setup repaired before it.
+# nominal extraction that this session reads. Note that once the
+# incremental router runs the resizer reads no parasitics from the SPEF
+# (EST-0027, wire load models). Repair before it leaves the nets it makes
+# unrouted (run R9: seven nets without parasitics at the top, DRT-0206 in
+# the partition), so it stays here.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.2}]
-if {!$early_repair} {
-    repair_design -slew_margin 15 -cap_margin 15
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-}
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 -verbose
 detailed_placement
 

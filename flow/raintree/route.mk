@@ -35,9 +35,3 @@ export SLEW_MARGIN     = 20
 export CAP_MARGIN      = 20
 export FILL_CELLS      = sg13g2_fill_1 sg13g2_fill_2
 
-# ECO
-# Slew, load and setup are repaired on the extracted parasitics before the
-# incremental router starts, since the resizer reads none after that (run
-# R6 closed the lane multiplier at +0.17 ns in the flow and -0.09 ns at
-# sign-off; R7 kept a partition output at 2.77 ns of slew against 2.51).
-export ECO_REPAIR_BEFORE_ROUTER = 1

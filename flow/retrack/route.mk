@@ -20,8 +20,6 @@ export CAP_MARGIN      = 20
 export FILL_CELLS      = sg13g2_fill_1 sg13g2_fill_2
 
 # ECO
-# The SRAM pin limits are the kit's at slow. Repair before the router
-# starts broke two nets of the lane in the ECO's detailed route (DRT-0206),
-# so the partition repairs after it, as the flow did before.
+# The SRAM pin limits are the kit's at slow.
 export SRAM_PIN_SLEW_NS      = 0.5952
 export SRAM_PIN_LOAD_PF      = 0.064
