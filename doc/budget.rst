@@ -102,6 +102,8 @@ Port     Corner  Data after clock  Setup  Hold
 ``rg``   fast    4.55              15.12  2.14
 =======  ======  ================  =====  =====
 
+Since the clock tree was balanced across the two levels, the data flip-flops hang on a net of their own from the trunk and are clocked at the same latency as the rest of the chip, so the 0.86 ns above is taken up in the tree. The flat clock report on runs R8 and R9 gives ``res_*`` 12.60 ns valid before the sampling edge and 3.48 ns held after the edge before it, and ``rg_*`` 28.11 and 3.58 ns.
+
 A rising-edge launch does not close on ``res_*``. Launched one ``clk`` cycle before the capture edge it has -0.27 ns of setup at slow (0.19 at fast). Launched with the edge of ``res_clk`` it fails hold by 2.36 ns at slow (1.91 at fast), or by 1.25 ns with a ``-min`` of 0.
 
 The margins take the 5% derate on the whole ``clk`` tree on both sides with no credit for the common path, which costs about 0.34 ns at slow. Skew from the tree between the data flip-flops and the divider is not included and comes off one of the two margins.

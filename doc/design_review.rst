@@ -95,4 +95,4 @@ Severity is high where the chip would give wrong results in normal operation or 
      - The ADC launches I on the rising edge and Q on the falling edge, the chip captures each on the opposite edge, and a sample is an I with the Q launched 20 ns after it (raintree interface, ADC link).
      - every bench run, since the bench drives the launch edges with the budgeted windows, and timing of ``adc_*`` in the full sign-off run of each level (listed miss until it passes)
 
-The twelve bench runs named here pass on the RTL of commit a4d6c2f under sign-off's bench, coverage and mutant checks, and the FFT cycle-count assertion and the four output window assertions hold in every run. The floorplan check passes on the placed partition of run P3. The full sign-off run of each level has been made on the routed layouts (runs R3 and R4 of the first routed pass) and has not passed, so every row that names it stays a listed miss, with its open items in ``signoff/pending``. On the same final netlists the scan shift simulation passes on all four chains, the forwarded clocks meet their receivers' windows, and the flat pad-to-pad run meets hold everywhere but misses setup at the slow corner by 0.94 ns (the verification notes and the budget sheet give the figures). The budgets in Interface budgets are computed from the kit's views and assumed board figures and are not a timing run.
+The twelve bench runs named here pass on the RTL of commit 4f46178 under sign-off's bench, coverage and mutant checks, and the FFT cycle-count assertion and the four output window assertions hold in every run. The floorplan check passes on the placed partition of run P3. The full sign-off run of each level has been made on the routed layouts of the second pass (runs R8 and R9) and has not passed, so every row that names it stays a listed miss, with its open items in ``signoff/pending``. On the final netlists of R8 and R9 the clock tree meets the specification's insertion and skew limits, the forwarded clocks meet their receivers' windows, and the flat pad-to-pad run meets setup but misses hold by 0.11 ns on one path into an SRAM (the verification notes and the budget sheet give the figures). The scan shift simulation passed on the netlists of the first pass and has not been rerun. The budgets in Interface budgets are computed from the kit's views and assumed board figures and are not a timing run.

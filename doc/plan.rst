@@ -99,6 +99,8 @@ The RTL is frozen at commit a4d6c2f, the last commit that changes ``rtl/``. From
    * - ``retrack`` outline
      - 1,282.56 x 1,224.72 um, core 1,262.40 x 1,202.04 um, at 52% of its core for cells and SRAMs at the floorplan
 
+One change has been made since the freeze, at commit 4f46178. The divider takes its two quotient bits a cycle from three comparisons side by side, because the first sign-off of ``retrack`` missed setup by 0.27 ns on two restoring steps in series, and the lanes clear their valid bits when a pass is loaded, because a gate-level run from a random start failed its first fit. The division still takes 16 iterations. ``retrack`` then has 49,213 cells after synthesis and an outline of 1,288.3 x 1,228.5 um, and ``raintree`` 16,833.
+
 Memories
 --------
 
@@ -386,6 +388,8 @@ Clocks
 ``clk`` enters at the southwest pad. ``adc_clk`` and ``cmd_clk`` are asynchronous to it, and in test mode a clock mux behind a wrapper replaces both with ``clk``. ``res_clk`` and ``rg_clk`` come from divider flip-flops on ``clk`` (``res_clk_div``, ``rg_clk_div``) and leave through the same 16 mA pad as their data. The data flip-flops of ``res_*`` and ``rg_*`` run on the falling edge of ``clk`` and are placed with the dividers at the pads.
 
 Clock gates with a test enable sit in front of the FFT, the detector, the lanes and the solver.
+
+The partition has its own tree from its ``clk`` pin, and its clocked views give the latency from that pin to its registers (1.84 to 2.40 ns at slow, without derates). At the top, a root buffer beside the pad drives a trunk under a double-width, double-spacing rule to the tree builder's first branch near the core's centre. The partition's pin is fed straight from the end of the trunk, and the falling-edge flip-flops at the pads get a net of their own from there. Every other sink of the top (registers, SRAM clock pins and the clock gates' subtrees) is then delayed with delay cells and buffers, as high in the tree as the sinks below allow, to the middle of the partition's register latencies. At slow this places every register and SRAM clock pin of both levels about 3.2 ns after the pad, against the limit of 3.5 ns.
 
 Crossings
 ---------

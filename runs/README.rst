@@ -51,6 +51,51 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
      - 0
      - 2,065 markers in the decks that finished
      - not recorded
+   * - :doc:`route_second` (R5)
+     - retrack
+     - final, no sign-off
+     - -0.83 (flow)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+   * - :doc:`route_second` (R6)
+     - retrack
+     - ECO, GDS, sign-off
+     - -0.094
+     - -0.117
+     - +0.042
+     - 0
+     - 0
+     - 778,640
+   * - :doc:`route_second` (R7)
+     - raintree
+     - ECO, GDS, sign-off
+     - +0.137
+     - 0
+     - -0.19 (shift)
+     - 0
+     - density and SRAM pin grid, see record
+     - 358,040
+   * - :doc:`route_second` (R8)
+     - retrack
+     - ECO, GDS, sign-off
+     - -0.094
+     - -0.118
+     - +0.042
+     - 0
+     - 0
+     - 778,760
+   * - :doc:`route_second` (R9)
+     - raintree
+     - ECO, GDS, sign-off
+     - see record
+     - see record
+     - -0.06
+     - 0
+     - see record
+     - see record
    * - :doc:`placement_first`, before
      - retrack
      - detailed placement
@@ -126,7 +171,7 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
 
 Runs P1 to P3 were read in the flow's own sessions, with both corners loaded and the test inputs free, and the ``placement_first`` rows with the slow corner alone and the constraints of normal operation, as each record says. The records name the commits of the flow and the RTL behind each run.
 
-The routed runs were made with the flow of the commits named in their record, from the RTL of commit a4d6c2f. Stage wall times of the routed pass, on eight threads with other runs beside them:
+The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, and R5 to R9 from that of commit 4f46178, each with the flow of the commit named in its record. :doc:`clock_balance` records how the top's tree was balanced against the partition. Stage wall times of the routed pass, on eight threads with other runs beside them:
 
 .. list-table::
    :header-rows: 1
@@ -171,4 +216,4 @@ The routed runs were made with the flow of the commits named in their record, fr
 Pictures
 --------
 
-``pictures/raintree_placed.png`` and ``pictures/retrack_placed.png`` are the placed layouts of run P3, drawn by the flow's detailed placement stage. ``pictures/raintree_routed.png`` and ``pictures/retrack_routed.png`` are the routed layouts of runs R4 and R3, drawn from the final databases.
+``pictures/raintree_placed.png`` and ``pictures/retrack_placed.png`` are the placed layouts of run P3, drawn by the flow's detailed placement stage. ``pictures/raintree_routed.png`` and ``pictures/retrack_routed.png`` are the routed layouts of runs R9 and R8, drawn from the final databases.
