@@ -96,6 +96,15 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
      - 0
      - see record
      - see record
+   * - :doc:`route_second` (R10)
+     - raintree
+     - ECO, GDS, part of sign-off
+     - +0.14 (R9)
+     - 0
+     - -0.175
+     - 0
+     - not run, see R9
+     - not read
    * - :doc:`placement_first`, before
      - retrack
      - detailed placement
@@ -171,7 +180,7 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
 
 Runs P1 to P3 were read in the flow's own sessions, with both corners loaded and the test inputs free, and the ``placement_first`` rows with the slow corner alone and the constraints of normal operation, as each record says. The records name the commits of the flow and the RTL behind each run.
 
-The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, and R5 to R9 from that of commit 4f46178, each with the flow of the commit named in its record. :doc:`clock_balance` records how the top's tree was balanced against the partition. Stage wall times of the routed pass, on eight threads with other runs beside them:
+The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, and R5 to R10 from that of commit 4f46178, each with the flow of the commit named in its record. :doc:`clock_balance` records how the top's tree was balanced against the partition. Stage wall times of the routed pass, on eight threads with other runs beside them:
 
 .. list-table::
    :header-rows: 1
@@ -216,4 +225,4 @@ The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, and R5 to R9 
 Pictures
 --------
 
-``pictures/raintree_placed.png`` and ``pictures/retrack_placed.png`` are the placed layouts of run P3, drawn by the flow's detailed placement stage. ``pictures/raintree_routed.png`` and ``pictures/retrack_routed.png`` are the routed layouts of runs R9 and R8, drawn from the final databases.
+``pictures/raintree_placed.png`` and ``pictures/retrack_placed.png`` are the placed layouts of run P3, drawn by the flow's detailed placement stage. ``pictures/raintree_routed.png`` and ``pictures/retrack_routed.png`` are the routed layouts of runs R10 and R8, drawn from the final databases.

@@ -59,3 +59,16 @@ Electrical passes now, with hold +0.042 ns, IR, DRC with the extra rule decks, L
     PASS clk skew 0.554 ns, max 0.600 ns
 
 and at fast 1.53 ns and 0.29 ns. Flat timing (``make flat-timing``) reads +0.17 ns of setup at slow in normal operation, and -0.11 ns of hold at slow (-0.05 ns at fast) on the path from the command decoder's table data into the twiddle SRAM, which sign-off also reports.
+
+R9 and R10: the top with the ECO's repair moved and moved back
+--------------------------------------------------------------
+
+In R9 the top's ECO repaired slew, load and setup before its incremental router started, so that the repair could read the extracted parasitics. The cells and nets that it made were left unrouted::
+
+    fail slow_1p08V_125C: 7 of 22484 loaded nets have no or partial parasitics (unrouted or open?): net5754, ...
+    fail opens: 7 opens: net5754 is in 9 pieces, ...
+    SIGNOFF FAIL raintree (not signed off): 23 passed; failed: routing, lvs, parasitics, slack, electrical; open: drc, levels
+
+Setup in normal operation, shift output setup, port skew, clock slew, the status constraint and the shift-mode input hold (five delay cells) all passed in R9. The repair was moved back after the router starts (flow of commit 49fce2b) and the top's ECO, final and GDS stages were run again as R10. Only part of the sign-off was run on R10 (``--only parasitics,routing,antenna,electrical,slack,clocks,sdc``): every net is annotated, routing has only the bond-pad item of ``signoff/pending``, and clocks and sdc pass. Hold misses by 0.175 ns at slow (0.098 ns at fast) on one path into the twiddle SRAM, and the partition output ``wave_addr[0]`` has 2.78 ns of slew against 2.51 ns; neither is repaired by the ECO, whose resizer reads no parasitics once its router runs.
+
+R9's DRC ran without the extra rule decks in 22 minutes. Its markers are the metal density over the partition, the GatPoly density and the SRAM pin grid given in R7, which R10 does not change. Its LVS reported, besides the seven opens, that nothing showed the partition clean, and levels that no run of the partition had judged its GDS, though run R8 had passed drc and lvs on that GDS; this was not resolved. The layout picture of the top is R10's.
