@@ -107,3 +107,11 @@ max = 6000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24000
+
+# outline at the RTL freeze: both levels at 52% utilization at the floorplan
+# (retrack at 1,288 x 1,229 um with 70 um clearance, the top's own cells and
+# SRAMs of about 692,000 um2 at 52%, a 1,784 um core on the row grid and a
+# 393 um pad ring on each side give a die of 2,570 um square)
+[[goal]]
+figure = "die_area_um2"
+max = 6610000

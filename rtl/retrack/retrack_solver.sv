@@ -402,7 +402,7 @@ module retrack_solver #(
 
     always_comb begin
         case (multiply_base)
-            BASE_TARGET:  base = 35'(file[multiply_target]);
+            BASE_TARGET:  base = (multiply_target <= R10) ? 35'(file[multiply_target]) : '0;
             BASE_PARTIAL: base = 35'(partial);
             default:      base = '0;
         endcase
