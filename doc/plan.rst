@@ -449,4 +449,48 @@ Crossings
 Floorplan
 ---------
 
-The core is square and sized so that the cells and macros of both levels fill 52% of it. Every SRAM has its pins on one edge, faces them to its logic and keeps a 40 um halo. The regions follow the data flow: ``adc_rx`` and ``ibuf`` at the ADC pads on the west, ``fft`` with its banks and twiddle table in the southwest, ``detect`` and the waveform buffers in the south, ``track``, ``rg_tx`` and ``res_tx`` at their pads in the southeast, ``cmd_rx`` with reset and test control under the command pads in the northwest, and ``retrack`` in the northeast, clear of the north and east core edges by about 70 um. ``retrack`` has its waveform and result pins on its south edge and its configuration and table pins on its west edge. The flow scripts derive the sizes from the synthesized areas.
+Each level is sized so that its cells and SRAMs fill 52% of the core that holds them at the floorplan, tie cells included. The partition's core holds its own cells and SRAMs. The top's own cells and SRAMs fill the top's core less the partition's footprint, which is its outline with the 70 um channel between it and the north and east core edges, because that channel carries the nets of the pads beside the partition. The top is sized at 53%, so that the die stays inside its goal of 6.61 mm2, and lands at 52.7%. The chip figure (both levels' cells and SRAMs over the top's core) is lower, about 48%, because the partition's outline and channel hold less than the top's region does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (run R11 floorplan)
+   * - ``retrack`` core
+     - 1,624.8 x 975.2 um, aspect 0.60, 52.0% with 607,949 um2 of cells and 215,694 um2 of SRAMs
+   * - ``retrack`` outline
+     - 1,645.0 x 997.9 um
+   * - top core
+     - 1,780.80 x 1,784.16 um, 52.7% with 709,313 um2 of its own cells and SRAMs
+   * - die
+     - 2,570.40 um square (6.607 mm2), pad ring 393.12 um on each side
+
+The partition spans the north of the core. It stands 70 um clear of the north and east core edges and leaves a channel of 66 um on the west, so that the nets of the west pads beside it reach the logic below. Its four SRAMs sit along its own north edge with their pins facing down into it, and every one of its pins is on its south edge, grouped so that each faces the logic it talks to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - Span of the south edge, from its west end
+     - Faces
+   * - scan and test
+     - 0.02 to 0.08
+     - the scan muxes at the ADC pads
+   * - ``clk``
+     - 0.10
+     - the trunk from the south-west pad
+   * - ``cfg_*``, ``tbl_*``
+     - 0.12 to 0.46
+     - ``cmd_rx`` and its registers
+   * - ``rst_n``, ``fit_start``, ``fit_emax``, ``hold``, ``idle``
+     - 0.46 to 0.52
+     - the period queue and fit control
+   * - ``wave_*``
+     - 0.56 to 0.74
+     - ``wave0``, ``wave1`` and their arbiter
+   * - ``fit_*``
+     - 0.80 to 0.96
+     - ``track`` and ``res_tx``
+
+Below the partition the top's SRAMs stand in two rows. The south row holds ``ibuf``, ``bank0`` and ``bank1`` from the west, on the core's south edge with their pins up and 80 um between them. The second row holds ``twiddle`` over ``ibuf`` with its pins down, and ``wave0`` and ``wave1`` over the banks with their pins up. Between the rows lies a band of 184 um for the FFT and the detector. Between the second row and the partition lies a band of 140 um (40 um of halo and 100 um of cells), where the waveform buffers' read registers, their arbiter and the top's registers of the partition's ports stand at the partition's pins. The ADC receiver sits at the west pads beside ``ibuf``, ``track``, ``rg_tx`` and ``res_tx`` at the south and east pads in the south-east, and ``cmd_rx`` under the partition's configuration pins, reached from the north pads through the west channel. Every SRAM keeps a 40 um halo, and the flow scripts derive every size from the synthesized areas.
+

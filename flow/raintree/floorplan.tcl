@@ -22,6 +22,22 @@ foreach inst [$block getInsts] {
     }
     set top_area [expr {$top_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
+# count the tie cells that each load will get from its own
+set tie_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        }
+    }
+    set tie_area [expr {$tie_area + max($loads - 1, 0) * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set top_area [expr {$top_area + $tie_area}]
 set partition [lindex [get_cells -hierarchical -filter "ref_name == retrack"] 0]
 set partition [$block findInst [get_full_name $partition]]
 set partition_width [expr {[[$partition getMaster] getWidth] / double($dbu)}]
@@ -43,47 +59,57 @@ proc height {inst} {
     return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# The input buffer and the first FFT bank run along the south edge with
-# their pins up, under the FFT. The second bank, the twiddle table and the
-# waveform buffers stand in a column on the west edge with their pins
-# down, each over a band of its own logic. The partition takes the
-# north-east corner.
-set south_row [list [sram ibuf] [sram bank0]]
-set west_column [list [sram bank1] [sram twiddle] [sram wave0] [sram wave1]]
+# The partition spans the north of the core, clear of its north and east
+# edges, with a channel on the west for the pads beside it. Below it, the
+# input buffer and both FFT banks run along the south edge with their pins
+# up, under the FFT. The twiddle table and the waveform buffers stand in a
+# second row under the partition: the table's pins face the FFT, and the
+# waveform buffers' pins face the partition's pin edge across a band of
+# their own logic.
+set south_row [list [sram ibuf] [sram bank0] [sram bank1]]
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set clearance $::env(PARTITION_CLEARANCE)
 
-# Size the core square so that the top's region beside the partition holds
-# its cells and SRAMs at the utilization, and no smaller than the SRAM row
-# and column need with their logic beside them.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set side_for_area [expr {sqrt($top_area / $utilization + ($partition_width + $clearance) * ($partition_height + $clearance))}]
-set side_for_row [expr {$::env(SOUTH_EAST_CORNER) - 2 * $halo}]
-foreach inst $south_row {
-    set side_for_row [expr {$side_for_row + [width $inst] + 2 * $halo}]
-}
-set column_width 0.0
-foreach inst $west_column {
-    set column_width [expr {max($column_width, [width $inst])}]
-}
-set side_for_column [expr {$partition_width + $clearance + $column_width + $halo + $::env(WEST_LOGIC_WIDTH)}]
-set side [expr {max($side_for_area, $side_for_row, $side_for_column)}]
-puts [format "flow: core side %.1f um for the area, %.1f for the SRAM row, %.1f for the column" \
-    $side_for_area $side_for_row $side_for_column]
+# Size the core square so that the top's own cells and SRAMs fill its
+# region outside the partition and the partition's clearance at the sizing
+# figure. That figure is a point above the target, since at the target
+# itself the die would pass its area goal.
+set utilization [expr {$::env(CORE_SIZING_UTILIZATION) / 100.0}]
+set partition_footprint [expr {($partition_width + $clearance) * ($partition_height + $clearance)}]
+set side [expr {sqrt($top_area / $utilization + $partition_footprint)}]
 
-# whole sites and rows (30.24 um is 63 sites and 8 rows), with the pad ring outside
+# whole sites across and pairs of rows up, since the Metal1 rails follow
+# the rows in pairs, with the pad ring outside on the 30.24 um grid
 set site_width 0.48
 set row_height 3.78
+set core_width [expr {ceil($side / $site_width) * $site_width}]
+set core_height [expr {ceil($side / (2 * $row_height)) * 2 * $row_height}]
 set grid_step 30.24
-set side [expr {ceil($side / $grid_step) * $grid_step}]
 set ring [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET) + $::env(PAD_DEPTH) + $::env(CORE_TO_PADS)}]
 set ring [expr {ceil($ring / $grid_step) * $grid_step}]
-set die [expr {$side + 2 * $ring}]
-puts [format "flow: top %.0f um2, partition %.1f x %.1f um, core %.1f um, die %.1f um" \
-    $top_area $partition_width $partition_height $side $die]
+set die [expr {max($core_width, $core_height) + 2 * $ring}]
+puts [format "flow: top %.0f um2, partition %.1f x %.1f um, core %.2f x %.2f um, die %.2f um" \
+    $top_area $partition_width $partition_height $core_width $core_height $die]
+if {$die * $die > $::env(DIE_AREA_MAX)} {
+    error [format "floorplan: a die of %.2f um is over the goal of %.0f um2" $die $::env(DIE_AREA_MAX)]
+}
+
+# the rows must fit beside the partition
+set west_channel [expr {$core_width - $clearance - $partition_width}]
+if {$west_channel < $::env(WEST_CHANNEL_MIN)} {
+    error [format "floorplan: the partition leaves a west channel of %.1f um, under %.1f; make it narrower" \
+        $west_channel $::env(WEST_CHANNEL_MIN)]
+}
+set row_width [expr {-2 * $halo}]
+foreach inst $south_row {
+    set row_width [expr {$row_width + [width $inst] + 2 * $halo}]
+}
+if {$row_width > $core_width} {
+    error [format "floorplan: the south row needs %.1f um of a %.1f um core" $row_width $core_width]
+}
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die $die] \
-    -core_area [list $ring $ring [expr {$ring + $side}] [expr {$ring + $side}]]
+    -core_area [list $ring $ring [expr {$ring + $core_width}] [expr {$ring + $core_height}]]
 source $platform/make_tracks.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -163,8 +189,8 @@ remove_io_rows
 # partition in the north-east corner, clear of both core edges
 set core_left $ring
 set core_bottom $ring
-set core_right [expr {$ring + $side}]
-set core_top [expr {$ring + $side}]
+set core_right [expr {$ring + $core_width}]
+set core_top [expr {$ring + $core_height}]
 set left [expr {floor(($core_right - $clearance - $partition_width) / $site_width) * $site_width}]
 set bottom [expr {floor(($core_top - $clearance - $partition_height) / $row_height) * $row_height}]
 place_macro -macro_name [$partition getName] -location [list $left $bottom] -orientation R0 -exact
@@ -179,24 +205,33 @@ proc place_sram {inst x y orientation} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     puts [format "flow: macro %s at %.2f %.2f %s" [$inst getName] $x $y $orientation]
+    return $x
 }
 
 # south row from the west, pins up (MX puts the pin edge on top)
 set x $core_left
+set columns {}
 foreach inst $south_row {
-    place_sram $inst $x $core_bottom MX
+    lappend columns [place_sram $inst $x $core_bottom MX]
     set x [expr {$x + [width $inst] + 2 * $halo}]
 }
 
-# west column from the south row's top, pins down
-set south_top 0.0
-foreach inst $south_row {
-    set south_top [expr {max($south_top, $core_bottom + [height $inst])}]
+# second row, its top a band of logic below the partition: the twiddle
+# table over the input buffer with its pins down, the waveform buffers over
+# the banks with their pins up
+set row_top [expr {$bottom - $::env(PARTITION_BAND)}]
+set twiddle [sram twiddle]
+place_sram $twiddle $core_left [expr {ceil(($row_top - [height $twiddle]) / $row_height) * $row_height}] R0
+foreach name {wave0 wave1} column [lrange $columns 1 2] {
+    set inst [sram $name]
+    place_sram $inst $column [expr {ceil(($row_top - [height $inst]) / $row_height) * $row_height}] MX
 }
-set y [expr {$south_top + $::env(FFT_LOGIC_HEIGHT)}]
-foreach inst $west_column {
-    place_sram $inst $core_left [expr {ceil($y / $row_height) * $row_height}] R0
-    set y [expr {$y + [height $inst] + 2 * $halo + $::env(COLUMN_LOGIC_HEIGHT)}]
+
+# the FFT's band between the rows
+set band [expr {$row_top - [height [sram wave0]] - [height [sram bank0]] - $core_bottom - 2 * $halo}]
+puts [format "flow: %.1f um between the banks and the waveform buffers" $band]
+if {$band < $::env(FFT_BAND_MIN)} {
+    error [format "floorplan: %.1f um between the rows, under %.1f" $band $::env(FFT_BAND_MIN)]
 }
 
 # keep rows out of each macro and its halo

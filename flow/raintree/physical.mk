@@ -2,12 +2,13 @@
 
 # floorplan
 export CORE_UTILIZATION  = 52
+export CORE_SIZING_UTILIZATION = 53
+export DIE_AREA_MAX      = 6610000
 export MACRO_PLACE_HALO  = 40 40
 export PARTITION_CLEARANCE = 70
-export FFT_LOGIC_HEIGHT  = 250
-export WEST_LOGIC_WIDTH  = 120
-export COLUMN_LOGIC_HEIGHT = 100
-export SOUTH_EAST_CORNER = 300
+export PARTITION_BAND    = 140
+export WEST_CHANNEL_MIN  = 50
+export FFT_BAND_MIN      = 120
 export PAD_DEPTH         = 180
 export IO_BONDPAD_SIZE   = 70
 export IO_SEALRING_OFFSET = 70

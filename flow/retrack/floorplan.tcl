@@ -24,6 +24,22 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
 }
+# count the tie cells that each load will get from its own
+set tie_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        }
+    }
+    set tie_area [expr {$tie_area + max($loads - 1, 0) * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set cell_area [expr {$cell_area + $tie_area}]
 set macro_area 0.0
 foreach inst $macros {
     set master [$inst getMaster]

@@ -2,7 +2,7 @@
 
 # floorplan
 export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.95
+export CORE_ASPECT_RATIO = 0.60
 export MACRO_PLACE_HALO  = 40 40
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

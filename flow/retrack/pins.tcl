@@ -6,19 +6,11 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
-set halo [lindex $::env(MACRO_PLACE_HALO) 0]
-
-# west pins stay below the macros on the west edge, clear of their halo
-set west_top [expr {[$core yMax] / double($dbu)}]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] <= [$core xMin]} {
-        set west_top [expr {min($west_top, [[$inst getBBox] yMin] / double($dbu) - $halo)}]
-    }
-}
 
 # read the edge of every port from the list
 set regions [dict create south bottom west left north top east right]
 set sides [dict create]
+set spans [dict create]
 set fixed {}
 set listed {}
 set list_file [open flow/retrack/pins.txt]
@@ -38,7 +30,9 @@ foreach line [split [read $list_file] "\n"] {
             continue
         }
         lappend listed $name
-        if {$position ne ""} {
+        if {[string first - $position] > 0} {
+            dict lappend spans [list $edge $position] $name
+        } elseif {$position ne ""} {
             lappend fixed [list $name $edge $position]
         } else {
             dict lappend sides $edge $name
@@ -69,14 +63,20 @@ foreach entry $fixed {
     place_pin -pin_name $name -layer $layer -location $location -pin_size {0.5 1.0} -force_to_die_boundary
 }
 
-# the rest along their edges, ordered by the placed cells
-dict for {edge names} $sides {
-    if {$edge eq "west"} {
-        set span [format "%.2f-%.2f" [expr {[$core yMin] / double($dbu)}] $west_top]
+# groups on a span of their edge, the rest anywhere along it
+dict for {key names} $spans {
+    lassign $key edge span
+    lassign [split $span -] from to
+    if {$edge in {south north}} {
+        set length $die_width
     } else {
-        set span *
+        set length $die_height
     }
-    set_io_pin_constraint -pin_names $names -region [dict get $regions $edge]:$span
+    set_io_pin_constraint -pin_names $names \
+        -region [dict get $regions $edge]:[format "%.2f-%.2f" [expr {$from * $length}] [expr {$to * $length}]]
+}
+dict for {edge names} $sides {
+    set_io_pin_constraint -pin_names $names -region [dict get $regions $edge]:*
 }
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
     -corner_avoidance 20 -min_distance 2
