@@ -2,15 +2,16 @@
 """Floorplan and scan check of a placed level"""
 import argparse
 import fnmatch
-import re
+import os
 import sys
 import tomllib
 
 import odb
 
+from floorplan_area import InputError, footprint, reach_text, read_block, read_settings, setting, survey, within_target
+
 CHAINS = 4
 CHAIN_SPREAD = 0.10
-UTILIZATION_SLACK = 2.0
 FACING_DEPTH = 100.0
 
 failures = []
@@ -25,19 +26,6 @@ def report(name, passed, detail):
 def stop(message):
     print(f"ERROR {message}", flush=True)
     sys.exit(2)
-
-
-def read_settings(path):
-    settings = {}
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        stop(f"cannot read {path}: {error}")
-    for line in lines:
-        match = re.match(r"\s*(?:export\s+)?([A-Z_]+)\s*[?:]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
-    return settings
 
 
 def read_db(path):
@@ -97,24 +85,27 @@ def check_layers(block, tech, top_layer):
            (f", first {sorted(high)[:3]}" if high else ""))
 
 
-# area of the cells and macros, with a partition counted by its content
-def content_area(block, partitions):
-    used = 0.0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.getName() in partitions:
-            used += partitions[master.getName()]
-        elif master.isCore() or master.isBlock():
-            used += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    return used
-
-
-def check_utilization(floorplan, target, partitions):
-    block = floorplan.getChip().getBlock()
-    core = block.getCoreArea()
-    value = 100.0 * content_area(block, partitions) / (microns(block, core.dx()) * microns(block, core.dy()))
-    report("core size", value <= target + UTILIZATION_SLACK,
-           f"cells and macros of every level fill {value:.1f}% of the core at the floorplan, target {target:.0f}%")
+# Hold the floorplan to the target: the partition over its own core, the
+# top's own cells and SRAMs over its core outside the partition's footprint.
+def check_utilization(block, path, level, settings, config):
+    target = setting(settings, "CORE_UTILIZATION", config)
+    if level == "retrack":
+        content = survey(block, path)
+        value = 100.0 * content["content"] / content["core"]
+        report("core size", within_target(value, target),
+               f"cells and macros fill {value:.1f}% of the {content['core']:,.0f} um2 core at the floorplan, "
+               f"target {target:g}% within 2 points")
+        return
+    clearance = setting(settings, "PARTITION_CLEARANCE", config)
+    content = survey(block, path, "retrack")
+    if len(content["partitions"]) != 1:
+        raise InputError(f"{path} holds {len(content['partitions'])} instances of retrack, not one")
+    part = footprint(block, content["partitions"][0], clearance, path)
+    region = content["core"] - part["area"]
+    value = 100.0 * content["content"] / region
+    report("core size", within_target(value, target),
+           f"the top's cells and SRAMs fill {value:.1f}% of the {region:,.0f} um2 of core outside the partition's "
+           f"footprint ({reach_text(part['edges'])}) at the floorplan, target {target:g}% within 2 points")
 
 
 # pin edge of an SRAM: the lower edge of its view, moved by the orientation
@@ -301,29 +292,40 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("level", choices=["retrack", "raintree"])
     parser.add_argument("--db", help="placed database, by default the level's detailed placement")
-    parser.add_argument("--floorplan", help="floorplan database, by default the level's")
+    parser.add_argument("--floorplan", help="floorplan database or DEF, by default the level's database")
+    parser.add_argument("--lef", nargs="*",
+                        default=[os.path.expandvars(f"$FLOW_HOME/platforms/ihp-sg13g2/lef/{name}")
+                                 for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef")],
+                        help="technology LEF first, then cell views, for a DEF floorplan")
     parser.add_argument("--config", help="flow settings, by default flow/LEVEL/physical.mk")
     parser.add_argument("--build", default="build")
     parser.add_argument("--settings-only", action="store_true", help="check the flow settings alone")
+    parser.add_argument("--core-size-only", action="store_true", help="check the floorplan's core size alone")
     arguments = parser.parse_args(sys.argv[1:])
     level = arguments.level
 
     print(f"check_floorplan: {level}", flush=True)
-    settings = read_settings(arguments.config or f"flow/{level}/physical.mk")
+    config = arguments.config or f"flow/{level}/physical.mk"
     try:
-        limits = tomllib.load(open(f"signoff/{level}.limits.toml", "rb"))
-    except (OSError, tomllib.TOMLDecodeError) as error:
-        stop(f"cannot read the limits: {error}")
-    halo = check_settings(settings, limits)
-    if arguments.settings_only:
-        finish(level)
+        settings = read_settings(config)
+    except InputError as error:
+        stop(str(error))
+    if not arguments.core_size_only:
+        try:
+            limits = tomllib.load(open(f"signoff/{level}.limits.toml", "rb"))
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            stop(f"cannot read the limits: {error}")
+        halo = check_settings(settings, limits)
+        if arguments.settings_only:
+            finish(level)
 
-    partitions = {}
-    if level == "raintree":
-        partition = read_db(f"{arguments.build}/retrack/2_floorplan.odb").getChip().getBlock()
-        partitions["retrack"] = content_area(partition, {})
-    floorplan = read_db(arguments.floorplan or f"{arguments.build}/{level}/2_floorplan.odb")
-    check_utilization(floorplan, float(settings["CORE_UTILIZATION"]), partitions)
+    floorplan = arguments.floorplan or f"{arguments.build}/{level}/2_floorplan.odb"
+    try:
+        check_utilization(read_block(floorplan, arguments.lef), floorplan, level, settings, config)
+    except InputError as error:
+        stop(str(error))
+    if arguments.core_size_only:
+        finish(level)
 
     database = read_db(arguments.db or f"{arguments.build}/{level}/6_detail_place.odb")
     block = database.getChip().getBlock()

@@ -4,9 +4,7 @@ import argparse
 import os
 import sys
 
-import odb
-
-TARGET_PCT = 52.0
+from floorplan_area import InputError, footprint, reach_text, read_block, read_settings, setting, survey, within_target
 
 failures = []
 
@@ -23,94 +21,104 @@ def stop(message):
     sys.exit(2)
 
 
-def read_design(path, lefs):
-    database = odb.dbDatabase.create()
-    try:
-        if path.endswith(".def"):
-            for lef in lefs:
-                odb.read_lef(database, lef)
-            odb.read_def(database.getTech(), path)
-        else:
-            odb.read_db(database, path)
-    except Exception as error:
-        stop(f"cannot read {path}: {error}")
-    if database.getChip() is None or database.getChip().getBlock() is None:
-        stop(f"{path} holds no design")
-    return database.getChip().getBlock()
-
-
-def area(block, width, height):
-    return width * height / block.getDbUnitsPerMicron() ** 2
-
-
-# cells (fill and decap apart), macros and core of one level
-def survey(block, path):
-    level = {"cells": 0, "cell_area": 0.0, "spacer_area": 0.0, "macros": {}, "core": 0.0}
-    core = block.getCoreArea()
-    level["core"] = area(block, core.dx(), core.dy())
-    if level["core"] <= 0:
-        stop(f"{path} has no core area")
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        size = area(block, master.getWidth(), master.getHeight())
-        if master.isBlock():
-            level["macros"][inst.getName()] = (master.getName(), size)
-        elif master.isCore() and master.getType() == "CORE_SPACER":
-            level["spacer_area"] += size
-        elif master.isCore():
-            level["cells"] += 1
-            level["cell_area"] += size
-    if level["cells"] == 0:
-        stop(f"{path} holds no standard cell")
-    return level
-
-
-def show(name, level):
-    macro_area = sum(size for _, size in level["macros"].values())
-    used = level["cell_area"] + macro_area
+def show(name, level, note=""):
     print(f"{name}: {level['cells']} cells of {level['cell_area']:,.0f} um2 "
           f"(fill and decap {level['spacer_area']:,.0f} um2 not counted), {len(level['macros'])} macros of "
-          f"{macro_area:,.0f} um2, core {level['core']:,.0f} um2, utilization {100.0 * used / level['core']:.1f}%", flush=True)
+          f"{level['macro_area']:,.0f} um2{note}, core {level['core']:,.0f} um2", flush=True)
 
 
-parser = argparse.ArgumentParser(description="Standard-cell, macro and core area of both levels against the plan's target")
-parser.add_argument("--top", required=True, help="database (.odb) or DEF of the top")
-parser.add_argument("--partition", required=True, help="database (.odb) or DEF of the partition")
+def read_partition(path, lefs):
+    print(f"utilization: reading {path}", flush=True)
+    block = read_block(path, lefs)
+    level = survey(block, path)
+    return block, level
+
+
+# the top with its partition's footprint taken out of the core
+def read_top(path, lefs, partition_name, clearance):
+    print(f"utilization: reading {path}", flush=True)
+    block = read_block(path, lefs)
+    level = survey(block, path, partition_name)
+    if len(level["partitions"]) != 1:
+        raise InputError(f"{path} holds {len(level['partitions'])} instances of {partition_name}, not one")
+    level["footprint"] = footprint(block, level["partitions"][0], clearance, path)
+    level["region"] = level["core"] - level["footprint"]["area"]
+    return block, level
+
+
+def show_footprint(name, level, clearance):
+    part = level["footprint"]
+    x0, y0, x1, y1 = part["outline"]
+    gaps = ", ".join(f"{edge} {gap:.2f}" for edge, gap in part["gaps"].items())
+    print(f"{name}: partition {level['partitions'][0].getName()} of {x1 - x0:.2f} x {y1 - y0:.2f} um, "
+          f"{gaps} um from the core edges, {reach_text(part['edges'])} within the {clearance:g} um clearance, "
+          f"footprint {part['area']:,.0f} um2", flush=True)
+
+
+parser = argparse.ArgumentParser(description="Standard-cell and macro area of each level against the floorplan target")
+parser.add_argument("--top", required=True, help="floorplan database (.odb) or DEF of the top")
+parser.add_argument("--partition", required=True, help="floorplan database (.odb) or DEF of the partition")
+parser.add_argument("--top-final", help="final database of the top, shown for information")
+parser.add_argument("--partition-final", help="final database of the partition, shown for information")
+parser.add_argument("--top-settings", default="flow/raintree/physical.mk")
+parser.add_argument("--partition-settings", default="flow/retrack/physical.mk")
 parser.add_argument("--lef", nargs="*",
                     default=[os.path.expandvars(f"$FLOW_HOME/platforms/ihp-sg13g2/lef/{name}")
                              for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef")],
                     help="technology LEF first, then cell views, for a DEF")
 args = parser.parse_args()
 
-# each level on its own
-print(f"utilization: reading {args.partition}", flush=True)
-partition_block = read_design(args.partition, args.lef)
-partition = survey(partition_block, args.partition)
-show(partition_block.getName(), partition)
-print(f"utilization: reading {args.top}", flush=True)
-top_block = read_design(args.top, args.lef)
-top = survey(top_block, args.top)
-show(top_block.getName(), top)
+try:
+    # targets of both levels
+    partition_settings = read_settings(args.partition_settings)
+    partition_target = setting(partition_settings, "CORE_UTILIZATION", args.partition_settings)
+    top_settings = read_settings(args.top_settings)
+    top_target = setting(top_settings, "CORE_UTILIZATION", args.top_settings)
+    clearance = setting(top_settings, "PARTITION_CLEARANCE", args.top_settings)
 
-# the partition's outline inside the top
-outlines = [(name, size) for name, (master, size) in top["macros"].items() if master == partition_block.getName()]
-if len(outlines) != 1:
-    stop(f"{args.top} holds {len(outlines)} instances of {partition_block.getName()}, not one")
-outline_name, outline = outlines[0]
-top_macro_area = sum(size for name, (_, size) in top["macros"].items() if name != outline_name)
-own_region = top["core"] - outline
-print(f"{top_block.getName()} without {outline_name}: {top['cell_area'] + top_macro_area:,.0f} um2 of cells and macros "
-      f"in {own_region:,.0f} um2 of core outside the partition's outline of {outline:,.0f} um2, "
-      f"{100.0 * (top['cell_area'] + top_macro_area) / own_region:.1f}%", flush=True)
+    # partition over its own core
+    partition_block, partition = read_partition(args.partition, args.lef)
+    partition_name = partition_block.getName()
+    show(partition_name, partition)
+    value = 100.0 * partition["content"] / partition["core"]
+    report(partition_name, within_target(value, partition_target),
+           f"{value:.1f}% of its core at the floorplan, target {partition_target:g}% within 2 points")
 
-# both levels' content over the top's core
-partition_content = partition["cell_area"] + sum(size for _, size in partition["macros"].values())
-chip_cells = top["cell_area"] + partition["cell_area"]
-chip_macros = top_macro_area + sum(size for _, size in partition["macros"].values())
-chip = 100.0 * (chip_cells + chip_macros) / top["core"]
-print(f"chip: {chip_cells:,.0f} um2 of cells and {chip_macros:,.0f} um2 of macros in a core of {top['core']:,.0f} um2, "
-      f"with {partition_content:,.0f} um2 of {partition_block.getName()} counted in place of its outline", flush=True)
-report("chip", chip <= TARGET_PCT, f"{chip:.1f}% of the core, target {TARGET_PCT:g}% ({chip - TARGET_PCT:+.1f} points)")
+    # top over its core outside the partition's footprint
+    top_block, top = read_top(args.top, args.lef, partition_name, clearance)
+    top_name = top_block.getName()
+    show(top_name, top, f" ({partition_name} not counted)")
+    show_footprint(top_name, top, clearance)
+    value = 100.0 * top["content"] / top["region"]
+    report(top_name, within_target(value, top_target),
+           f"{value:.1f}% of the {top['region']:,.0f} um2 of core outside the partition's footprint "
+           f"at the floorplan, target {top_target:g}% within 2 points")
+
+    # Show the chip figure without holding it: the clearance channel and
+    # the partition's margin around its own core hold no cells.
+    chip = 100.0 * (top["content"] + partition["content"]) / top["core"]
+    outline = top["footprint"]["outline"]
+    channel = top["footprint"]["area"] - (outline[2] - outline[0]) * (outline[3] - outline[1])
+    margin = (outline[2] - outline[0]) * (outline[3] - outline[1]) - partition["core"]
+    print(f"chip: {top['content'] + partition['content']:,.0f} um2 of cells and macros in a core of "
+          f"{top['core']:,.0f} um2, {chip:.1f}%, with {partition_name} counted by its content (not held)", flush=True)
+    print(f"chip: lower than the levels by the partition's clearance of {channel:,.0f} um2 "
+          f"and its own outline margin of {margin:,.0f} um2, "
+          f"{top_target * (channel + margin) / top['core']:.1f} points with both levels at {top_target:g}%", flush=True)
+
+    # final databases over the same regions
+    if args.partition_final:
+        block, level = read_partition(args.partition_final, args.lef)
+        show(f"{partition_name} final", level)
+        print(f"{partition_name} final: {100.0 * level['content'] / level['core']:.1f}% of its core (not held)",
+              flush=True)
+    if args.top_final:
+        block, level = read_top(args.top_final, args.lef, partition_name, clearance)
+        show(f"{top_name} final", level, f" ({partition_name} not counted)")
+        print(f"{top_name} final: {100.0 * level['content'] / level['region']:.1f}% of the "
+              f"{level['region']:,.0f} um2 of core outside the partition's footprint (not held)", flush=True)
+except InputError as error:
+    stop(str(error))
 
 print(f"utilization: {'FAIL' if failures else 'PASS'}", flush=True)
 sys.exit(1 if failures else 0)
