@@ -23,10 +23,17 @@ figures:
 	    echo "figures: copying $$source"; \
 	    cp $$source $(FIGURES_BUILD)/$$level.odb || exit 2; \
 	    echo "$$level database: $$source" > $(FIGURES_BUILD)/$$level.source; \
+	    echo "figures: copying build/$$level/2_floorplan.odb"; \
+	    cp build/$$level/2_floorplan.odb $(FIGURES_BUILD)/$${level}_floorplan.odb || exit 2; \
+	    echo "$$level floorplan: build/$$level/2_floorplan.odb" >> $(FIGURES_BUILD)/$$level.source; \
 	done
 	@status=0; \
 	echo "figures: utilization"; \
-	scripts/utilization.py --top $(FIGURES_BUILD)/raintree.odb --partition $(FIGURES_BUILD)/retrack.odb \
+	final=""; \
+	if grep -q final/6_final.odb $(FIGURES_BUILD)/retrack.source && grep -q final/6_final.odb $(FIGURES_BUILD)/raintree.source; then \
+	    final="--top-final $(FIGURES_BUILD)/raintree.odb --partition-final $(FIGURES_BUILD)/retrack.odb"; \
+	fi; \
+	scripts/utilization.py --top $(FIGURES_BUILD)/raintree_floorplan.odb --partition $(FIGURES_BUILD)/retrack_floorplan.odb $$final \
 	    2>&1 | tee $(FIGURES_BUILD)/utilization.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	echo "figures: static drop of both levels"; \
 	scripts/ir_share.py --top $(SIGNOFF_RUNS)/raintree --partition $(SIGNOFF_RUNS)/retrack \
@@ -58,16 +65,31 @@ define figures_case
 	fi
 endef
 
+# utilization cases, each with a top and a partition of its own
+UTILIZATION_CASES = $(FIGURES_CASES)/utilization
+UTILIZATION_RUN   = scripts/utilization.py \
+    --top-settings $(UTILIZATION_CASES)/top.mk --partition-settings $(UTILIZATION_CASES)/partition.mk \
+    --lef $(FIGURES_LEF)/sg13g2_tech.lef $(FIGURES_LEF)/sg13g2_stdcell.lef $(FIGURES_LEF)/sg13g2_io.lef \
+    $(FIGURES_LEF)/bondpad_70x70.lef $(UTILIZATION_CASES)/blocks.lef
+
 # each script passes a good input and refuses a bad one
 figures-test:
 	@rm -rf $(FIGURES_TEST)
 	@mkdir -p $(FIGURES_TEST)
-	$(call figures_case,utilization_good,0,^PASS  chip: 37.0%,\
-	    scripts/utilization.py --top $(FIGURES_CASES)/utilization/top.def --partition $(FIGURES_CASES)/utilization/partition.def \
-	    --lef $(FIGURES_LEF)/sg13g2_tech.lef $(FIGURES_LEF)/sg13g2_stdcell.lef $(FIGURES_CASES)/utilization/blocks.lef)
-	$(call figures_case,utilization_over,1,^FAIL  chip: 52.3%,\
-	    scripts/utilization.py --top $(FIGURES_CASES)/utilization/top_over.def --partition $(FIGURES_CASES)/utilization/partition.def \
-	    --lef $(FIGURES_LEF)/sg13g2_tech.lef $(FIGURES_LEF)/sg13g2_stdcell.lef $(FIGURES_CASES)/utilization/blocks.lef)
+	$(call figures_case,utilization_good,0,^PASS  top: 52.0%,\
+	    $(UTILIZATION_RUN) --top $(UTILIZATION_CASES)/top.def --partition $(UTILIZATION_CASES)/partition.def)
+	$(call figures_case,utilization_top_oversized,1,^FAIL  top: 47.9%,\
+	    $(UTILIZATION_RUN) --top $(UTILIZATION_CASES)/top_under.def --partition $(UTILIZATION_CASES)/partition.def)
+	$(call figures_case,utilization_top_undersized,1,^FAIL  top: 58.2%,\
+	    $(UTILIZATION_RUN) --top $(UTILIZATION_CASES)/top_over.def --partition $(UTILIZATION_CASES)/partition.def)
+	$(call figures_case,utilization_top_far,1,^FAIL  top: 48.3%,\
+	    $(UTILIZATION_RUN) --top $(UTILIZATION_CASES)/top_far.def --partition $(UTILIZATION_CASES)/partition.def)
+	$(call figures_case,utilization_partition_oversized,1,^FAIL  part: 38.9%,\
+	    $(UTILIZATION_RUN) --top $(UTILIZATION_CASES)/top.def --partition $(UTILIZATION_CASES)/partition_under.def)
+	$(call figures_case,utilization_partition_undersized,1,^FAIL  part: 62.6%,\
+	    $(UTILIZATION_RUN) --top $(UTILIZATION_CASES)/top.def --partition $(UTILIZATION_CASES)/partition_over.def)
+	$(call figures_case,utilization_no_partition,2,^ERROR .*holds 0 instances of part,\
+	    $(UTILIZATION_RUN) --top $(UTILIZATION_CASES)/partition.def --partition $(UTILIZATION_CASES)/partition.def)
 	$(call figures_case,ir_share_good,0,^PASS  chip VDD: 2.750%,\
 	    scripts/ir_share.py --top $(FIGURES_CASES)/ir/top --partition $(FIGURES_CASES)/ir/retrack)
 	$(call figures_case,ir_share_over,1,^FAIL  chip VDD: 3.250%,\

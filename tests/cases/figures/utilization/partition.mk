@@ -1,0 +1,2 @@
+# partition settings of the utilization cases
+export CORE_UTILIZATION = 52

@@ -1,0 +1,3 @@
+# top settings of the utilization cases
+export CORE_UTILIZATION    = 52
+export PARTITION_CLEARANCE = 10
