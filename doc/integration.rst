@@ -52,7 +52,7 @@ Four figures of the requirements are not judged by the sign-off command, and the
 
     make figures
 
-The target copies each level's final database (the detailed placement while no final database exists) into ``build/figures``, runs the four scripts and writes ``build/figures/summary.txt``. Each script prints a ``PASS`` or ``FAIL`` line for every judged figure and exits with 0 when all pass, 1 on a miss, and 2 when an input is missing, unreadable or from another run. ``make figures-test`` runs each script on the inputs in ``tests/cases/figures``, once on a good input and at least once on a bad one, and expects the exit status and the line that names the fault.
+The target copies each level's floorplan database and its final database (the detailed placement while no final database exists) into ``build/figures``, runs the four scripts and writes ``build/figures/summary.txt``. Each script prints a ``PASS`` or ``FAIL`` line for every judged figure and exits with 0 when all pass, 1 on a miss, and 2 when an input is missing, unreadable or from another run. ``make figures-test`` runs each script on the inputs in ``tests/cases/figures``, once on a good input and at least once on a bad one, and expects the exit status and the line that names the fault.
 
 .. list-table::
    :header-rows: 1
@@ -61,10 +61,10 @@ The target copies each level's final database (the detailed placement while no f
      - Script
      - Reads
      - Limit
-   * - chip utilization
+   * - utilization of each level
      - ``scripts/utilization.py``
-     - both levels' databases
-     - cells and macros of both levels at most 52% of the top's core
+     - both levels' floorplan databases, and their final databases for information
+     - 52% within 2 points (50.0% to 54.0%) for each level
    * - static drop
      - ``scripts/ir_share.py``
      - ``report.json`` and ``ir/NET.voltage.csv`` of both sign-off runs
@@ -81,9 +81,28 @@ The target copies each level's final database (the detailed placement while no f
 Utilization
 ~~~~~~~~~~~
 
-Cell area counts every standard cell except fill and decap cells. Macro area counts the SRAMs, and at the top it also counts ``retrack`` by its outline. The chip's figure replaces that outline by the partition's own cells and SRAMs, so it is the share of the top's core that both levels fill. Only this figure is judged. The level figures are printed beside it, because each level's core is sized at 52% from its synthesized content and then grows by scan, the clock tree and repair.
+Each level is held to the utilization at its floorplan, where its core is sized. Cell area counts every standard cell except fill and decap cells, and macro area counts the SRAMs. Pad, corner and filler cells and bond pads are not counted, and an instance of any other class stops the script.
 
-The placed databases of the current flow give the figures below. They will change once the tree and routing are in.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Content
+     - Area
+   * - ``retrack``
+     - its cells and SRAMs
+     - its own core
+   * - ``raintree``
+     - its own cells and SRAMs, without ``retrack``
+     - its core less the partition's footprint
+
+The footprint is the outline of ``retrack`` extended to every core edge that it stands within ``PARTITION_CLEARANCE`` plus 1 um of, because that channel is kept free for the pad nets beside the partition. The clearance and both targets (``CORE_UTILIZATION``) are read from each level's ``physical.mk``. A figure is rounded to one decimal before it is compared, so 50.0% and 54.0% pass and 49.9% and 54.1% fail. The ``core size`` line of ``scripts/check_floorplan.py`` holds the same rule, and you can run it alone on a database or DEF::
+
+    scripts/check_floorplan.py raintree --core-size-only --floorplan build/raintree/2_floorplan.odb
+
+The chip figure counts the cells and macros of both levels, ``retrack`` by its own content, over the top's core. It is printed but not held, because the clearance channel and the partition's margin around its own core hold no cells. The script prints both areas and the points that they take at the target. With ``--top-final`` and ``--partition-final`` it also prints each level's figure on its final database over the same area, which grows by scan, the clock tree and repair.
+
+The floorplan databases in ``build`` (``build/retrack/2_floorplan.odb`` and ``build/raintree/2_floorplan.odb``, made with the floorplan scripts and settings of commit cc7a57b) and the final databases beside them (``build/LEVEL/final/6_final.odb``) give the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -91,28 +110,31 @@ The placed databases of the current flow give the figures below. They will chang
    * - Level
      - Cells (um2)
      - Macros (um2)
-     - Core (um2)
-     - Utilization
+     - Area (um2)
+     - Floorplan
+     - Final
    * - ``retrack``
-     - 696,869
+     - 600,606
      - 215,694
      - 1,517,455
-     - 60.1%
-   * - ``raintree``, ``retrack`` by its outline
-     - 298,980
-     - 2,029,332
-     - 3,745,618
-     - 62.2%
-   * - ``raintree`` outside the outline
-     - 298,980
+     - 53.8%, pass
+     - 65.0%
+   * - ``raintree``
+     - 250,757
      - 458,555
-     - 2,174,841
-     - 34.8%
+     - 2,089,013
+     - 34.0%, fail
+     - 39.2%
    * - chip
-     - 995,850
+     - 851,363
      - 674,249
      - 3,745,618
-     - 44.6%
+     - 40.7%, not held
+     -
+
+The top's core of that commit is set by the SRAM column on the west edge (1,929.2 um of side against 1,755.4 um for the area, in the floorplan log), so its own region is far below the target. ``retrack`` stands 70.08 um from the east core edge and 71.82 um from the north edge, because its lower left corner is rounded down to the row grid. The footprint therefore reaches only the east edge, and the 71.82 um channel on the north counts as the top's area.
+
+Note that the top's floorplan script measures its content before the tie cells are added, and that database holds 2,463 tie cells of 17,875 um2. A top core sized for exactly 52% therefore reads about 53.3% in this check.
 
 Static drop
 ~~~~~~~~~~~
