@@ -96,7 +96,7 @@ Each level is held to the utilization at its floorplan, where its core is sized.
      - its own cells and SRAMs, without ``retrack``
      - its core less the partition's footprint
 
-The footprint is the outline of ``retrack`` extended to every core edge that it stands within ``PARTITION_CLEARANCE`` plus 1 um of, because that channel is kept free for the pad nets beside the partition. The clearance and both targets (``CORE_UTILIZATION``) are read from each level's ``physical.mk``. A figure is rounded to one decimal before it is compared, so 50.0% and 54.0% pass and 49.9% and 54.1% fail. The ``core size`` line of ``scripts/check_floorplan.py`` holds the same rule, and you can run it alone on a database or DEF::
+The footprint is the outline of ``retrack`` extended to the north and east core edges where it stands within ``PARTITION_CLEARANCE`` plus 4 um of them (a row, since its corner is rounded to the row grid), because those channels are kept free for the pad nets beside the partition. The clearance and both targets (``CORE_UTILIZATION``) are read from each level's ``physical.mk``. A figure is rounded to one decimal before it is compared, so 50.0% and 54.0% pass and 49.9% and 54.1% fail. The ``core size`` line of ``scripts/check_floorplan.py`` holds the same rule, and you can run it alone on a database or DEF::
 
     scripts/check_floorplan.py raintree --core-size-only --floorplan build/raintree/2_floorplan.odb
 

@@ -5,7 +5,8 @@ import re
 import odb
 
 UTILIZATION_SLACK = 2.0
-EDGE_TOLERANCE = 1.0
+EDGE_TOLERANCE = 4.0
+CLEARANCE_EDGES = ("north", "east")
 
 
 class InputError(Exception):
@@ -104,9 +105,10 @@ def survey(block, path, partition_master=None):
     return level
 
 
-# The partition's outline, taken out to every core edge that it stands
-# within the clearance of, because that channel is kept free for the pad
-# nets beside it.
+# The partition's outline, taken out to the north and east core edges where
+# it stands within the clearance of them, because those channels are kept
+# free for the pad nets beside it. The allowance is a row, since the
+# partition's corner is rounded down to the row grid.
 def footprint(block, inst, clearance, path):
     if not inst.isPlaced():
         raise InputError(f"{path}: the partition {inst.getName()} is not placed")
@@ -120,7 +122,7 @@ def footprint(block, inst, clearance, path):
     # take each near side out to its core edge
     gaps = {"west": outline[0] - core[0], "south": outline[1] - core[1],
             "east": core[2] - outline[2], "north": core[3] - outline[3]}
-    edges = [edge for edge, gap in gaps.items() if gap <= clearance + EDGE_TOLERANCE]
+    edges = [edge for edge, gap in gaps.items() if edge in CLEARANCE_EDGES and gap <= clearance + EDGE_TOLERANCE]
     for edge in edges:
         index = {"west": 0, "south": 1, "east": 2, "north": 3}[edge]
         area_box[index] = core[index]

@@ -37,7 +37,7 @@ ROW core_row_29 CoreSite 250000 359620 FS DO 250 BY 1 STEP 480 0 ;
 ROW core_row_30 CoreSite 250000 363400 N DO 250 BY 1 STEP 480 0 ;
 ROW core_row_31 CoreSite 250000 367180 FS DO 250 BY 1 STEP 480 0 ;
 COMPONENTS 12 ;
-    - u_part part + PLACED ( 300000 299460 ) N ;
+    - u_part part + PLACED ( 300000 295460 ) N ;
     - u_store0 store_tall + PLACED ( 250000 250000 ) N ;
     - u_store1 store + PLACED ( 285000 250000 ) N ;
     - u_store2 store_short + PLACED ( 320000 250000 ) N ;
