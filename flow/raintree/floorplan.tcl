@@ -130,17 +130,28 @@ proc signal_pad {port} {
     error "pads.txt: no pad on port $port"
 }
 
-# supply pad of a kind on an edge, found by its master
+# supply pad of a kind for an edge, found by its master: the one named for
+# the edge, else one that no edge has taken yet
 set supply_masters [dict create VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss]
+set supply_taken {}
 proc supply_pad {kind edge} {
-    global supply_masters
+    global supply_masters supply_taken
+    set free {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq [dict get $supply_masters $kind]
-            && [string match "*_$edge*" [$inst getName]]} {
-            return [$inst getName]
+        set name [$inst getName]
+        if {[[$inst getMaster] getName] eq [dict get $supply_masters $kind] && $name ni $supply_taken} {
+            lappend free $name
         }
     }
-    error "pads.txt: no $kind pad for the $edge edge"
+    set named [lsearch -inline -glob $free "*_$edge*"]
+    if {$named eq ""} {
+        set named [lindex [lsort $free] 0]
+    }
+    if {$named eq ""} {
+        error "pads.txt: no $kind pad left for the $edge edge"
+    }
+    lappend supply_taken $named
+    return $named
 }
 
 set rows [dict create west IO_WEST south IO_SOUTH east IO_EAST north IO_NORTH]
