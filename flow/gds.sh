@@ -38,6 +38,10 @@ klayout -zz -rd design_name=$level -rd in_def=$build/6_final.def \
     -rd tech_file=$build/klayout.lyt -rd layer_map= \
     -r $FLOW_HOME/util/def2stream.py
 
+# snap the SRAM drivers' off-grid pin shapes
+mv $build/6_final.gds $build/6_unsnapped.gds
+$PYTHON_EXE flow/snap_sram_pins.py $build/6_unsnapped.gds $build/6_final.gds
+
 # seal ring and metal fill on the chip
 if [ "$level" = raintree ]; then
     scripts=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/scripts
