@@ -40,6 +40,8 @@ Pads and board
 
 The pad order on each edge is in ``flow/raintree/pads.txt``. ``clk`` is the southmost pad of the west edge, next to the southwest corner. Every edge has one ``VDD``/``VSS`` pair and one ``IOVDD``/``IOVSS`` pair. Outputs use ``sg13g2_IOPadOut16mA``, including the forwarded clocks, so that clock and data see the same pad delay into the board's 10 pF.
 
+The pad list (edge, order, coordinates, port, drive and supply of every pad) is in the raintree pad list, and the lead of every pad in the 68-lead flat pack is in the raintree bond diagram. Regenerate both with ``make pad-list`` and ``make bond-diagram`` from each new final database. The bond check fails on the current ring, because the west and south edges hold 19 pads each against 17 leads a side.
+
 Tables after power-up
 ---------------------
 

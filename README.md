@@ -42,6 +42,8 @@ Open, each with its figure in `signoff/pending`:
 - Flat timing: 47 partition outputs take more than their 2 ns port budget outside the partition.
 - The retracker is about twice the planned size at two lanes, and fits of speckled waveforms at four looks often fail (tests/cases/README.rst, "Known misses").
 
+The bond diagram's own check fails on the current pad ring: the west and south edges hold 19 pads each against the flat pack's 17 leads a side, so four corner wires leave their pads at 69 to 75 degrees against an assumed 45 (`doc/bond.rst`).
+
 The sign-off command reads the bond pads' pins on TopMetal2 as signal wiring above Metal5; that item stands in `signoff/pending` as a fault of the command, and the floorplan check's routing-layer test stands in for it.
 
 ## Using the repository
@@ -56,6 +58,7 @@ You need the tools of the build machine: Yosys with `read_slang`, Verilator, Ica
 | `make layout` | builds both levels to GDS under `build/`, the partition first |
 | `make signoff` | `make layout`, the full sign-off of both levels, then the scan shift simulation, the clock tree and flat timing scripts and the figures |
 | `make scan-shift`, `make clock-tree`, `make flat-timing`, `make figures` | the project's own checks on the final netlists and parasitics |
+| `make pad-list PAD_DB=... PAD_RUN=...`, `make bond-diagram` | the hand-off pad list and bond diagram from a final database of the top (`doc/pads.rst`, `doc/bond.rst`) |
 | `python3 tests/bench/run_bench.py` | runs the bench locally with Verilator |
 
-Make `build/` a link to a folder with room for the flow's databases before you start. The documents are in `doc/`: the plan (the specification), the interface, the design review, the budget sheet, verification and integration notes. Runs are recorded in `runs/`.
+Make `build/` a link to a folder with room for the flow's databases before you start. The documents are in `doc/`: the plan (the specification), the interface, the design review, the budget sheet, verification and integration notes, the pad list and the bond diagram. Runs are recorded in `runs/`.
