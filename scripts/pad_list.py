@@ -150,6 +150,7 @@ block = read_design(args.database, args.lef)
 die = block.getDieArea()
 if die.dx() <= 0 or die.dy() <= 0:
     stop(f"{args.database} has no die area")
+scale = block.getDbUnitsPerMicron()
 
 # pad cells and bond pads
 pads = []
@@ -161,7 +162,7 @@ for inst in block.getInsts():
     elif master.isPad() and master.getType() != "PAD_SPACER":
         pads.append(inst)
 print(f"pad_list: {len(pads)} pad cells and {len(bonds)} bond pads on a die of "
-      f"{die.dx() / block.getDbUnitsPerMicron():,.1f} x {die.dy() / block.getDbUnitsPerMicron():,.1f} um", flush=True)
+      f"{die.dx() / scale:,.1f} x {die.dy() / scale:,.1f} um", flush=True)
 if len(pads) != PAD_COUNT:
     fault(f"{len(pads)} pads, expected {PAD_COUNT}")
 
@@ -174,7 +175,6 @@ for inst in pads:
     view = pad_view(cells, master, args.liberty)
     box = inst.getBBox()
     x, y = centre(block, box)
-    scale = block.getDbUnitsPerMicron()
     distances = {"west": x - die.xMin() / scale, "east": die.xMax() / scale - x,
                  "south": y - die.yMin() / scale, "north": die.yMax() / scale - y}
     edge = min(distances, key=distances.get)
@@ -214,6 +214,11 @@ for inst in pads:
                  "domain": view["domain"], "supply": view["supply"],
                  "pad_x_um": f"{x:.2f}", "pad_y_um": f"{y:.2f}", "bond_x_um": bond_x, "bond_y_um": bond_y})
 
+signals = [row["signal"] for row in rows if row["direction"] in ("input", "output")]
+for signal in sorted(set(signals)):
+    if signals.count(signal) > 1:
+        fault(f"port {signal} is on {signals.count(signal)} pads")
+
 for bond in bonds:
     if bond.getName() not in used_bonds:
         fault(f"bond pad {bond.getName()} belongs to no pad")
@@ -242,7 +247,6 @@ if faults:
 fields = ["edge", "order", "pad", "cell", "signal", "direction", "drive_mA", "domain", "supply",
           "pad_x_um", "pad_y_um", "bond_x_um", "bond_y_um"]
 source = args.database + (f" ({args.run})" if args.run else "")
-scale = block.getDbUnitsPerMicron()
 with open(args.output, "w", newline="") as output:
     csv.writer(output, lineterminator="\n").writerow(
         [f"# Written by scripts/pad_list.py from {source} with {os.path.basename(args.liberty)}. "

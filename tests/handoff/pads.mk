@@ -4,7 +4,9 @@ PAD_DB        ?= build/raintree/final/6_final.odb
 PAD_RUN       ?=
 HANDOFF_BUILD ?= build/handoff
 HANDOFF_TEST   = $(HANDOFF_BUILD)/test
-BOND_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+# the first Python that has the KLayout module, for the picture
+BOND_PYTHON   ?= $(firstword $(foreach python,$(PYTHON_EXE) python3 /usr/bin/python3,\
+                     $(if $(shell $(python) -c 'import klayout.lay' 2>/dev/null && echo yes),$(python))) python3)
 PAD_CASES      = tests/cases/pad_list
 BOND_CASES     = tests/cases/bond
 PAD_LEF        = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
