@@ -234,6 +234,9 @@ TRACKER_SETUP_HOLD = (3.0, 1.0)
 RANGE_GATE_SETUP_HOLD = (4.0, 1.5)
 TESTER_DRIVE = (3.0, 7.0)
 TESTER_STROBE = (30.0, 34.0)
+PRF_TRACE_MM = 60.0
+RESET_TRACE_MM = 80.0
+STATUS_TRACE_MM = 80.0
 
 # On-chip structure, assumed
 
@@ -379,6 +382,104 @@ def constraint_windows(windows):
     return chosen
 
 
+# Interface rows
+
+class Row:
+    """One line of the sheet: an interface in one mode, with its delay at the pin"""
+
+    def __init__(self, key, interface, mode, reference, kind, board, spec, derivation, assumed, bound=None):
+        self.key = key
+        self.interface = interface
+        self.mode = mode
+        self.reference = reference
+        self.kind = kind
+        self.board = board
+        self.spec = spec
+        self.derivation = derivation
+        self.assumed = assumed
+
+        # A window takes the harder of the board's and the specification's
+        # figures. A bound is the on-chip time from the pin, and the flat
+        # figure of every check but a window's setup is the tighter the lower.
+        if kind == "bound":
+            self.constraint = (None, min(board[1], spec[1]))
+            self.checks = {"setup": (self.constraint[1], "min")}
+        else:
+            self.constraint = (min(board[0], spec[0]), max(board[1], spec[1]))
+            self.checks = {"setup": (self.constraint[1], "max"), "hold": (self.constraint[0], "min")}
+        if kind == "output" and bound is not None:
+            self.checks["setup"] = (bound, "min")
+
+
+def flight(length):
+    return tuple(length * velocity / 1000.0 for velocity in VELOCITY_PS_MM)
+
+
+def interface_rows():
+    windows = board_windows()
+    skews = {name: board_skew(name)[1] for name in TRACES_MM}
+    prf_flight = flight(PRF_TRACE_MM)
+    reset_flight = flight(RESET_TRACE_MM)
+    status_flight = flight(STATUS_TRACE_MM)
+    tester_out = windows["shift_out"]
+    rows = [
+        Row("adc_fall", "ADC, I on the falling edge", "func", "adc_clk pin, rising launch", "input",
+            windows["adc"], SPEC_WINDOWS["adc"],
+            f"ADC output 2 to 9 ns, trace skew {skews['adc']:.2f} ns",
+            "ADC figures as the specification's, traces"),
+        Row("adc_rise", "ADC, Q on the rising edge", "func", "adc_clk pin, falling launch", "input",
+            windows["adc"], SPEC_WINDOWS["adc"],
+            f"ADC output 2 to 9 ns, trace skew {skews['adc']:.2f} ns",
+            "ADC figures as the specification's, traces"),
+        Row("cmd", "command link", "func", "cmd_clk pin, rising", "input",
+            windows["cmd"], SPEC_WINDOWS["cmd"],
+            f"tracker output 2 to 15 ns, trace skew {skews['cmd']:.2f} ns",
+            "tracker output, traces"),
+        Row("prf_sync", "PRF sync", "func", "none, to its synchronizer", "bound",
+            (None, PERIOD), (None, PERIOD),
+            f"asynchronous, flight {prf_flight[0]:.2f} to {prf_flight[1]:.2f} ns not counted, one clk period",
+            "trace"),
+        Row("reset", "reset", "func", "none, to the reset synchronizers", "bound",
+            (None, PERIOD), (None, PERIOD),
+            f"asynchronous, flight {reset_flight[0]:.2f} to {reset_flight[1]:.2f} ns not counted, one clk period",
+            "trace"),
+        Row("res", "result link", "func", "res_clk pin", "output",
+            windows["res"], SPEC_WINDOWS["res"],
+            f"tracker setup 3.0 ns, hold 1.0 ns, trace skew {skews['res']:.2f} ns",
+            "tracker setup and hold, traces"),
+        Row("rg", "range-gate port", "func", "rg_clk pin", "output",
+            windows["rg"], SPEC_WINDOWS["rg"],
+            f"receiver setup 4.0 ns, hold 1.5 ns, trace skew {skews['rg']:.2f} ns",
+            "receiver setup and hold, traces"),
+        Row("status", "status", "func", "clk pin, from the flip-flop's clock pin", "output",
+            (0.0, PERIOD), (0.0, PERIOD),
+            f"host synchronizes, flight {status_flight[0]:.2f} to {status_flight[1]:.2f} ns not counted, "
+            f"settled within one clk period",
+            "host synchronizer, trace", bound=PERIOD),
+        Row("scan_in", "tester, scan-in adc_data[3:0]", "shift", "clk pin, rising", "input",
+            windows["shift_in"], SPEC_WINDOWS["shift_in"],
+            "tester drive 3 to 7 ns, calibrated to the pins",
+            "tester drive and calibration"),
+        Row("tester_in", "tester, other inputs", "shift", "clk pin, rising", "input",
+            windows["shift_in"], SPEC_WINDOWS["shift_in"],
+            "tester drive 3 to 7 ns, calibrated to the pins",
+            "tester drive and calibration"),
+        Row("reset_shift", "reset in shift", "shift", "none, held high", "bound",
+            (None, SHIFT_BUDGET), (None, SHIFT_BUDGET),
+            "held high by the tester, bounded to its budget",
+            "tester holds rst_n high"),
+        Row("scan_out", "tester, scan-out res_data[3:0]", "shift", "clk pin, rising", "output",
+            tester_out, SPEC_WINDOWS["shift_out"],
+            "tester strobe 30 to 34 ns, calibrated to the pins",
+            "tester strobe and calibration"),
+        Row("tester_out", "tester, other outputs", "shift", "clk pin, rising", "output",
+            tester_out, SPEC_WINDOWS["shift_out"],
+            "tester strobe 30 to 34 ns, calibrated to the pins",
+            "tester strobe and calibration"),
+    ]
+    return rows
+
+
 # Chip margins
 
 def forwarded_output(corner, tree, divide, window):
@@ -454,6 +555,60 @@ def cells_for_hold(corners, trees, window, name, period_to_capture):
         if min(holds) >= HOLD_TARGET:
             return count
     raise BudgetError(f"no delay of up to 15 cells closes hold on {name}")
+
+
+def bound_input(corner, bound):
+    """Asynchronous input into its first flip-flop, with no credit for the clock"""
+    return bound - late(max(corner.pad_in.values())) - corner.setup
+
+
+def bound_output(corner, bound):
+    """Output from the flip-flop's clock pin, with no credit for the tree"""
+    return bound - late(max(corner.clk_to_q[edge] + corner.pad_out[edge] for edge in ("rise", "fall")))
+
+
+def row_margins(corners, trees):
+    """Setup and hold margin of each row at each corner, None where not modelled"""
+    chosen = {row.key: row.constraint for row in interface_rows()}
+    windows = constraint_windows(board_windows())
+    captures = {
+        "adc_fall": [("adc_fall", windows["adc"], ADC_PERIOD / 2.0)],
+        "adc_rise": [("adc_rise", windows["adc"], ADC_PERIOD / 2.0)],
+        "cmd": [("cmd", windows["cmd"], CMD_PERIOD)],
+        "scan_in": [("shift", windows["shift_in"], SHIFT_PERIOD)],
+        "tester_in": [("adc_fall", windows["shift_in"], SHIFT_PERIOD / 2.0),
+                      ("adc_rise", windows["shift_in"], SHIFT_PERIOD),
+                      ("cmd", windows["shift_in"], SHIFT_PERIOD)],
+    }
+    margins = {}
+    for name, corner in corners.items():
+        tree = trees[name]
+
+        # forwarded outputs and scan-out
+        for key, divide in (("res", 2), ("rg", 4)):
+            setup, hold, _ = forwarded_output(corner, tree, divide, chosen[key])
+            margins[(key, name)] = {"setup": setup, "hold": hold}
+        for key in ("scan_out", "tester_out"):
+            setup, hold = scan_out(corner, tree, chosen[key])
+            margins[(key, name)] = {"setup": setup, "hold": hold}
+
+        # inputs with the delay cells that hold needs
+        for key, paths in captures.items():
+            setups, holds = [], []
+            for path_name, window, to_capture in paths:
+                cells = cells_for_hold(corners, trees, window, path_name, to_capture)
+                clock_path = input_clock_paths(corner, tree)[path_name]
+                setup, hold = input_capture(corner, window, to_capture, clock_path, cells)
+                setups.append(setup)
+                holds.append(hold)
+            margins[(key, name)] = {"setup": min(setups), "hold": min(holds)}
+
+        # bounds on the asynchronous pins and status
+        margins[("prf_sync", name)] = {"setup": bound_input(corner, PERIOD)}
+        margins[("reset", name)] = {"setup": bound_input(corner, PERIOD)}
+        margins[("reset_shift", name)] = {"setup": bound_input(corner, SHIFT_BUDGET)}
+        margins[("status", name)] = {"setup": bound_output(corner, PERIOD), "hold": None}
+    return margins
 
 
 # Core and die
@@ -579,6 +734,10 @@ def ns(value):
     return f"{value:.2f}"
 
 
+def ns_or_dash(value):
+    return "-" if value is None else ns(value)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Interface budgets, core and die size")
     parser.add_argument("--cell-area", type=float, default=20.0, help="average cell area in um2")
@@ -673,6 +832,27 @@ def main():
         if setup < 0 or hold < 0:
             failures.append(f"scan-out at {corner.name}: setup {setup:.2f}, hold {hold:.2f} ns")
     table("Scan-out in shift (ns)", ["corner", "setup", "hold"], rows)
+
+    # list every interface row with its delay at the pin
+    rows = []
+    for row in interface_rows():
+        board_min, board_max = row.board
+        low, high = row.constraint
+        rows.append([row.key, row.mode, row.reference, ns_or_dash(board_min), ns(board_max),
+                     ns_or_dash(low), ns(high), row.derivation, row.assumed])
+    table("Interface rows: delay at the pin (ns)",
+          ["row", "mode", "against", "board min", "board max", "budget min", "budget max", "derivation", "assumed"],
+          rows)
+    margins = row_margins(corners, trees)
+    rows = []
+    for row in interface_rows():
+        for corner in corners:
+            margin = margins[(row.key, corner)]
+            rows.append([row.key, corner, ns_or_dash(margin.get("setup")), ns_or_dash(margin.get("hold"))])
+            for check, value in margin.items():
+                if value is not None and value < 0:
+                    failures.append(f"{row.key} {check} at {corner}: {value:.2f} ns")
+    table("Interface rows: the sheet's margins (ns)", ["row", "corner", "setup", "hold"], rows)
 
     # size the core and the die
     floor = core_and_die(arguments)
