@@ -30,37 +30,92 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
     -format full_clock_expanded -fields {slew cap fanout} >> $paths_path
 
-# Return the worst slack of the paths that the arguments select, or none.
-proc worst_path_slack {min_max args} {
-    set ends [find_timing_paths {*}$args -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
+# Return the worst path of a selection as its slack, the constraint that
+# it was timed against, that constraint's kind and its ends, or none.
+proc worst_row_path {row check selection} {
+    set min_max [expr {$check eq "setup" ? "max" : "min"}]
+    set ends [find_timing_paths {*}$selection -path_delay $min_max -group_path_count 1 \
+        -endpoint_path_count 1 -sort_by_slack]
     if {[llength $ends] == 0} {
         return none
     }
-    return [format %.3f [get_property [lindex $ends 0] slack]]
+    set end [lindex $ends 0]
+    set slack [expr {[$end slack] * 1e9}]
+    set points [get_property $end points]
+    set from [get_full_name [get_property [lindex $points 0] pin]]
+    set to [get_full_name [get_property [lindex $points end] pin]]
+
+    # read the constraint from the report of the same path
+    # The external delay and the path delay bound are not properties of a
+    # path end, so the first path of the sorted report is read instead, and
+    # its slack must be the one found above. The report frees the path ends
+    # found before it, so none is used after it.
+    set report [concat report_checks $selection [list -path_delay $min_max -group_path_count 1 \
+        -endpoint_path_count 1 -sort_by_slack -format full -digits 3]]
+    with_output_to_variable text $report
+    set first [lindex [regexp -inline -all -line {^\s*-?[0-9.]+\s+slack \((?:MET|VIOLATED)\)$} $text] 0]
+    set block [string range $text 0 [string first $first $text]]
+    if {$first eq "" || abs([lindex $first 0] - $slack) > 0.0015} {
+        error "flat_timing: the report of row $row does not show its worst $check path"
+    }
+    if {[regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+(?:max|min)_delay$} $block -> value]} {
+        set kind bound
+    } elseif {[regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]?\s*input external delay$} $block -> value]} {
+        set kind input
+    } elseif {[regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+output external delay$} $block -> value]} {
+        # the report gives an output delay with its sign turned
+        set kind output
+        set value [expr {-$value}]
+    } else {
+        error "flat_timing: no external delay or bound in the worst $check path of row $row"
+    }
+    return [list [format %.3f $slack] [format %.3f $value] $kind $from $to]
 }
 
-# pad paths, grouped as the budget sheet groups them
+proc ports_except {ports excluded} {
+    set names [lmap port $excluded {get_full_name $port}]
+    set kept {}
+    foreach port $ports {
+        if {[get_full_name $port] ni $names} {
+            lappend kept $port
+        }
+    }
+    return $kept
+}
+
+# pad paths, one selection for each row of the budget sheet
 if {$mode eq "func"} {
     set adc_inputs [get_ports {adc_data[*] adc_frame}]
-    set port_groups [list \
+    set rows [list \
         adc_fall [list -from $adc_inputs -fall_to [get_clocks adc_clk]] \
         adc_rise [list -from $adc_inputs -rise_to [get_clocks adc_clk]] \
         cmd      [list -from [get_ports {cmd_data[*] cmd_valid}]] \
+        prf_sync [list -from [get_ports prf_sync]] \
+        reset    [list -from [get_ports rst_n]] \
         res      [list -to [get_ports {res_data[*] res_valid}]] \
         rg       [list -to [get_ports {rg_data[*] rg_strobe}]] \
-        status   [list -to [get_ports status]] \
-        async    [list -from [get_ports {rst_n prf_sync}]]]
+        status   [list -to [get_ports status]]]
 } else {
-    set port_groups [list \
-        scan_in  [list -from [get_ports {adc_data[3] adc_data[2] adc_data[1] adc_data[0]}]] \
-        scan_out [list -to [get_ports {res_data[3] res_data[2] res_data[1] res_data[0]}]] \
-        inputs   [list -from [all_inputs -no_clocks]] \
-        outputs  [list -to [all_outputs]]]
+    set scan_inputs [get_ports {adc_data[3] adc_data[2] adc_data[1] adc_data[0]}]
+    set scan_outputs [get_ports {res_data[3] res_data[2] res_data[1] res_data[0]}]
+    set tester_inputs [get_ports {adc_data[*] adc_frame cmd_data[*] cmd_valid prf_sync}]
+    set rows [list \
+        scan_in     [list -from $scan_inputs] \
+        tester_in   [list -from [ports_except $tester_inputs $scan_inputs]] \
+        reset_shift [list -from [get_ports rst_n]] \
+        scan_out    [list -to $scan_outputs] \
+        tester_out  [list -to [ports_except [all_outputs] $scan_outputs]]]
 }
-foreach {group selection} $port_groups {
-    set setup [worst_path_slack max {*}$selection]
-    set hold [worst_path_slack min {*}$selection]
-    figure "port $group setup $setup hold $hold"
+foreach {row selection} $rows {
+    foreach check {setup hold} {
+        set found [worst_row_path $row $check $selection]
+        if {$found eq "none"} {
+            figure "row $row $check none"
+            continue
+        }
+        lassign $found slack value kind from to
+        figure "row $row $check slack $slack constraint $value kind $kind from $from to $to"
+    }
 }
 
 # Report the worst path of each side through every pin of the partition. The
@@ -184,6 +239,38 @@ foreach pin [get_pins $partition_prefix*] {
 figure "boundary_pins timed $crossings untimed $silent"
 if {$crossings == 0} {
     error "flat_timing: no timed path crosses the partition boundary"
+}
+
+# Report hold and setup of the scan chains across the boundary in shift.
+# The chains leave the partition at scan_out and run on through the top's
+# flip-flops, so each link is timed from register to register.
+if {$mode eq "shift"} {
+    set links 0
+    foreach pin [get_pins $partition_prefix*scan_out*] {
+        set name [string range [get_full_name $pin] [string length $partition_prefix] end]
+
+        # take every figure of a path before the next search frees it
+        set hold [find_timing_paths -through $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $hold] == 0} {
+            error "flat_timing: no timed hold path through $name in shift"
+        }
+        set hold_slack [expr {[[lindex $hold 0] slack] * 1e9}]
+        set points [get_property [lindex $hold 0] points]
+        set from [get_full_name [get_property [lindex $points 0] pin]]
+        set to [get_full_name [get_property [lindex $points end] pin]]
+        set setup [find_timing_paths -through $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $setup] == 0} {
+            error "flat_timing: no timed setup path through $name in shift"
+        }
+        set setup_slack [expr {[[lindex $setup 0] slack] * 1e9}]
+
+        figure [format "scan_link %s hold_slack %.3f setup_slack %.3f from %s to %s" \
+            $name $hold_slack $setup_slack $from $to]
+        incr links
+    }
+    if {$links == 0} {
+        error "flat_timing: $partition_name has no scan_out pin"
+    }
 }
 
 # write the worst crossing paths in full

@@ -100,7 +100,14 @@ puts "flat: $mode mode at the $corner corner, $clocks clocks"
 # Count the drivers that have no parasitics. Nets between a port and its pad
 # and unloaded SRAM outputs carry no wire, so only the others are errors.
 proc unannotated_drivers {} {
-    set text [with_output_to_variable report_parasitic_annotation -report_unannotated]
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    if {![regexp -line {^Found \d+ unannotated drivers} $text]
+        || ![regexp -line {^Found (\d+) partially unannotated drivers} $text -> partial]} {
+        error "flat: the annotation report has no count of unannotated drivers"
+    }
+    if {$partial > 0} {
+        error "flat: $partial drivers are only partly annotated"
+    }
     set missing {}
     set listing 0
     foreach line [split $text "\n"] {
@@ -124,8 +131,9 @@ proc unannotated_drivers {} {
             }
             error "flat: unparsed line in the annotation report: $line"
         }
+        # an unconnected output gives the name NULL
         set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net] == 0} {
+        if {[llength $net] == 0 || $net eq "NULL"} {
             continue
         }
         if {[llength [get_ports -quiet -of_objects $net]] > 0} {

@@ -9,14 +9,17 @@ FLAT_MODES   ?= func shift
 # level (6_detail_place, 7_cts) with wires estimated from the placement.
 FLAT_SOURCE ?= final
 
+# final netlists, and the folders of sign-off's extraction by corner
+FLAT_TOP_NETLIST          ?= build/raintree/final/6_final.v
+FLAT_PARTITION_NETLIST    ?= build/retrack/final/6_final.v
+FLAT_TOP_PARASITICS       ?= build/signoff/raintree/parasitics
+FLAT_PARTITION_PARASITICS ?= build/signoff/retrack/parasitics
+flat_corner_file = $$(case $(1) in (slow) echo slow_1p08V_125C;; (fast) echo fast_1p32V_m40C;; (*) echo typ_1p20V_25C;; esac)
+
 ifeq ($(FLAT_SOURCE),final)
-FLAT_NETLISTS = build/raintree/final/6_final.v build/retrack/final/6_final.v
-# each level's parasitics of the corner, or its one nominal extraction
-flat_spefs    = $$(for level in raintree retrack; do \
-                    spef=build/$$level/final/6_final_$(1).spef; \
-                    test -f $$spef || spef=build/$$level/final/6_final.spef; \
-                    echo $$spef; \
-                done)
+FLAT_NETLISTS = $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)
+flat_spefs    = $(FLAT_TOP_PARASITICS)/$(call flat_corner_file,$(1)).spef \
+                $(FLAT_PARTITION_PARASITICS)/$(call flat_corner_file,$(1)).spef
 FLAT_VIEWS    =
 FLAT_OUT      = $(FLAT_DIR)
 else
@@ -81,23 +84,42 @@ clock-tree-test: $(FLAT_VIEWS)
 	    echo "clock-tree-test: PASS, the report refused $$name"; \
 	done
 
-# The comparison must pass figures inside the budgets and refuse them
-# against a partition budget of 0.2 ns.
+# The comparison must pass figures inside the budgets, refuse them against a
+# partition budget of 0.2 ns, report a row that misses its budget, and fail
+# on a row of the sheet that has no flat figure.
+FLAT_COMPARE = python3 scripts/flat/compare_budget.py --sessions func_slow
+
 flat-timing-test:
 	@mkdir -p $(FLAT_DIR)/test
 	@echo "flat-timing-test: figures inside every budget"
-	@python3 scripts/flat/compare_budget.py --figures tests/cases/flat/figures --sessions func_slow \
+	@$(FLAT_COMPARE) shift_slow --figures tests/cases/flat/figures \
 	    --summary $(FLAT_DIR)/test/inside.txt > $(FLAT_DIR)/test/inside.log 2>&1 \
 	    || { echo "flat-timing-test: FAIL, figures inside the budgets were refused"; cat $(FLAT_DIR)/test/inside.log; exit 1; }
 	@echo "flat-timing-test: the same figures against a partition budget of 0.2 ns"
-	@if python3 scripts/flat/compare_budget.py --figures tests/cases/flat/figures --sessions func_slow \
-	        --partition-budget tests/cases/flat/tight_boundary.toml \
+	@if $(FLAT_COMPARE) --figures tests/cases/flat/figures --partition-budget tests/cases/flat/tight_boundary.toml \
 	        --summary $(FLAT_DIR)/test/tight.txt > $(FLAT_DIR)/test/tight.log 2>&1; then \
 	    echo "flat-timing-test: FAIL, the comparison passed a 0.2 ns budget"; exit 1; \
 	fi
 	@grep -q "^MISS func_slow inputs: 1 take more than 0.20 ns outside, fit_start 0.950 ns" $(FLAT_DIR)/test/tight.log \
 	    || { echo "flat-timing-test: FAIL, the comparison failed for another reason"; cat $(FLAT_DIR)/test/tight.log; exit 1; }
 	@echo "flat-timing-test: PASS, the comparison refused it"
+	@echo "flat-timing-test: res_data held 0.2 ns too short"
+	@status=0; $(FLAT_COMPARE) --figures tests/cases/flat/row_miss \
+	    --summary $(FLAT_DIR)/test/row_miss.txt > $(FLAT_DIR)/test/row_miss.log 2>&1 || status=$$?; \
+	test $$status -eq 1 || { echo "flat-timing-test: FAIL, exit $$status on a row that misses"; exit 1; }
+	@grep -q "^func  *slow  *result link  *hold  *-1.11  *-0.91  *-0.20 .*MISS$$" $(FLAT_DIR)/test/row_miss.log \
+	    && grep -q "^MISS func_slow res hold: flat -0.910 ns" $(FLAT_DIR)/test/row_miss.log \
+	    || { echo "flat-timing-test: FAIL, the row's miss is not reported"; cat $(FLAT_DIR)/test/row_miss.log; exit 1; }
+	@grep "MISS$$" $(FLAT_DIR)/test/row_miss.log
+	@echo "flat-timing-test: PASS, the miss is reported"
+	@echo "flat-timing-test: no flat figure for the status setup row"
+	@status=0; $(FLAT_COMPARE) --figures tests/cases/flat/missing_row \
+	    --summary $(FLAT_DIR)/test/missing_row.txt > $(FLAT_DIR)/test/missing_row.log 2>&1 || status=$$?; \
+	test $$status -eq 2 || { echo "flat-timing-test: FAIL, exit $$status on a row with no figure"; exit 1; }
+	@grep -q "^UNMATCHED func_slow status setup: no flat figure" $(FLAT_DIR)/test/missing_row.log \
+	    || { echo "flat-timing-test: FAIL, the comparison failed for another reason"; cat $(FLAT_DIR)/test/missing_row.log; exit 1; }
+	@grep "NO FIGURE$$" $(FLAT_DIR)/test/missing_row.log
+	@echo "flat-timing-test: PASS, the row with no figure failed"
 
 # Copy a level's stage database once. It is not a prerequisite, so that
 # this fragment never starts the flow. Remove the copy to take a newer one.
