@@ -1,13 +1,13 @@
 Interface budgets
 =================
 
-raintree meets its board on four timed links and, in test, on its scan pins. The ADC and the command link send their own clock with their data. The result link and the range-gate port forward clocks divided from ``clk`` through the same pads as their data. Every budget here is counted at the chip's pins against the pin of the clock that the data travels with, which is how the constraints count it.
+raintree meets its board on four timed links, two asynchronous inputs and a status output, and in test on every signal pin. The ADC and the command link send their own clock with their data. The result link and the range-gate port forward clocks divided from ``clk`` through the same pads as their data. Every budget here is counted at the chip's pins against the pin of the clock that the data travels with, which is how the constraints count it.
 
 The figures come from ``scripts/budget_sheet.py``. It reads the pad and cell delays from the kit's Liberty and the SRAM and pad sizes from the kit's LEF under ``$PDK_ROOT``, and the bond pad size and seal ring offset from the flow's platform settings under ``$FLOW_HOME``. Run it from the top of the checkout::
 
     python3 scripts/budget_sheet.py
 
-It prints every table of this page. It exits with 1 when a margin is negative or a pad row is too short, and with 2 when a file, cell or timing arc cannot be read. If you change an assumption, change it in the script and copy the new figures here.
+It prints every table of this page down to the flat run. It exits with 1 when a margin is negative or a pad row is too short, and with 2 when a file, cell or timing arc cannot be read. If you change an assumption, change it in the script and copy the new figures here.
 
 Three kinds of number are used. The specification's limits are those of the requirements and the raintree interface. The kit's figures are read at the slow corner (1.08 V, 125 C, pads at 3.0 V) and the fast corner (1.32 V, -40 C, pads at 3.6 V). Everything about the board, its neighbours and the on-chip clock structure is an assumption until the board design and the placed chip replace it. All times are in ns.
 
@@ -29,7 +29,7 @@ Figure                                                     Slow   Fast
 ``sg13g2_mux2_2`` test clock mux                           0.36   0.15
 local tree, two ``sg13g2_buf_8`` into 0.15 pF (assumed)    0.46   0.20
 ``sg13g2_inv_4`` for a falling-edge clock                  0.23   0.12
-``sg13g2_dlygate4sd3_1`` delay cell, faster edge          0.78   0.36
+``sg13g2_dlygate4sd3_1`` delay cell, faster edge           0.78   0.36
 ``clk`` tree after the pad, at the 3.5 ns insertion limit  3.37   1.69
 =========================================================  =====  =====
 
@@ -82,6 +82,49 @@ Ports                     Clock pin           Skew    Board min  Board max  Limi
 ========================  ==================  ======  =========  =========  =========  ===============  ===============
 
 The command link and the tester lie inside the specification's windows, and their constraints are the specification's figures. The ADC window is wider than the specification's by the trace skew of 0.04 ns on each side, because the ADC's own figures are the specification's. The result and range-gate receivers need 1.11 and 1.59 ns of hold after their clock edge at the chip's pins, while a ``-min`` of 0 promises none. In those three cases the constraints use the board's figure. Setup on both outputs needs far less than the specification allows.
+
+Every interface
+---------------
+
+The sheet gives each interface a row in each mode, and the flat run below times exactly these rows. A row's budget is the delay at the pin that the constraints hold the chip to. A window takes the harder of the board's figure and the specification's, as above. Three kinds of pin have a bound instead of a window:
+
+- ``prf_sync`` and ``rst_n`` are asynchronous and enter through synchronizers. Their flight time (0.36 to 0.42 ns on a 60 mm trace, 0.48 to 0.56 ns on 80 mm) only moves the edge that a synchronizer resolves anyway, so it does not count. The bound is one ``clk`` period (8.333 ns) from the pin to the first flip-flop.
+- ``status`` is a level that the host reads through its own synchronizer. Its flight time does not count either. The bound is one ``clk`` period from the clock pin of its flip-flop to the pin, and hold is checked against a ``-min`` of 0.
+- In shift the tester holds ``rst_n`` high, and it is bounded to the tester's 10 ns.
+
+The tester rows assume that the tester is calibrated at the chip's pins, so its drive and strobe times are already the delays at the pins and no flight time is added. Its own clock edge is the rising edge of ``clk`` at the pin. The inputs are ``adc_data[3:0]`` (scan-in) and the other pins that it drives (``adc_data[11:4]``, ``adc_frame``, ``cmd_data``, ``cmd_valid`` and ``prf_sync``). The outputs are ``res_data[3:0]`` (scan-out) and every other output.
+
+=================================  =====  ================================  =============  =============  ====================================
+Row                                Mode   Counted against                   At the pin     Budget         Assumed
+=================================  =====  ================================  =============  =============  ====================================
+ADC, I on the falling edge         func   ``adc_clk`` pin, rising launch    1.96 to 9.04   1.96 to 9.04   ADC figures, traces
+ADC, Q on the rising edge          func   ``adc_clk`` pin, falling launch   1.96 to 9.04   1.96 to 9.04   ADC figures, traces
+command link                       func   ``cmd_clk`` pin                   1.89 to 15.11  0 to 18        tracker output, traces
+PRF sync                           func   its synchronizer                  8.33 bound     8.33 bound     trace length
+reset                              func   the reset synchronizers           8.33 bound     8.33 bound     trace length
+result link                        func   ``res_clk`` pin                   -1.11 to 3.11  -1.11 to 7.5   tracker setup and hold, traces
+range-gate port                    func   ``rg_clk`` pin                    -1.59 to 4.09  -1.59 to 13    receiver setup and hold, traces
+status                             func   clock pin of its flip-flop        0, 8.33 bound  0, 8.33 bound  host synchronizer, trace length
+tester, scan-in                    shift  ``clk`` pin                       3 to 7         0 to 10        tester drive, calibration
+tester, other inputs               shift  ``clk`` pin                       3 to 7         0 to 10        tester drive, calibration
+reset in shift                     shift  none                              10 bound       10 bound       ``rst_n`` held high
+tester, scan-out                   shift  ``clk`` pin                       6 to 10        0 to 10        tester strobe, calibration
+tester, other outputs              shift  ``clk`` pin                       6 to 10        0 to 10        tester strobe, calibration
+=================================  =====  ================================  =============  =============  ====================================
+
+The sheet's own margins for the rows that the sections below do not cover are given here. A bound on an input counts the input pad and the flip-flop's setup with no credit for the clock tree. The status bound counts clock-to-Q and the output pad into 10 pF. The other tester inputs reach the ADC and command capture flip-flops, which ``clk`` clocks through the test clock mux in shift, with delay cells allotted for hold as under Input hold. The worst of the other tester outputs are the falling-edge ``rg_data`` flip-flops at the pads, which are the same case as scan-out.
+
+=====================  =============  ============
+Row                    Setup          Hold
+=====================  =============  ============
+PRF sync, reset        7.17, 7.85
+status                 3.05, 6.06
+tester, other inputs   7.76, 8.82     0.64, 0.31
+reset in shift         8.84, 9.52
+tester, other outputs  0.13, 5.38     28.30, 23.54
+=====================  =============  ============
+
+Each pair is slow, fast.
 
 Forwarded outputs
 -----------------
@@ -200,62 +243,121 @@ The sheet is a first estimate, and the following are not in it:
 Flat timing against the budgets
 -------------------------------
 
-The budgets above are checked on the whole chip by two scripts of the project's own, which read the netlists of both levels into one OpenSTA session, with the partition's netlist in place of its abstract and each level's parasitics stitched at the partition's pins. Each mode and corner runs in a session of its own, because a session with several corners mixes their latencies on the forwarded clocks. Run them from the top of the checkout::
+The budgets above are checked on the whole chip by two scripts of the project's own, which read the netlists of both levels into one OpenSTA session, with the partition's netlist in place of its abstract and each level's parasitics stitched at the partition's pins (the partition's are read with ``read_spef -path`` for its instance). Each mode and corner runs in a session of its own, because a session with several corners mixes their latencies on the forwarded clocks. Run them from the top of the checkout, after the sign-off of both levels::
 
     make clock-tree
     make flat-timing
 
-Both read the final netlists and extracted parasitics of each level by default. With ``FLAT_SOURCE=7_cts`` or ``FLAT_SOURCE=6_detail_place`` they read a copy of that stage's database of each level instead, with wires estimated from the placement, so you can follow the figures before routing. Before the tree is built the timing run uses ideal clocks. Figures and paths are written to ``build/flat`` (or ``build/flat/<stage>``), and ``summary.txt`` there holds the comparison. Each script exits with 1 when a limit or budget is missed, and the comparison exits with 2 when a file or a line of figures cannot be read. ``make clock-tree-test`` and ``make flat-timing-test`` show each of them refusing a bad input.
+By default they read the final netlists ``build/raintree/final/6_final.v`` and ``build/retrack/final/6_final.v`` and sign-off's extraction of each corner under ``build/signoff/raintree/parasitics`` and ``build/signoff/retrack/parasitics`` (``slow_1p08V_125C.spef``, ``fast_1p32V_m40C.spef``). You can point them elsewhere with ``FLAT_TOP_NETLIST``, ``FLAT_PARTITION_NETLIST``, ``FLAT_TOP_PARASITICS`` and ``FLAT_PARTITION_PARASITICS`` (the last two are folders). With ``FLAT_SOURCE=7_cts`` or ``FLAT_SOURCE=6_detail_place`` they read a copy of that stage's database of each level instead, with wires estimated from the placement, so you can follow the figures before routing. Before the tree is built the timing run uses ideal clocks. Figures and paths are written to ``build/flat`` (or ``FLAT_DIR``), and ``summary.txt`` there holds the comparison.
+
+A session stops with an error when a loaded net inside the core has no parasitics or only part of them. On the reference build below, a session that read the top's SPEF in place of the partition's stopped with ``2779 drivers are only partly annotated``.
 
 The clock tree report measures, in normal operation and without the derates, the latency of the active edge from the ``clk`` pad to every register and SRAM clock pin of both levels. The skew is the spread of those latencies over the ``clk`` domain, and ``adc_clk`` and ``cmd_clk`` are reported on their own. The limits are the specification's, 3.5 ns of insertion and 0.6 ns of skew. The report also times each forwarded clock against its data at the pads, against the receiver window of the raintree interface: data valid 7.5 ns (``res_*``) or 13 ns (``rg_*``) before the sampling edge, and held 1.5 ns after the edge before it.
 
-The timing run reports setup and hold over the chip in both modes at the slow and fast corners, the pad paths in the groups of this sheet, and the worst path of each side through every pin of the partition. The time that such a path spends outside the partition is counted from the mean clock arrival at the partition's registers, as the partition's own constraints count it. For an input it runs to the first pin inside, and for an output it runs from the last pin inside, so the whole wire of the crossing net is counted as outside. It must lie inside the partition's port budget of its sign-off configuration, 0.1 to 2.0 ns on inputs and 0 to 2.0 ns on outputs. Paths from or to a pad are held to the pad's own constraint instead.
+The timing run reports setup and hold over the chip in each mode and corner, and for each row of this sheet the worst setup and hold path and the constraint that the path was timed against. It also reports the worst path of each side through every pin of the partition. The time that such a path spends outside the partition is counted from the mean clock arrival at the partition's registers, as the partition's own constraints count it. For an input it runs to the first pin inside, and for an output it runs from the last pin inside, so the whole wire of the crossing net is counted as outside. It must lie inside the partition's port budget of its sign-off configuration, 0.1 to 2.0 ns on inputs and 0 to 2.0 ns on outputs. Paths from or to a pad are held to the pad's own constraint instead. In shift the scan chains leave the partition at its ``scan_out`` pins and run on through flip-flops of the top, so the run also gives the hold and setup slack of each of those links.
 
-The figures below come from the final netlists of both levels and their extracted parasitics, after the ECO of runs R3 and R4 (flow of commit c4a426e, RTL of commit a4d6c2f). The flow writes one nominal SPEF for each level, so the slow and fast sessions share its wires.
+Row by row
+~~~~~~~~~~
+
+The comparison (``scripts/flat/compare_budget.py``, run by ``make flat-timing``) turns each row's worst flat path into a figure at the pin. The flat figure is the value of the row's constraint at which that path would have no slack left. For setup it is the latest input arrival, or the largest setup of the receiver, that the chip still meets. For hold it is the earliest input arrival, or the lowest ``-min``, and for a bound it is the shortest bound. The margin is how far the flat figure lies beyond the budget, so it equals the flat slack while the constraints hold the sheet's figures. A row AGREES when its margin is at least 0 and is a MISS otherwise. It is also a MISS when the flat run read a constraint that differs from the sheet's by more than 5 ps, or of another kind. A row of the sheet that the flat run gives no figure for, or a figure that no row asks for, fails the comparison with exit 2, and a miss fails it with exit 1. The printed table also gives the sheet's own margin beside each row.
+
+``make flat-timing-test``, which CI runs, checks the comparison on the written cases in ``tests/cases/flat``. It must pass figures inside every budget, report the result link's hold as a MISS when its slack is -0.2 ns, refuse the same figures against a partition budget of 0.2 ns, and fail with exit 2 on a set of figures that has no ``status`` setup path.
+
+Results on the reference build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the final netlists of runs R8 (``retrack``) and R10 (``raintree``), both made with the flow of commit 49fce2b from the RTL of commit 4f46178, and from sign-off's extraction of each (``build/signoff/retrack/parasitics``, and R10's own ``build/signoff/raintree-r10/parasitics``). They were read from a build tree outside the checkout (``REF`` below) by the scripts of commit ee9e6db. Those databases will be replaced by the rebuild with the new floorplan, and these figures must then be replaced with the rebuild's. The commands were::
+
+    FLAT="FLAT_DIR=build/flat-ref FLAT_TOP_NETLIST=$REF/raintree/final/6_final.v
+          FLAT_PARTITION_NETLIST=$REF/retrack/final/6_final.v
+          FLAT_TOP_PARASITICS=$REF/signoff/raintree-r10/parasitics
+          FLAT_PARTITION_PARASITICS=$REF/signoff/retrack/parasitics"
+    make flat-timing $FLAT
+    make clock-tree $FLAT
+
+The comparison ended with exit 1 on the misses below, and every row had a flat figure.
+
+The tree meets both limits at both corners, and the forwarded outputs keep their windows.
 
 =====================================  =========  =========  =====
 Figure (ns)                            Slow       Fast       Limit
 =====================================  =========  =========  =====
-``clk`` insertion, latest pin          3.76       1.82       3.5
-``clk`` insertion, earliest pin        1.28       0.61
-``clk`` skew                           2.48       1.22       0.6
-``raintree`` register pins             1.98-3.76  0.94-1.82
-``retrack`` pins                       3.03-3.45  1.48-1.68
-falling-edge pins (22)                 3.21-3.76  1.45-1.82
-``res_*`` data valid before the edge   11.09      11.77      7.5
-``res_*`` data held after the edge     4.57       4.09       1.5
-``rg_*`` data valid before the edge    27.64      28.57      13.0
-``rg_*`` data held after the edge      4.18       3.93       1.5
+``clk`` insertion, latest pin          3.21       1.46       3.5
+``clk`` insertion, earliest pin        2.67       1.21
+``clk`` skew                           0.54       0.25       0.6
+``raintree`` pins                      2.79-3.21  1.21-1.46
+``retrack`` pins                       2.67-3.06  1.21-1.39
+SRAM clock pins (10)                   2.93-3.15  1.30-1.39
+falling-edge pins (22)                 2.81-3.03  1.21-1.28
+``res_*`` data valid before the edge   12.61      12.59      7.5
+``res_*`` data held after the edge     3.47       3.62       1.5
+``rg_*`` data valid before the edge    27.99      28.89      13.0
+``rg_*`` data held after the edge      3.55       3.62       1.5
 =====================================  =========  =========  =====
 
-The tree misses both limits. The earliest pins are the top's SRAMs (``wave1`` at 1.28 ns), which are clocked about 0.7 ns before the earliest of the top's registers, more than the 0.3 ns that the plan allows. The partition's registers arrive 1.0 to 1.5 ns after the top's, so the top's tree does not yet allow for the partition's own insertion. The latest pins are the falling-edge ``res_data`` flip-flops at the pads, which pay for the slower falling arc of the clock pad and their inverter. The forwarded outputs keep their windows at both corners.
-
-Every pad path keeps positive slack at both corners in both modes. The flat setup margins lie about 4 ns under this sheet's on the ADC inputs, where the delay cells of the tester's inputs take part of them, and 2.6 ns under it on the command inputs. Scan-in differs most, because its worst setup path in the flat run is the data input of the falling-edge ADC capture flip-flops, which the shift mode times at half a period. The other groups lie within 0.5 ns of the sheet.
-
-==============  ======  ============  ============  ===========  ==========
-Pads            Corner  Sheet setup   Flat setup    Sheet hold   Flat hold
-==============  ======  ============  ============  ===========  ==========
-``adc_*`` I     slow    11.27         7.26          0.38         2.74
-``adc_*`` Q     slow    10.45         6.54          1.29         3.54
-``cmd_*``       slow    19.79         17.22         0.81         2.61
-``res_*``       slow    2.99          2.71          2.63         2.94
-``rg_*``        slow    14.15         13.74         2.15         2.03
-``res_*``       fast    3.95          3.74          2.62         2.74
-``rg_*``        fast    15.12         15.03         2.14         2.08
-scan-in         slow    26.80         7.17          1.09         0.62
-scan-out        slow    0.13          1.21          28.30        27.22
-``status``      slow                  0.14                       6.83
-==============  ======  ============  ============  ===========  ==========
-
-At the boundary every path meets its timing, but the partition's port budgets are not kept: 83 of the 85 outputs need more than the 2.0 ns outside at the slow corner (``wave_req`` 6.87 ns), and 4 inputs need more than 2.0 ns (``wave_data[29]`` 2.15 ns). The partition's late clock and the crossing of the die to ``echo_proc`` and ``track`` cause both.
+Over the whole chip, setup misses by 0.09 ns at slow in normal operation on two endpoints of the partition's lane multiplier (``lane[0].datapath/model_right[6]`` to ``model_product[31]``), which the partition's own sign-off reports too. Hold misses in both modes on one path, from the command decoder's ``table_wdata[0]`` into the twiddle SRAM, as in the top's sign-off of R10.
 
 =======================  =========  =========  ===========  ===========
 Chip (ns)                Func slow  Func fast  Shift slow   Shift fast
 =======================  =========  =========  ===========  ===========
-setup WNS                -0.98      2.56       0.09         5.58
-setup TNS                -6.47      0.00       0.00         0.00
-hold WNS                 0.15       0.04       0.15         0.02
-hold TNS                 0.00       0.00       0.00         0.00
+setup WNS                -0.09      2.58       0.07         5.82
+setup TNS                -0.12      0.00       0.00         0.00
+hold WNS                 -0.17      -0.10      -0.17        -0.10
+hold TNS                 -0.17      -0.10      -0.17        -0.10
 =======================  =========  =========  ===========  ===========
 
-The top's constraints bound the ADC pins into the partition's scan inputs at a partition pin, which is a hierarchical pin in the flat netlist and no endpoint. The timing run therefore sets the same 20 ns bound through those pins. Not run: the typical corner, and a parasitic extraction by corner.
+Every row of the sheet agrees with the flat run at both corners, and every constraint that the flat run read is the sheet's. The tightest are the other tester outputs in shift (0.07 ns at slow, on ``rg_data[11]``) and the tester's inputs in shift for hold (0.10 ns at fast, on ``prf_sync``). The sheet is optimistic on the ADC setup, where the five delay cells of the tester's inputs take about 4.5 ns, and on scan-in, whose worst flat path ends on a falling-edge ADC capture flip-flop at half a period instead of on the first flip-flop of a chain. It is pessimistic on the result link and scan-out, whose falling-edge flip-flops are clocked earlier than the sheet's assumed clock paths.
+
+==========================  =====  ======  ==========  ============  ==========  ============  =====
+Row                         Check  Budget  Flat, slow  Margin, slow  Flat, fast  Margin, fast  Sheet
+==========================  =====  ======  ==========  ============  ==========  ============  =====
+ADC, I on the falling edge  setup  9.04    15.40       6.36          18.07       9.03          11.27
+ADC, I on the falling edge  hold   1.96    -1.34       3.30          -0.56       2.52          0.38
+ADC, Q on the rising edge   setup  9.04    14.70       5.66          17.77       8.73          10.45
+ADC, Q on the rising edge   hold   1.96    -2.12       4.07          -0.90       2.86          1.29
+command link                setup  18.00   33.71       15.71         37.44       19.44         19.79
+command link                hold   0.00    -3.50       3.50          -1.36       1.36          0.81
+PRF sync                    bound  8.33    2.60        5.73          1.07        7.26          7.17
+reset                       bound  8.33    3.65        4.68          1.42        6.91          7.17
+result link                 setup  7.50    11.71       4.21          12.05       4.55          2.99
+result link                 hold   -1.11   -2.79       1.68          -3.30       2.19          2.63
+range-gate port             setup  13.00   27.01       14.01         28.33       15.33         14.15
+range-gate port             hold   -1.59   -2.85       1.26          -3.30       1.72          2.15
+status                      bound  8.33    5.67        2.66          2.40        5.94          3.05
+status                      hold   0.00    -7.53       7.53          -3.01       3.01
+tester, scan-in             setup  10.00   16.99       6.99          18.79       8.79          26.80
+tester, scan-in             hold   0.00    -0.37       0.37          -0.11       0.11          1.09
+tester, other inputs        setup  10.00   17.63       7.63          18.99       8.99          7.76
+tester, other inputs        hold   0.00    -0.37       0.37          -0.10       0.10          0.64
+reset in shift              bound  10.00   4.32        5.68          1.64        8.36          8.84
+tester, scan-out            setup  10.00   11.62       1.62          16.28       6.28          0.13
+tester, scan-out            hold   0.00    -26.85      26.85         -22.70      22.70         28.30
+tester, other outputs       setup  10.00   10.07       0.07          15.82       5.82          0.13
+tester, other outputs       hold   0.00    -7.08       7.08          -2.82       2.82          28.30
+==========================  =====  ======  ==========  ============  ==========  ============  =====
+
+The sheet column is the sheet's margin at slow.
+
+The scan links across the boundary keep at least 20.22 ns of hold and 16.27 ns of setup in shift, because the first flip-flop of each chain outside the partition (``adc_rx`` I capture or ``rg_tx`` data) captures on the falling edge of ``clk``, half a period after the partition's last flip-flop launches.
+
+===============  ==========  ==========  ===========  ===========
+Pin              Hold, slow  Hold, fast  Setup, slow  Setup, fast
+===============  ==========  ==========  ===========  ===========
+``scan_out[3]``  21.01       20.28       17.66        19.00
+``scan_out[2]``  20.92       20.22       17.76        19.05
+``scan_out[1]``  22.33       20.86       16.27        18.41
+``scan_out[0]``  21.34       20.50       17.51        18.85
+===============  ==========  ==========  ===========  ===========
+
+At the boundary every path meets its timing, but the partition's port budgets are not kept at slow. Of the 85 outputs, 50 take more than the 2.0 ns outside (``wave_req`` 5.15 ns), and one input does (``tbl_wdata[23]`` 2.58 ns). ``wave_req`` also takes 0.05 ns less than the 0 ns that the budget promises on the hold side. ``wave_req`` is not registered in the top, because it runs through the waveform buffers' address multiplexer into the address pins of the ``wave1`` SRAM, and ``tbl_wdata`` crosses the die from the command decoder in the northwest. At fast, normal operation keeps every budget. In shift the scan links take up to 0.69 ns less than 0 ns outside (``scan_out[2]``), because the falling-edge flip-flops that they end on are clocked later than the partition's registers. The comparison reports these as misses, although each link has 20 ns of hold.
+
+=====  ======  ===============================  =============================
+Mode   Side    Earliest outside, slow and fast  Latest outside, slow and fast
+=====  ======  ===============================  =============================
+func   input   0.41, 0.18                       2.58, 0.99
+func   output  -0.05, 0.01                      5.15, 1.86
+shift  input   0.41, 0.18                       2.58, 0.99
+shift  output  -0.69, -0.27                     5.15, 1.86
+=====  ======  ===============================  =============================
+
+The top's constraints bound the ADC pins into the partition's scan inputs at a partition pin, which is a hierarchical pin in the flat netlist and no endpoint. The timing run therefore sets the same 20 ns bound through those pins. Not run: the typical corner, and the sign-off of either level on these scripts' commit. The sheet's margins are estimates from the assumed structures above, so a row can agree with the flat run while its sheet margin differs from the flat one by several nanoseconds.
