@@ -8,7 +8,7 @@ raintree is the echo processor and range tracker of a Ka-band deramp radar altim
 
 ## Targets and results
 
-The partition's figures come from run R8 (flow of commit 49fce2b, whose ECO is that of R8) and the top's from runs R9 (flow of commit de972bf) and R10 (flow of commit 49fce2b, part of the sign-off), both from the RTL of commit 4f46178, in `runs/README.rst`. Sign-off figures are per corner with extracted parasitics and 5% OCV. The clock and flat figures come from the project's own scripts on the final netlists and parasitics of R8 and R9.
+The partition's figures come from run R8 (flow of commit 49fce2b, whose ECO is that of R8) and the top's from runs R9 (flow of commit de972bf) and R10 (flow of commit 49fce2b, part of the sign-off), both from the RTL of commit 4f46178, in `runs/README.rst`. Sign-off figures are per corner with extracted parasitics and 5% OCV. The clock and flat figures come from the project's own scripts on the final netlists of R8 and R10 with sign-off's extraction of each, as `doc/budget.rst` gives them.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -19,11 +19,12 @@ The partition's figures come from run R8 (flow of commit 49fce2b, whose ECO is t
 | Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20; `retrack` 27 of 30 and 15 of 20 with its unit bench as an extra bench (12 of 20 with the chip bench alone, which is what a release counts) | sign-off mutants |
 | Cells | about 33,000 in all | 16,833 top and 49,213 `retrack` after synthesis | sign-off size |
 | `LANES` | 2 to 4 | 2 | |
-| Setup at 120 MHz, slow corner | no violation | `retrack` -0.094 ns (2 endpoints, the lane multiplier); top +0.137 ns (R7); flat +0.17 ns | sign-off slack, flat timing |
-| Hold, every corner and mode | no violation | `retrack` +0.042 ns; top -0.175 ns on one command register into the twiddle SRAM (R10); flat -0.11 ns at slow on the same path | sign-off slack, flat timing |
-| Clock insertion, pad to every register and SRAM | at most 3.5 ns | 3.16 ns at slow, 1.53 ns at fast | `make clock-tree` |
-| Clock skew over the same pins | at most 0.6 ns | 0.55 ns at slow, 0.29 ns at fast | `make clock-tree` |
-| Forwarded clocks against their data | 7.5 ns setup and 13.0 ns at the receiver | `res_clk` 12.60 ns, `rg_clk` 28.11 ns valid before the edge; 3.48 and 3.58 ns held after | `make clock-tree` |
+| Setup at 120 MHz, slow corner | no violation | `retrack` -0.094 ns (2 endpoints, the lane multiplier); top +0.137 ns (R7); flat -0.094 ns on the same lane multiplier | sign-off slack, flat timing |
+| Hold, every corner and mode | no violation | `retrack` +0.042 ns; top -0.175 ns on one command register into the twiddle SRAM (R10); flat -0.175 ns at slow and -0.098 ns at fast on the same path | sign-off slack, flat timing |
+| Clock insertion, pad to every register and SRAM | at most 3.5 ns | 3.21 ns at slow, 1.46 ns at fast | `make clock-tree` |
+| Clock skew over the same pins | at most 0.6 ns | 0.54 ns at slow, 0.25 ns at fast | `make clock-tree` |
+| Forwarded clocks against their data | 7.5 ns setup and 13.0 ns at the receiver | `res_clk` 12.61 ns, `rg_clk` 27.99 ns valid before the edge; 3.47 and 3.55 ns held after | `make clock-tree` |
+| Interface budgets against flat timing | every row of the budget sheet agrees | all 23 checks of the 13 rows agree at slow and fast | `make flat-timing` |
 | Scan chains | four, shifting | four of 1,541 to 1,543 flip-flops in the first pass; not rerun on this pass's netlists | `make scan-shift` |
 | Static IR drop | 2% top, 1% `retrack` | both pass the sign-off check | sign-off ir |
 | DRC and LVS | no violation | `retrack` clean; top: see below | sign-off drc, lvs |
@@ -39,7 +40,7 @@ Open, each with its figure in `signoff/pending`:
 - Top, run R9: seven nets that the ECO's repair made before its router started were left unrouted. That repair has been dropped from the flow since (commit 49fce2b), and the top's ECO was run again with it dropped (R10), but R10 has only been through part of the sign-off, without DRC, LVS and the bench checks (see `runs/route_second.rst`).
 - Top: one partition output net (`wave_addr[0]`) at 2.78 ns of slew against 2.51, and a hold miss of 0.175 ns into the twiddle SRAM.
 - Top DRC: metal density below 25% in the 800 um windows over the partition, which has no fill of its own, and the global GatPoly density (15%), for which the chip has no poly fill.
-- Flat timing: 47 partition outputs take more than their 2 ns port budget outside the partition.
+- Flat timing: 50 partition outputs and one input take more than their 2 ns port budget outside the partition at slow.
 - The retracker is about twice the planned size at two lanes, and fits of speckled waveforms at four looks often fail (tests/cases/README.rst, "Known misses").
 
 The sign-off command reads the bond pads' pins on TopMetal2 as signal wiring above Metal5; that item stands in `signoff/pending` as a fault of the command, and the floorplan check's routing-layer test stands in for it.
