@@ -86,7 +86,7 @@ The command link and the tester lie inside the specification's windows, and thei
 Every interface
 ---------------
 
-The sheet gives each interface a row in each mode, and the flat run below times exactly these rows. A row's budget is the delay at the pin that the constraints hold the chip to. A window takes the harder of the board's figure and the specification's, as above. Three kinds of pin have a bound instead of a window:
+The sheet gives each interface a row in each mode, and the flat run below times the same rows. A row's budget is the delay at the pin that the constraints hold the chip to. A window takes the harder of the board's figure and the specification's, as above. Three kinds of pin have a bound instead of a window:
 
 - ``prf_sync`` and ``rst_n`` are asynchronous and enter through synchronizers. Their flight time (0.36 to 0.42 ns on a 60 mm trace, 0.48 to 0.56 ns on 80 mm) only moves the edge that a synchronizer resolves anyway, so it does not count. The bound is one ``clk`` period (8.333 ns) from the pin to the first flip-flop.
 - ``status`` is a level that the host reads through its own synchronizer. Its flight time does not count either. The bound is one ``clk`` period from the clock pin of its flip-flop to the pin, and hold is checked against a ``-min`` of 0.
@@ -94,23 +94,25 @@ The sheet gives each interface a row in each mode, and the flat run below times 
 
 The tester rows assume that the tester is calibrated at the chip's pins, so its drive and strobe times are already the delays at the pins and no flight time is added. Its own clock edge is the rising edge of ``clk`` at the pin. The inputs are ``adc_data[3:0]`` (scan-in) and the other pins that it drives (``adc_data[11:4]``, ``adc_frame``, ``cmd_data``, ``cmd_valid`` and ``prf_sync``). The outputs are ``res_data[3:0]`` (scan-out) and every other output.
 
-=================================  =====  ================================  =============  =============  ====================================
-Row                                Mode   Counted against                   At the pin     Budget         Assumed
-=================================  =====  ================================  =============  =============  ====================================
-ADC, I on the falling edge         func   ``adc_clk`` pin, rising launch    1.96 to 9.04   1.96 to 9.04   ADC figures, traces
-ADC, Q on the rising edge          func   ``adc_clk`` pin, falling launch   1.96 to 9.04   1.96 to 9.04   ADC figures, traces
-command link                       func   ``cmd_clk`` pin                   1.89 to 15.11  0 to 18        tracker output, traces
-PRF sync                           func   its synchronizer                  8.33 bound     8.33 bound     trace length
-reset                              func   the reset synchronizers           8.33 bound     8.33 bound     trace length
-result link                        func   ``res_clk`` pin                   -1.11 to 3.11  -1.11 to 7.5   tracker setup and hold, traces
-range-gate port                    func   ``rg_clk`` pin                    -1.59 to 4.09  -1.59 to 13    receiver setup and hold, traces
-status                             func   clock pin of its flip-flop        0, 8.33 bound  0, 8.33 bound  host synchronizer, trace length
-tester, scan-in                    shift  ``clk`` pin                       3 to 7         0 to 10        tester drive, calibration
-tester, other inputs               shift  ``clk`` pin                       3 to 7         0 to 10        tester drive, calibration
-reset in shift                     shift  none                              10 bound       10 bound       ``rst_n`` held high
-tester, scan-out                   shift  ``clk`` pin                       6 to 10        0 to 10        tester strobe, calibration
-tester, other outputs              shift  ``clk`` pin                       6 to 10        0 to 10        tester strobe, calibration
-=================================  =====  ================================  =============  =============  ====================================
+==========================  =====  ===============================  =============  =============  ==============================  ===============================
+Row                         Mode   Counted against                  At the pin     Budget         On-chip clock, slow             Assumed
+==========================  =====  ===============================  =============  =============  ==============================  ===============================
+ADC, I on the falling edge  func   ``adc_clk`` pin, rising launch   1.96 to 9.04   1.96 to 9.04   pad, mux, tree, inverter, 1.82  ADC figures, traces
+ADC, Q on the rising edge   func   ``adc_clk`` pin, falling launch  1.96 to 9.04   1.96 to 9.04   pad, mux, tree, 0.95            ADC figures, traces
+command link                func   ``cmd_clk`` pin                  1.89 to 15.11  0 to 18        pad, mux, tree, 0.95            tracker output, traces
+PRF sync                    func   its synchronizer                 8.33 bound     8.33 bound     none                            trace length
+reset                       func   the reset synchronizers          8.33 bound     8.33 bound     none                            trace length
+result link                 func   ``res_clk`` pin                  -1.11 to 3.11  -1.11 to 7.5   pad and tree, 3.50              tracker setup and hold, traces
+range-gate port             func   ``rg_clk`` pin                   -1.59 to 4.09  -1.59 to 13    pad and tree, 3.50              receiver setup and hold, traces
+status                      func   clock pin of its flip-flop       0, 8.33 bound  0, 8.33 bound  none                            host synchronizer, trace length
+tester, scan-in             shift  ``clk`` pin                      3 to 7         0 to 10        pad and tree, 3.50              tester drive, calibration
+tester, other inputs        shift  ``clk`` pin                      3 to 7         0 to 10        pad, mux, tree, inverter, 1.82  tester drive, calibration
+reset in shift              shift  none                             10 bound       10 bound       none                            ``rst_n`` held high
+tester, scan-out            shift  ``clk`` pin                      6 to 10        0 to 10        falling pad and tree, 4.13      tester strobe, calibration
+tester, other outputs       shift  ``clk`` pin                      6 to 10        0 to 10        falling pad and tree, 4.13      tester strobe, calibration
+==========================  =====  ===============================  =============  =============  ==============================  ===============================
+
+The delay at the pin of every windowed row is counted against the clock at the chip's own pin, so the on-chip clock path does not enter it. That path enters the sheet's margin instead. The table gives it at slow from the clock pin to the capture or launch flip-flop, built from the structures under Kit delays. For ``res_*`` and ``rg_*`` it lies on both sides, with an inverter in front of the data flip-flops. Only the ``status`` bound starts at a flip-flop's clock pin, so it leaves the tree out.
 
 The sheet's own margins for the rows that the sections below do not cover are given here. A bound on an input counts the input pad and the flip-flop's setup with no credit for the clock tree. The status bound counts clock-to-Q and the output pad into 10 pF. The other tester inputs reach the ADC and command capture flip-flops, which ``clk`` clocks through the test clock mux in shift, with delay cells allotted for hold as under Input hold. The worst of the other tester outputs are the falling-edge ``rg_data`` flip-flops at the pads, which are the same case as scan-out.
 

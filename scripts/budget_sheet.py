@@ -567,6 +567,28 @@ def bound_output(corner, bound):
     return bound - late(max(corner.clk_to_q[edge] + corner.pad_out[edge] for edge in ("rise", "fall")))
 
 
+def on_chip_clock(key, corner, tree):
+    """The on-chip clock path that a row's margin counts, from the clock pin"""
+    paths = input_clock_paths(corner, tree)
+    clock_rise = corner.pad_in["rise"] + tree
+    clock_fall = corner.pad_in["fall"] + tree
+    figures = {
+        "adc_fall": ("adc_clk pad, mux, tree, inverter", paths["adc_fall"]),
+        "adc_rise": ("adc_clk pad, mux, tree", paths["adc_rise"]),
+        "cmd": ("cmd_clk pad, mux, tree", paths["cmd"]),
+        "res": ("clk pad and tree, data with an inverter", clock_rise),
+        "rg": ("clk pad and tree, data with an inverter", clock_rise),
+        "scan_in": ("clk pad and tree", paths["shift"]),
+        "tester_in": ("clk pad, mux, tree, inverter", paths["adc_fall"]),
+        "scan_out": ("clk pad falling, tree", clock_fall),
+        "tester_out": ("clk pad falling, tree", clock_fall),
+    }
+    if key not in figures:
+        return "none"
+    label, value = figures[key]
+    return f"{label} {value:.2f}"
+
+
 def row_margins(corners, trees):
     """Setup and hold margin of each row at each corner, None where not modelled"""
     chosen = {row.key: row.constraint for row in interface_rows()}
@@ -838,11 +860,12 @@ def main():
     for row in interface_rows():
         board_min, board_max = row.board
         low, high = row.constraint
+        clock = on_chip_clock(row.key, corners["slow"], trees["slow"])
         rows.append([row.key, row.mode, row.reference, ns_or_dash(board_min), ns(board_max),
-                     ns_or_dash(low), ns(high), row.derivation, row.assumed])
-    table("Interface rows: delay at the pin (ns)",
-          ["row", "mode", "against", "board min", "board max", "budget min", "budget max", "derivation", "assumed"],
-          rows)
+                     ns_or_dash(low), ns(high), row.derivation, clock, row.assumed])
+    table("Interface rows: delay at the pin (ns), on-chip clock at slow",
+          ["row", "mode", "against", "board min", "board max", "budget min", "budget max", "derivation",
+           "on-chip clock", "assumed"], rows)
     margins = row_margins(corners, trees)
     rows = []
     for row in interface_rows():
