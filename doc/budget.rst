@@ -268,7 +268,7 @@ The comparison (``scripts/flat/compare_budget.py``, run by ``make flat-timing``)
 Results on the reference build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the final netlists of runs R8 (``retrack``) and R10 (``raintree``), both made with the flow of commit 49fce2b from the RTL of commit 4f46178, and from sign-off's extraction of each (``build/signoff/retrack/parasitics``, and R10's own ``build/signoff/raintree-r10/parasitics``). They were read from a build tree outside the checkout (``REF`` below) by the scripts of commit ee9e6db. Those databases will be replaced by the rebuild with the new floorplan, and these figures must then be replaced with the rebuild's. The commands were::
+The figures below come from the final netlists of runs R8 (``retrack``) and R10 (``raintree``), both made with the flow of commit 49fce2b from the RTL of commit 4f46178, and from sign-off's extraction of each (``build/signoff/retrack/parasitics``, and R10's own ``build/signoff/raintree-r10/parasitics``). They were read from a build tree outside the checkout (``REF`` below) by the scripts of commit ee9e6db, with this checkout's constraints, which are unchanged since R10 was built and signed off. Those databases will be replaced by the rebuild with the new floorplan, and these figures must then be replaced with the rebuild's. The commands were::
 
     FLAT="FLAT_DIR=build/flat-ref FLAT_TOP_NETLIST=$REF/raintree/final/6_final.v
           FLAT_PARTITION_NETLIST=$REF/retrack/final/6_final.v
@@ -362,4 +362,4 @@ shift  input   0.41, 0.18                       2.58, 0.99
 shift  output  -0.69, -0.27                     5.15, 1.86
 =====  ======  ===============================  =============================
 
-The top's constraints bound the ADC pins into the partition's scan inputs at a partition pin, which is a hierarchical pin in the flat netlist and no endpoint. The timing run therefore sets the same 20 ns bound through those pins. Not run: the typical corner, and the sign-off of either level on these scripts' commit. The sheet's margins are estimates from the assumed structures above, so a row can agree with the flat run while its sheet margin differs from the flat one by several nanoseconds.
+The top's constraints bound the ADC pins into the partition's scan inputs at a partition pin, which is a hierarchical pin in the flat netlist and no endpoint. The timing run therefore sets the same 20 ns bound through those pins. Not run: the typical corner, the stage databases (``FLAT_SOURCE``) with these scripts, and the sign-off of either level on these scripts' commit. The sheet's margins are estimates from the assumed structures above, so a row can agree with the flat run while its sheet margin differs from the flat one by several nanoseconds.
