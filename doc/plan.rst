@@ -74,7 +74,7 @@ The first synthesis of both levels in the flow gave the counts below, with ``LAN
      - 48,730
      - 3,713 buffers, 4 SRAMs, two lanes of about 15,800 cells each
 
-The flow sizes each core from its own cells and macros at 52%. The partition's core is 1,265 x 1,202 um and the top's core is 1,935 um square in a die of 2,722 um, where the cells and SRAMs of both levels fill 40% of the top's core and the top's own cells fill 61% of what the partition leaves.
+The flow sizes each level from its own cells and macros at 52%, as the Floorplan section below gives.
 
 RTL freeze
 ----------
@@ -100,6 +100,8 @@ The RTL is frozen at commit a4d6c2f, the last commit that changes ``rtl/``. From
      - 1,282.56 x 1,224.72 um, core 1,262.40 x 1,202.04 um, at 52% of its core for cells and SRAMs at the floorplan
 
 One change has been made since the freeze, at commit 4f46178. The divider takes its two quotient bits a cycle from three comparisons side by side, because the first sign-off of ``retrack`` missed setup by 0.27 ns on two restoring steps in series, and the lanes clear their valid bits when a pass is loaded, because a gate-level run from a random start failed its first fit. The division still takes 16 iterations. ``retrack`` then has 49,213 cells after synthesis and an outline of 1,288.3 x 1,228.5 um, and ``raintree`` 16,833.
+
+A second change was made at commit cc7a57b. The solver's multiply base reads zero when the 4-bit multiply target names no entry of the 11-entry register file, because from a random start such a target read past the end of the array and the RTL and netlist disagreed (the partition's random-start comparison, 34 of 64 runs, run R8).
 
 Memories
 --------

@@ -41,18 +41,20 @@ foreach port $ports {
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set width [[$flop getMaster] getWidth]
 
-    # the nearest core edge, then one inset inward
-    if {$x >= [$core xMax]} {
-        set x [expr {[$core xMax] - $inset - $width}]
-    } elseif {$x <= [$core xMin]} {
-        set x [expr {[$core xMin] + $inset}]
-    } elseif {$y <= [$core yMin]} {
+    # the pad's own core edge, one inset inward, and inside the core's span
+    if {$y <= [$core yMin]} {
         set y [expr {[$core yMin] + $inset}]
         set x [expr {$x - $width / 2}]
-    } else {
+    } elseif {$y >= [$core yMax]} {
         set y [expr {[$core yMax] - $inset - $row_height}]
         set x [expr {$x - $width / 2}]
+    } elseif {$x <= [$core xMin]} {
+        set x [expr {[$core xMin] + $inset}]
+    } else {
+        set x [expr {[$core xMax] - $inset - $width}]
     }
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - $width)}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset - $row_height)}]
 
     # step inward past any macro in front of the pad
     set clearance [expr {45 * $dbu}]
