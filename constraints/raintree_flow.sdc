@@ -25,12 +25,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     create_generated_clock -name cmd_clk_test -source [get_ports clk] -divide_by 1 [test_clock_pin cmd_clk]
     set_clock_uncertainty -setup 0.25 [get_clocks {adc_clk_test cmd_clk_test}]
     set_clock_uncertainty -hold 0.05 [get_clocks {adc_clk_test cmd_clk_test}]
-    # A mux passes one of its two clocks at a time, so no path runs between
-    # them. False paths stand in for exclusive clock groups, which crash the
-    # resizer's required times in this OpenROAD.
-    foreach {port_clock test_clock} {adc_clk adc_clk_test cmd_clk cmd_clk_test} {
-        set_false_path -from [get_clocks $port_clock] -to [get_clocks $test_clock]
-        set_false_path -from [get_clocks $test_clock] -to [get_clocks $port_clock]
+    # A mux passes one of its two clocks at a time, and in test mode both
+    # muxes pass clk, so no path runs between a test clock and either port
+    # clock (the scan chains join the command and ADC flip-flops). False
+    # paths stand in for exclusive clock groups, which crash the resizer's
+    # required times in this OpenROAD.
+    foreach port_clock {adc_clk cmd_clk} {
+        foreach test_clock {adc_clk_test cmd_clk_test} {
+            set_false_path -from [get_clocks $port_clock] -to [get_clocks $test_clock]
+            set_false_path -from [get_clocks $test_clock] -to [get_clocks $port_clock]
+        }
     }
 }
 

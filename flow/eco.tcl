@@ -17,16 +17,16 @@ read_spef $::env(SPEF_FILE)
 report_worst_slack -max
 report_worst_slack -min
 
-# the level's own edits ahead of repair, which name the nets they rewire
-set ::eco_nets {}
-if {[file exists flow/$level/eco/edits.tcl]} {
-    source flow/$level/eco/edits.tcl
-}
-
 # where every cell stands before the edits
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# the level's own edits ahead of repair, which name the nets they rewire
+set ::eco_nets {}
+if {[file exists flow/$level/eco/edits.tcl]} {
+    source flow/$level/eco/edits.tcl
 }
 
 # let the router follow every change from here
@@ -39,24 +39,78 @@ if {[file exists flow/$level/eco/added_cells.tcl]} {
     source flow/$level/eco/added_cells.tcl
 }
 
-# repair slew, capacitance and timing
-# The margins stand for the slow corner's wire capacitance, 12% above the
-# nominal extraction that this session reads. Note that once the
-# incremental router runs the resizer reads no parasitics from the SPEF
-# (EST-0027, wire load models). Repair before it leaves the nets it makes
-# unrouted (run R9: seven nets without parasitics at the top, DRT-0206 in
-# the partition), so it stays here.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.2}]
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 -verbose
+# Repair in this session would read no parasitics once the incremental
+# router runs (EST-0027), and cells made before it starts stay unrouted
+# (run R9). A session of its own repairs on the extracted parasitics and
+# writes what it changed, which is applied here.
+set ::env(ECO_PATCH) $reports/${stage}_changes.tcl
+exec openroad -no_init -no_splash -threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}] -exit flow/eco_plan.tcl \
+    >@ stdout 2>@ stderr
+set ::eco_net_names {}
+set ::eco_cells [dict create]
+proc eco_net {name type} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType $type
+}
+proc eco_cell {name master x y orient} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set ::eco_cells $name 1
+}
+proc eco_size {name master} {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    dict set ::eco_cells $name 1
+}
+proc eco_connect {inst pin net} {
+    set block [ord::get_db_block]
+    set iterm [[$block findInst $inst] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        lappend ::eco_net_names [$old getName]
+        $iterm disconnect
+    }
+    if {$net ne ""} {
+        $iterm connect [$block findNet $net]
+        lappend ::eco_net_names $net
+    }
+}
+proc eco_remove {name} {
+    odb::dbInst_destroy [[ord::get_db_block] findInst $name]
+}
+proc eco_drop_net {name} {
+    odb::dbNet_destroy [[ord::get_db_block] findNet $name]
+}
+source $::env(ECO_PATCH)
+puts "flow: [dict size $::eco_cells] cells added or resized from the change list"
+
+# legalize the new and resized cells alone, and those that the edits made
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && ![dict exists $::eco_cells $name]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # drop the wires of every net whose pins moved or changed, so that the
 # router connects them afresh
 set changed {}
 foreach net $::eco_nets {
     dict set changed [$net getName] $net
+}
+foreach name $::eco_net_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set changed $name $net
+    }
 }
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -34,6 +34,7 @@ foreach {name width} {res_data 8 rg_data 12} {
     }
 }
 
+set fixed_boxes {}
 foreach port $ports {
     lassign [output_flop $port] pad flop
     set pin [[$pad findITerm c2p] getBBox]
@@ -79,23 +80,48 @@ foreach port $ports {
         }
     }
 
-    # snap to a site of the nearest row, in that row's orientation
-    set target_y $y
-    set best ""
-    foreach candidate [$block getRows] {
-        set box [$candidate getBBox]
-        if {$x >= [$box xMin] && $x + $width <= [$box xMax]
-                && ($best eq "" || abs([$box yMin] - $target_y) < abs([[$best getBBox] yMin] - $target_y))} {
-            set best $candidate
+    # snap to a site of the nearest row, in that row's orientation, and step
+    # towards the core's middle past a flip-flop already fixed there, as at
+    # a corner where two edges' pads meet
+    set along [expr {$y <= [$core yMin] + $inset || $y >= [$core yMax] - $inset - $row_height}]
+    set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+    for {set step 0} {1} {incr step} {
+        set best ""
+        foreach candidate [$block getRows] {
+            set box [$candidate getBBox]
+            if {$x >= [$box xMin] && $x + $width <= [$box xMax]
+                    && ($best eq "" || abs([$box yMin] - $y) < abs([[$best getBBox] yMin] - $y))} {
+                set best $candidate
+            }
+        }
+        if {$best eq ""} {
+            error "pins: no row under [$flop getName]"
+        }
+        lassign [$best getOrigin] origin_x origin_y
+        set spot_x [expr {$origin_x + int(($x - $origin_x) / $site_width) * $site_width}]
+        set taken 0
+        foreach other $fixed_boxes {
+            lassign $other x0 y0 x1 y1
+            if {$spot_x < $x1 && $x0 < $spot_x + $width && $origin_y < $y1 && $y0 < $origin_y + $row_height} {
+                set taken 1
+            }
+        }
+        if {!$taken} {
+            break
+        }
+        if {$step > 20} {
+            error "pins: no free spot for [$flop getName]"
+        }
+        if {$along} {
+            set x [expr {$x + ($x > $middle_x ? -1 : 1) * ($width + $site_width)}]
+        } else {
+            set y [expr {$origin_y + ($origin_y > $middle_y ? -1 : 1) * $row_height}]
         }
     }
-    if {$best eq ""} {
-        error "pins: no row under [$flop getName]"
-    }
-    lassign [$best getOrigin] origin_x origin_y
-    set column [expr {int(($x - $origin_x) / $site_width)}]
+    lappend fixed_boxes [list $spot_x $origin_y [expr {$spot_x + $width}] [expr {$origin_y + $row_height}]]
     $flop setOrient [$best getOrient]
-    $flop setLocation [expr {$origin_x + $column * $site_width}] $origin_y
+    $flop setLocation $spot_x $origin_y
     $flop setPlacementStatus FIRM
     puts [format "flow: %s at %.1f %.1f for %s" [$flop getName] \
         [expr {double([lindex [$flop getLocation] 0]) / $dbu}] [expr {double([lindex [$flop getLocation] 1]) / $dbu}] $port]
