@@ -53,6 +53,8 @@ signoff-%:
 -include tests/scan/scan.mk
 -include tests/flat/flat.mk
 -include tests/figures/figures.mk
+-include tests/handoff/handoff.mk
+-include tests/gates/gates.mk
 
 clean:
 	rm -rf build/ci

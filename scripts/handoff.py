@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+"""Integration views"""
+
+import argparse
+import hashlib
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+LEVELS = ["raintree", "retrack"]
+MODES = ["func", "shift"]
+CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+LIBERTY_CORNERS = ["slow", "typ", "fast"]
+
+
+def log(message):
+    print(f"handoff: {message}", flush=True)
+
+
+def stop(message):
+    print(f"handoff: ERROR {message}", flush=True)
+    sys.exit(2)
+
+
+def views(build, runs):
+    """Each handed-off file as (source, name under the output folder)."""
+    pairs = [(build / "raintree/final/6_final.gds", "gds/raintree.gds"),
+             (build / "retrack/final/retrack.lef", "lef/retrack.lef")]
+    for corner in LIBERTY_CORNERS:
+        pairs.append((build / f"retrack/final/retrack_{corner}.lib", f"lib/retrack_{corner}.lib"))
+    for level in LEVELS:
+        pairs.append((build / f"{level}/final/6_final.v", f"netlist/{level}.v"))
+    for level in LEVELS:
+        for corner in CORNERS:
+            pairs.append((runs / f"{level}/parasitics/{corner}.spef", f"spef/{level}_{corner}.spef"))
+
+    # constraints as the sign-off timing read them, then the committed sources with their reasons
+    for level in LEVELS:
+        for mode in MODES:
+            for corner in CORNERS:
+                pairs.append((runs / f"{level}/timing/{mode}/{corner}/effective.sdc", f"sdc/{level}_{mode}_{corner}.sdc"))
+    for level in LEVELS:
+        for name in [f"{level}.sdc"] + [f"{level}_{mode}.sdc" for mode in MODES]:
+            pairs.append((Path("constraints") / name, f"sdc/source/{name}"))
+    return pairs
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def read_report(runs, level):
+    path = runs / level / "report.json"
+    try:
+        report = json.loads(path.read_text())
+        return report["verdict"], report["inputs"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        stop(f"cannot read the verdict and inputs of {path}: {error}")
+
+
+def commit():
+    try:
+        result = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True)
+        state = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
+                               check=True)
+    except (OSError, subprocess.CalledProcessError) as error:
+        stop(f"cannot read the commit: {error}")
+    return result.stdout.strip() + (" with local changes" if state.stdout.strip() else "")
+
+
+parser = argparse.ArgumentParser(description="Copy the views that chip integration takes and list them")
+parser.add_argument("--build", type=Path, default=Path("build"), help="flow build folder with LEVEL/final")
+parser.add_argument("--runs", type=Path, help="sign-off runs, default BUILD/signoff")
+parser.add_argument("--out", type=Path, default=Path("build/handoff"))
+args = parser.parse_args()
+runs = args.runs or args.build / "signoff"
+
+# every input first, so that nothing is copied from an incomplete build
+pairs = views(args.build, runs)
+log(f"{len(pairs)} views from {args.build} and the sign-off runs in {runs}")
+missing = [source for source, _ in pairs if not source.is_file()]
+for level in LEVELS:
+    if not (runs / level / "report.json").is_file():
+        missing.append(runs / level / "report.json")
+for path in missing:
+    log(f"missing {path}")
+if missing:
+    stop(f"{len(missing)} inputs are missing, nothing was written")
+
+# sign-off verdict of each level, and the files that the run read
+verdicts = {}
+judged = {}
+for level in LEVELS:
+    verdicts[level], inputs = read_report(runs, level)
+    judged.update({Path(name): value for name, value in inputs.items()})
+    log(f"{level}: sign-off verdict {verdicts[level]}")
+
+# Start from an empty folder, so that the list holds nothing from an earlier build.
+if args.out.exists():
+    shutil.rmtree(args.out)
+rows = []
+for source, name in pairs:
+    target = args.out / name
+    target.parent.mkdir(parents=True, exist_ok=True)
+    shutil.copyfile(source, target)
+    checksum = digest(target)
+    rows.append((checksum, target.stat().st_size, name))
+    log(f"wrote {name} ({target.stat().st_size:,} bytes) from {source}")
+
+    # A view that the sign-off run read must be the file that it judged.
+    relative = Path("build") / source.relative_to(args.build) if source.is_relative_to(args.build) else source
+    if relative in judged and judged[relative] != checksum:
+        stop(f"{source} is not the file that the sign-off run read (sha256 {judged[relative][:12]}, "
+             f"now {checksum[:12]})")
+
+# checksums as sha256sum writes them, and sizes in bytes
+manifest = args.out / "MANIFEST"
+with open(manifest, "w") as handle:
+    handle.write(f"# raintree integration views, written by scripts/handoff.py from commit {commit()}\n")
+    handle.write(f"# flow build {args.build.resolve()}, sign-off runs {runs.resolve()}\n")
+    for level in LEVELS:
+        handle.write(f"# sign-off verdict {level}: {verdicts[level]}\n")
+    handle.write("# sha256, size in bytes, file\n")
+    for checksum, size, name in rows:
+        handle.write(f"{checksum}  {size:>12}  {name}\n")
+total = sum(size for _, size, _ in rows)
+log(f"wrote {manifest}: {len(rows)} files, {total / 1e6:.1f} MB")
