@@ -7,6 +7,7 @@ import json
 import shutil
 import subprocess
 import sys
+from collections import Counter
 from pathlib import Path
 
 LEVELS = ["raintree", "retrack"]
@@ -25,7 +26,7 @@ def stop(message):
 
 
 def views(build, runs):
-    """Each handed-off file as (source, name under the output folder)."""
+    """Each handed-off file as (source, name under the output folder), with the sign-off run of each level."""
     pairs = [(build / "raintree/final/6_final.gds", "gds/raintree.gds"),
              (build / "retrack/final/retrack.lef", "lef/retrack.lef")]
     for corner in LIBERTY_CORNERS:
@@ -34,13 +35,13 @@ def views(build, runs):
         pairs.append((build / f"{level}/final/6_final.v", f"netlist/{level}.v"))
     for level in LEVELS:
         for corner in CORNERS:
-            pairs.append((runs / f"{level}/parasitics/{corner}.spef", f"spef/{level}_{corner}.spef"))
+            pairs.append((runs[level] / f"parasitics/{corner}.spef", f"spef/{level}_{corner}.spef"))
 
     # constraints as the sign-off timing read them, then the committed sources with their reasons
     for level in LEVELS:
         for mode in MODES:
             for corner in CORNERS:
-                pairs.append((runs / f"{level}/timing/{mode}/{corner}/effective.sdc", f"sdc/{level}_{mode}_{corner}.sdc"))
+                pairs.append((runs[level] / f"timing/{mode}/{corner}/effective.sdc", f"sdc/{level}_{mode}_{corner}.sdc"))
     for level in LEVELS:
         for name in [f"{level}.sdc"] + [f"{level}_{mode}.sdc" for mode in MODES]:
             pairs.append((Path("constraints") / name, f"sdc/source/{name}"))
@@ -55,13 +56,21 @@ def digest(path):
     return hasher.hexdigest()
 
 
-def read_report(runs, level):
-    path = runs / level / "report.json"
+def read_report(run):
+    path = run / "report.json"
     try:
         report = json.loads(path.read_text())
         return report["verdict"], report["inputs"]
     except (OSError, ValueError, KeyError, TypeError) as error:
         stop(f"cannot read the verdict and inputs of {path}: {error}")
+
+
+# Cells without connections (pad fillers, corners, supply pads) are left out
+# of the sign-off run's own export, so they are left out here too.
+def netlist_lines(path):
+    with open(path) as handle:
+        return Counter(line.strip() for line in handle
+                       if line.strip() and not line.lstrip().startswith("//") and not line.rstrip().endswith("();"))
 
 
 def commit():
@@ -76,18 +85,25 @@ def commit():
 
 parser = argparse.ArgumentParser(description="Copy the views that chip integration takes and list them")
 parser.add_argument("--build", type=Path, default=Path("build"), help="flow build folder with LEVEL/final")
-parser.add_argument("--runs", type=Path, help="sign-off runs, default BUILD/signoff")
+parser.add_argument("--runs", type=Path, help="sign-off runs, one folder a level, default BUILD/signoff")
+for level in LEVELS:
+    parser.add_argument(f"--run-{level}", type=Path, help=f"sign-off run of {level}, default RUNS/{level}")
 parser.add_argument("--out", type=Path, default=Path("build/handoff"))
 args = parser.parse_args()
-runs = args.runs or args.build / "signoff"
+runs = {level: getattr(args, f"run_{level}") or (args.runs or args.build / "signoff") / level for level in LEVELS}
+
+# Clear the output first, so that a failed run leaves no list from an earlier build.
+if args.out.exists():
+    shutil.rmtree(args.out)
 
 # every input first, so that nothing is copied from an incomplete build
 pairs = views(args.build, runs)
-log(f"{len(pairs)} views from {args.build} and the sign-off runs in {runs}")
+log(f"{len(pairs)} views from {args.build} and the sign-off runs {', '.join(str(run) for run in runs.values())}")
 missing = [source for source, _ in pairs if not source.is_file()]
 for level in LEVELS:
-    if not (runs / level / "report.json").is_file():
-        missing.append(runs / level / "report.json")
+    for name in ("report.json", "layout/final.v"):
+        if not (runs[level] / name).is_file():
+            missing.append(runs[level] / name)
 for path in missing:
     log(f"missing {path}")
 if missing:
@@ -97,13 +113,23 @@ if missing:
 verdicts = {}
 judged = {}
 for level in LEVELS:
-    verdicts[level], inputs = read_report(runs, level)
+    verdicts[level], inputs = read_report(runs[level])
     judged.update({Path(name): value for name, value in inputs.items()})
-    log(f"{level}: sign-off verdict {verdicts[level]}")
+    log(f"{level}: sign-off verdict {verdicts[level]} in {runs[level]}")
 
-# Start from an empty folder, so that the list holds nothing from an earlier build.
-if args.out.exists():
-    shutil.rmtree(args.out)
+# The parasitics belong to the layout that the run exported, which must be
+# the final netlist. A database rewritten while a run was going can still
+# carry the digest that the run lists among its inputs.
+for level in LEVELS:
+    netlist = args.build / f"{level}/final/6_final.v"
+    exported = runs[level] / "layout/final.v"
+    difference = (netlist_lines(netlist) - netlist_lines(exported)) + (netlist_lines(exported) - netlist_lines(netlist))
+    if difference:
+        for line in list(difference)[:3]:
+            log(f"{level}: differs in '{line}'")
+        stop(f"{netlist} is not the layout that {runs[level]} extracted and timed ({sum(difference.values())} lines differ)")
+    log(f"{level}: the final netlist is the layout that the sign-off run exported")
+
 rows = []
 for source, name in pairs:
     target = args.out / name
@@ -123,9 +149,9 @@ for source, name in pairs:
 manifest = args.out / "MANIFEST"
 with open(manifest, "w") as handle:
     handle.write(f"# raintree integration views, written by scripts/handoff.py from commit {commit()}\n")
-    handle.write(f"# flow build {args.build.resolve()}, sign-off runs {runs.resolve()}\n")
+    handle.write(f"# flow build {args.build.resolve()}\n")
     for level in LEVELS:
-        handle.write(f"# sign-off verdict {level}: {verdicts[level]}\n")
+        handle.write(f"# sign-off run of {level}: {runs[level].resolve()}, verdict {verdicts[level]}\n")
     handle.write("# sha256, size in bytes, file\n")
     for checksum, size, name in rows:
         handle.write(f"{checksum}  {size:>12}  {name}\n")

@@ -2,12 +2,15 @@
 
 HANDOFF_DIR  ?= build/handoff
 HANDOFF_RUNS ?= $(FLOW_BUILD)/signoff
+HANDOFF_RUN_raintree ?= $(HANDOFF_RUNS)/raintree
+HANDOFF_RUN_retrack  ?= $(HANDOFF_RUNS)/retrack
 HANDOFF_TEST  = $(HANDOFF_DIR)-test
 
 .PHONY: handoff handoff-test
 
 handoff:
-	$(PYTHON) scripts/handoff.py --build $(FLOW_BUILD) --runs $(HANDOFF_RUNS) --out $(HANDOFF_DIR)
+	$(PYTHON) scripts/handoff.py --build $(FLOW_BUILD) --run-raintree $(HANDOFF_RUN_raintree) \
+	    --run-retrack $(HANDOFF_RUN_retrack) --out $(HANDOFF_DIR)
 
 # An empty build folder must stop it before anything is written.
 handoff-test:
