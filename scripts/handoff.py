@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import re
 import shutil
 import subprocess
 import sys
@@ -73,6 +74,28 @@ def netlist_lines(path):
                        if line.strip() and not line.lstrip().startswith("//") and not line.rstrip().endswith("();"))
 
 
+# The sign-off timing writes its constraints in fF and states no unit, while
+# every Liberty file of the kit and of retrack is in pF. Loads are therefore
+# written back in pF, and any other capacitance stops the copy.
+def write_constraints(source, target):
+    lines = []
+    loads = 0
+    for number, line in enumerate(source.read_text().splitlines(), 1):
+        if re.match(r"\s*(set_max_capacitance|set_min_capacitance|set_wire_load|set_fanout_load|set_resistance)\b", line):
+            stop(f"{source}:{number}: cannot convert '{line.strip()}' to the units of the Liberty files")
+        match = re.match(r"(\s*set_load(?:\s+-\w+)*\s+)([-+.0-9eE]+)(\s.*)$", line)
+        if line.lstrip().startswith("set_load"):
+            if match is None:
+                stop(f"{source}:{number}: cannot read the load in '{line.strip()}'")
+            line = f"{match.group(1)}{float(match.group(2)) / 1000.0:.6f}{match.group(3)}"
+            loads += 1
+        lines.append(line)
+    header = [f"# Constraints as the sign-off timing read them, from {source}", "# Loads converted from fF to pF.",
+              "set_units -time ns -capacitance pF"]
+    target.write_text("\n".join(header + lines) + "\n")
+    return loads
+
+
 def commit():
     try:
         result = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True)
@@ -134,7 +157,10 @@ rows = []
 for source, name in pairs:
     target = args.out / name
     target.parent.mkdir(parents=True, exist_ok=True)
-    shutil.copyfile(source, target)
+    if source.name == "effective.sdc":
+        write_constraints(source, target)
+    else:
+        shutil.copyfile(source, target)
     checksum = digest(target)
     rows.append((checksum, target.stat().st_size, name))
     log(f"wrote {name} ({target.stat().st_size:,} bytes) from {source}")
