@@ -1,58 +1,264 @@
 raintree integration notes
 ==========================
 
-raintree is delivered as one chip with its own pad ring, so integration means fitting it to the payload board and reusing its views. This page tells you what the repository builds for that, and what is not built yet.
+raintree is handed over as a complete die of 2,721.6 um square with its own ring of 66 pads, a seal ring and fill. The retracker partition ``retrack`` is merged into the chip's GDS, so you place and bond one die and need no other block. You also get the netlists, parasitics and constraints of both levels for timing and simulation at the board or package level, and the abstract and timing views of ``retrack`` in case the partition is reused.
 
-Levels and views
-----------------
+The chip is not signed off. The open items are listed under Known misses below.
 
-The chip has two levels. ``retrack`` is placed and, in later runs, routed on its own, and the top ``raintree`` places it as a hard macro from its abstract. The flow writes the abstract of the placed partition into ``build/retrack/views``: one LEF and one Liberty file for each of the slow, typical and fast corners. Each Liberty file is written in an OpenROAD session of its own, because a session with several corners loaded gives the fast view the slow corner's clock-to-output delays. The top's design file still lists the partition's RTL, so that the bench and the equivalence checks see the whole design.
+Views and corners
+-----------------
+
+``make handoff`` copies the views from the flow's final databases and from each level's sign-off run into ``build/handoff``, and writes ``build/handoff/MANIFEST`` with the SHA-256 checksum and size of every file. It copies files that the flow and sign-off have already written, and converts only the units of the timed constraints. Run it after ``make signoff``::
+
+    make handoff
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Made by
-     - State
-   * - synthesized netlists
-     - ``make synth``
-     - built
-   * - placed databases
-     - ``make place``
-     - built
-   * - partition abstract (LEF, Liberty by corner)
-     - ``make views``
-     - built from the placed partition
-   * - routed databases, GDS, SPEF, final netlists
-     - not yet
-     - open
-   * - SDC by mode
+   * - File under ``build/handoff``
+     - Content
+     - Taken from
+   * - ``gds/raintree.gds``
+     - the chip, with ``retrack``, seal ring, Activ fill and metal fill
+     - ``build/raintree/final/6_final.gds``
+   * - ``lef/retrack.lef``
+     - abstract of the routed partition
+     - ``build/retrack/final/retrack.lef``
+   * - ``lib/retrack_slow.lib``, ``_typ``, ``_fast``
+     - timing model of the routed partition with its extracted parasitics, one corner a file
+     - ``build/retrack/final/``
+   * - ``netlist/raintree.v``, ``netlist/retrack.v``
+     - final netlist of each level, ``retrack`` instantiated in the top by name
+     - ``build/LEVEL/final/6_final.v``
+   * - ``spef/LEVEL_CORNER.spef``
+     - parasitics of each level at each corner
+     - ``build/signoff/LEVEL/parasitics/``
+   * - ``sdc/LEVEL_MODE_CORNER.sdc``
+     - constraints of each level and mode as the sign-off timing read them, one corner a file
+     - ``build/signoff/LEVEL/timing/MODE/CORNER/effective.sdc``
+   * - ``sdc/source/``
+     - the committed constraint files, with the reason for every exception
      - ``constraints/``
-     - committed
 
-Constraints
------------
+The top is placed and routed with the abstract of the clocked partition (``build/retrack/views_cts/retrack.lef``). On the reference build it has the same pins and obstructions as ``lef/retrack.lef``.
 
-Each level has a file for each mode: ``constraints/raintree_func.sdc``, ``raintree_shift.sdc``, ``retrack_func.sdc`` and ``retrack_shift.sdc``. A mode file sets the case analysis of ``test_mode`` and ``scan_en`` and then reads the level's clock and interface constraints. The flow reads the flow SDC, which leaves both test pins free so that shift paths are repaired as well. The port delays come from the budget sheet, and every exception carries its reason beside it.
+Use the SDC files under ``sdc/`` for timing. They name every object, so they need neither the checkout nor the sign-off command. The sign-off timing writes them with loads in fF and no unit, while every Liberty file in use is in pF, so ``make handoff`` converts the loads to pF and adds ``set_units -time ns -capacitance pF``. It stops on any other capacitance that it would have to convert. Read the SDC before the SPEF, because a load set after the parasitics is timed wrongly until they are read again. The files under ``sdc/source`` are read from the root of the checkout, and those of ``retrack`` source the sign-off command's Tcl procedures for port budgets (``/opt/signoff/sdc.tcl``), so they serve as the record of intent. In the partition's files the port delays count from a reference register's clock pin, which moves with the corner. The top's files are the same at every corner.
 
-Pads and board
---------------
+.. list-table::
+   :header-rows: 1
 
-The pad order on each edge is in ``flow/raintree/pads.txt``. ``clk`` is the southmost pad of the west edge, next to the southwest corner. Every edge has one ``VDD``/``VSS`` pair and one ``IOVDD``/``IOVSS`` pair. Outputs use ``sg13g2_IOPadOut16mA``, including the forwarded clocks, so that clock and data see the same pad delay into the board's 10 pF.
+   * - Corner
+     - Core supply
+     - Pad supply
+     - Temperature
+     - Wires
+   * - ``slow_1p08V_125C``
+     - 1.08 V
+     - 3.0 V
+     - 125 C
+     - maximum RC
+   * - ``typ_1p20V_25C``
+     - 1.20 V
+     - 3.3 V
+     - 25 C
+     - nominal
+   * - ``fast_1p32V_m40C``
+     - 1.32 V
+     - 3.6 V
+     - -40 C
+     - minimum RC
 
-Tables after power-up
----------------------
+``FLOW_BUILD`` names another build folder, ``HANDOFF_DIR`` another output folder, and ``HANDOFF_RUN_raintree`` and ``HANDOFF_RUN_retrack`` another sign-off run of one level.
 
-The twiddle, erf and decay tables have no defined content after power-up and survive every reset. The host must load all three, each between a ``RESERVE`` and a ``RELEASE``, before it sets ``run`` in ``CTRL``. The reference model (``model/raintree_model/tables.py``) computes the contents that verification uses.
+The target stops with exit status 2 and writes nothing when any input is missing, and it lists every missing file. It also stops when a level's final netlist differs from the netlist that its sign-off run exported from the layout, because the parasitics and timed constraints would then belong to another layout. Cells without connections (pad fillers, corners and supply pads) are left out of that comparison, since the sign-off export drops them. ``make handoff-test`` runs the target on an empty build folder and passes only when it fails in this way.
+
+On the reference build ``/var/cache/raintree/build-b``, the full sign-off run of the top had exported the layout of run R9, while the final folder holds that of run R10 (three antenna diodes differ), and ``make handoff`` stopped::
+
+    handoff: raintree: differs in 'sg13g2_antennanp ANTENNA_131 (.A(clknet_leaf_0_core_clk));'
+    handoff: ERROR /var/cache/raintree/build-b/raintree/final/6_final.v is not the layout that /var/cache/raintree/build-b/signoff/raintree extracted and timed (3 lines differ)
+
+With the top's run R10 named instead (``HANDOFF_RUN_raintree=/var/cache/raintree/build-b/signoff/raintree-r10``), which extracted and timed the R10 layout without the bench, DRC and LVS checks, the target wrote 31 files and 417.6 MB, on commit 17e9de6. Both runs' verdicts are FAIL for the top and OPEN for ``retrack``, and ``MANIFEST`` records them.
+
+Pads and supplies
+-----------------
+
+Every edge carries one core pair (``VDD``, ``VSS``) and one pad pair (``IOVDD``, ``IOVSS``) near its middle. The pad order is in ``flow/raintree/pads.txt``, which lists the south and north edges from west to east and the west and east edges from south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pads in ring order
+   * - west
+     - ``clk``, ``adc_clk``, ``adc_frame``, ``adc_data[0]`` to ``[4]``, supplies, ``adc_data[5]`` to ``[11]``
+   * - south
+     - ``prf_sync``, ``rg_data[0]`` to ``[5]``, supplies, ``rg_clk``, ``rg_strobe``, ``rg_data[6]`` to ``[11]``
+   * - east
+     - ``res_data[0]`` to ``[3]``, ``res_clk``, ``res_valid``, supplies, ``res_data[4]`` to ``[7]``
+   * - north
+     - ``status``, ``scan_en``, ``test_mode``, ``rst_n``, ``cmd_clk``, supplies, ``cmd_valid``, ``cmd_data[0]`` to ``[3]``
+
+There are two supply domains. The core domain (``VDD``, ``VSS``, 1.2 V nominal) feeds the standard cells, the SRAMs and ``retrack``, whose grid joins the top's on its TopMetal1 pins. The pad domain (``IOVDD``, ``IOVSS``, 3.3 V nominal) feeds the pad ring. The four pads of each net are joined on chip, the core pads through the core ring on TopMetal1 and TopMetal2 and the pad supplies through the pad ring, and you connect all four of each net on the board. The static drop is shared between the levels, 2% of the supply at the top and 1% in ``retrack``.
+
+Inputs use ``sg13g2_IOPadIn``. Every output, the forwarded clocks included, uses ``sg13g2_IOPadOut16mA``, so that a clock and its data see the same pad delay into the board's 10 pF. The port functions are in the raintree interface, Ports.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pad
+     - Frequency
+     - Source
+   * - ``clk``
+     - west, the southmost pad, next to the southwest corner
+     - 120 MHz (8.333 ns), 25 MHz in scan shift
+     - the board's oscillator
+   * - ``adc_clk``
+     - west
+     - 25 MHz, data on both edges
+     - the ADC, asynchronous to ``clk``
+   * - ``cmd_clk``
+     - north
+     - 25 MHz
+     - the host, asynchronous to ``clk``
+   * - ``res_clk``
+     - east, output
+     - 60 MHz
+     - ``clk`` divided by 2 on chip, forwarded with ``res_data`` and ``res_valid``
+   * - ``rg_clk``
+     - south, output
+     - 30 MHz
+     - ``clk`` divided by 4 on chip, forwarded with ``rg_data`` and ``rg_strobe``
+
+The data of both forwarded ports change at the falling edge of ``clk`` that follows a rise of their clock, and the receiver captures them at the next rise. The windows at the pins are derived in Interface budgets, Forwarded outputs. In the constraints the divided clocks are ``res_clk_div`` and ``rg_clk_div``, defined at the output pads' core pins, and ``res_clk`` and ``rg_clk`` are generated from them on the ports.
+
+In test mode a clock multiplexer replaces ``adc_clk`` and ``cmd_clk`` with ``clk``. Hold both pins low while ``test_mode`` is high.
+
+Test mode and scan
+------------------
+
+``test_mode`` and ``scan_en`` must be tied low in normal operation. With both high, ``clk`` shifts four scan chains. Chain n enters at ``adc_data[n]``, runs through the partition from ``scan_in[n]`` to ``scan_out[n]`` and then through the top's flip-flops, and leaves at ``res_data[n]`` for n from 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - In shift
+   * - ``test_mode``, ``scan_en``
+     - high
+   * - ``rst_n``
+     - held high, pulsed low on the return to normal operation
+   * - ``clk``
+     - shift clock, 25 MHz
+   * - ``adc_data[3:0]``
+     - scan in, driven 3 to 7 ns after the rising edge of ``clk``
+   * - ``res_data[3:0]``
+     - scan out, strobed 30 to 34 ns after the rising edge of ``clk``
+   * - ``adc_clk``, ``cmd_clk``
+     - low
+
+The chains end on the falling-edge ``res_data`` flip-flops, and each chain shifts in two cycles fewer than it has flip-flops (see raintree verification, Scan shift). On the netlists of the first routed pass the chains held 1,541, 1,543, 1,542 and 1,543 flip-flops and shifted in 1,539, 1,541, 1,540 and 1,541 cycles. The shift has not been simulated on the netlists of the current pass. The tester's budget is derived in Interface budgets, Scan shift. No capture patterns are delivered.
+
+In test mode every domain reset follows ``rst_n`` directly and the command resets are masked, so a shift cannot clear its own chains.
+
+Reset and start-up
+------------------
+
+The tables have no defined content after power-up and keep it through every reset, so the host must load them before the first echo.
+
+1. Tie ``test_mode`` and ``scan_en`` low and run ``clk``, ``adc_clk`` and ``cmd_clk``.
+2. Hold ``rst_n`` low for at least 200 ns. That covers two cycles of the slowest clock and the reset synchronizers of every domain.
+3. Release ``rst_n``. Each domain leaves reset through its own synchronizer, and the command link takes its first nibble at the third rising edge of ``cmd_clk``.
+4. Load the twiddle, erf and decay tables, each between a ``RESERVE`` and a ``RELEASE``, with ``TABLE`` sent only once ``status`` is high.
+5. Write the registers and set ``run`` in ``CTRL``.
+
+The reference model (``model/raintree_model/tables.py``) computes the table contents that verification uses. The datapath and ADC receiver resets that a command can request, and what each keeps, are given in the raintree interface, Resets and Table loads.
+
+Measured latency
+----------------
+
+From the last sample of an averaging period to the new gate on the pads, the specification allows at most 24,000 ``clk`` cycles (200 us at 120 MHz), so that the gate reaches the next echo at an echo rate of 4.5 kHz (222 us). The testbench's ``workload`` run measures it from the last ADC sample of each fitted period to the gate update seen on ``rg_*``, and prints ``FIGURE latency_cycles`` and ``FIGURE echo_cycles``. In this run the last two fits take all ten Newton steps, which gives the longest latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Echo time
+     - Latency
+     - Latency against 24,000 cycles
+   * - RTL, commit cc7a57b
+     - ``designs/raintree.json``
+     - 5,475 cycles, 45.62 us
+     - 19,070 cycles, 158.9 us
+     - 79.5%
+   * - RTL, commit 4f46178
+     - the RTL of both reference netlists
+     - 5,475 cycles, 45.62 us
+     - 19,070 cycles, 158.9 us
+     - 79.5%
+   * - both final netlists, commit 775803c
+     - ``raintree`` of run R10 and ``retrack`` of run R8, in ``/var/cache/raintree/build-b/LEVEL/final/6_final.v``
+     - 5,474 cycles, 45.61 us
+     - 19,069 cycles, 158.9 us
+     - 79.5%
+
+The longest latency leaves 63 us of the 222 us echo period at 4.5 kHz. Fits that end after four steps took at most 11,554 cycles (96.3 us) on the RTL and 11,552 on the netlists.
+
+The RTL runs were made with ``python3 tests/bench/run_bench.py --only workload --threads 2``, at commit 4f46178 in an export of that commit. The netlist run was made with::
+
+    make workload-gates FLOW_BUILD=/var/cache/raintree/build-b
+
+``make workload-gates`` builds the bench with Verilator on the top's final netlist, the partition's final netlist in place of its RTL, and the kit's cell, pad and SRAM models, and runs ``+test=workload``. It then reads the log with ``scripts/performance.py``. ``GATES_TOP``, ``GATES_BLOCK``, ``GATES_DIR`` (default ``build/gates``) and ``GATES_THREADS`` (default 3) change its inputs, output and build jobs. The simulation itself runs on one thread. On the reference netlists the build took 311 s and the run 1,273 s, 26 minutes in all, with a peak of 3.5 GB. ``make workload-gates-test`` gives it a missing partition netlist and passes only when it stops with exit status 2.
+
+The script rewrites the kit's cell models into ``build/gates/models``. Verilator ignores specify blocks, so the ``delayed_*`` nets of the timing checks are tied to their pins. Every flip-flop output also gets 0.5 ps. A build without that delay failed the bench on the FFT's output (``ERROR period 0: 260 of 512 bins differ``), most likely because an SRAM or a clock gate's latch took a flip-flop output of the same edge, and the cause was not traced further. A delay of 0.1 ns, as in the scan shift simulation, trips the bench's 1 ps check on the launch edges of ``res_*`` and ``rg_*``.
+
+Sign-off's gatesim check runs the whole workload too, on each level's netlist with the other level as RTL and with cell models built from Liberty, from three random starts and from all ones. On the reference build it gave 5,474 to 5,475 and 19,070 to 19,072 cycles at both levels, the second random start giving the higher latency. The top's figures there come from the layout of R9, which that run exported. The netlist run above is the only one with both levels in gates at once. No run has timing, so the figures are cycle counts of the logic alone.
+
+Known misses
+------------
+
+This list is taken from ``signoff/pending`` as it stands at commit c1a2da8, the last commit that changed it. Each row is described there with its figure and cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Miss
+   * - ``retrack:slack:setup/func/slow_1p08V_125C``
+     - setup -0.094 ns on two endpoints of the lane multiplier, run R8
+   * - ``retrack:rtl:random``
+     - RTL and netlist differ from random start states in 34 of 64 runs (R8), in the solver's register file read past its 11 entries
+   * - ``raintree:routing:top_layer``
+     - a fault of the sign-off command, which counts the bond pads' TopMetal2 pins as signal wiring above Metal5
+   * - ``raintree:slack:hold/*``
+     - hold -0.175 ns at slow and -0.098 ns at fast on the command decoder's table data into the twiddle SRAM, run R10
+   * - ``raintree:electrical:slew/*``
+     - 2.78 ns of slew against 2.51 ns on the partition output ``wave_addr[0]``, run R10
+   * - ``raintree:lvs``
+     - seven open nets in run R9, made by an ECO repair that the flow no longer does, and LVS not rerun on R10
+   * - ``raintree:levels``
+     - the partition's own sign-off ends open, and run R9 finds no run of its own that judged the partition's GDS
+   * - ``raintree:drc``
+     - metal density below 25% over the partition, GatPoly density below 15%, and 1,536 off-grid pin markers inside an SRAM of the partition, run R9
+   * - ``chip:flat_timing:hold``
+     - flat hold -0.111 ns at slow and -0.046 ns at fast on the table-data path into the twiddle SRAM
+   * - ``chip:flat_timing:boundary``
+     - 47 partition outputs and one input take more than their 2.0 ns port budget outside the partition at slow
+
+Commit cc7a57b changes the solver so that a register file index past its end reads zero. No flow or sign-off run has been made on that RTL yet, so the ``retrack:rtl:random`` row still stands.
 
 Figures outside sign-off
 ------------------------
 
-Four figures of the requirements are not judged by the sign-off command, and the repository measures them with its own scripts. Run them from the top of the checkout after ``make signoff``::
+Four figures of the requirements are not judged by the sign-off command, and the repository measures them with its own scripts. Run them after ``make signoff``::
 
     make figures
 
-The target copies each level's final database (the detailed placement while no final database exists) into ``build/figures``, runs the four scripts and writes ``build/figures/summary.txt``. Each script prints a ``PASS`` or ``FAIL`` line for every judged figure and exits with 0 when all pass, 1 on a miss, and 2 when an input is missing, unreadable or from another run. ``make figures-test`` runs each script on the inputs in ``tests/cases/figures``, once on a good input and at least once on a bad one, and expects the exit status and the line that names the fault.
+The target copies each level's final database into ``build/figures``, runs the four scripts and writes ``build/figures/summary.txt``. Each script prints a ``PASS`` or ``FAIL`` line for every judged figure and exits with 0 when all pass, 1 on a miss and 2 when an input is missing, unreadable or from another run. ``make figures-test`` runs each script once on a good input and at least once on a bad one from ``tests/cases/figures``.
 
 .. list-table::
    :header-rows: 1
@@ -75,68 +281,13 @@ The target copies each level's final database (the detailed placement while no f
      - ``DCCURRENTDENSITY`` of each layer
    * - echo time and latency
      - ``scripts/performance.py``
-     - the workload's bench log
+     - a bench log of the workload
      - the goals of ``signoff/raintree.limits.toml``, 6,000 and 24,000 cycles
 
-Utilization
-~~~~~~~~~~~
+Cell area counts every standard cell except fill and decap cells, and macro area counts the SRAMs. The chip's utilization replaces the outline of ``retrack`` in the top by the partition's own cells and SRAMs, and only that figure is judged.
 
-Cell area counts every standard cell except fill and decap cells. Macro area counts the SRAMs, and at the top it also counts ``retrack`` by its outline. The chip's figure replaces that outline by the partition's own cells and SRAMs, so it is the share of the top's core that both levels fill. Only this figure is judged. The level figures are printed beside it, because each level's core is sized at 52% from its synthesized content and then grows by scan, the clock tree and repair.
+Each level's sign-off run analyses its own grid with ideal sources, so the drops add. ``ir_share.py`` adds the top's worst drop at the supply pins of ``u_core/u_retrack`` to the partition's worst drop on the net of the same name. A power net is measured from the supply and a ground net from 0 V.
 
-The placed databases of the current flow give the figures below. They will change once the tree and routing are in.
+``strap_current.py`` finds every segment of ``NET.current.csv`` in the database and divides its current by the wire's width, or by the cut count of each via layer that it crosses, against the layer's limit. Segments inside the supply pins of cells and macros are reported on ``NOTE`` lines and not judged, and a segment on no wire, pin or via of its net stops the script.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Cells (um2)
-     - Macros (um2)
-     - Core (um2)
-     - Utilization
-   * - ``retrack``
-     - 696,869
-     - 215,694
-     - 1,517,455
-     - 60.1%
-   * - ``raintree``, ``retrack`` by its outline
-     - 298,980
-     - 2,029,332
-     - 3,745,618
-     - 62.2%
-   * - ``raintree`` outside the outline
-     - 298,980
-     - 458,555
-     - 2,174,841
-     - 34.8%
-   * - chip
-     - 995,850
-     - 674,249
-     - 3,745,618
-     - 44.6%
-
-Static drop
-~~~~~~~~~~~
-
-Each level's sign-off run analyses its own grid with ideal sources, the partition at its pins on TopMetal1 and the top at its supply pads. The drops therefore add. The script takes the worst drop of every supply net in each run, and then adds the top's worst drop at the supply pins of ``u_core/u_retrack`` to the partition's worst drop on the net of the same name. A power net is measured from the supply and a ground net from 0 V. The supply is the one that the run analysed, which the script derives from the run's ``ir_drop_mv`` and ``ir_drop_pct`` figures, and both runs must agree on it.
-
-Strap current
-~~~~~~~~~~~~~
-
-Every segment of ``NET.current.csv`` is found in the database. A segment on one layer is divided by the width of the wire across its current and held to the layer's limit in mA/um. A segment between two layers is divided by the cut count of the via on each cut layer that it crosses and held to that layer's limit in mA per cut. The worst ratio of each layer is reported. Segments inside the supply pins of cells and macros are reported on ``NOTE`` lines but not judged, since those pins follow the cell views' own rules. The database must have the digest that the run recorded among its inputs. A segment that lies on no wire, pin or via of its net stops the script, so nothing is skipped silently.
-
-Latency and throughput
-~~~~~~~~~~~~~~~~~~~~~~
-
-The bench prints ``FIGURE echo_cycles`` and ``FIGURE latency_cycles`` in its sustained workload. The script reads the log of the sign-off run (``build/signoff/raintree/bench/run.test=workload.log``), else that of ``make bench``, else that of the bench runner, and only from a run that ended in ``BENCH PASS``. It converts cycles to time with the period of ``clk`` in the limits file, and it also prints the highest echo rate that the echo time sustains. At 8.333 ns the goals are 50 us an echo (20 kHz) and 200 us of latency. The measured cycle counts are listed under Results in the raintree verification document.
-
-What has not run
-~~~~~~~~~~~~~~~~
-
-No level has a routed database or a sign-off run of the ir check yet, so the static drop and the strap current have run only on the cases in ``tests/cases/figures``, and ``make figures`` fails on them until those runs exist.
-
-Known limits
-------------
-
-* Speckled waveforms averaged over four echoes often fail to fit, because the initial edge estimate lands on speckle. Use 16 echoes or more a period for ocean returns.
-* The retracker is about twice the cell count that the plan expected at two lanes, so the core is larger than the requirements' estimate.
-* Four scan chains are stitched by location in each level, without lockup latches, and no shift simulation has run yet. Routed views are still open.
+``performance.py`` reads the sign-off run's workload log, else that of ``make bench``, else that of the bench runner, only from a run that ended in ``BENCH PASS``, and converts cycles to time with the period of ``clk`` in the limits file.

@@ -15,9 +15,8 @@ BENCH = ROOT / "tb/raintree_tb.sv"
 PERIOD_NS = "8.333"
 
 # Verilator drops specify blocks, which leaves the kit's delayed_* nets
-# undriven, so they are tied to their pins instead. With no delay on Q,
-# SRAMs and clock-gate latches took flip-flop outputs of the same edge and
-# the FFT's bins came out wrong, so every flip-flop output gets 0.5 ps. It
+# undriven, so they are tied to their pins instead. With no delay on Q the
+# FFT's bins came out wrong, so every flip-flop output gets 0.5 ps. That
 # stays under the bench's 1 ps tolerance on the launch edges of res_* and
 # rg_*, and needs the cell models' precision raised to 100 fs.
 Q_DELAY_NS = 0.0005
