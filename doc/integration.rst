@@ -8,7 +8,7 @@ The chip is not signed off. The open items are listed under Known misses below.
 Views and corners
 -----------------
 
-``make handoff`` copies the views from the flow's final databases and from each level's sign-off run into ``build/handoff``, and writes ``build/handoff/MANIFEST`` with the SHA-256 checksum and size of every file. It copies files that the flow and sign-off have already written, and converts only the units of the timed constraints. Run it after ``make signoff``::
+``make handoff`` copies the views from the flow's final databases and from each level's sign-off run into ``build/handoff``, and writes ``build/handoff/MANIFEST``. Its lines give the SHA-256 checksum, the size in bytes and the name of every file, after a header (lines starting with ``#``) that names the commit, the build folder and each level's sign-off run with its verdict. It copies files that the flow and sign-off have already written, and converts only the units of the timed constraints. Run it after ``make signoff``::
 
     make handoff
 
@@ -72,12 +72,12 @@ Use the SDC files under ``sdc/`` for timing. They name every object, so they nee
 
 The target stops with exit status 2 and writes nothing when any input is missing, and it lists every missing file. It also stops when a level's final netlist differs from the netlist that its sign-off run exported from the layout, because the parasitics and timed constraints would then belong to another layout. Cells without connections (pad fillers, corners and supply pads) are left out of that comparison, since the sign-off export drops them. ``make handoff-test`` runs the target on an empty build folder and passes only when it fails in this way.
 
-On the reference build ``/var/cache/raintree/build-b``, the full sign-off run of the top had exported the layout of run R9, while the final folder holds that of run R10 (three antenna diodes differ), and ``make handoff`` stopped::
+On the reference build ``/var/cache/raintree/build-b``, the full sign-off run of the top had exported the layout that it started on, which lacks three antenna diodes of the final database of run R10, and ``make handoff`` stopped::
 
     handoff: raintree: differs in 'sg13g2_antennanp ANTENNA_131 (.A(clknet_leaf_0_core_clk));'
     handoff: ERROR /var/cache/raintree/build-b/raintree/final/6_final.v is not the layout that /var/cache/raintree/build-b/signoff/raintree extracted and timed (3 lines differ)
 
-With the top's run R10 named instead (``HANDOFF_RUN_raintree=/var/cache/raintree/build-b/signoff/raintree-r10``), which extracted and timed the R10 layout without the bench, DRC and LVS checks, the target wrote 31 files and 417.6 MB, on commit 17e9de6. Both runs' verdicts are FAIL for the top and OPEN for ``retrack``, and ``MANIFEST`` records them.
+With the top's run R10 named instead (``HANDOFF_RUN_raintree=/var/cache/raintree/build-b/signoff/raintree-r10``), which extracted and timed the R10 layout without the bench, DRC and LVS checks, the target wrote 31 files and 417.7 MB, on commit f561829. ``MANIFEST`` records the verdict of each run that it used, FAIL for the top and OPEN for ``retrack`` (run R8).
 
 Pads and supplies
 -----------------

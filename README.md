@@ -13,7 +13,7 @@ The partition's figures come from run R8 (flow of commit 49fce2b, whose ECO is t
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Echo processing time | at most 6,000 cycles | 5,475 cycles | bench `workload` |
-| Last sample to new gate on the pads | at most 24,000 cycles | 19,070 cycles (ten-step fits) | bench `workload` |
+| Last sample to new gate on the pads | at most 24,000 cycles | 19,070 cycles (ten-step fits) on RTL, 19,069 on both final netlists together | bench `workload`, `make workload-gates` |
 | Bench runs | all pass | 12 of 12 on RTL, 4 of 4 in the partition's unit bench; 24 of 24 on the final netlists at both levels | sign-off bench, gatesim |
 | Coverage | 90% of lines and branches | 99.8% and 99.4% on the chip, 99.6% and 98.7% on `retrack` | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20; `retrack` 27 of 30 and 15 of 20 with its unit bench as an extra bench (12 of 20 with the chip bench alone, which is what a release counts) | sign-off mutants |
