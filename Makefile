@@ -36,7 +36,7 @@ early: ci-flow synth-raintree
 	signoff run signoff/raintree.toml --early build/raintree/synth/1_2_yosys.v -j $(JOBS) --out build/ci/raintree-early
 
 # checks that run on every landing
-ci: model xcheck bench bench-retrack early figures-test flat-timing-test
+ci: model xcheck bench bench-retrack early figures-test flat-timing-test handoff-test workload-gates-test
 
 # full sign-off of each level, retrack first, from the GDS of each, then
 # the checks of the project's own across both levels

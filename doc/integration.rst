@@ -212,7 +212,7 @@ The RTL runs were made with ``python3 tests/bench/run_bench.py --only workload -
 
     make workload-gates FLOW_BUILD=/var/cache/raintree/build-b
 
-``make workload-gates`` builds the bench with Verilator on the top's final netlist, the partition's final netlist in place of its RTL, and the kit's cell, pad and SRAM models, and runs ``+test=workload``. It then reads the log with ``scripts/performance.py``. ``GATES_TOP``, ``GATES_BLOCK``, ``GATES_DIR`` (default ``build/gates``) and ``GATES_THREADS`` (default 3) change its inputs, output and build jobs. The simulation itself runs on one thread. On the reference netlists the build took 311 s and the run 1,273 s, 26 minutes in all, with a peak of 3.5 GB. ``make workload-gates-test`` gives it a missing partition netlist and passes only when it stops with exit status 2.
+``make workload-gates`` builds the bench with Verilator on the top's final netlist, the partition's final netlist in place of its RTL, and the kit's cell, pad and SRAM models, and runs ``+test=workload``. It then reads the log with ``scripts/performance.py``. ``GATES_TOP``, ``GATES_BLOCK``, ``GATES_DIR`` (default ``build/gates``) and ``GATES_THREADS`` (default 3) change its inputs, output and build jobs. The simulation itself runs on one thread. On the reference netlists the build took 311 s and the run 1,273 s, 26 minutes in all, with a peak of 3.5 GB. ``make workload-gates-test`` gives it netlists that do not exist and passes only when it stops with exit status 2. Both test targets run in ``make ci``.
 
 The script rewrites the kit's cell models into ``build/gates/models``. Verilator ignores specify blocks, so the ``delayed_*`` nets of the timing checks are tied to their pins. Every flip-flop output also gets 0.5 ps. A build without that delay failed the bench on the FFT's output (``ERROR period 0: 260 of 512 bins differ``), most likely because an SRAM or a clock gate's latch took a flip-flop output of the same edge, and the cause was not traced further. A delay of 0.1 ns, as in the scan shift simulation, trips the bench's 1 ps check on the launch edges of ``res_*`` and ``rg_*``.
 

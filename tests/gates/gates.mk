@@ -13,11 +13,11 @@ workload-gates:
 	    --out $(GATES_DIR) --threads $(GATES_THREADS)
 	$(PYTHON) scripts/performance.py $(GATES_DIR)/workload.log
 
-# A missing partition netlist must stop it before the build.
+# A missing netlist must stop it before the build.
 workload-gates-test:
 	@mkdir -p $(GATES_DIR)-test
-	@echo "workload-gates-test: no partition netlist"
-	@status=0; $(PYTHON) scripts/workload_gates.py --top $(GATES_TOP) --block $(GATES_DIR)-test/none.v \
+	@echo "workload-gates-test: no netlists"
+	@status=0; $(PYTHON) scripts/workload_gates.py --top $(GATES_DIR)-test/none.v --block $(GATES_DIR)-test/none.v \
 	    --out $(GATES_DIR)-test > $(GATES_DIR)-test/missing.log 2>&1 || status=$$?; \
 	cat $(GATES_DIR)-test/missing.log; \
 	if [ $$status -ne 2 ] || ! grep -q "^gates: ERROR missing .*none.v" $(GATES_DIR)-test/missing.log; then \
