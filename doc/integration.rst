@@ -249,7 +249,7 @@ This list is taken from ``signoff/pending`` as it stands at commit c1a2da8, the 
    * - ``chip:flat_timing:boundary``
      - 47 partition outputs and one input take more than their 2.0 ns port budget outside the partition at slow
 
-Commit cc7a57b changes the solver so that a register file index past its end reads zero. No flow or sign-off run has been made on that RTL yet, so the ``retrack:rtl:random`` row still stands.
+Commit cc7a57b changes the solver so that a register file index past its end reads zero. None of the runs in ``runs/`` was made from that RTL, so the ``retrack:rtl:random`` row still stands.
 
 Figures outside sign-off
 ------------------------
