@@ -37,7 +37,7 @@ early: ci-flow synth-raintree
 
 # checks that run on every landing
 ci: model xcheck bench bench-retrack early figures-test flat-timing-test check_floorplan_core_test \
-    pad-list-test bond-diagram-test
+    pad-list-test bond-diagram-test handoff-test workload-gates-test
 
 # full sign-off of each level, retrack first, from the GDS of each, then
 # the checks of the project's own across both levels
@@ -56,6 +56,8 @@ signoff-%:
 -include tests/figures/figures.mk
 -include tests/floorplan/floorplan.mk
 -include tests/handoff/pads.mk
+-include tests/handoff/handoff.mk
+-include tests/gates/gates.mk
 
 clean:
 	rm -rf build/ci

@@ -13,7 +13,7 @@ The partition's figures come from run R8 (flow of commit 49fce2b, whose ECO is t
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Echo processing time | at most 6,000 cycles | 5,475 cycles | bench `workload` |
-| Last sample to new gate on the pads | at most 24,000 cycles | 19,070 cycles (ten-step fits) | bench `workload` |
+| Last sample to new gate on the pads | at most 24,000 cycles | 19,070 cycles (ten-step fits) on RTL, 19,069 on both final netlists together | bench `workload`, `make workload-gates` |
 | Bench runs | all pass | 12 of 12 on RTL, 4 of 4 in the partition's unit bench; 24 of 24 on the final netlists at both levels | sign-off bench, gatesim |
 | Coverage | 90% of lines and branches | 99.8% and 99.4% on the chip, 99.6% and 98.7% on `retrack` | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20; `retrack` 27 of 30 and 15 of 20 with its unit bench as an extra bench (12 of 20 with the chip bench alone, which is what a release counts) | sign-off mutants |
@@ -61,5 +61,7 @@ You need the tools of the build machine: Yosys with `read_slang`, Verilator, Ica
 | `make scan-shift`, `make clock-tree`, `make flat-timing`, `make figures` | the project's own checks on the final netlists and parasitics |
 | `make pad-list PAD_DB=... PAD_RUN=...`, `make bond-diagram` | the hand-off pad list and bond diagram from a final database of the top (`doc/pads.rst`, `doc/bond.rst`) |
 | `python3 tests/bench/run_bench.py` | runs the bench locally with Verilator |
+| `make handoff`, `make handoff-test` | copies the integration views (GDS, LEF, Liberty, netlists, SPEF and SDC by corner) into `build/handoff` with a checksum list (see the integration notes) |
+| `make workload-gates`, `make workload-gates-test` | runs the bench's workload on the final netlists of both levels with the kit's cell models in Verilator |
 
 Make `build/` a link to a folder with room for the flow's databases before you start. The documents are in `doc/`: the plan (the specification), the interface, the design review, the budget sheet, verification and integration notes, the pad list and the bond diagram. Runs are recorded in `runs/`.
