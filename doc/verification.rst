@@ -219,7 +219,7 @@ A datapath reset clears ``res_valid``, ``res_data``, ``rg_strobe`` and ``rg_data
 Coverage
 --------
 
-Sign-off measures line and branch coverage over all twelve runs (``signoff run signoff/raintree.toml --only lock,design,bench,coverage,mutants`` for the chip, and ``signoff run signoff/retrack.toml --only lock,design,bench,coverage`` for the partition in place). The bar is 90% of each, and ``make bench`` runs the chip's check on every landing. The figures before are those of the same commands on the bench of commit 7463473. The counts fall where exclusions take points out.
+Sign-off measures line and branch coverage over all twelve runs (``signoff run signoff/raintree.toml --only lock,design,bench,coverage,mutants`` for the chip, and ``signoff run signoff/retrack.toml --only lock,design,bench,coverage`` for the partition in place). The bar is 90% of each, and ``make bench`` runs the chip's check on every landing. The figures before are those of the same commands on the bench of commit 7463473. The figures now come from the runs ``build/mut-top`` and ``build/mut-base`` on commit cc7a57b (see Mutants). The counts fall where exclusions take points out.
 
 .. list-table::
    :header-rows: 1
@@ -232,15 +232,15 @@ Sign-off measures line and branch coverage over all twelve runs (``signoff run s
    * - ``raintree``
      - 99.42% (1,543 of 1,552)
      - 97.77% (789 of 807)
-     - 99.81% (1,538 of 1,541)
-     - 99.37% (794 of 799)
+     - 99.81% (1,552 of 1,555)
+     - 99.25% (796 of 802)
    * - ``retrack``
      - 99.30% (710 of 715)
      - 97.36% (369 of 379)
-     - 99.58% (708 of 711)
-     - 98.67% (370 of 375)
+     - 99.59% (722 of 725)
+     - 98.41% (372 of 378)
 
-The gain limits of the range and gain loop, a converged fit at ``AGC_TARGET``, and ``PIVOT_FLOOR`` and ``SIGMA_MIN`` below their floors were reached by the new fits in ``fits`` and ``tone``, and a ``GATE`` that meets a fit's update by the sweep in ``test_mode``. The sweep was seen to fail once, with ``no GATE met a fit update in one cycle``, when a temporary edit cut it to its first two ``GATE`` points. Four groups of code that no input reaches are excluded in the sign-off configuration of each level, each with its reason: the default arm of the FFT's state machine, the exponent saturation of the waveform adder, the saturation of the retracker's error term, and the empty buffer of the result link, which at ``LANES`` = 2 never runs dry. Only the saturation of the solver's division and of its 32-bit results stays uncovered (five points in ``retrack``), because no vector reaches it (see Mutants).
+The gain limits of the range and gain loop, a converged fit at ``AGC_TARGET``, and ``PIVOT_FLOOR`` and ``SIGMA_MIN`` below their floors were reached by the new fits in ``fits`` and ``tone``, and a ``GATE`` that meets a fit's update by the sweep in ``test_mode``. The sweep was seen to fail once, with ``no GATE met a fit update in one cycle``, when a temporary edit cut it to its first two ``GATE`` points. Four groups of code that no input reaches are excluded in the sign-off configuration of each level, each with its reason: the default arm of the FFT's state machine, the exponent saturation of the waveform adder, the saturation of the retracker's error term, and the empty buffer of the result link, which at ``LANES`` = 2 never runs dry. Only the saturation of the solver's division and of its 32-bit results stays uncovered, together with the zero base that commit cc7a57b gives a multiply whose target lies above ``R10``. The solver's program never issues such a target, and no vector reaches the saturation (see Mutants). These are the nine points left in ``retrack``.
 
 Partition unit bench
 --------------------
@@ -297,9 +297,14 @@ Each new check was seen to fail. Mutants 96 and 98 below fail the result check (
 Mutants
 -------
 
-Sign-off draws mutants at each level, with ``signoff run signoff/raintree.toml --only lock,design,bench,mutants`` for the chip and ``signoff run signoff/retrack.toml --only lock,design,bench,coverage,mutants -j 4`` for the partition, which the chip bench tests in place as ``dut.u_core.u_retrack`` and the unit bench tests alone. Each level must catch 26 of the 30 faults drawn over all modules and 14 of the 20 drawn in control logic. The draw depends on the RTL alone, so the runs before and after drew the same faults, apart from those that sign-off replaced.
+Sign-off draws mutants at each level, with ``signoff run signoff/raintree.toml --only lock,design,bench,mutants`` for the chip and ``signoff run signoff/retrack.toml --only lock,design,bench,coverage,mutants -j 4`` for the partition, which the chip bench tests in place as ``dut.u_core.u_retrack`` and the unit bench tests alone. Each level must catch 26 of the 30 faults drawn over all modules and 14 of the 20 drawn in control logic. The draw depends on the RTL alone, so a change of a bench leaves it as it is, while a change of the RTL can move it.
 
-The figures before are those of the chip bench alone on commit af66696. The partition's figures now come from the run with the unit bench as an extra bench (``--out build/mut/retrack_extra``), on the same RTL, which took 347 s for mutants and about 8 minutes in all. The chip's figures were not run again, because neither its bench nor its RTL changed.
+The figures now come from two runs on commit cc7a57b, whose RTL change moved the partition's draw:
+
+* ``signoff run signoff/retrack.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut-base``, with the unit bench as an extra bench, which took 421 s for mutants.
+* ``signoff run signoff/raintree.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut-top``, which took 337 s for mutants and passed.
+
+The figures before are those of the run ``build/mut/retrack_extra`` for the partition and of the chip bench for the chip, both on the RTL of commit af66696. The partition's figures are given with the unit bench and, in brackets, for the chip bench alone, which is what binds at a release.
 
 .. list-table::
    :header-rows: 1
@@ -315,12 +320,14 @@ The figures before are those of the chip bench alone on commit af66696. The part
      - 17 of 20
      - 17 of 20
    * - ``retrack``
-     - 27 of 30
-     - 27 of 30
-     - 12 of 20
-     - 15 of 20
+     - 27 of 30 (27)
+     - 25 of 30 (25)
+     - 15 of 20 (12)
+     - 15 of 20 (12)
 
-The partition's control figure now meets its bar, but only with the extra bench. Sign-off notes that the chip bench alone still catches 12 of 20 (60%), which is the figure that binds at a release, so the partition's control bar stays missed at a release. The same run reports that nothing fails any more under the pending row for the partition's control mutants, and fails the check until that row is removed. Coverage is unchanged at 99.6% of lines and 98.7% of branches. The run before the divider change caught 13 of 20. The new divider replaced a control fault of the old one, which ``buffers_full`` caught, with the enable of the even decay memory, which survives. In the last draw of the partition sign-off set aside 24 faults by its own rule, and its proofs showed two of the control faults and three of the others equivalent. The saturation value of a solver word, which earlier runs set aside or counted as a survivor, is now proved equivalent. At the chip level sign-off set aside one fault.
+The partition now misses the bar over all modules, with or without the unit bench, and ``signoff/pending`` lists the miss. Commit cc7a57b changed the base multiplexer of the solver's multiply, and the new draw holds two faults in the write of a lane sum into register ``R9`` of the solver (survivors 0 and 17 below). The program loads lane sums only into ``R0`` to ``R8``, so no input reaches that write, but sign-off's proof stops at its frame limit of 8 and counts both as survivors. No test can catch them. A write port that takes lane sums only for the registers that the program loads would remove them, and that is a change of the RTL.
+
+The control draw holds the same faults as the run before (mutants 90 to 111, of which 101 and 105 are proved equivalent). The chip bench alone catches 12 of 20 against the bar of 14. Each of the eight control faults that it misses was traced from the fault to the pins (see the table of control faults below). Seven change nothing that reaches a pin, and one changes only when the fit's results reach the pins, by at most 150 cycles and within every budget that the specification gives. No test was therefore added to the chip bench, and the partition's control bar stays missed at a release. Sign-off set aside and redrew 24 faults of the partition and 4 of the chip by its own rule.
 
 The tests added for coverage caught these four faults at the chip level:
 
@@ -357,7 +364,7 @@ Four more steps were aimed at survivors and catch none of them, although each on
 * ``noise`` fits a ``clean`` period after its own fitted period, whose solve stops with status 1 at the third pivot, so the solver starts again after a solve that ended early.
 * ``noise`` then fits ``low_tone``. Its rises from bin 15 to bin 29 are negative and every later one is 0, so the edge estimate must take bin 30, the first of the tied largest rises, and the record of its status 2 fit shows the start that follows from it. An expected epoch taken from the last tied rise instead made the run fail.
 
-The unit bench caught three control faults of the partition, all in the run ``+jitter=1 +seed=1``, which sign-off runs first:
+The unit bench catches three control faults of the partition that the chip bench misses. In the run ``build/mut-base`` sign-off names ``+jitter=1 +seed=2`` as the run that caught each of them:
 
 .. list-table::
    :header-rows: 1
@@ -369,35 +376,79 @@ The unit bench caught three control faults of the partition, all in the run ``+j
    * - ``fit_noise`` loaded in every cycle instead of at ``fit_done`` (mutant 98)
      - the result check, in case 1, as the next initial estimate finds its noise
    * - the best rise of the initial estimate updated only between steps (mutant 99)
-     - words that come back in adjacent cycles. The edge estimate then changes, and case 3 fails with status 2 in step 1 instead of converging in step 3
+     - words that come back in adjacent cycles. The edge estimate then changes, and case 0 converges in step 6 instead of step 4 (width 6,560 instead of 6,585)
 
 Sign-off's design check refuses a bench that reaches inside ``dut`` (``bench/inside``), so the chip bench cannot hold the partition's ports itself.
 
-These survive in the partition. Each reason was checked by simulating the partition's ports with the fault on and off over the runs named, and every fault below was also run through the unit bench on all 239 fits at ``LANES`` = 2, at latencies 1, 3 and 7 and with both jitter seeds, with no port changed.
+These faults survive over all modules of the partition. Each reason of the first three rows was checked by simulating the partition's ports with the fault on and off over the runs named, and also through the unit bench on all 239 fits at ``LANES`` = 2, at latencies 1, 3 and 7 and with both jitter seeds, with no port changed.
 
 .. list-table::
    :header-rows: 1
+   :widths: 8 32 60
 
-   * - Fault
+   * - Mutant
+     - Fault
      - Reason
-   * - the test enable of lane 0's clock gate inverted
+   * - 8
+     - the test enable of lane 0's clock gate inverted
      - The lane clock then runs in every cycle, and every run passes, so in normal operation the gate only saves power. The fault stops the chains of the lane in shift, which is simulated on the netlists only (see Scan shift).
-   * - bit 2 of the bin count of the initial estimate stuck at 0 in ``count >= 16``
+   * - 19
+     - bit 2 of the bin count of the initial estimate stuck at 0 in ``count >= 16``
      - The fault is equivalent. A 9-bit count is at least 16 exactly when one of its bits 8 to 4 is set, so bit 2 never decides the comparison. Sign-off's proof did not finish in its time.
-   * - the solver's ``running`` flag not reset
+   * - 28
+     - the solver's ``running`` flag not reset
      - The flag stays set through a datapath reset inside a solve, yet no port of the partition changed in ``fits``, with the reset placed at 9 points from 10 to 1,000 cycles before the end of the fit, so the next fit runs as without the fault. In the unit bench a temporary sweep reset four fits (cases 0, 7, 17 and 20) every 3 cycles from 30 to 2,400 cycles after their start, each followed by a fit in the first cycle after reset, and no port changed.
-   * - the edge bin of the initial estimate updated in every cycle instead of only when a bin is taken (control)
-     - The rise and the bin change only when a bin is taken, and the best rise has already taken them by the next cycle, so the extra updates repeat the last one. The only cycle in which they differ follows ``fit_start``, which clears the rise, and bin 15 always sets the edge bin again. Words in adjacent cycles remove the repeats rather than add any. No port changed with ``low_tone`` (a tied largest rise) or with eight waveforms in which a single-bin spike competes with a step edge, tried with temporary vectors.
-   * - the odd decay memory enabled at every odd fetch bin (control)
-     - Table writes reach the partition only while it is idle, and the fetch then rests on bin 512, so a write of an even word never also writes the odd memory. No port changed in any of the twelve runs, including the even-word rewrite in ``commands``.
-   * - the even decay memory enabled at every decay fetch, odd bins included (control)
-     - The extra reads fall exactly in the cycles where the fetch reads the odd memory. Table writes reach the partition only while it is idle, so they never meet these reads. No port changed in any of the twelve runs, so the enable only saves power.
-   * - ``running`` left set after a failed pivot check (control)
-     - Every solve then takes 15 cycles more with the same result. In the unit bench at ``LANES`` = 2 a step takes 1,270 cycles instead of 1,255 against its budget of 1,280, a ten-step fit 13,715 instead of 13,565 against 14,024, and a fit that fails at the first pivot ends 8 cycles later. The specification gives only these budgets, which the fault keeps, so no check at the ports can hold it.
-   * - the result port of the solver's register file left open while the lane sums load (control)
-     - The extra write puts a solve result into the word of ``F00`` while the sums are loaded, and that word is loaded again before it is read. No port changed in any of the twelve runs, including the ``clean`` fit after a solve that stopped at the third pivot.
+   * - 0
+     - bit 1 of the negative saturation value inverted in the load of a lane sum into ``R9``, which makes it 0 instead of -2^31
+     - The program loads lane sums only into ``R0`` to ``R8``, so this write never happens. Sign-off's proof stopped at its limit of 8 frames.
+   * - 17
+     - bit 19 of the word that a lane sum load writes into ``R9`` inverted
+     - As for mutant 0.
 
-These survive at the chip level, and no pin-level test was found for them:
+The chip bench misses these eight control faults. Sign-off ran all twelve runs of the chip bench on each of them, and every run passed. The reasons follow the fault from the partition's ports to the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 12 54
+
+   * - Mutant
+     - Fault
+     - Unit bench
+     - Reason
+   * - 96
+     - ``fit_status`` loaded in every cycle instead of at ``fit_done``
+     - caught
+     - The sequencer's status changes only as a fit ends, so the port changes one cycle before ``fit_done`` and then holds. The tracker takes the status at ``fit_done``, the result link reads it only for the fit record, and ``period_queue`` starts no fit until that record has left, so every pin carries the same status.
+   * - 98
+     - ``fit_noise`` loaded in every cycle instead of at ``fit_done``
+     - caught
+     - The port changes when the next fit's initial estimate ends, and after a datapath reset it shows the last noise instead of 0. Only the fit record carries the noise. That record leaves before the next fit can start, and no fit record follows a reset before a new fit has ended.
+   * - 99
+     - the best rise of the initial estimate updated only in cycles without a new rise
+     - caught
+     - The initial estimate asks for a bin every second cycle, and the arbiter returns every read of the retracker three cycles after it is asked, so the best rise is one cycle late but is in place before the next bin. Only words in adjacent cycles show the fault. The unit bench also passes with it at a fixed latency of 1 or 7 cycles.
+   * - 103
+     - the odd decay memory enabled at every odd fetch bin
+     - survives
+     - Table writes reach the partition only while it is idle, and the fetch then rests on bin 0 or 512, so a write of an even word never also writes the odd memory. The extra reads in the initial pass are read again by the first step before it uses them. No port changed in any of the twelve runs, including the even-word rewrite in ``commands``.
+   * - 108
+     - the solver's ``running`` flag inverted in every cycle that neither starts nor ends a program
+     - survives
+     - The solver then issues at most every second cycle, and after its last operation it stays running with ``done`` high until the next program starts, which the sequencer ignores. A copy of the RTL with this change, made for the purpose and not kept, gives the same fit times in the unit bench as the mutant (6,111, 13,719 and 2,135 cycles against 6,051, 13,569 and 2,127), and every result is unchanged. A step takes 15 cycles more, 1,270 cycles against the budget of 1,280, so the fit record and the gate update reach the pins up to 150 cycles later, far inside the latency limit of 24,000 cycles. The specification gives only these budgets, so no check at the pins can tell the fault from the design.
+   * - 109
+     - ``!write_open`` stuck at 1 in the write of the solver's register file
+     - survives
+     - Each two-term product then also writes its first difference into its target register. The closing operation writes the same register next, the scoreboard holds every reader of the register until then, and no load or division writes it meanwhile, so the extra value is never read. No port changed in any of the twelve runs, including the ``clean`` fit after a solve that stopped at the third pivot.
+   * - 110
+     - the edge bin of the initial estimate updated in every cycle instead of only when a bin is taken
+     - survives
+     - The rise and the bin change only when a bin is taken, and the best rise has already taken them by the next cycle, so the extra updates repeat the last one. The only cycle in which they differ follows ``fit_start``, which clears the rise, and bin 15 always sets the edge bin again. Words in adjacent cycles remove the repeats rather than add any. No port changed with ``low_tone`` (a tied largest rise) or with eight waveforms in which a single-bin spike competes with a step edge, tried with temporary vectors.
+   * - 111
+     - the even decay memory enabled at every decay fetch, odd bins included
+     - survives
+     - An odd bin reads the even word that the bin before it has just read, so the even memory's output does not change. Table writes reach the partition only while it is idle, so they never meet these reads. No port changed in any of the twelve runs, so the enable only saves power.
+
+These survive at the chip level, and no pin-level test was found for them. The run ``build/mut-top`` drew the same six and numbers them 8, 13, 24, 99, 97 and 102 in the order of the table:
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,7 @@ The partition's figures come from run R8 (flow of commit 49fce2b, whose ECO is t
 | Last sample to new gate on the pads | at most 24,000 cycles | 19,070 cycles (ten-step fits) | bench `workload` |
 | Bench runs | all pass | 12 of 12 on RTL, 4 of 4 in the partition's unit bench; 24 of 24 on the final netlists at both levels | sign-off bench, gatesim |
 | Coverage | 90% of lines and branches | 99.8% and 99.4% on the chip, 99.6% and 98.7% on `retrack` | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20; `retrack` 27 of 30 and 15 of 20 with its unit bench as an extra bench (12 of 20 with the chip bench alone, which is what a release counts) | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20; `retrack` 25 of 30 and 15 of 20 with its unit bench as an extra bench, and 25 of 30 and 12 of 20 with the chip bench alone, which is what a release counts (commit cc7a57b) | sign-off mutants |
 | Cells | about 33,000 in all | 16,833 top and 49,213 `retrack` after synthesis | sign-off size |
 | `LANES` | 2 to 4 | 2 | |
 | Setup at 120 MHz, slow corner | no violation | `retrack` -0.094 ns (2 endpoints, the lane multiplier); top +0.137 ns (R7); flat +0.17 ns | sign-off slack, flat timing |
