@@ -126,7 +126,8 @@ $(RETRACK_FINAL_VIEWS) &: $(FLOW_BUILD)/retrack/final/views.stamp
 
 EXTRA_cts_raintree = $(RETRACK_CTS_VIEWS)
 $(FLOW_BUILD)/raintree/7_cts.stamp: $(RETRACK_CTS_VIEWS)
-EXTRA_gds_raintree = $(FLOW_BUILD)/retrack/final/6_final.gds flow/fill_activ.py
+EXTRA_gds_retrack = flow/fill_activ.py flow/fill_metal.py flow/outline.py
+EXTRA_gds_raintree = $(FLOW_BUILD)/retrack/final/6_final.gds flow/fill_activ.py flow/fill_metal.py flow/outline.py
 $(FLOW_BUILD)/raintree/final/gds.stamp: $(FLOW_BUILD)/retrack/final/6_final.gds
 
 EXTRA_floorplan_raintree = $(RETRACK_VIEWS)

@@ -38,7 +38,18 @@ klayout -zz -rd design_name=$level -rd in_def=$build/6_final.def \
     -rd tech_file=$build/klayout.lyt -rd layer_map= \
     -r $FLOW_HOME/util/def2stream.py
 
-# seal ring and metal fill on the chip
+# fill inside the partition, which the chip's fill leaves alone, up to
+# TopMetal1, since the chip's grid runs on TopMetal2 above it
+if [ "$level" = retrack ]; then
+    mv $build/6_final.gds $build/6_merged.gds
+    echo "gds: Activ and GatPoly fill"
+    $PYTHON_EXE flow/fill_activ.py $build/6_merged.gds $build/6_activ.gds $build/6_final.def
+    echo "gds: metal fill"
+    $PYTHON_EXE flow/fill_metal.py $build/6_activ.gds $build/6_final.gds --die-area $build/6_final.def \
+        --layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+fi
+
+# seal ring and fill on the chip
 if [ "$level" = raintree ]; then
     scripts=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/scripts
     die=$($PYTHON_EXE -c "
@@ -55,13 +66,13 @@ print(f'{box.width():.3f} {box.height():.3f} {box.left:.3f} {box.bottom:.3f}')")
         -rd width=$width -rd height=$height -rd offset_x=$left -rd offset_y=$bottom \
         -rd output=$build/6_sealed.gds
 
-    # Activ fill comes from the project's own script, since on a die this
-    # size the kit's does not finish its Activ and GatPoly step.
-    echo "gds: Activ fill"
+    # Activ, GatPoly and metal fill come from the project's own scripts,
+    # since on a die this size the kit's does not finish its Activ and
+    # GatPoly step and its metal squares leave routed windows under 25%.
+    echo "gds: Activ and GatPoly fill"
     $PYTHON_EXE flow/fill_activ.py $build/6_sealed.gds $build/6_activ.gds
     echo "gds: metal fill"
-    PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout \
-        klayout -n sg13g2 -zz -r $scripts/filler.py -rd no_activ \
-        -rd output_file=$build/6_final.gds $build/6_activ.gds
+    $PYTHON_EXE flow/fill_metal.py $build/6_activ.gds $build/6_final.gds \
+        --layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 fi
 ls -l $build/6_final.gds
