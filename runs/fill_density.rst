@@ -100,12 +100,12 @@ No spacing, width, area, off-grid or angle marker was added. TM2.c stays, becaus
      - 5.81
      - 35.77
 
-Activ passes by 0.15 points only, since the partition has 0.118 mm2 free of cells (3,856 squares). The fill took 6 s (Activ and GatPoly) and 81 s (metal), against 98 s for the whole GDS step of the chip before. The deck took 1,733 s before and 1,526 s after.
+Activ passes by 0.15 points only, since the partition has 0.118 mm2 free of cells (3,856 squares). The fill took 6 s (Activ and GatPoly) and 81 s (metal). The deck took 1,733 s before and 1,526 s after.
 
 Chip
 ^^^^
 
-The chip was merged by ``flow/gds.sh`` from the reference DEF and the filled partition, and filled in 98 s for the whole GDS step (Activ and GatPoly 61,653 squares and bars, metal 67 s). The density deck found no marker. The before column is the kit's density deck as the sign-off command ran it on the reference chip (``signoff/raintree/drc/density.lyrdb`` in ``build-b``), which a run of the same deck on the copy in ``build/drc/raintree_before_density`` was started to repeat.
+The chip was merged by ``flow/gds.sh`` from the reference DEF and the filled partition, and its whole GDS step took 98 s, of which the metal fill took 67 s (345 s in the routed pass with the kit's metal fill). It placed 61,653 Activ squares with their GatPoly bars. The density deck found no marker. The before column is the kit's density deck as the sign-off command ran it on the reference chip (``signoff/raintree/drc/density.lyrdb`` in ``build-b``), since the repeat of the same deck on the copy in ``build/drc/raintree_before_density`` was stopped by a SIGTERM after M2Fil.k. Up to there it gave the same counts (GFil.g 1, M1Fil.h 1, M2Fil.h 11), and M3Fil.h to M5Fil.h were not repeated.
 
 .. list-table::
    :header-rows: 1
