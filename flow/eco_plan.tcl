@@ -6,11 +6,15 @@ open_stage 9_detail_route
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# The extracted wires stand for every net that the repair leaves alone.
-# Estimating from the placement first leaves a state that the repair
-# refuses once the SPEF is read (EST-0104), so a net that the repair
-# changes has no wire load until it is routed, and the margins cover it.
-read_spef $::env(SPEF_FILE)
+# The extracted wires stand for every net that the repair leaves alone, at
+# each corner's capacitance, with sign-off's 5% derate. Estimating from the
+# placement first leaves a state that the repair refuses once the SPEF is
+# read (EST-0104), so a net that the repair changes has no wire load until
+# it is routed, and the margins cover it.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
 
 # the level's own edits, as the routed session makes them
 set ::eco_nets {}
@@ -49,18 +53,15 @@ proc worst_endpoints {kind count} {
     set endpoints {}
     foreach path [find_timing_paths -path_delay $kind -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
         if {[get_property $path slack] < 0.1} {
-            lappend endpoints [get_full_name [get_property $path endpoint]]
+            lappend endpoints [get_property $path endpoint]
         }
     }
     return $endpoints
 }
 proc report_endpoints {label kind endpoints} {
     foreach endpoint $endpoints {
-        set path [lindex [find_timing_paths -path_delay $kind -to [get_pins -quiet $endpoint]] 0]
-        if {$path eq ""} {
-            set path [lindex [find_timing_paths -path_delay $kind -to [get_ports -quiet $endpoint]] 0]
-        }
-        puts [format "eco: %s %s %-60s %8.3f" $label $kind $endpoint [get_property $path slack]]
+        set path [lindex [find_timing_paths -path_delay $kind -to $endpoint] 0]
+        puts [format "eco: %s %s %-60s %8.3f" $label $kind [get_full_name $endpoint] [get_property $path slack]]
     }
 }
 
@@ -94,7 +95,7 @@ lassign [snapshot] insts_after pins_after nets_after
 
 # write the differences as a change list for the routed session
 set patch [open $::env(ECO_PATCH) w]
-puts $patch "# ECO change list, written by flow/eco_plan.tcl from [file tail $::env(SPEF_FILE)]"
+puts $patch "# ECO change list, written by flow/eco_plan.tcl from [file tail $::env(ECO_SPEF_SLOW)] and [file tail $::env(ECO_SPEF_FAST)]"
 set counts [dict create nets 0 cells 0 sizes 0 pins 0 removed 0 dropped 0]
 dict for {name type} $nets_after {
     if {![dict exists $nets_before $name]} {
