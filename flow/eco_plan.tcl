@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 set ::clock_tree_built 1
-open_stage 9_detail_route
+open_stage $::env(ECO_SOURCE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -18,8 +18,11 @@ set_timing_derate -late 1.05
 
 # the level's own edits, as the routed session makes them
 set ::eco_nets {}
+if {$::env(ECO_PASS) > 1 && [file exists flow/$level/route/forwarded.tcl]} {
+    source flow/$level/route/forwarded.tcl
+}
 foreach script {edits added_cells} {
-    if {[file exists flow/$level/eco/$script.tcl]} {
+    if {$::env(ECO_PASS) == 1 && [file exists flow/$level/eco/$script.tcl]} {
         source flow/$level/eco/$script.tcl
     }
 }
