@@ -49,6 +49,9 @@ foreach pass {1 2} {
     if {$pass == 1 && [file exists flow/$level/eco/edits.tcl]} {
         source flow/$level/eco/edits.tcl
     }
+    if {[file exists flow/$level/eco/each_pass.tcl]} {
+        source flow/$level/eco/each_pass.tcl
+    }
 
     # let the router follow every change from here
     remove_fillers

@@ -21,8 +21,8 @@ set ::eco_nets {}
 if {$::env(ECO_PASS) > 1 && [file exists flow/$level/route/forwarded.tcl]} {
     source flow/$level/route/forwarded.tcl
 }
-foreach script {edits added_cells} {
-    if {$::env(ECO_PASS) == 1 && [file exists flow/$level/eco/$script.tcl]} {
+foreach script {edits each_pass added_cells} {
+    if {($::env(ECO_PASS) == 1 || $script eq "each_pass") && [file exists flow/$level/eco/$script.tcl]} {
         source flow/$level/eco/$script.tcl
     }
 }

@@ -1,4 +1,4 @@
-# Partition edits before the ECO route
+# Partition edits before each pass of the ECO route
 
 set block [ord::get_db_block]
 
@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 # slow corner's wire capacitance, 12% above this session's extraction.
 set dbu [$block getDbUnitsPerMicron]
 set buffered 0
+set next 0
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
         continue
@@ -44,7 +45,10 @@ foreach inst [$block getInsts] {
         }
 
         set box [$iterm getBBox]
-        set name "sram_pin_buffer_$buffered"
+        while {[$block findInst "sram_pin_buffer_$next"] ne "NULL"} {
+            incr next
+        }
+        set name "sram_pin_buffer_$next"
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
         $buffer setLocation [$box xMin] [expr {[$box yMin] - 6 * $dbu}]
         $buffer setPlacementStatus PLACED
@@ -64,6 +68,11 @@ foreach inst [$block getInsts] {
         }
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $branch
+
+        # keep the repair from rebuilding the pin's net round the buffer,
+        # as the first pass of run R11 did (A_DIN[6] at 1.32 ns)
+        $buffer setDoNotTouch 1
+        $branch setDoNotTouch 1
         lappend ::eco_nets $net $branch
         incr buffered
         puts "flow: buffer at $pin_name, $reason"
