@@ -91,8 +91,19 @@ foreach pass {1 2} {
     }
     proc eco_connect {inst pin net} {
         set block [ord::get_db_block]
-        set iterm [[$block findInst $inst] findITerm $pin]
+        set cell [$block findInst $inst]
+        set iterm [$cell findITerm $pin]
         set old [$iterm getNet]
+
+        # the repair session may rewire round a kept cell's pin: free the
+        # cell and nets for the change, then keep them again
+        set kept {}
+        foreach object [list $cell $old [expr {$net eq "" ? "NULL" : [$block findNet $net]}]] {
+            if {$object ne "NULL" && [$object isDoNotTouch]} {
+                $object setDoNotTouch 0
+                lappend kept $object
+            }
+        }
         if {$old ne "NULL"} {
             lappend ::eco_net_names [$old getName]
             $iterm disconnect
@@ -100,6 +111,9 @@ foreach pass {1 2} {
         if {$net ne ""} {
             $iterm connect [$block findNet $net]
             lappend ::eco_net_names $net
+        }
+        foreach object $kept {
+            $object setDoNotTouch 1
         }
     }
     proc eco_remove {name} {

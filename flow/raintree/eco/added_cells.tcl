@@ -8,7 +8,9 @@ set block [ord::get_db_block]
 # Five delay cells behind each of these pads give the data that time.
 # The fifth came with the balanced tree, which reaches them later (run R7:
 # adc_data[3] hold -0.19 ns at slow, prf_sync -0.14 ns at fast, in shift). The
-# same inputs have 9 ns or more of setup to spare in normal operation.
+# ADC data take two more since the clock pad moved up the west edge (run
+# R11: adc_data[0] hold -0.62 ns at slow in shift). The same inputs have
+# 9 ns or more of setup to spare in normal operation.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
@@ -31,7 +33,7 @@ foreach port {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_da
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 10 * $dbu), [$core xMax] - 20 * $dbu)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 10 * $dbu), [$core yMax] - 20 * $dbu)}]
 
-    # move the pad's loads behind a chain of five
+    # move the pad's loads behind its chain
     set loads {}
     foreach iterm [$net getITerms] {
         if {$iterm ne $core_pin} {
@@ -39,7 +41,8 @@ foreach port {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_da
         }
     }
     set driver_net $net
-    for {set step 0} {$step < 5} {incr step} {
+    set length [expr {[string match adc_data* $port] ? 7 : 5}]
+    for {set step 0} {$step < $length} {incr step} {
         set name "tester_delay_${delayed}_$step"
         set cell [odb::dbInst_create $block $delay_master $name]
         $cell setLocation $x $y
@@ -57,4 +60,4 @@ foreach port {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_da
     lappend ::eco_nets $driver_net
     incr delayed
 }
-puts "flow: $delayed tester inputs behind five delay cells"
+puts "flow: $delayed tester inputs behind delay chains"

@@ -20,6 +20,16 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net isSpecial] || [string match *CLK [[$iterm getMTerm] getName]]} {
             continue
         }
+        # a pin that a buffer of an earlier pass serves keeps it
+        set served 0
+        foreach other [$net getITerms] {
+            if {[string match sram_pin_buffer_* [[$other getInst] getName]]} {
+                set served 1
+            }
+        }
+        if {$served} {
+            continue
+        }
         set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
         set pin [sta::find_pin $pin_name]
         if {[$iterm isInputSignal]} {
@@ -70,8 +80,9 @@ foreach inst [$block getInsts] {
         [$buffer findITerm X] connect $branch
 
         # keep the repair from rebuilding the pin's net round the buffer,
-        # as the first pass of run R11 did (A_DIN[6] at 1.32 ns)
-        $buffer setDoNotTouch 1
+        # as the first pass of run R11 did (A_DIN[6] at 1.32 ns); the
+        # buffer itself stays free, since the repair stops on a kept load
+        # (RSZ-3006)
         $branch setDoNotTouch 1
         lappend ::eco_nets $net $branch
         incr buffered
