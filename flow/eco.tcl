@@ -19,9 +19,6 @@ foreach pass {1 2} {
     set ::env(ECO_SOURCE) $source
     set ::env(SPEF_FILE) $reports/${stage}_${pass}_before.spef
     exec openroad -no_init -no_splash -threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}] -exit flow/spef.tcl >@ stdout 2>@ stderr
-    if {$pass == 1} {
-        read_spef $::env(SPEF_FILE)
-    }
 
     # Sign-off reads the extraction's capacitance 12% higher at the slow corner
     # and 12% lower at the fast one, by the SPEF's capacitance unit, so the
@@ -33,10 +30,15 @@ foreach pass {1 2} {
             error "eco: the capacitance unit of $::env(SPEF_FILE) was not set to $unit"
         }
     }
-    if {$pass == 1} {
-        report_worst_slack -max
-        report_worst_slack -min
-    }
+
+    # the same parasitics and derate as the repair session, so that the
+    # edits below find the same SRAM pins there and here
+    read_spef -corner slow $::env(ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO_SPEF_FAST)
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
+    report_worst_slack -max
+    report_worst_slack -min
 
     # where every cell stands before the edits
     set before {}
