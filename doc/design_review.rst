@@ -96,3 +96,108 @@ Severity is high where the chip would give wrong results in normal operation or 
      - every bench run, since the bench drives the launch edges with the budgeted windows, and timing of ``adc_*`` in the full sign-off run of each level (listed miss until it passes)
 
 The twelve bench runs named here pass on the RTL of commit 4f46178 under sign-off's bench, coverage and mutant checks, and the FFT cycle-count assertion and the four output window assertions hold in every run. The floorplan check passes on the placed partition of run P3. The full sign-off run of each level has been made on the routed layouts of the second pass (runs R8 and R9) and has not passed, so every row that names it stays a listed miss, with its open items in ``signoff/pending``. On the final netlists of R8 and R9 the clock tree meets the specification's insertion and skew limits, the forwarded clocks meet their receivers' windows, and the flat pad-to-pad run meets setup but misses hold by 0.11 ns on one path into an SRAM (the verification notes and the budget sheet give the figures). The scan shift simulation passed on the netlists of the first pass and has not been rerun. The budgets in Interface budgets are computed from the kit's views and assumed board figures and are not a timing run.
+
+Review of the first full pass
+-----------------------------
+
+The first full pass (runs R8 to R10) was read case by case from its routed pictures, flow scripts and sign-off reports. Rows C1 to C10 are its findings. The new floorplan that C1 to C3 called for was then reviewed against the requirements and the plan's Floorplan section alone, working concrete cases through it (pad rows against the new die, the tree from the south-west clock pad to every SRAM and the partition, and port budgets across the boundary). Rows F1 to F8 are that review's findings that called for a change or a statement. Its other cases held: every edge's pads fit, the channels carry their nets, the partition's port groups have under 0.9 mm of wire at the top, and the latency holds at ``LANES`` = 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - The top core was 1,935.4 um, set by the west SRAM column, and both levels' cells and SRAMs filled 40.7% of it. The floorplan check and the utilization script passed any figure below the target, so neither could fail on an oversized die.
+     - Each level is sized by area at 52% (Floorplan), and both scripts hold each level to 52% within 2 points on both sides. Each is seen to fail on an oversized and an undersized core.
+     - ``check_floorplan_core_test`` and ``figures-test`` in CI, and the floorplan of run R11
+   * - C2
+     - high
+     - ``wave0`` and ``wave1`` stood in the west column, far from the partition's pins, so 47 partition outputs and 1 input took more than 2 ns outside it and ``wave_addr[0]`` missed slew.
+     - The waveform buffers stand under the partition with their pins facing its waveform pins across a 140 um band, and every partition pin faces the logic it talks to (Floorplan).
+     - run R11 (partition port budgets in the flat run, slew in the top's sign-off)
+   * - C3
+     - high
+     - Regions south and east of the partition and north-west of ``wave1`` held almost no cells, while the band beside the SRAM column was packed.
+     - The partition is wide and low along the north edge, and the top's SRAMs stand in two rows below it (Floorplan). Rows F1 to F8 are the review of this floorplan.
+     - the routed picture of run R11
+   * - C4
+     - high
+     - The ECO's repair read no parasitics once the incremental router ran (EST-0027), and a repair before it left seven nets unrouted (R9).
+     - A session of its own repairs on the extracted parasitics and writes a change list, which the routed session applies after the incremental router starts (runs record of R11).
+     - the ECO stage of run R11, with the worst endpoints before and after in its log
+   * - C5
+     - high
+     - A 4-bit multiply target read past the end of the solver's 11-entry register file from a random start, and RTL and netlist disagreed in 34 of 64 random-start runs.
+     - A target past the file reads zero (commit cc7a57b).
+     - the partition's random-start comparison in its sign-off run
+   * - C6
+     - medium
+     - The lane multiplier missed setup by 0.094 ns (``model_right[6]`` to ``model_product[31]``), through 45 cells and 7.2 ns of cell delay.
+     - See the runs record of R11: the ECO sizes the path, and the synthesis choices that shorten the multiplier were measured.
+     - the partition's sign-off run
+   * - C7
+     - medium
+     - The partition's GDS had no fill, so the chip failed metal density in windows over it; the chip had no GatPoly fill; 1,536 ``metal1_pin_Offgrid`` markers lay inside the partition's SRAMs.
+     - Both levels' GDS get fill by the kit's rules. The off-grid markers come from the kit's SRAM driver cell, whose Metal1 pin shape is 1 nm off the grid in every placement, so the GDS step snaps that shape.
+     - the DRC of both levels' sign-off runs
+   * - C8
+     - medium
+     - The top's run found no run of the partition's own that had judged the GDS that it merged.
+     - ``make signoff`` runs the partition's sign-off on the GDS and views that the top then reads, ahead of the top's.
+     - ``make signoff``
+   * - C9
+     - medium
+     - The chip bench alone caught 12 of the partition's 20 control mutants, against a bar of 14.
+     - Tests through the chip's pins are added to the chip bench (Verification, Mutants).
+     - the partition's mutant run
+   * - C10
+     - medium
+     - The scan shift simulation, the clock tree report and flat timing had run on older netlists, and flat timing had no shift-mode hold across the boundary.
+     - ``make signoff`` runs all three on the netlists that it signs off, and the flat run checks the scan links from the partition into the top in shift mode.
+     - ``make signoff``
+   * - F1
+     - medium
+     - Four of the ten result pads stood beside the partition, up to 1.5 mm from ``res_tx``, which risks the forwarded clock's alignment with its data.
+     - The result pads come first from the south end of the east edge, and the supplies follow them; the output flip-flops are fixed in front of their pads.
+     - the forwarded-clock report of ``make clock-tree``
+   * - F2
+     - minor
+     - The command pads stood over the partition, with nets of up to 3.5 mm to ``cmd_rx``.
+     - The command pads come first from the west end of the north edge.
+     - command input timing in the top's sign-off
+   * - F3
+     - minor
+     - The input buffer filled the core corner beside the clock pad, so the root buffer could not stand beside it.
+     - The clock pad is the fourth on the west edge, in front of the free band between ``ibuf`` and ``twiddle``.
+     - the clock tree report
+   * - F4
+     - medium
+     - 19 pads on the west and south edges would not bond to a 17-lead side of the 68-lead flat pack at a usable angle.
+     - The west I/O supply pair moves to the north edge and the south core pair to the east edge (17, 17, 16 and 16 pads).
+     - ``make bond-diagram``
+   * - F5
+     - medium
+     - The top is sized at 53%, not 52%.
+     - At 52% the die would be 2,573.8 um, over its area goal, so the sizing figure is a point above the target, and the floorplan lands at 52.8%, inside the 52 within 2 points that the checks hold (Floorplan).
+     - ``check_floorplan`` and ``make figures``
+   * - F6
+     - moderate
+     - ``twiddle`` stands 0.5 to 1.6 mm from a butterfly over the banks.
+     - The twiddle word goes from the register at the SRAM's pins to the multiplier's input register, a path with no logic, so it has a whole cycle for the wire. No change.
+     - the top's setup in sign-off
+   * - F7
+     - minor
+     - ``scan_en`` and ``test_mode`` run about 3 mm from the north pads to the partition's scan pins.
+     - Both are held by case analysis in normal operation, and in shift mode they are timed at the 40 ns shift period. No change.
+     - shift mode in both levels' sign-off
+   * - F8
+     - minor
+     - More than two lanes do not fit along the partition's north edge, and its SRAMs stand 10 um apart.
+     - ``LANES`` stays 2. The 40 um halo keeps cells from an SRAM's edges; two SRAMs side by side need no routing between them, since their pins are on the south edge.
+     - none
