@@ -105,6 +105,33 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
      - 0
      - not run, see R9
      - not read
+   * - :doc:`route_third` (R11, first ECO)
+     - retrack
+     - ECO, GDS, sign-off
+     - -0.252
+     - not read
+     - passes
+     - 0
+     - fill width and spacing, see record
+     - not read
+   * - :doc:`route_third` (R11)
+     - retrack
+     - two-pass ECO, GDS, sign-off
+     - passes
+     - 0
+     - passes
+     - 0
+     - see record
+     - not read
+   * - :doc:`route_third` (R11)
+     - raintree
+     - two-pass ECO, GDS, sign-off
+     - passes (func); -0.038 (shift output)
+     - 0 (func)
+     - passes
+     - 0
+     - fill spacing (MnFil.c), see record
+     - not read
    * - :doc:`placement_first`, before
      - retrack
      - detailed placement
@@ -180,7 +207,7 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
 
 Runs P1 to P3 were read in the flow's own sessions, with both corners loaded and the test inputs free, and the ``placement_first`` rows with the slow corner alone and the constraints of normal operation, as each record says. The records name the commits of the flow and the RTL behind each run.
 
-The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, and R5 to R10 from that of commit 4f46178, each with the flow of the commit named in its record. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. Stage wall times of the routed pass, on eight threads with other runs beside them:
+The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 from that of commit 4f46178, and R11 from that of commit cc7a57b, each with the flow of the commit named in its record. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. Stage wall times of the routed pass, on eight threads with other runs beside them:
 
 .. list-table::
    :header-rows: 1

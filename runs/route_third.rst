@@ -105,3 +105,21 @@ The top, from the same flow, met setup and hold in normal operation at both corn
         with IO_CORNER_NORTH_WEST_INST.vss_RING [IO_BOND_u_pad_vss_south/u_cell/pad (1578.00, 2465.00)]
 
 The top's SRAM pins now get the partition's pin buffers, and the ADC data two more tester delay cells (seven). The ADC clock's tree and the port skew of the ADC capture flip-flops in shift mode come from the tree stage, since the capture flip-flops now stand along the whole west edge beside their pads; they were not repaired in this pass. The short between the ring supplies at two north bond pads, and the sign-off's faults at the I/O fillers' inner Metal1, appeared with the new pad ring and the project's own chip fill; their cause was not found in this pass.
+
+The lane multiplier
+-------------------
+
+The lane multiplier's path of R8 (``model_right[6]`` to ``model_product[31]``, -0.094 ns, 45 cells and 7.2 ns of cell delay) does not miss in R11. Its structure was measured alone, in a wrapper that holds the lane's three registers and the same product, mapped as the partition's synthesis maps it and timed at slow without wires. The current mapping gave 5.30 ns after sizing, Yosys's Booth mapping 5.23 ns, and ORFS's wrapped operators 4.71 ns (Han-Carlson final adder) or 4.55 ns (Kogge-Stone), for 9 to 14% more area. The wrapped operators change the mapping of the whole partition, since they replace the ABC script, so they were not taken in this pass. A pipeline stage in the multiplier was not taken either, since the lane's schedule reads each product two cycles after its operands load.
+
+Project checks on the R11 netlists
+----------------------------------
+
+``make scan-shift`` passed on both final netlists: four chains of 1,550 and 1,551 flip-flops, 500 patterns each, with no mismatch and no unknown. ``make clock-tree`` passed: insertion 3.141 ns and skew 0.408 ns at slow, 1.373 and 0.142 ns at fast, ``res_clk`` data valid 13.17 ns before the edge and held 3.05 ns, ``rg_clk`` 27.88 and 3.60 ns. ``make flat-timing`` read, with sign-off's extraction of both levels::
+
+    mode   corner  clocks      setup WNS  setup TNS  hold WNS  hold TNS
+    func   slow    propagated  0.07       0.00       0.14      0.00
+    func   fast    propagated  2.67       0.00       0.04      0.00
+    shift  slow    propagated  -0.04      -0.04      0.14      0.00
+    shift  fast    propagated  5.76       0.00       0.04      0.00
+
+Every row of the budget sheet agrees with the flat run at both corners but the tester's outputs in shift at slow (``rg_data[0]``, 9.962 ns against 10.0). The partition's port budgets miss: 75 outputs and 1 input take more than 2.0 ns outside the partition at slow (``fit_tau[1]`` 5.15 ns, ``wave_data[25]`` 2.03 ns).
