@@ -45,6 +45,7 @@ Open, each with its figure in `signoff/pending`:
 - Levels: the top's run cannot take the partition as judged while the partition does not pass.
 - Flat timing: normal operation +0.07 ns of setup at slow and +0.04 ns of hold at fast, and every row of the budget sheet agrees but the tester's `rg_data[0]` in shift (9.96 ns against 10.0). 75 partition outputs and 1 input take more than their 2 ns port budget outside the partition (`fit_tau[1]` 5.15 ns).
 - The sign-off command reads the bond pads' pins on TopMetal2 as signal wiring above Metal5 (`raintree:routing:top_layer`); that is a fault of the command, and the floorplan check's routing-layer test stands in for it.
+- Both runs also fail `record`, because the new floorplan moved the die, core and wire length away from `runs/signoff.csv`, and no run with `--record` has been made since.
 - Release 1.0, `make signoff` from a clean checkout on a release commit and `signoff run --release` on each level have not been run.
 
 ## Using the repository
