@@ -94,5 +94,26 @@ foreach port {res_clk rg_clk} {
     puts "flow: [llength $loads] loads of [$divider getName] moved behind a buffer"
 }
 
+# Size up the flip-flops that drive output pads. rg_data[0] missed its
+# shift-mode output budget by 0.04 ns in run R11 behind a single-drive flop.
+set pad_flops 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+        continue
+    }
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "c2p"} {
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+            incr pad_flops
+            break
+        }
+    }
+}
+puts "flow: $pad_flops flip-flops at output pads sized to sg13g2_sdfrbpq_2"
+
 source flow/raintree/route/clock_balance.tcl
 source flow/raintree/route/forwarded.tcl

@@ -31,8 +31,8 @@ proc sta_pin {iterm} {
 
 # latest rising edge at a pin after the clock's edge at its port, in ns,
 # with that edge kept for the report
-proc rise_arrival {iterm} {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [[sta_pin $iterm] vertices] 0] rise max]
+proc rise_arrival {iterm {transition rise}} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[sta_pin $iterm] vertices] 0] $transition max]
     if {$path eq "NULL"} {
         return {}
     }
@@ -80,7 +80,11 @@ proc clock_loads {net} {
 
 # Collect, for each load, the smallest delay that its sinks still need:
 # the target less the latest sink's arrival.
-proc measure_needs {net target} {
+# Below a test mux, the test clock is created at the mux's input, so the
+# arrivals there count from it, and the offsets add the rising and falling
+# arrivals of its driver. The falling one is 0.7 ns later at slow, since
+# the clock pad's falling arc is slower.
+proc measure_needs {net target {offsets {0.0 0.0}}} {
     set least {}
     foreach iterm [clock_loads $net] {
         set inst [$iterm getInst]
@@ -89,13 +93,20 @@ proc measure_needs {net target} {
         }
         set need {}
         set output [clock_node_output $inst]
-        if {$output ne "NULL"} {
+        if {[lsearch -exact $::test_muxes $inst] >= 0} {
+            if {[[$iterm getMTerm] getName] eq "A1"} {
+                set driver [$net getFirstOutput]
+                set test_offsets [list [rise_arrival $driver rise] [rise_arrival $driver fall]]
+                set need [measure_needs [[$inst findITerm X] getNet] $target $test_offsets]
+            }
+        } elseif {$output ne "NULL"} {
             if {[$output getNet] ne "NULL"} {
-                set need [measure_needs [$output getNet] $target]
+                set need [measure_needs [$output getNet] $target $offsets]
             }
         } elseif {[is_sink $inst]} {
             set arrival [rise_arrival $iterm]
             if {$arrival ne {}} {
+                set arrival [expr {$arrival + [lindex $offsets [expr {$::arrival_edge eq "v" ? 1 : 0}]]}]
                 set need [expr {$target - $arrival}]
                 set kind [expr {[[$inst getMaster] isBlock] ? "sram" : "register"}]
                 if {$::arrival_edge eq "v"} {
@@ -253,11 +264,92 @@ for {set first 0} {$first < [llength $ordered]} {incr first $size} {
 repair_clock_nets
 balance_note "[llength $pad_inverters] inverters of falling-edge flip-flops fed from the trunk on a net of their own, in $groups groups"
 
+# The test clock muxes' clk inputs hung on a leaf of the register tree, so
+# in shift mode the ADC capture flip-flops came 1.5 ns after the other port
+# registers (run R11). Each is fed from the trunk end instead, and the
+# balance below delays it to the target in front of that input alone, so
+# that the ADC and command trees keep their own timing in normal operation.
+set ::test_muxes {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        continue
+    }
+    set test_input [$inst findITerm A1]
+    $test_input disconnect
+    $test_input connect $trunk_end
+    insert_buffer -buffer_cell $::env(CLOCK_BUFFER_CELL) -net [get_full_name [get_nets -of_objects [sta_pin $test_input]]] \
+        -load_pins [sta_pin $test_input] -location [iterm_location $test_input] \
+        -buffer_name clkbuf_test_mux -net_name clk_test_mux
+    [$test_input getNet] setSigType CLOCK
+    lappend ::test_muxes $inst
+}
+if {[llength $::test_muxes] == 0} {
+    error "clock: no test clock mux found on a clock net"
+}
+balance_note "[llength $::test_muxes] test clock muxes fed from the trunk end"
+
+# Split every clock net of more than 8 loads into groups along its longer
+# side, each behind a buffer at its middle. The tree builder left 16 ADC
+# capture flip-flops on one buffer (run R11), over the kit's fanout limit.
+proc split_clock_net {net limit} {
+    set loads [clock_loads $net]
+    if {[llength $loads] <= $limit} {
+        return 0
+    }
+    set points {}
+    foreach iterm $loads {
+        lappend points [concat [list $iterm] [iterm_location $iterm]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+    set groups [expr {int(ceil([llength $points] / double($limit)))}]
+    set size [expr {int(ceil([llength $points] / double($groups)))}]
+    for {set first 0} {$first < [llength $points]} {incr first $size} {
+        set group [lrange $points $first [expr {$first + $size - 1}]]
+        set pins [lmap point $group {sta_pin [lindex $point 0]}]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+        incr ::split_count
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
+            -load_pins $pins -location [list $x $y] \
+            -buffer_name clkbuf_split_$::split_count -net_name clk_split_$::split_count
+        [[lindex $group 0 0] getNet] setSigType CLOCK
+    }
+    return 1
+}
+set ::split_count 0
+set split_nets 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        if {[[[$net getFirstOutput] getInst] getMaster] ne "NULL" && [split_clock_net $net 8]} {
+            incr split_nets
+            set changed 1
+        }
+    }
+}
+repair_clock_nets
+balance_note "$split_nets clock nets over 8 loads split behind $::split_count buffers"
+
 # two passes, the second on the arrivals that the first gave, then a
 # measurement alone
 set ::balance_cells 0
 foreach pass {1 2 3} {
     estimate_parasitics -placement
+    foreach inst $::test_muxes {
+        set_case_analysis 1 [get_pins [$inst getName]/S]
+    }
     sta::find_timing_cmd 1
     set partition_arrival [rise_arrival $partition_pin]
     set target [expr {$partition_arrival + ($partition_min + $partition_max) / 2}]
@@ -271,6 +363,9 @@ foreach pass {1 2 3} {
     balance_note [format "pass %d: partition pin at %.3f ns, its registers %.3f to %.3f ns behind it, target %.3f ns,\
         least need %.3f ns, delay added at %d points" $pass $partition_arrival $partition_min $partition_max \
         $target $least $::balance_points]
+    foreach inst $::test_muxes {
+        unset_case_analysis [get_pins [$inst getName]/S]
+    }
 }
 balance_note "$::balance_cells delay cells and buffers added"
 
