@@ -344,10 +344,20 @@ module retrack_solver #(
             issued_open    <= op.open;
         end
         if (multiply_stage[4]) begin
-            multiply_target <= issued_target;
             multiply_base   <= issued_base;
             multiply_negate <= issued_negate;
             multiply_open   <= issued_open;
+        end
+    end
+
+    // Reset the multiply target to keep it one register. Synthesis otherwise
+    // folds it into the register file's read port and leaves an unreset copy
+    // beside it, which can disagree with it after power-up.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            multiply_target <= '0;
+        end else if (multiply_stage[4]) begin
+            multiply_target <= issued_target;
         end
     end
 
