@@ -19,17 +19,21 @@ from outline import fill_outline
 
 # layer, preferred direction, keep-out to drawn metal, bar in open areas as
 # (width, length, space) and whether the gaps between wires get fill, in um
+# The keep-out is 10 nm over the rule's 0.42 um, since sizing a 45 degree
+# edge rounds to the grid.
 LAYERS = {
-    "Metal1": (8, "x", 0.42, (2.0, 5.0, 1.0), True),
-    "Metal2": (10, "y", 0.42, (2.0, 5.0, 1.0), True),
-    "Metal3": (30, "x", 0.42, (2.0, 5.0, 1.0), True),
-    "Metal4": (50, "y", 0.42, (2.0, 5.0, 1.0), True),
-    "Metal5": (67, "x", 0.42, (2.0, 5.0, 1.0), True),
+    "Metal1": (8, "x", 0.43, (2.0, 5.0, 1.0), True),
+    "Metal2": (10, "y", 0.43, (2.0, 5.0, 1.0), True),
+    "Metal3": (30, "x", 0.43, (2.0, 5.0, 1.0), True),
+    "Metal4": (50, "y", 0.43, (2.0, 5.0, 1.0), True),
+    "Metal5": (67, "x", 0.43, (2.0, 5.0, 1.0), True),
     "TopMetal1": (126, "y", 3.05, (5.0, 10.0, 3.05), False),
     "TopMetal2": (134, "x", 3.05, (5.0, 10.0, 3.05), False),
 }
-MACRO_HEIGHT = 10.0
+MACRO_SIZE = 50.0
 EDGE_MARGIN = 1.0
+PARTITION_EDGE_MARGIN = 3.0
+FILL_SPACE = 0.42
 OPEN_SIZE = 6.0
 PIECE = 4.5
 PIECE_PITCH = 5.0
@@ -69,11 +73,17 @@ def drawn(layer, datatype):
 
 
 outline = fill_outline(layout, args.die_area, "fill_metal")
+
+# The chip's wires reach onto a partition's pins, past their shapes, so a
+# partition keeps its fill farther from its edge.
+edge_margin = PARTITION_EDGE_MARGIN if args.die_area else EDGE_MARGIN
 print(f"fill_metal: outline {outline.bbox().to_dtype(dbu)}, {mm2(outline):.3f} mm2")
 
-# The SRAMs, a hardened partition and the pads are the instances taller
-# than 10 um, since a standard cell's GDS reaches past its 3.78 um row.
-# Each is kept clear on every layer up to its own top metal.
+# The SRAMs, a hardened partition, the pads, the I/O fillers and the bond
+# pads are the instances longer than 50 um on either side. An I/O filler on
+# the east or west edge is only 2 to 10 um tall, and fill inside it shorted
+# the pad ring's supplies in run R11. Each is kept clear on every layer up
+# to its own top metal.
 order = list(LAYERS)
 macro_top = {}
 macro_boxes = []
@@ -81,7 +91,7 @@ for instance in top.each_inst():
     cell = instance.cell
     if cell.name == "sealring" or cell.name.startswith("VIA_"):
         continue
-    if instance.dbbox().height() <= MACRO_HEIGHT:
+    if max(instance.dbbox().width(), instance.dbbox().height()) <= MACRO_SIZE:
         continue
     if instance.cell_index not in macro_top:
         used = [name for name in order
@@ -91,6 +101,34 @@ for instance in top.each_inst():
     macro_boxes.append((instance.bbox(), macro_top[instance.cell_index]))
 print(f"fill_metal: {len(macro_boxes)} macros kept clear up to their top metal")
 no_fill = drawn(160, 0) + drawn(26, 0).sized(um(4.9))
+
+def fill_markers(fill):
+    width = fill.width_check(um(MIN_WIDTH)).polygons(1)
+    space = fill.space_check(um(FILL_SPACE)).polygons(1)
+    return width + space
+
+
+# Opening the gaps can leave two pieces closer than the fill spacing where
+# a neck was cut, or a piece narrower than the fill width at a corner.
+# Cut the markers out and open again, then drop the pieces that still
+# break a rule.
+def tidy(pieces, name):
+    half = um(MIN_WIDTH / 2)
+    for attempt in range(3):
+        markers = fill_markers(pieces)
+        if markers.is_empty():
+            break
+        pieces = (pieces - markers.sized(um(FILL_SPACE))).sized(-half).sized(half)
+    markers = fill_markers(pieces)
+    dropped = pieces.interacting(markers).count() if not markers.is_empty() else 0
+    if dropped:
+        pieces = pieces.not_interacting(markers)
+    left = fill_markers(pieces).count()
+    if left:
+        sys.exit(f"fill_metal: {name} fill still breaks its width or spacing rule at {left} markers")
+    print(f"fill_metal: {name} gap fill tidied, {dropped} pieces dropped")
+    return pieces
+
 
 # tiles that cut the gaps between wires into pieces
 box = outline.bbox()
@@ -113,7 +151,7 @@ for name in args.layers:
     metal += drawn(layer, 2) + drawn(layer, 22)
     macros = db.Region([box for box, top_metal in macro_boxes if top_metal >= order.index(name)])
     blocked = metal + drawn(layer, 23) + drawn(layer, 24) + macros
-    free = outline.sized(-um(max(EDGE_MARGIN, keep_out))) - blocked.sized(um(keep_out)) - no_fill
+    free = outline.sized(-um(max(edge_margin, keep_out))) - blocked.sized(um(keep_out)) - no_fill
     drawn_area = mm2(metal & outline)
 
     # bars on a fixed origin in the areas that hold a 6 um square
@@ -138,7 +176,7 @@ for name in args.layers:
         narrow = free - open_area.sized(um(space))
         half = um(MIN_WIDTH / 2)
         narrow = narrow.sized(-half).sized(half)
-        pieces = (narrow & tiles).sized(-half).sized(half)
+        pieces = tidy((narrow & tiles).sized(-half).sized(half), name)
         piece_cell = layout.create_cell(f"{top.name}_fill_{name}")
         piece_cell.shapes(fill_index).insert(pieces)
         top.insert(db.CellInstArray(piece_cell.cell_index(), db.Trans()))
