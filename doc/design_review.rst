@@ -134,7 +134,7 @@ The first full pass (runs R8 to R10) was read case by case from its routed pictu
    * - C5
      - high
      - A 4-bit multiply target read past the end of the solver's 11-entry register file from a random start, and RTL and netlist disagreed in 34 of 64 random-start runs.
-     - A target past the file reads zero (commit cc7a57b).
+     - A target past the file reads zero (commit cc7a57b). The differences stayed (R11), and came from a second, unreset copy of the target that synthesis built in the register file's read port, so the target now has a reset (commit 8bc46f4).
      - the partition's random-start comparison in its sign-off run
    * - C6
      - medium

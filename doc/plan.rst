@@ -103,6 +103,8 @@ One change has been made since the freeze, at commit 4f46178. The divider takes 
 
 A second change was made at commit cc7a57b. The solver's multiply base reads zero when the 4-bit multiply target names no entry of the 11-entry register file, because from a random start such a target read past the end of the array and the RTL and netlist disagreed (the partition's random-start comparison, 34 of 64 runs, run R8).
 
+A third change was made at commit 8bc46f4, since that comparison still differed in 35 of 64 runs after the second (run R11). The solver's multiply target now has a reset. Without one, synthesis folded the target into the register file's read port for the multiply base and rebuilt it there as four unnamed flip-flops beside the named register. Neither copy was reset, so from a random start the two disagreed until the first multiply loaded both. Normal operation is unchanged, because every multiply loads the target before it reads the base.
+
 Memories
 --------
 
