@@ -34,6 +34,7 @@ MACRO_SIZE = 50.0
 EDGE_MARGIN = 1.0
 PARTITION_EDGE_MARGIN = 3.0
 FILL_SPACE = 0.42
+GRID = 0.005
 OPEN_SIZE = 6.0
 PIECE = 4.5
 PIECE_PITCH = 5.0
@@ -108,6 +109,18 @@ def fill_markers(fill):
     return width + space
 
 
+# boxes round the markers, on the drawing grid, so that cutting them out
+# leaves no vertex off the grid
+def marker_boxes(markers):
+    grid = um(GRID)
+    boxes = db.Region()
+    for polygon in markers.each():
+        box = polygon.bbox()
+        boxes.insert(db.Box(box.left // grid * grid, box.bottom // grid * grid,
+                            -(-box.right // grid) * grid, -(-box.top // grid) * grid))
+    return boxes
+
+
 # Opening the gaps can leave two pieces closer than the fill spacing where
 # a neck was cut, or a piece narrower than the fill width at a corner.
 # Cut the markers out and open again, then drop the pieces that still
@@ -118,7 +131,7 @@ def tidy(pieces, name):
         markers = fill_markers(pieces)
         if markers.is_empty():
             break
-        pieces = (pieces - markers.sized(um(FILL_SPACE))).sized(-half).sized(half)
+        pieces = (pieces - marker_boxes(markers).sized(um(FILL_SPACE))).sized(-half).sized(half)
     markers = fill_markers(pieces)
     dropped = pieces.interacting(markers).count() if not markers.is_empty() else 0
     if dropped:
@@ -126,6 +139,9 @@ def tidy(pieces, name):
     left = fill_markers(pieces).count()
     if left:
         sys.exit(f"fill_metal: {name} fill still breaks its width or spacing rule at {left} markers")
+    off_grid = pieces.grid_check(um(GRID), um(GRID)).count()
+    if off_grid:
+        sys.exit(f"fill_metal: {name} fill has {off_grid} vertices off the {GRID} um grid")
     print(f"fill_metal: {name} gap fill tidied, {dropped} pieces dropped")
     return pieces
 
