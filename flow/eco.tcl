@@ -12,7 +12,11 @@ set block [ord::get_db_block]
 # read from that routing's extraction (run R11: a long net that the first
 # pass did not reach missed setup by 0.25 ns at sign-off).
 set source 9_detail_route
-foreach pass {1 2} {
+set eco_passes 2
+if {[file exists flow/$level/eco/settings.tcl]} {
+    source flow/$level/eco/settings.tcl
+}
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     # Extraction rewrites the wires it reads, which the router then refuses,
     # so it runs in a session of its own and this one reads its SPEF.
     set ::env(SPEF_SOURCE) $source
@@ -190,7 +194,7 @@ foreach pass {1 2} {
     }
 
 
-    if {$pass == 1} {
+    if {$pass == 1 && $eco_passes > 1} {
         write_db $build/${stage}_first.odb
         set source ${stage}_first
     }
