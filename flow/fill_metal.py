@@ -32,7 +32,7 @@ LAYERS = {
 }
 MACRO_SIZE = 50.0
 EDGE_MARGIN = 1.0
-PARTITION_EDGE_MARGIN = 3.0
+PARTITION_EDGE_MARGIN = 12.0
 FILL_SPACE = 0.42
 GRID = 0.005
 OPEN_SIZE = 6.0
@@ -75,8 +75,10 @@ def drawn(layer, datatype):
 
 outline = fill_outline(layout, args.die_area, "fill_metal")
 
-# The chip's wires reach onto a partition's pins, past their shapes, so a
-# partition keeps its fill farther from its edge.
+# The chip routes over a partition's band between its core and its die
+# edge, about 10 um wide, and reaches onto its pins past their shapes
+# (run R12: 923 markers of Metal2 and Metal4 fill against chip wires there),
+# so a partition keeps its fill out of that band.
 edge_margin = PARTITION_EDGE_MARGIN if args.die_area else EDGE_MARGIN
 print(f"fill_metal: outline {outline.bbox().to_dtype(dbu)}, {mm2(outline):.3f} mm2")
 
