@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 # adc_data[3] hold -0.19 ns at slow, prf_sync -0.14 ns at fast, in shift). The
 # ADC data take two more since the clock pad moved up the west edge (run
 # R11: adc_data[0] hold -0.62 ns at slow in shift). The same inputs have
-# 9 ns or more of setup to spare in normal operation.
+# 9 ns or more of setup to spare in normal operation. prf_sync takes a sixth
+# (run R13: hold -0.053 ns at fast in shift, into its synchronizer).
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
@@ -41,7 +42,7 @@ foreach port {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_da
         }
     }
     set driver_net $net
-    set length [expr {[string match adc_data* $port] ? 7 : 5}]
+    set length [expr {[string match adc_data* $port] ? 7 : ($port eq "prf_sync" ? 6 : 5)}]
     for {set step 0} {$step < $length} {incr step} {
         set name "tester_delay_${delayed}_$step"
         set cell [odb::dbInst_create $block $delay_master $name]
@@ -61,3 +62,38 @@ foreach port {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_da
     incr delayed
 }
 puts "flow: $delayed tester inputs behind delay chains"
+
+# Buffer behind a single-drive gate on a long net
+# The arbiter's o21ai_1 drives det_rdata[11] across the core to the
+# detector's adder, with 2.71 ns of slew against 2.51 ns at slow (run R13),
+# which the repair left, and the kit has no larger o21ai. A buffer beside
+# the gate takes its loads.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach driver_name {u_core/u_echo/u_arb/_432_} {
+    set driver [$block findInst $driver_name]
+    if {$driver eq "NULL"} {
+        error "eco: no instance $driver_name"
+    }
+    set output [$driver findITerm Y]
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $output} {
+            lappend loads $iterm
+        }
+    }
+    set name "slew_buffer_[llength $loads]_[string map {/ _} $driver_name]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffered_net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered_net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered_net
+    }
+    lappend ::eco_nets $net $buffered_net
+    puts "flow: [llength $loads] loads of $driver_name moved behind a buffer"
+}
