@@ -8,14 +8,14 @@ The chip goes into a 68-lead ceramic flat pack (CQFP-68) with 17 leads a side. T
 .. figure:: pictures/bond_diagram.png
    :width: 100%
 
-   Bond diagram from the pad list of run R10 (``/var/cache/raintree/build-b/raintree/final/6_final.odb``, flow of commit 49fce2b, RTL of commit 4f46178), 2,721.6 um die. Cavity outline in grey, die and bond pads in blue, fingers in gold, wires that pass every check in green and failing wires in red.
+   Bond diagram from the pad list of run R13 (``build/raintree/final/6_final.odb``, flow of commit 6aa2f31, RTL of commit 8bc46f4), 2,570.4 um die. Cavity outline in grey, die and bond pads in blue, fingers in gold, wires that pass every check in green and failing wires in red.
 
 Lead assignment
 ---------------
 
 The pads are taken in ring order, counterclockwise from the north end of the west edge, and given leads in the same order. The script chooses the lead of the first pad and the two places in the ring where a lead is skipped. It takes the choice with the fewest wires over a limit, and among those the smallest sum of squared wire angles, which spreads the fan-out evenly.
 
-The two spare leads are not bonded (``NC`` in the table). Every pad already has its lead, and a second wire cannot be added to a supply pad because two balls do not fit side by side on a 70 um bond pad. Nothing in the package connects to them, so the board can leave them open or tie them to its ground. In the current assignment they are leads 51 and 52, at the northeast corner, where the north and east edges have the fewest pads.
+The two spare leads are not bonded (``NC`` in the table). Every pad already has its lead, and a second wire cannot be added to a supply pad because two balls do not fit side by side on a 70 um bond pad. Nothing in the package connects to them, so the board can leave them open or tie them to its ground. In the current assignment they are leads 51 and 52, at the northeast corner, where the north and east edges have the fewest pads (16 each).
 
 .. csv-table::
    :file: bond.csv
@@ -59,7 +59,7 @@ No package drawing is available yet, so every cavity, finger and wire figure is 
 Check results
 -------------
 
-The check runs on the pad list of run R10. It fails, because four corner wires leave their pads at 69 to 75 degrees and pass 38 um from their neighbours.
+The check runs on the pad list of run R13, whose ring has 17, 17, 16 and 16 pads on the west, south, east and north edges, and every wire passes.
 
 .. list-table::
    :header-rows: 1
@@ -70,37 +70,34 @@ The check runs on the pad list of run R10. It fails, because four corner wires l
      - Result
    * - die in the cavity
      - 0.25 mm each side
-     - 1,179.2 um each side
+     - 1,254.8 um each side
      - pass
    * - wire length
      - 2,500 um
-     - 2,112 um, lead 68 (``adc_data[10]``)
+     - 2,001 um, lead 1 (``VDD``)
      - pass
    * - angle at the pad
      - 45 degrees
-     - 75.2 degrees, lead 67 (``adc_data[11]``); also 69.4 on lead 68 and 69.4 and 75.2 on leads 35 and 36 (``rg_data[10]``, ``rg_data[11]``)
-     - fail
+     - 34.0 degrees, lead 1 (``VDD``)
+     - pass
    * - angle at the finger
      - 45 degrees
-     - 38.2 degrees, lead 1 (``adc_data[9]``)
+     - 34.0 degrees, lead 1 (``VDD``)
      - pass
    * - wire spacing
      - 50 um
-     - 38.1 um, leads 67 and 68, and leads 35 and 36
-     - fail
+     - 95.6 um, leads 1 and 2 (``VDD``, ``VSS``)
+     - pass
 
 The script prints these lines::
 
-    FAIL  lead 67 adc_data[11] (west 19): pad angle 75.2 deg, limit 45
-    FAIL  lead 68 adc_data[10] (west 18): pad angle 69.4 deg, limit 45
-    FAIL  lead 35 rg_data[10] (south 18): pad angle 69.4 deg, limit 45
-    FAIL  lead 36 rg_data[11] (south 19): pad angle 75.2 deg, limit 45
-    PASS  length: longest 2,112 um on lead 68 (adc_data[10]), limit 2,500
-    FAIL  spacing: closest 38.1 um between leads 67 and 68 (adc_data[11], adc_data[10]), minimum 50
+    PASS  die: 2,570.4 um in a cavity of 5,080 um, 1,254.8 um each side, minimum 250
+    PASS  length: longest 2,001 um on lead 1 (VDD), limit 2,500
+    PASS  pad angle: worst 34.0 deg on lead 1 (VDD), limit 45
+    PASS  finger angle: worst 34.0 deg on lead 1 (VDD), limit 45
+    PASS  spacing: closest 95.6 um between leads 1 and 2 (VDD, VSS), minimum 50
 
-The cause is the pad count of the west and south edges. Each has 19 pads (15 signal pads and two supply pairs) against 17 leads a side, so in ring order two pads of each edge must go to leads of the next side: the two northmost west pads to the north side, and the two eastmost south pads to the east side. No placement of fingers can keep such a wire within 45 degrees, because a wire from a west pad to a finger of the north row would have to run at least as far west as it runs north, which puts the finger beyond the west row of fingers. Shrinking the die does not help. The current ring on a 2,545 um die (``tests/cases/bond/current_ring.csv``) fails in the same way, at 73.3 degrees and 37.9 um.
-
-The ring passes when no edge has more than 17 pads. For example, with the west edge's ``IOVSS``/``IOVDD`` pair moved to the north edge and the south edge's ``VSS``/``VDD`` pair moved to the east edge (17, 17, 16 and 16 pads), the same check on a 2,545 um die (``tests/cases/bond/balanced.csv``) gives a longest wire of 2,006 um, a worst angle of 33.5 degrees and a closest pair of 97.0 um, with leads 35 and 52 spare. In that example the west edge, which has only inputs, keeps its core pair, and the south edge, which drives 14 outputs at 16 mA, keeps its I/O pair. This moves pads against the plan's one core and one I/O pair on each edge, so it is a change to the plan's pads and ports and is not made here. The number of I/O pairs that each edge's outputs need for simultaneous switching has not been checked.
+The ring of run R10 failed this check, because its west and south edges had 19 pads each against 17 leads a side, so two pads of each had to go to leads of the next side at 69 to 75 degrees and 38 um from their neighbours. The pad ring of the floorplan (design review F4) moves two supply pairs to the north and east edges. ``tests/cases/bond/current_ring.csv`` keeps the old ring as a failing case.
 
 Regenerating the diagram
 ------------------------
@@ -113,8 +110,7 @@ which is the same as::
 
     $PYTHON_EXE scripts/bond_diagram.py doc/pads.csv --output doc/bond.csv --picture doc/pictures/bond_diagram.png
 
-The script needs a Python with the KLayout module for the picture (``--picture ''`` skips it). It writes the table and the picture even when a check fails, so that the failing wires can be seen, and then exits with 1. It exits with 2 when the pad list cannot be read, has no die size in its first line, or has more pads than leads, or when the KLayout module is missing. While the ring fails as above, ``make bond-diagram`` ends with an error.
-
+The script needs a Python with the KLayout module for the picture (``--picture ''`` skips it). It writes the table and the picture even when a check fails, so that the failing wires can be seen, and then exits with 1. It exits with 2 when the pad list cannot be read, has no die size in its first line, or has more pads than leads, or when the KLayout module is missing. 
 ``make bond-diagram-test`` runs the script on the pad lists in ``tests/cases/bond``, which ``tests/cases/bond/make_cases.py`` writes from ``flow/raintree/pads.txt``, and expects each exit status and the line that names the fault.
 
 .. list-table::

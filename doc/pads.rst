@@ -1,12 +1,12 @@
 raintree pad list
 =================
 
-The chip has 66 pads in one ring: 25 inputs (``sg13g2_IOPadIn``), 25 outputs (``sg13g2_IOPadOut16mA``) and 16 supply pads, one ``VDD``/``VSS`` pair and one ``IOVDD``/``IOVSS`` pair on each edge. Every pad cell has its own 70 um bond pad (``bondpad_70x70``), which is placed between the pad cell and the die edge, centred on the cell. The list below is written from a final database by ``scripts/pad_list.py``, and it is the pad list that is handed over with the GDS.
+The chip has 66 pads in one ring: 25 inputs (``sg13g2_IOPadIn``), 25 outputs (``sg13g2_IOPadOut16mA``) and 16 supply pads in eight pairs: the west edge has one ``VDD``/``VSS`` pair, the south edge one ``IOVDD``/``IOVSS`` pair, the east edge two core pairs and one I/O pair, and the north edge one core pair and two I/O pairs, so that no edge has more than 17 pads. Every pad cell has its own 70 um bond pad (``bondpad_70x70``), which is placed between the pad cell and the die edge, centred on the cell. The list below is written from a final database by ``scripts/pad_list.py``, and it is the pad list that is handed over with the GDS.
 
 Pad list
 --------
 
-The committed list comes from the top's final database of run R10 (``/var/cache/raintree/build-b/raintree/final/6_final.odb``, flow of commit 49fce2b, RTL of commit 4f46178), whose die is 2,721.6 um square. The first line of the file names its source.
+The committed list comes from the top's final database of run R13 (``build/raintree/final/6_final.odb``, flow of commit 6aa2f31, RTL of commit 8bc46f4), whose die is 2,570.4 um square. The first line of the file names its source.
 
 .. csv-table::
    :file: pads.csv
