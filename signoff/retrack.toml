@@ -1,7 +1,10 @@
 # retrack: the retracker partition
 include = "signoff/retrack.limits.toml"
 design = "designs/retrack.json"
-patience = 3
+# The mutant proofs run under a CPU limit that patience scales. At 3, the
+# proof that mutant 19 is equivalent took 10 s of its 20 s in one run of
+# R13 and ran out in another that shared the machine with three more runs.
+patience = 6
 
 [files]
 synth = "build/retrack/synth/1_2_yosys.v"
