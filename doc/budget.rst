@@ -364,4 +364,4 @@ shift  output  -0.69, -0.27                     5.15, 1.86
 
 The top's constraints bound the ADC pins into the partition's scan inputs at a partition pin, which is a hierarchical pin in the flat netlist and no endpoint. The timing run therefore sets the same 20 ns bound through those pins. Not run: the typical corner, the stage databases (``FLAT_SOURCE``) with these scripts, and the sign-off of either level on these scripts' commit. The sheet's margins are estimates from the assumed structures above, so a row can agree with the flat run while its sheet margin differs from the flat one by several nanoseconds.
 
-The flat run on the final netlists of run R11 is recorded in the runs record of the third routed pass. There every row agrees but the tester's outputs in shift at slow (``rg_data[0]``, 9.962 ns against 10.0 ns), and the figures above, of R8 and R10, stand until this page is regenerated from R11.
+The flat run on the final netlists of run R11 is recorded in the runs record of the third routed pass. There every row agrees but the tester's outputs in shift at slow (``rg_data[0]``, 9.962 ns against 10.0 ns). The flat run on the final netlists of run R13 is recorded in the runs record of the fourth routed pass. There all 46 rows agree, the whole chip meets setup and hold in both modes at both corners (normal operation +0.01 ns of setup at slow and +0.04 ns of hold at fast), the clock tree gives 3.29 ns of insertion and 0.48 ns of skew at slow and 1.53 and 0.27 ns at fast, and 78 partition outputs and 4 inputs still take more than 2 ns outside the partition at slow (``wave_req`` 4.95 ns). The figures above, of R8 and R10, stand until this page is regenerated from R13.

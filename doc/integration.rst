@@ -1,7 +1,7 @@
 raintree integration notes
 ==========================
 
-raintree is handed over as a complete die of 2,721.6 um square with its own ring of 66 pads, a seal ring and fill. The retracker partition ``retrack`` is merged into the chip's GDS, so you place and bond one die and need no other block. You also get the netlists, parasitics and constraints of both levels for timing and simulation at the board or package level, and the abstract and timing views of ``retrack`` in case the partition is reused.
+raintree is handed over as a complete die of 2,570.4 um square with its own ring of 66 pads, a seal ring and fill. The retracker partition ``retrack`` is merged into the chip's GDS, so you place and bond one die and need no other block. You also get the netlists, parasitics and constraints of both levels for timing and simulation at the board or package level, and the abstract and timing views of ``retrack`` in case the partition is reused.
 
 The chip is not signed off. The open items are listed under Known misses below.
 

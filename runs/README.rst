@@ -132,6 +132,42 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
      - 0
      - fill spacing (MnFil.c), see record
      - not read
+   * - :doc:`route_fourth` (R12)
+     - retrack
+     - ECO, GDS, sign-off
+     - passes
+     - 0
+     - passes
+     - 0
+     - fill off the 5 nm grid (2,544), see record
+     - not read
+   * - :doc:`route_fourth` (R12)
+     - raintree
+     - ECO, GDS, DRC and LVS only
+     - not run
+     - not run
+     - not run
+     - 0
+     - fill against chip wires (MnFil.c 923) and off the grid, see record
+     - not read
+   * - :doc:`route_fourth` (R13)
+     - retrack
+     - one-pass ECO, GDS, sign-off
+     - +0.005
+     - 0
+     - +0.052
+     - 0
+     - 0, extra rule decks included; SIGNOFF PASS
+     - 769,790
+   * - :doc:`route_fourth` (R13)
+     - raintree
+     - two-pass ECO, GDS, sign-off
+     - passes (+0.153; shift +0.894)
+     - 0
+     - +0.040 (fast)
+     - 0
+     - 0
+     - not read
    * - :doc:`placement_first`, before
      - retrack
      - detailed placement
@@ -207,7 +243,7 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
 
 Runs P1 to P3 were read in the flow's own sessions, with both corners loaded and the test inputs free, and the ``placement_first`` rows with the slow corner alone and the constraints of normal operation, as each record says. The records name the commits of the flow and the RTL behind each run.
 
-The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 from that of commit 4f46178, and R11 from that of commit cc7a57b, each with the flow of the commit named in its record. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. Stage wall times of the routed pass, on eight threads with other runs beside them:
+The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 from that of commit 4f46178, R11 and R12 from that of commit cc7a57b, and R13 from that of commit 8bc46f4, each with the flow of the commit named in its record. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. Stage wall times of the routed pass, on eight threads with other runs beside them:
 
 .. list-table::
    :header-rows: 1
@@ -252,4 +288,4 @@ The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 fro
 Pictures
 --------
 
-``pictures/raintree_placed.png`` and ``pictures/retrack_placed.png`` are the placed layouts of run P3, drawn by the flow's detailed placement stage. ``pictures/raintree_routed.png`` and ``pictures/retrack_routed.png`` are the routed layouts of runs R10 and R8, drawn from the final databases.
+``pictures/raintree_placed.png`` and ``pictures/retrack_placed.png`` are the placed layouts of run P3, drawn by the flow's detailed placement stage. ``pictures/raintree_routed.png`` and ``pictures/retrack_routed.png`` are the routed layouts of run R13, drawn by the flow's final stage of each level.
