@@ -40,13 +40,20 @@ ci: model xcheck bench bench-retrack early figures-test flat-timing-test check_f
     pad-list-test bond-diagram-test handoff-test workload-gates-test
 
 # full sign-off of each level, retrack first, from the GDS of each, then
-# the checks of the project's own across both levels
+# the checks of the project's own across both levels. With make -j 2 the
+# top's layout runs beside the partition's sign-off; give JOBS=7 then, so
+# that the two keep to the machine's cores.
 layout: gds-retrack views-final gds-raintree
 
-signoff: layout
-	signoff run signoff/retrack.toml -j $(JOBS) --out build/signoff/retrack
-	signoff run signoff/raintree.toml -j $(JOBS) --out build/signoff/raintree
+signoff: signoff-levels
 	$(MAKE) scan-shift clock-tree flat-timing figures
+
+.PHONY: signoff-levels signoff-partition
+signoff-partition: gds-retrack views-final
+	signoff run signoff/retrack.toml -j $(JOBS) --out build/signoff/retrack
+
+signoff-levels: signoff-partition gds-raintree
+	signoff run signoff/raintree.toml -j $(JOBS) --out build/signoff/raintree
 
 signoff-%:
 	signoff run signoff/$*.toml -j $(JOBS) --out build/signoff/$*

@@ -24,7 +24,7 @@ set_load 0.02 [all_outputs]
 # registered ports, with the same budget as in normal operation
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 2.0 $data_inputs
+set_input_delay {*}$outside -max 3.0 $data_inputs
 set_input_delay {*}$outside -min 0.1 $data_inputs
-set_output_delay {*}$outside -max 2.0 [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
+set_output_delay {*}$outside -max 5.5 [all_outputs]
+set_output_delay {*}$outside -min -0.2 [all_outputs]

@@ -48,11 +48,21 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# port budgets of the partition, given by the top: every port is registered on both sides
+# port budgets of the partition, given by the top. The partition registers
+# every port, so inside an output takes only clock-to-output and the wire
+# to its pin (2.07 ns at most at slow in run R13), while at the top the
+# fit results run through the result link's byte selection and the
+# tracker's error term, and wave_req through the waveform buffers' address
+# multiplexer (4.95 ns at most). Outputs therefore leave 5.5 ns of the
+# period to the top and 2.58 ns to the partition. Inputs come from the
+# top's registers across the die (2.33 ns at most) and get 3.0 ns. On the
+# hold side the top's capture registers are clocked up to 0.11 ns after
+# the partition's mean (wave_req at slow), so outputs hold 0.2 ns past it;
+# they hold 0.23 ns inside at fast. See the budget sheet, Partition boundary.
 [[timing.port]]
 name = ["*"]
-input_ns = [0.1, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.1, 3.0]
+output_ns = [-0.2, 5.5]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
