@@ -3,6 +3,11 @@
 source flow/load.tcl
 source flow/checks.tcl
 source flow/buffers.tcl
+# The tree is built: the constraints take the test clocks and count port
+# budgets from the mean clock arrival, as from the tree stage on. Without
+# it the partition's ports were timed against an ideal edge here, and
+# global routing repaired false setup and hold violations on them.
+set ::clock_tree_built 1
 open_stage 7_cts
 set_propagated_clock [all_clocks]
 
