@@ -131,6 +131,11 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     source $::env(ECO_PATCH)
     puts "flow: [dict size $::eco_cells] cells added or resized from the change list"
 
+    # the level's own edits of what the change list added
+    if {[file exists flow/$level/eco/after_changes.tcl]} {
+        source flow/$level/eco/after_changes.tcl
+    }
+
     # legalize the new and resized cells alone, and those that the edits made
     set locked {}
     foreach inst [$block getInsts] {
