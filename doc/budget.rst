@@ -242,6 +242,20 @@ The sheet is a first estimate, and the following are not in it:
 - The board and neighbour figures are assumptions until the board design gives them.
 - The cell area is an estimate until the first synthesis of both levels.
 
+Partition boundary
+------------------
+
+The partition's ports are budgeted in its sign-off configuration and constraints, counted from the mean clock arrival at its registers. The partition registers every port, so inside it an output takes only clock-to-output and the wire to its pin, and an input only the wire to its register. At the top the fit results run through the result link's byte selection and the tracker's error term, ``wave_req`` runs through the waveform buffers' address multiplexer into the SRAMs' address pins, and the inputs come from the top's registers across the die. The split gives each side what its structure needs:
+
+=======  ==========================  =============================  ==================================
+Side     Outside the partition (ns)  Inside, slow, run R13 (ns)     Needed outside, slow, run R13 (ns)
+=======  ==========================  =============================  ==================================
+inputs   0.1 to 3.0                  the wire to a register         0.56 to 2.33 (``tbl_wdata[31]``)
+outputs  -0.2 to 5.5                 at most 2.07 (``fit_tau[4]``)  -0.11 to 4.95 (both ``wave_req``)
+=======  ==========================  =============================  ==================================
+
+An output therefore has 8.333 - 0.25 - 5.5 = 2.58 ns inside at slow, and holds 0.2 ns past the mean clock arrival, since the top's capture registers are clocked up to 0.11 ns after the partition's mean at slow. Outputs held 0.23 ns inside at fast in R13, so the partition's hold repair adds little. Until run R14 the budget was 0.1 to 2.0 ns on inputs and 0 to 2.0 ns on outputs, which gave the partition 6 ns that its registered outputs never used, and the top 2 ns that 78 of its 85 output paths exceeded.
+
 Flat timing against the budgets
 -------------------------------
 
@@ -256,7 +270,7 @@ A session stops with an error when a loaded net inside the core has no parasitic
 
 The clock tree report measures, in normal operation and without the derates, the latency of the active edge from the ``clk`` pad to every register and SRAM clock pin of both levels. The skew is the spread of those latencies over the ``clk`` domain, and ``adc_clk`` and ``cmd_clk`` are reported on their own. The limits are the specification's, 3.5 ns of insertion and 0.6 ns of skew. The report also times each forwarded clock against its data at the pads, against the receiver window of the raintree interface: data valid 7.5 ns (``res_*``) or 13 ns (``rg_*``) before the sampling edge, and held 1.5 ns after the edge before it.
 
-The timing run reports setup and hold over the chip in each mode and corner, and for each row of this sheet the worst setup and hold path and the constraint that the path was timed against. It also reports the worst path of each side through every pin of the partition. The time that such a path spends outside the partition is counted from the mean clock arrival at the partition's registers, as the partition's own constraints count it. For an input it runs to the first pin inside, and for an output it runs from the last pin inside, so the whole wire of the crossing net is counted as outside. It must lie inside the partition's port budget of its sign-off configuration, 0.1 to 2.0 ns on inputs and 0 to 2.0 ns on outputs. Paths from or to a pad are held to the pad's own constraint instead. In shift the scan chains leave the partition at its ``scan_out`` pins and run on through flip-flops of the top, so the run also gives the hold and setup slack of each of those links.
+The timing run reports setup and hold over the chip in each mode and corner, and for each row of this sheet the worst setup and hold path and the constraint that the path was timed against. It also reports the worst path of each side through every pin of the partition. The time that such a path spends outside the partition is counted from the mean clock arrival at the partition's registers, as the partition's own constraints count it. For an input it runs to the first pin inside, and for an output it runs from the last pin inside, so the whole wire of the crossing net is counted as outside. It must lie inside the partition's port budget of its sign-off configuration (Partition boundary above). Paths from or to a pad are held to the pad's own constraint instead. In shift the scan chains leave the partition at its ``scan_out`` pins and run on through flip-flops of the top, so the run also gives the hold and setup slack of each of those links.
 
 Row by row
 ~~~~~~~~~~
