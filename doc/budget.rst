@@ -282,100 +282,95 @@ The comparison (``scripts/flat/compare_budget.py``, run by ``make flat-timing``)
 Results on the reference build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the final netlists of runs R8 (``retrack``) and R10 (``raintree``), both made with the flow of commit 49fce2b from the RTL of commit 4f46178, and from sign-off's extraction of each (``build/signoff/retrack/parasitics``, and R10's own ``build/signoff/raintree-r10/parasitics``). They were read from a build tree outside the checkout (``REF`` below) by the scripts of commit ee9e6db, with this checkout's constraints, which are unchanged since R10 was built and signed off. Those databases will be replaced by the rebuild with the new floorplan, and these figures must then be replaced with the rebuild's. The commands were::
+The figures below come from run R14: the final netlists of both levels (RTL of commit 8bc46f4, flow of commit 725d791 for ``retrack`` and 13d15a8 for the top) and sign-off's extraction of each, read in the build folder of the checkout by the targets that ``make signoff`` runs after both levels' sign-off::
 
-    FLAT="FLAT_DIR=build/flat-ref FLAT_TOP_NETLIST=$REF/raintree/final/6_final.v
-          FLAT_PARTITION_NETLIST=$REF/retrack/final/6_final.v
-          FLAT_TOP_PARASITICS=$REF/signoff/raintree-r10/parasitics
-          FLAT_PARTITION_PARASITICS=$REF/signoff/retrack/parasitics"
-    make flat-timing $FLAT
-    make clock-tree $FLAT
+    make scan-shift clock-tree flat-timing
 
-The comparison ended with exit 1 on the misses below, and every row had a flat figure.
+The comparison ended with exit 0: every row agrees and every path across the partition's boundary lies inside its budget.
 
 The tree meets both limits at both corners, and the forwarded outputs keep their windows.
 
-=====================================  =========  =========  =====
-Figure (ns)                            Slow       Fast       Limit
-=====================================  =========  =========  =====
-``clk`` insertion, latest pin          3.21       1.46       3.5
-``clk`` insertion, earliest pin        2.67       1.21
-``clk`` skew                           0.54       0.25       0.6
-``raintree`` pins                      2.79-3.21  1.21-1.46
-``retrack`` pins                       2.67-3.06  1.21-1.39
-SRAM clock pins (10)                   2.93-3.15  1.30-1.39
-falling-edge pins (22)                 2.81-3.03  1.21-1.28
-``res_*`` data valid before the edge   12.61      12.59      7.5
-``res_*`` data held after the edge     3.47       3.62       1.5
-``rg_*`` data valid before the edge    27.99      28.89      13.0
-``rg_*`` data held after the edge      3.55       3.62       1.5
-=====================================  =========  =========  =====
+====================================  =========  =========  =====
+Figure (ns)                           Slow       Fast       Limit
+====================================  =========  =========  =====
+``clk`` insertion, latest pin         3.28       1.49       3.5
+``clk`` insertion, earliest pin       2.81       1.23
+``clk`` skew                          0.47       0.26       0.6
+``raintree`` pins                     2.91-3.28  1.23-1.49
+``retrack`` pins                      2.81-3.10  1.27-1.40
+SRAM clock pins (10)                  3.08-3.28  1.37-1.41
+falling-edge pins (22)                2.91-3.06  1.23-1.29
+``res_*`` data valid before the edge  13.30      12.87      7.5
+``res_*`` data held after the edge    2.83       3.34       1.5
+``rg_*`` data valid before the edge   28.70      29.09      13.0
+``rg_*`` data held after the edge     3.58       3.61       1.5
+====================================  =========  =========  =====
 
-Over the whole chip, setup misses by 0.09 ns at slow in normal operation on two endpoints of the partition's lane multiplier (``lane[0].datapath/model_right[6]`` to ``model_product[31]``), which the partition's own sign-off reports too. Hold misses in both modes on one path, from the command decoder's ``table_wdata[0]`` into the twiddle SRAM, as in the top's sign-off of R10.
+The whole chip meets setup and hold in both modes at both corners.
 
-=======================  =========  =========  ===========  ===========
-Chip (ns)                Func slow  Func fast  Shift slow   Shift fast
-=======================  =========  =========  ===========  ===========
-setup WNS                -0.09      2.58       0.07         5.82
-setup TNS                -0.12      0.00       0.00         0.00
-hold WNS                 -0.17      -0.10      -0.17        -0.10
-hold TNS                 -0.17      -0.10      -0.17        -0.10
-=======================  =========  =========  ===========  ===========
+=========  =========  =========  ==========  ==========
+Chip (ns)  Func slow  Func fast  Shift slow  Shift fast
+=========  =========  =========  ==========  ==========
+setup WNS  0.04       2.62       0.80        6.01
+setup TNS  0.00       0.00       0.00        0.00
+hold WNS   0.16       0.03       0.16        0.03
+hold TNS   0.00       0.00       0.00        0.00
+=========  =========  =========  ==========  ==========
 
-Every row of the sheet agrees with the flat run at both corners, and every constraint that the flat run read is the sheet's. The tightest are the other tester outputs in shift (0.07 ns at slow, on ``rg_data[11]``) and the tester's inputs in shift for hold (0.10 ns at fast, on ``prf_sync``). The sheet is optimistic on the ADC setup, where the five delay cells of the tester's inputs take about 4.5 ns, and on scan-in, whose worst flat path ends on a falling-edge ADC capture flip-flop at half a period instead of on the first flip-flop of a chain. It is pessimistic on the result link and scan-out, whose falling-edge flip-flops are clocked earlier than the sheet's assumed clock paths.
+Every row of the sheet agrees with the flat run at both corners, and every constraint that the flat run read is the sheet's. The tightest are the tester's other inputs in shift for hold (0.69 ns at slow, 0.19 ns at fast) and the tester's other outputs in shift for setup (0.79 ns at slow). The sheet is optimistic on the ADC setup, where the delay cells of the tester's inputs take about 4.5 ns, and on scan-in, whose worst flat path ends on a falling-edge ADC capture flip-flop at half a period instead of on the first flip-flop of a chain. It is pessimistic on the result link and scan-out, whose falling-edge flip-flops are clocked earlier than the sheet's assumed clock paths.
 
-==========================  =====  ======  ==========  ============  ==========  ============  =====
-Row                         Check  Budget  Flat, slow  Margin, slow  Flat, fast  Margin, fast  Sheet
-==========================  =====  ======  ==========  ============  ==========  ============  =====
-ADC, I on the falling edge  setup  9.04    15.40       6.36          18.07       9.03          11.27
-ADC, I on the falling edge  hold   1.96    -1.34       3.30          -0.56       2.52          0.38
-ADC, Q on the rising edge   setup  9.04    14.70       5.66          17.77       8.73          10.45
-ADC, Q on the rising edge   hold   1.96    -2.12       4.07          -0.90       2.86          1.29
-command link                setup  18.00   33.71       15.71         37.44       19.44         19.79
-command link                hold   0.00    -3.50       3.50          -1.36       1.36          0.81
-PRF sync                    bound  8.33    2.60        5.73          1.07        7.26          7.17
-reset                       bound  8.33    3.65        4.68          1.42        6.91          7.17
-result link                 setup  7.50    11.71       4.21          12.05       4.55          2.99
-result link                 hold   -1.11   -2.79       1.68          -3.30       2.19          2.63
-range-gate port             setup  13.00   27.01       14.01         28.33       15.33         14.15
-range-gate port             hold   -1.59   -2.85       1.26          -3.30       1.72          2.15
-status                      bound  8.33    5.67        2.66          2.40        5.94          3.05
-status                      hold   0.00    -7.53       7.53          -3.01       3.01
-tester, scan-in             setup  10.00   16.99       6.99          18.79       8.79          26.80
-tester, scan-in             hold   0.00    -0.37       0.37          -0.11       0.11          1.09
-tester, other inputs        setup  10.00   17.63       7.63          18.99       8.99          7.76
-tester, other inputs        hold   0.00    -0.37       0.37          -0.10       0.10          0.64
-reset in shift              bound  10.00   4.32        5.68          1.64        8.36          8.84
-tester, scan-out            setup  10.00   11.62       1.62          16.28       6.28          0.13
-tester, scan-out            hold   0.00    -26.85      26.85         -22.70      22.70         28.30
-tester, other outputs       setup  10.00   10.07       0.07          15.82       5.82          0.13
-tester, other outputs       hold   0.00    -7.08       7.08          -2.82       2.82          28.30
-==========================  =====  ======  ==========  ============  ==========  ============  =====
+==============================  =====  ======  ==========  ============  ==========  ============  =====  =======
+Row                             Check  Budget  Flat, slow  Margin, slow  Flat, fast  Margin, fast  Sheet  Verdict
+==============================  =====  ======  ==========  ============  ==========  ============  =====  =======
+ADC, I on the falling edge      setup  9.04    14.66       5.62          17.76       8.71          11.27  AGREES
+ADC, I on the falling edge      hold   1.96    -1.17       3.13          -0.48       2.43          0.38   AGREES
+ADC, Q on the rising edge       setup  9.04    13.78       4.73          17.39       8.35          10.45  AGREES
+ADC, Q on the rising edge       hold   1.96    -3.11       5.07          -1.29       3.25          1.29   AGREES
+command link                    setup  18.00   33.84       15.84         37.37       19.37         19.79  AGREES
+command link                    hold   0.00    -3.68       3.68          -1.45       1.45          0.81   AGREES
+PRF sync                        setup  8.33    2.78        5.55          1.19        7.15          7.17   AGREES
+reset                           setup  8.33    2.58        5.76          1.02        7.31          7.17   AGREES
+result link                     setup  7.50    12.35       4.85          12.32       4.82          2.99   AGREES
+result link                     hold   -1.11   -2.10       0.99          -3.01       1.90          2.63   AGREES
+range-gate port                 setup  13.00   27.74       14.74         28.54       15.54         14.15  AGREES
+range-gate port                 hold   -1.59   -2.87       1.29          -3.29       1.70          2.15   AGREES
+status                          setup  8.33    6.20        2.13          2.58        5.76          3.05   AGREES
+status                          hold   0.00    -8.10       8.10          -3.21       3.21                 AGREES
+tester, scan-in adc_data[3:0]   setup  10.00   15.59       5.59          18.14       8.14          26.80  AGREES
+tester, scan-in adc_data[3:0]   hold   0.00    -2.10       2.10          -0.87       0.87          1.09   AGREES
+tester, other inputs            setup  10.00   15.87       5.87          18.18       8.18          7.76   AGREES
+tester, other inputs            hold   0.00    -0.69       0.69          -0.19       0.19          0.64   AGREES
+reset in shift                  setup  10.00   4.91        5.09          1.81        8.19          8.84   AGREES
+tester, scan-out res_data[3:0]  setup  10.00   11.55       1.55          16.27       6.27          0.13   AGREES
+tester, scan-out res_data[3:0]  hold   0.00    -26.95      26.95         -22.71      22.71         28.30  AGREES
+tester, other outputs           setup  10.00   10.79       0.79          16.01       6.01          0.13   AGREES
+tester, other outputs           hold   0.00    -7.37       7.37          -2.94       2.94          28.30  AGREES
+==============================  =====  ======  ==========  ============  ==========  ============  =====  =======
 
 The sheet column is the sheet's margin at slow.
 
-The scan links across the boundary keep at least 20.22 ns of hold and 16.27 ns of setup in shift, because the first flip-flop of each chain outside the partition (``adc_rx`` I capture or ``rg_tx`` data) captures on the falling edge of ``clk``, half a period after the partition's last flip-flop launches.
+The scan links across the boundary keep at least 20.45 ns of hold and 16.56 ns of setup in shift, because the first flip-flop of each chain outside the partition (``adc_rx`` I capture or ``rg_tx`` data) captures on the falling edge of ``clk``, half a period after the partition's last flip-flop launches.
 
 ===============  ==========  ==========  ===========  ===========
 Pin              Hold, slow  Hold, fast  Setup, slow  Setup, fast
 ===============  ==========  ==========  ===========  ===========
-``scan_out[3]``  21.01       20.28       17.66        19.00
-``scan_out[2]``  20.92       20.22       17.76        19.05
-``scan_out[1]``  22.33       20.86       16.27        18.41
-``scan_out[0]``  21.34       20.50       17.51        18.85
+``scan_out[3]``  21.05       20.45       17.83        18.91
+``scan_out[2]``  21.48       20.64       17.43        18.73
+``scan_out[1]``  21.36       20.59       17.48        18.77
+``scan_out[0]``  22.08       20.80       16.56        18.47
 ===============  ==========  ==========  ===========  ===========
 
-At the boundary every path meets its timing, but the partition's port budgets are not kept at slow. Of the 85 outputs, 50 take more than the 2.0 ns outside (``wave_req`` 5.15 ns), and one input does (``tbl_wdata[23]`` 2.58 ns). ``wave_req`` also takes 0.05 ns less than the 0 ns that the budget promises on the hold side. ``wave_req`` is not registered in the top, because it runs through the waveform buffers' address multiplexer into the address pins of the ``wave1`` SRAM, and ``tbl_wdata`` crosses the die from the command decoder in the northwest. At fast, normal operation keeps every budget. In shift the scan links take up to 0.69 ns less than 0 ns outside (``scan_out[2]``), because the falling-edge flip-flops that they end on are clocked later than the partition's registers. The comparison reports these as misses, although each link has 20 ns of hold.
+At the boundary every path meets its timing and keeps the partition's port budget (Partition boundary above). The latest output is ``fit_tau[1]`` at 4.92 ns outside, 0.58 ns inside its 5.5 ns, and the latest input ``tbl_wdata[31]`` at 2.29 ns, 0.71 ns inside its 3.0 ns. On the hold side the earliest output is ``scan_out[3]`` in shift at -0.08 ns, 0.12 ns inside the -0.2 ns that the partition holds.
 
-=====  ======  ===============================  =============================
-Mode   Side    Earliest outside, slow and fast  Latest outside, slow and fast
-=====  ======  ===============================  =============================
-func   input   0.41, 0.18                       2.58, 0.99
-func   output  -0.05, 0.01                      5.15, 1.86
-shift  input   0.41, 0.18                       2.58, 0.99
-shift  output  -0.69, -0.27                     5.15, 1.86
-=====  ======  ===============================  =============================
+=====  ======  =====  =============  =========================================================  ==================================================  =============================
+Mode   Side    Paths  Budget         Earliest outside, slow and fast                            Latest outside, slow and fast                       Outside budget, slow and fast
+=====  ======  =====  =============  =========================================================  ==================================================  =============================
+func   input   233    0.10 to 3.00   0.53 (``cfg_sigma_init[9]``), 0.19 (``cfg_sigma_max[0]``)  2.29 (``tbl_wdata[31]``), 0.83 (``tbl_wdata[31]``)  0, 0
+func   output  85     -0.20 to 5.50  -0.04 (``idle``), -0.01 (``idle``)                         4.92 (``fit_tau[1]``), 1.98 (``fit_tau[1]``)        0, 0
+shift  input   233    0.10 to 3.00   0.53 (``cfg_sigma_init[9]``), 0.19 (``cfg_sigma_max[0]``)  2.29 (``tbl_wdata[31]``), 0.83 (``tbl_wdata[31]``)  0, 0
+shift  output  85     -0.20 to 5.50  -0.08 (``scan_out[3]``), -0.01 (``idle``)                  4.92 (``fit_tau[1]``), 1.98 (``fit_tau[1]``)        0, 0
+=====  ======  =====  =============  =========================================================  ==================================================  =============================
 
-The top's constraints bound the ADC pins into the partition's scan inputs at a partition pin, which is a hierarchical pin in the flat netlist and no endpoint. The timing run therefore sets the same 20 ns bound through those pins. Not run: the typical corner, the stage databases (``FLAT_SOURCE``) with these scripts, and the sign-off of either level on these scripts' commit. The sheet's margins are estimates from the assumed structures above, so a row can agree with the flat run while its sheet margin differs from the flat one by several nanoseconds.
+The top's constraints bound the ADC pins into the partition's scan inputs at a partition pin, which is a hierarchical pin in the flat netlist and no endpoint. The timing run therefore sets the same 20 ns bound through those pins. Not run: the typical corner, and the stage databases (``FLAT_SOURCE``) with these scripts. The sheet's margins are estimates from the assumed structures above, so a row can agree with the flat run while its sheet margin differs from the flat one by several nanoseconds.
 
-The flat run on the final netlists of run R11 is recorded in the runs record of the third routed pass. There every row agrees but the tester's outputs in shift at slow (``rg_data[0]``, 9.962 ns against 10.0 ns). The flat run on the final netlists of run R13 is recorded in the runs record of the fourth routed pass. There all 46 rows agree, the whole chip meets setup and hold in both modes at both corners (normal operation +0.01 ns of setup at slow and +0.04 ns of hold at fast), the clock tree gives 3.29 ns of insertion and 0.48 ns of skew at slow and 1.53 and 0.27 ns at fast, and 78 partition outputs and 4 inputs still take more than 2 ns outside the partition at slow (``wave_req`` 4.95 ns). The figures above, of R8 and R10, stand until this page is regenerated from R13.
+Earlier runs are recorded in the runs records. R8 with R10 (first full pass) missed setup by 0.09 ns and hold by 0.17 ns flat. In R11 every row agreed but the tester's outputs in shift at slow (``rg_data[0]``, 9.962 ns against 10.0 ns). In R13 all rows agreed and the chip met setup and hold, but with the budget of 2.0 ns on each side 78 partition outputs and 4 inputs took more than their budget outside the partition at slow (``wave_req`` 4.95 ns).

@@ -119,8 +119,8 @@ The first full pass (runs R8 to R10) was read case by case from its routed pictu
    * - C2
      - high
      - ``wave0`` and ``wave1`` stood in the west column, far from the partition's pins, so 47 partition outputs and 1 input took more than 2 ns outside it and ``wave_addr[0]`` missed slew.
-     - The waveform buffers stand under the partition with their pins facing its waveform pins across a 140 um band, and every partition pin faces the logic it talks to (Floorplan).
-     - run R11 (partition port budgets in the flat run, slew in the top's sign-off)
+     - The waveform buffers stand under the partition with their pins facing its waveform pins across a 140 um band, and every partition pin faces the logic it talks to (Floorplan). That cut the top's share but left 78 outputs over 2 ns in R13, because the fit results and ``wave_req`` run through logic at the top (up to 4.95 ns) while the partition's registered outputs took at most 2.07 ns inside. The port budget is now split as the structure needs: 5.5 ns outside for outputs and 3.0 ns for inputs, with outputs held 0.2 ns past the mean clock arrival (Interface budgets, Partition boundary).
+     - run R11 (slew in the top's sign-off), and run R14 (flat timing: every boundary path inside its budget, latest output 4.92 ns, latest input 2.29 ns)
    * - C3
      - high
      - Regions south and east of the partition and north-west of ``wave1`` held almost no cells, while the band beside the SRAM column was packed.
@@ -154,8 +154,8 @@ The first full pass (runs R8 to R10) was read case by case from its routed pictu
    * - C9
      - medium
      - The chip bench alone caught 12 of the partition's 20 control mutants, against a bar of 14.
-     - Tests through the chip's pins are added to the chip bench (Verification, Mutants).
-     - the partition's mutant run
+     - Tests through the chip's pins are added to the chip bench (Verification, Mutants). The chip bench alone now catches 13 of 20; the control faults that it misses were each traced to the pins, and none changes what the pins show beyond the specification's budgets, so the bar stays missed.
+     - the partition's release run of R14 (``signoff run --release``: SIGNOFF FAIL on this bar alone)
    * - C10
      - medium
      - The scan shift simulation, the clock tree report and flat timing had run on older netlists, and flat timing had no shift-mode hold across the boundary.

@@ -3,7 +3,7 @@ raintree integration notes
 
 raintree is handed over as a complete die of 2,570.4 um square with its own ring of 66 pads, a seal ring and fill. The retracker partition ``retrack`` is merged into the chip's GDS, so you place and bond one die and need no other block. You also get the netlists, parasitics and constraints of both levels for timing and simulation at the board or package level, and the abstract and timing views of ``retrack`` in case the partition is reused.
 
-The chip is not signed off. The open items are listed under Known misses below.
+The partition ``retrack`` is signed off (``SIGNOFF PASS``, run R14). The top ends ``SIGNOFF OPEN`` on one item, a fault of the sign-off command, so the chip is not signed off, and neither level passes the release bars. The open items are listed under Known misses below.
 
 Views and corners
 -----------------
@@ -210,12 +210,19 @@ From the last sample of an averaging period to the new gate on the pads, the spe
      - 5,474 cycles, 45.61 us
      - 19,069 cycles, 158.9 us
      - 79.5%
+   * - both final netlists, run R14
+     - ``raintree`` and ``retrack`` of run R14 (RTL of commit 8bc46f4), ``build/LEVEL/final/6_final.v``
+     - 5,474 cycles, 45.61 us
+     - 19,069 cycles, 158.9 us
+     - 79.5%
 
 The longest latency leaves 63 us of the 222 us echo period at 4.5 kHz. Fits that end after four steps took at most 11,554 cycles (96.3 us) on the RTL and 11,552 on the netlists.
 
-The RTL runs were made with ``python3 tests/bench/run_bench.py --only workload --threads 2``, at commit 4f46178 in an export of that commit. The netlist run was made with::
+The RTL runs were made with ``python3 tests/bench/run_bench.py --only workload --threads 2``, at commit 4f46178 in an export of that commit. The first netlist run was made with::
 
     make workload-gates FLOW_BUILD=/var/cache/raintree/build-b
+
+and the run on R14's netlists with ``make workload-gates`` in the build folder of the checkout that ran ``make signoff`` (1,762 s wall on three threads).
 
 ``make workload-gates`` builds the bench with Verilator on the top's final netlist, the partition's final netlist in place of its RTL, and the kit's cell, pad and SRAM models, and runs ``+test=workload``. It then reads the log with ``scripts/performance.py``. ``GATES_TOP``, ``GATES_BLOCK``, ``GATES_DIR`` (default ``build/gates``) and ``GATES_THREADS`` (default 3) change its inputs, output and build jobs. The simulation itself runs on one thread. On the reference netlists the build took 311 s and the run 1,273 s, 26 minutes in all, with a peak of 3.5 GB. ``make workload-gates-test`` gives it netlists that do not exist and passes only when it stops with exit status 2. Both test targets run in ``make ci``.
 
@@ -226,35 +233,19 @@ Sign-off's gatesim check runs the whole workload too, on each level's netlist wi
 Known misses
 ------------
 
-This list is taken from ``signoff/pending`` as it stands at commit c1a2da8, the last commit that changed it. Each row is described there with its figure and cause.
+This list stands for run R14. ``signoff/pending`` holds the first row, with its figure and cause.
 
 .. list-table::
    :header-rows: 1
 
-   * - Key
+   * - Item
      - Miss
-   * - ``retrack:slack:setup/func/slow_1p08V_125C``
-     - setup -0.094 ns on two endpoints of the lane multiplier, run R8
-   * - ``retrack:rtl:random``
-     - RTL and netlist differ from random start states in 34 of 64 runs (R8), in the solver's register file read past its 11 entries
    * - ``raintree:routing:top_layer``
-     - a fault of the sign-off command, which counts the bond pads' TopMetal2 pins as signal wiring above Metal5
-   * - ``raintree:slack:hold/*``
-     - hold -0.175 ns at slow and -0.098 ns at fast on the command decoder's table data into the twiddle SRAM, run R10
-   * - ``raintree:electrical:slew/*``
-     - 2.78 ns of slew against 2.51 ns on the partition output ``wave_addr[0]``, run R10
-   * - ``raintree:lvs``
-     - seven open nets in run R9, made by an ECO repair that the flow no longer does, and LVS not rerun on R10
-   * - ``raintree:levels``
-     - the partition's own sign-off ends open, and run R9 finds no run of its own that judged the partition's GDS
-   * - ``raintree:drc``
-     - metal density below 25% over the partition, GatPoly density below 15%, and 1,536 off-grid pin markers inside an SRAM of the partition, run R9
-   * - ``chip:flat_timing:hold``
-     - flat hold -0.111 ns at slow and -0.046 ns at fast on the table-data path into the twiddle SRAM
-   * - ``chip:flat_timing:boundary``
-     - 47 partition outputs and one input take more than their 2.0 ns port budget outside the partition at slow
-
-Commit cc7a57b changes the solver so that a register file index past its end reads zero. None of the runs in ``runs/`` was made from that RTL, so the ``retrack:rtl:random`` row still stands.
+     - a fault of the sign-off command, which counts the bond pads' TopMetal2 pins of the 50 signal pads as signal wiring above Metal5; no signal wire of the router lies above Metal5, and the floorplan check's routing-layer test stands in. The top's sign-off therefore ends ``SIGNOFF OPEN``, and its release run fails on this row.
+   * - the partition's control mutants at a release
+     - a release counts the chip bench alone, which catches 13 of the partition's 20 control mutants against a bar of 14, so the partition's release run ends ``SIGNOFF FAIL``. The verification notes trace each survivor to the pins.
+   * - the partition's ECO
+     - one pass only, because the second pass's repair session crashes in OpenROAD (signal 11 in ``GlobalRouter::addDirtyNet``). The partition signs off after the one pass.
 
 Figures outside sign-off
 ------------------------

@@ -168,6 +168,24 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
      - 0
      - 0
      - not read
+   * - :doc:`route_fifth` (R14)
+     - retrack
+     - one-pass ECO, GDS, sign-off
+     - +0.043
+     - 0
+     - +0.029 (fast)
+     - 0
+     - 0, extra rule decks included; SIGNOFF PASS
+     - 756,590
+   * - :doc:`route_fifth` (R14)
+     - raintree
+     - two-pass ECO, GDS, sign-off
+     - +0.139; shift +0.795
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 353,628
    * - :doc:`placement_first`, before
      - retrack
      - detailed placement
@@ -243,7 +261,7 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
 
 Runs P1 to P3 were read in the flow's own sessions, with both corners loaded and the test inputs free, and the ``placement_first`` rows with the slow corner alone and the constraints of normal operation, as each record says. The records name the commits of the flow and the RTL behind each run.
 
-The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 from that of commit 4f46178, R11 and R12 from that of commit cc7a57b, and R13 from that of commit 8bc46f4, each with the flow of the commit named in its record. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. Stage wall times of the routed pass, on eight threads with other runs beside them:
+The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 from that of commit 4f46178, R11 and R12 from that of commit cc7a57b, and R13 and R14 from that of commit 8bc46f4, each with the flow of the commit named in its record. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. Stage wall times of run R14's last build of each stage, on eight threads with other runs beside them:
 
 .. list-table::
    :header-rows: 1
@@ -252,40 +270,40 @@ The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 fro
      - retrack (s)
      - raintree (s)
    * - synthesis
-     - 487
-     - 22
+     - 315
+     - 24
    * - floorplan, scan, grid
+     - 6
      - 4
-     - 5
    * - global placement
-     - 125
-     - 67
-   * - detailed placement
-     - 78
+     - 220
      - 35
+   * - detailed placement
+     - 48
+     - 27
    * - clock tree
-     - 187
-     - 42
+     - 95
+     - 54
    * - global routing
-     - 540
-     - 131
+     - 341
+     - 236
    * - detailed routing
-     - 1,117
-     - 838
+     - 839
+     - 478
    * - ECO with rerouting
-     - 356
-     - 302
+     - 623 (one pass)
+     - 482 (two passes)
    * - final views and extraction
-     - 44
-     - 19
+     - 39, and 17 for each corner's views
+     - 16
    * - GDS (top: with seal ring and metal fill)
-     - 9
-     - 345
+     - 103
+     - 105
    * - sign-off, whole run
-     - 1,735
-     - over 3,600, DRC unfinished at the time of writing
+     - 2,310 (DRC 2,305)
+     - about 1,740 (DRC 1,731)
 
 Pictures
 --------
 
-``pictures/raintree_placed.png`` and ``pictures/retrack_placed.png`` are the placed layouts of run P3, drawn by the flow's detailed placement stage. ``pictures/raintree_routed.png`` and ``pictures/retrack_routed.png`` are the routed layouts of run R13, drawn by the flow's final stage of each level.
+``pictures/raintree_placed.png`` and ``pictures/retrack_placed.png`` are the placed layouts of run P3, drawn by the flow's detailed placement stage. ``pictures/raintree_routed.png`` and ``pictures/retrack_routed.png`` are the routed layouts of run R14, drawn by the flow's final stage of each level.

@@ -1,31 +1,31 @@
 name,figure,value
 raintree,bench_echo_cycles,5475
 raintree,bench_latency_cycles,19070
-raintree,cell_area_um2,353899
+raintree,cell_area_um2,353628
 raintree,core_area_um2,3.17723e+06
 raintree,die_area_um2,6.60696e+06
-raintree,excepted_endpoints,1753
+raintree,excepted_endpoints,1741
 raintree,exceptions,22
-raintree,hold_slack_ns,0.039978
+raintree,hold_slack_ns,0.051274
 raintree,max_delays_ns,38.333
 raintree,multicycles,10
 raintree,period_ns,8.333
-raintree,power_mw,64.4673
-raintree,setup_slack_ns,0.152524
+raintree,power_mw,64.2216
+raintree,setup_slack_ns,0.138785
 raintree,synth_cells,16833
-raintree,timed_endpoints,11569
-raintree,wire_length_um,1.51576e+06
+raintree,timed_endpoints,11563
+raintree,wire_length_um,1.51454e+06
 retrack,bench_echo_cycles,5475
 retrack,bench_latency_cycles,19070
-retrack,cell_area_um2,769790
+retrack,cell_area_um2,756590
 retrack,core_area_um2,1.58504e+06
 retrack,die_area_um2,1.64202e+06
 retrack,excepted_endpoints,0
 retrack,exceptions,4
-retrack,hold_slack_ns,0.051624
+retrack,hold_slack_ns,0.02916
 retrack,period_ns,8.333
-retrack,power_mw,18.27
-retrack,setup_slack_ns,0.005131
+retrack,power_mw,18.0452
+retrack,setup_slack_ns,0.04273
 retrack,synth_cells,49361
 retrack,timed_endpoints,16524
-retrack,wire_length_um,2.47738e+06
+retrack,wire_length_um,2.42792e+06

@@ -2,47 +2,50 @@
 
 raintree is the echo processor and range tracker of a Ka-band deramp radar altimeter, in IHP SG13G2 at 120 MHz. It captures deramped I and Q samples from the ADC, windows and transforms each echo with a 512-point FFT in block floating point, averages 4 to 128 power spectra into a waveform, fits the Brown model to the waveform by maximum likelihood in at most ten Newton steps, and sends the new range gate and gain on the range-gate port. Waveforms and fits leave on the result link, and configuration and tables arrive on the command link. The chip has 66 pads and 10 SRAMs and is built as two levels: the top `raintree` and the hardened retracker partition `retrack`.
 
-<img src="runs/pictures/raintree_routed.png" alt="raintree routed, run R13" width="360">
+<img src="runs/pictures/raintree_routed.png" alt="raintree routed, run R14" width="360">
 
-**Status: `retrack` signed off, the chip not.** Both levels were built again this pass (run R13) from the RTL of commit 8bc46f4, with the flow of commit 6aa2f31 for the partition and of commit d5ae65b for the top, which differ only in the top's ECO edits. The partition's sign-off ends `SIGNOFF PASS`. The top's ends `SIGNOFF OPEN`, and its one open item is a fault of the sign-off command, which counts the bond pads' pins on TopMetal2 as routing above Metal5. The chip is not signed off, because the project's own flat timing still finds partition ports over their 2 ns budget outside the partition, and release 1.0 has not been made. The figures below come from run R13; `runs/route_fourth.rst` records it.
+**Release 1.0: a hand-off with open items, not signed off at the release bars.** The partition `retrack` is signed off: its sign-off ends `SIGNOFF PASS`. The top `raintree` ends `SIGNOFF OPEN`, and its one open item is a fault of the sign-off command, which counts the bond pads' pins on TopMetal2 as routing above Metal5. The chip is therefore not signed off. `signoff run --release` fails on both levels: on the top for that open item, on the partition because the chip bench alone catches 13 of its 20 control mutants against a bar of 14. Every project check passes on the final netlists, flat timing across both levels included.
+
+The figures below come from run R14, recorded in `runs/route_fifth.rst`. The RTL is that of commit 8bc46f4. The partition was built with the flow of commit 725d791, and the top with that of commit 13d15a8. Later commits change only documents and the sign-off record, so the release commit rebuilds the same databases. R14 was one `make -j 2 signoff JOBS=7` in a clean checkout, started at commit 9f27a1b. It was updated in place three times (commits 4453d47, 725d791 and 13d15a8) after faults that the run showed, and `make` rebuilt only the stages whose inputs had changed. The top's last fix was built with `make gds-raintree` and signed off with `make signoff-raintree`, and the project's own checks ran with `make scan-shift clock-tree flat-timing figures workload-gates`. A single uninterrupted `make signoff` from an empty build folder on the release commit has not been run.
 
 ## Targets and results
 
-Sign-off figures are per corner with extracted parasitics and 5% OCV. The clock and flat figures come from the project's own scripts on the final netlists of R13 with sign-off's extraction of each.
+Sign-off figures are per corner with extracted parasitics and 5% OCV. The clock and flat figures come from the project's own scripts on the final netlists of R14, with sign-off's extraction of each level.
 
-| Target | Limit | Measured (R13 unless named) | Source |
+| Target | Limit | Measured (R14) | Source |
 | --- | --- | --- | --- |
-| Echo processing time | at most 6,000 cycles | 5,475 cycles | bench `workload` |
-| Last sample to new gate on the pads | at most 24,000 cycles | 19,070 cycles (158.9 us at 120 MHz) on the RTL, 19,069 on both final netlists of R13 together (echo 5,474 cycles there) | bench `workload`, `make workload-gates` |
+| Echo processing time | at most 6,000 cycles | 5,475 cycles on the RTL, 5,474 on both final netlists | bench `workload`, `make workload-gates` |
+| Last sample to new gate on the pads | at most 24,000 cycles | 19,070 cycles (158.9 us at 120 MHz) on the RTL, 19,069 on both final netlists together | bench `workload`, `make workload-gates` |
 | Bench runs | all pass | every run on RTL and on both final netlists (gatesim 24 of 24 at each level) | sign-off bench, gatesim |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% on the chip, 99.6% and 98.4% on `retrack` | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20; `retrack` 26 of 30 and 16 of 20 with its unit bench, 13 of 20 in control with the chip bench alone, which a release counts | sign-off mutants |
 | Cells after synthesis | about 33,000 in all | 16,833 top and 49,361 `retrack` | synthesis |
-| Setup at 120 MHz, slow corner | no violation | top +0.153 ns, `retrack` +0.005 ns; shift mode +0.894 ns at the top | sign-off slack |
-| Hold, every corner and mode | no violation | top +0.040 ns, `retrack` +0.052 ns | sign-off slack |
-| Clock insertion, pad to every register and SRAM | at most 3.5 ns | 3.29 ns at slow, 1.53 ns at fast | `make clock-tree` |
-| Clock skew over the same pins | at most 0.6 ns | 0.48 ns at slow, 0.27 ns at fast | `make clock-tree` |
-| Forwarded clocks against their data | 7.5 ns setup and 13.0 ns at the receiver | `res_clk` 13.24 ns and `rg_clk` 28.90 ns valid before the edge, 2.96 and 3.44 ns held after, at slow | `make clock-tree` |
-| Port registers' clock skew | at most 1.2 ns | 0.69 ns at the top | sign-off clocks |
+| Setup at 120 MHz, slow corner | no violation | top +0.139 ns, `retrack` +0.043 ns, flat +0.04 ns; shift mode +0.795 ns at the top | sign-off slack, `make flat-timing` |
+| Hold, every corner and mode | no violation | top +0.051 ns, `retrack` +0.029 ns, flat +0.03 ns (all at fast) | sign-off slack, `make flat-timing` |
+| Clock insertion, pad to every register and SRAM | at most 3.5 ns | 3.28 ns at slow, 1.49 ns at fast | `make clock-tree` |
+| Clock skew over the same pins | at most 0.6 ns | 0.47 ns at slow, 0.26 ns at fast | `make clock-tree` |
+| Forwarded clocks against their data | 7.5 ns setup and 13.0 ns at the receiver | `res_clk` 13.30 ns and `rg_clk` 28.70 ns valid before the edge, 2.83 and 3.58 ns held after, at slow | `make clock-tree` |
+| Port registers' clock skew | at most 1.2 ns | 0.66 ns at the top | sign-off clocks |
+| Interface budgets and partition ports | flat timing agrees with the budget sheet | all 46 rows agree; every partition port inside its budget (latest output 4.92 ns of 5.5, latest input 2.29 ns of 3.0) | `make flat-timing` |
 | Scan chains | four, shifting | four of 1,549 and 1,550 flip-flops (1,547 and 1,548 traced), 500 patterns each, no mismatch | `make scan-shift` |
-| Static IR drop | 2% top, 1% `retrack` | 0.23% top, 0.10% `retrack` | sign-off ir |
+| Static IR drop | 2% top, 1% `retrack` | 0.235% top, 0.085% `retrack` | sign-off ir, `make figures` |
 | DRC | no violation | both levels clean, the kit's extra rule decks included on `retrack` | sign-off drc |
 | LVS | no violation | both levels clean | sign-off lvs |
 | Utilization at the floorplan | 52% within 2 points | `retrack` 52.0% of its core, top 52.9% of its region (chip 48.3%, not held) | `make figures` |
 | Die | square, at most 6.61 mm2 | 2,570.40 um (6.607 mm2), core 1,780.80 x 1,784.16 um, `retrack` 1,645.44 x 997.92 um | floorplan stage |
+| Power | none given | 64.2 mW for the chip in the workload (18.0 mW of it in `retrack`) | sign-off power |
 | Bonding | 68-lead flat pack, wires within the package's limits | every wire passes: longest 2,001 um, worst angle 34.0 degrees, closest pair 95.6 um | `make bond-diagram` |
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model, the RTL of both levels at full size, the testbench and the partition's unit bench, coverage in CI, the four-state reset check, the constraints of both modes, the flow from synthesis to GDS for both levels with the ECO on the extracted parasitics, the floorplan sized by area with both levels at 52% within 2 points, the pad ring at 17 pads an edge for the 68-lead flat pack and its bond diagram, the clock tree across both levels, timing in both modes at both levels and flat, DRC and LVS of both levels, the partition's sign-off, the scan chains and their shift simulation on the R13 netlists, the workload on the final netlists, the pad list, the hand-off views target and the integration notes.
+Closed: the specification, the reference model, the RTL of both levels at full size, the testbench and the partition's unit bench, coverage in CI, the four-state reset check, the constraints of both modes with the partition's port budgets, the flow from synthesis to GDS for both levels with the ECO on the extracted parasitics, the floorplan sized by area with both levels at 52% within 2 points, the pad ring at 17 pads an edge for the 68-lead flat pack and its bond diagram, the clock tree across both levels, timing in both modes at both levels and flat, DRC and LVS of both levels, the partition's sign-off, the scan chains and their shift simulation, the workload on the final netlists, the pad list, the hand-off views and the integration notes.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- Flat timing: the whole chip meets setup and hold in both modes at both corners, and every row of the budget sheet agrees with the flat run, but 78 partition outputs and 4 inputs take more than their 2 ns port budget outside the partition at slow (`wave_req` 4.95 ns), and a few outputs less than 0 ns, so `make flat-timing` ends with an error.
-- The sign-off command reads the bond pads' pins on TopMetal2 as signal wiring above Metal5 (`raintree:routing:top_layer`), again on R13. That is a fault of the command, and the floorplan check's routing-layer test stands in for it.
-- A release counts the chip bench alone, which catches 13 of the partition's 20 control mutants against a bar of 14. The verification notes give the reason for each survivor.
-- The partition's ECO takes one pass, because its second pass crashes in OpenROAD (see the R13 record).
-- Release 1.0, `make signoff` from one clean checkout on a release commit, and `signoff run --release` on each level have not been run. R13's top was signed off from a second checkout with a copy of the partition's build and sign-off folders.
+- **`raintree:routing:top_layer`** (in `signoff/pending`): the sign-off command reads the bond pads' pins on TopMetal2 of the 50 signal pads as signal wiring above Metal5, again on version 1.6d and run R14. No signal wire of the router lies above Metal5. That is a fault of the command, and the floorplan check's routing-layer test stands in for it. It keeps the top at `SIGNOFF OPEN` and fails the top's release run.
+- **Release bar for the partition's control mutants:** a release counts the chip bench alone, which catches 13 of the partition's 20 control mutants against a bar of 14, so the partition's release run ends `SIGNOFF FAIL` (R14). The verification notes trace each survivor to the pins.
+- **One-pass partition ECO:** its second pass crashes in OpenROAD (signal 11 in `GlobalRouter::addDirtyNet`); the partition signs off after the first.
+- **One uninterrupted `make signoff`** from an empty build folder on the release commit has not been run (see above).
 
 ## Using the repository
 
@@ -54,7 +57,8 @@ You need the tools of the build machine: Yosys with `read_slang`, Verilator, Ica
 | `make ci` | model tests, the four-state reset check, bench, coverage and mutants through `signoff`, retrack's flow through detailed placement, the early sign-off of both levels, the floorplan check and the tests of the project's own scripts |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make layout` | builds both levels to GDS under `build/`, the partition first |
-| `make signoff` | `make layout`, the full sign-off of both levels, then the scan shift simulation, the clock tree and flat timing scripts and the figures |
+| `make signoff` | `make layout`, the full sign-off of the partition and then of the top, then the scan shift simulation, the clock tree and flat timing scripts and the figures; `make -j 2 signoff JOBS=7` builds the top beside the partition's sign-off |
+| `make signoff-retrack`, `make signoff-raintree` | the sign-off of one level from what is built |
 | `make scan-shift`, `make clock-tree`, `make flat-timing`, `make figures` | the project's own checks on the final netlists and parasitics |
 | `make pad-list PAD_DB=... PAD_RUN=...`, `make bond-diagram` | the hand-off pad list and bond diagram from a final database of the top (`doc/pads.rst`, `doc/bond.rst`) |
 | `python3 tests/bench/run_bench.py` | runs the bench locally with Verilator |
