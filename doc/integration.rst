@@ -77,12 +77,12 @@ Tables after power-up
 
 The target stops with exit status 2 and writes nothing when any input is missing, and it lists every missing file. It also stops when a level's final netlist differs from the netlist that its sign-off run exported from the layout, because the parasitics and timed constraints would then belong to another layout. Cells without connections (pad fillers, corners and supply pads) are left out of that comparison, since the sign-off export drops them. ``make handoff-test`` runs the target on an empty build folder and passes only when it fails in this way.
 
-On the reference build ``/var/cache/raintree/build-b``, the full sign-off run of the top had exported the layout that it started on, which lacks three antenna diodes of the final database of run R10, and ``make handoff`` stopped::
+On the build of run R14, ``make handoff`` wrote 31 files (413.8 MB) and ``MANIFEST`` in the checkout that ran ``make signoff``, on commit 609ce63. ``MANIFEST`` records the verdict of each sign-off run that it used: OPEN for the top and PASS for ``retrack``.
+
+An earlier build shows the check on the netlists at work. On the reference build of run R10 the full sign-off run of the top had exported the layout that it started on, which lacked three antenna diodes of the final database, and ``make handoff`` stopped::
 
     handoff: raintree: differs in 'sg13g2_antennanp ANTENNA_131 (.A(clknet_leaf_0_core_clk));'
     handoff: ERROR /var/cache/raintree/build-b/raintree/final/6_final.v is not the layout that /var/cache/raintree/build-b/signoff/raintree extracted and timed (3 lines differ)
-
-With the top's run R10 named instead (``HANDOFF_RUN_raintree=/var/cache/raintree/build-b/signoff/raintree-r10``), which extracted and timed the R10 layout without the bench, DRC and LVS checks, the target wrote 31 files and 417.7 MB, on commit f561829. ``MANIFEST`` records the verdict of each run that it used, FAIL for the top and OPEN for ``retrack`` (run R8).
 
 Pads and supplies
 -----------------

@@ -56,7 +56,16 @@ Sign-off of the top (``build/signoff/raintree``, ``make signoff-raintree``). Its
             fail excepted_endpoints: 1741, recorded as 1753 (within 0.02)
     SIGNOFF FAIL raintree (not signed off): 29 passed; failed: record; open: routing; not applicable: frozen, rebuilt, faults
 
-The record was renewed from R14 by runs of both levels with ``--only design,size,bench,placement,parasitics,slack,constrained,exceptions,routing,power --record``, and the top's sign-off was run again on the same build (TOPRERUN).
+The record was renewed from R14 by runs of both levels with ``--only design,size,bench,placement,parasitics,slack,constrained,exceptions,routing,power --record``, and the top's sign-off was run again on the same build, at commit 609ce63::
+
+    OPEN  routing      5 of 6 items passed, 339 s
+    PASS  lvs          26 of 26 items passed, 916 s
+    PASS  drc          3 of 3 items passed, 1624 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN raintree (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, faults
+
+The one open item is ``raintree:routing:top_layer``, the command's count of the bond pads' TopMetal2 pins as routing, again on version 1.6d.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +125,11 @@ Release runs
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF FAIL retrack (not signed off): 28 passed; failed: mutants; not applicable: frozen, rebuilt, levels, goals, faults
 
-TOPRELEASE
+``signoff run signoff/raintree.toml --release`` (``build/release/raintree``), beside the top's second sign-off run, fails on the open row, which a release does not allow, and on the partition's release run::
 
-``make handoff`` wrote 31 files (413.8 MB) with their checksums into ``build/handoff`` from R14's databases and sign-off runs. The pad list and bond diagram were regenerated from R14's top database; every pad stands where it stood in R13, and every bond wire passes.
+    FAIL  routing      5 of 6 items passed, 337 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail retrack: /var/cache/raintree/build-h/release/retrack/report.json says FAIL
+    SIGNOFF FAIL raintree (not signed off): 29 passed; failed: routing, levels; not applicable: frozen, rebuilt, faults
+
+``make handoff`` wrote 31 files (413.8 MB) with their checksums into ``build/handoff`` from R14's databases and sign-off runs, at commit 609ce63, with the verdicts OPEN for the top and PASS for ``retrack`` in its ``MANIFEST``. The pad list and bond diagram were regenerated from R14's top database; every pad stands where it stood in R13, and every bond wire passes.
