@@ -4,9 +4,9 @@ raintree is the echo processor and range tracker of a Ka-band deramp radar altim
 
 <img src="runs/pictures/raintree_routed.png" alt="raintree routed, run R14" width="360">
 
-**Release 1.0: a hand-off with open items, not signed off at the release bars.** The partition `retrack` is signed off: its sign-off ends `SIGNOFF PASS`. The top `raintree` ends `SIGNOFF OPEN`, and its one open item is a fault of the sign-off command, which counts the bond pads' pins on TopMetal2 as routing above Metal5. The chip is therefore not signed off. `signoff run --release` fails on both levels: on the top for that open item, on the partition because the chip bench alone catches 13 of its 20 control mutants against a bar of 14. Every project check passes on the final netlists, flat timing across both levels included.
+**Release 1.0: a hand-off with open items, not signed off at the release bars.** The partition `retrack` is signed off: its sign-off ends `SIGNOFF PASS`. The top `raintree` ends `SIGNOFF OPEN`, and its one open item is a fault of the sign-off command, which counts the bond pads' pins on TopMetal2 as routing above Metal5. The chip is therefore not signed off. `signoff run --release` fails on both levels: on the top for that open item and for the partition's failed release run, and on the partition because the chip bench alone catches 13 of its 20 control mutants against a bar of 14. Every project check passes on the final netlists, flat timing across both levels included.
 
-The figures below come from run R14, recorded in `runs/route_fifth.rst`. The RTL is that of commit 8bc46f4. The partition was built with the flow of commit 725d791, and the top with that of commit 13d15a8. Later commits change only documents, the sign-off record and the open-item list, so the release commit rebuilds the same databases. R14 was one `make -j 2 signoff JOBS=7` in a clean checkout, started at commit 9f27a1b. It was updated in place three times (commits 4453d47, 725d791 and 13d15a8) after faults that the run showed, and `make` rebuilt only the stages whose inputs had changed. The top's last fix was built with `make gds-raintree` and signed off with `make signoff-raintree` at commit 13d15a8, and again at commit 609ce63 once the sign-off record had been renewed from R14 (`SIGNOFF OPEN`, 30 passed). The project's own checks ran with `make scan-shift clock-tree flat-timing figures workload-gates`, and the views with `make handoff`. The release runs are recorded in `runs/route_fifth.rst`. A single uninterrupted `make signoff` from an empty build folder on the release commit has not been run.
+The figures below are release 1.0's and come from run R14, recorded in `runs/route_fifth.rst`; its `make signoff` ran at commits 9f27a1b to 13d15a8, with the top's last sign-off at 609ce63. The RTL is that of commit 8bc46f4. The partition was built with the flow of commit 725d791, and the top with that of commit 13d15a8. Later commits change only documents, the sign-off record and the open-item list, so the release commit rebuilds the same databases. R14 was one `make -j 2 signoff JOBS=7` in a clean checkout, started at commit 9f27a1b. It was updated in place three times (commits 4453d47, 725d791 and 13d15a8) after faults that the run showed, and `make` rebuilt only the stages whose inputs had changed. The top's last fix was built with `make gds-raintree` and signed off with `make signoff-raintree` at commit 13d15a8, and again at commit 609ce63 once the sign-off record had been renewed from R14 (`SIGNOFF OPEN`, 30 passed). The project's own checks ran with `make scan-shift clock-tree flat-timing figures workload-gates`, and the views with `make handoff`. The release runs are recorded in `runs/route_fifth.rst`. A single uninterrupted `make signoff` from an empty build folder on the release commit has not been run.
 
 ## Targets and results
 
