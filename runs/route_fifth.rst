@@ -1,5 +1,5 @@
 Fifth routed pass: the partition's port budgets, and make signoff
-================================================================
+=================================================================
 
 Run R14 rebuilt both levels from a clean checkout with ``make -j 2 signoff JOBS=7`` (build folder under ``/var/cache``, eight flow threads, the top's layout beside the partition's sign-off). The RTL is that of commit 8bc46f4, as in R13. The pass had three aims: to give the partition's ports a budget that its structure keeps, which R13's flat timing had missed; to run ``make signoff`` from one clean checkout, the partition first; and to run the release bars on each level.
 
