@@ -8,7 +8,7 @@ The chip goes into a 68-lead ceramic flat pack (CQFP-68) with 17 leads a side. T
 .. figure:: pictures/bond_diagram.png
    :width: 100%
 
-   Bond diagram from the pad list of run R14 (``build/raintree/final/6_final.odb``, flow of commit 13d15a8, RTL of commit 8bc46f4), 2,570.4 um die. Cavity outline in grey, die and bond pads in blue, fingers in gold, wires that pass every check in green and failing wires in red.
+   Bond diagram from the pad list of run R15 (``build/raintree/final/6_final.odb``, ``make signoff`` at commit 20b5617, flow of commit 13d15a8, RTL of commit 8bc46f4), 2,570.4 um die. Cavity outline in grey, die and bond pads in blue, fingers in gold, wires that pass every check in green and failing wires in red.
 
 Lead assignment
 ---------------
@@ -59,7 +59,7 @@ No package drawing is available yet, so every cavity, finger and wire figure is 
 Check results
 -------------
 
-The check runs on the pad list of run R14, which places every pad as R13 did and whose ring has 17, 17, 16 and 16 pads on the west, south, east and north edges, and every wire passes.
+The check runs on the pad list of run R15, which places every pad as R13 and R14 did and whose ring has 17, 17, 16 and 16 pads on the west, south, east and north edges, and every wire passes.
 
 .. list-table::
    :header-rows: 1

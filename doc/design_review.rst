@@ -150,12 +150,12 @@ The first full pass (runs R8 to R10) was read case by case from its routed pictu
      - medium
      - The top's run found no run of the partition's own that had judged the GDS that it merged.
      - ``make signoff`` runs the partition's sign-off on the GDS and views that the top then reads, ahead of the top's.
-     - ``make signoff``
+     - ``make signoff``; run R15 ran it once from an empty build folder, and the partition's sign-off (PASS) finished before the top's began
    * - C9
      - medium
      - The chip bench alone caught 12 of the partition's 20 control mutants, against a bar of 14.
      - Tests through the chip's pins are added to the chip bench (Verification, Mutants). The chip bench alone now catches 13 of 20; the control faults that it misses were each traced to the pins, and none changes what the pins show beyond the specification's budgets, so the bar stays missed.
-     - the partition's release run of R14 (``signoff run --release``: SIGNOFF FAIL on this bar alone)
+     - the partition's release runs of R14 and R15 (``signoff run --release``: SIGNOFF FAIL on this bar alone)
    * - C10
      - medium
      - The scan shift simulation, the clock tree report and flat timing had run on older netlists, and flat timing had no shift-mode hold across the boundary.

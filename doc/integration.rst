@@ -3,7 +3,7 @@ raintree integration notes
 
 raintree is handed over as a complete die of 2,570.4 um square with its own ring of 66 pads, a seal ring and fill. The retracker partition ``retrack`` is merged into the chip's GDS, so you place and bond one die and need no other block. You also get the netlists, parasitics and constraints of both levels for timing and simulation at the board or package level, and the abstract and timing views of ``retrack`` in case the partition is reused.
 
-The partition ``retrack`` is signed off (``SIGNOFF PASS``, run R14). The top ends ``SIGNOFF OPEN`` on one item, a fault of the sign-off command, so the chip is not signed off, and neither level passes the release bars. The open items are listed under Known misses below.
+The partition ``retrack`` is signed off (``SIGNOFF PASS``, runs R14 and R15; R15 is release 1.0's ``make signoff`` from an empty build folder and rebuilt R14's layout). The top ends ``SIGNOFF OPEN`` on one item, a fault of the sign-off command, so the chip is not signed off, and neither level passes the release bars. The open items are listed under Known misses below.
 
 Views and corners
 -----------------
@@ -77,7 +77,7 @@ Tables after power-up
 
 The target stops with exit status 2 and writes nothing when any input is missing, and it lists every missing file. It also stops when a level's final netlist differs from the netlist that its sign-off run exported from the layout, because the parasitics and timed constraints would then belong to another layout. Cells without connections (pad fillers, corners and supply pads) are left out of that comparison, since the sign-off export drops them. ``make handoff-test`` runs the target on an empty build folder and passes only when it fails in this way.
 
-On the build of run R14, ``make handoff`` wrote 31 files (413.8 MB) and ``MANIFEST`` in the checkout that ran ``make signoff``, on commit 609ce63. ``MANIFEST`` records the verdict of each sign-off run that it used: OPEN for the top and PASS for ``retrack``.
+On the build of run R15, ``make handoff`` wrote 31 files (413.8 MB) and ``MANIFEST`` in the checkout that ran ``make signoff``, on commit 20b5617, the release. Every file has the same size as on R14's build; the GDS and SPEF files differ from R14's only in their date fields. ``MANIFEST`` records the verdict of each sign-off run that it used: OPEN for the top and PASS for ``retrack``.
 
 An earlier build shows the check on the netlists at work. On the reference build of run R10 the full sign-off run of the top had exported the layout that it started on, which lacked three antenna diodes of the final database, and ``make handoff`` stopped::
 
@@ -215,6 +215,11 @@ From the last sample of an averaging period to the new gate on the pads, the spe
      - 5,474 cycles, 45.61 us
      - 19,069 cycles, 158.9 us
      - 79.5%
+   * - both final netlists, run R15
+     - the same netlists, rebuilt by release 1.0's ``make signoff`` at commit 20b5617
+     - 5,474 cycles, 45.61 us
+     - 19,069 cycles, 158.9 us
+     - 79.5%
 
 The longest latency leaves 63 us of the 222 us echo period at 4.5 kHz. Fits that end after four steps took at most 11,554 cycles (96.3 us) on the RTL and 11,552 on the netlists.
 
@@ -222,7 +227,7 @@ The RTL runs were made with ``python3 tests/bench/run_bench.py --only workload -
 
     make workload-gates FLOW_BUILD=/var/cache/raintree/build-b
 
-and the run on R14's netlists with ``make workload-gates`` in the build folder of the checkout that ran ``make signoff`` (1,762 s wall on three threads).
+and the run on R14's netlists with ``make workload-gates`` in the build folder of the checkout that ran ``make signoff`` (1,762 s wall on three threads), and again on R15's netlists at commit 20b5617 (1,527 s).
 
 ``make workload-gates`` builds the bench with Verilator on the top's final netlist, the partition's final netlist in place of its RTL, and the kit's cell, pad and SRAM models, and runs ``+test=workload``. It then reads the log with ``scripts/performance.py``. ``GATES_TOP``, ``GATES_BLOCK``, ``GATES_DIR`` (default ``build/gates``) and ``GATES_THREADS`` (default 3) change its inputs, output and build jobs. The simulation itself runs on one thread. On the reference netlists the build took 311 s and the run 1,273 s, 26 minutes in all, with a peak of 3.5 GB. ``make workload-gates-test`` gives it netlists that do not exist and passes only when it stops with exit status 2. Both test targets run in ``make ci``.
 
@@ -233,7 +238,7 @@ Sign-off's gatesim check runs the whole workload too, on each level's netlist wi
 Known misses
 ------------
 
-This list stands for run R14. ``signoff/pending`` holds the first row, with its figure and cause.
+This list stands for runs R14 and R15. ``signoff/pending`` holds the first row, with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +251,8 @@ This list stands for run R14. ``signoff/pending`` holds the first row, with its 
      - a release counts the chip bench alone, which catches 13 of the partition's 20 control mutants against a bar of 14, so the partition's release run ends ``SIGNOFF FAIL``. The verification notes trace each survivor to the pins.
    * - the partition's ECO
      - one pass only, because the second pass's repair session crashes in OpenROAD (signal 11 in ``GlobalRouter::addDirtyNet``). The partition signs off after the one pass.
+   * - antennas across the partition's edge
+     - not a sign-off item: the sign-off command's antenna check passes on both levels. ``make antenna-strict`` reads the chip's GDS with a stricter copy of the kit's deck, which gives no credit to a diode that only a higher metal joins. It finds nine gates on four nets above the kit's cumulative ratio of 200, at most 204.07 (the partition's input buffer on ``cfg_pivot_floor[13]``), and none above the 220 that it allows for that reading (runs records, Release run R15).
 
 Figures outside sign-off
 ------------------------

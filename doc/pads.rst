@@ -6,7 +6,7 @@ The chip has 66 pads in one ring: 25 inputs (``sg13g2_IOPadIn``), 25 outputs (``
 Pad list
 --------
 
-The committed list comes from the top's final database of run R14 (``build/raintree/final/6_final.odb``, flow of commit 13d15a8, RTL of commit 8bc46f4), whose die is 2,570.4 um square. The first line of the file names its source.
+The committed list comes from the top's final database of run R15 (``build/raintree/final/6_final.odb``, ``make signoff`` at commit 20b5617, flow of commit 13d15a8, RTL of commit 8bc46f4, the same layout as run R14), whose die is 2,570.4 um square. The first line of the file names its source.
 
 .. csv-table::
    :file: pads.csv

@@ -327,7 +327,7 @@ The figures before are those of the run ``build/mut/retrack_extra`` for the part
 
 On the RTL of commit cc7a57b the partition missed the bar over all modules, with or without the unit bench. Commit 8bc46f4 gave the solver's multiply target a reset, and the sign-off runs of run R13 on that RTL drew the same faults. Mutant 19 holds ``count[2]`` of the initial estimate at 0 in ``count >= 16``, which cannot change the compare for any count. Its proof of equivalence takes about 10 s of a CPU limit that the configuration's patience sets, 20 s at a patience of 3, and one run that shared the machine with three others ran out of it and counted the mutant as a survivor (25 of 30). With a patience of 6 the partition's last sign-off run of R13 proved it, and caught 26 of 30 with survivors 0, 8, 17 and 28, and 13 of 20 in control with the chip bench alone. Commit cc7a57b changed the base multiplexer of the solver's multiply, and the new draw holds two faults in the write of a lane sum into register ``R9`` of the solver (survivors 0 and 17 below). The program loads lane sums only into ``R0`` to ``R8``, so no input reaches that write, but sign-off's proof stops at its frame limit of 8 and counts both as survivors. No test can catch them. A write port that takes lane sums only for the registers that the program loads would remove them, and that is a change of the RTL.
 
-Run R14 left the RTL as it was, and its sign-off of the partition drew the same faults and caught the same: 26 of 30, and 16 of 20 in control with the unit bench, with survivors 0, 8, 17 and 28 over all modules. Its release run (``signoff run signoff/retrack.toml --release``), which counts the chip bench alone, caught 13 of 20 in control against the bar of 14 (70%) and ended ``SIGNOFF FAIL`` on that bar alone.
+Run R14 left the RTL as it was, and its sign-off of the partition drew the same faults and caught the same: 26 of 30, and 16 of 20 in control with the unit bench, with survivors 0, 8, 17 and 28 over all modules. Its release run (``signoff run signoff/retrack.toml --release``), which counts the chip bench alone, caught 13 of 20 in control against the bar of 14 (70%) and ended ``SIGNOFF FAIL`` on that bar alone. Run R15 rebuilt the same layout from an empty build folder, and its sign-off and release runs of the partition gave the same counts and the same verdicts.
 
 The control draw holds the same faults as the run before (mutants 90 to 111, of which 101 and 105 are proved equivalent). The chip bench alone caught 12 of 20 against the bar of 14 on that RTL, and 13 of 20 in R13, where the unit bench brings the partition to 16 of 20 (survivors 104, 109, 110 and 111). Each of the eight control faults that it misses was traced from the fault to the pins (see the table of control faults below). Seven change nothing that reaches a pin, and one changes only when the fit's results reach the pins, by at most 150 cycles and within every budget that the specification gives. No test was therefore added to the chip bench, and the partition's control bar stays missed at a release. Sign-off set aside and redrew 24 faults of the partition and 4 of the chip by its own rule.
 

@@ -186,6 +186,24 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
      - 0
      - 0
      - 353,628
+   * - :doc:`release_run` (R15)
+     - retrack
+     - one ``make signoff`` from an empty build folder; R14's layout again
+     - +0.043
+     - 0
+     - +0.029 (fast)
+     - 0
+     - 0, extra rule decks included; SIGNOFF PASS
+     - 756,590
+   * - :doc:`release_run` (R15)
+     - raintree
+     - the same run; R14's layout again
+     - +0.139; shift +0.795
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 353,628
    * - :doc:`placement_first`, before
      - retrack
      - detailed placement
@@ -261,7 +279,7 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
 
 Runs P1 to P3 were read in the flow's own sessions, with both corners loaded and the test inputs free, and the ``placement_first`` rows with the slow corner alone and the constraints of normal operation, as each record says. The records name the commits of the flow and the RTL behind each run.
 
-The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 from that of commit 4f46178, R11 and R12 from that of commit cc7a57b, and R13 and R14 from that of commit 8bc46f4, each with the flow of the commit named in its record. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. Stage wall times of run R14's last build of each stage, on eight threads with other runs beside them:
+The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 from that of commit 4f46178, R11 and R12 from that of commit cc7a57b, and R13 to R15 from that of commit 8bc46f4, each with the flow of the commit named in its record. R15 is release 1.0's ``make signoff``, one uninterrupted run at commit 20b5617 from an empty build folder, which rebuilt R14's netlists and DEFs byte for byte. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. Stage wall times of run R15, on eight threads, with the other level's stages or sign-off running beside each of them:
 
 .. list-table::
    :header-rows: 1
@@ -270,38 +288,41 @@ The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 fro
      - retrack (s)
      - raintree (s)
    * - synthesis
-     - 315
+     - 279
      - 24
    * - floorplan, scan, grid
-     - 6
+     - 4
      - 4
    * - global placement
-     - 220
-     - 35
+     - 199
+     - 30
    * - detailed placement
-     - 48
-     - 27
+     - 43
+     - 21
    * - clock tree
-     - 95
-     - 54
+     - 77
+     - 46
    * - global routing
-     - 341
-     - 236
+     - 285
+     - 193
    * - detailed routing
-     - 839
-     - 478
+     - 818
+     - 437
    * - ECO with rerouting
-     - 623 (one pass)
-     - 482 (two passes)
+     - 554 (one pass)
+     - 454 (two passes)
    * - final views and extraction
-     - 39, and 17 for each corner's views
-     - 16
+     - 41, and about 20 for each corner's views
+     - 13
    * - GDS (top: with seal ring and metal fill)
-     - 103
-     - 105
+     - 102
+     - 91
    * - sign-off, whole run
-     - 2,310 (DRC 2,305)
-     - about 1,740 (DRC 1,731)
+     - about 1,960 (DRC 1,958)
+     - about 1,390 (DRC 1,385)
+   * - ``make signoff``, both levels and the project's own checks
+     - 5,991 (1 h 40 min)
+     - the same run
 
 Pictures
 --------

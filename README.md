@@ -2,17 +2,17 @@
 
 raintree is the echo processor and range tracker of a Ka-band deramp radar altimeter, in IHP SG13G2 at 120 MHz. It captures deramped I and Q samples from the ADC, windows and transforms each echo with a 512-point FFT in block floating point, averages 4 to 128 power spectra into a waveform, fits the Brown model to the waveform by maximum likelihood in at most ten Newton steps, and sends the new range gate and gain on the range-gate port. Waveforms and fits leave on the result link, and configuration and tables arrive on the command link. The chip has 66 pads and 10 SRAMs and is built as two levels: the top `raintree` and the hardened retracker partition `retrack`.
 
-<img src="runs/pictures/raintree_routed.png" alt="raintree routed, run R14" width="360">
+<img src="runs/pictures/raintree_routed.png" alt="raintree routed, run R14 (R15 is the same layout)" width="360">
 
-**Release 1.0: a hand-off with open items, not signed off at the release bars.** The partition `retrack` is signed off: its sign-off ends `SIGNOFF PASS`. The top `raintree` ends `SIGNOFF OPEN`, and its one open item is a fault of the sign-off command, which counts the bond pads' pins on TopMetal2 as routing above Metal5. The chip is therefore not signed off. `signoff run --release` fails on both levels: on the top for that open item and for the partition's failed release run, and on the partition because the chip bench alone catches 13 of its 20 control mutants against a bar of 14. Every project check passes on the final netlists, flat timing across both levels included.
+**Release 1.0: a hand-off with open items, not signed off at the release bars.** The partition `retrack` is signed off: its sign-off ends `SIGNOFF PASS`. The top `raintree` ends `SIGNOFF OPEN`, and its one open item is a fault of the sign-off command, which counts the bond pads' pins on TopMetal2 as routing above Metal5. The chip is therefore not signed off. `signoff run --release` fails on both levels: on the top for that open item, and on the partition because the chip bench alone catches 13 of its 20 control mutants against a bar of 14. Every project check passes on the final netlists, flat timing across both levels included.
 
-The figures below are release 1.0's and come from run R14, recorded in `runs/route_fifth.rst`; its `make signoff` ran at commits 9f27a1b to 13d15a8, with the top's last sign-off at 609ce63. The RTL is that of commit 8bc46f4. The partition was built with the flow of commit 725d791, and the top with that of commit 13d15a8. Later commits change only documents, the sign-off record and the open-item list, so the release commit rebuilds the same databases. R14 was one `make -j 2 signoff JOBS=7` in a clean checkout, started at commit 9f27a1b. It was updated in place three times (commits 4453d47, 725d791 and 13d15a8) after faults that the run showed, and `make` rebuilt only the stages whose inputs had changed. The top's last fix was built with `make gds-raintree` and signed off with `make signoff-raintree` at commit 13d15a8, and again at commit 609ce63 once the sign-off record had been renewed from R14 (`SIGNOFF OPEN`, 30 passed). The project's own checks ran with `make scan-shift clock-tree flat-timing figures workload-gates`, and the views with `make handoff`. The release runs are recorded in `runs/route_fifth.rst`. A single uninterrupted `make signoff` from an empty build folder on the release commit has not been run.
+Release 1.0 is commit 20b5617. Its figures below come from run R15, which is one uninterrupted `make -j 2 signoff JOBS=7` in a fresh clone of that commit, started from an empty build folder. It took 1 h 40 min and exited 0. It was followed in the same checkout by `make workload-gates`, `make handoff` and `signoff run --release` on each level. The runs records describe it under "Release run R15". R15 rebuilt the netlists and DEFs of run R14 (RTL of commit 8bc46f4, flow of commit 725d791 for the partition and 13d15a8 for the top) byte for byte, and every sign-off figure is the same. CI passed on commit 20b5617 when it landed. Later commits change only documents, the pad list's and bond diagram's source line, and the runs records, and they add the stricter antenna script. No input of the layout or of sign-off has changed since.
 
 ## Targets and results
 
-Sign-off figures are per corner with extracted parasitics and 5% OCV. The clock and flat figures come from the project's own scripts on the final netlists of R14, with sign-off's extraction of each level.
+Sign-off figures are per corner with extracted parasitics and 5% OCV. The clock and flat figures come from the project's own scripts on the final netlists of R15, with sign-off's extraction of each level.
 
-| Target | Limit | Measured (R14) | Source |
+| Target | Limit | Measured (R15) | Source |
 | --- | --- | --- | --- |
 | Echo processing time | at most 6,000 cycles | 5,475 cycles on the RTL, 5,474 on both final netlists | bench `workload`, `make workload-gates` |
 | Last sample to new gate on the pads | at most 24,000 cycles | 19,070 cycles (158.9 us at 120 MHz) on the RTL, 19,069 on both final netlists together | bench `workload`, `make workload-gates` |
@@ -38,14 +38,14 @@ Sign-off figures are per corner with extracted parasitics and 5% OCV. The clock 
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model, the RTL of both levels at full size, the testbench and the partition's unit bench, coverage in CI, the four-state reset check, the constraints of both modes with the partition's port budgets, the flow from synthesis to GDS for both levels with the ECO on the extracted parasitics, the floorplan sized by area with both levels at 52% within 2 points, the pad ring at 17 pads an edge for the 68-lead flat pack and its bond diagram, the clock tree across both levels, timing in both modes at both levels and flat, DRC and LVS of both levels, the partition's sign-off, the scan chains and their shift simulation, the workload on the final netlists, the pad list, the hand-off views and the integration notes.
+Closed: the specification, the reference model, the RTL of both levels at full size, the testbench and the partition's unit bench, coverage in CI, the four-state reset check, the constraints of both modes with the partition's port budgets, the flow from synthesis to GDS for both levels with the ECO on the extracted parasitics, the floorplan sized by area with both levels at 52% within 2 points, the pad ring at 17 pads an edge for the 68-lead flat pack and its bond diagram, the clock tree across both levels, timing in both modes at both levels and flat, DRC and LVS of both levels, the partition's sign-off, the scan chains and their shift simulation, the workload on the final netlists, the pad list, the hand-off views, the integration notes, and one uninterrupted `make signoff` from an empty build folder on the release commit (R15).
 
 Open:
 
-- **`raintree:routing:top_layer`** (in `signoff/pending`): the sign-off command reads the bond pads' pins on TopMetal2 of the 50 signal pads as signal wiring above Metal5, again on version 1.6d and run R14. No signal wire of the router lies above Metal5. That is a fault of the command, and the floorplan check's routing-layer test stands in for it. It keeps the top at `SIGNOFF OPEN` and fails the top's release run.
-- **Release bar for the partition's control mutants:** a release counts the chip bench alone, which catches 13 of the partition's 20 control mutants against a bar of 14, so the partition's release run ends `SIGNOFF FAIL` (R14). The verification notes trace each survivor to the pins.
+- **`raintree:routing:top_layer`** (in `signoff/pending`): the sign-off command reads the bond pads' pins on TopMetal2 of the 50 signal pads as signal wiring above Metal5, again on version 1.6d in runs R14 and R15, and in a separate retry of the routing check alone. No signal wire of the router lies above Metal5. That is a fault of the command, and the floorplan check's routing-layer test stands in for it. It keeps the top at `SIGNOFF OPEN` and fails the top's release run.
+- **Release bar for the partition's control mutants:** a release counts the chip bench alone, which catches 13 of the partition's 20 control mutants against a bar of 14, so the partition's release run ends `SIGNOFF FAIL` (R14 and R15). The verification notes trace each survivor to the pins.
 - **One-pass partition ECO:** its second pass crashes in OpenROAD (signal 11 in `GlobalRouter::addDirtyNet`); the partition signs off after the first.
-- **One uninterrupted `make signoff`** from an empty build folder on the release commit has not been run (see above).
+- **Antennas across the partition's edge (weakness, not a sign-off item):** the sign-off command's antenna check passes on both levels. The stricter reading of `make antenna-strict` finds 9 gates on 4 nets of the chip above the kit's cumulative ratio of 200, between 200.06 and 204.07. All are within the 220 that the script allows for that reading. No diode was added.
 
 ## Using the repository
 
@@ -66,4 +66,4 @@ You need the tools of the build machine: Yosys with `read_slang`, Verilator, Ica
 | `make antenna-strict`, `make antenna-strict-test` | a stricter reading of the kit's antenna deck on the chip's GDS, which gives no credit to a diode that only a higher metal joins; it lists every gate above the kit's ratio of 200 and fails above 220 (about 25 minutes on one core) |
 | `make workload-gates`, `make workload-gates-test` | runs the bench's workload on the final netlists of both levels with the kit's cell models in Verilator |
 
-Make `build/` a link to a folder with room for the flow's databases before you start. The documents are in `doc/`: the plan (the specification), the interface, the design review, the budget sheet, verification and integration notes, the pad list and the bond diagram. Runs are recorded in `runs/`; `runs/signoff.csv` is the sign-off command's record of the main figures, written by its `--record` runs on R14, which releases and CI compare against.
+Make `build/` a link to a folder with room for the flow's databases before you start. The documents are in `doc/`: the plan (the specification), the interface, the design review, the budget sheet, verification and integration notes, the pad list and the bond diagram. Runs are recorded in `runs/`; `runs/signoff.csv` is the sign-off command's record of the main figures, written by its `--record` runs on R14, which releases and CI compare against. R15's figures equal them.
