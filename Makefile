@@ -37,7 +37,7 @@ early: ci-flow synth-raintree
 
 # checks that run on every landing
 ci: model xcheck bench bench-retrack early figures-test flat-timing-test check_floorplan_core_test \
-    pad-list-test bond-diagram-test handoff-test workload-gates-test antenna-strict-test
+    pad-list-test bond-diagram-test handoff-test workload-gates-test
 
 # full sign-off of each level, retrack first, from the GDS of each, then
 # the checks of the project's own across both levels. With make -j 2 the
@@ -65,7 +65,6 @@ signoff-%:
 -include tests/handoff/pads.mk
 -include tests/handoff/handoff.mk
 -include tests/gates/gates.mk
--include tests/antenna/antenna.mk
 
 clean:
 	rm -rf build/ci

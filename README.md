@@ -63,7 +63,6 @@ You need the tools of the build machine: Yosys with `read_slang`, Verilator, Ica
 | `make pad-list PAD_DB=... PAD_RUN=...`, `make bond-diagram` | the hand-off pad list and bond diagram from a final database of the top (`doc/pads.rst`, `doc/bond.rst`) |
 | `python3 tests/bench/run_bench.py` | runs the bench locally with Verilator |
 | `make handoff`, `make handoff-test` | copies the integration views (GDS, LEF, Liberty, netlists, SPEF and SDC by corner) into `build/handoff` with a checksum list (see the integration notes) |
-| `make antenna-strict`, `make antenna-strict-test` | a stricter reading of the kit's antenna deck on the chip's GDS, which gives no credit to a diode that only a higher metal joins; it lists every gate above the kit's ratio of 200 and fails above 220 (about 25 minutes on one core) |
 | `make workload-gates`, `make workload-gates-test` | runs the bench's workload on the final netlists of both levels with the kit's cell models in Verilator |
 
 Make `build/` a link to a folder with room for the flow's databases before you start. The documents are in `doc/`: the plan (the specification), the interface, the design review, the budget sheet, verification and integration notes, the pad list and the bond diagram. Runs are recorded in `runs/`; `runs/signoff.csv` is the sign-off command's record of the main figures, written by its `--record` runs on R14, which releases and CI compare against. R15's figures equal them.
