@@ -31,6 +31,25 @@ write_timing_model -library_name retrack_$corner $views/retrack_$corner.lib
 # the outline, pins and obstructions, once
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/retrack.lef
+
+    # antenna areas of the pins
+    # The abstract writer gives the pins none, so the top's check and repair
+    # would see no gate behind an input. Each input takes the gate area of
+    # the cells that it drives inside, and each output its driver's diffusion.
+    set loads [open $views/retrack_pin_loads.txt w]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set mterm [$iterm getMTerm]
+            puts $loads "[$bterm getName] [$bterm getIoType] [[$mterm getMaster] getName] [$mterm getName] [$mterm getIoType]"
+        }
+    }
+    close $loads
+    puts [exec python3 flow/abstract_antenna.py $views/retrack.lef $views/retrack_pin_loads.txt \
+        $platform/lef/sg13g2_stdcell.lef {*}$::env(ADDITIONAL_LEFS)]
 }
 
 # register latency behind the clock pin, which the top's tree allows for

@@ -76,7 +76,7 @@ $(eval $(call route_stage,10,eco,9_detail_route.odb))
 RETRACK_VIEWS = $(foreach view,retrack.lef retrack_slow.lib retrack_fast.lib retrack_typ.lib,$(FLOW_BUILD)/retrack/views/$(view))
 
 $(FLOW_BUILD)/retrack/views/views.stamp: $(FLOW_BUILD)/retrack/6_detail_place.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) $(call level_config,retrack) flow/retrack/physical.mk flow/abstract.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(call level_config,retrack) flow/retrack/physical.mk flow/abstract.tcl flow/abstract_antenna.py
 
 $(RETRACK_VIEWS) &: $(FLOW_BUILD)/retrack/views/views.stamp
 	@for corner in slow fast typ; do \
@@ -88,7 +88,7 @@ RETRACK_CTS_VIEWS = $(foreach view,retrack.lef retrack_slow.lib retrack_fast.lib
 
 $(FLOW_BUILD)/retrack/views_cts/views.stamp: $(FLOW_BUILD)/retrack/7_cts.odb FORCE
 	@mkdir -p $(dir $@)
-	@$(STAMP) $@ $< $(FLOW_COMMON) $(call level_config,retrack) flow/retrack/route.mk flow/abstract.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(call level_config,retrack) flow/retrack/route.mk flow/abstract.tcl flow/abstract_antenna.py
 
 $(RETRACK_CTS_VIEWS) &: $(FLOW_BUILD)/retrack/views_cts/views.stamp
 	@for corner in slow fast typ; do \
@@ -115,7 +115,7 @@ $(FLOW_BUILD)/%/final/6_final.gds: $(FLOW_BUILD)/%/final/gds.stamp
 RETRACK_FINAL_VIEWS = $(foreach view,retrack.lef retrack_slow.lib retrack_fast.lib retrack_typ.lib,$(FLOW_BUILD)/retrack/final/$(view))
 
 $(FLOW_BUILD)/retrack/final/views.stamp: $(FLOW_BUILD)/retrack/final/6_final.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_BUILD)/retrack/final/6_final.spef $(FLOW_COMMON) flow/abstract.tcl
+	@$(STAMP) $@ $< $(FLOW_BUILD)/retrack/final/6_final.spef $(FLOW_COMMON) flow/abstract.tcl flow/abstract_antenna.py
 
 $(RETRACK_FINAL_VIEWS) &: $(FLOW_BUILD)/retrack/final/views.stamp
 	@for corner in slow fast typ; do \
@@ -182,3 +182,20 @@ ci-flow: check_floorplan_test $(FLOW_BUILD)/retrack/6_detail_place.odb
 # slow-corner timing of a placed level in normal operation, in a session of its own
 report-%: $(FLOW_BUILD)/%/6_detail_place.odb
 	@$(STAGE) LEVEL=$* STAGE=report CORNERS=slow SDC_FILE=constraints/$*_func.sdc DESIGN_JSON=$(DESIGN_JSON_$*)
+
+# antennas on the partition's boundary nets of the top, as the global
+# router's repair found them and in the final layout
+.PHONY: partition-antennas
+partition-antennas: $(FLOW_BUILD)/raintree/final/6_final.odb $(RETRACK_FINAL_VIEWS)
+	@lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $$($(MAKE) --no-print-directory -s -f flow/stage.mk LEVEL=raintree STAGE=final_report FLOW_BUILD=$(FLOW_BUILD) lefs)"; \
+	for state in before_repair final; do \
+	    echo "partition-antennas: $$state"; \
+	    from=""; \
+	    if [ $$state = before_repair ]; then from=$(FLOW_BUILD)/raintree/reports/8_global_route_antennas_before_repair.txt; fi; \
+	    env ANTENNA_LEFS="$$lefs" ANTENNA_DEF=$(FLOW_BUILD)/raintree/final/6_final.def \
+	    ANTENNA_REPORT=$(FLOW_BUILD)/raintree/reports/partition_antennas_$$state.txt $${from:+ANTENNA_FROM=$$from} \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/partition_antennas.tcl 2>&1 \
+	        | tee $(FLOW_BUILD)/raintree/reports/partition_antennas_$$state.log | grep '^partition_antennas' || exit 1; \
+	    grep -q "^partition_antennas: .* boundary nets" $(FLOW_BUILD)/raintree/reports/partition_antennas_$$state.log || exit 1; \
+	done

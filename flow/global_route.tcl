@@ -65,7 +65,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_timing.rpt
 
 # antenna diodes on the long nets
+check_antennas -report_file $reports/${stage}_antennas_before_repair.txt
 repair_antennas -iterations 5 -ratio_margin 20
+check_antennas -report_file $reports/${stage}_antennas_after_repair.txt
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_antenna.rpt
