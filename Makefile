@@ -43,10 +43,10 @@ ci: model xcheck bench bench-retrack early figures-test flat-timing-test check_f
 # the checks of the project's own across both levels. With make -j 2 the
 # top's layout runs beside the partition's sign-off; give JOBS=7 then, so
 # that the two keep to the machine's cores.
-layout: gds-retrack views-final gds-raintree
+layout: gds-retrack views-final gds-raintree timing-retrack timing-raintree
 
 signoff: signoff-levels
-	$(MAKE) scan-shift clock-tree flat-timing figures
+	$(MAKE) timing-retrack timing-raintree scan-shift clock-tree flat-timing figures
 
 .PHONY: signoff-levels signoff-partition
 signoff-partition: gds-retrack views-final

@@ -2,41 +2,29 @@
 
 source constraints/raintree.sdc
 
-# input pin of the clock mux that takes clk in test mode
-proc test_clock_pin {port} {
-    set core_pin [pad_core_pin $port]
-    foreach pin [get_pins -of_objects [get_nets -of_objects $core_pin]] {
-        set cell [get_cells -of_objects $pin]
-        if {[string match sg13g2_mux2* [get_property $cell ref_name]]} {
-            return [get_pins [get_full_name $cell]/A1]
-        }
-    }
-    error "no clock mux found behind port $port"
-}
+# clk through the clock muxes
+# test_mode is free in the flow, so clk reaches the ADC and command
+# flip-flops through their muxes too, as in shift, when every flip-flop runs
+# on clk. It is timed there as clk itself: a clock generated at a mux's input
+# took the slow corner's latency at the fast corner as well, with both
+# corners loaded, so hold repair missed paths out of those flip-flops and
+# padded false misses into them (runs R15 and R16).
+set test_registers [all_registers -clock {adc_clk cmd_clk}]
+set test_register_inputs [get_pins -of_objects $test_registers -filter "direction == input"]
+set test_register_outputs [get_pins -of_objects $test_registers -filter "direction == output"]
 
-# test clocks behind the clock muxes
-# test_mode is free in the flow, so clk reaches the ADC and command flip-flops
-# through their muxes too. It is renamed at each mux's test input, so that it
-# can be kept apart from the port clock that it replaces in test mode.
-# The tree builder stops on a second clock at the muxes (CTS-0114), so the
-# test clocks are made only once the tree is built.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    create_generated_clock -name adc_clk_test -source [get_ports clk] -divide_by 1 [test_clock_pin adc_clk]
-    create_generated_clock -name cmd_clk_test -source [get_ports clk] -divide_by 1 [test_clock_pin cmd_clk]
-    set_clock_uncertainty -setup 0.25 [get_clocks {adc_clk_test cmd_clk_test}]
-    set_clock_uncertainty -hold 0.05 [get_clocks {adc_clk_test cmd_clk_test}]
-    # A mux passes one of its two clocks at a time, and in test mode both
-    # muxes pass clk, so no path runs between a test clock and either port
-    # clock (the scan chains join the command and ADC flip-flops). False
-    # paths stand in for exclusive clock groups, which crash the resizer's
-    # required times in this OpenROAD.
-    foreach port_clock {adc_clk cmd_clk} {
-        foreach test_clock {adc_clk_test cmd_clk_test} {
-            set_false_path -from [get_clocks $port_clock] -to [get_clocks $test_clock]
-            set_false_path -from [get_clocks $test_clock] -to [get_clocks $port_clock]
-        }
-    }
-}
+# A mux passes one of its clocks at a time, so no path runs between clk at
+# these flip-flops and the port clock that it replaces.
+set_false_path -from [get_clocks {adc_clk cmd_clk}] -through $test_register_inputs -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through $test_register_outputs -to [get_clocks {adc_clk cmd_clk}]
+
+# clk reaches these flip-flops only in shift, at the tester's 40 ns period,
+# close to five clk periods, so the flow gives those paths four, as it does
+# scan_en. Sign-off's shift mode times the same paths at 40 ns.
+set_multicycle_path 4 -setup -from [get_clocks clk] -to $test_registers
+set_multicycle_path 3 -hold -from [get_clocks clk] -to $test_registers
+set_multicycle_path 4 -setup -from $test_registers -to [get_clocks clk]
+set_multicycle_path 3 -hold -from $test_registers -to [get_clocks clk]
 
 # scan enable, timed in the flow like the tester's scan pins at the core period
 set_input_delay -clock clk -max 2.08 [get_ports scan_en]

@@ -124,6 +124,23 @@ $(RETRACK_FINAL_VIEWS) &: $(FLOW_BUILD)/retrack/final/views.stamp
 	        ABSTRACT_DIR=$(FLOW_BUILD)/retrack/final DESIGN_JSON=$(DESIGN_JSON_retrack) || exit 1; \
 	done
 
+# routed timing of a level, one corner a session
+$(FLOW_BUILD)/%/final/timing.stamp: $(FLOW_BUILD)/%/final/6_final.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_BUILD)/$*/final/6_final.spef $(FLOW_COMMON) $(call level_config,$*) \
+	    flow/final_report.tcl flow/$*/route.mk $(EXTRA_timing_$*)
+
+$(FLOW_BUILD)/%/final/timing.txt: $(FLOW_BUILD)/%/final/timing.stamp
+	@for corner in slow fast; do \
+	    $(STAGE) LEVEL=$* STAGE=final_report CORNERS=$$corner DESIGN_JSON=$(DESIGN_JSON_$*) || exit 1; \
+	done
+	@for corner in slow fast; do \
+	    sed "s/^/$$corner /" $(FLOW_BUILD)/$*/reports/10_final_$${corner}_timing.txt; \
+	done > $@
+	@cat $@
+
+EXTRA_timing_raintree = $(RETRACK_FINAL_VIEWS)
+$(FLOW_BUILD)/raintree/final/timing.stamp: $(RETRACK_FINAL_VIEWS)
+
 EXTRA_cts_raintree = $(RETRACK_CTS_VIEWS)
 $(FLOW_BUILD)/raintree/7_cts.stamp: $(RETRACK_CTS_VIEWS)
 EXTRA_gds_retrack = flow/fill_activ.py flow/fill_metal.py flow/outline.py
@@ -154,6 +171,7 @@ eco-%: $(FLOW_BUILD)/%/10_eco.odb ;
 final-%: $(FLOW_BUILD)/%/final/6_final.odb ;
 gds-%: $(FLOW_BUILD)/%/final/6_final.gds ;
 views-final: $(RETRACK_FINAL_VIEWS)
+timing-%: $(FLOW_BUILD)/%/final/timing.txt ;
 
 # floorplan and scan targets of a placed level
 .PHONY: check_floorplan check_floorplan_test ci-flow

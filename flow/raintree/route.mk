@@ -4,7 +4,10 @@
 # The top's tree and repair read the partition once its own tree is built,
 # and sign-off reads the routed partition's views.
 RETRACK_CTS_DIR = $(FLOW_BUILD)/retrack/views_cts
-ifneq ($(filter cts global_route detail_route final,$(STAGE)),)
+ifeq ($(STAGE),final_report)
+RETRACK_CTS_DIR = $(FLOW_BUILD)/retrack/final
+endif
+ifneq ($(filter cts global_route detail_route final final_report,$(STAGE)),)
 export BLOCK_LEFS      = $(RETRACK_CTS_DIR)/retrack.lef
 export BLOCK_SLOW_LIBS = $(RETRACK_CTS_DIR)/retrack_slow.lib
 export BLOCK_FAST_LIBS = $(RETRACK_CTS_DIR)/retrack_fast.lib
