@@ -225,3 +225,34 @@ def test_record_framing_and_loop_update():
     print(f"fit record {fit_bytes.hex()}")
     assert len(fit_bytes) == 20
     assert fit_bytes[4] == 0x30 and fit_bytes[14:17] == bytes([0, 0, 128])
+
+
+def test_fit_cycles(twiddle, fit_tables):
+    # Figures of the retrack unit bench on the RTL, at a waveform read latency of 3 unless given
+    measured = [
+        (dict(status=0, steps=4), 2, 3, 6047),
+        (dict(status=0, steps=4), 2, 1, 6045),
+        (dict(status=0, steps=4), 2, 7, 6051),
+        (dict(status=3, steps=10), 2, 3, 13565),
+        (dict(status=2, steps=1), 2, 3, 2288),
+        (dict(status=1, steps=1, pivot=1), 2, 3, 2123),
+        (dict(status=1, steps=1, pivot=2), 2, 3, 2160),
+        (dict(status=1, steps=4, pivot=3), 2, 3, 5981),
+        (dict(status=3, steps=10), 3, 3, 10165),
+        (dict(status=3, steps=10), 4, 3, 8465),
+    ]
+    for fields, lanes, latency, cycles in measured:
+        fit = retrack.FitResult(tau=0, sigma=0, amp=0, noise=0, **fields)
+        print(f"{fields}, LANES {lanes}, latency {latency}: {retrack.fit_cycles(fit, lanes, latency)} cycles")
+        assert retrack.fit_cycles(fit, lanes, latency) == cycles
+
+    # the model names the pivot that stopped the solve
+    settings = registers.defaults()
+    _, zero = fit_period(gen_cases.zero_echoes(), settings, twiddle, fit_tables)
+    settings["SIGMA_INIT"] = 600
+    settings["PIVOT_FLOOR"] = 60000
+    _, slow = fit_period(gen_cases.slow_echoes(), settings, twiddle, fit_tables)
+    print(f"zero: status {zero.status} pivot {zero.pivot}, slow with a floor of 60000: status {slow.status} pivot {slow.pivot}")
+    assert (zero.status, zero.steps, zero.pivot) == (retrack.STATUS_PIVOT, 1, 1)
+    assert (slow.status, slow.steps, slow.pivot) == (retrack.STATUS_PIVOT, 1, 2)
+    assert retrack.fit_cycles(slow) == 2160

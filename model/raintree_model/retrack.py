@@ -23,6 +23,7 @@ class FitResult:
     tau0: int = 0
     kedge: int = 0
     peak: int = 0
+    pivot: int = 0
     trace: list = field(default_factory=list)
 
 
@@ -95,27 +96,36 @@ def div(a, b):
     return saturate(-quotient if a < 0 else quotient, 32)
 
 
-def solve(fisher, score, pivot_floor):
-    """Solve F x = G by LDL, or return None when a pivot is below the floor."""
+def factor(fisher, pivot_floor):
+    """LDL factors of F, and the number of the first pivot below the floor (0 when none is)."""
     f00, f01, f02, f11, f12, f22 = (saturate(value, 32) for value in fisher)
-    g0, g1, g2 = (saturate(value, 32) for value in score)
 
     # A pivot of zero or less also fails, because the divisions need a positive pivot
     floor = max(pivot_floor, 1)
 
     d0 = f00
     if d0 < floor:
-        return None
+        return 1, None
     l10 = div(f01, d0)
     l20 = div(f02, d0)
     d1 = saturate(f11 - mul(l10, f01), 32)
     if d1 < floor:
-        return None
+        return 2, None
     t = saturate(f12 - mul(l20, f01), 32)
     l21 = div(t, d1)
     d2 = saturate(f22 - mul(l20, f02) - mul(l21, t), 32)
     if d2 < floor:
+        return 3, None
+    return 0, (d0, d1, d2, l10, l20, l21)
+
+
+def solve(fisher, score, pivot_floor):
+    """Solve F x = G by LDL, or return None when a pivot is below the floor."""
+    pivot, factors = factor(fisher, pivot_floor)
+    if pivot:
         return None
+    d0, d1, d2, l10, l20, l21 = factors
+    g0, g1, g2 = (saturate(value, 32) for value in score)
 
     y0 = g0
     y1 = saturate(g1 - mul(l10, y0), 32)
@@ -163,7 +173,26 @@ def fit(words, emax, registers, erf_table, decay_table):
         amp, tau, sigma = parameters
         if status is not None:
             result.status, result.steps = status, step
+            if status == STATUS_PIVOT:
+                fisher, _ = accumulate(bins, amp, tau, sigma, noise, erf_table, decay_table)
+                result.pivot, _ = factor(fisher, registers["PIVOT_FLOOR"])
             break
 
     result.amp, result.tau, result.sigma = amp, tau, sigma
     return result
+
+
+# Fit length at the partition's ports, from the cycle that takes fit_start to fit_done. The first step
+# reads its first bin FIRST_STEP_READ cycles plus the waveform read latency after the start, each step
+# then takes STEP_CYCLES, and the last one skips the 32 cycles that prepare the next pass. A solve that
+# stops at a pivot ends earlier by the operations it leaves out.
+FIRST_STEP_READ = 1064
+STEP_CYCLES = {2: 1253, 3: 913, 4: 743}
+PREPARE_CYCLES = 32
+PIVOT_SAVING = {0: 0, 1: 165, 2: 128, 3: 66}
+CHIP_READ_LATENCY = 3
+
+
+def fit_cycles(result, lanes=2, read_latency=CHIP_READ_LATENCY):
+    return (FIRST_STEP_READ + read_latency + result.steps * STEP_CYCLES[lanes] - PREPARE_CYCLES
+            - PIVOT_SAVING[result.pivot])

@@ -33,7 +33,7 @@ def scenario_registers(meta):
 
 
 def extra_cases():
-    """Cases that the scenarios leave out: a zero pivot floor, tight bounds and noise windows past the end."""
+    """Cases that the scenarios leave out: a zero pivot floor, tight bounds, noise windows past the end and a second pivot below the floor."""
     clean = read_hex(CASES / "clean" / "groups.hex")
     table = 0
     emax = clean[3 * BLOCK_LINES + 1] >> 8
@@ -64,6 +64,12 @@ def extra_cases():
     values["CONV_TAU"] = 0
     values["CONV_SIGMA"] = 0
     cases.append(("clean-tight", table, emax, values, words))
+
+    # a floor between the first two pivots stops the solve at the second
+    slow = read_hex(CASES / "slow" / "groups.hex")
+    values = scenario_registers(read_hex(CASES / "slow" / "meta.hex"))
+    values["PIVOT_FLOOR"] = 60000
+    cases.append(("slow-floor60000", table, slow[1] >> 8, values, slow[2:514]))
     return cases
 
 
@@ -115,7 +121,7 @@ def main():
         lines.append((table << 8) | emax)
         lines += [values[register] & 0xFFFF for register in FIT_REGISTERS]
         lines += words
-        lines.append((result.status << 8) | result.steps)
+        lines.append((retrack.fit_cycles(result, lanes=2, read_latency=0) << 16) | (result.status << 8) | result.steps)
         lines += [result.tau, result.sigma, result.amp, result.noise]
         names.append(f"{name} status {result.status} steps {result.steps}")
 

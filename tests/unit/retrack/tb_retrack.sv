@@ -17,6 +17,10 @@ module tb_retrack;
     localparam int STEP = 2048 / LANES + 256;
     localparam int BUDGET = 1024 + 10 * STEP + 200;
 
+    // fit length, from the cycle that takes fit_start; the vectors give it at LANES = 2 and no read latency
+    localparam int FIRST_STEP_READ = 1064;
+    localparam int STEP_CYCLES = (LANES == 2) ? 1253 : (LANES == 3) ? 913 : 743;
+
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
     logic        fit_start = 1'b0;
@@ -167,6 +171,8 @@ module tb_retrack;
     int          reads;
     int          since_start = 0;
     int          step_start = 0;
+    int          fit_begin = 0;
+    int          step_due;
     logic [511:0] pass_bins;
     int          monitor_fits = 0;
 
@@ -206,6 +212,18 @@ module tb_retrack;
                     if (reads >= 1024 && cycle - step_start > STEP) begin
                         port_error($sformatf("step %0d took %0d cycles", reads / 512 - 1, cycle - step_start));
                     end
+
+                    // Each step starts exactly one step after the last. With jitter only the first
+                    // step moves, by the latency of the read that ends the initial pass.
+                    if (reads >= 1024 && cycle - step_start != STEP_CYCLES) begin
+                        port_error($sformatf("step %0d started %0d cycles after step %0d, expected %0d",
+                                             reads / 512, cycle - step_start, reads / 512 - 1, STEP_CYCLES));
+                    end
+                    step_due = fit_begin + FIRST_STEP_READ + latency;
+                    if (reads == 512 && jitter == 0 && cycle != step_due) begin
+                        port_error($sformatf("step 1 started %0d cycles after fit_start, expected %0d",
+                                             cycle - fit_begin, step_due - fit_begin));
+                    end
                     step_start = cycle;
                 end
                 if (!fitting) begin
@@ -235,6 +253,7 @@ module tb_retrack;
             end
             if (fit_start && !hold) begin
                 fitting     = 1'b1;
+                fit_begin   = cycle;
                 since_start = 1;
                 reads       = 0;
                 pass_bins   = '0;
@@ -287,6 +306,7 @@ module tb_retrack;
     endtask
 
     int longest = 0;
+    int timed = 0;
 
     task automatic check(input string name, input string field, input int got, input int want);
         if (got != want) begin
@@ -301,6 +321,7 @@ module tb_retrack;
     task automatic run_case(input int number, input int stop);
         int base;
         int cycles;
+        int due;
         int want [6];
         string name;
         base = number * RECORD;
@@ -353,6 +374,15 @@ module tb_retrack;
         if (cycles > longest) begin
             longest = cycles;
         end
+
+        // check the fit length against the figure of its steps and ending
+        due = int'(fits[base + 522][31:16]) + int'(fit_steps) * (STEP_CYCLES - 1253);
+        if (jitter == 0 && cycles != due + latency) begin
+            report($sformatf("%s took %0d cycles, expected %0d", name, cycles, due + latency));
+        end else if (jitter != 0 && (cycles < due + 1 || cycles > due + 7)) begin
+            report($sformatf("%s took %0d cycles, expected %0d to %0d", name, cycles, due + 1, due + 7));
+        end
+        timed++;
 
         check(name, "status", int'(fit_status), want[0]);
         check(name, "steps", int'(fit_steps), want[1]);
@@ -486,7 +516,7 @@ module tb_retrack;
             $display("BENCH FAIL");
             $fatal(1, "tb_retrack: FAIL, %0d errors", errors);
         end
-        $display("tb_retrack: %0d cases and %0d fits checked", cases, monitor_fits);
+        $display("tb_retrack: %0d cases and %0d fits checked, %0d fit lengths", cases, monitor_fits, timed);
         $display("BENCH PASS");
         $finish;
     end
