@@ -203,11 +203,11 @@ def group_block(start, count, period, fit):
     block = [(start << 16) | count, (period.emax << 8) | int(period.clipped)]
     block += period.words
     if fit is None:
-        block += [0, 0, 0]
+        block += [0, 0, 0, 0]
     else:
         block += [(1 << 31) | (fit.status << 8) | fit.steps, (fit.tau << 16) | fit.sigma,
-                  (fit.amp << 16) | fit.noise]
-    block += [0, 0, 0]
+                  (fit.amp << 16) | fit.noise, retrack.fit_cycles(fit)]
+    block += [0, 0]
     assert len(block) == BLOCK_LINES
     return block
 

@@ -57,6 +57,20 @@ module raintree_tb;
   localparam real ADC_PERIOD = 40.0;
   localparam real CMD_PERIOD = 40.0;
 
+  // Fit timing at the pins, in clk cycles. A fit's own length comes from the vectors, or from its steps and
+  // ending where the period matches no model group.
+  localparam int SYNC_TO_FIT = 5459;
+  localparam int FIT_TO_RECORD = 24;
+  localparam int FIT_TO_GATE = 32;
+  localparam int ECHO_BUSY = 5664;
+  localparam int RECORD_GAP = 4;
+  localparam int FIRST_STEP_READ = 1064;
+  localparam int READ_LATENCY = 3;
+  localparam int STEP_CYCLES = 1253;
+  localparam int PREPARE_CYCLES = 32;
+  localparam int PIVOT_SAVING_MIN = 66;
+  localparam int PIVOT_SAVING_MAX = 165;
+
   // Packet kinds: taken by the chip, taken with an update that a reset may cut, or driven from the
   // release of rst_n so that its first nibbles fall before the chip may take them
   localparam int PACKET_TAKEN = 0;
@@ -277,6 +291,8 @@ module raintree_tb;
     int fit_sigma;
     int fit_amp;
     int fit_noise;
+    int fit_cycles;
+    bit queued;
     string label;
     string fit_label;
   endclass
@@ -311,6 +327,9 @@ module raintree_tb;
   real echo_start_ns [MAX_ECHOES];
   real echo_last_ns [MAX_ECHOES];
   bit echo_dropped [MAX_ECHOES];
+  bit echo_queued [MAX_ECHOES];
+  real fft_free_ns = -1.0e9;
+  int echoes_held = 0;
   bit echo_optional [MAX_ECHOES];
   bit echo_stream [MAX_ECHOES];
   int echo_spurious [MAX_ECHOES];
@@ -375,10 +394,13 @@ module raintree_tb;
   real expect_origin_ns [$];
   int expect_steps [$];
   bit expect_optional [$];
+  real expect_low_ns [$];
+  real expect_high_ns [$];
   string expect_label [$];
   int seen_delay [$];
   int seen_gain [$];
   real seen_ns [$];
+  real seen_prior_ns [$];
   int updates_matched = 0;
   int fit_updates_matched = 0;
   bit update_seen_since_reset = 0;
@@ -391,6 +413,11 @@ module raintree_tb;
   real latency_cycles_max = -1.0;
   real latency_by_steps [16];
   int ten_step_fits = 0;
+  int records_timed = 0;
+  int updates_timed = 0;
+  real clk_measured = 8.333;
+  real clk_rise_ns = -1.0;
+  real wave_end_ns = -1.0e9;
   int fits_compared = 0;
 
   // Echo streams
@@ -558,7 +585,8 @@ module raintree_tb;
         base = group_base[scenario] + g * BLOCK_LINES;
         start = int'(group_memory[base][31:16]);
         count = int'(group_memory[base][15:0]);
-        if (group_memory[base + 517] != 0 || group_memory[base + 518] != 0 || group_memory[base + 519] != 0
+        if ((group_memory[base + 517] != 0) != group_memory[base + 514][31] || group_memory[base + 518] != 0
+            || group_memory[base + 519] != 0
             || count < 1 || count > 128 || start + count > echo_total[scenario]) begin
           fail($sformatf("%s/groups.hex block %0d is malformed", folder, g));
           return 0;
@@ -765,6 +793,7 @@ module raintree_tb;
           p.fit_sigma = int'(group_memory[base + 515][15:0]);
           p.fit_amp = int'(group_memory[base + 516][31:16]);
           p.fit_noise = int'(group_memory[base + 516][15:0]);
+          p.fit_cycles = int'(group_memory[base + 517]);
           p.fit_label = $sformatf("%s (%0d, %0d)", scenario_name[s], start, p.ids.size());
         end
         return 1;
@@ -822,6 +851,7 @@ module raintree_tb;
       end
       open_period.ids.push_back(id);
       open_period.last_sample_ns = echo_last_ns[id];
+      open_period.queued = echo_queued[id];
       if (open_period.ids.size() == open_period.navg)
         close_period(0);
     endfunction
@@ -857,9 +887,14 @@ module raintree_tb;
       expect_steps.delete();
       expect_optional.delete();
       expect_label.delete();
+      expect_low_ns.delete();
+      expect_high_ns.delete();
       seen_delay.delete();
       seen_gain.delete();
       seen_ns.delete();
+      seen_prior_ns.delete();
+      fft_free_ns = $realtime;
+      echoes_held = 0;
       record_bytes.delete();
       gate_words.delete();
       generation = 0;
@@ -911,6 +946,8 @@ module raintree_tb;
       period_number_loose = 1;
       prf_alt_base = pulses_before($realtime);
       datapath_reset_ns = $realtime;
+      fft_free_ns = $realtime;
+      echoes_held = 0;
       update_seen_since_reset = 0;
     endfunction
 
@@ -930,11 +967,17 @@ module raintree_tb;
         if (echo_window[i] < 0)
           echo_window[i] = twiddle_window;
       twiddle_hold = 0;
+      if (fft_free_ns < $realtime)
+        fft_free_ns = $realtime;
+      fft_free_ns += echoes_held * ECHO_BUSY * clk_measured;
+      echoes_held = 0;
     endfunction
 
     static function automatic void expect_update(int delay, int gain, real origin_ns, int steps, bit optional_update,
-                                                 string label);
+                                                 string label, real low_ns = -1.0, real high_ns = -1.0);
       expect_delay.push_back(delay & 24'hFFFFFF);
+      expect_low_ns.push_back(low_ns);
+      expect_high_ns.push_back(high_ns);
       expect_gain.push_back(gain & 6'h3F);
       expect_origin_ns.push_back(origin_ns);
       expect_steps.push_back(steps);
@@ -963,6 +1006,7 @@ module raintree_tb;
               latency_cycles_max = cycles(seen_ns[0] - expect_origin_ns[0]);
             if (cycles(seen_ns[0] - expect_origin_ns[0]) > latency_by_steps[expect_steps[0]])
               latency_by_steps[expect_steps[0]] = cycles(seen_ns[0] - expect_origin_ns[0]);
+            check_update_time();
           end
         end
         updates_matched++;
@@ -970,10 +1014,36 @@ module raintree_tb;
         void'(seen_delay.pop_front());
         void'(seen_gain.pop_front());
         void'(seen_ns.pop_front());
+        void'(seen_prior_ns.pop_front());
       end
     endfunction
 
+    // The third word of a fit's update must reach the pins inside the window of its fit. An update that
+    // ended less than four rg_clk cycles before the window may have held it back, so it is not timed.
+    static function automatic void check_update_time();
+      real from_sample;
+      if (expect_low_ns[0] < 0.0)
+        return;
+      from_sample = (seen_ns[0] - expect_origin_ns[0]) / clk_measured;
+      if (seen_prior_ns[0] > expect_low_ns[0] - 16.0 * clk_measured) begin
+        note($sformatf("%s: gate update not timed, since the update before it ended %.1f cycles earlier",
+                       expect_label[0], (seen_ns[0] - seen_prior_ns[0]) / clk_measured));
+        return;
+      end
+      updates_timed++;
+      if (seen_ns[0] < expect_low_ns[0] - 0.01 || seen_ns[0] > expect_high_ns[0] + 0.01)
+        fail($sformatf("%s: gate update %.2f cycles after the last sample, expected %.2f to %.2f",
+                       expect_label[0], from_sample, (expect_low_ns[0] - expect_origin_ns[0]) / clk_measured,
+                       (expect_high_ns[0] - expect_origin_ns[0]) / clk_measured));
+      else
+        note($sformatf("%s: gate update %.2f cycles after the last sample, inside %.2f to %.2f", expect_label[0],
+                       from_sample, (expect_low_ns[0] - expect_origin_ns[0]) / clk_measured,
+                       (expect_high_ns[0] - expect_origin_ns[0]) / clk_measured));
+    endfunction
+
     static function automatic void pop_expected_update();
+      void'(expect_low_ns.pop_front());
+      void'(expect_high_ns.pop_front());
       void'(expect_delay.pop_front());
       void'(expect_gain.pop_front());
       void'(expect_origin_ns.pop_front());
@@ -1012,6 +1082,14 @@ module raintree_tb;
 
     static function automatic void echo_finish(int id);
       echo_last_ns[id] = $realtime;
+
+      // Follow the FFT's queue, with each echo taking the plan's budget for handoff, FFT and detection.
+      // An echo that finds the FFT busy or the twiddle table reserved waits.
+      echo_queued[id] = twiddle_hold || fft_free_ns > echo_last_ns[id];
+      if (twiddle_hold && !echo_dropped[id])
+        echoes_held++;
+      else if (!echo_dropped[id])
+        fft_free_ns = (echo_queued[id] ? fft_free_ns : echo_last_ns[id]) + ECHO_BUSY * clk_measured;
       echoes_done++;
       model_echo(id);
     endfunction
@@ -1296,6 +1374,8 @@ module raintree_tb;
       length = (record_bytes.size() < 2) ? 0 : (record_bytes[1] == 8'h57) ? WAVEFORM_BYTES : FIT_BYTES;
       if (record_bytes.size() == length) begin
         if (length == WAVEFORM_BYTES)
+          wave_end_ns = $realtime;
+        if (length == WAVEFORM_BYTES)
           check_waveform();
         else
           check_fit();
@@ -1452,6 +1532,12 @@ module raintree_tb;
       int fails;
       int reported;
       longint offset;
+      int shortest;
+      int longest;
+      real origin_ns;
+      real low_ns;
+      real high_ns;
+      bit timed;
       number = field(2, 2);
       if (fit_queue.size() == 0) begin
         fail($sformatf("unexpected fit record for period %0d", number));
@@ -1490,6 +1576,41 @@ module raintree_tb;
       if (p.fit_known && steps == 10)
         ten_step_fits++;
 
+      // Fit length, from the vectors or from the steps and ending as sent
+      if (p.fit_known) begin
+        shortest = p.fit_cycles;
+        longest = p.fit_cycles;
+      end else begin
+        longest = FIRST_STEP_READ + READ_LATENCY + steps * STEP_CYCLES - PREPARE_CYCLES;
+        shortest = longest;
+        if (fit_status == 1) begin
+          shortest = longest - PIVOT_SAVING_MAX;
+          longest = longest - PIVOT_SAVING_MIN;
+        end
+      end
+
+      // Time the record from the last sample when the echo met an idle FFT and the fit an idle retracker.
+      // Behind a waveform record the link stays idle for one res_clk cycle.
+      origin_ns = p.last_sample_ns + 2.0 * (test_mode ? clk_period : ADC_PERIOD);
+      timed = !p.queued && fit_record_ns < origin_ns + SYNC_TO_FIT * clk_measured
+              && datapath_reset_ns < p.last_sample_ns;
+      low_ns = origin_ns + (SYNC_TO_FIT + shortest + FIT_TO_RECORD) * clk_measured;
+      high_ns = origin_ns + (SYNC_TO_FIT + longest + FIT_TO_RECORD + 2) * clk_measured;
+      if (wave_end_ns + RECORD_GAP * clk_measured > low_ns)
+        low_ns = wave_end_ns + RECORD_GAP * clk_measured;
+      if (wave_end_ns + RECORD_GAP * clk_measured > high_ns)
+        high_ns = wave_end_ns + RECORD_GAP * clk_measured;
+      if (!timed) begin
+        note($sformatf("fit record of period %0d not timed, since its echo or fit may have waited", number));
+      end else begin
+        records_timed++;
+        if (record_start_ns < low_ns - 0.01 || record_start_ns > high_ns + 0.01)
+          fail($sformatf("fit record of period %0d: first byte %.2f cycles after the last sample, expected %.2f to %.2f (%0d steps, status %0d)",
+                         number, (record_start_ns - p.last_sample_ns) / clk_measured,
+                         (low_ns - p.last_sample_ns) / clk_measured, (high_ns - p.last_sample_ns) / clk_measured, steps,
+                         fit_status));
+      end
+
       // Range and gain loop, from the fit as sent
       if ((shadow[R_CTRL] & CTRL_TRACK) != 0) begin
         if (fit_status == 0) begin
@@ -1516,8 +1637,13 @@ module raintree_tb;
         if (delay != loop_delay || gain != loop_gain || fails != reported)
           fail($sformatf("fit record of period %0d: gate %06h gain %0d failures %0d, expected %06h %0d %0d", number,
                          delay, gain, fails, loop_delay, loop_gain, reported));
-        expect_update(loop_delay, loop_gain, p.last_sample_ns, steps, meeting_sweep,
-                      $sformatf("fit of period %0d", number));
+        if (timed)
+          expect_update(loop_delay, loop_gain, p.last_sample_ns, steps, meeting_sweep,
+                        $sformatf("fit of period %0d", number), origin_ns + (SYNC_TO_FIT + shortest + FIT_TO_GATE) * clk_measured,
+                        origin_ns + (SYNC_TO_FIT + longest + FIT_TO_GATE + 4) * clk_measured);
+        else
+          expect_update(loop_delay, loop_gain, p.last_sample_ns, steps, meeting_sweep,
+                        $sformatf("fit of period %0d", number));
       end
       note($sformatf("fit record period %0d: status %0d, %0d steps, tau %0d sigma %0d amp %0d noise %0d, gate %06h gain %0d failures %0d, %s",
                      number, fit_status, steps, tau, sigma, amp, noise, delay, gain, fails,
@@ -1535,6 +1661,7 @@ module raintree_tb;
       updates_seen++;
       update_seen_since_reset = 1;
       gate_words.delete();
+      seen_prior_ns.push_back(last_update_ns);
       last_update_ns = $realtime;
       update_pending = 1;
       pending_delay = delay;
@@ -1753,6 +1880,9 @@ module raintree_tb;
         fail("no fit after the reload was compared with the Hamming model");
       if (!reload && ten_step_fits < 2)
         fail($sformatf("%0d ten-step fits were compared with the model, expected 2", ten_step_fits));
+      if (!reload && (records_timed < 4 || updates_timed < 4))
+        fail($sformatf("%0d fit records and %0d gate updates were timed, expected 4 of each", records_timed,
+                       updates_timed));
       note($sformatf("res_valid was low in %0d res_clk cycles inside records", valid_gaps));
       if (!reload) begin
         if (echo_cycles_max < 0.0 || latency_cycles_max < 0.0)
@@ -2721,6 +2851,13 @@ module raintree_tb;
   always @(fit_records)
     fit_record_ns = record_start_ns;
 
+  // Time fits with the period that the simulator gives clk, which rounds its half period to the time step
+  always @(posedge clk) begin
+    if (clk_rise_ns >= 0.0)
+      clk_measured = $realtime - clk_rise_ns;
+    clk_rise_ns = $realtime;
+  end
+
   initial begin
     real limit_us;
     foreach (shadow[r])
@@ -2784,6 +2921,8 @@ module raintree_tb;
                      reset_launches));
     note($sformatf("%0d echoes sent, %0d waveform and %0d fit records and %0d gate updates checked", echoes_sent,
                    waveform_records, fit_records, updates_matched));
+    note($sformatf("%0d fit records and %0d gate updates timed from the last sample, clk period %.3f ns",
+                   records_timed, updates_timed, clk_measured));
     finish_run();
   end
 
