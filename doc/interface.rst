@@ -384,6 +384,46 @@ After a converged fit, with ``track`` set, the tracker computes::
 
 and clears the count of failed fits. After a failed fit the delay is kept. The gain falls by 2 if the period clipped, and otherwise rises by 2 if the waveform exponent is below ``AGC_TARGET``. It is kept in every other case. The count of failed fits then rises, and the fit record reports this count. When it reaches ``ACQ_FAILS`` the delay moves by ``ACQ_STEP`` and the count restarts at 0 after the record. Each gain stays within 0 to 63. The loop sends an update after every fit while ``track`` is set, and ``GATE`` sends one at once. With ``track`` clear the tracker keeps its delay, gain and count of failed fits, and the fit record reports them unchanged. ``GATE`` keeps the count of failed fits. The fit record reports the gate in force after the update.
 
+Fit timing
+----------
+
+The record and the gate update of a fit leave at a fixed count of ``clk`` cycles after the period's last sample, known to within the clock crossings on the way. The count starts at t0, the rising edge of ``adc_clk`` at which the chip takes Q of the last sample. T is the ``clk`` period and C the fit length in cycles, which the plan gives for every step count and ending (Cycle budgets, Fit length). At ``LANES`` = 2, C = 1,035 + 1,253 n for a fit that ends in step n, less 165, 128 or 66 cycles when its solve stops at the first, second or third pivot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - the ADC receiver writes the last word and counts the echo
+     - two ``adc_clk`` cycles (80 ns)
+   * - the count reaches the first ``clk`` edge that samples it
+     - A, from 0 to T
+   * - synchronizer, echo handoff, FFT, detection, period close and the start of the fit
+     - 5,459 T
+   * - fit
+     - C T
+   * - ``fit_done`` to the first byte of the fit record, sampled at a rising edge of ``res_clk``
+     - (24 + r) T, r = 0 or 1
+   * - ``fit_done`` to the third word of the gate update, sampled at a rising edge of ``rg_clk``
+     - (32 + g) T, g = 0 to 3
+
+The board therefore samples the first byte of the fit record at t0 + 80 ns + (5,483 + C + A + r) T and the third word of the gate update at t0 + 80 ns + (5,491 + C + A + g) T. The nominal counts take A, r and g as 0, and the window above each nominal count is 2 T wide for the record and 4 T for the update. At 120 MHz, 80 ns is 9.6 cycles, so the update of a four-step fit arrives 11,547.6 to 11,551.6 cycles after t0 and that of a ten-step fit 19,065.6 to 19,069.6 cycles after it.
+
+The window comes from three crossings, and everything between them runs on ``clk`` alone:
+
+* The echo count changes at an ``adc_clk`` edge, which has no fixed phase to ``clk``, so the first ``clk`` edge that samples it follows by 0 to T. A change inside the setup and hold window of the synchronizer's first stage may also resolve to the old value, which in silicon adds up to one more T. A simulation without delays never shows this.
+* ``res_clk`` runs at ``clk``/2 from reset, so the first byte waits 0 or 1 cycle for its launch edge.
+* ``rg_clk`` runs at ``clk``/4 from reset, so the update waits 0 to 3 cycles for the next ``rg_clk`` cycle, and its three words then follow at fixed times.
+
+At the pins the insertion delays of ``clk`` and ``adc_clk`` and the pad delays shift the window by a fraction of T, which a tester must add to its edges. In test mode, with ``clk`` in place of ``adc_clk``, the 80 ns become 2 T and A is T.
+
+These times hold when nothing else holds the fit back, which is the case in sustained operation at one echo every 6,000 cycles. A later time follows in these cases:
+
+* The last echo finds the FFT still busy with an earlier echo, or the twiddle table reserved, and waits in the input buffer.
+* The retracker is still fitting the previous period when the period closes.
+* A waveform record is on the result link when the fit ends. The fit record then follows its last byte after one ``res_clk`` cycle with ``res_valid`` low, 4 T from the last byte to the first.
+* Another gate update is on the range-gate port, and the fit's update follows it.
+
 Status
 ------
 

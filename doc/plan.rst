@@ -306,6 +306,33 @@ A Newton step reads 512 bins through ``LANES`` lanes at one bin every four cycle
    * - total, against the limit of 24,000
      - 19,688
 
+Fit length
+~~~~~~~~~~
+
+The budgets above are limits. The RTL takes the exact counts below, seen at the ports of ``retrack`` and counted from the cycle in which it takes ``fit_start`` (cycle 0). R is the waveform read latency, the cycles from ``wave_req`` to ``wave_valid``, which is 3 in the chip. The counts do not depend on the waveform, the registers or the table content, only on R, ``LANES``, the step count n and the way the fit ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of a fit
+     - Cycles at ``LANES`` = 2
+   * - initial estimate: bins 0 to 511 are read one every second cycle
+     - reads at cycles 3 to 1,025
+   * - first read of step 1, after the estimate and the first step's preparation
+     - at cycle 1,064 + R
+   * - each step, from its first read to the first read of the next: pass, solve, update and the next step's preparation (32 cycles)
+     - 1,253 (913 at ``LANES`` = 3, 743 at 4)
+   * - last step, from its first read to ``fit_done``, when it converges, leaves the bounds or is the tenth
+     - 1,221
+   * - the same, when the solve stops at the first, second or third pivot
+     - 1,056, 1,093 or 1,155
+
+A fit that ends in step n therefore raises ``fit_done`` at cycle::
+
+    C = 1,032 + R + 1,253 n - S        S = 0, or 165, 128, 66 for a stop at pivot 1, 2, 3
+
+In the chip (R = 3) a fit of four steps takes 6,047 cycles and one of ten steps 13,565, and a zero waveform (pivot 1 in step 1) 2,123. With read latencies that change from read to read, only the read that ends the initial estimate moves the fit, so C lies between its values at the shortest and the longest latency. Every step stays inside the budget of 1,280 cycles. The reference model gives C for every fit (``fit_cycles``), and the test vectors carry it. What this count becomes at the pins is given in the interface document (Fit timing).
+
 Internal interfaces
 -------------------
 
