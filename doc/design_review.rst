@@ -154,8 +154,8 @@ The first full pass (runs R8 to R10) was read case by case from its routed pictu
    * - C9
      - medium
      - The chip bench alone caught 12 of the partition's 20 control mutants, against a bar of 14.
-     - Tests through the chip's pins are added to the chip bench (Verification, Mutants). The chip bench alone now catches 13 of 20; the control faults that it misses were each traced to the pins, and none changes what the pins show beyond the specification's budgets, so the bar stays missed.
-     - the partition's release runs of R14 and R15 (``signoff run --release``: SIGNOFF FAIL on this bar alone)
+     - Tests through the chip's pins are added to the chip bench (Verification, Mutants), last the timing of every fit at the pins against the exact fit length and crossing window of the specification. The chip bench alone now catches 14 of 20. The control faults that it still misses were each traced to the pins, and none changes what the pins show.
+     - the partition's release runs of R14 and R15 (SIGNOFF FAIL on this bar alone, 13 of 20), and ``signoff run signoff/retrack.toml --release --out build/rel-g1`` on the sources alone (mutants PASS, 14 of 20)
    * - C10
      - medium
      - The scan shift simulation, the clock tree report and flat timing had run on older netlists, and flat timing had no shift-mode hold across the boundary.

@@ -51,6 +51,7 @@ Every run checks the following:
 * each fit record's period number, exponent, and, when the period matches a model group fitted with the same fit registers and decay table as the chip held when the period closed, its status, steps, epoch, width, amplitude and noise;
 * with ``track`` set, the new gate delay, gain and failure count in each fit record, computed by the rules of the raintree interface (Range and gain loop) from the fit as sent, and the gate update that follows;
 * every gate update on ``rg_*`` against the expected sequence of ``GATE`` commands and fits, with exactly three strobed words and ``rg_data`` held between updates;
+* the time from the last sample of each fitted period to the first byte of its fit record and to the third word of its gate update, against the window of the raintree interface (Fit timing), as described under Fit timing below;
 * ``status`` rising only for a requested reservation and falling only after ``RELEASE``, and ``res_valid``, ``rg_strobe`` and ``status`` low in reset;
 * ``res_clk`` at twice and ``rg_clk`` at four times the ``clk`` period, and every change of ``res_*`` and ``rg_*`` at the falling ``clk`` edge that follows a rise of their clock (see Forwarded output windows);
 * no output pin X or Z at any sample after reset;
@@ -169,7 +170,19 @@ The runs were last made on the RTL listed in ``designs/raintree.json``.
      - 1.52 ms
      - 5 waveform, 5 fit, 9 updates
 
-The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 19,070, against the specification's limits of 6,000 and 24,000. The latency comes from the ten-step fits. The two fits that converge in four steps took at most 11,554 cycles. The plan's budget for ten steps is 19,688 cycles. The twelve runs take 11.6 s of Verilator time together in the last sign-off run, and 14 s to 19 s in the local runner on a busy machine, of which ``tone`` takes about 4 s and ``test_mode`` about 1 s. The bench builds in about 15 s. ``--corrupt`` makes all twelve runs fail. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised (see Coverage).
+The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 19,070, against the specification's limits of 6,000 and 24,000. The latency comes from the ten-step fits. The two fits that converge in four steps took at most 11,554 cycles. The plan's budget for ten steps is 19,688 cycles. The twelve runs took 15.7 s of simulation together in the run ``build/mut-g1`` (sign-off's ``rtl_simulation_s``), 17.5 s in ``build/mut-top-g1`` and 19.4 s in ``build/rel-g1``, against 13.6 s in the partition's last sign-off run of R15, all on a machine shared with other jobs. The fit timing check adds a few operations a fit and costs no measurable time: run one after another from the same build options, the twelve runs took 19.3 s and 22.4 s with it and 18.7 s to 22.1 s without it, and the spread comes from the load of the machine. Of the twelve, ``tone`` takes about 4 s and ``test_mode`` about 1 s. The bench builds in about 15 s. ``--corrupt`` makes all twelve runs fail. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised (see Coverage).
+
+Fit timing
+----------
+
+For every fit record and every fit's gate update, the bench predicts the window in which the board samples the record's first byte and the update's third word, as the raintree interface gives it (Fit timing). It counts from the rising ``adc_clk`` edge that takes Q of the period's last sample, adds two ``adc_clk`` cycles and 5,459 ``clk`` cycles, then the fit length, then 24 cycles to the record or 32 to the update. The window is 2 cycles wide for the record and 4 for the update, for the synchronizer and the phase of ``res_clk`` or ``rg_clk``. A record that follows a waveform record must start 4 cycles after that record's last byte, or later if its fit ends later. The fit length comes from line 517 of the group file of the period's model group, which the reference model writes (``fit_cycles``). For a period that matches no model group, the bench takes it from the steps and status of the record, and for status 1 it allows every pivot. The bench measures the ``clk`` period from the pins, because the simulator rounds each half period to its 1 ps step (8.334 ns for ``+period_ns=8.333``), which over 19,000 cycles would move the window by two cycles.
+
+A fit is not timed when its last echo found the FFT busy or the twiddle table reserved, when the previous fit's record started 5,459 cycles or more after the period's write count changed, so that its fit may still have run when the period closed, or when a datapath reset came after the last sample. The bench follows the FFT's queue with the plan's budget of 5,664 cycles an echo. A gate update is not timed when another update ended less than 16 cycles before its window. Each case is printed as a note. In the twelve runs, 33 of the 35 fit records and 24 gate updates of fits are timed. The two records left out are those of ``table_reload`` whose echoes waited through the twiddle reload. ``test_mode`` leaves out the two updates that follow a ``GATE`` update by 16 cycles, and the updates of its sweep, which may be lost to a ``GATE``. ``commands`` and ``buffers_full`` fit with ``track`` clear, so their fits send no update. ``workload`` fails unless it times at least four records and four updates.
+
+The check was seen to fail on mutant 109 of the partition's draw in the run ``build/mut-g1`` (the solver's ``running`` flag inverted after each issue, so that the solver issues at most every second cycle and each step takes 1,268 cycles instead of 1,253). ``table_reload``, the first run that fails, reports::
+
+    ERROR fit record of period 0: first byte 19207.68 cycles after the last sample, expected 19057.60 to 19059.60 (10 steps, status 3)
+    ERROR fit of period 0: gate update 19216.68 cycles after the last sample, expected 19065.60 to 19069.60
 
 Forwarded output windows
 ------------------------
@@ -245,13 +258,15 @@ The gain limits of the range and gain loop, a converged fit at ``AGC_TARGET``, a
 Partition unit bench
 --------------------
 
-The chip bench reaches ``retrack`` only through the pins, where every waveform read returns three cycles after it is asked and the results are read long after ``fit_done``. The unit bench ``tests/unit/retrack/tb_retrack.sv`` drives the partition's own ports instead, and sign-off runs it as an extra bench of the partition (``[[extra_bench]]`` in ``signoff/retrack.toml``). Sign-off counts it for coverage and mutants but not at a release, and its ``bench`` check runs the chip bench alone. The extra bench reads its fits from ``tests/cases/retrack_unit``, the first fitted group of every scenario and five cases of the generator's own, 24 in all, so it runs from a clean checkout. Each fit is compared field by field with the reference model, and a monitor holds the ports to the plan's port table (Internal interfaces) in every cycle:
+The chip bench reaches ``retrack`` only through the pins, where every waveform read returns three cycles after it is asked and the results are read long after ``fit_done``. The unit bench ``tests/unit/retrack/tb_retrack.sv`` drives the partition's own ports instead, and sign-off runs it as an extra bench of the partition (``[[extra_bench]]`` in ``signoff/retrack.toml``). Sign-off counts it for coverage and mutants but not at a release, and its ``bench`` check runs the chip bench alone. The extra bench reads its fits from ``tests/cases/retrack_unit``, the first fitted group of every scenario and six cases of the generator's own, 25 in all, so it runs from a clean checkout. Each fit is compared field by field with the reference model, and a monitor holds the ports to the plan's port table (Internal interfaces) in every cycle:
 
 * The six result ports change only in a cycle with ``fit_done`` high, from the first ``fit_done`` after reset on.
 * ``fit_done`` is a one-cycle pulse and comes only during a fit.
 * ``idle`` is low from the third cycle after a fit starts until ``fit_done``, and high otherwise.
 * The initial estimate reads bins 0 to 511 in order, each step then reads every bin once, and a fit reads 512 (1 + ``fit_steps``) words.
 * Each step ends at most 2,048 / ``LANES`` + 256 cycles after its first read.
+* Step 1 reads its first bin exactly 1,064 + R cycles after the cycle that takes ``fit_start``, where R is the read latency, and each later step exactly one step length after the one before (1,253 cycles at ``LANES`` = 2), as the plan gives them (Cycle budgets, Fit length). With jitter only the spacing is checked.
+* ``fit_done`` comes exactly the fit length after ``fit_start``. The vectors carry the model's length at ``LANES`` = 2 with no read latency, and the bench adds R and, at other lane counts, the difference in step length for each step. With jitter the length must lie between its values at latencies 1 and 7.
 * The fit registers take random values from the cycle after ``fit_start`` to ``fit_done``, so a fit matches the model only when they were sampled at ``fit_start``.
 
 .. list-table::
@@ -292,19 +307,30 @@ Each new check was seen to fail. Mutants 96 and 98 below fail the result check (
    * - a reset sweep every 3 cycles from 30 to 2,400 cycles into a fit (for survivor 28)
      - the watchdog, ``still running after 548064 cycles``, before its limit was raised for the sweep
 
-``tests/unit/retrack/run.sh`` runs the same checks on all 239 fits at ``LANES`` 2, 3 and 4, at latencies 1, 3 and 7 and with both jitter seeds, and the four sign-off runs on the committed subset. The whole script takes about 80 s.
+``tests/unit/retrack/run.sh`` runs the same checks on all 240 fits at ``LANES`` 2, 3 and 4, at latencies 1, 3 and 7 and with both jitter seeds, and the four sign-off runs on the committed subset. The whole script takes about 115 s. The sixth case of the generator's own, the ``slow`` waveform with ``PIVOT_FLOOR`` 60,000, stops its solve at the second pivot, which no scenario does, and gives the length of that ending (2,160 cycles).
+
+The fit length checks were seen to fail on mutant 109 of the run ``build/mut-g1``, by repeating its runs of the extra bench with ``+signoff_mutant=109``. Every run fails in case 0, for example at ``+latency=7``::
+
+    FAIL case 0, cycle 3377: step 2 started 1268 cycles after step 1, expected 1253
+    FAIL case 0 took 6111 cycles, expected 6051
 
 Mutants
 -------
 
 Sign-off draws mutants at each level, with ``signoff run signoff/raintree.toml --only lock,design,bench,mutants`` for the chip and ``signoff run signoff/retrack.toml --only lock,design,bench,coverage,mutants -j 4`` for the partition, which the chip bench tests in place as ``dut.u_core.u_retrack`` and the unit bench tests alone. Each level must catch 26 of the 30 faults drawn over all modules and 14 of the 20 drawn in control logic. The draw depends on the RTL alone, so a change of a bench leaves it as it is, while a change of the RTL can move it.
 
-The figures now come from two runs on commit cc7a57b, whose RTL change moved the partition's draw:
+Two runs on commit cc7a57b, whose RTL change moved the partition's draw, gave the figures of an earlier draw:
 
 * ``signoff run signoff/retrack.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut-base``, with the unit bench as an extra bench, which took 421 s for mutants.
 * ``signoff run signoff/raintree.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut-top``, which took 337 s for mutants and passed.
 
-The figures before are those of the run ``build/mut/retrack_extra`` for the partition and of the chip bench for the chip, both on the RTL of commit af66696. The partition's figures now are those of its last sign-off run of R13, on the RTL of commit 8bc46f4. The partition's figures are given with the unit bench and, in brackets, for the chip bench alone, which is what binds at a release.
+The figures now come from three runs on the RTL of commit 8bc46f4, after the fit timing check was added to both benches:
+
+* ``signoff run signoff/retrack.toml --only lock,design,bench,mutants -j 4 --out build/mut-g1``, with the unit bench as an extra bench, which took 376 s for mutants.
+* ``signoff run signoff/raintree.toml --only lock,design,bench,mutants -j 4 --out build/mut-top-g1``, which took 289 s for mutants. Every run of the chip bench passed with no mutant.
+* ``signoff run signoff/retrack.toml --release -j 4 --out build/rel-g1``, for the count with the chip bench alone. A release run refuses ``--only``, and the build folder of this run holds no layout, so every check that needs the layout fails in it, and only its mutant count is used here.
+
+The figures before are those of the partition's sign-off and release runs of R14 and R15, and of the chip's run ``build/mut-top``, on the same RTL. The partition's figures are given with the unit bench and, in brackets, for the chip bench alone, which is what binds at a release.
 
 .. list-table::
    :header-rows: 1
@@ -320,16 +346,18 @@ The figures before are those of the run ``build/mut/retrack_extra`` for the part
      - 17 of 20
      - 17 of 20
    * - ``retrack``
-     - 27 of 30 (27)
      - 26 of 30 (26)
-     - 15 of 20 (12)
+     - 26 of 30 (26)
      - 16 of 20 (13)
+     - 17 of 20 (14)
+
+The fit timing check catches mutant 109 of the partition's control draw, the solver's ``running`` flag inverted after each issue, in the chip bench (``table_reload``) and in the unit bench, which brings the chip bench alone to the bar of 14 of 20. Its survivors in control are now 96, 98, 99, 104, 110 and 111, and the unit bench catches the first three. The chip's draw is unchanged, with survivors 8, 13, 24, 97, 99 and 102.
 
 On the RTL of commit cc7a57b the partition missed the bar over all modules, with or without the unit bench. Commit 8bc46f4 gave the solver's multiply target a reset, and the sign-off runs of run R13 on that RTL drew the same faults. Mutant 19 holds ``count[2]`` of the initial estimate at 0 in ``count >= 16``, which cannot change the compare for any count. Its proof of equivalence takes about 10 s of a CPU limit that the configuration's patience sets, 20 s at a patience of 3, and one run that shared the machine with three others ran out of it and counted the mutant as a survivor (25 of 30). With a patience of 6 the partition's last sign-off run of R13 proved it, and caught 26 of 30 with survivors 0, 8, 17 and 28, and 13 of 20 in control with the chip bench alone. Commit cc7a57b changed the base multiplexer of the solver's multiply, and the new draw holds two faults in the write of a lane sum into register ``R9`` of the solver (survivors 0 and 17 below). The program loads lane sums only into ``R0`` to ``R8``, so no input reaches that write, but sign-off's proof stops at its frame limit of 8 and counts both as survivors. No test can catch them. A write port that takes lane sums only for the registers that the program loads would remove them, and that is a change of the RTL.
 
 Run R14 left the RTL as it was, and its sign-off of the partition drew the same faults and caught the same: 26 of 30, and 16 of 20 in control with the unit bench, with survivors 0, 8, 17 and 28 over all modules. Its release run (``signoff run signoff/retrack.toml --release``), which counts the chip bench alone, caught 13 of 20 in control against the bar of 14 (70%) and ended ``SIGNOFF FAIL`` on that bar alone. Run R15 rebuilt the same layout from an empty build folder, and its sign-off and release runs of the partition gave the same counts and the same verdicts.
 
-The control draw holds the same faults as the run before (mutants 90 to 111, of which 101 and 105 are proved equivalent). The chip bench alone caught 12 of 20 against the bar of 14 on that RTL, and 13 of 20 in R13, where the unit bench brings the partition to 16 of 20 (survivors 104, 109, 110 and 111). Each of the eight control faults that it misses was traced from the fault to the pins (see the table of control faults below). Seven change nothing that reaches a pin, and one changes only when the fit's results reach the pins, by at most 150 cycles and within every budget that the specification gives. No test was therefore added to the chip bench, and the partition's control bar stays missed at a release. Sign-off set aside and redrew 24 faults of the partition and 4 of the chip by its own rule.
+The control draw of the partition holds mutants 90 to 111, of which 101 and 106 are proved equivalent. Each control fault that the chip bench misses was traced from the fault to the pins (see the table of control faults below). None of them changes what reaches a pin. Mutant 109 changed only the time at which the fit's results reach the pins, by up to 150 cycles, and the fit timing check, which holds that time to the exact figures of the specification, now catches it.
 
 The tests added for coverage caught these four faults at the chip level:
 
@@ -407,7 +435,7 @@ These faults survive over all modules of the partition. Each reason of the first
      - bit 19 of the word that a lane sum load writes into ``R9`` inverted
      - As for mutant 0.
 
-The chip bench misses these eight control faults. Sign-off ran all twelve runs of the chip bench on each of them, and every run passed. The reasons follow the fault from the partition's ports to the pins.
+The chip bench misses six of these seven control faults of the run ``build/mut-g1``. Sign-off ran all twelve runs of the chip bench on each of the six, and every run passed. The reasons follow the fault from the partition's ports to the pins. An eighth fault of an earlier draw, the even decay memory enabled at every decay fetch, is no longer drawn. It reads the even word that the bin before has just read, so it changes no port.
 
 .. list-table::
    :header-rows: 1
@@ -429,26 +457,22 @@ The chip bench misses these eight control faults. Sign-off ran all twelve runs o
      - the best rise of the initial estimate updated only in cycles without a new rise
      - caught
      - The initial estimate asks for a bin every second cycle, and the arbiter returns every read of the retracker three cycles after it is asked, so the best rise is one cycle late but is in place before the next bin. Only words in adjacent cycles show the fault. The unit bench also passes with it at a fixed latency of 1 or 7 cycles.
-   * - 103
+   * - 104
      - the odd decay memory enabled at every odd fetch bin
      - survives
      - Table writes reach the partition only while it is idle, and the fetch then rests on bin 0 or 512, so a write of an even word never also writes the odd memory. The extra reads in the initial pass are read again by the first step before it uses them. No port changed in any of the twelve runs, including the even-word rewrite in ``commands``.
-   * - 108
-     - the solver's ``running`` flag inverted in every cycle that neither starts nor ends a program
-     - survives
-     - The solver then issues at most every second cycle, and after its last operation it stays running with ``done`` high until the next program starts, which the sequencer ignores. A copy of the RTL with this change, made for the purpose and not kept, gives the same fit times in the unit bench as the mutant (6,111, 13,719 and 2,135 cycles against 6,051, 13,569 and 2,127), and every result is unchanged. A step takes 15 cycles more, 1,270 cycles against the budget of 1,280, so the fit record and the gate update reach the pins up to 150 cycles later, far inside the latency limit of 24,000 cycles. The specification gives only these budgets, so no check at the pins can tell the fault from the design.
    * - 109
+     - the solver's ``running`` flag inverted in every cycle that issues an operation
+     - caught
+     - Caught at the pins since the fit timing check, first by ``table_reload``. The solver then issues at most every second cycle, and after its last operation it stays running with ``done`` high until the next program starts, which the sequencer ignores. Every result is unchanged, but a step takes 1,268 cycles instead of 1,253 (unit bench at a read latency of 7: 6,111 cycles for four steps instead of 6,051), still inside the budget of 1,280. The fit record and the gate update therefore reach the pins 15 cycles later for each step, 148 cycles later for the ten-step fit of ``table_reload``, against a window of 2 and 4 cycles.
+   * - 110
      - ``!write_open`` stuck at 1 in the write of the solver's register file
      - survives
      - Each two-term product then also writes its first difference into its target register. The closing operation writes the same register next, the scoreboard holds every reader of the register until then, and no load or division writes it meanwhile, so the extra value is never read. No port changed in any of the twelve runs, including the ``clean`` fit after a solve that stopped at the third pivot.
-   * - 110
+   * - 111
      - the edge bin of the initial estimate updated in every cycle instead of only when a bin is taken
      - survives
      - The rise and the bin change only when a bin is taken, and the best rise has already taken them by the next cycle, so the extra updates repeat the last one. The only cycle in which they differ follows ``fit_start``, which clears the rise, and bin 15 always sets the edge bin again. Words in adjacent cycles remove the repeats rather than add any. No port changed with ``low_tone`` (a tied largest rise) or with eight waveforms in which a single-bin spike competes with a step edge, tried with temporary vectors.
-   * - 111
-     - the even decay memory enabled at every decay fetch, odd bins included
-     - survives
-     - An odd bin reads the even word that the bin before it has just read, so the even memory's output does not change. Table writes reach the partition only while it is idle, so they never meet these reads. No port changed in any of the twelve runs, so the enable only saves power.
 
 These survive at the chip level, and no pin-level test was found for them. The run ``build/mut-top`` drew the same six and numbers them 8, 13, 24, 99, 97 and 102 in the order of the table:
 
@@ -490,6 +514,7 @@ These are not covered:
 * The erf table is loaded only with the model's content.
 * A ``RESERVE`` never replaces another reservation.
 * The saturation of the butterfly cannot act, because its inputs are bounded as the plan shows, whatever the twiddle table holds. The solver's division never saturates to a positive value on these vectors.
+* A fit is timed at the pins only when the bench can tell that nothing held it back (see Fit timing), 33 of the 35 fits of the twelve runs. The window is that of a simulation without delays, which leaves out the cycle that a metastable synchronizer stage can add in silicon and the insertion and pad delays.
 * The bench keeps its own schedule clear of the cases above and of ambiguous timing. It reports ``bench schedule`` as an error when a step of its own would fall inside such a window.
 
 Random start states

@@ -43,7 +43,7 @@ Closed: the specification, the reference model, the RTL of both levels at full s
 Open:
 
 - **`raintree:routing:top_layer`** (in `signoff/pending`): the sign-off command reads the bond pads' pins on TopMetal2 of the 50 signal pads as signal wiring above Metal5, again on version 1.6d in runs R14 and R15, and in a separate retry of the routing check alone. No signal wire of the router lies above Metal5. That is a fault of the command, and the floorplan check's routing-layer test stands in for it. It keeps the top at `SIGNOFF OPEN` and fails the top's release run.
-- **Release bar for the partition's control mutants:** a release counts the chip bench alone, which catches 13 of the partition's 20 control mutants against a bar of 14, so the partition's release run ends `SIGNOFF FAIL` (R14 and R15). The verification notes trace each survivor to the pins.
+- **Release bar for the partition's control mutants:** a release counts the chip bench alone, which caught 13 of the partition's 20 control mutants against a bar of 14, so the partition's release runs of R14 and R15 ended `SIGNOFF FAIL`. Since release 1.0 the chip bench times every fit at the pins against the exact figures of the specification, and a release run of the partition on the sources alone (`build/rel-g1`, without the layout) counts 14 of 20 and passes the mutants check. A full release run on the layout has not been made since. The verification notes trace each survivor to the pins.
 - **One-pass partition ECO:** its second pass crashes in OpenROAD (signal 11 in `GlobalRouter::addDirtyNet`); the partition signs off after the first.
 - **Antennas across the partition's edge (weakness, not a sign-off item):** the sign-off command's antenna check passes on both levels. The stricter reading of `make antenna-strict` finds 9 gates on 4 nets of the chip above the kit's cumulative ratio of 200, between 200.06 and 204.07. All are within the 220 that the script allows for that reading. No diode was added.
 
