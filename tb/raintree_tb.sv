@@ -64,6 +64,9 @@ module raintree_tb;
   localparam int FIT_TO_GATE = 32;
   localparam int ECHO_BUSY = 5664;
   localparam int RECORD_GAP = 4;
+  localparam int RECORD_WINDOW = 2;
+  localparam int GATE_WINDOW = 4;
+  localparam int GATE_SPACING = 16;
   localparam int FIRST_STEP_READ = 1064;
   localparam int READ_LATENCY = 3;
   localparam int STEP_CYCLES = 1253;
@@ -1025,7 +1028,7 @@ module raintree_tb;
       if (expect_low_ns[0] < 0.0)
         return;
       from_sample = (seen_ns[0] - expect_origin_ns[0]) / clk_measured;
-      if (seen_prior_ns[0] > expect_low_ns[0] - 16.0 * clk_measured) begin
+      if (seen_prior_ns[0] > expect_low_ns[0] - GATE_SPACING * clk_measured) begin
         note($sformatf("%s: gate update not timed, since the update before it ended %.1f cycles earlier",
                        expect_label[0], (seen_ns[0] - seen_prior_ns[0]) / clk_measured));
         return;
@@ -1591,11 +1594,11 @@ module raintree_tb;
 
       // Time the record from the last sample when the echo met an idle FFT and the fit an idle retracker.
       // Behind a waveform record the link stays idle for one res_clk cycle.
-      origin_ns = p.last_sample_ns + 2.0 * (test_mode ? clk_period : ADC_PERIOD);
+      origin_ns = p.last_sample_ns + 2.0 * (test_mode ? clk_measured : ADC_PERIOD);
       timed = !p.queued && fit_record_ns < origin_ns + SYNC_TO_FIT * clk_measured
               && datapath_reset_ns < p.last_sample_ns;
       low_ns = origin_ns + (SYNC_TO_FIT + shortest + FIT_TO_RECORD) * clk_measured;
-      high_ns = origin_ns + (SYNC_TO_FIT + longest + FIT_TO_RECORD + 2) * clk_measured;
+      high_ns = origin_ns + (SYNC_TO_FIT + longest + FIT_TO_RECORD + RECORD_WINDOW) * clk_measured;
       if (wave_end_ns + RECORD_GAP * clk_measured > low_ns)
         low_ns = wave_end_ns + RECORD_GAP * clk_measured;
       if (wave_end_ns + RECORD_GAP * clk_measured > high_ns)
@@ -1640,7 +1643,7 @@ module raintree_tb;
         if (timed)
           expect_update(loop_delay, loop_gain, p.last_sample_ns, steps, meeting_sweep,
                         $sformatf("fit of period %0d", number), origin_ns + (SYNC_TO_FIT + shortest + FIT_TO_GATE) * clk_measured,
-                        origin_ns + (SYNC_TO_FIT + longest + FIT_TO_GATE + 4) * clk_measured);
+                        origin_ns + (SYNC_TO_FIT + longest + FIT_TO_GATE + GATE_WINDOW) * clk_measured);
         else
           expect_update(loop_delay, loop_gain, p.last_sample_ns, steps, meeting_sweep,
                         $sformatf("fit of period %0d", number));

@@ -20,6 +20,7 @@ module tb_retrack;
     // fit length, from the cycle that takes fit_start; the vectors give it at LANES = 2 and no read latency
     localparam int FIRST_STEP_READ = 1064;
     localparam int STEP_CYCLES = (LANES == 2) ? 1253 : (LANES == 3) ? 913 : 743;
+    localparam int VECTOR_STEP_CYCLES = 1253;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
@@ -376,7 +377,7 @@ module tb_retrack;
         end
 
         // check the fit length against the figure of its steps and ending
-        due = int'(fits[base + 522][31:16]) + int'(fit_steps) * (STEP_CYCLES - 1253);
+        due = int'(fits[base + 522][31:16]) + int'(fit_steps) * (STEP_CYCLES - VECTOR_STEP_CYCLES);
         if (jitter == 0 && cycles != due + latency) begin
             report($sformatf("%s took %0d cycles, expected %0d", name, cycles, due + latency));
         end else if (jitter != 0 && (cycles < due + 1 || cycles > due + 7)) begin
