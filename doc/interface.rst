@@ -417,7 +417,7 @@ The window comes from three crossings, and everything between them runs on ``clk
 
 At the pins the insertion delays of ``clk`` and ``adc_clk`` and the pad delays shift the window by a fraction of T, which a tester must add to its edges. In test mode, with ``clk`` in place of ``adc_clk``, the 80 ns become 2 T and A is T.
 
-These times hold when nothing else holds the fit back, which is the case in sustained operation at one echo every 6,000 cycles. A later time follows in these cases:
+These times hold when nothing else holds the fit back. In sustained operation at one echo every 6,000 cycles that is the case whenever a period lasts longer than the fit before it, so with ``NAVG`` of 3 or more for fits of up to ten steps. A later time follows in these cases:
 
 * The last echo finds the FFT still busy with an earlier echo, or the twiddle table reserved, and waits in the input buffer.
 * The retracker is still fitting the previous period when the period closes.
