@@ -6,7 +6,17 @@ source flow/load.tcl
 set ::clock_tree_built 1
 open_stage final/6_final
 set_propagated_clock [all_clocks]
-read_spef $build/final/6_final.spef
+
+# parasitics as sign-off reads them
+# Sign-off reads the extraction's capacitance 12% higher at the slow corner
+# and 12% lower at the fast one, by the SPEF's capacitance unit.
+set unit [dict get {slow 1.12 fast 0.88 typ 1.0} $::env(CORNERS)]
+set spef $reports/10_final_$::env(CORNERS).spef
+exec sed -e "s/^\*C_UNIT 1 PF\s*$/*C_UNIT $unit PF/" $build/final/6_final.spef > $spef
+if {[catch {exec grep -c "^\*C_UNIT $unit PF" $spef} found] || $found != 1} {
+    error "final_report: the capacitance unit of $build/final/6_final.spef was not set to $unit"
+}
+read_spef $spef
 
 # paths and summary
 set stage 10_final_$::env(CORNERS)
