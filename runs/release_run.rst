@@ -87,4 +87,4 @@ The command's antenna check passes on both levels, but it does not see nets acro
 
 So nine gates on four nets lie above the kit's ratio of 200, by at most 2%, and none lies above the 220 that the script allows for this reading (``antenna: PASS, with 9 gates above 200 listed``). They are listed as a weakness. No diode was added, since that would mean another routing pass of the top.
 
-The script was removed again for release 1.1, with its make targets and test cases, because it was a modified copy of a sign-off check, which the project does not write. The sign-off command's antenna check is the rule. The cause of the weakness, an abstract of the partition without antenna areas, is fixed in the flow instead (see "Release run R17").
+The script was removed again for release 1.1, with its make targets and test cases, because it was a modified copy of a sign-off check, which the project does not write. The sign-off command's antenna check is the rule. The cause of the weakness, an abstract of the partition without antenna areas, is fixed in the flow instead (see "Release run R18").
