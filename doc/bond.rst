@@ -59,7 +59,7 @@ No package drawing is available yet, so every cavity, finger and wire figure is 
 Check results
 -------------
 
-The check runs on the pad list of run R15, which places every pad as R13 and R14 did and whose ring has 17, 17, 16 and 16 pads on the west, south, east and north edges, and every wire passes.
+The check runs on the pad list of run R15, which places every pad as R13 and R14 did and whose ring has 17, 17, 16 and 16 pads on the west, south, east and north edges, and every wire passes. Release 1.1 (run R18) rebuilt the top but kept the pads and the ring: its pad list, written by ``scripts/pad_list.py`` to a scratch file, equals the committed one line for line apart from the source line, so the list and the bond diagram were not regenerated.
 
 .. list-table::
    :header-rows: 1

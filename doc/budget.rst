@@ -282,7 +282,7 @@ The comparison (``scripts/flat/compare_budget.py``, run by ``make flat-timing``)
 Results on the reference build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from run R14, and run R15 (release 1.0's ``make signoff`` from an empty build folder) gave the same summary byte for byte: the final netlists of both levels (RTL of commit 8bc46f4, flow of commit 725d791 for ``retrack`` and 13d15a8 for the top) and sign-off's extraction of each, read in the build folder of the checkout by the targets that ``make signoff`` runs after both levels' sign-off::
+Run R18 (release 1.1) rebuilt the top, and its flat run passed with setup +0.043 ns and hold +0.033 ns and every row agreeing, but its summary was not copied into the rows below, which still give R14's. The figures below come from run R14, and run R15 (release 1.0's ``make signoff`` from an empty build folder) gave the same summary byte for byte: the final netlists of both levels (RTL of commit 8bc46f4, flow of commit 725d791 for ``retrack`` and 13d15a8 for the top) and sign-off's extraction of each, read in the build folder of the checkout by the targets that ``make signoff`` runs after both levels' sign-off::
 
     make scan-shift clock-tree flat-timing
 

@@ -155,7 +155,7 @@ The first full pass (runs R8 to R10) was read case by case from its routed pictu
      - medium
      - The chip bench alone caught 12 of the partition's 20 control mutants, against a bar of 14.
      - Tests through the chip's pins are added to the chip bench (Verification, Mutants), last the timing of every fit at the pins against the exact fit length and crossing window of the specification. The chip bench alone now catches 14 of 20. The control faults that it still misses were each traced to the pins, and none changes what the pins show.
-     - the partition's release runs of R14 and R15 (SIGNOFF FAIL on this bar alone, 13 of 20), and ``signoff run signoff/retrack.toml --release --out build/rel-g1`` on the sources alone (mutants PASS, 14 of 20)
+     - the partition's release runs of R14 and R15 (SIGNOFF FAIL on this bar alone, 13 of 20), and its release run of R18 (SIGNOFF PASS, 14 of 20)
    * - C10
      - medium
      - The scan shift simulation, the clock tree report and flat timing had run on older netlists, and flat timing had no shift-mode hold across the boundary.
@@ -220,12 +220,12 @@ Release 1.0 (run R15) was reviewed against the requirements, the sign-off report
      - serious
      - With the solver's ``running`` flag inverted between programs (mutant 109 of the partition's draw), the solver issues at most every second cycle, so each Newton step takes 1,268 cycles instead of 1,253 and a ten-step fit 150 cycles more. Neither bench noticed, since neither held a fit's length to a figure, and the workload's latency and echo bounds still held.
      - The plan gives the exact fit length for every step count and ending (Cycle budgets, Fit length), and the interface gives the window in which the fit record and the gate update must leave after the period's last sample (Fit timing). The reference model predicts each fit's length, the chip bench times every predictable fit at the pins against that window, and the unit bench holds each fit and each step to its count.
-     - mutant 109 fails both benches (``fit record of period 0: first byte 19207.68 cycles after the last sample, expected 19057.60 to 19059.60``). The partition's release run of R18 counts the control mutants with the chip bench alone.
+     - mutant 109 fails both benches (``fit record of period 0: first byte 19207.68 cycles after the last sample, expected 19057.60 to 19059.60``). The partition's release run of R18 counts 14 of 20 control mutants with the chip bench alone and passes.
    * - G2
      - serious
      - The partition's abstract carried no antenna areas, so the top's check and repair saw no gate behind the partition's inputs, and an integrator routing to the partition from its LEF would be as blind. The top stood a diode beside every partition pin instead (370 in R15).
      - The flow gives each input pin of the abstract the gate area that it drives inside the partition, and each pin the diffusion area of its drivers and diodes, summed from the kit's cell views. The top's blanket diodes are gone, and its own check and repair protect the boundary nets.
-     - ``make partition-antennas`` on R17 and R18 (see the runs records)
+     - ``make partition-antennas`` on R15 and R17 (Runs R16 and R17), and the sign-off antenna check of R18
    * - G3
      - serious
      - A project script judged the chip's antennas with a modified copy of the kit's antenna deck, which copies a sign-off check.
@@ -234,5 +234,5 @@ Release 1.0 (run R15) was reviewed against the requirements, the sign-off report
    * - G4
      - moderate
      - The flow timed clk behind the ADC and command clock muxes as clocks generated at the muxes' inputs. With both corners loaded, these took the slow corner's latency at the fast corner too, about 0.9 ns late. Hold repair then padded false misses into the muxed flip-flops and left real ones out of them. R16 showed both: its flow found no miss where sign-off's shift mode found three (-0.28 ns into the ADC echo count's synchronizers).
-     - clk reaches the muxed flip-flops as clk itself, as in shift, where every flip-flop runs on clk. Paths between clk there and the port clock that it replaces are false, and paths on clk to and from those flip-flops get the 40 ns shift period as four clk periods. Each level's final report is timed one corner a session, as sign-off does.
+     - clk reaches the muxed flip-flops as clk itself, as in shift, where every flip-flop runs on clk. Paths between clk there and the port clock that it replaces are false, and paths on clk to and from those flip-flops get the 40 ns shift period as four clk periods. Each level's final report is timed one corner a session, with the capacitance read as sign-off reads it, and agrees with sign-off's worst paths within 10 ps. Sign-off's shift mode holds every flip-flop's data pin to hold on clk, so the command FIFO's read paths do exist in a mode. Hold chains on them fell from 243 to 171 in the FIFO, and those left come from the tree stage's placement estimate (Runs R16 and R17).
      - R17 and R18: the flow's final report against sign-off, and the hold chains of the top counted by ``scripts/hold_cells.tcl``

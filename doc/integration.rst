@@ -3,7 +3,7 @@ raintree integration notes
 
 raintree is handed over as a complete die of 2,570.4 um square with its own ring of 66 pads, a seal ring and fill. The retracker partition ``retrack`` is merged into the chip's GDS, so you place and bond one die and need no other block. You also get the netlists, parasitics and constraints of both levels for timing and simulation at the board or package level, and the abstract and timing views of ``retrack`` in case the partition is reused.
 
-The partition ``retrack`` is signed off (``SIGNOFF PASS``, runs R14 and R15; R15 is release 1.0's ``make signoff`` from an empty build folder and rebuilt R14's layout). The top ends ``SIGNOFF OPEN`` on one item, a fault of the sign-off command, so the chip is not signed off, and neither level passes the release bars. The open items are listed under Known misses below.
+These notes describe release 1.1, run R18 (``make signoff`` at commit daff5b1 from an empty build folder). The partition ``retrack`` is signed off, and passes the release bars too (``SIGNOFF PASS`` in its sign-off and release runs). Its layout is release 1.0's, byte for byte. The top ends ``SIGNOFF OPEN`` on one item, a fault of the sign-off command, so the chip is not signed off, and the top's release run fails on that item alone. The open items are listed under Known misses below.
 
 Views and corners
 -----------------
@@ -22,7 +22,7 @@ Views and corners
      - the chip, with ``retrack``, seal ring, Activ fill and metal fill
      - ``build/raintree/final/6_final.gds``
    * - ``lef/retrack.lef``
-     - abstract of the routed partition
+     - abstract of the routed partition, with the antenna areas of its pins
      - ``build/retrack/final/retrack.lef``
    * - ``lib/retrack_slow.lib``, ``_typ``, ``_fast``
      - timing model of the routed partition with its extracted parasitics, one corner a file
@@ -40,7 +40,7 @@ Views and corners
      - the committed constraint files, with the reason for every exception
      - ``constraints/``
 
-The top is placed and routed with the abstract of the clocked partition (``build/retrack/views_cts/retrack.lef``). On the reference build it has the same pins and obstructions as ``lef/retrack.lef``.
+The top is placed and routed with the abstract of the clocked partition (``build/retrack/views_cts/retrack.lef``). On the reference build it has the same pins and obstructions as ``lef/retrack.lef``. Each input pin of the abstract carries the gate area (``ANTENNAGATEAREA``) of the cells that it drives inside the partition, and each pin the diffusion area (``ANTENNADIFFAREA``) of its drivers and diodes, so an antenna check and repair at the top sees the partition's gates. The top's own repair uses them, and stands no other diode at the partition's edge.
 
 Use the SDC files under ``sdc/`` for timing. They name every object, so they need neither the checkout nor the sign-off command. The sign-off timing writes them with loads in fF and no unit, while every Liberty file in use is in pF, so ``make handoff`` converts the loads to pF and adds ``set_units -time ns -capacitance pF``. It stops on any other capacitance that it would have to convert. Read the SDC before the SPEF, because a load set after the parasitics is timed wrongly until they are read again. The files under ``sdc/source`` are read from the root of the checkout, and those of ``retrack`` source the sign-off command's Tcl procedures for port budgets (``/opt/signoff/sdc.tcl``), so they serve as the record of intent. In the partition's files the port delays count from a reference register's clock pin, which moves with the corner. The top's files are the same at every corner.
 
@@ -77,7 +77,7 @@ Tables after power-up
 
 The target stops with exit status 2 and writes nothing when any input is missing, and it lists every missing file. It also stops when a level's final netlist differs from the netlist that its sign-off run exported from the layout, because the parasitics and timed constraints would then belong to another layout. Cells without connections (pad fillers, corners and supply pads) are left out of that comparison, since the sign-off export drops them. ``make handoff-test`` runs the target on an empty build folder and passes only when it fails in this way.
 
-On the build of run R15, ``make handoff`` wrote 31 files (413.8 MB) and ``MANIFEST`` in the checkout that ran ``make signoff``, on commit 20b5617, the release. Every file has the same size as on R14's build; the GDS and SPEF files differ from R14's only in their date fields. ``MANIFEST`` records the verdict of each sign-off run that it used: OPEN for the top and PASS for ``retrack``.
+On the build of run R18 (release 1.1, commit daff5b1), ``make handoff`` wrote 31 files (412.4 MB). On the build of run R15, it wrote 31 files (413.8 MB) and ``MANIFEST`` in the checkout that ran ``make signoff``, on commit 20b5617, the release. Every file has the same size as on R14's build; the GDS and SPEF files differ from R14's only in their date fields. ``MANIFEST`` records the verdict of each sign-off run that it used: OPEN for the top and PASS for ``retrack``.
 
 An earlier build shows the check on the netlists at work. On the reference build of run R10 the full sign-off run of the top had exported the layout that it started on, which lacked three antenna diodes of the final database, and ``make handoff`` stopped::
 
@@ -220,6 +220,11 @@ From the last sample of an averaging period to the new gate on the pads, the spe
      - 5,474 cycles, 45.61 us
      - 19,069 cycles, 158.9 us
      - 79.5%
+   * - both final netlists, run R18
+     - release 1.1's netlists (the top of run R17, the partition of R15), with the bench's fit timing check, at commit daff5b1
+     - 5,474 cycles, 45.61 us
+     - 19,069 cycles, 158.9 us
+     - 79.5%
 
 The longest latency leaves 63 us of the 222 us echo period at 4.5 kHz. Fits that end after four steps took at most 11,554 cycles (96.3 us) on the RTL and 11,552 on the netlists.
 
@@ -227,7 +232,7 @@ The RTL runs were made with ``python3 tests/bench/run_bench.py --only workload -
 
     make workload-gates FLOW_BUILD=/var/cache/raintree/build-b
 
-and the run on R14's netlists with ``make workload-gates`` in the build folder of the checkout that ran ``make signoff`` (1,762 s wall on three threads), and again on R15's netlists at commit 20b5617 (1,527 s).
+and the run on R14's netlists with ``make workload-gates`` in the build folder of the checkout that ran ``make signoff`` (1,762 s wall on three threads), again on R15's netlists at commit 20b5617 (1,527 s), and on R18's at commit daff5b1 (1,793 s, beside the layout and sign-off runs).
 
 ``make workload-gates`` builds the bench with Verilator on the top's final netlist, the partition's final netlist in place of its RTL, and the kit's cell, pad and SRAM models, and runs ``+test=workload``. It then reads the log with ``scripts/performance.py``. ``GATES_TOP``, ``GATES_BLOCK``, ``GATES_DIR`` (default ``build/gates``) and ``GATES_THREADS`` (default 3) change its inputs, output and build jobs. The simulation itself runs on one thread. On the reference netlists the build took 311 s and the run 1,273 s, 26 minutes in all, with a peak of 3.5 GB. ``make workload-gates-test`` gives it netlists that do not exist and passes only when it stops with exit status 2. Both test targets run in ``make ci``.
 
@@ -238,7 +243,7 @@ Sign-off's gatesim check runs the whole workload too, on each level's netlist wi
 Known misses
 ------------
 
-This list stands for runs R14 and R15. ``signoff/pending`` holds the first row, with its figure and cause.
+This list stands for run R18. ``signoff/pending`` holds the first row, with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -246,13 +251,11 @@ This list stands for runs R14 and R15. ``signoff/pending`` holds the first row, 
    * - Item
      - Miss
    * - ``raintree:routing:top_layer``
-     - a fault of the sign-off command, which counts the bond pads' TopMetal2 pins of the 50 signal pads as signal wiring above Metal5; no signal wire of the router lies above Metal5, and the floorplan check's routing-layer test stands in. The top's sign-off therefore ends ``SIGNOFF OPEN``, and its release run fails on this row.
-   * - the partition's control mutants at a release
-     - a release counts the chip bench alone, which catches 13 of the partition's 20 control mutants against a bar of 14, so the partition's release run ends ``SIGNOFF FAIL``. The verification notes trace each survivor to the pins.
+     - a fault of the sign-off command (version 1.6d), which counts the bond pads' TopMetal2 pins of the 50 signal pads as signal wiring above Metal5; no signal wire of the router lies above Metal5, and the floorplan check's routing-layer test stands in. The top's sign-off therefore ends ``SIGNOFF OPEN``, and its release run fails on this row alone.
    * - the partition's ECO
      - one pass only, because the second pass's repair session crashes in OpenROAD (signal 11 in ``GlobalRouter::addDirtyNet``). The partition signs off after the one pass.
-   * - antennas across the partition's edge
-     - not a sign-off item: the sign-off command's antenna check passes on both levels. ``make antenna-strict`` reads the chip's GDS with a stricter copy of the kit's deck, which gives no credit to a diode that only a higher metal joins. It finds nine gates on four nets above the kit's cumulative ratio of 200, at most 204.07 (the partition's input buffer on ``cfg_pivot_floor[13]``), and none above the 220 that it allows for that reading (runs records, Release run R15).
+   * - mutant 19 of the partition under load
+     - sign-off proves it equivalent within a time limit, and on a machine shared with three or four other runs the proof stays undecided and the partition's mutants check counts 25 of 30 against 26. Run the partition's sign-off with the machine to itself, as R18's third invocation did.
 
 Figures outside sign-off
 ------------------------

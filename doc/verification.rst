@@ -330,6 +330,8 @@ The figures now come from three runs on the RTL of commit 8bc46f4, after the fit
 * ``signoff run signoff/raintree.toml --only lock,design,bench,mutants -j 4 --out build/mut-top-g1``, which took 289 s for mutants. Every run of the chip bench passed with no mutant.
 * ``signoff run signoff/retrack.toml --release -j 4 --out build/rel-g1``, for the count with the chip bench alone. A release run refuses ``--only``, and the build folder of this run holds no layout, so every check that needs the layout fails in it, and only its mutant count is used here.
 
+Release run R18 (release 1.1, commit daff5b1) drew the same faults on the same RTL. Its release run of the partition (``signoff run signoff/retrack.toml --release``), which counts the chip bench alone, caught 26 of 30 over all modules and 14 of 20 in control, and passed (``SIGNOFF PASS``). Two runs of the partition that shared the machine with three or four others counted mutant 19 as a survivor (25 of 30), because its proof of equivalence ran out of time, as described below for R13. A run with the machine to itself proves it.
+
 The figures before are those of the partition's sign-off and release runs of R14 and R15, and of the chip's run ``build/mut-top``, on the same RTL. The partition's figures are given with the unit bench and, in brackets, for the chip bench alone, which is what binds at a release.
 
 .. list-table::

@@ -204,6 +204,42 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
      - 0
      - 0
      - 353,628
+   * - :doc:`route_sixth` (R16)
+     - raintree
+     - rebuilt from the floorplan with antenna areas on the partition's abstract and the test clocks out of functional paths; GDS, sign-off
+     - not read
+     - not read
+     - -0.280 (shift, fast)
+     - 0
+     - 0
+     - not read
+   * - :doc:`route_sixth` (R17)
+     - raintree
+     - rebuilt from the floorplan with clk through the clock muxes; GDS, sign-off
+     - +0.177; shift +0.893
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 347,440
+   * - :doc:`release_run_r18` (R18)
+     - retrack
+     - release 1.1's ``make signoff`` from an empty build folder; R15's layout again
+     - +0.043
+     - 0
+     - +0.029 (fast)
+     - 0
+     - 0, extra rule decks included; SIGNOFF PASS, and PASS at a release
+     - 756,590
+   * - :doc:`release_run_r18` (R18)
+     - raintree
+     - the same run; R17's layout again
+     - +0.177; shift +0.892
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 347,439
    * - :doc:`placement_first`, before
      - retrack
      - detailed placement
@@ -279,7 +315,7 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
 
 Runs P1 to P3 were read in the flow's own sessions, with both corners loaded and the test inputs free, and the ``placement_first`` rows with the slow corner alone and the constraints of normal operation, as each record says. The records name the commits of the flow and the RTL behind each run.
 
-The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 from that of commit 4f46178, R11 and R12 from that of commit cc7a57b, and R13 to R15 from that of commit 8bc46f4, each with the flow of the commit named in its record. R15 is release 1.0's ``make signoff``, one uninterrupted run at commit 20b5617 from an empty build folder, which rebuilt R14's netlists and DEFs byte for byte. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. Stage wall times of run R15, on eight threads, with the other level's stages or sign-off running beside each of them:
+The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 from that of commit 4f46178, R11 and R12 from that of commit cc7a57b, and R13 to R18 from that of commit 8bc46f4, each with the flow of the commit named in its record. R15 is release 1.0's ``make signoff``, one uninterrupted run at commit 20b5617 from an empty build folder, which rebuilt R14's netlists and DEFs byte for byte. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. Stage wall times of run R15, on eight threads, with the other level's stages or sign-off running beside each of them:
 
 .. list-table::
    :header-rows: 1
