@@ -6,7 +6,7 @@ raintree is the echo processor and range tracker of a Ka-band deramp radar altim
 
 **Release 1.1: a hand-off with one open item, not signed off.** The partition `retrack` is signed off: its sign-off ends `SIGNOFF PASS`, and so does its release run (`signoff run --release`). The top `raintree` ends `SIGNOFF OPEN`, and its one open item is a fault of the sign-off command, which counts the bond pads' pins on TopMetal2 as routing above Metal5. The top's release run fails on that item alone. The chip is therefore not signed off. Every project check passes on the final netlists, flat timing across both levels included.
 
-Release 1.1 is commit daff5b1. Its figures below come from run R18, a `make -j 2 signoff JOBS=7` in a fresh clone of that commit, started from an empty build folder, followed in the same checkout by `make workload-gates`, `make handoff` and `signoff run --release` on each level. The first invocation built both levels to GDS and stopped when the partition's sign-off missed one mutant proof under load (see "Release run R18"); a second `make -j 2 signoff JOBS=7` in the same build reran only the sign-off runs and the project's checks. R18 rebuilt the partition of release 1.0 byte for byte and the top of run R17. CI passed on commit daff5b1. Later commits change only documents and the runs records.
+Release 1.1 is commit daff5b1. Its figures below come from run R18, a `make -j 2 signoff JOBS=7` in a fresh clone of that commit, started from an empty build folder, followed in the same checkout by `make workload-gates`, `make handoff` and `signoff run --release` on each level. The first invocation built both levels to GDS and stopped when the partition's sign-off missed one mutant proof under load (see "Release run R18"); a second `make -j 2 signoff JOBS=7` in the same build reran only the sign-off runs and the project's checks. R18 rebuilt the partition of release 1.0 byte for byte and the top of run R17. `.ci/run` passed on a clean clone of commit daff5b1 with an empty HOME (1,029 s). Later commits change only documents, the routed picture and the runs records.
 
 Release 1.1 differs from release 1.0 in four ways. The chip bench and the partition's unit bench time every fit against the exact fit length that the specification now gives, so the chip bench alone catches 14 of the partition's 20 control mutants. The partition's abstract carries the antenna areas of its pins, so the top's own antenna repair protects the boundary nets, and the blanket diodes at the partition's edge are gone. The flow times clk through the ADC and command clock muxes as clk, as the shift mode does, and reports routed timing one corner a session, as sign-off does. The stricter antenna script of release 1.0 is removed, since it copied a sign-off check.
 
