@@ -22,7 +22,10 @@ module clock_reset (
     output logic res_clk_div,
     output logic rg_clk_div,
     output logic res_tick,
-    output logic rg_tick
+    output logic rg_tick,
+    output logic res_launch,
+    output logic rg_launch,
+    output logic port_clear
 );
 
     // replace the input clocks with clk in test mode
@@ -134,5 +137,16 @@ module clock_reset (
     // mark the clk edges at which a forwarded clock rises
     assign res_tick = ~res_clk_div;
     assign rg_tick  = res_clk_div & ~rg_clk_div;
+
+    // mark the falling clk edges at which the forwarded outputs launch:
+    // the one while res_clk is high, and the first one after rg_clk rises
+    assign res_launch = res_clk_div;
+    assign rg_launch  = rg_clk_div & ~res_clk_div;
+
+    // clear the forwarded outputs at their launch edges from the first cycle
+    // of a datapath reset to its release. Both terms are flip-flop outputs
+    // timed as data: the flag sets at a rising edge, and the synchronized
+    // reset releases at one.
+    assign port_clear = datapath_reset_active | ~datapath_rst_n;
 
 endmodule

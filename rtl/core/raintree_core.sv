@@ -37,6 +37,9 @@ module raintree_core (
     logic cmd_rst_n;
     logic res_tick;
     logic rg_tick;
+    logic res_launch;
+    logic rg_launch;
+    logic port_clear;
     logic datapath_reset_request;
     logic adc_reset_request;
 
@@ -58,7 +61,10 @@ module raintree_core (
         .res_clk_div            (res_clk),
         .rg_clk_div             (rg_clk),
         .res_tick               (res_tick),
-        .rg_tick                (rg_tick)
+        .rg_tick                (rg_tick),
+        .res_launch             (res_launch),
+        .rg_launch              (rg_launch),
+        .port_clear             (port_clear)
     );
 
     // command link and registers
@@ -406,7 +412,10 @@ module raintree_core (
     rg_tx u_rg_tx (
         .clk         (clk),
         .rst_n       (datapath_rst_n),
+        .chip_rst_n  (clk_rst_n),
         .tick        (rg_tick),
+        .launch      (rg_launch),
+        .clear       (port_clear),
         .send        (gate_send),
         .delay       (gate_delay),
         .gain        (gate_gain),
@@ -430,7 +439,10 @@ module raintree_core (
     res_tx u_res_tx (
         .clk           (clk),
         .rst_n         (datapath_rst_n),
+        .chip_rst_n    (clk_rst_n),
         .tick          (res_tick),
+        .launch        (res_launch),
+        .clear         (port_clear),
         .wave_ready    (wave_ready),
         .wave_select   (wave_select),
         .wave_period   (wave_period),

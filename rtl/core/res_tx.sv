@@ -3,7 +3,10 @@
 module res_tx (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        chip_rst_n,
     input  logic        tick,
+    input  logic        launch,
+    input  logic        clear,
 
     input  logic        wave_ready,
     input  logic        wave_select,
@@ -241,19 +244,19 @@ module res_tx (
         end
     end
 
-    // launch on the falling edge
+    // launch on the falling edge while res_clk is high
     // These are the last flip-flops before the pads, with nothing between,
-    // and the scan chains end on res_data[3:0].
-    always_ff @(negedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // and the scan chains end on res_data[3:0]. They load only at launch
+    // edges, so a datapath reset reaches the pins as a clear taken at the
+    // next launch edge, and only the chip reset clears them at once.
+    always_ff @(negedge clk or negedge chip_rst_n) begin
+        if (!chip_rst_n) begin
             res_valid <= 1'b0;
-        end else begin
-            res_valid <= byte_valid;
+            res_data  <= 8'd0;
+        end else if (launch) begin
+            res_valid <= byte_valid & ~clear;
+            res_data  <= byte_data & {8{~clear}};
         end
-    end
-
-    always_ff @(negedge clk) begin
-        res_data <= byte_data;
     end
 
 endmodule

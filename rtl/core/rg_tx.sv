@@ -3,7 +3,10 @@
 module rg_tx (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        chip_rst_n,
     input  logic        tick,
+    input  logic        launch,
+    input  logic        clear,
 
     input  logic        send,
     input  logic [23:0] delay,
@@ -30,12 +33,10 @@ module rg_tx (
         if (!rst_n) begin
             pending     <= 1'b0;
             word_index  <= 2'd0;
-            update_sent <= 1'b0;
             strobe_next <= 1'b0;
             data_next   <= 12'd0;
         end else begin
             pending     <= send | (pending & ~start);
-            update_sent <= tick & (word_index == 2'd3);
 
             if (start) begin
                 word_index  <= 2'd1;
@@ -61,18 +62,34 @@ module rg_tx (
         end
     end
 
-    // launch on the falling edge
+    // launch on the first falling edge after rg_clk rises
     // These are the last flip-flops before the pads, with nothing between.
-    always_ff @(negedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // They load only at launch edges, so a datapath reset reaches the pins
+    // as a clear taken at the next launch edge, and only the chip reset
+    // clears them at once. last_word loads and clears with them and marks
+    // the update's last word on the pins.
+    logic last_word;
+
+    always_ff @(negedge clk or negedge chip_rst_n) begin
+        if (!chip_rst_n) begin
             rg_strobe <= 1'b0;
-        end else begin
-            rg_strobe <= strobe_next;
+            rg_data   <= 12'd0;
+            last_word <= 1'b0;
+        end else if (launch) begin
+            rg_strobe <= strobe_next & ~clear;
+            rg_data   <= data_next & {12{~clear}};
+            last_word <= (word_index == 2'd3) & ~clear;
         end
     end
 
-    always_ff @(negedge clk) begin
-        rg_data <= data_next;
+    // the update counts as sent at the rg_clk rise that captures its last
+    // word, whatever the datapath reset did after that word's launch
+    always_ff @(posedge clk or negedge chip_rst_n) begin
+        if (!chip_rst_n) begin
+            update_sent <= 1'b0;
+        end else begin
+            update_sent <= tick & last_word;
+        end
     end
 
 endmodule
