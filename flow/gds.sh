@@ -3,7 +3,7 @@
 set -euo pipefail
 
 level=$1
-build=${FLOW_BUILD:-build}/$level/final
+build=${GDS_DIR:-${FLOW_BUILD:-build}/$level/final}
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 shift

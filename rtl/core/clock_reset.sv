@@ -146,7 +146,7 @@ module clock_reset (
     // clear the forwarded outputs at their launch edges from the first cycle
     // of a datapath reset to its release. Both terms are flip-flop outputs
     // timed as data: the flag sets at a rising edge, and the synchronized
-    // reset releases at one.
-    assign port_clear = datapath_reset_active | ~datapath_rst_n;
+    // reset releases at one. The flag is masked in test mode, as above.
+    assign port_clear = (datapath_reset_active & ~test_mode) | ~datapath_rst_n;
 
 endmodule

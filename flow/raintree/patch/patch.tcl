@@ -1,0 +1,579 @@
+# Functional ECO of the routed top
+
+source flow/load.tcl
+source flow/checks.tcl
+set ::clock_tree_built 1
+open_stage final/6_final
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set stage 11_patch
+set patch $build/patch
+set most_cells 100
+set most_loads 8
+
+# where every cell stands before the patch
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# registers by their names without the mapper's suffix
+set registers [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isCore]} {
+        regsub {\$_[A-Z0-9_]+_$} [string map {\\[ [ \\] ]} [$inst getName]] {} base
+        dict set registers $base $inst
+    }
+}
+
+# let the router follow every change from here
+global_route -start_incremental
+
+# cone inputs, new cells and nets, and the nets whose wires change
+set ::touched [dict create]
+set ::new_cells [dict create]
+set ::new_nets [dict create]
+set ::patched_pins [dict create]
+set ::old_nets [dict create]
+proc touch {net} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set ::touched [$net getName] $net
+    }
+}
+proc loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+proc layout_net {ref} {
+    set block [ord::get_db_block]
+    lassign $ref kind name pin
+    switch $kind {
+        new {
+            return [dict get $::new_nets $name]
+        }
+        register {
+            if {![dict exists $::registers $name]} {
+                error "patch: no register $name in the layout"
+            }
+            set iterm [[dict get $::registers $name] findITerm $pin]
+        }
+        pin {
+            set inst [$block findInst [escaped $name]]
+            if {$inst eq "NULL"} {
+                error "patch: no instance $name in the layout"
+            }
+            set iterm [$inst findITerm $pin]
+        }
+        net {
+            set net [$block findNet [escaped $name]]
+            if {$net eq "NULL"} {
+                error "patch: no net $name in the layout"
+            }
+            return $net
+        }
+        tie {
+            set master [expr {$name ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_patch_tie_[dict size $::new_cells]]
+            dict set ::new_cells [$inst getName] $inst
+            set net [odb::dbNet_create $block eco_patch_tie_net_[dict size $::new_cells]]
+            [$inst findITerm [expr {$name ? "L_HI" : "L_LO"}]] connect $net
+            return $net
+        }
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block eco_patch_[string map {/ _} [[$iterm getInst] getName]]_$pin]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# the cones, from the new RTL's netlist
+set ::plan_cells [dict create]
+proc patch_net {id} {
+    set net [odb::dbNet_create [ord::get_db_block] eco_patch_net_$id]
+    dict set ::new_nets $id $net
+}
+proc patch_cell {id master} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] eco_patch_$id]
+    dict set ::new_cells [$inst getName] $inst
+    dict set ::plan_cells $id $inst
+}
+proc patch_register {base master name} {
+    if {![dict exists $::registers $base]} {
+        set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] [escaped $name]]
+        dict set ::new_cells $name $inst
+        dict set ::registers $base $inst
+        puts "patch: new register $name ($master)"
+    }
+}
+proc patch_pin {kind id pin ref} {
+    if {$kind eq "cell"} {
+        set iterm [[dict get $::plan_cells $id] findITerm $pin]
+    } else {
+        set iterm [[dict get $::registers $id] findITerm $pin]
+        dict set ::patched_pins [list [[dict get $::registers $id] getName] $pin] 1
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            dict set ::old_nets [$old getName] $old
+            touch $old
+            $iterm disconnect
+        }
+    }
+    $iterm connect [layout_net $ref]
+}
+source $patch/plan.tcl
+puts "patch: [dict size $::new_cells] cells from the plan"
+
+# clock the new registers as their neighbours on the same edge
+foreach {name neighbour} {u_core/u_rg_tx/last_word u_core/u_rg_tx/rg_strobe} {
+    set clock [[[dict get $registers $neighbour] findITerm CLK] getNet]
+    [[dict get $registers $name] findITerm CLK] connect $clock
+}
+
+# remove what the old cones leave unloaded
+set removed [dict create]
+set empty_nets {}
+set queue [dict values $::old_nets]
+while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[loads $net] > 0 || [$net isSpecial]} {
+        continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    foreach inst $drivers {
+        set master [$inst getMaster]
+        if {![$master isCore] || [$inst findITerm CLK] ne "NULL" || [$inst isDoNotTouch]} {
+            continue
+        }
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads [$iterm getNet]] > 0} {
+                set used 1
+            }
+        }
+        if {$used} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set input [$iterm getNet]
+            if {$input ne "NULL" && ![$input isSpecial]} {
+                touch $input
+                lappend queue $input
+            }
+        }
+        dict set removed [$inst getName] [$master getName]
+        odb::dbInst_destroy $inst
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset ::touched [$net getName]
+        lappend empty_nets $net
+    }
+}
+puts "patch: [dict size $removed] cells of the old cones removed"
+
+# start each new cell at the mean of the placed cells it joins
+proc joined_places {inst} {
+    set points {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell ne $inst && [$cell getPlacementStatus] ne "NONE"} {
+                lappend points [$cell getLocation]
+            }
+        }
+    }
+    return $points
+}
+for {set round 0} {$round < 4} {incr round} {
+    dict for {name inst} $::new_cells {
+        set points [joined_places $inst]
+        if {[llength $points] == 0} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach point $points {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Take a signal from the copy of it behind buffers that lies nearest to the
+# new cell and can drive one more load, not from the head of a long net.
+proc buffer_copies {net} {
+    set copies [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+            && ![dict exists $::new_cells [$inst getName]]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend copies {*}[buffer_copies $output]
+            }
+        }
+    }
+    return $copies
+}
+proc driver_place {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    return {}
+}
+dict for {name inst} $::new_cells {
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+            || [string match eco_patch_* [$net getName]]} {
+            continue
+        }
+        set best $net
+        set best_distance 1e12
+        foreach copy [buffer_copies $net] {
+            set place [driver_place $copy]
+            if {$place eq "" || ($copy ne $net && [loads $copy] >= $most_loads)} {
+                continue
+            }
+            set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+            if {$distance < $best_distance} {
+                set best $copy
+                set best_distance $distance
+            }
+        }
+        if {$best ne $net} {
+            $iterm disconnect
+            $iterm connect $best
+            puts "patch: [$inst getName]/[[$iterm getMTerm] getName] takes [$best getName] for [$net getName]"
+        }
+    }
+}
+
+# Split every net above the fanout limit. The patch's loads nearest to the
+# driver stay on it, and the rest go in groups of neighbours along the pad
+# row that they follow, each behind a buffer of its own. Loads that were
+# there before stay on the driver.
+proc split_net {net} {
+    set block [ord::get_db_block]
+    set fixed 0
+    set sinks {}
+    set driver_x 0
+    set driver_y 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            lassign [$inst getLocation] driver_x driver_y
+        } elseif {[dict exists $::new_cells [$inst getName]] || [dict exists $::patched_pins [list [$inst getName] [[$iterm getMTerm] getName]]]} {
+            lassign [$inst getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        } elseif {[$iterm isInputSignal]} {
+            incr fixed
+        }
+    }
+    set buffers 1
+    while {[llength $sinks] - max(0, $::most_loads - $fixed - $buffers) > $::most_loads * $buffers} {
+        incr buffers
+    }
+    set stay [expr {max(0, $::most_loads - $fixed - $buffers)}]
+    set sinks [lsort -integer -index 0 [lmap sink $sinks {
+        list [expr {abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y)}] {*}$sink
+    }]]
+    set sinks [lmap sink [lrange $sinks $stay end] {lrange $sink 1 end}]
+    if {[llength $sinks] == 0} {
+        error "patch: [$net getName] drives $fixed loads of its own and [loads $net] in all"
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sinks [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $sinks]
+    set size [expr {([llength $sinks] + $buffers - 1) / $buffers}]
+    for {set group 0} {$group < $buffers} {incr group} {
+        set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name eco_patch_fanout_[dict size $::new_cells]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+        dict set ::new_cells $name $buffer
+        set output [odb::dbNet_create $block ${name}_net]
+        set x 0
+        set y 0
+        foreach member $members {
+            lassign $member iterm sink_x sink_y
+            $iterm disconnect
+            $iterm connect $output
+            set x [expr {$x + $sink_x}]
+            set y [expr {$y + $sink_y}]
+        }
+        $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        touch $output
+    }
+    puts "patch: [$net getName] split, $buffers buffers of at most $size loads and $stay new loads on the driver"
+}
+set crowded [dict create]
+dict for {name inst} $::new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [loads $net] > $most_loads} {
+            dict set crowded [$net getName] $net
+        }
+    }
+}
+dict for {pin flag} $::patched_pins {
+    set net [[[[ord::get_db_block] findInst [lindex $pin 0]] findITerm [lindex $pin 1]] getNet]
+    if {[$net getSigType] eq "SIGNAL" && [loads $net] > $most_loads} {
+        dict set crowded [$net getName] $net
+    }
+}
+foreach net [dict values $crowded] {
+    split_net $net
+}
+dict for {name inst} $::new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [loads $net] > $most_loads} {
+            error "patch: [$net getName] drives [loads $net] loads"
+        }
+    }
+}
+
+# stop before routing if the patch has grown past its bound
+puts "patch: [dict size $::new_cells] cells added, [dict size $removed] removed"
+if {[dict size $::new_cells] > $most_cells} {
+    error "patch: [dict size $::new_cells] cells added, more than $most_cells"
+}
+
+# Put each new cell in the nearest run of fill wide enough for it, so that
+# no other cell moves. A place whose ends meet fill boundaries is preferred,
+# since it needs no new fill.
+set fill [dict create]
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        dict lappend fill $y [list $x [[$inst getMaster] getWidth] $inst]
+    }
+}
+set rows [lsort -integer [dict keys $fill]]
+set row_height 3780
+set fill_removed [dict create]
+set fill_added 0
+proc add_fill {x y width orient} {
+    while {$width > 0} {
+        set master [expr {$width >= 960 ? "sg13g2_fill_2" : "sg13g2_fill_1"}]
+        set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] eco_patch_fill_$::fill_added]
+        incr ::fill_added
+        $cell setOrient $orient
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set step [[$cell getMaster] getWidth]
+        dict lappend ::fill $y [list $x $step $cell]
+        set x [expr {$x + $step}]
+        set width [expr {$width - $step}]
+    }
+}
+proc place_in_fill {inst} {
+    lassign [$inst getLocation] target_x target_y
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    foreach y $::rows {
+        if {abs($y - $target_y) > 40 * $::row_height} {
+            continue
+        }
+        set pieces [lsort -integer -index 0 [dict get $::fill $y]]
+        set count [llength $pieces]
+        for {set first 0} {$first < $count} {incr first} {
+            set x [lindex $pieces $first 0]
+            set cost [expr {abs($x + $width / 2 - $target_x) + abs($y - $target_y)}]
+            if {$best ne "" && $cost >= [lindex $best 0]} {
+                continue
+            }
+            set end $x
+            set last $first
+            while {$last < $count && [lindex $pieces $last 0] == $end && $end < $x + $width} {
+                set end [expr {$end + [lindex $pieces $last 1]}]
+                incr last
+            }
+            if {$end < $x + $width} {
+                continue
+            }
+            if {$end > $x + $width} {
+                set cost [expr {$cost + 20000}]
+            }
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $x $y]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "patch: no fill wide enough near [$inst getName]"
+    }
+    lassign $best cost x y
+    set kept {}
+    set high [expr {$x + $width}]
+    set orient R0
+    foreach piece [dict get $::fill $y] {
+        lassign $piece piece_x step cell
+        if {$piece_x < $x + $width && $piece_x + $step > $x} {
+            set high [expr {max($high, $piece_x + $step)}]
+            set orient [$cell getOrient]
+            if {![string match eco_patch_fill_* [$cell getName]]} {
+                dict set ::fill_removed [$cell getName] [[$cell getMaster] getName]
+            }
+            odb::dbInst_destroy $cell
+        } else {
+            lappend kept $piece
+        }
+    }
+    dict set ::fill $y $kept
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    add_fill [expr {$x + $width}] $y [expr {$high - $x - $width}] $orient
+}
+dict for {name inst} $::new_cells {
+    place_in_fill $inst
+}
+puts "patch: [dict size $fill_removed] fill cells removed, $fill_added added"
+global_connect
+check_placement -verbose
+
+# route again every net that gained or lost a pin
+dict for {name inst} $::new_cells {
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
+dict for {pin flag} $::patched_pins {
+    touch [[[[ord::get_db_block] findInst [lindex $pin 0]] findITerm [lindex $pin 1]] getNet]
+}
+foreach net [dict values $::touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "patch: [dict size $::touched] nets to route"
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Put a diode in fill beside each pin that check_antennas names, since the
+# repair's own legalizer finds no room among the fill (DPL-0036, run P2).
+proc violations {report} {
+    set pins [dict create]
+    set net ""
+    set pin ""
+    foreach line [split [exec cat $report] "\n"] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst name]} {
+            set pin [list $inst $name]
+        } elseif {[string match "*(VIOLATED)*" $line] && $pin ne ""} {
+            dict set pins $pin $net
+        }
+    }
+    return $pins
+}
+for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/${stage}_antennas_$round.txt] > 0} {incr round} {
+    set pins [violations $reports/${stage}_antennas_$round.txt]
+    puts "patch: antenna round $round, [dict size $pins] pins"
+    global_route -start_incremental
+    set diode_nets [dict create]
+    dict for {pin name} $pins {
+        set inst [$block findInst [lindex $pin 0]]
+        if {$inst eq "NULL"} {
+            error "patch: no instance [lindex $pin 0] named by check_antennas"
+        }
+        set net [[$inst findITerm [lindex $pin 1]] getNet]
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco_patch_diode_[dict size $::new_cells]]
+        dict set ::new_cells [$diode getName] $diode
+        $diode setLocation {*}[$inst getLocation]
+        place_in_fill $diode
+        [$diode findITerm A] connect $net
+        dict set diode_nets [$net getName] $net
+        touch $net
+    }
+    foreach net [dict values $diode_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $reports/${stage}_antennas.txt
+
+# what the patch changed
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        dict incr counts added
+    } else {
+        lassign [dict get $before $name] x y orient master
+        if {[[$inst getMaster] getName] ne $master} {
+            dict incr counts resized
+        } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+            dict incr counts moved
+        }
+    }
+}
+dict for {name place} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        dict incr counts removed
+    }
+}
+set drc_count 0
+if {[file exists $reports/${stage}_drc.rpt]} {
+    set drc_count [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/${stage}_drc.rpt]]]
+}
+set report [open $reports/${stage}.txt w]
+puts $report "logic_cells_added [dict size $::new_cells]"
+puts $report "logic_cells_removed [dict size $removed]"
+puts $report "fill_cells_removed [dict size $fill_removed]"
+puts $report "fill_cells_added $fill_added"
+dict for {key value} $counts {
+    puts $report "cells_$key $value"
+}
+puts $report "nets_rerouted [dict size $::touched]"
+puts $report "drc_violations $drc_count"
+puts $report "antenna_nets [check_antennas]"
+close $report
+puts [exec cat $reports/${stage}.txt]
+set removed_list [open $reports/${stage}_removed.txt w]
+dict for {name master} $removed {
+    puts $removed_list "$name $master"
+}
+close $removed_list
+
+# The nets that the removed cells left empty are dropped in a session of
+# their own, since dropping them here stops the tool (run P1).
+save_image -resolution 2.0 $reports/$stage.png
+save_stage $stage
