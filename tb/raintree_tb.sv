@@ -2807,24 +2807,13 @@ module raintree_tb;
   // The multicycle paths on res_* and rg_* in the functional constraints time each output from the falling
   // clk edge that follows a rise of its forwarded clock. At that edge, before its flip-flops switch, the last
   // change of the output must lie at or before the previous such edge (setup) and before the capture edge
-  // between them (hold).
-  real res_launch_ns = -1.0e9;
-  real rg_launch_ns = -1.0e9;
-  int reset_launches = 0;
-
-  // A datapath reset clears res_valid and rg_strobe at the rising clk edge where it asserts, so a change
-  // within 30 cycles of the RESET word that leaves them low is counted and reported instead.
-  function automatic bit reset_change(real change_ns, logic valid);
-    return change_ns >= datapath_reset_ns && change_ns < datapath_reset_ns + 30.0 * clk_period && valid === 1'b0;
-  endfunction
+  // between them (hold). This holds through a datapath reset too.
+  real res_launch_ns = 0.0;
+  real rg_launch_ns = 0.0;
 
   always @(negedge clk) begin
     if (res_clk === 1'b1) begin
-      if (rst_n && res_launch_ns > monitor_from_ns && res_change_ns > res_launch_ns + 0.001
-          && reset_change(res_change_ns, res_valid)) begin
-        reset_launches++;
-        note($sformatf("res_* changed at %.3f ns, off the launch edge, in a datapath reset", res_change_ns));
-      end else if (rst_n && res_launch_ns > monitor_from_ns) begin
+      if (rst_n) begin
         res_setup_window: assert (res_change_ns <= res_launch_ns + 0.001 || res_change_ns >= res_rise_ns)
           else $error("res_data or res_valid changed at %.3f ns, inside the setup window from %.3f ns to the res_clk rise at %.3f ns",
                       res_change_ns, res_launch_ns, res_rise_ns);
@@ -2835,11 +2824,7 @@ module raintree_tb;
       res_launch_ns = $realtime;
     end
     if (rg_clk === 1'b1 && $realtime - rg_rise_ns < clk_period) begin
-      if (rst_n && rg_launch_ns > monitor_from_ns && rg_change_ns > rg_launch_ns + 0.001
-          && reset_change(rg_change_ns, rg_strobe)) begin
-        reset_launches++;
-        note($sformatf("rg_* changed at %.3f ns, off the launch edge, in a datapath reset", rg_change_ns));
-      end else if (rst_n && rg_launch_ns > monitor_from_ns) begin
+      if (rst_n) begin
         rg_setup_window: assert (rg_change_ns <= rg_launch_ns + 0.001 || rg_change_ns >= rg_rise_ns)
           else $error("rg_data or rg_strobe changed at %.3f ns, inside the setup window from %.3f ns to the rg_clk rise at %.3f ns",
                       rg_change_ns, rg_launch_ns, rg_rise_ns);
@@ -2850,6 +2835,33 @@ module raintree_tb;
       rg_launch_ns = $realtime;
     end
   end
+
+  // Chip reset at the forwarded ports
+  // rst_n clears the outputs and stops both forwarded clocks without a clock edge, so its fall stands in for
+  // a launch edge, and nothing may change again before the first launch edge after the clk domain has left
+  // reset.
+  int rises_since_release = 0;
+
+  always @(negedge rst_n) begin
+    res_launch_ns = $realtime;
+    rg_launch_ns = $realtime;
+    #0.001;
+    if ({res_clk, res_valid, res_data, rg_clk, rg_strobe, rg_data} !== 24'd0)
+      fail($sformatf("res_clk %b res_valid %b res_data %02h rg_clk %b rg_strobe %b rg_data %03h when rst_n fell",
+                     res_clk, res_valid, res_data, rg_clk, rg_strobe, rg_data));
+  end
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      rises_since_release = 0;
+    else if (rises_since_release < 3)
+      rises_since_release++;
+
+  // The clk domain leaves reset through two synchronizer stages, so the forwarded clocks stay low through the
+  // second rising clk edge after rst_n rises. Test mode releases every domain with rst_n itself.
+  always @(posedge res_clk or posedge rg_clk)
+    if ($realtime > 0.0 && (!rst_n || (rises_since_release < 3 && !test_mode)))
+      fail($sformatf("res_clk or rg_clk rose %0d rising clk edges after rst_n rose", rises_since_release));
 
   always @(fit_records)
     fit_record_ns = record_start_ns;
@@ -2919,9 +2931,6 @@ module raintree_tb;
       "test_mode": Bench::run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    if (reset_launches > 0)
-      note($sformatf("%0d changes of res_* or rg_* off their launch edge, each where a datapath reset asserted",
-                     reset_launches));
     note($sformatf("%0d echoes sent, %0d waveform and %0d fit records and %0d gate updates checked", echoes_sent,
                    waveform_records, fit_records, updates_matched));
     note($sformatf("%0d fit records and %0d gate updates timed from the last sample, clk period %.3f ns",

@@ -13,7 +13,6 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 MODELS = pathlib.Path(__file__).resolve().parent / "models"
-BUILD = ROOT / "build" / "bench"
 
 RUNS = [
     "+test=workload",
@@ -40,12 +39,12 @@ SRAM_MODELS = [
 ]
 
 
-def design():
-    with open(ROOT / "designs" / "raintree.json") as handle:
+def design(path):
+    with open(ROOT / path) as handle:
         return json.load(handle)
 
 
-def build(config, threads):
+def build(config, threads, folder):
     sram_folder = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
     sources = [str(ROOT / name) for name in config["files"]]
     sources += [str(ROOT / name) for name in config["bench"]["files"]]
@@ -53,29 +52,29 @@ def build(config, threads):
     sources += [str(sram_folder / name) for name in SRAM_MODELS]
     includes = [f"-I{ROOT / name}" for name in config["inc"] + config["bench"]["inc"]]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
-               "-DFUNCTIONAL", "--top-module", config["bench"]["top"], "--Mdir", str(BUILD / "obj"),
+               "-DFUNCTIONAL", "--top-module", config["bench"]["top"], "--Mdir", str(folder / "obj"),
                "-o", "raintree_bench", "--build-jobs", str(threads)] + includes + sources
-    print(f"bench: building with Verilator into {BUILD / 'obj'}", flush=True)
+    print(f"bench: building with Verilator into {folder / 'obj'}", flush=True)
     begin = time.time()
-    with open(BUILD / "build.log", "w") as log:
+    with open(folder / "build.log", "w") as log:
         result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
                                 env=dict(os.environ, TMPDIR="/tmp"))
     if result.returncode != 0:
-        print(f"bench: build failed, see {BUILD / 'build.log'}", flush=True)
+        print(f"bench: build failed, see {folder / 'build.log'}", flush=True)
         sys.exit(1)
     print(f"bench: built in {time.time() - begin:.1f} s", flush=True)
 
 
-def run(plusargs, period, cases):
+def run(plusargs, period, cases, folder):
     name = plusargs.lstrip("+").replace(" +", ",")
     arguments = plusargs.split()
     if cases:
         arguments.append(f"+cases={cases}")
     arguments.append(f"+period_ns={period}")
-    log_path = BUILD / "logs" / f"{name.replace('=', '_').replace(',', '_')}.log"
+    log_path = folder / "logs" / f"{name.replace('=', '_').replace(',', '_')}.log"
     begin = time.time()
     with open(log_path, "w") as log:
-        result = subprocess.run([str(BUILD / "obj" / "raintree_bench")] + arguments, cwd=ROOT, stdout=log,
+        result = subprocess.run([str(folder / "obj" / "raintree_bench")] + arguments, cwd=ROOT, stdout=log,
                                 stderr=subprocess.STDOUT)
     seconds = time.time() - begin
 
@@ -106,18 +105,24 @@ def main():
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--threads", type=int, default=2, help="build jobs and parallel runs")
     parser.add_argument("--period", default="8.333", help="clk period in ns")
+    parser.add_argument("--design", default="designs/raintree.json",
+                        help="design file whose sources are simulated, for example designs/raintree_start.json")
     parser.add_argument("--corrupt", action="store_true",
                         help="run against vectors with a flipped bit; every run must then fail")
     arguments = parser.parse_args()
 
-    config = design()
-    (BUILD / "logs").mkdir(parents=True, exist_ok=True)
+    # Keep the build and logs of another design apart from those of the chip
+    config = design(arguments.design)
+    stem = pathlib.Path(arguments.design).stem
+    folder = ROOT / "build" / ("bench" if stem == "raintree" else f"bench_{stem}")
+    (folder / "logs").mkdir(parents=True, exist_ok=True)
+    print(f"bench: sources of {arguments.design}", flush=True)
     if not arguments.no_build:
-        build(config, arguments.threads)
+        build(config, arguments.threads, folder)
     runs = [entry for entry in RUNS if not arguments.only or entry.split()[0].split("=")[1] in arguments.only]
     cases = None
     if arguments.corrupt:
-        cases = BUILD / "corrupt_cases"
+        cases = folder / "corrupt_cases"
         corrupt_cases(cases)
 
     # Run in parallel, at most as many as the thread count
@@ -127,7 +132,7 @@ def main():
         futures = []
         for entry in runs:
             print(f"bench: running {entry}", flush=True)
-            futures.append(pool.submit(run, entry, arguments.period, cases))
+            futures.append(pool.submit(run, entry, arguments.period, cases, folder))
         for future in concurrent.futures.as_completed(futures):
             name, seconds, verdict, figures, code, log_path = future.result()
             total += seconds
