@@ -296,6 +296,7 @@ module raintree_tb;
     int fit_noise;
     int fit_cycles;
     bit queued;
+    bit cut;
     string label;
     string fit_label;
   endclass
@@ -406,8 +407,6 @@ module raintree_tb;
   real seen_prior_ns [$];
   int updates_matched = 0;
   int fit_updates_matched = 0;
-  bit update_seen_since_reset = 0;
-  int last_gate_word = 0;
   int updates_seen = 0;
   bit meeting_sweep = 0;
 
@@ -466,6 +465,40 @@ module raintree_tb;
   logic [11:0] gate_words [$];
   real rg_change_ns = -1.0;
   real rg_rise_ns = -1.0;
+  real res_launch_ns = 0.0;
+  real rg_launch_ns = 0.0;
+  real cmd_rise_ns = -1.0;
+
+  // Datapath resets at the ports
+  // A reset shows at the pins only where it clears a byte or word at a launch edge, which places its start
+  // between two launch edges. The bench takes the start as the first rising clk edge a fixed time after the
+  // RESET word, narrows that time with every reset it sees, and uses it to steer later resets and to count
+  // the cycles of a byte or update that they hit.
+  real reset_cut_ns = -1.0;
+  int rg_idle_word = 0;
+  int records_cut = 0;
+  int updates_cut = 0;
+  bit record_at_word = 0;
+  real res_cut_low_ns = -1.0;
+  real res_cut_high_ns = -1.0;
+  real rg_cut_low_ns = -1.0;
+  real rg_cut_high_ns = -1.0;
+  real res_zero_from_ns = 0.0;
+  real res_zero_until_ns = 0.0;
+  real rg_zero_from_ns = 0.0;
+  real rg_zero_until_ns = 0.0;
+  real res_valid_launch_ns = -1.0e9;
+  real update_launch_ns = -1.0e9;
+  real word_rise_ns = 0.0;
+  real latency_low_ns = 0.0;
+  real latency_high_ns = 400.0;
+  real traced_word_ns [$];
+  real traced_rise_ns [$];
+  real traced_update_ns [$];
+  real traced_window_ns [$];
+  int starts_known = 0;
+  int byte_hits [2];
+  int update_hits [12];
 
   // ---------------------------------------------------------------------------
   // Bench methods, kept out of line so that the build stays small
@@ -922,36 +955,212 @@ module raintree_tb;
           hold_end_ns[i] = $realtime;
       table_granted = -1;
       run_change_ns = $realtime;
-      update_seen_since_reset = 0;
+      rg_idle_word = 0;
+      reset_cut_ns = -1.0;
     endfunction
 
-    // A datapath reset drops periods, fits and waiting echoes, and restarts the tracker
+    // A datapath reset drops periods, fits and waiting echoes, and restarts the tracker. It starts some cycles
+    // after the RESET word, so a record or update may still end whole in between, and what it cut is dropped
+    // 40 cycles after the word.
     static function automatic void model_datapath_reset();
-      if (record_bytes.size() > 1900 || (record_bytes.size() > 1 && record_bytes[1] == 8'h46))
-        fail("bench schedule: datapath reset near the end of a record");
-      if (update_pending)
-        fail("bench schedule: datapath reset while a gate update waits for its PRF pulse");
+      int length;
       if (refused_pending || bad_pending)
         fail("bench schedule: datapath reset while a sticky flag is pending");
-      if (seen_delay.size() > 0)
-        fail($sformatf("gate update delay %06h gain %0d was not expected", seen_delay[0], seen_gain[0]));
       for (int i = 0; i < echoes_sent; i++)
         if (!echo_optional[i] && !echo_dropped[i] && echo_last_ns[i] > $realtime - 40.0 * clk_period)
           fail($sformatf("bench schedule: echo %0d ended just before a datapath reset", i));
       open_period = null;
-      waveform_queue.delete();
-      fit_queue.delete();
+      foreach (waveform_queue[i])
+        waveform_queue[i].cut = 1;
+      foreach (fit_queue[i])
+        fit_queue[i].cut = 1;
       foreach (expect_optional[i])
         expect_optional[i] = 1;
-      loop_delay = ((shadow[R_GATE_HI] & 12'hFFF) << 12) | (shadow[R_GATE_LO] & 12'hFFF);
-      loop_gain = shadow[R_GAIN_INIT] & 6'h3F;
-      loop_fails = 0;
       period_number_loose = 1;
       prf_alt_base = pulses_before($realtime);
       datapath_reset_ns = $realtime;
       fft_free_ns = $realtime;
       echoes_held = 0;
-      update_seen_since_reset = 0;
+
+      // Trace the reset at the ports until the cut
+      length = (record_bytes.size() < 2) ? FIT_BYTES : (record_bytes[1] == 8'h57) ? WAVEFORM_BYTES : FIT_BYTES;
+      record_at_word = record_bytes.size() > 0 && length - record_bytes.size() > 30;
+      res_cut_low_ns = -1.0;
+      rg_cut_low_ns = -1.0;
+      word_rise_ns = clk_rise_ns;
+      reset_cut_ns = after_cycles(40.0);
+    endfunction
+
+    // Drop what the datapath reset cut, once it has certainly started and released the ports
+    static function automatic void model_reset_cut();
+      Period kept [$];
+      int reported;
+      reset_cut_ns = -1.0;
+      if (record_bytes.size() != 0) begin
+        note($sformatf("record cut by the reset after %0d bytes", record_bytes.size()));
+        records_cut++;
+      end else if (record_at_word)
+        fail("the record on the result link was not cut by the datapath reset");
+      record_bytes.delete();
+      gate_words.delete();
+
+      // A known fit whose record was cut may still have sent its update whole
+      foreach (fit_queue[i])
+        if (fit_queue[i].cut && fit_queue[i].fit_known && (shadow[R_CTRL] & CTRL_TRACK) != 0) begin
+          reported = loop_step(fit_queue[i].fit_status, fit_queue[i].fit_tau, fit_queue[i].emax,
+                               fit_queue[i].clipped_seen);
+          expect_update(loop_delay, loop_gain, fit_queue[i].last_sample_ns, fit_queue[i].fit_steps, 1,
+                        $sformatf("fit of period %0d, whose record the reset cut", fit_queue[i].number));
+        end
+      foreach (waveform_queue[i])
+        if (!waveform_queue[i].cut)
+          kept.push_back(waveform_queue[i]);
+      waveform_queue = kept;
+      kept.delete();
+      foreach (fit_queue[i])
+        if (!fit_queue[i].cut)
+          kept.push_back(fit_queue[i]);
+      fit_queue = kept;
+      foreach (expect_optional[i])
+        expect_optional[i] = 1;
+      if (seen_delay.size() > 0)
+        fail($sformatf("gate update delay %06h gain %0d was not expected", seen_delay[0], seen_gain[0]));
+      loop_delay = ((shadow[R_GATE_HI] & 12'hFFF) << 12) | (shadow[R_GATE_LO] & 12'hFFF);
+      loop_gain = shadow[R_GAIN_INIT] & 6'h3F;
+      loop_fails = 0;
+      rg_idle_word = 0;
+      trace_reset();
+    endfunction
+
+    // First rising clk edge after a time, on the grid of a known rising edge
+    static function automatic real rise_after(real reference_ns, real time_ns);
+      return reference_ns + ($floor((time_ns - reference_ns) / clk_measured + 1.0e-6) + 1.0) * clk_measured;
+    endfunction
+
+    // Start of a reset from its word, or -1 while the latency known so far leaves two rising edges
+    static function automatic real reset_start(real reference_ns, real word_ns);
+      real first;
+      real last;
+      first = rise_after(reference_ns, word_ns + latency_low_ns);
+      last = rise_after(reference_ns, word_ns + latency_high_ns - 0.0005);
+      return (last - first < 0.5 * clk_measured) ? first : -1.0;
+    endfunction
+
+    // Start of a traced reset, where the launch edges that it cleared pick one of two rising edges
+    static function automatic real traced_start(int index);
+      real first;
+      real start;
+      real low;
+      real high;
+      bit fits [2];
+      first = rise_after(traced_rise_ns[index], traced_word_ns[index] + latency_low_ns);
+      start = reset_start(traced_rise_ns[index], traced_word_ns[index]);
+      if (start >= 0.0)
+        return start;
+      for (int k = 0; k < 2; k++) begin
+        fits[k] = 1;
+        for (int port = 0; port < 2; port++) begin
+          low = traced_window_ns[4 * index + 2 * port];
+          high = traced_window_ns[4 * index + 2 * port + 1];
+          if (low >= 0.0 && (first + k * clk_measured <= low || first + k * clk_measured >= high))
+            fits[k] = 0;
+        end
+      end
+      if (fits[0] != fits[1])
+        return fits[0] ? first : first + clk_measured;
+      return -1.0;
+    endfunction
+
+    // Start as well as it can be guessed, for steering
+    static function automatic real reset_start_guess(real reference_ns, real word_ns);
+      return rise_after(reference_ns, word_ns + 0.5 * (latency_low_ns + latency_high_ns));
+    endfunction
+
+    // Narrow the latency with the launch edges between which a reset showed at one port
+    static function automatic void narrow_latency(real low_ns, real high_ns, string port);
+      real first;
+      real last;
+      real low;
+      real high;
+      if (low_ns < 0.0)
+        return;
+      first = rise_after(word_rise_ns, low_ns);
+      last = rise_after(word_rise_ns, high_ns - 0.0005) - clk_measured;
+      low = (first - clk_measured - datapath_reset_ns > latency_low_ns) ? first - clk_measured - datapath_reset_ns
+            : latency_low_ns;
+      high = (last - datapath_reset_ns < latency_high_ns) ? last - datapath_reset_ns : latency_high_ns;
+      if (high - low < 0.0005) begin
+        note($sformatf("%s cleared between %.3f and %.3f ns, which no fixed time after the RESET word explains",
+                       port, low_ns, high_ns));
+        return;
+      end
+      latency_low_ns = low;
+      latency_high_ns = high;
+    endfunction
+
+    // Keep what the ports showed of this reset for the count of phases
+    static function automatic void trace_reset();
+      real start;
+      int index;
+      string text;
+      narrow_latency(res_cut_low_ns, res_cut_high_ns, "res_*");
+      narrow_latency(rg_cut_low_ns, rg_cut_high_ns, "rg_*");
+      traced_word_ns.push_back(datapath_reset_ns);
+      traced_rise_ns.push_back(word_rise_ns);
+      traced_update_ns.push_back((update_launch_ns > datapath_reset_ns - 16.0 * clk_period) ? update_launch_ns : -1.0);
+      traced_window_ns.push_back(res_cut_low_ns);
+      traced_window_ns.push_back(res_cut_high_ns);
+      traced_window_ns.push_back(rg_cut_low_ns);
+      traced_window_ns.push_back(rg_cut_high_ns);
+      index = traced_word_ns.size() - 1;
+      start = traced_start(index);
+      if (start < 0.0)
+        text = "not known yet";
+      else
+        text = $sformatf("at %.3f us", start / 1000.0);
+      if (byte_cycle(index, start) >= 0)
+        text = {text, $sformatf(", in cycle %0d of a record byte", byte_cycle(index, start) + 1)};
+      if (update_cycle(index, start) >= 0)
+        text = {text, $sformatf(", in cycle %0d of a gate update", update_cycle(index, start))};
+      note($sformatf("datapath reset %0d: RESET word at %.3f us, start %s (%.3f to %.3f cycles after the word)",
+                     index + 1, datapath_reset_ns / 1000.0, text, latency_low_ns / clk_measured,
+                     latency_high_ns / clk_measured));
+    endfunction
+
+    // Cycle of a record byte (0 or 1) and of a gate update (1 to 12) in which a traced reset started, or -1
+    static function automatic int byte_cycle(int index, real start);
+      int cycle;
+      if (start < 0.0 || traced_window_ns[4 * index] < 0.0)
+        return -1;
+      cycle = int'($floor((start - traced_window_ns[4 * index]) / clk_measured));
+      return (cycle >= 0 && cycle < 2) ? cycle : -1;
+    endfunction
+
+    static function automatic int update_cycle(int index, real start);
+      int cycle;
+      if (start < 0.0 || traced_update_ns[index] < 0.0)
+        return -1;
+      cycle = int'($floor((start - traced_update_ns[index]) / clk_measured)) + 1;
+      return (cycle >= 1 && cycle <= 12) ? cycle : -1;
+    endfunction
+
+    // Count the phases hit, with the latency as it now stands
+    static function automatic void count_reset_phases();
+      real start;
+      starts_known = 0;
+      foreach (byte_hits[i])
+        byte_hits[i] = 0;
+      foreach (update_hits[i])
+        update_hits[i] = 0;
+      foreach (traced_word_ns[i]) begin
+        start = traced_start(i);
+        if (start >= 0.0)
+          starts_known++;
+        if (byte_cycle(i, start) >= 0)
+          byte_hits[byte_cycle(i, start)]++;
+        if (update_cycle(i, start) >= 0)
+          update_hits[update_cycle(i, start) - 1]++;
+      end
     endfunction
 
     // An ADC receiver reset drops the echo being captured
@@ -1534,7 +1743,6 @@ module raintree_tb;
       int gain;
       int fails;
       int reported;
-      longint offset;
       int shortest;
       int longest;
       real origin_ns;
@@ -1616,27 +1824,7 @@ module raintree_tb;
 
       // Range and gain loop, from the fit as sent
       if ((shadow[R_CTRL] & CTRL_TRACK) != 0) begin
-        if (fit_status == 0) begin
-          offset = (longint'(tau - shadow[R_TAU_REF]) * longint'(shadow[R_LOOP_K])) >>> 8;
-          loop_delay = int'((longint'(loop_delay) + offset) & 64'hFFFFFF);
-          if (exponent > shadow[R_AGC_TARGET] && loop_gain > 0)
-            loop_gain--;
-          else if (exponent < shadow[R_AGC_TARGET] && loop_gain < 63)
-            loop_gain++;
-          loop_fails = 0;
-          reported = 0;
-        end else begin
-          if (p.clipped_seen)
-            loop_gain = (loop_gain < 2) ? 0 : loop_gain - 2;
-          else if (exponent < shadow[R_AGC_TARGET])
-            loop_gain = (loop_gain > 61) ? 63 : loop_gain + 2;
-          loop_fails++;
-          reported = loop_fails;
-          if (loop_fails >= ((shadow[R_ACQ_FAILS] == 0) ? 1 : shadow[R_ACQ_FAILS])) begin
-            loop_delay = (loop_delay + signed16(shadow[R_ACQ_STEP])) & 24'hFFFFFF;
-            loop_fails = 0;
-          end
-        end
+        reported = loop_step(fit_status, tau, exponent, p.clipped_seen);
         if (delay != loop_delay || gain != loop_gain || fails != reported)
           fail($sformatf("fit record of period %0d: gate %06h gain %0d failures %0d, expected %06h %0d %0d", number,
                          delay, gain, fails, loop_delay, loop_gain, reported));
@@ -1653,6 +1841,34 @@ module raintree_tb;
                      p.fit_known ? {"compared with ", p.fit_label} : "fit values not compared"));
     endfunction
 
+    // Step the range and gain loop with one fit, and give the failure count that its record reports
+    static function automatic int loop_step(int fit_status, int tau, int exponent, bit clipped);
+      longint offset;
+      int reported;
+      if (fit_status == 0) begin
+        offset = (longint'(tau - shadow[R_TAU_REF]) * longint'(shadow[R_LOOP_K])) >>> 8;
+        loop_delay = int'((longint'(loop_delay) + offset) & 64'hFFFFFF);
+        if (exponent > shadow[R_AGC_TARGET] && loop_gain > 0)
+          loop_gain--;
+        else if (exponent < shadow[R_AGC_TARGET] && loop_gain < 63)
+          loop_gain++;
+        loop_fails = 0;
+        reported = 0;
+      end else begin
+        if (clipped)
+          loop_gain = (loop_gain < 2) ? 0 : loop_gain - 2;
+        else if (exponent < shadow[R_AGC_TARGET])
+          loop_gain = (loop_gain > 61) ? 63 : loop_gain + 2;
+        loop_fails++;
+        reported = loop_fails;
+        if (loop_fails >= ((shadow[R_ACQ_FAILS] == 0) ? 1 : shadow[R_ACQ_FAILS])) begin
+          loop_delay = (loop_delay + signed16(shadow[R_ACQ_STEP])) & 24'hFFFFFF;
+          loop_fails = 0;
+        end
+      end
+      return reported;
+    endfunction
+
     static function automatic void gate_update_seen();
       int delay;
       int gain;
@@ -1660,9 +1876,8 @@ module raintree_tb;
       gain = int'(gate_words[2][5:0]);
       if (gate_words[2][11:6] != 0)
         fail($sformatf("third gate word %03h has bits 11:6 set", gate_words[2]));
-      last_gate_word = int'(gate_words[2]);
+      rg_idle_word = int'(gate_words[2]);
       updates_seen++;
-      update_seen_since_reset = 1;
       gate_words.delete();
       seen_prior_ns.push_back(last_update_ns);
       last_update_ns = $realtime;
@@ -1676,15 +1891,6 @@ module raintree_tb;
       if (seen_delay.size() > 4)
         fail($sformatf("gate update delay %06h gain %0d was not expected", delay, gain));
     endfunction
-
-    // Drop a record or update that a reset cut short
-    static task automatic drop_cut_traffic(real delay_cycles);
-      wait_cycles(delay_cycles);
-      if (record_bytes.size() != 0)
-        note($sformatf("record cut by the reset after %0d bytes", record_bytes.size()));
-      record_bytes.delete();
-      gate_words.delete();
-    endtask
 
     static task automatic chip_reset(real low_ns);
       rst_n = 1'b0;
@@ -1706,10 +1912,6 @@ module raintree_tb;
       if (!sent)
         fail("RESET command was cut by rst_n");
       note($sformatf("RESET %0d taken at %.3f us", bits, command_done_ns / 1000.0));
-      if (bits & 1)
-        fork
-          drop_cut_traffic(40.0);
-        join_none
     endtask
 
     static task automatic power_up();
@@ -2326,7 +2528,271 @@ module raintree_tb;
         wait_cycles(12000.0);
       end
       drain(2000.0);
+      resets_in_records();
+      resets_in_updates();
+      drain(20000.0);
+      report_reset_phases();
     endtask
+
+    // cmd_clk edge at which a RESET packet must start so that the reset starts in the cycle hit least so far,
+    // counted from a launch edge of the byte or update in its way
+    static function automatic real pick_edge(real earliest_ns, real launch_ns, bit update, output int cycle);
+      real edge_ns;
+      real best;
+      real start;
+      real position;
+      int fewest;
+      int hits;
+      int c;
+      bit unsure;
+      count_reset_phases();
+      best = -1.0;
+      fewest = 1 << 30;
+      cycle = -1;
+      edge_ns = cmd_rise_ns + cmd_period * $ceil((earliest_ns - cmd_rise_ns) / cmd_period);
+      for (int k = 0; k < 12; k++) begin
+        start = reset_start(clk_rise_ns, edge_ns + 8.0 * cmd_period);
+        unsure = start < 0.0;
+        if (unsure)
+          start = reset_start_guess(clk_rise_ns, edge_ns + 8.0 * cmd_period);
+        position = (start - launch_ns) / clk_measured;
+        if (update)
+          c = int'($floor(position)) + 1;
+        else
+          c = int'($floor(position - 2.0 * $floor(position / 2.0)));
+        if ((update && c >= 1 && c <= 12) || (!update && c >= 0 && c <= 1)) begin
+          hits = (update ? update_hits[c - 1] : byte_hits[c]) + (unsure ? 1000 : 0);
+          if (hits < fewest) begin
+            fewest = hits;
+            best = edge_ns;
+            cycle = c;
+          end
+        end
+        edge_ns += cmd_period;
+      end
+      return best;
+    endfunction
+
+    // RESET at the given cmd_clk edge, with an echo that ends 110 cycles after the word and a GATE behind it,
+    // so that the first record and update after the reset are checked whole. A PRF pulse between the reset and
+    // that GATE's update lets the board apply an update whose three words came through, and every later tag
+    // shows whether the chip counted the same pulse.
+    static task automatic reset_at(real edge_ns, int index, string what);
+      real word_ns;
+      real limit;
+      int id;
+      word_ns = edge_ns + 8.0 * cmd_period;
+      echo_at(OCEAN, index, word_ns + 110.0 * clk_period - SAMPLES * ADC_PERIOD - 20.0, 0.0, 0, id);
+      reset_command(1, edge_ns - 0.5);
+      if (command_done_ns < word_ns - 1.0 || command_done_ns > word_ns + 1.0)
+        fail($sformatf("bench schedule: RESET word %s taken at %.3f us instead of %.3f us", what,
+                       command_done_ns / 1000.0, word_ns / 1000.0));
+      fork
+        begin
+          wait_until(word_ns + 44.0 * clk_period);
+          prf_pulse();
+        end
+      join_none
+      command(header(OP_GATE, 8'd0, 16'd0));
+      limit = after_cycles(600.0);
+      while (expected_updates_left() > 0 && $realtime < limit)
+        wait_cycles(20.0);
+      if (expected_updates_left() > 0)
+        fail($sformatf("no gate update after the reset %s", what));
+      else if (pulse_ns.size() == 0 || pulse_ns[pulse_ns.size() - 1] < word_ns
+               || pulse_ns[pulse_ns.size() - 1] > last_update_ns)
+        fail("bench schedule: no PRF pulse between the reset and the GATE update after it");
+    endtask
+
+    // Datapath resets in both cycles of a waveform record byte. Each record is closed by a new tag, and the
+    // echo that ends just after the reset is closed in the same way and must come out whole.
+    static task automatic resets_in_records();
+      int id;
+      int cycle;
+      int records_before;
+      real limit;
+      real earliest_ns;
+      real edge_ns;
+      note("datapath resets swept over the cycles of a record byte");
+      for (int point = 0; point < 8; point++) begin
+        count_reset_phases();
+        if (point >= 3 && byte_hits[0] > 0 && byte_hits[1] > 0)
+          break;
+
+        // Close the open period with a new gate, and set the gate that follows the reset
+        write_register(R_GATE_LO, 16'h0100 + point);
+        gate_now("GATE that closes the period");
+        single_echo(OCEAN, point % 8, 0, id);
+        write_register(R_GATE_LO, 16'h0180 + point);
+        limit = after_cycles(12000.0);
+        while (record_bytes.size() == 0 && $realtime < limit)
+          wait_cycles(10.0);
+        if (record_bytes.size() == 0) begin
+          fail("no waveform record to reset in");
+          return;
+        end
+
+        // Start the reset about 1,500 cycles into the record, late enough for the echo that ends after it
+        earliest_ns = record_start_ns + 1500.0 * clk_period - 8.0 * cmd_period - latency_high_ns;
+        if (earliest_ns < after_cycles(1400.0) - 8.0 * cmd_period)
+          earliest_ns = after_cycles(1400.0) - 8.0 * cmd_period;
+        edge_ns = pick_edge(earliest_ns, res_launch_ns, 0, cycle);
+        note($sformatf("record point %0d: reset aimed at cycle %0d of a byte", point, cycle + 1));
+        records_before = waveform_records;
+        reset_at(edge_ns, 8 + point % 8, "in a record");
+
+        // The next echo takes the gate sent after the reset and closes the period of the echo after it
+        single_echo(OCEAN, (point + 3) % 8, 0, id);
+        wait_records(records_before + 1, 0, 20000.0, "record of the echo after the reset");
+      end
+    endtask
+
+    // Datapath resets in each cycle of a fit's gate update. The update starts at the first rg_clk rise after a
+    // rising clk edge a fixed time after the period's last sample, and that time is narrowed as the reset
+    // latency is, from the start of every update seen.
+    static task automatic resets_in_updates();
+      int last;
+      int cycle;
+      real last_sample_ns;
+      real fit_low_ns;
+      real fit_high_ns;
+      real predicted;
+      real other;
+      real seen;
+      real low;
+      real high;
+      real start;
+      real frame_ns;
+      real edge_ns;
+      real limit;
+      int shift;
+      int fewest;
+      int hits;
+      if (!load_scenario(CLEAN))
+        return;
+      note("datapath resets swept over the cycles of a fit's gate update");
+      load_table(TABLE_ERF, WINDOW_NONE);
+      load_table(TABLE_DECAY, DECAY_LINEAR);
+      set_control(CTRL_RUN | CTRL_FIT | CTRL_TRACK);
+      gate_now("GATE that closes the period before the fits");
+
+      // Start from the fit timing of the interface, widened by one rg_clk cycle on each side
+      fit_low_ns = 2.0 * ADC_PERIOD + (SYNC_TO_FIT + real'(group_memory[group_at[group_key(CLEAN, 0, 4)] + 517])
+                                       + FIT_TO_GATE - 12.0 - 4.0) * clk_measured;
+      fit_high_ns = fit_low_ns + 9.0 * clk_measured;
+      for (int point = 0; point < 40; point++) begin
+        count_reset_phases();
+        if (cycles_missed(1) == 0)
+          break;
+
+        // A fitted period under a gate of its own, with echoes 1,250 adc_clk cycles apart. The echo after the
+        // last reset ties the schedule to the cmd_clk edges, so the update would meet them in the same cycles at
+        // every point. The period is therefore shifted by the number of adc_clk cycles that lets a reset reach
+        // the cycle hit least so far.
+        frame_ns = echo_frame_ns[echoes_sent - 1] + 6000.0 * clk_period;
+        if (frame_ns < after_cycles(1200.0))
+          frame_ns = after_cycles(1200.0);
+        frame_ns = adc_phase + ADC_PERIOD * $ceil((frame_ns - adc_phase) / ADC_PERIOD) - 5.0;
+        shift = 0;
+        fewest = 1 << 30;
+        for (int m = 0; m < 10; m++) begin
+          last_sample_ns = frame_ns + 5.0 + (m + 3750 + SAMPLES) * ADC_PERIOD;
+          predicted = update_start(last_sample_ns, fit_low_ns, fit_high_ns, other);
+          void'(pick_edge(predicted - 8.0 * cmd_period - latency_high_ns - cmd_period,
+                          predicted + 0.5 * clk_measured, 1, cycle));
+          hits = (cycle < 1) ? 1 << 20 : update_hits[cycle - 1] + ((other > predicted + 1.0) ? 1000 : 0);
+          if (hits < fewest) begin
+            fewest = hits;
+            shift = m;
+          end
+        end
+        for (int k = 0; k < 4; k++)
+          echo_at(CLEAN, k, frame_ns + (shift + 1250 * k) * ADC_PERIOD, 1000.0, 0, last);
+        write_register(R_GATE_LO, 16'h0300 + point);
+        wait_echo(last, 30000.0);
+        last_sample_ns = echo_last_ns[last];
+        limit = after_cycles(8000.0);
+        while (!(record_bytes.size() > 1 && record_bytes[1] == 8'h57 && record_start_ns > last_sample_ns)
+               && $realtime < limit)
+          wait_cycles(10.0);
+        if ($realtime >= limit) begin
+          fail("no waveform record of the fitted period");
+          return;
+        end
+
+        // Aim at the first rg_clk rise that the timing known so far allows
+        predicted = update_start(last_sample_ns, fit_low_ns, fit_high_ns, other);
+        edge_ns = pick_edge(predicted - 8.0 * cmd_period - latency_high_ns - cmd_period, predicted + 0.5 * clk_measured,
+                            1, cycle);
+        if (edge_ns < 0.0) begin
+          fail("bench schedule: no cmd_clk edge reaches the gate update");
+          return;
+        end
+        note($sformatf("update point %0d: reset aimed at cycle %0d of the update expected at %.3f us%s", point, cycle,
+                       predicted / 1000.0, (other > predicted + 1.0) ? ", or one rg_clk cycle later" : ""));
+        reset_at(edge_ns, point % 16, "in a gate update");
+
+        // Narrow the fit timing with the update's first rg_clk rise, or with the reset that came before it
+        start = traced_start(traced_word_ns.size() - 1);
+        low = fit_low_ns;
+        high = fit_high_ns;
+        if (traced_update_ns[traced_update_ns.size() - 1] > 0.0) begin
+          seen = traced_update_ns[traced_update_ns.size() - 1] - 0.5 * clk_measured;
+          low = seen - 4.0 * clk_measured - last_sample_ns;
+          high = seen - last_sample_ns;
+        end else if (start > 0.0)
+          low = rg_rise_ns + 4.0 * clk_measured * $floor((start - rg_rise_ns) / (4.0 * clk_measured) - 1.0e-6)
+                - last_sample_ns;
+        if (low < fit_low_ns)
+          low = fit_low_ns;
+        if (high > fit_high_ns)
+          high = fit_high_ns;
+        if (high - low > 0.0005) begin
+          fit_low_ns = low;
+          fit_high_ns = high;
+        end else
+          note("the update started where no fixed time after the last sample explains it");
+      end
+    endtask
+
+    // First rg_clk rise of a fit's update from the last sample, at the earliest and at the latest timing known
+    static function automatic real update_start(real last_sample_ns, real low_ns, real high_ns, output real latest);
+      real earliest;
+      earliest = rise_after(clk_rise_ns, last_sample_ns + low_ns);
+      earliest = rg_rise_ns + 4.0 * clk_measured * $ceil((earliest - rg_rise_ns) / (4.0 * clk_measured) - 1.0e-6);
+      latest = rise_after(clk_rise_ns, last_sample_ns + high_ns - 0.0005);
+      latest = rg_rise_ns + 4.0 * clk_measured * $ceil((latest - rg_rise_ns) / (4.0 * clk_measured) - 1.0e-6);
+      return earliest;
+    endfunction
+
+    static function automatic int cycles_missed(bit update);
+      int count = 0;
+      if (update) begin
+        foreach (update_hits[i])
+          count += (update_hits[i] == 0);
+      end else begin
+        foreach (byte_hits[i])
+          count += (byte_hits[i] == 0);
+      end
+      return count;
+    endfunction
+
+    // Which cycles of a record byte and of a gate update the datapath resets hit
+    static function automatic void report_reset_phases();
+      string text;
+      count_reset_phases();
+      note($sformatf("%0d datapath resets traced, start known for %0d, %.3f to %.3f cycles after the RESET word",
+                     traced_word_ns.size(), starts_known, latency_low_ns / clk_measured,
+                     latency_high_ns / clk_measured));
+      note($sformatf("%0d records and %0d gate updates cut by a datapath reset", records_cut, updates_cut));
+      note($sformatf("resets in the cycles of a record byte: first %0d, second %0d", byte_hits[0], byte_hits[1]));
+      text = "";
+      foreach (update_hits[i])
+        text = {text, $sformatf("%s%0d", (i == 0) ? "" : " ", update_hits[i])};
+      note($sformatf("resets in cycles 1 to 12 of a gate update: %s", text));
+      if (cycles_missed(0) > 0 || cycles_missed(1) > 0)
+        fail("a cycle of a record byte or a gate update was not hit by a datapath reset");
+    endfunction
 
     // ADC receiver reset in mid-echo and mid-packet, and a sweep of frames over its end
     static task automatic run_reset_adc();
@@ -2764,9 +3230,24 @@ module raintree_tb;
         fail("res_data or res_valid changed at the rising edge of res_clk");
       if ($isunknown({res_valid, res_data, rg_clk, rg_strobe, rg_data, status}))
         fail("an output is X or Z");
-      if (res_valid === 1'b1)
+
+      // A datapath reset loads zeros from its first launch edge to its release
+      if (res_launch_ns >= res_zero_from_ns && res_launch_ns < res_zero_until_ns && {res_valid, res_data} !== 9'd0)
+        fail($sformatf("res_valid %b res_data %02h launched at %.3f ns, inside a datapath reset", res_valid, res_data,
+                       res_launch_ns));
+
+      // The first byte of a record that a datapath reset clears places the start of the reset
+      if (reset_cut_ns > 0.0 && res_cut_low_ns < 0.0 && res_valid !== 1'b1 && record_bytes.size() > 0
+          && res_launch_ns > datapath_reset_ns) begin
+        res_cut_low_ns = res_valid_launch_ns;
+        res_cut_high_ns = res_launch_ns;
+        res_zero_from_ns = res_launch_ns;
+        res_zero_until_ns = res_launch_ns + 16.0 * clk_measured - 0.01;
+      end
+      if (res_valid === 1'b1) begin
+        res_valid_launch_ns = res_launch_ns;
         Bench::result_byte(res_data);
-      else if (record_bytes.size() > 0)
+      end else if (record_bytes.size() > 0 && reset_cut_ns < 0.0)
         valid_gaps++;
     end
     res_rise_ns = $realtime;
@@ -2787,17 +3268,42 @@ module raintree_tb;
         fail("rg_data or rg_strobe changed at the rising edge of rg_clk");
       if ($isunknown({res_clk, res_valid, res_data, rg_strobe, rg_data, status}))
         fail("an output is X or Z");
+      // A datapath reset loads zeros from its first launch edge to its release
+      if (rg_launch_ns >= rg_zero_from_ns && rg_launch_ns < rg_zero_until_ns && {rg_strobe, rg_data} !== 13'd0)
+        fail($sformatf("rg_strobe %b rg_data %03h launched at %.3f ns, inside a datapath reset", rg_strobe, rg_data,
+                       rg_launch_ns));
+
+      // The first word that a datapath reset clears, in an update or between updates, places its start
+      if (reset_cut_ns > 0.0 && rg_cut_low_ns < 0.0 && rg_launch_ns > datapath_reset_ns
+          && ((rg_strobe !== 1'b1 && gate_words.size() > 0)
+              || (rg_strobe !== 1'b1 && rg_data === 12'd0 && rg_idle_word != 0 && gate_words.size() == 0))) begin
+        rg_cut_low_ns = rg_launch_ns - 4.0 * clk_measured;
+        rg_cut_high_ns = rg_launch_ns;
+        rg_zero_from_ns = rg_launch_ns;
+        rg_zero_until_ns = rg_launch_ns + 14.0 * clk_measured - 0.01;
+      end
+
       if (rg_strobe === 1'b1) begin
         gate_words.push_back(rg_data);
+        if (gate_words.size() == 1)
+          update_launch_ns = rg_launch_ns;
         if (gate_words.size() == 3)
           Bench::gate_update_seen();
       end else begin
-        if (gate_words.size() != 0) begin
+        if (gate_words.size() != 0 && reset_cut_ns > 0.0) begin
+          note($sformatf("gate update cut by the datapath reset after %0d words", gate_words.size()));
+          updates_cut++;
+          gate_words.delete();
+        end else if (gate_words.size() != 0) begin
           fail($sformatf("gate update of %0d words", gate_words.size()));
           gate_words.delete();
         end
-        if (update_seen_since_reset && rg_data !== 12'(last_gate_word))
-          fail($sformatf("rg_data changed to %03h between updates", rg_data));
+
+        // Between updates rg_data holds the last word, or 0 after a reset
+        if (rg_data === 12'd0 && reset_cut_ns > 0.0)
+          rg_idle_word = 0;
+        if (rg_data !== 12'(rg_idle_word))
+          fail($sformatf("rg_data changed to %03h between updates, expected %03h", rg_data, rg_idle_word));
       end
     end
     rg_rise_ns = $realtime;
@@ -2808,9 +3314,6 @@ module raintree_tb;
   // clk edge that follows a rise of its forwarded clock. At that edge, before its flip-flops switch, the last
   // change of the output must lie at or before the previous such edge (setup) and before the capture edge
   // between them (hold). This holds through a datapath reset too.
-  real res_launch_ns = 0.0;
-  real rg_launch_ns = 0.0;
-
   always @(negedge clk) begin
     if (res_clk === 1'b1) begin
       if (rst_n) begin
@@ -2863,6 +3366,14 @@ module raintree_tb;
     if ($realtime > 0.0 && (!rst_n || (rises_since_release < 3 && !test_mode)))
       fail($sformatf("res_clk or rg_clk rose %0d rising clk edges after rst_n rose", rises_since_release));
 
+  // Drop what a datapath reset cut
+  always @(posedge clk)
+    if (reset_cut_ns > 0.0 && $realtime >= reset_cut_ns)
+      Bench::model_reset_cut();
+
+  always @(posedge cmd_clk)
+    cmd_rise_ns = $realtime;
+
   always @(fit_records)
     fit_record_ns = record_start_ns;
 
@@ -2904,7 +3415,7 @@ module raintree_tb;
       "fits": limit_us = 5500.0;
       "commands": limit_us = 3000.0;
       "workload", "table_reload": limit_us = 2500.0;
-      "reset_datapath": limit_us = 3500.0;
+      "reset_datapath": limit_us = 16000.0;
       "test_mode": limit_us = 4000.0;
       default: limit_us = 2000.0;
     endcase
