@@ -22,6 +22,9 @@ module result_tb;
     logic rg_clk;
     logic res_tick;
     logic rg_tick;
+    logic res_launch;
+    logic rg_launch;
+    logic port_clear;
 
     clock_reset u_clock_reset (
         .clk                    (clk),
@@ -41,7 +44,10 @@ module result_tb;
         .res_clk_div            (res_clk),
         .rg_clk_div             (rg_clk),
         .res_tick               (res_tick),
-        .rg_tick                (rg_tick)
+        .rg_tick                (rg_tick),
+        .res_launch             (res_launch),
+        .rg_launch              (rg_launch),
+        .port_clear             (port_clear)
     );
 
     // registers
@@ -186,7 +192,10 @@ module result_tb;
     rg_tx u_rg_tx (
         .clk         (clk),
         .rst_n       (datapath_rst_n),
+        .chip_rst_n  (clk_rst_n),
         .tick        (rg_tick),
+        .launch      (rg_launch),
+        .clear       (port_clear),
         .send        (gate_send),
         .delay       (gate_delay),
         .gain        (gate_gain),
@@ -209,7 +218,10 @@ module result_tb;
     res_tx u_res_tx (
         .clk           (clk),
         .rst_n         (datapath_rst_n),
+        .chip_rst_n    (clk_rst_n),
         .tick          (res_tick),
+        .launch        (res_launch),
+        .clear         (port_clear),
         .wave_ready    (wave_ready),
         .wave_select   (wave_select),
         .wave_period   (wave_period),
@@ -351,26 +363,60 @@ module result_tb;
         end
     end
 
-    // launch edges: data moves at the falling clk edge while the forwarded clock is high
-    bit edges_checked = 1'b1;
+    // launch edges: res_* move only at the falling clk edge while res_clk is high, and rg_* only at the first
+    // falling clk edge after rg_clk rises, in a datapath reset too. Only rst_n clears them without an edge.
+    realtime fall_time = -1.0;
+    realtime rg_rise_time = -1.0;
 
-    always @(res_data) begin
-        if (edges_checked & (clk !== 1'b0 || res_clk !== 1'b1)) begin
-            $display("result_tb: ERROR res_data moved at %0t, away from the falling edge after res_clk rose", $time);
+    always @(negedge clk) begin
+        fall_time = $realtime;
+    end
+
+    always @(posedge rg_clk) begin
+        rg_rise_time = $realtime;
+    end
+
+    always @(res_data or res_valid) begin
+        if (rst_n && ($realtime != fall_time || res_clk !== 1'b1)) begin
+            $display("result_tb: ERROR res_* moved at %0t, away from the falling edge while res_clk is high", $time);
             errors++;
         end
     end
 
-    always @(rg_data) begin
-        if (edges_checked & (clk !== 1'b0 || rg_clk !== 1'b1)) begin
-            $display("result_tb: ERROR rg_data moved at %0t, away from the falling edge after rg_clk rose", $time);
+    always @(rg_data or rg_strobe) begin
+        if (rst_n && ($realtime != fall_time || rg_clk !== 1'b1 || $realtime - rg_rise_time > 5.0)) begin
+            $display("result_tb: ERROR rg_* moved at %0t, away from the first falling edge after rg_clk rose", $time);
             errors++;
+        end
+    end
+
+    // a datapath reset loads zeros at every launch edge from its start to its release, 18 cycles on
+    int reset_rises = 99;
+
+    always @(posedge clk) begin
+        if (reset_rises < 99) begin
+            reset_rises++;
+        end
+    end
+
+    always @(negedge clk) begin
+        automatic logic res_edge = res_clk;
+        automatic logic rg_edge = rg_clk & ($realtime - rg_rise_time < 5.0);
+        if (reset_rises < 18) begin
+            #0.1;
+            if ((res_edge && {res_valid, res_data} !== 9'd0) || (rg_edge && {rg_strobe, rg_data} !== 13'd0)) begin
+                $display("result_tb: ERROR %0d cycles into a datapath reset: res_valid %b res_data %02x rg_strobe %b rg_data %03x",
+                         reset_rises, res_valid, res_data, rg_strobe, rg_data);
+                errors++;
+            end
         end
     end
 
     // check gate updates at each rising edge of rg_clk
     int gate_index = 0;
     int strobe_run = 0;
+    int last_run = 0;
+    bit partial_allowed = 1'b0;
     bit gates_open = 1'b1;
     logic [11:0] last_update [3];
 
@@ -387,9 +433,12 @@ module result_tb;
                 gate_index++;
             end
         end else begin
-            if (strobe_run != 0 && strobe_run != 3) begin
+            if (strobe_run != 0 && strobe_run != 3 && !partial_allowed) begin
                 $display("result_tb: ERROR strobe high for %0d words", strobe_run);
                 errors++;
+            end
+            if (strobe_run != 0) begin
+                last_run = strobe_run;
             end
             strobe_run = 0;
         end
@@ -406,6 +455,17 @@ module result_tb;
     function automatic int gate_generation();
         return {gate_gray[1], gate_gray[1] ^ gate_gray[0]};
     endfunction
+
+    // start a datapath reset at the next rising clk edge
+    // The request changes 1 ns away from the edges, since an assignment in their time step would race the sample.
+    task automatic datapath_reset();
+        #1;
+        datapath_reset_request = 1'b1;
+        @(posedge clk);
+        reset_rises = 0;
+        #1;
+        datapath_reset_request = 1'b0;
+    endtask
 
     // close one period on a free buffer
     task automatic close_period(input int buffer, input int echoes, input int flags, input int emax, input int tag,
@@ -457,12 +517,10 @@ module result_tb;
             end
         join_none
 
-        edges_checked = 1'b0;
         #200;
         rst_n = 1'b1;
         wait (datapath_rst_n);
         repeat (4) @(posedge clk);
-        edges_checked = 1'b1;
 
         // close every period, pipelined as the buffers allow
         fitted_before = 0;
@@ -536,20 +594,18 @@ module result_tb;
         close_period(0, 9, 0, 12, 1, 1'b0);
         wait (u_res_tx.mode == u_res_tx.BINS);
         repeat (300) @(posedge clk);
-        @(posedge clk);
-        edges_checked = 1'b0;
-        capture = 1'b1;
-        datapath_reset_request <= 1'b1;
-        @(posedge clk);
-        datapath_reset_request <= 1'b0;
+
+        // start the reset where res_clk falls, so the byte on the pins must stay through the next rise
+        @(posedge res_clk);
+        datapath_reset();
         repeat (20) @(posedge clk);
-        if (res_valid !== 1'b0 || after_reset != 0) begin
+        capture = 1'b1;
+        if (res_valid !== 1'b0) begin
             $display("result_tb: ERROR the link still sends after the datapath reset");
             errors++;
         end
         wait (datapath_rst_n);
         repeat (4) @(posedge clk);
-        edges_checked = 1'b1;
         buffer_free = 2'b11;
         repeat (3000) @(posedge clk);
         if (after_reset != 0 || strobe_run != 0) begin
@@ -567,6 +623,58 @@ module result_tb;
             errors++;
         end
         $display("result_tb: datapath reset dropped the record and restarted the period count");
+
+        // reset the datapath in each cycle of a gate update, counted from the rise of rg_clk before its first
+        // word. The board takes the update only when all three words came through, and the chip must count the
+        // next PRF pulse exactly then.
+        wait (buffer_free == 2'b11);
+        partial_allowed = 1'b1;
+        for (int cycle = 1; cycle <= 12; cycle++) begin
+            generation = gate_generation();
+            @(posedge clk);
+            gate_load <= 1'b1;
+            @(posedge clk);
+            gate_load <= 1'b0;
+            wait (rg_strobe === 1'b1);
+            repeat (cycle - 1) @(posedge clk);
+            datapath_reset();
+            wait (datapath_rst_n === 1'b0);
+            wait (datapath_rst_n === 1'b1);
+            repeat (8) @(posedge clk);
+            if (last_run != (cycle + 3) / 4 || rg_data !== 12'd0) begin
+                $display("result_tb: ERROR reset in cycle %0d of an update: %0d words, then rg_data %03x", cycle, last_run,
+                         rg_data);
+                errors++;
+            end
+            pulse_prf();
+            repeat (4) @(posedge clk);
+            if (gate_generation() != (generation + (cycle > 8)) % 4) begin
+                $display("result_tb: ERROR reset in cycle %0d of an update: generation %0d, expected %0d", cycle,
+                         gate_generation(), (generation + (cycle > 8)) % 4);
+                errors++;
+            end
+        end
+        partial_allowed = 1'b0;
+        $display("result_tb: datapath reset in each cycle of a gate update");
+
+        // rst_n clears the forwarded clocks and outputs at once, here in a record and after an update
+        wait (buffer_free == 2'b11);
+        @(posedge clk);
+        gate_load <= 1'b1;
+        @(posedge clk);
+        gate_load <= 1'b0;
+        wait (strobe_run == 3);
+        close_period(0, 9, 0, 12, 1, 1'b0);
+        wait (u_res_tx.mode == u_res_tx.BINS);
+        #3.1;
+        rst_n = 1'b0;
+        #0.01;
+        if ({res_clk, rg_clk, res_valid, res_data, rg_strobe, rg_data} !== 24'd0) begin
+            $display("result_tb: ERROR rst_n left res_clk %b rg_clk %b res_valid %b res_data %02x rg_strobe %b rg_data %03x",
+                     res_clk, rg_clk, res_valid, res_data, rg_strobe, rg_data);
+            errors++;
+        end
+        $display("result_tb: rst_n cleared the result link and the range-gate port");
 
         if (errors == 0) begin
             $display("result_tb: PASS");
