@@ -68,7 +68,7 @@ Severity is high where the chip would give wrong results in normal operation or 
      - high
      - ``res_*`` launched on the rising edge of ``clk`` left 0.09 ns of setup against 7.5 ns into 10 pF. Launched with the forwarded clock's edge, they failed hold by about 0.5 ns.
      - ``res_*`` and ``rg_*`` leave from flip-flops on the falling edge of ``clk``, through the same 16 mA pad as their clock, and sit with the dividers at the pads (raintree plan, Clocks, and Interface budgets, Forwarded outputs).
-     - ``res_setup_window``, ``res_hold_window``, ``rg_setup_window`` and ``rg_hold_window`` in every bench run, which show that the outputs change only at the launch edge that the multicycle paths assume, except where a datapath reset asserts (listed miss). Timing of ``res_*`` and ``rg_*`` at both corners and the flat pad-to-pad timing in the full sign-off run of each level (listed miss until it passes)
+     - ``res_setup_window``, ``res_hold_window``, ``rg_setup_window`` and ``rg_hold_window`` in every bench run, which show that the outputs change only at the launch edge that the multicycle paths assume, in a datapath reset too. Timing of ``res_*`` and ``rg_*`` at both corners and the flat pad-to-pad timing in the full sign-off run of each level (listed miss until it passes)
    * - R12
      - low
      - The input clock path through the pad, the test clock mux and the tree is about 1 ns longer than the data path. ``cmd_*`` failed hold by about 0.8 ns at a ``-min`` of 0, and the ADC's falling-edge capture kept only about 0.3 ns of its 2 ns hold.

@@ -12,6 +12,8 @@ You build and run every run locally with::
 
 The script builds the bench with Verilator (``--binary --timing``) from the file list in ``designs/raintree.json``, with the kit's SRAM models (``FUNCTIONAL`` defined) and the small pad, clock gate and multiplexer models in ``tests/bench/models/``. Sign-off builds its own cell models from Liberty, so those files serve local runs only. Logs go to ``build/bench/logs/``. Use ``--only NAME`` to pick runs and ``--no-build`` to reuse the last build. Two runs go in parallel by default (``--threads``).
 
+``--design FILE`` takes the sources from another design file, and its build and logs then go to ``build/bench_NAME/``. With ``--design designs/raintree_start.json`` the bench runs on release 1.1's result link and range-gate port, which the functional ECO starts from.
+
 ``--corrupt`` copies ``tests/cases`` to ``build/bench/corrupt_cases``, flips one bit of sample 128 of every echo, and runs the bench on that copy. Every run must then print ``BENCH FAIL``, which shows that the comparisons can fail.
 
 Sign-off runs the same bench with ``signoff run signoff/raintree.toml --only design,bench``. Each run is selected by its plusarg, and ``+period_ns`` sets the ``clk`` period.
@@ -50,10 +52,12 @@ Every run checks the following:
 * each waveform record's period number, echo count, PRF count, flags, exponent, tag and 512 bins;
 * each fit record's period number, exponent, and, when the period matches a model group fitted with the same fit registers and decay table as the chip held when the period closed, its status, steps, epoch, width, amplitude and noise;
 * with ``track`` set, the new gate delay, gain and failure count in each fit record, computed by the rules of the raintree interface (Range and gain loop) from the fit as sent, and the gate update that follows;
-* every gate update on ``rg_*`` against the expected sequence of ``GATE`` commands and fits, with exactly three strobed words and ``rg_data`` held between updates;
+* every gate update on ``rg_*`` against the expected sequence of ``GATE`` commands and fits, with exactly three strobed words unless a datapath reset cut it, and ``rg_data`` held at the last word between updates, or at 0 after a reset;
 * the time from the last sample of each fitted period to the first byte of its fit record and to the third word of its gate update, against the window of the raintree interface (Fit timing), as described under Fit timing below;
-* ``status`` rising only for a requested reservation and falling only after ``RELEASE``, and ``res_valid``, ``rg_strobe`` and ``status`` low in reset;
-* ``res_clk`` at twice and ``rg_clk`` at four times the ``clk`` period, and every change of ``res_*`` and ``rg_*`` at the falling ``clk`` edge that follows a rise of their clock (see Forwarded output windows);
+* ``status`` rising only for a requested reservation and falling only after ``RELEASE``, and low in reset;
+* ``res_clk``, ``rg_clk``, ``res_valid``, ``res_data``, ``rg_strobe`` and ``rg_data`` low as soon as ``rst_n`` falls, and both forwarded clocks still low at the second rising ``clk`` edge after it rises;
+* ``res_clk`` at twice and ``rg_clk`` at four times the ``clk`` period, and every change of ``res_*`` and ``rg_*`` at the falling ``clk`` edge that follows a rise of their clock, in a datapath reset too (see Forwarded output windows);
+* zeros on ``res_*`` and ``rg_*`` from the first launch edge of a datapath reset to its release, and a record or update that the reset cut not continued after it (see Datapath resets at the ports);
 * no output pin X or Z at any sample after reset;
 * a watchdog on the whole run, and a time-out on every wait.
 
@@ -94,7 +98,7 @@ Runs
      - Four echoes 1,300 cycles apart. The fourth starts while two echoes wait in both input halves and is dropped whole, which the PRF count shows. Then a new tag reaches the detector while one waveform buffer is being fitted and the other holds a one-echo period, so that echo is dropped and the next one starts a period.
      - none (raintree interface, Meeting requests)
    * - ``reset_datapath``
-     - A datapath ``RESET`` while an echo is captured, another is detected and a ``GATE`` packet follows on the link, then the next echo and the ``GATE`` are checked. A datapath and ADC receiver reset together while a waveform record is on the link and an echo is captured. Then 14 points that sweep the end of an echo across the end of the reset, about one ``clk`` cycle apart. Each echo there may be dropped or kept, but a kept echo must be exact.
+     - A datapath ``RESET`` while an echo is captured, another is detected and a ``GATE`` packet follows on the link, then the next echo and the ``GATE`` are checked. A datapath and ADC receiver reset together while a waveform record is on the link and an echo is captured. Then 14 points that sweep the end of an echo across the end of the reset, about one ``clk`` cycle apart. Each echo there may be dropped or kept, but a kept echo must be exact. Last, datapath resets in both ``clk`` cycles of a byte of a waveform record and in each of the 12 cycles of a fit's gate update, each followed by a ``prf_sync`` pulse, a ``GATE`` and an echo whose update and record must come out whole. The run fails unless every cycle was hit (see Datapath resets at the ports).
      - R1
    * - ``reset_adc``
      - An ADC receiver ``RESET`` in mid-echo and mid-period with a register write behind it. The dropped echo leaves a period of the other four, and the written register shows in the next ``GATE``. Then 12 frames placed 200 ns to 640 ns after the ``RESET`` word, 40 ns apart, each under its own gate. A frame inside the reset may be dropped, and the one at 640 ns must be taken.
@@ -155,8 +159,8 @@ The runs were last made on the RTL listed in ``designs/raintree.json``.
      - 4 waveform, 1 fit, 3 updates
    * - ``reset_datapath``
      - pass
-     - 2.6 ms
-     - 6 waveform, 32 updates
+     - 10.6 ms
+     - 57 waveform, 69 updates
    * - ``reset_adc``
      - pass
      - 1.2 ms
@@ -166,11 +170,17 @@ The runs were last made on the RTL listed in ``designs/raintree.json``.
      - 1.1 ms
      - 6 waveform, 28 updates
    * - ``test_mode``
-     - pass
+     - fail
      - 1.52 ms
      - 5 waveform, 5 fit, 9 updates
 
-The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 19,070, against the specification's limits of 6,000 and 24,000. The latency comes from the ten-step fits. The two fits that converge in four steps took at most 11,554 cycles. The plan's budget for ten steps is 19,688 cycles. The twelve runs took 15.7 s of simulation together in the run ``build/mut-g1`` (sign-off's ``rtl_simulation_s``), 17.5 s in ``build/mut-top-g1`` and 19.4 s in ``build/rel-g1``, against 13.6 s in the partition's last sign-off run of R15, all on a machine shared with other jobs. The fit timing check adds a few operations a fit and costs no measurable time: run one after another from the same build options, the twelve runs took 19.3 s and 22.4 s with it and 18.7 s to 22.1 s without it, and the spread comes from the load of the machine. Of the twelve, ``tone`` takes about 4 s and ``test_mode`` about 1 s. The bench builds in about 15 s. ``--corrupt`` makes all twelve runs fail. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised (see Coverage).
+``test_mode`` fails on the RTL of commit 2e2fdc6, which loads the forwarded outputs only at their launch edges. The ``RESET`` command during the second echo is masked in test mode, yet the four ``rg_clk`` rises after it read ``rg_data`` as 0 instead of the last word of the ``GATE`` update::
+
+    [  149.358 us] ERROR rg_data changed to 000 between updates, expected 024
+
+The clear of the forwarded outputs (``port_clear`` in ``clock_reset``) takes the command's reset flag before the test-mode mask, so a masked ``RESET`` still clears them for 16 cycles. A copy of ``clock_reset`` that masks the flag with ``test_mode`` in that term, tried outside the repository, passes the run. This is a listed miss of the RTL, and until it is fixed sign-off's ``bench`` check fails and its ``coverage`` and ``mutants`` checks cannot run (see Coverage).
+
+The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 19,070, against the specification's limits of 6,000 and 24,000. The latency comes from the ten-step fits. The two fits that converge in four steps took at most 11,554 cycles. The plan's budget for ten steps is 19,688 cycles. The twelve runs took 15.7 s of simulation together in the run ``build/mut-g1`` (sign-off's ``rtl_simulation_s``), 17.5 s in ``build/mut-top-g1`` and 19.4 s in ``build/rel-g1``, against 13.6 s in the partition's last sign-off run of R15, all on a machine shared with other jobs. The fit timing check adds a few operations a fit and costs no measurable time: run one after another from the same build options, the twelve runs took 19.3 s and 22.4 s with it and 18.7 s to 22.1 s without it, and the spread comes from the load of the machine. Of the twelve, ``tone`` takes about 4 s and ``test_mode`` about 1 s. With the datapath resets at the ports, ``reset_datapath`` takes 7 s to 10 s, and sign-off's ``rtl_simulation_s`` for the twelve runs rose to 23.8 s in ``make bench`` on the bench of commit 58539bf. The bench builds in about 15 s. ``--corrupt`` makes all twelve runs fail. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised (see Coverage).
 
 Fit timing
 ----------
@@ -209,7 +219,7 @@ The functional constraints time ``res_*`` and ``rg_*`` with multicycle paths, wh
      - ``set_multicycle_path 3 -hold -start -from [get_clocks clk] -to $rg_outputs``
      - at or after an ``rg_clk`` rise and before the next launch edge
 
-The checks start 20 ``clk`` cycles after ``rst_n`` rises and pause while it is low. The retrack constraints have no multicycle or false path, and the other exceptions of ``constraints/raintree.sdc`` are on asynchronous inputs or between asynchronous clocks, so they have no assertion here.
+The checks hold from power-up on, in a datapath reset as everywhere else, and pause only while ``rst_n`` is low. ``rst_n`` clears the outputs and stops both forwarded clocks without a clock edge, so its fall counts as a launch edge, and nothing may change again before the first launch edge after the ``clk`` domain has left reset. The retrack constraints have no multicycle or false path, and the other exceptions of ``constraints/raintree.sdc`` are on asynchronous inputs or between asynchronous clocks, so they have no assertion here.
 
 Each assertion was seen to fail once in ``workload`` on a deliberately wrong check, made as a temporary edit of the bench and then reverted:
 
@@ -227,7 +237,57 @@ Each assertion was seen to fail once in ``workload`` on a deliberately wrong che
    * - a change at the previous ``rg_*`` launch edge counted inside the setup window
      - ``rg_setup_window``, at 86.94 us
 
-A datapath reset clears ``res_valid``, ``res_data``, ``rg_strobe`` and ``rg_data`` as soon as it asserts, and that happens at a rising ``clk`` edge, so these changes fall outside the windows. The bench counts a change within 30 cycles after a ``RESET`` word that leaves ``res_valid`` or ``rg_strobe`` low, prints it, and does not hold it to the assertions. ``reset_datapath`` shows 15 such changes and ``reset_chip`` one. This is a listed miss. The record or gate update that the reset cuts is lost in any case, but the path from the reset through the clear pins of these flip-flops launches at the rising edge, which the multicycle paths do not describe.
+Release 1.1 cleared ``res_valid`` and ``rg_strobe`` just after the rising ``clk`` edge at which a datapath reset asserted, and the bench let a change within 30 cycles of a ``RESET`` word pass outside the windows, as a listed miss. The RTL of commit 2e2fdc6 loads the outputs only at their launch edges and takes the datapath reset there as a clear, so the bench holds every change to the windows. The run record "Chip bench on release 1.1's forwarded outputs" shows the bench failing on release 1.1's sources, first with ``res_setup_window`` in ``reset_datapath`` at 398,327.697 ns, and ``python3 tests/bench/run_bench.py`` passes ``reset_datapath``, ``reset_chip`` and ``fits`` on the current sources.
+
+Datapath resets at the ports
+----------------------------
+
+A datapath reset starts at the rising ``clk`` edge where its flag sets, a few cycles after the ``RESET`` word has crossed the command FIFO, and lasts 18 cycles with its release. From the first launch edge after its start to its release, every launch edge loads 0 into ``res_valid``, ``res_data``, ``rg_strobe`` and ``rg_data``, so a byte or word launched before the reset stays on the pins through the rise that captures it. The bench checks this at the pins:
+
+* The first launch edge at which a byte of a record in progress, a word of an update or a nonzero ``rg_data`` between updates turns to 0 is the reset's first launch edge at that port. Every launch edge of the port from there to 18 cycles after the launch edge before it must load zeros.
+* A record with more than 30 bytes to go when the ``RESET`` word is taken must be cut within 40 cycles of the word, and the next record must start with its header.
+* An update cut after one or two words is not applied by the board. An update whose third word was launched before the reset is applied at the next ``prf_sync`` pulse, and the chip must count that pulse as a new gate generation, which the tags of the later records show.
+* ``rg_data`` stays 0 after the reset until the next update.
+
+The bench drops what a reset cut 40 cycles after the ``RESET`` word. Records and updates that end before the reset starts are checked as usual, and when the record of a fit with known results is cut, the update of that fit is expected but may be missing.
+
+The start of a reset is not seen at the pins, only the launch edge that it clears first, which leaves two rising edges for ``res_*`` and four for ``rg_*``. The bench therefore takes the start as the first rising ``clk`` edge a fixed time after the ``RESET`` word, and narrows that time with every reset that it sees. In ``reset_datapath`` the time lies between 8.67 and 8.96 cycles after the first 16 resets, and it gives the start of 40 of the 43 resets. The time from the last sample of a fitted period to the first ``rg_clk`` rise of its update is narrowed in the same way. The bench uses both to choose the ``cmd_clk`` edge at which each ``RESET`` packet starts, so that the reset starts in the cycle hit least so far, and it shifts each fitted period by up to nine ``adc_clk`` cycles so that such an edge exists. It uses no signal inside ``dut`` to do so.
+
+The cycles are counted from the rising ``clk`` edge after the launch of the byte or of the first word. Cycle 1 of a byte is the edge where ``res_clk`` falls, and cycle 2 is the rise that captures it. A reset in cycles 1 to 4 of an update lets one word through, in cycles 5 to 8 two, and in cycles 9 to 12 all three. Each reset is followed by a ``prf_sync`` pulse, by a ``GATE`` word sent as early as the command link allows, whose update starts about 40 cycles after the reset ends, and by an echo whose last sample falls 110 cycles after the ``RESET`` word. The pulse comes before the ``GATE``'s update, so the board applies an update whose three words came through, and a chip that failed to count it would carry the old tag. The ``GATE``'s update and the echo's record must come out whole. The last run on the current sources hit these cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Datapath resets
+   * - byte of a record, cycles 1 and 2
+     - 10, 12
+   * - gate update, cycles 1 to 4
+     - 3, 1, 2, 2
+   * - gate update, cycles 5 to 8
+     - 2, 1, 3, 2
+   * - gate update, cycles 9 to 12
+     - 2, 1, 1, 2
+
+The record bytes come from four resets in waveform records and from the fit records that the resets in updates also cut. The updates took 24 fitted periods, and 22 records and 16 updates were cut in the run. While the steering was written, the run failed with ``a cycle of a record byte or a gate update was not hit by a datapath reset`` whenever it stopped short of a cycle.
+
+The checks were seen to fail on copies of the RTL with one change each, made outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - First failure in ``reset_datapath``
+   * - ``update_sent`` from the word count of ``rg_tx``, cleared by the datapath reset, as in release 1.1
+     - ``ERROR period 1: tag 3, expected 0`` at 4,950.717 us
+   * - ``rg_data`` kept through the datapath reset
+     - ``ERROR rg_data changed to 020 between updates, expected 000`` at 398.594 us
+   * - ``res_*`` loaded at every falling ``clk`` edge
+     - ``res_setup_window`` at 398,331.864 ns
+   * - the result link outside the datapath reset
+     - ``ERROR echo after the combined reset: 1 of 2 waveform and 0 of 0 fit records after 20000 cycles`` at 589.861 us
+
+The unit bench ``tests/unit/core/result_tb.sv`` connects ``rg_tx`` and ``res_tx`` as ``raintree_core`` does and holds them to the same rules. Every change of ``res_*`` and ``rg_*`` must fall on its launch edge, and only the fall of ``rst_n`` clears them, with both forwarded clocks, without an edge. A reset in mid-record starts where ``res_clk`` falls, and a sweep over the 12 cycles of a ``GATE`` update checks the words that get through, zeros to the release, and that the next ``prf_sync`` pulse counts a generation only after all three words. You run it with ``tests/unit/core/run.sh``. It fails on the first three changes above.
 
 Coverage
 --------
@@ -507,6 +567,7 @@ The bench reads the specification as follows where it leaves a choice:
 * ``not_fitted`` is not checked for a period that closes within 4,500 cycles after a retracker reservation starts or ends.
 * A fit uses the fit registers and the decay table that stand when its period closes.
 * Test mode with ``scan_en`` low runs the chip as in normal operation, with ``clk`` in place of ``adc_clk`` and ``cmd_clk``, and a ``RESET`` command has no effect.
+* A datapath reset starts at the first rising ``clk`` edge a fixed time after its ``RESET`` word, the same for every reset, and cuts what is on the ports within 40 cycles of the word. The bench counts a reset in a cycle only when the time it has narrowed picks one edge, and checks nothing against that time.
 
 These are not covered:
 
