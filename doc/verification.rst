@@ -294,6 +294,8 @@ Coverage
 
 Sign-off measures line and branch coverage over all twelve runs (``signoff run signoff/raintree.toml --only lock,design,bench,coverage,mutants`` for the chip, and ``signoff run signoff/retrack.toml --only lock,design,bench,coverage`` for the partition in place). The bar is 90% of each, and ``make bench`` runs the chip's check on every landing. The figures before are those of the same commands on the bench of commit 7463473. The figures now come from the runs ``build/mut-top`` and ``build/mut-base`` on commit cc7a57b (see Mutants). The counts fall where exclusions take points out.
 
+With the datapath resets at the ports, ``make bench`` stops at the failure of ``test_mode`` on the RTL of commit 2e2fdc6 (see Results), so its ``coverage`` and ``mutants`` checks do not run. The same command on a copy of the design whose ``clock_reset`` masks the reset flag in the port clear with ``test_mode``, made outside the repository, passed ``bench``, ``coverage`` with 99.81% of lines (1,561 of 1,564) and 99.26% of branches (803 of 809), and ``mutants`` with 27 of 30 caught and 17 of 20 in control logic. Its survivors were the six faults of the chip-level table under Mutants.
+
 .. list-table::
    :header-rows: 1
 

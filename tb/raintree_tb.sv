@@ -2543,7 +2543,7 @@ module raintree_tb;
       real position;
       int fewest;
       int hits;
-      int c;
+      int slot;
       bit unsure;
       count_reset_phases();
       best = -1.0;
@@ -2557,15 +2557,15 @@ module raintree_tb;
           start = reset_start_guess(clk_rise_ns, edge_ns + 8.0 * cmd_period);
         position = (start - launch_ns) / clk_measured;
         if (update)
-          c = int'($floor(position)) + 1;
+          slot = int'($floor(position)) + 1;
         else
-          c = int'($floor(position - 2.0 * $floor(position / 2.0)));
-        if ((update && c >= 1 && c <= 12) || (!update && c >= 0 && c <= 1)) begin
-          hits = (update ? update_hits[c - 1] : byte_hits[c]) + (unsure ? 1000 : 0);
+          slot = int'($floor(position - 2.0 * $floor(position / 2.0)));
+        if ((update && slot >= 1 && slot <= 12) || (!update && slot >= 0 && slot <= 1)) begin
+          hits = (update ? update_hits[slot - 1] : byte_hits[slot]) + (unsure ? 1000 : 0);
           if (hits < fewest) begin
             fewest = hits;
             best = edge_ns;
-            cycle = c;
+            cycle = slot;
           end
         end
         edge_ns += cmd_period;
