@@ -180,7 +180,7 @@ The runs were last made on the RTL listed in ``designs/raintree.json``.
 
 The clear of the forwarded outputs (``port_clear`` in ``clock_reset``) takes the command's reset flag before the test-mode mask, so a masked ``RESET`` still clears them for 16 cycles. A copy of ``clock_reset`` that masks the flag with ``test_mode`` in that term, tried outside the repository, passes the run. This is a listed miss of the RTL, and until it is fixed sign-off's ``bench`` check fails and its ``coverage`` and ``mutants`` checks cannot run (see Coverage).
 
-The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 19,070, against the specification's limits of 6,000 and 24,000. The latency comes from the ten-step fits. The two fits that converge in four steps took at most 11,554 cycles. The plan's budget for ten steps is 19,688 cycles. The twelve runs took 15.7 s of simulation together in the run ``build/mut-g1`` (sign-off's ``rtl_simulation_s``), 17.5 s in ``build/mut-top-g1`` and 19.4 s in ``build/rel-g1``, against 13.6 s in the partition's last sign-off run of R15, all on a machine shared with other jobs. The fit timing check adds a few operations a fit and costs no measurable time: run one after another from the same build options, the twelve runs took 19.3 s and 22.4 s with it and 18.7 s to 22.1 s without it, and the spread comes from the load of the machine. Of the twelve, ``tone`` takes about 4 s and ``test_mode`` about 1 s. With the datapath resets at the ports, ``reset_datapath`` takes 7 s to 10 s, and sign-off's ``rtl_simulation_s`` for the twelve runs rose to 23.8 s in ``make bench`` on the bench of commit 58539bf. The bench builds in about 15 s. ``--corrupt`` makes all twelve runs fail. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised (see Coverage).
+The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 19,070, against the specification's limits of 6,000 and 24,000. The latency comes from the ten-step fits. The two fits that converge in four steps took at most 11,554 cycles. The plan's budget for ten steps is 19,688 cycles. The twelve runs took 15.7 s of simulation together in the run ``build/mut-g1`` (sign-off's ``rtl_simulation_s``), 17.5 s in ``build/mut-top-g1`` and 19.4 s in ``build/rel-g1``, against 13.6 s in the partition's last sign-off run of R15, all on a machine shared with other jobs. The fit timing check adds a few operations a fit and costs no measurable time: run one after another from the same build options, the twelve runs took 19.3 s and 22.4 s with it and 18.7 s to 22.1 s without it, and the spread comes from the load of the machine. Of the twelve, ``tone`` takes about 4 s and ``test_mode`` about 1 s. With the datapath resets at the ports, ``reset_datapath`` takes 7 s to 10 s, and sign-off's ``rtl_simulation_s`` for the twelve runs rose to 23.8 s to 28.6 s in three sign-off runs of the new bench, against the limit of 40 s. The bench builds in about 15 s. ``--corrupt`` makes all twelve runs fail. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised (see Coverage).
 
 Fit timing
 ----------
