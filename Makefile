@@ -39,20 +39,22 @@ early: ci-flow synth-raintree
 ci: model xcheck bench bench-retrack early figures-test flat-timing-test check_floorplan_core_test \
     pad-list-test bond-diagram-test handoff-test workload-gates-test
 
-# full sign-off of each level, retrack first, from the GDS of each, then
-# the checks of the project's own across both levels. With make -j 2 the
-# top's layout runs beside the partition's sign-off; give JOBS=7 then, so
-# that the two keep to the machine's cores.
+# full sign-off of each level, retrack first, then the checks of the
+# project's own across both levels
 layout: gds-retrack views-final gds-raintree timing-retrack timing-raintree
 
 signoff: signoff-levels
 	$(MAKE) timing-retrack timing-raintree scan-shift clock-tree flat-timing figures
 
+# Start a level's sign-off only once both levels stand to GDS, and one level
+# at a time. The command gives each mutant proof a fixed 20 s of CPU, and
+# the partition's proof of mutant 19 needs 15.5 to 20.7 s of it with the
+# machine to itself, so any layout stage beside it can push it over.
 .PHONY: signoff-levels signoff-partition
-signoff-partition: gds-retrack views-final
+signoff-partition: gds-retrack views-final gds-raintree
 	signoff run signoff/retrack.toml -j $(JOBS) --out build/signoff/retrack
 
-signoff-levels: signoff-partition gds-raintree
+signoff-levels: signoff-partition
 	signoff run signoff/raintree.toml -j $(JOBS) --out build/signoff/raintree
 
 signoff-%:

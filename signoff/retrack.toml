@@ -1,10 +1,11 @@
 # retrack: the retracker partition
 include = "signoff/retrack.limits.toml"
 design = "designs/retrack.json"
-# The mutant proofs run under a CPU limit that patience scales. At 3, the
-# proof that mutant 19 is equivalent took 10 s of its 20 s in one run of
-# R13 and ran out in another that shared the machine with three more runs.
-patience = 6
+# Patience multiplies the wall-clock time-outs of the tools, and no sign-off
+# run at 3 has met one. It does not reach the mutant proofs: the command runs
+# each under a fixed CPU limit of 20 s, which the proof of mutant 19 nearly
+# fills with the machine to itself (15.5 to 20.7 s).
+patience = 3
 
 [files]
 synth = "build/retrack/synth/1_2_yosys.v"
