@@ -48,7 +48,7 @@ signoff: signoff-levels
 
 # Start a level's sign-off only once both levels stand to GDS, and one level
 # at a time. The command gives each mutant proof a fixed 20 s of CPU, and
-# the partition's proof of mutant 19 needs 15.5 to 20.7 s of it with the
+# the partition's proof of mutant 19 needs 15.6 to 20.7 s of it with the
 # machine to itself, so any layout stage beside it can push it over.
 .PHONY: signoff-levels signoff-partition
 signoff-partition: gds-retrack views-final gds-raintree

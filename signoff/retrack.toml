@@ -3,8 +3,8 @@ include = "signoff/retrack.limits.toml"
 design = "designs/retrack.json"
 # Patience multiplies the wall-clock time-outs of the tools, and no sign-off
 # run at 3 has met one. It does not reach the mutant proofs: the command runs
-# each under a fixed CPU limit of 20 s, which the proof of mutant 19 nearly
-# fills with the machine to itself (15.5 to 20.7 s).
+# each under a fixed CPU limit of 20 s, and the proof of mutant 19 takes
+# 15.6 to 20.7 s of it with the machine to itself.
 patience = 3
 
 [files]
