@@ -315,7 +315,7 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
 
 Runs P1 to P3 were read in the flow's own sessions, with both corners loaded and the test inputs free, and the ``placement_first`` rows with the slow corner alone and the constraints of normal operation, as each record says. The records name the commits of the flow and the RTL behind each run.
 
-The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 from that of commit 4f46178, R11 and R12 from that of commit cc7a57b, and R13 to R18 from that of commit 8bc46f4, each with the flow of the commit named in its record. R15 is release 1.0's ``make signoff``, one uninterrupted run at commit 20b5617 from an empty build folder, which rebuilt R14's netlists and DEFs byte for byte. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. Stage wall times of run R15, on eight threads, with the other level's stages or sign-off running beside each of them:
+The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 from that of commit 4f46178, R11 and R12 from that of commit cc7a57b, and R13 to R18 from that of commit 8bc46f4, each with the flow of the commit named in its record. R15 is release 1.0's ``make signoff``, one uninterrupted run at commit 20b5617 from an empty build folder, which rebuilt R14's netlists and DEFs byte for byte. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. :doc:`mutant_proof_load` records why the partition's proof of mutant 19 fails under load and why the sign-off runs now wait for both layouts. Stage wall times of run R15, on eight threads, with the other level's stages or sign-off running beside each of them:
 
 .. list-table::
    :header-rows: 1
