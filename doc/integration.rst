@@ -255,7 +255,7 @@ This list stands for run R18. ``signoff/pending`` holds the first row, with its 
    * - the partition's ECO
      - one pass only, because the second pass's repair session crashes in OpenROAD (signal 11 in ``GlobalRouter::addDirtyNet``). The partition signs off after the one pass.
    * - mutant 19 of the partition under load
-     - sign-off proves it equivalent within a time limit, and on a machine shared with three or four other runs the proof stays undecided and the partition's mutants check counts 25 of 30 against 26. Run the partition's sign-off with the machine to itself, as R18's third invocation did.
+     - sign-off proves it equivalent under a fixed limit of 20 s of CPU time, and the proof needs 15.6 to 20.7 s of it with the machine to itself. When it stays undecided the partition's mutants check counts 25 of 30 against 26. ``make signoff`` signs off one level at a time once both stand to GDS. Start the release runs and ``make workload-gates`` only after it ends.
 
 Figures outside sign-off
 ------------------------

@@ -355,7 +355,7 @@ The figures before are those of the partition's sign-off and release runs of R14
 
 The fit timing check catches mutant 109 of the partition's control draw, the solver's ``running`` flag inverted after each issue, in the chip bench (``table_reload``) and in the unit bench, which brings the chip bench alone to the bar of 14 of 20. Its survivors in control are now 96, 98, 99, 104, 110 and 111, and the unit bench catches the first three. The chip's draw is unchanged, with survivors 8, 13, 24, 97, 99 and 102.
 
-On the RTL of commit cc7a57b the partition missed the bar over all modules, with or without the unit bench. Commit 8bc46f4 gave the solver's multiply target a reset, and the sign-off runs of run R13 on that RTL drew the same faults. Mutant 19 holds ``count[2]`` of the initial estimate at 0 in ``count >= 16``, which cannot change the compare for any count. Its proof of equivalence takes about 10 s of a CPU limit that the configuration's patience sets, 20 s at a patience of 3, and one run that shared the machine with three others ran out of it and counted the mutant as a survivor (25 of 30). With a patience of 6 the partition's last sign-off run of R13 proved it, and caught 26 of 30 with survivors 0, 8, 17 and 28, and 13 of 20 in control with the chip bench alone. Commit cc7a57b changed the base multiplexer of the solver's multiply, and the new draw holds two faults in the write of a lane sum into register ``R9`` of the solver (survivors 0 and 17 below). The program loads lane sums only into ``R0`` to ``R8``, so no input reaches that write, but sign-off's proof stops at its frame limit of 8 and counts both as survivors. No test can catch them. A write port that takes lane sums only for the registers that the program loads would remove them, and that is a change of the RTL.
+On the RTL of commit cc7a57b the partition missed the bar over all modules, with or without the unit bench. Commit 8bc46f4 gave the solver's multiply target a reset, and the sign-off runs of run R13 on that RTL drew the same faults. Mutant 19 holds ``count[2]`` of the initial estimate at 0 in ``count >= 16``, which cannot change the compare for any count. Its proof of equivalence runs under the sign-off command's fixed limit of 20 s of CPU time, which patience does not change, and needs 15.6 to 20.7 s of it with the machine to itself (the proof log's own time line covers only its last step, about 10 s). One run that shared the machine with three others ran out of it and counted the mutant as a survivor (25 of 30). The partition's last sign-off run of R13 proved it, and caught 26 of 30 with survivors 0, 8, 17 and 28, and 13 of 20 in control with the chip bench alone. Commit cc7a57b changed the base multiplexer of the solver's multiply, and the new draw holds two faults in the write of a lane sum into register ``R9`` of the solver (survivors 0 and 17 below). The program loads lane sums only into ``R0`` to ``R8``, so no input reaches that write, but sign-off's proof stops at its frame limit of 8 and counts both as survivors. No test can catch them. A write port that takes lane sums only for the registers that the program loads would remove them, and that is a change of the RTL.
 
 Run R14 left the RTL as it was, and its sign-off of the partition drew the same faults and caught the same: 26 of 30, and 16 of 20 in control with the unit bench, with survivors 0, 8, 17 and 28 over all modules. Its release run (``signoff run signoff/retrack.toml --release``), which counts the chip bench alone, caught 13 of 20 in control against the bar of 14 (70%) and ended ``SIGNOFF FAIL`` on that bar alone. Run R15 rebuilt the same layout from an empty build folder, and its sign-off and release runs of the partition gave the same counts and the same verdicts.
 

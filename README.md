@@ -46,7 +46,7 @@ Open:
 
 - **`raintree:routing:top_layer`** (in `signoff/pending`): the sign-off command reads the bond pads' pins on TopMetal2 of the 50 signal pads as signal wiring above Metal5, again on version 1.6d in runs R17 and R18. No signal wire of the router lies above Metal5. That is a fault of the command, and the floorplan check's routing-layer test stands in for it. It keeps the top at `SIGNOFF OPEN` and fails the top's release run.
 - **One-pass partition ECO:** its second pass crashes in OpenROAD (signal 11 in `GlobalRouter::addDirtyNet`); the partition signs off after the first.
-- **Mutant 19 of the partition under load (weakness):** sign-off proves it equivalent within a time limit. On a machine shared with three or four other runs the proof stays undecided, and the partition's mutants check counts 25 of 30 against the bar of 26. This stopped R18's first two `make signoff` invocations (see "Release run R18"). With the machine to itself the proof passes.
+- **Mutant 19 of the partition under load (weakness):** sign-off proves it equivalent under a fixed limit of 20 s of CPU time, which no setting changes, and the proof needs 15.6 to 20.7 s of it with the machine to itself. When it stays undecided the partition's mutants check counts 25 of 30 against the bar of 26. This stopped R18's first two `make signoff` invocations (see "Release run R18"). `make signoff` now signs off one level at a time with nothing of its own beside it, and the release runs and `make workload-gates` must wait until it ends (see "Mutant 19's proof under load" in the runs records).
 - **Hold chains on the command FIFO's read paths (weakness):** 171 chains remain in the FIFO. They serve the shift mode's hold on those paths, which sign-off checks, but they are placed at the tree stage on placement parasitics, and a run without them passed routed hold there (R16). The worst FIFO read setup is +0.351 ns, against +0.139 ns in release 1.0.
 
 ## Using the repository
@@ -59,7 +59,7 @@ You need the tools of the build machine: Yosys with `read_slang`, Verilator, Ica
 | `make ci` | model tests, the four-state reset check, bench, coverage and mutants through `signoff`, retrack's flow through detailed placement, the early sign-off of both levels, the floorplan check and the tests of the project's own scripts |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make layout` | builds both levels to GDS under `build/`, the partition first |
-| `make signoff` | `make layout`, the full sign-off of the partition and then of the top, then the flow's routed timing, the scan shift simulation, the clock tree and flat timing scripts and the figures; `make -j 2 signoff JOBS=7` builds the top beside the partition's sign-off |
+| `make signoff` | `make layout`, the full sign-off of the partition and then of the top, then the flow's routed timing, the scan shift simulation, the clock tree and flat timing scripts and the figures; `make -j 2 signoff` builds both levels side by side and starts the sign-off runs, one at a time, once both stand to GDS. Start nothing else beside it, release runs and `make workload-gates` included |
 | `make signoff-retrack`, `make signoff-raintree` | the sign-off of one level from what is built |
 | `make timing-retrack`, `make timing-raintree` | the flow's routed timing of one level, one corner a session, with the capacitance read as sign-off reads it (`build/LEVEL/final/timing.txt`) |
 | `make partition-antennas` | the antenna check of the top's boundary nets to the partition, before the global router's repair and in the final layout, with the diodes on them |
