@@ -236,3 +236,23 @@ Release 1.0 (run R15) was reviewed against the requirements, the sign-off report
      - The flow timed clk behind the ADC and command clock muxes as clocks generated at the muxes' inputs. With both corners loaded, these took the slow corner's latency at the fast corner too, about 0.9 ns late. Hold repair then padded false misses into the muxed flip-flops and left real ones out of them. R16 showed both: its flow found no miss where sign-off's shift mode found three (-0.28 ns into the ADC echo count's synchronizers).
      - clk reaches the muxed flip-flops as clk itself, as in shift, where every flip-flop runs on clk. Paths between clk there and the port clock that it replaces are false, and paths on clk to and from those flip-flops get the 40 ns shift period as four clk periods. Each level's final report is timed one corner a session, with the capacitance read as sign-off reads it, and agrees with sign-off's worst paths within 10 ps. Sign-off's shift mode holds every flip-flop's data pin to hold on clk, so the command FIFO's read paths do exist in a mode. Hold chains on them fell from 243 to 171 in the FIFO, and those left come from the tree stage's placement estimate (Runs R16 and R17).
      - R17 and R18: the flow's final report against sign-off, and the hold chains of the top counted by ``scripts/hold_cells.tcl``
+
+Review of release 1.1
+---------------------
+
+Release 1.1 (run R18) was reviewed against the requirements, the sign-off reports and the logs of its three invocations. Row H1 is its finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - A release run that its own load stops. In R18 the partition's sign-off ran beside the top's GDS step, which ``make -j 2 signoff`` started, and beside the partition's release run and ``make workload-gates``, which were started by hand. The proof that mutant 19 is equivalent then ran past its limit, the mutant counted as a survivor (25 of 30 against 26), and ``make signoff`` needed three invocations. The limit is a fixed 20 s of CPU time that patience does not scale, so the raise of patience to 6 after R13 had not helped, and the proof needs 15.6 to 20.7 s of it with the machine to itself.
+     - ``make signoff`` starts the partition's sign-off only once both levels stand to GDS, and the top's after it, so nothing of its own runs beside a sign-off. The release runs and ``make workload-gates`` start after it ends. Patience is 3 again, with a comment that it scales only wall-clock time-outs. The proof still fills its limit, so a margin in the count needs one more caught survivor, which is open.
+     - runs record "Mutant 19's proof under load": ``build/mutants-loaded`` passed at a load average of 17.6 (26 of 30, mutant 19 proved), and two of seven loaded runs lost the proof (25 of 30). No ``make signoff`` has run with the new order yet.
