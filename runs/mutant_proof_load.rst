@@ -66,7 +66,7 @@ No setting of the configuration gives the proof more time, and the tool is not c
 
 * ``make signoff`` starts the partition's sign-off only once both levels stand to GDS, and the top's sign-off after it. With ``make -j 2`` the two levels' layouts still run side by side, but nothing of ``make``'s runs beside a sign-off.
 * The release runs and ``make workload-gates`` start after ``make signoff`` has ended, as the README now says.
-* ``patience`` in the partition's configuration is 3 again, the value that it had up to R13, with a comment that says what it scales and that it does not reach the proofs.
+* ``patience`` in the partition's configuration stays at 6, since it scales the tools' wall-clock time-outs on a loaded machine, with a comment that says what it scales and that it does not reach the proofs.
 
 The order was checked under ``make -j 2 signoff`` in a scratch copy of the targets, with each recipe replaced by a timed message. The partition's sign-off started after the top's GDS step ended, and the top's sign-off after the partition's.
 

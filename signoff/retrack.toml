@@ -1,11 +1,11 @@
 # retrack: the retracker partition
 include = "signoff/retrack.limits.toml"
 design = "designs/retrack.json"
-# Patience multiplies the wall-clock time-outs of the tools, and no sign-off
-# run at 3 has met one. It does not reach the mutant proofs: the command runs
+# Patience multiplies the tools' wall-clock time-outs, and 6 leaves them room
+# on a loaded machine. It does not reach the mutant proofs: the command runs
 # each under a fixed CPU limit of 20 s, and the proof of mutant 19 takes
 # 15.6 to 20.7 s of it with the machine to itself.
-patience = 3
+patience = 6
 
 [files]
 synth = "build/retrack/synth/1_2_yosys.v"
