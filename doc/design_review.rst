@@ -240,7 +240,7 @@ Release 1.0 (run R15) was reviewed against the requirements, the sign-off report
 Review of release 1.1
 ---------------------
 
-Release 1.1 (run R18) was reviewed against the requirements, the sign-off reports and the logs of its three invocations. Row H1 is its finding.
+Release 1.1 (run R18) left two findings, H1 and H2. Release 1.2 carries a functional change into its routed top as an ECO, and rows E1 to E5 are the hazards of that plan, each with the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -254,5 +254,36 @@ Release 1.1 (run R18) was reviewed against the requirements, the sign-off report
    * - H1
      - serious
      - A release run that its own load stops. In R18 the partition's sign-off ran beside the top's GDS step, which ``make -j 2 signoff`` started, and beside the partition's release run and ``make workload-gates``, which were started by hand. The proof that mutant 19 is equivalent then ran past its limit, the mutant counted as a survivor (25 of 30 against 26), and ``make signoff`` needed three invocations. The limit is a fixed 20 s of CPU time that patience does not scale, so the raise of patience to 6 after R13 had not helped, and the proof needs 15.6 to 20.7 s of it with the machine to itself.
-     - ``make signoff`` starts the partition's sign-off only once both levels stand to GDS, and the top's after it, so nothing of its own runs beside a sign-off. The release runs and ``make workload-gates`` start after it ends. Patience is 3 again, with a comment that it scales only wall-clock time-outs. The proof still fills its limit, so a margin in the count needs one more caught survivor, which is open.
+     - ``make signoff`` starts the partition's sign-off only once both levels stand to GDS, and the top's after it, so nothing of its own runs beside a sign-off. The release runs and ``make workload-gates`` start after it ends. Patience stays at 6, with a comment that it scales only wall-clock time-outs. The proof still fills its limit, so a margin in the count needs one more caught survivor.
      - runs record "Mutant 19's proof under load": ``build/mutants-loaded`` passed at a load average of 17.6 (26 of 30, mutant 19 proved), and two of seven loaded runs lost the proof (25 of 30). No ``make signoff`` has run with the new order yet.
+   * - H2
+     - moderate
+     - A stale sign-off record. ``runs/signoff.csv``, which the release runs and CI compare against, held R14's figures through releases 1.0 and 1.1.
+     - The record is renewed with ``--record`` from release 1.2's sign-off run of each level, after the ECO, and the README names the run that it holds.
+     - release run record of R19
+   * - E1
+     - serious
+     - A start built from the new RTL makes an empty ECO, and an ECO that writes the start's database leaves nothing to compare.
+     - The top's layout is built from release 1.1's sources, kept in ``designs/release-1.1`` and listed in ``designs/raintree_start.json``, and its final netlist and DEF are checked against R18's by their checksums. The ECO writes ``build/raintree/11_patch.odb`` and ``build/raintree/patch/``, and never the final database, which sign-off's ``[frozen]`` takes as the start.
+     - run records "Functional ECO of the forwarded outputs" (checksums of the start, ``frozen`` figures) and R19
+   * - E2
+     - serious
+     - A clear through an asynchronous arc is not timed, so the outputs could be cleared late or early without a report.
+     - The clear is a data path from two flip-flop outputs, the reset flag and the synchronized reset, into the output registers' D pins. Their setup and hold at each corner are in the run record, and the chip bench starts a datapath reset in each ``clk`` cycle of a byte and of a gate update.
+     - ``make ports``, ``reset_datapath`` of the chip bench
+   * - E3
+     - serious
+     - A reset up to the ``rg_clk`` rise that samples an update's last word leaves that word on the pins, the board applies the gate, and the chip's gate generation does not follow.
+     - ``last_word`` loads and clears with the ``rg_*`` outputs, and ``update_sent`` rises at the ``rg_clk`` rise that samples it, in a register that only the chip reset clears.
+     - ``reset_datapath`` (resets in each of the 12 cycles of an update, with the tags of later records checked), the unit bench's 12-cycle sweep
+   * - E4
+     - moderate
+     - A cone copy that replaces the chain-end flip-flops drops the scan chains without a failing check.
+     - Registers keep their instances, cell types and scan pins, and only D and RESET_B are reconnected. ``last_word`` is a plain flip-flop off the chains, listed with its untested faults in the verification notes and named to the scan shift check, which fails on any other flip-flop without scan.
+     - ``make scan-shift``, ``make clock-tree`` and ``make flat-timing`` on the patched top
+   * - E5
+     - moderate
+     - The closure ECO's edit scripts cannot be reused (they add the tester's delay cells and the trunk rule again and repair the whole top), and the new nets exceed the fanout limit of 8.
+     - The patch is its own stage that sources none of them. It takes each input from the nearest buffer copy of its net that can drive one more load, splits every net above 8 loads behind buffers of its own, and stops before routing above 100 added cells.
+     - the patch log of cells added per step, sign-off's ``electrical`` and ``frozen`` items
+

@@ -272,7 +272,7 @@ While the twiddle table is reserved, echoes wait in the input buffer or are drop
 Result link
 -----------
 
-``res_clk`` runs continuously at ``clk``/2. ``res_data`` and ``res_valid`` change at the falling edge of ``clk`` that follows each rising edge of ``res_clk``, and the board samples them at the next rising edge of ``res_clk``. At the pins, data is valid at least 7.5 ns before that edge and is held at least 1.5 ns after the edge before it. A byte is transferred in each ``res_clk`` cycle with ``res_valid`` high. ``res_valid`` can fall inside a record while the link waits for the waveform buffer, and the record then continues with its next byte. Multi-byte fields are sent most significant byte first.
+``res_clk`` runs continuously at ``clk``/2. ``res_data`` and ``res_valid`` change only at the falling edge of ``clk`` that follows each rising edge of ``res_clk`` (in a datapath reset too, see "Outputs in a reset"), and the board samples them at the next rising edge of ``res_clk``. At the pins, data is valid at least 7.5 ns before that edge and is held at least 1.5 ns after the edge before it. A byte is transferred in each ``res_clk`` cycle with ``res_valid`` high. ``res_valid`` can fall inside a record while the link waits for the waveform buffer, and the record then continues with its next byte. Multi-byte fields are sent most significant byte first.
 
 Two kinds of record are sent. A waveform record follows every averaging period. A fit record follows every fitted period, after that period's waveform record.
 
@@ -355,7 +355,7 @@ The waveform width relates to the significant waveheight through the point-targe
 Range-gate port
 ---------------
 
-``rg_clk`` runs continuously at ``clk``/4. ``rg_data`` and ``rg_strobe`` change at the falling edge of ``clk`` that follows each rising edge of ``rg_clk``, and the board samples them at the next rising edge of ``rg_clk``. At the pins, data is valid at least 13 ns before that edge and is held at least 1.5 ns after the edge before it. A gate update is three words in three consecutive ``rg_clk`` cycles with ``rg_strobe`` high.
+``rg_clk`` runs continuously at ``clk``/4. ``rg_data`` and ``rg_strobe`` change only at the falling edge of ``clk`` that follows each rising edge of ``rg_clk`` (in a datapath reset too), and the board samples them at the next rising edge of ``rg_clk``. At the pins, data is valid at least 13 ns before that edge and is held at least 1.5 ns after the edge before it. A gate update is three words in three consecutive ``rg_clk`` cycles with ``rg_strobe`` high.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +369,7 @@ Range-gate port
    * - 3
      - gain in bits 5:0, bits 11:6 zero
 
-Between updates ``rg_strobe`` is low for at least one ``rg_clk`` cycle and ``rg_data`` holds the last word. The gate delay counts in 1/128 of a bin, like the epoch.
+Between updates ``rg_strobe`` is low for at least one ``rg_clk`` cycle and ``rg_data`` holds the last word, or 0 after a reset. The gate delay counts in 1/128 of a bin, like the epoch.
 
 The board applies a new gate from the first ``prf_sync`` pulse after the update's last word. The chip counts the same pulse as a new gate generation (two bits, wrapping), and tags every echo that starts after it. When the first echo of a new tag reaches the detector, the current averaging period is closed before that echo is added, so every waveform holds echoes of one gate and one gain. A period closed in this way is sent with the ``closed_early`` flag and is not fitted.
 
@@ -483,8 +483,35 @@ Resets
      - the echo being captured
      - the echo count and the echoes already written
 
-No port accepts a transfer while the logic behind it is in reset. The ADC receiver ignores samples, and the command link ignores nibbles, until their domain has left reset. The result link and the range-gate port hold ``res_valid`` and ``rg_strobe`` low in reset. The side of a crossing that is not in reset sees the side in reset as empty.
+No port accepts a transfer while the logic behind it is in reset. The ADC receiver ignores samples, and the command link ignores nibbles, until their domain has left reset. The result link and the range-gate port send nothing in reset, as the next section gives. The side of a crossing that is not in reset sees the side in reset as empty.
 
 Only ``rst_n`` resets the echo counts of the input buffer, the command FIFO pointers, the gate generation and their synchronizers, because a Gray count that jumps back to zero changes several bits at once. An ADC receiver reset drops the echo in progress without advancing the write count. At the end of a datapath reset the FFT's read count is loaded from the synchronized write count, so echoes that were waiting are dropped. The tracker restarts from ``GATE_HI``, ``GATE_LO`` and ``GAIN_INIT`` as they stand when the reset ends, and sends nothing until the next ``GATE`` command or fit. During the reset the read count steps up to the write count one echo at a time, so the Gray count never changes two bits at once, and the reset lasts 18 ``clk`` cycles with its release.
 
 In test mode every domain reset follows ``rst_n`` directly and the command resets are masked, so a shift cannot clear its own chains. ``rst_n`` is held high during shift and pulsed on the return to normal operation.
+
+Outputs in a reset
+------------------
+
+The ``res_*`` and ``rg_*`` outputs change only at their launch edges, in a datapath reset too. A datapath reset starts at the rising ``clk`` edge at which the chip takes the ``RESET`` command, about 9 ``clk`` cycles after the ``cmd_clk`` edge that takes the word's last nibble, and ends 18 cycles later with its release. Every launch edge from the first one after the start up to the release loads 0 into ``res_valid``, ``res_data``, ``rg_strobe`` and ``rg_data``. A byte or word launched before the start stays on the pins until the rising edge of ``res_clk`` or ``rg_clk`` that samples it, so the board never sees a pin change inside its setup and hold window. ``res_clk`` and ``rg_clk`` run on through the reset.
+
+.. list-table:: Datapath reset at the ports
+   :header-rows: 1
+
+   * - Reset starts
+     - At the pins
+   * - In either ``clk`` cycle of a ``res_clk`` period
+     - The byte on the pins is sampled whole. Every later launch edge up to the release sends ``res_valid`` low and ``res_data`` 0.
+   * - Before the last byte of a record is launched
+     - The record ends early. You must discard a record that is shorter than its kind's length.
+   * - After the last byte of a record is launched
+     - The record is complete.
+   * - In ``clk`` cycles 1 to 4 or 5 to 8 of a gate update, counted from the rising edge after the first word's launch
+     - One or two words are sent with ``rg_strobe`` high, then ``rg_strobe`` is low and ``rg_data`` is 0. The board must not apply an update of fewer than three words, and the chip does not count one.
+   * - In ``clk`` cycles 9 to 12 of a gate update, or later
+     - The third word stays on the pins through the ``rg_clk`` rise that samples it, so the update is complete. The board applies it at the next ``prf_sync`` pulse, and the chip counts that pulse as a new gate generation, as for any update.
+   * - Between updates
+     - ``rg_data`` falls to 0 at the first launch edge of the reset and holds 0 until the next update.
+
+After the release, ``res_valid`` stays low until the next record, which starts with its first header byte, and ``rg_strobe`` stays low until the next gate update, which the tracker sends only after the next ``GATE`` command or fit.
+
+A chip reset clears the outputs at once. While ``rst_n`` is low, ``res_clk``, ``res_valid``, ``res_data``, ``rg_clk``, ``rg_strobe`` and ``rg_data`` are all low, from the fall of ``rst_n`` without a clock edge. After ``rst_n`` rises, ``res_clk`` first rises at the third rising edge of ``clk`` and ``rg_clk`` at the fourth. The outputs stay low until the first record and the first gate update.

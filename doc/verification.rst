@@ -174,11 +174,11 @@ The runs were last made on the RTL listed in ``designs/raintree.json``.
      - 1.52 ms
      - 5 waveform, 5 fit, 9 updates
 
-``test_mode`` fails on the RTL of commit 2e2fdc6, which loads the forwarded outputs only at their launch edges. The ``RESET`` command during the second echo is masked in test mode, yet the four ``rg_clk`` rises after it read ``rg_data`` as 0 instead of the last word of the ``GATE`` update::
+``test_mode`` failed on the RTL of commit 2e2fdc6, which loads the forwarded outputs only at their launch edges. The ``RESET`` command during the second echo is masked in test mode, yet the four ``rg_clk`` rises after it read ``rg_data`` as 0 instead of the last word of the ``GATE`` update::
 
     [  149.358 us] ERROR rg_data changed to 000 between updates, expected 024
 
-The clear of the forwarded outputs (``port_clear`` in ``clock_reset``) takes the command's reset flag before the test-mode mask, so a masked ``RESET`` still clears them for 16 cycles. A copy of ``clock_reset`` that masks the flag with ``test_mode`` in that term, tried outside the repository, passes the run. This is a listed miss of the RTL, and until it is fixed sign-off's ``bench`` check fails and its ``coverage`` and ``mutants`` checks cannot run (see Coverage).
+The clear of the forwarded outputs (``port_clear`` in ``clock_reset``) took the command's reset flag before the test-mode mask. Commit fea1534 masks the flag with ``test_mode`` in that term, and all twelve runs of ``python3 tests/bench/run_bench.py`` pass on it.
 
 The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 19,070, against the specification's limits of 6,000 and 24,000. The latency comes from the ten-step fits. The two fits that converge in four steps took at most 11,554 cycles. The plan's budget for ten steps is 19,688 cycles. The twelve runs took 15.7 s of simulation together in the run ``build/mut-g1`` (sign-off's ``rtl_simulation_s``), 17.5 s in ``build/mut-top-g1`` and 19.4 s in ``build/rel-g1``, against 13.6 s in the partition's last sign-off run of R15, all on a machine shared with other jobs. The fit timing check adds a few operations a fit and costs no measurable time: run one after another from the same build options, the twelve runs took 19.3 s and 22.4 s with it and 18.7 s to 22.1 s without it, and the spread comes from the load of the machine. Of the twelve, ``tone`` takes about 4 s and ``test_mode`` about 1 s. With the datapath resets at the ports, ``reset_datapath`` takes 7 s to 10 s, and sign-off's ``rtl_simulation_s`` for the twelve runs rose to 23.8 s to 28.6 s in three sign-off runs of the new bench, against the limit of 40 s. The bench builds in about 15 s. ``--corrupt`` makes all twelve runs fail. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised (see Coverage).
 
@@ -605,6 +605,11 @@ Before it simulates, ``scripts/scan_shift.py`` traces each chain in the netlist.
 The traced length counts the edges. A falling-edge flip-flop that follows a rising one takes the bit that the rising one took half a cycle before, so it holds no bit of its own. Each chain therefore shifts in two cycles fewer than it has flip-flops: one at the first falling-edge flip-flop of the top, which follows the partition's rising ones, and one at the ``res_data`` flip-flop at the end. The run lasts 500 cycles longer than the longest chain. For each chain the script then finds every delay at which the pads repeat the driven bits, and the chain passes only when that delay is exactly the traced length and every pattern after it arrives with no mismatch and no X or Z. Chains that cannot be traced, a missing netlist, model or tool, a compile or simulation error and a truncated result file all fail.
 
 Icarus evaluates the kit's flip-flop models in the same time step as their clock, so a flip-flop deeper in the clock tree than its neighbour takes the neighbour's new value. The script therefore gives every flip-flop model a copy with 0.1 ns on ``Q`` (``build/scan/<run>/cells.v``). On a netlist of ``retrack`` after clock tree synthesis, the kit's models without that delay lost 1 to 20 bits a chain and about half of the patterns mismatched.
+
+Flip-flop off the chains
+------------------------
+
+The functional ECO of release 1.2 adds one register, ``u_core/u_rg_tx/last_word``, which marks the gate update's last word on the ``rg_*`` pins. Putting it on a chain would rewire the scan input of a register that the ECO must keep as it is, so it stays a plain flip-flop (``sg13g2_dfrbpq_1``) and ``make scan-shift`` names it with ``--without-scan``. The check fails on any other flip-flop without scan, and on a listed name that is not one. A scan test cannot load or observe ``last_word``, so it leaves untested the stuck-at faults on its D and Q pins, on the gates that only its D input uses (the compare of ``word_index`` with 3 and its load at the launch edge) and on the ``last_word`` input of the gate in front of ``update_sent``. The chip bench covers its function (see Datapath resets at the ports).
 
 Failure test
 ------------

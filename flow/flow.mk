@@ -266,3 +266,22 @@ $(PATCH)/6_final.gds: $(PATCH)/gds.stamp
 
 .PHONY: patch
 patch: $(PATCH)/6_final.gds
+
+# the forwarded outputs' setup and hold before and after the patch, at each corner
+.PHONY: ports
+ports: $(PATCH)/6_final.odb
+	@for label in start patch; do \
+	    db=$$([ $$label = start ] && echo final/6_final || echo patch/6_final); \
+	    for corner in slow typ fast; do \
+	        $(STAGE) LEVEL=raintree STAGE=ports SCRIPT=flow/raintree/patch/ports.tcl CORNERS=$$corner \
+	            PORTS_DB=$$db PORTS_LABEL=$$label DESIGN_JSON=$(DESIGN_JSON_raintree) $(PATCH_VIEWS) > /dev/null || exit 1; \
+	    done; \
+	done
+	@awk 'FNR == 1 { file += 1; next } { slack[$$1, file] = $$2 " " $$3; if (file == 4) order[++rows] = $$1 } \
+	    END { printf "%-44s %17s %17s %17s %17s %17s %17s\n", "endpoint, setup and hold", "start slow", "start typ", \
+	              "start fast", "patch slow", "patch typ", "patch fast"; \
+	          for (row = 1; row <= rows; row += 1) { printf "%-44s", order[row]; \
+	              for (file = 1; file <= 6; file += 1) printf " %17s", ((order[row], file) in slack ? slack[order[row], file] : "- -"); \
+	              printf "\n" } }' \
+	    $(foreach label,start patch,$(foreach corner,slow typ fast,$(FLOW_BUILD)/raintree/reports/ports_$(label)_$(corner).txt)) \
+	    | tee $(FLOW_BUILD)/raintree/reports/ports.txt

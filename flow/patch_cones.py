@@ -52,6 +52,8 @@ def main():
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
+            if words[0] == "static":
+                continue
             if len(words) != 2 or words[0] not in ("register", "stop"):
                 sys.exit(f"patch: cannot read '{line.strip()}' in {args.registers}")
             getattr(args, words[0] if words[0] == "stop" else "register").append(words[1])

@@ -12,6 +12,8 @@ from collections import Counter
 from pathlib import Path
 
 LEVELS = ["raintree", "retrack"]
+# the patched top is handed off, and the partition as routed
+FINAL = {"raintree": "raintree/patch", "retrack": "retrack/final"}
 MODES = ["func", "shift"]
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 LIBERTY_CORNERS = ["slow", "typ", "fast"]
@@ -28,12 +30,12 @@ def stop(message):
 
 def views(build, runs):
     """Each handed-off file as (source, name under the output folder), with the sign-off run of each level."""
-    pairs = [(build / "raintree/final/6_final.gds", "gds/raintree.gds"),
+    pairs = [(build / f"{FINAL['raintree']}/6_final.gds", "gds/raintree.gds"),
              (build / "retrack/final/retrack.lef", "lef/retrack.lef")]
     for corner in LIBERTY_CORNERS:
         pairs.append((build / f"retrack/final/retrack_{corner}.lib", f"lib/retrack_{corner}.lib"))
     for level in LEVELS:
-        pairs.append((build / f"{level}/final/6_final.v", f"netlist/{level}.v"))
+        pairs.append((build / f"{FINAL[level]}/6_final.v", f"netlist/{level}.v"))
     for level in LEVELS:
         for corner in CORNERS:
             pairs.append((runs[level] / f"parasitics/{corner}.spef", f"spef/{level}_{corner}.spef"))
@@ -144,7 +146,7 @@ for level in LEVELS:
 # the final netlist. A database rewritten while a run was going can still
 # carry the digest that the run lists among its inputs.
 for level in LEVELS:
-    netlist = args.build / f"{level}/final/6_final.v"
+    netlist = args.build / f"{FINAL[level]}/6_final.v"
     exported = runs[level] / "layout/final.v"
     difference = (netlist_lines(netlist) - netlist_lines(exported)) + (netlist_lines(exported) - netlist_lines(netlist))
     if difference:

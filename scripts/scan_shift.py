@@ -20,6 +20,7 @@ from netlist import NetlistError, read_cell_ports, read_netlist  # noqa: E402
 CHAINS = 4
 CHAIN_IN = "adc_data"
 CHAIN_OUT = "res_data"
+WITHOUT_SCAN = set()
 BLOCK_IN = "scan_in"
 BLOCK_OUT = "scan_out"
 MIN_PATTERNS = 64
@@ -137,9 +138,18 @@ def report_trace(design, traced, label):
         if missing:
             log(f"{label} {level}: not on a chain: {', '.join(missing[:5])}" + (" ..." if len(missing) > 5 else ""))
             passed = False
+        allowed = [name for name in plain if name.lstrip("\\") in WITHOUT_SCAN]
+        plain = [name for name in plain if name.lstrip("\\") not in WITHOUT_SCAN]
+        for name in allowed:
+            log(f"{label} {level}: without scan, as listed: {name}")
         if plain:
             log(f"{label} {level}: without scan: {', '.join(plain[:5])}" + (" ..." if len(plain) > 5 else ""))
             passed = False
+    missing = [name for name in WITHOUT_SCAN
+               if not any(name in [flop.lstrip("\\") for flop in plain] for _, plain in design.scan_flops().values())]
+    if missing:
+        log(f"{label}: listed without scan but not a flip-flop without scan: {', '.join(missing)}")
+        passed = False
     return passed
 
 
@@ -213,7 +223,7 @@ def derive_length(driven, seen):
 
 def main():
     parser = argparse.ArgumentParser(description="Shift random patterns through every scan chain of both levels.")
-    parser.add_argument("--top", type=Path, default=Path("build/raintree/final/6_final.v"))
+    parser.add_argument("--top", type=Path, default=Path("build/raintree/patch/6_final.v"))
     parser.add_argument("--block", type=Path, default=Path("build/retrack/final/6_final.v"))
     parser.add_argument("--top-module", default="raintree")
     parser.add_argument("--block-module", default="retrack")
@@ -224,7 +234,10 @@ def main():
                         help="tie one scan data pin of this chain to 0 and expect the simulation to fail")
     parser.add_argument("--cut-level", choices=("block", "top"), default="block")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--without-scan", action="append", default=[], metavar="INSTANCE",
+                        help="a flip-flop that the verification notes list as left off the chains")
     args = parser.parse_args()
+    WITHOUT_SCAN.update(args.without_scan)
     started = time.time()
 
     for tool in ("iverilog", "vvp"):

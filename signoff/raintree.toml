@@ -3,10 +3,32 @@ include = "signoff/raintree.limits.toml"
 design = "designs/raintree.json"
 patience = 4
 
+# The top is release 1.1's routed layout with a functional ECO on it: the
+# new RTL's netlist is its synthesis, and the patched database its layout.
 [files]
-synth = "build/raintree/synth/1_2_yosys.v"
-odb = "build/raintree/final/6_final.odb"
-gds = "build/raintree/final/6_final.gds"
+synth = "build/raintree/patch/synth/1_2_yosys.v"
+odb = "build/raintree/patch/6_final.odb"
+gds = "build/raintree/patch/6_final.gds"
+
+[frozen]
+start = "build/raintree/final/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "u_core.u_res_tx.res_data*$_DFF_N__*",
+    "u_core.u_rg_tx.rg_data*$_DFF_N__*",
+    "u_core.u_rg_tx.wire5063",
+    "u_core.u_rg_tx.last_word*",
+]
+reason = "the output registers' reset pins take the chip reset, so the tie cells that held them high go, and so does the buffer that fed only release 1.1's datapath reset to rg_strobe; last_word is a new register beside the rg_* outputs on their clock"
+
+# the ECO's own targets
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # The kit's extra rule decks take over an hour each on this die and are
 # left out, as a release run leaves them out above 10,000 cells. The

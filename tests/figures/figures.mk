@@ -19,6 +19,7 @@ figures:
 	@mkdir -p $(FIGURES_BUILD)
 	@for level in retrack raintree; do \
 	    source=build/$$level/final/6_final.odb; \
+	    [ $$level = raintree ] && source=build/raintree/patch/6_final.odb; \
 	    [ -f $$source ] || source=build/$$level/6_detail_place.odb; \
 	    echo "figures: copying $$source"; \
 	    cp $$source $(FIGURES_BUILD)/$$level.odb || exit 2; \
@@ -30,7 +31,7 @@ figures:
 	@status=0; \
 	echo "figures: utilization"; \
 	final=""; \
-	if grep -q final/6_final.odb $(FIGURES_BUILD)/retrack.source && grep -q final/6_final.odb $(FIGURES_BUILD)/raintree.source; then \
+	if grep -q /6_final.odb $(FIGURES_BUILD)/retrack.source && grep -q /6_final.odb $(FIGURES_BUILD)/raintree.source; then \
 	    final="--top-final $(FIGURES_BUILD)/raintree.odb --partition-final $(FIGURES_BUILD)/retrack.odb"; \
 	fi; \
 	scripts/utilization.py --top $(FIGURES_BUILD)/raintree_floorplan.odb --partition $(FIGURES_BUILD)/retrack_floorplan.odb $$final \

@@ -220,8 +220,10 @@ for {set round 0} {$round < 4} {incr round} {
     }
 }
 
-# Take a signal from the copy of it behind buffers that lies nearest to the
-# new cell and can drive one more load, not from the head of a long net.
+# A static input is taken from the copy of its net behind buffers that lies
+# nearest to the new cell and can drive one more load, not from the head
+# of a long net. Every other input keeps the net that the plan names, so
+# that no path gains the delay of a buffer tree.
 proc buffer_copies {net} {
     set copies [list $net]
     foreach iterm [$net getITerms] {
@@ -236,30 +238,34 @@ proc buffer_copies {net} {
     }
     return $copies
 }
-proc driver_place {net} {
+proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getLocation]
+            return [$iterm getInst]
         }
     }
-    return {}
+    return ""
 }
+set static_nets [lmap line [split [exec cat flow/raintree/patch/registers.txt] "\n"] {
+    if {[lindex $line 0] ne "static"} continue
+    lindex $line 1
+}]
 dict for {name inst} $::new_cells {
     lassign [$inst getLocation] x y
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
-            || [string match eco_patch_* [$net getName]]} {
+        if {![$iterm isInputSignal] || $net eq "NULL" || [lsearch -exact $static_nets [$net getName]] < 0} {
             continue
         }
         set best $net
         set best_distance 1e12
         foreach copy [buffer_copies $net] {
-            set place [driver_place $copy]
-            if {$place eq "" || ($copy ne $net && [loads $copy] >= $most_loads)} {
+            set driver [driver_of $copy]
+            if {$driver eq "" || ($copy ne $net && [loads $copy] >= $most_loads)} {
                 continue
             }
-            set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+            lassign [$driver getLocation] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
             if {$distance < $best_distance} {
                 set best $copy
                 set best_distance $distance
@@ -273,85 +279,105 @@ dict for {name inst} $::new_cells {
     }
 }
 
-# Split every net above the fanout limit. The patch's loads nearest to the
-# driver stay on it, and the rest go in groups of neighbours along the pad
-# row that they follow, each behind a buffer of its own. Loads that were
-# there before stay on the driver.
-proc split_net {net} {
+# Buffer the nets that the patch loads. A net within the fanout limit stays
+# as it is, but for a new driver far from several loads, which drives them
+# through a strong buffer beside it. Above the limit the patch's loads go in
+# groups of neighbours along the pad row that they follow, each behind a
+# buffer of its own, through a strong buffer again where the driver is far.
+# Loads that were there before stay on the driver.
+set far 300000
+proc new_buffer {master x y} {
     set block [ord::get_db_block]
+    set name eco_patch_buffer_[dict size $::new_cells]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    dict set ::new_cells $name $buffer
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm X] connect $output
+    return $buffer
+}
+proc buffer_net {net} {
+    set driver [driver_of $net]
+    lassign [$driver getLocation] driver_x driver_y
     set fixed 0
     set sinks {}
-    set driver_x 0
-    set driver_y 0
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal]} {
-            lassign [$inst getLocation] driver_x driver_y
-        } elseif {[dict exists $::new_cells [$inst getName]] || [dict exists $::patched_pins [list [$inst getName] [[$iterm getMTerm] getName]]]} {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[dict exists $::new_cells [$inst getName]] || [dict exists $::patched_pins [list [$inst getName] [[$iterm getMTerm] getName]]]} {
             lassign [$inst getLocation] x y
             lappend sinks [list $iterm $x $y]
-        } elseif {[$iterm isInputSignal]} {
+        } else {
             incr fixed
         }
     }
-    set buffers 1
-    while {[llength $sinks] - max(0, $::most_loads - $fixed - $buffers) > $::most_loads * $buffers} {
-        incr buffers
-    }
-    set stay [expr {max(0, $::most_loads - $fixed - $buffers)}]
-    set sinks [lsort -integer -index 0 [lmap sink $sinks {
-        list [expr {abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y)}] {*}$sink
-    }]]
-    set sinks [lmap sink [lrange $sinks $stay end] {lrange $sink 1 end}]
     if {[llength $sinks] == 0} {
-        error "patch: [$net getName] drives $fixed loads of its own and [loads $net] in all"
+        return
     }
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
+    set reach [expr {max([tcl::mathfunc::max {*}$xs] - $driver_x, $driver_x - [tcl::mathfunc::min {*}$xs])
+                     + max([tcl::mathfunc::max {*}$ys] - $driver_y, $driver_y - [tcl::mathfunc::min {*}$ys])}]
+    set existing [expr {![dict exists $::new_cells [$driver getName]]}]
+    if {$fixed + [llength $sinks] <= $::most_loads && ($reach < $::far || $existing || $fixed + [llength $sinks] < 2)} {
+        return
+    }
+    if {$fixed + [llength $sinks] <= $::most_loads} {
+        set trunk [new_buffer sg13g2_buf_16 $driver_x $driver_y]
+        foreach sink $sinks {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect [[$trunk findITerm X] getNet]
+        }
+        [$trunk findITerm A] connect $net
+        puts "patch: [$net getName] reaches [expr {$reach / 1000}] um, behind a strong buffer"
+        return
+    }
     set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sinks [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $sinks]
-    set size [expr {([llength $sinks] + $buffers - 1) / $buffers}]
-    for {set group 0} {$group < $buffers} {incr group} {
-        set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        set name eco_patch_fanout_[dict size $::new_cells]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-        dict set ::new_cells $name $buffer
-        set output [odb::dbNet_create $block ${name}_net]
-        set x 0
-        set y 0
-        foreach member $members {
-            lassign $member iterm sink_x sink_y
-            $iterm disconnect
-            $iterm connect $output
-            set x [expr {$x + $sink_x}]
-            set y [expr {$y + $sink_y}]
-        }
-        $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $output
-        touch $output
+    set groups [expr {([llength $sinks] + $::most_loads - 1) / $::most_loads}]
+    set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+    set source $net
+    if {$reach >= $::far} {
+        set trunk [new_buffer sg13g2_buf_16 $driver_x $driver_y]
+        [$trunk findITerm A] connect $net
+        set source [[$trunk findITerm X] getNet]
     }
-    puts "patch: [$net getName] split, $buffers buffers of at most $size loads and $stay new loads on the driver"
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]]] / [llength $members])}]
+        set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]]] / [llength $members])}]
+        set buffer [new_buffer sg13g2_buf_8 $x $y]
+        [$buffer findITerm A] connect $source
+        foreach member $members {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect [[$buffer findITerm X] getNet]
+        }
+    }
+    puts "patch: [$net getName] reaches [expr {$reach / 1000}] um, $groups groups of at most $size loads[expr {$source ne $net ? " behind a strong buffer" : ""}]"
 }
-set crowded [dict create]
+set loaded [dict create]
 dict for {name inst} $::new_cells {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [loads $net] > $most_loads} {
-            dict set crowded [$net getName] $net
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [driver_of $net] ne ""} {
+            dict set loaded [$net getName] $net
         }
     }
 }
 dict for {pin flag} $::patched_pins {
     set net [[[[ord::get_db_block] findInst [lindex $pin 0]] findITerm [lindex $pin 1]] getNet]
-    if {[$net getSigType] eq "SIGNAL" && [loads $net] > $most_loads} {
-        dict set crowded [$net getName] $net
+    if {[$net getSigType] eq "SIGNAL"} {
+        dict set loaded [$net getName] $net
     }
 }
-foreach net [dict values $crowded] {
-    split_net $net
+foreach net [dict values $loaded] {
+    buffer_net $net
 }
 dict for {name inst} $::new_cells {
     foreach iterm [$inst getITerms] {
@@ -478,11 +504,57 @@ foreach net [dict values $::touched] {
     }
 }
 puts "patch: [dict size $::touched] nets to route"
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
-detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Put a diode in fill beside each pin that check_antennas names, since the
-# repair's own legalizer finds no room among the fill (DPL-0036, run P2).
+# The detailed router repairs round the new wires by moving pieces of the
+# clock trunks beside them, and it left two trunks open that way (run P3).
+# A trunk whose wire changed although the patch left it alone is routed
+# again whole.
+proc wire_size {net} {
+    set wire [$net getWire]
+    return [expr {$wire eq "NULL" ? -1 : [$wire count]}]
+}
+set trunks [dict create]
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $::touched [$net getName]]} {
+        dict set trunks [$net getName] [list $net [wire_size $net]]
+    }
+}
+proc route_again {} {
+    global reports stage
+    detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    for {set round 1} {$round <= 2} {incr round} {
+        set moved {}
+        dict for {name entry} $::trunks {
+            lassign $entry net size
+            if {[wire_size $net] != $size} {
+                lappend moved $net
+            }
+        }
+        if {[llength $moved] == 0} {
+            return
+        }
+        puts "patch: [llength $moved] clock trunks moved by the router, routed again: [lmap net $moved {$net getName}]"
+        global_route -start_incremental
+        foreach net $moved {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            touch $net
+            dict unset ::trunks [$net getName]
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+        foreach net $moved {
+            dict set ::trunks [$net getName] [list $net [wire_size $net]]
+        }
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+route_again
+
+# Put a diode in fill beside the first pin that check_antennas names on each
+# net, since the repair's own legalizer finds no room among the fill
+# (DPL-0036, run P2).
 proc violations {report} {
     set pins [dict create]
     set net ""
@@ -492,18 +564,18 @@ proc violations {report} {
             set pin ""
         } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst name]} {
             set pin [list $inst $name]
-        } elseif {[string match "*(VIOLATED)*" $line] && $pin ne ""} {
-            dict set pins $pin $net
+        } elseif {[string match "*(VIOLATED)*" $line] && $pin ne "" && ![dict exists $pins $net]} {
+            dict set pins $net $pin
         }
     }
     return $pins
 }
 for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/${stage}_antennas_$round.txt] > 0} {incr round} {
     set pins [violations $reports/${stage}_antennas_$round.txt]
-    puts "patch: antenna round $round, [dict size $pins] pins"
+    puts "patch: antenna round $round, [dict size $pins] nets"
     global_route -start_incremental
     set diode_nets [dict create]
-    dict for {pin name} $pins {
+    dict for {name pin} $pins {
         set inst [$block findInst [lindex $pin 0]]
         if {$inst eq "NULL"} {
             error "patch: no instance [lindex $pin 0] named by check_antennas"
@@ -526,7 +598,7 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/${stage}
     global_route -end_incremental
     global_connect
     check_placement -verbose
-    detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    route_again
 }
 check_antennas -report_file $reports/${stage}_antennas.txt
 
