@@ -394,25 +394,33 @@ The figures now come from three runs on the RTL of commit 8bc46f4, after the fit
 
 Release run R18 (release 1.1, commit daff5b1) drew the same faults on the same RTL. Its release run of the partition (``signoff run signoff/retrack.toml --release``), which counts the chip bench alone, caught 26 of 30 over all modules and 14 of 20 in control, and passed (``SIGNOFF PASS``). Two runs of the partition that shared the machine with three or four others counted mutant 19 as a survivor (25 of 30), because its proof of equivalence ran out of time, as described below for R13. A run with the machine to itself proves it.
 
-The figures before are those of the partition's sign-off and release runs of R14 and R15, and of the chip's run ``build/mut-top``, on the same RTL. The partition's figures are given with the unit bench and, in brackets, for the chip bench alone, which is what binds at a release.
+Two more runs of the partition's check on commit df773ea, whose partition RTL is that of commit 8bc46f4, drew the same faults again: ``signoff run signoff/retrack.toml --only mutants -j 4 --out build/mutants`` and the same command with ``--out build/mutants2``. Each took about 470 s. Both counted mutant 19 as a survivor, because its proof stayed undecided within the command's limits (the one-minute load average was 14 to 15 during the second run's proof), and both reported::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    note: control: 70.0% by the design's own bench alone, which is what binds at a release
+
+On the same commit ``python3 tests/bench/run_bench.py --threads 4`` passed all twelve runs of the chip bench, with 33.1 s of simulation.
+
+The table gives each level's latest figures and the runs that gave them. The partition's figures are given with the unit bench and, in brackets, for the chip bench alone, which is what binds at a release.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - All modules before
-     - All modules now
-     - Control before
-     - Control now
+     - Runs
+     - All modules
+     - Control
    * - ``raintree``
+     - ``build/mut-top`` and ``build/mut-top-g1``
      - 27 of 30
-     - 27 of 30
-     - 17 of 20
      - 17 of 20
    * - ``retrack``
+     - R18, with mutant 19 proved
      - 26 of 30 (26)
-     - 26 of 30 (26)
-     - 16 of 20 (13)
+     - 17 of 20 (14)
+   * - ``retrack``
+     - ``build/mutants`` and ``build/mutants2``, with mutant 19 not proved
+     - 25 of 30 (25)
      - 17 of 20 (14)
 
 The fit timing check catches mutant 109 of the partition's control draw, the solver's ``running`` flag inverted after each issue, in the chip bench (``table_reload``) and in the unit bench, which brings the chip bench alone to the bar of 14 of 20. Its survivors in control are now 96, 98, 99, 104, 110 and 111, and the unit bench catches the first three. The chip's draw is unchanged, with survivors 8, 13, 24, 97, 99 and 102.
@@ -474,7 +482,9 @@ The unit bench catches three control faults of the partition that the chip bench
 
 Sign-off's design check refuses a bench that reaches inside ``dut`` (``bench/inside``), so the chip bench cannot hold the partition's ports itself.
 
-These faults survive over all modules of the partition. Each reason of the first three rows was checked by simulating the partition's ports with the fault on and off over the runs named, and also through the unit bench on all 239 fits at ``LANES`` = 2, at latencies 1, 3 and 7 and with both jitter seeds, with no port changed.
+These faults survive over all modules of the partition, and no test can catch any of them, because none of them changes a port of the partition. The reasons of the first three rows were first checked by simulating the partition's ports with the fault on and off over the runs named, and through the unit bench on all 239 fits at ``LANES`` = 2, at latencies 1, 3 and 7 and with both jitter seeds.
+
+A temporary copy of the unit bench, built outside the repository, then checked all five against the partition itself. It drives the mutated partition of sign-off's run ``build/mutants`` and an unmutated copy with the same inputs, and compares every output port of the two but the tied-off ``scan_out`` in every cycle after the first reset. Besides the 25 committed cases and the bench's own resets, it resets the partition at 396 points spread over whole fits (one every 61 to 85 cycles, held for 1 to 17 cycles), 47 to 50 of them while the solver runs, and starts the next fit in the first cycle after each reset. It then fits every case again with ``scan_en`` raised at random in one cycle of five. With mutant 96 it reported differing ports from case 2 on, so the comparison was seen to fail. With mutants 0, 8, 17, 19 and 28, and with the control faults 104, 110 and 111, no port differed in about 5.1 million cycles at a read latency of 3. Mutants 8 and 28 gave the same at latencies 1 and 7 and with both jitter seeds.
 
 .. list-table::
    :header-rows: 1
@@ -485,19 +495,21 @@ These faults survive over all modules of the partition. Each reason of the first
      - Reason
    * - 8
      - the test enable of lane 0's clock gate inverted
-     - The lane clock then runs in every cycle, and every run passes, so in normal operation the gate only saves power. The fault stops the chains of the lane in shift, which is simulated on the netlists only (see Scan shift).
+     - The lane clock then runs in every cycle. While the gate would be shut, the lane holds no bin in flight, because a pass ends only when every stage bit is clear and a reset clears them, so the extra edges only repeat its free-running products from operands that do not change. Every register that a later bin or the solver reads is written again before it is read. With ``scan_en`` high the fault gates lane 0 by its functional enable, which changes nothing either. The fault stops the chains of the lane in shift, which is simulated on the netlists only (see Scan shift).
    * - 19
      - bit 2 of the bin count of the initial estimate stuck at 0 in ``count >= 16``
      - The fault is equivalent. A 9-bit count is at least 16 exactly when one of its bits 8 to 4 is set, so bit 2 never decides the comparison. Sign-off's proof did not finish in its time.
    * - 28
      - the solver's ``running`` flag not reset
-     - The flag stays set through a datapath reset inside a solve, yet no port of the partition changed in ``fits``, with the reset placed at 9 points from 10 to 1,000 cycles before the end of the fit, so the next fit runs as without the fault. In the unit bench a temporary sweep reset four fits (cases 0, 7, 17 and 20) every 3 cycles from 30 to 2,400 cycles after their start, each followed by a fit in the first cycle after reset, and no port changed.
+     - The flag stays set through a datapath reset inside a solve, so the solver runs its solve program once more from the first load, on the lane sums that are left. That run ends at most 174 cycles after the reset (the longest in the comparison above). The sequencer waits for the solver only in ``PREPARE`` and ``SOLVE``, which a new fit reaches only after its initial pass of at least 1,024 cycles, so it never sees that run end. The next prepare and solve write every register that the run wrote before any reader uses it, and the prepare clears the failure flag, so the next fit is right and on time. The reset inside the last solve in ``fits`` and the unit bench's resets followed by a fit in the first cycle after reset already test this case.
    * - 0
      - bit 1 of the negative saturation value inverted in the load of a lane sum into ``R9``, which makes it 0 instead of -2^31
      - The program loads lane sums only into ``R0`` to ``R8``, so this write never happens. Sign-off's proof stopped at its limit of 8 frames.
    * - 17
      - bit 19 of the word that a lane sum load writes into ``R9`` inverted
      - As for mutant 0.
+
+The partition therefore reaches the bar of 26 over all modules only when sign-off proves mutant 19, whose proof needs 15.6 to 20.7 s of the command's fixed limit of 20 s of CPU time (see Mutant 19's proof under load). No bench can give it a margin on this RTL, and the design is not changed to remove a survivor, so this stays open. The control count with the chip bench alone stands at the bar of 14 of 20 for the same kind of reason, since its six survivors change no pin (see below).
 
 The chip bench misses six of these seven control faults of the run ``build/mut-g1``. Sign-off ran all twelve runs of the chip bench on each of the six, and every run passed. The reasons follow the fault from the partition's ports to the pins. An eighth fault of an earlier draw, the even decay memory enabled at every decay fetch, is no longer drawn. It reads the even word that the bin before has just read, so it changes no port.
 
