@@ -164,6 +164,6 @@ Not tried, and open
 -------------------
 
 * No ``make signoff`` was run with the new order, so the fix has not yet carried a release.
-* With the machine to itself the proof took 20.7 s in one run of eight, so even a sign-off with nothing beside it can lose it, and the sign-off's own checks run beside it on ``JOBS`` threads. Only a margin in the count removes that. A test that catches one more of the survivors would give 26 of 30 without mutant 19. Mutant 28 (``solver.running`` never reset) is the candidate, perhaps caught by a reset during a fit. It was not tried here.
+* With the machine to itself the proof took 20.7 s in one run of eight, so even a sign-off with nothing beside it can lose it, and the sign-off's own checks run beside it on ``JOBS`` threads. Only a margin in the count removes that, and no test can give one. Mutant 28 (``solver.running`` never reset) and the other survivors 0, 8 and 17 were later compared port by port with an unmutated copy of the partition, over datapath resets spread through whole fits, and none of them changes a port (see raintree verification, Mutants).
 * At commit 2e2fdc6 the check cannot run at all: ``with no mutant on, run test=test_mode of raintree_tb does not pass on the RTL as Yosys reads it: BENCH FAIL: 4 errors in test test_mode, after: [  149.358 us] ERROR rg_data changed to 000 between updates``. The loaded runs therefore used the RTL of release 1.1.
 * The sign-off runs log only the ``dprove`` time of a proof. The whole process's CPU time comes from the runs by hand.
