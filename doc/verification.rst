@@ -386,7 +386,7 @@ Two runs on commit cc7a57b, whose RTL change moved the partition's draw, gave th
 * ``signoff run signoff/retrack.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut-base``, with the unit bench as an extra bench, which took 421 s for mutants.
 * ``signoff run signoff/raintree.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut-top``, which took 337 s for mutants and passed.
 
-The figures now come from three runs on the RTL of commit 8bc46f4, after the fit timing check was added to both benches:
+Three runs followed on the RTL of commit 8bc46f4, after the fit timing check was added to both benches:
 
 * ``signoff run signoff/retrack.toml --only lock,design,bench,mutants -j 4 --out build/mut-g1``, with the unit bench as an extra bench, which took 376 s for mutants.
 * ``signoff run signoff/raintree.toml --only lock,design,bench,mutants -j 4 --out build/mut-top-g1``, which took 289 s for mutants. Every run of the chip bench passed with no mutant.
@@ -399,7 +399,7 @@ Two more runs of the partition's check on commit df773ea, whose partition RTL is
     fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
     note: control: 70.0% by the design's own bench alone, which is what binds at a release
 
-On the same commit ``python3 tests/bench/run_bench.py --threads 4`` passed all twelve runs of the chip bench, with 33.1 s of simulation.
+A release run on the same commit (``signoff run signoff/retrack.toml --release -j 4 --out build/release``) counts the chip bench alone. Its build folder holds no layout, so every check that needs the layout failed in it, and only its mutant count is used here. Its proof of mutant 19 finished at a one-minute load average of about 6, with 9.70 s for the ``dprove`` step, and its mutants check passed in 431 s with 26 of 30 over all modules and 14 of 20 in control. On the same commit ``python3 tests/bench/run_bench.py --threads 4`` passed all twelve runs of the chip bench, with 33.1 s of simulation.
 
 The table gives each level's latest figures and the runs that gave them. The partition's figures are given with the unit bench and, in brackets, for the chip bench alone, which is what binds at a release.
 
@@ -422,6 +422,10 @@ The table gives each level's latest figures and the runs that gave them. The par
      - ``build/mutants`` and ``build/mutants2``, with mutant 19 not proved
      - 25 of 30 (25)
      - 17 of 20 (14)
+   * - ``retrack``
+     - ``build/release``, with mutant 19 proved
+     - (26)
+     - (14)
 
 The fit timing check catches mutant 109 of the partition's control draw, the solver's ``running`` flag inverted after each issue, in the chip bench (``table_reload``) and in the unit bench, which brings the chip bench alone to the bar of 14 of 20. Its survivors in control are now 96, 98, 99, 104, 110 and 111, and the unit bench catches the first three. The chip's draw is unchanged, with survivors 8, 13, 24, 97, 99 and 102.
 
