@@ -41,21 +41,21 @@ ci: model xcheck bench bench-retrack early figures-test flat-timing-test check_f
 
 # full sign-off of each level, retrack first, then the checks of the
 # project's own across both levels
-layout: gds-retrack views-final gds-raintree timing-retrack timing-raintree
+layout: gds-retrack views-final patch timing-retrack timing-raintree
 
 signoff: signoff-levels
-	$(MAKE) timing-retrack timing-raintree scan-shift clock-tree flat-timing figures
+	$(MAKE) timing-retrack timing-raintree ports scan-shift clock-tree flat-timing figures
 
 # Start a level's sign-off only once both levels stand to GDS, and one level
 # at a time. The command gives each mutant proof a fixed 20 s of CPU, and
 # the partition's proof of mutant 19 needs 15.6 to 20.7 s of it with the
 # machine to itself, so any layout stage beside it can push it over.
 .PHONY: signoff-levels signoff-partition
-signoff-partition: gds-retrack views-final gds-raintree
-	signoff run signoff/retrack.toml -j $(JOBS) --out build/signoff/retrack
+signoff-partition: gds-retrack views-final patch
+	signoff run signoff/retrack.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/retrack
 
 signoff-levels: signoff-partition
-	signoff run signoff/raintree.toml -j $(JOBS) --out build/signoff/raintree
+	signoff run signoff/raintree.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/raintree
 
 signoff-%:
 	signoff run signoff/$*.toml -j $(JOBS) --out build/signoff/$*

@@ -52,7 +52,7 @@ def main():
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if words[0] == "static":
+            if words[0] in ("static", "tap"):
                 continue
             if len(words) != 2 or words[0] not in ("register", "stop"):
                 sys.exit(f"patch: cannot read '{line.strip()}' in {args.registers}")

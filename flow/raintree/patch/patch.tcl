@@ -186,7 +186,46 @@ while {[llength $queue] > 0} {
 }
 puts "patch: [dict size $removed] cells of the old cones removed"
 
-# start each new cell at the mean of the placed cells it joins
+# Put each cell that drives a single load beside that load, back from the
+# registers' pins, so that a weak cell never drives a long wire. Each other
+# cell starts at the mean of the placed cells it joins.
+proc single_load {inst} {
+    set load ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isInputSignal]} {
+                if {$load ne ""} {
+                    return ""
+                }
+                set load [$other getInst]
+            }
+        }
+    }
+    return $load
+}
+set anchored [dict create]
+for {set changed 1} {$changed} {} {
+    set changed 0
+    dict for {name inst} $::new_cells {
+        if {[dict exists $anchored $name]} {
+            continue
+        }
+        set load [single_load $inst]
+        if {$load eq "" || [$load getPlacementStatus] eq "NONE"} {
+            continue
+        }
+        if {![dict exists $::new_cells [$load getName]] || [dict exists $anchored [$load getName]]} {
+            $inst setLocation {*}[$load getLocation]
+            $inst setPlacementStatus PLACED
+            dict set anchored $name 1
+            set changed 1
+        }
+    }
+}
+puts "patch: [dict size $anchored] cells beside their single load"
 proc joined_places {inst} {
     set points {}
     foreach iterm [$inst getITerms] {
@@ -205,6 +244,9 @@ proc joined_places {inst} {
 }
 for {set round 0} {$round < 4} {incr round} {
     dict for {name inst} $::new_cells {
+        if {[dict exists $anchored $name]} {
+            continue
+        }
         set points [joined_places $inst]
         if {[llength $points] == 0} {
             continue
@@ -279,13 +321,8 @@ dict for {name inst} $::new_cells {
     }
 }
 
-# Buffer the nets that the patch loads. A net within the fanout limit stays
-# as it is, but for a new driver far from several loads, which drives them
-# through a strong buffer beside it. Above the limit the patch's loads go in
-# groups of neighbours along the pad row that they follow, each behind a
-# buffer of its own, through a strong buffer again where the driver is far.
-# Loads that were there before stay on the driver.
-set far 300000
+# new buffers, each with its output net
+set far 400000
 proc new_buffer {master x y} {
     set block [ord::get_db_block]
     set name eco_patch_buffer_[dict size $::new_cells]
@@ -296,6 +333,56 @@ proc new_buffer {master x y} {
     set output [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm X] connect $output
     return $buffer
+}
+
+# The forwarded clocks' dividers drive their pads. The patch's loads on
+# them hang behind a buffer beside the divider, so that the clocks' own nets
+# gain no more than a short stub.
+set tap_nets [lmap line [split [exec cat flow/raintree/patch/registers.txt] "\n"] {
+    if {[lindex $line 0] ne "tap"} continue
+    lindex $line 1
+}]
+foreach name $tap_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "patch: no net $name to tap"
+    }
+    set moved {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $::new_cells [[$iterm getInst] getName]]} {
+            lappend moved $iterm
+        }
+    }
+    if {[llength $moved] == 0} {
+        continue
+    }
+    lassign [[driver_of $net] getLocation] x y
+    set tap [new_buffer sg13g2_buf_4 $x $y]
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect [[$tap findITerm X] getNet]
+    }
+    [$tap findITerm A] connect $net
+    puts "patch: $name tapped beside its driver for [llength $moved] loads"
+}
+
+# Buffer the nets that the patch loads. A net within the fanout limit stays
+# as it is, but for a new driver far from several loads, which drives them
+# through a strong buffer beside it. Above the limit the patch's loads go in
+# groups of neighbours along the pad row that they follow, each behind a
+# buffer of its own, through a strong buffer again where the driver is far.
+# Loads that were there before stay on the driver.
+proc stronger_master {master} {
+    set name [$master getName]
+    foreach {weak strong} {sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2} {
+        if {$name eq $weak} {
+            return $strong
+        }
+    }
+    if {[regsub {_1$} $name {_2} strong] && [[ord::get_db] findMaster $strong] ne "NULL"} {
+        return $strong
+    }
+    return ""
 }
 proc buffer_net {net} {
     set driver [driver_of $net]
@@ -325,7 +412,15 @@ proc buffer_net {net} {
     if {$fixed + [llength $sinks] <= $::most_loads && ($reach < $::far || $existing || $fixed + [llength $sinks] < 2)} {
         return
     }
+    set stronger [stronger_master [$driver getMaster]]
+    if {!$existing && $stronger ne ""} {
+        puts "patch: [$driver getName] drives [$net getName] over [expr {$reach / 1000}] um as $stronger"
+        $driver swapMaster [[ord::get_db] findMaster $stronger]
+    }
     if {$fixed + [llength $sinks] <= $::most_loads} {
+        if {!$existing && $stronger ne ""} {
+            return
+        }
         set trunk [new_buffer sg13g2_buf_16 $driver_x $driver_y]
         foreach sink $sinks {
             set iterm [lindex $sink 0]
@@ -342,7 +437,7 @@ proc buffer_net {net} {
     set groups [expr {([llength $sinks] + $::most_loads - 1) / $::most_loads}]
     set size [expr {([llength $sinks] + $groups - 1) / $groups}]
     set source $net
-    if {$reach >= $::far} {
+    if {$reach >= $::far && ($existing || $stronger eq "")} {
         set trunk [new_buffer sg13g2_buf_16 $driver_x $driver_y]
         [$trunk findITerm A] connect $net
         set source [[$trunk findITerm X] getNet]
