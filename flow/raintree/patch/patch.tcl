@@ -323,6 +323,7 @@ dict for {name inst} $::new_cells {
 
 # new buffers, each with its output net
 set far 400000
+set upsize 200000
 proc new_buffer {master x y} {
     set block [ord::get_db_block]
     set name eco_patch_buffer_[dict size $::new_cells]
@@ -336,8 +337,8 @@ proc new_buffer {master x y} {
 }
 
 # The forwarded clocks' dividers drive their pads. The patch's loads on
-# them hang behind a buffer beside the divider, so that the clocks' own nets
-# gain no more than a short stub.
+# them hang behind a strong buffer beside the divider, so that the clocks'
+# own nets gain no more than a short stub.
 set tap_nets [lmap line [split [exec cat flow/raintree/patch/registers.txt] "\n"] {
     if {[lindex $line 0] ne "tap"} continue
     lindex $line 1
@@ -357,7 +358,7 @@ foreach name $tap_nets {
         continue
     }
     lassign [[driver_of $net] getLocation] x y
-    set tap [new_buffer sg13g2_buf_4 $x $y]
+    set tap [new_buffer sg13g2_buf_16 $x $y]
     foreach iterm $moved {
         $iterm disconnect
         $iterm connect [[$tap findITerm X] getNet]
@@ -366,12 +367,13 @@ foreach name $tap_nets {
     puts "patch: $name tapped beside its driver for [llength $moved] loads"
 }
 
-# Buffer the nets that the patch loads. A net within the fanout limit stays
-# as it is, but for a new driver far from several loads, which drives them
-# through a strong buffer beside it. Above the limit the patch's loads go in
-# groups of neighbours along the pad row that they follow, each behind a
-# buffer of its own, through a strong buffer again where the driver is far.
-# Loads that were there before stay on the driver.
+# Buffer the nets that the patch loads. Within the fanout limit, a new
+# driver whose loads lie far apart is upsized where the kit has a stronger
+# cell, and drives them through a strong buffer beside it where they lie
+# farther still. Above the limit the patch's loads go in groups of
+# neighbours along the pad row that they follow, each behind a buffer of its
+# own, through a strong buffer beside a far driver. Loads that were there
+# before stay on the driver.
 proc stronger_master {master} {
     set name [$master getName]
     foreach {weak strong} {sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2} {
@@ -409,16 +411,20 @@ proc buffer_net {net} {
     set reach [expr {max([tcl::mathfunc::max {*}$xs] - $driver_x, $driver_x - [tcl::mathfunc::min {*}$xs])
                      + max([tcl::mathfunc::max {*}$ys] - $driver_y, $driver_y - [tcl::mathfunc::min {*}$ys])}]
     set existing [expr {![dict exists $::new_cells [$driver getName]]}]
-    if {$fixed + [llength $sinks] <= $::most_loads && ($reach < $::far || $existing || $fixed + [llength $sinks] < 2)} {
-        return
-    }
-    set stronger [stronger_master [$driver getMaster]]
-    if {!$existing && $stronger ne ""} {
-        puts "patch: [$driver getName] drives [$net getName] over [expr {$reach / 1000}] um as $stronger"
-        $driver swapMaster [[ord::get_db] findMaster $stronger]
-    }
-    if {$fixed + [llength $sinks] <= $::most_loads} {
-        if {!$existing && $stronger ne ""} {
+    set count [expr {$fixed + [llength $sinks]}]
+
+    # within the fanout limit: a stronger cell, or a strong buffer, for a far reach
+    if {$count <= $::most_loads} {
+        if {$existing || $count < 2 || $reach < $::upsize || [[$driver getMaster] getName] eq "sg13g2_buf_16"} {
+            return
+        }
+        set stronger [stronger_master [$driver getMaster]]
+        if {$stronger ne "" && $reach < $::far} {
+            $driver swapMaster [[ord::get_db] findMaster $stronger]
+            puts "patch: [$driver getName] drives [$net getName] over [expr {$reach / 1000}] um as $stronger"
+            return
+        }
+        if {$reach < $::far} {
             return
         }
         set trunk [new_buffer sg13g2_buf_16 $driver_x $driver_y]
@@ -431,19 +437,36 @@ proc buffer_net {net} {
         puts "patch: [$net getName] reaches [expr {$reach / 1000}] um, behind a strong buffer"
         return
     }
-    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sinks [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $sinks]
-    set groups [expr {([llength $sinks] + $::most_loads - 1) / $::most_loads}]
-    set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+
+    # above it: groups behind buffers, and a strong buffer that also drives
+    # as many loads as it has room for where the driver is far
     set source $net
-    if {$reach >= $::far && ($existing || $stronger eq "")} {
+    set direct 0
+    set groups [expr {($count + $::most_loads - 1) / $::most_loads}]
+    if {$reach >= $::far} {
         set trunk [new_buffer sg13g2_buf_16 $driver_x $driver_y]
         [$trunk findITerm A] connect $net
         set source [[$trunk findITerm X] getNet]
+        set fixed 0
+        for {set groups 1} {[llength $sinks] - ($::most_loads - $groups) > $::most_loads * $groups} {incr groups} {}
+        set direct [expr {max(0, min([llength $sinks] - $groups, $::most_loads - $groups))}]
+        set direct [expr {max($direct, [llength $sinks] - $::most_loads * $groups)}]
     }
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sinks [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $sinks]
+    foreach sink [lrange $sinks 0 [expr {$direct - 1}]] {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $source
+    }
+    set sinks [lrange $sinks $direct end]
+    set size [expr {([llength $sinks] + $groups - 1) / $groups}]
     for {set group 0} {$group < $groups} {incr group} {
         set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        if {[llength $members] == 0} {
+            continue
+        }
         set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]]] / [llength $members])}]
         set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]]] / [llength $members])}]
         set buffer [new_buffer sg13g2_buf_8 $x $y]
@@ -454,7 +477,8 @@ proc buffer_net {net} {
             $iterm connect [[$buffer findITerm X] getNet]
         }
     }
-    puts "patch: [$net getName] reaches [expr {$reach / 1000}] um, $groups groups of at most $size loads[expr {$source ne $net ? " behind a strong buffer" : ""}]"
+    puts "patch: [$net getName] reaches [expr {$reach / 1000}] um, $groups groups of at most $size loads\
+        and $direct on [expr {$source ne $net ? "a strong buffer" : "the driver"}]"
 }
 set loaded [dict create]
 dict for {name inst} $::new_cells {
