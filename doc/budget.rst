@@ -264,7 +264,7 @@ The budgets above are checked on the whole chip by two scripts of the project's 
     make clock-tree
     make flat-timing
 
-By default they read the final netlists ``build/raintree/final/6_final.v`` and ``build/retrack/final/6_final.v`` and sign-off's extraction of each corner under ``build/signoff/raintree/parasitics`` and ``build/signoff/retrack/parasitics`` (``slow_1p08V_125C.spef``, ``fast_1p32V_m40C.spef``). You can point them elsewhere with ``FLAT_TOP_NETLIST``, ``FLAT_PARTITION_NETLIST``, ``FLAT_TOP_PARASITICS`` and ``FLAT_PARTITION_PARASITICS`` (the last two are folders). With ``FLAT_SOURCE=7_cts`` or ``FLAT_SOURCE=6_detail_place`` they read a copy of that stage's database of each level instead, with wires estimated from the placement, so you can follow the figures before routing. Before the tree is built the timing run uses ideal clocks. Figures and paths are written to ``build/flat`` (or ``FLAT_DIR``), and ``summary.txt`` there holds the comparison.
+By default they read the final netlists ``build/raintree/patch/6_final.v`` (the top after its functional ECO) and ``build/retrack/final/6_final.v`` and sign-off's extraction of each corner under ``build/signoff/raintree/parasitics`` and ``build/signoff/retrack/parasitics`` (``slow_1p08V_125C.spef``, ``fast_1p32V_m40C.spef``). You can point them elsewhere with ``FLAT_TOP_NETLIST``, ``FLAT_PARTITION_NETLIST``, ``FLAT_TOP_PARASITICS`` and ``FLAT_PARTITION_PARASITICS`` (the last two are folders). With ``FLAT_SOURCE=7_cts`` or ``FLAT_SOURCE=6_detail_place`` they read a copy of that stage's database of each level instead, with wires estimated from the placement, so you can follow the figures before routing. Before the tree is built the timing run uses ideal clocks. Figures and paths are written to ``build/flat`` (or ``FLAT_DIR``), and ``summary.txt`` there holds the comparison.
 
 A session stops with an error when a loaded net inside the core has no parasitics or only part of them. On the reference build below, a session that read the top's SPEF in place of the partition's stopped with ``2779 drivers are only partly annotated``.
 

@@ -20,7 +20,7 @@ Views and corners
      - Taken from
    * - ``gds/raintree.gds``
      - the chip, with ``retrack``, seal ring, Activ fill and metal fill
-     - ``build/raintree/final/6_final.gds``
+     - ``build/raintree/patch/6_final.gds``, the top after its functional ECO
    * - ``lef/retrack.lef``
      - abstract of the routed partition, with the antenna areas of its pins
      - ``build/retrack/final/retrack.lef``
@@ -29,7 +29,7 @@ Views and corners
      - ``build/retrack/final/``
    * - ``netlist/raintree.v``, ``netlist/retrack.v``
      - final netlist of each level, ``retrack`` instantiated in the top by name
-     - ``build/LEVEL/final/6_final.v``
+     - ``build/raintree/patch/6_final.v`` and ``build/retrack/final/6_final.v``
    * - ``spef/LEVEL_CORNER.spef``
      - parasitics of each level at each corner
      - ``build/signoff/LEVEL/parasitics/``

@@ -625,7 +625,12 @@ Icarus evaluates the kit's flip-flop models in the same time step as their clock
 Flip-flop off the chains
 ------------------------
 
-The functional ECO of release 1.2 adds one register, ``u_core/u_rg_tx/last_word``, which marks the gate update's last word on the ``rg_*`` pins. Putting it on a chain would rewire the scan input of a register that the ECO must keep as it is, so it stays a plain flip-flop (``sg13g2_dfrbpq_1``) and ``make scan-shift`` names it with ``--without-scan``. The check fails on any other flip-flop without scan, and on a listed name that is not one. A scan test cannot load or observe ``last_word``, so it leaves untested the stuck-at faults on its D and Q pins, on the gates that only its D input uses (the compare of ``word_index`` with 3 and its load at the launch edge) and on the ``last_word`` input of the gate in front of ``update_sent``. The chip bench covers its function (see Datapath resets at the ports).
+The functional ECO of release 1.2 adds one register, ``u_core/u_rg_tx/last_word``, which marks the gate update's last word on the ``rg_*`` pins. Putting it on a chain would rewire the scan input of a register that the ECO must keep as it is, so it stays a plain flip-flop (``sg13g2_dfrbpq_1``) and ``make scan-shift`` names it with ``--without-scan``. The check fails on any other flip-flop without scan, and on a listed name that is not one. Run on the patched netlists of run P8 without the name, it failed as it must::
+
+    scan: netlist raintree: without scan: \u_core/u_rg_tx/last_word$_DFFE_NN0P_
+    scan: FAIL: the netlist trace failed
+
+A scan test cannot load or observe ``last_word``, so it leaves untested the stuck-at faults on its D and Q pins, on the gates that only its D input uses (the compare of ``word_index`` with 3 and its load at the launch edge) and on the ``last_word`` input of the gate in front of ``update_sent``. The chip bench covers its function (see Datapath resets at the ports).
 
 Failure test
 ------------

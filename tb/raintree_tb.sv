@@ -3345,6 +3345,26 @@ module raintree_tb;
   // reset.
   int rises_since_release = 0;
 
+  // At power-up rst_n starts low with no edge, and a model of a register with an asynchronous reset takes
+  // its reset only at its first clock edge, from whatever state the simulator gave it. Nothing is judged
+  // until the second rising clk edge, and the release of that first reset stands in for a launch edge.
+  bit powered_up = 0;
+  int power_up_edges = 0;
+
+  always @(posedge clk)
+    if (!powered_up && power_up_edges < 2)
+      power_up_edges++;
+
+  always @(posedge rst_n)
+    if (!powered_up) begin
+      powered_up = 1;
+      res_launch_ns = $realtime;
+      rg_launch_ns = $realtime;
+      if ({res_clk, res_valid, res_data, rg_clk, rg_strobe, rg_data} !== 24'd0)
+        fail($sformatf("res_clk %b res_valid %b res_data %02h rg_clk %b rg_strobe %b rg_data %03h when rst_n rose at power-up",
+                       res_clk, res_valid, res_data, rg_clk, rg_strobe, rg_data));
+    end
+
   always @(negedge rst_n) begin
     res_launch_ns = $realtime;
     rg_launch_ns = $realtime;
@@ -3363,7 +3383,7 @@ module raintree_tb;
   // The clk domain leaves reset through two synchronizer stages, so the forwarded clocks stay low through the
   // second rising clk edge after rst_n rises. Test mode releases every domain with rst_n itself.
   always @(posedge res_clk or posedge rg_clk)
-    if ($realtime > 0.0 && (!rst_n || (rises_since_release < 3 && !test_mode)))
+    if ((powered_up || power_up_edges >= 2) && (!rst_n || (rises_since_release < 3 && !test_mode)))
       fail($sformatf("res_clk or rg_clk rose %0d rising clk edges after rst_n rose", rises_since_release));
 
   // Drop what a datapath reset cut

@@ -2,13 +2,13 @@
 
 raintree is the echo processor and range tracker of a Ka-band deramp radar altimeter, in IHP SG13G2 at 120 MHz. It captures deramped I and Q samples from the ADC, windows and transforms each echo with a 512-point FFT in block floating point, averages 4 to 128 power spectra into a waveform, fits the Brown model to the waveform by maximum likelihood in at most ten Newton steps, and sends the new range gate and gain on the range-gate port. Waveforms and fits leave on the result link, and configuration and tables arrive on the command link. The chip has 66 pads and 10 SRAMs and is built as two levels: the top `raintree` and the hardened retracker partition `retrack`.
 
-<img src="runs/pictures/raintree_routed.png" alt="raintree routed, run R18" width="360">
+<img src="runs/pictures/raintree_routed.png" alt="raintree routed, run R19" width="360">
 
-**Release 1.1: a hand-off with one open item, not signed off.** The partition `retrack` is signed off: its sign-off ends `SIGNOFF PASS`, and so does its release run (`signoff run --release`). The top `raintree` ends `SIGNOFF OPEN`, and its one open item is a fault of the sign-off command, which counts the bond pads' pins on TopMetal2 as routing above Metal5. The top's release run fails on that item alone. The chip is therefore not signed off. Every project check passes on the final netlists, flat timing across both levels included.
+**Release 1.2: a hand-off with one open item, not signed off.** @VERDICT_PARAGRAPH@
 
-Release 1.1 is commit daff5b1. Its figures below come from run R18, a `make -j 2 signoff JOBS=7` in a fresh clone of that commit, started from an empty build folder, followed in the same checkout by `make workload-gates`, `make handoff` and `signoff run --release` on each level. The first invocation built both levels to GDS and stopped when the partition's sign-off missed one mutant proof under load (see "Release run R18"); a second `make -j 2 signoff JOBS=7` in the same build reran only the sign-off runs and the project's checks. R18 rebuilt the partition of release 1.0 byte for byte and the top of run R17. `.ci/run` passed on a clean clone of commit daff5b1 with an empty HOME (1,029 s). Later commits change only documents, the routed picture and the runs records.
+Release 1.2 is commit @RELEASE_COMMIT@. Its figures below come from run R19, one `make -j 2 signoff JOBS=14 SIGNOFF_FLAGS=--record` in a fresh clone of commit 0ed25a2, started from an empty build folder, followed in the same checkout by `signoff run --release` on each level, `make workload-gates` and `make handoff` (see "Release run R19" in the runs records). @CI_SENTENCE@
 
-Release 1.1 differs from release 1.0 in four ways. The chip bench and the partition's unit bench time every fit against the exact fit length that the specification now gives, so the chip bench alone catches 14 of the partition's 20 control mutants. The partition's abstract carries the antenna areas of its pins, so the top's own antenna repair protects the boundary nets, and the blanket diodes at the partition's edge are gone. The flow times clk through the ADC and command clock muxes as clk, as the shift mode does, and reports routed timing one corner a session, as sign-off does. The stricter antenna script of release 1.0 is removed, since it copied a sign-off check.
+Release 1.2 differs from release 1.1 in the top's result link and range-gate port. Their output registers now load only at their launch edges, and a datapath reset reaches them as a clear taken there, so no pin changes inside the board's window in a reset (the interface, "Outputs in a reset"). A flag beside the `rg_*` registers marks the gate update's last word, so the chip counts an update that the board received whole. The change reaches release 1.1's routed top as a functional ECO (`flow/raintree/patch`): the new RTL is synthesized alone, the 23 output registers' fan-in cones are copied into the final database, and nothing else of the top is placed or routed again. The top's layout is built first from release 1.1's sources (`designs/release-1.1`, `designs/raintree_start.json`), so `make gds-raintree` still builds release 1.1's top from this checkout, and its final netlist and DEF carry R18's checksums. The partition is release 1.1's, unchanged. `make signoff` now signs off one level at a time with nothing of its own beside it, and `runs/signoff.csv` holds R19's figures.
 
 ## Targets and results
 
@@ -58,8 +58,10 @@ You need the tools of the build machine: Yosys with `read_slang`, Verilator, Ica
 | `.ci/run` | the test command: installs what it needs and runs `make ci` |
 | `make ci` | model tests, the four-state reset check, bench, coverage and mutants through `signoff`, retrack's flow through detailed placement, the early sign-off of both levels, the floorplan check and the tests of the project's own scripts |
 | `make cases` | regenerates `tests/cases` from the reference model |
-| `make layout` | builds both levels to GDS under `build/`, the partition first |
-| `make signoff` | `make layout`, the full sign-off of the partition and then of the top, then the flow's routed timing, the scan shift simulation, the clock tree and flat timing scripts and the figures; `make -j 2 signoff` builds both levels side by side and starts the sign-off runs, one at a time, once both stand to GDS. Start nothing else beside it, release runs and `make workload-gates` included |
+| `make layout` | builds both levels to GDS under `build/`, the partition first, and the top's functional ECO on release 1.1's routed top |
+| `make patch` | the functional ECO alone: synthesizes the RTL, copies the changed registers' cones into the top's final database and writes the patched top to `build/raintree/patch/` (database, netlist, DEF, parasitics, GDS) |
+| `make ports` | setup and hold of the forwarded outputs and their registers, and of the clear and launch paths, before and after the ECO at each corner (`build/raintree/reports/ports.txt`) |
+| `make signoff` | `make layout`, the full sign-off of the partition and then of the patched top, then the flow's routed timing, `make ports`, the scan shift simulation, the clock tree and flat timing scripts and the figures; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `make -j 2 signoff` builds both levels side by side and starts the sign-off runs, one at a time, once both stand to GDS. Start nothing else beside it, release runs and `make workload-gates` included |
 | `make signoff-retrack`, `make signoff-raintree` | the sign-off of one level from what is built |
 | `make timing-retrack`, `make timing-raintree` | the flow's routed timing of one level, one corner a session, with the capacitance read as sign-off reads it (`build/LEVEL/final/timing.txt`) |
 | `make partition-antennas` | the antenna check of the top's boundary nets to the partition, before the global router's repair and in the final layout, with the diodes on them |
@@ -69,4 +71,4 @@ You need the tools of the build machine: Yosys with `read_slang`, Verilator, Ica
 | `make handoff`, `make handoff-test` | copies the integration views (GDS, LEF, Liberty, netlists, SPEF and SDC by corner) into `build/handoff` with a checksum list (see the integration notes) |
 | `make workload-gates`, `make workload-gates-test` | runs the bench's workload on the final netlists of both levels with the kit's cell models in Verilator |
 
-Make `build/` a link to a folder with room for the flow's databases before you start. The documents are in `doc/`: the plan (the specification), the interface, the design review, the budget sheet, verification and integration notes, the pad list and the bond diagram. Runs are recorded in `runs/`; `runs/signoff.csv` is the sign-off command's record of the main figures, written by its `--record` runs on R14, which releases and CI compare against. R15's figures equal them.
+Make `build/` a link to a folder with room for the flow's databases before you start. The documents are in `doc/`: the plan (the specification), the interface, the design review, the budget sheet, verification and integration notes, the pad list and the bond diagram. Runs are recorded in `runs/`; `runs/signoff.csv` is the sign-off command's record of the main figures, which its `record` check compares against. It holds the figures of R19's sign-off runs of both levels (release 1.2), written by `--record`; up to release 1.1 it held R14's.
