@@ -59,7 +59,7 @@ No package drawing is available yet, so every cavity, finger and wire figure is 
 Check results
 -------------
 
-The check runs on the pad list of run R15, which places every pad as R13 and R14 did and whose ring has 17, 17, 16 and 16 pads on the west, south, east and north edges, and every wire passes. Release 1.1 (run R18) rebuilt the top but kept the pads and the ring: its pad list, written by ``scripts/pad_list.py`` to a scratch file, equals the committed one line for line apart from the source line, so the list and the bond diagram were not regenerated.
+The check runs on the pad list of run R15, which places every pad as R13 and R14 did and whose ring has 17, 17, 16 and 16 pads on the west, south, east and north edges, and every wire passes. Release 1.1 (run R18) rebuilt the top but kept the pads and the ring: its pad list, written by ``scripts/pad_list.py`` to a scratch file, equals the committed one line for line apart from the source line, so the list and the bond diagram were not regenerated. Release 1.2 (run R20) patched the top by a functional ECO that keeps every port, pin and pad, and the pad list written from its patched database (``make pad-list PAD_RUN='run R20'`` in the release checkout, then reverted there) again equals the committed one line for line apart from the source line, so neither was regenerated.
 
 .. list-table::
    :header-rows: 1

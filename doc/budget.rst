@@ -282,7 +282,18 @@ The comparison (``scripts/flat/compare_budget.py``, run by ``make flat-timing``)
 Results on the reference build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run R18 (release 1.1) rebuilt the top, and its flat run passed with setup +0.043 ns and hold +0.033 ns and every row agreeing, but its summary was not copied into the rows below, which still give R14's. The figures below come from run R14, and run R15 (release 1.0's ``make signoff`` from an empty build folder) gave the same summary byte for byte: the final netlists of both levels (RTL of commit 8bc46f4, flow of commit 725d791 for ``retrack`` and 13d15a8 for the top) and sign-off's extraction of each, read in the build folder of the checkout by the targets that ``make signoff`` runs after both levels' sign-off::
+Release 1.2 changed the result link and the range-gate port by a functional ECO on the top, so run R20 (``make signoff`` at commit 401084b from an empty build folder) compared their rows with the flat run again, on the patched top's netlist and sign-off's extraction of it. Every row of that run agrees and every path across the partition's boundary lies inside its budget. The whole chip met setup by 0.04, 2.44, 0.81 and 6.01 ns and hold by 0.17, 0.03, 0.17 and 0.03 ns (functional slow and fast, shift slow and fast). The forwarded outputs' rows:
+
+==============================  =====  ======  ==========  ============  ==========  ============  =====  =======
+Row, R20                        Check  Budget  Flat, slow  Margin, slow  Flat, fast  Margin, fast  Sheet  Verdict
+==============================  =====  ======  ==========  ============  ==========  ============  =====  =======
+result link                     setup  7.50    12.35       4.85          12.32       4.82          2.99   AGREES
+result link                     hold   -1.11   -2.09       0.99          -3.00       1.90          2.63   AGREES
+range-gate port                 setup  13.00   27.86       14.86         28.59       15.59         14.15  AGREES
+range-gate port                 hold   -1.59   -2.77       1.18          -3.25       1.66          2.15   AGREES
+==============================  =====  ======  ==========  ============  ==========  ============  =====  =======
+
+The range-gate port's setup margin rose by 0.12 ns at slow and its hold margin fell by 0.11 ns, since the ECO moved the ``rg_*`` registers' D-input logic but not their clocks or outputs. Run R18 (release 1.1) rebuilt the top, and its flat run passed with setup +0.043 ns and hold +0.033 ns and every row agreeing, but its summary was not copied into the rows below, which still give R14's. The figures below come from run R14, and run R15 (release 1.0's ``make signoff`` from an empty build folder) gave the same summary byte for byte: the final netlists of both levels (RTL of commit 8bc46f4, flow of commit 725d791 for ``retrack`` and 13d15a8 for the top) and sign-off's extraction of each, read in the build folder of the checkout by the targets that ``make signoff`` runs after both levels' sign-off::
 
     make scan-shift clock-tree flat-timing
 

@@ -240,7 +240,7 @@ Release 1.0 (run R15) was reviewed against the requirements, the sign-off report
 Review of release 1.1
 ---------------------
 
-Release 1.1 (run R18) left two findings, H1 and H2. Release 1.2 carries a functional change into its routed top as an ECO, and rows E1 to E5 are the hazards of that plan, each with the test or run that covers it.
+Release 1.1 (run R18) left two findings, H1 and H2, and release 1.2's first run R19 a third, H3. Release 1.2 carries a functional change into its routed top as an ECO, and rows E1 to E5 are the hazards of that plan, each with the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -260,12 +260,12 @@ Release 1.1 (run R18) left two findings, H1 and H2. Release 1.2 carries a functi
      - moderate
      - A stale sign-off record. ``runs/signoff.csv``, which the release runs and CI compare against, held R14's figures through releases 1.0 and 1.1.
      - The record is renewed with ``--record`` from release 1.2's sign-off run of each level, after the ECO, and the README names the run that it holds.
-     - release run record of R19
+     - release run record of R20
    * - E1
      - serious
      - A start built from the new RTL makes an empty ECO, and an ECO that writes the start's database leaves nothing to compare.
      - The top's layout is built from release 1.1's sources, kept in ``designs/release-1.1`` and listed in ``designs/raintree_start.json``, and its final netlist and DEF are checked against R18's by their checksums. The ECO writes ``build/raintree/11_patch.odb`` and ``build/raintree/patch/``, and never the final database, which sign-off's ``[frozen]`` takes as the start.
-     - run records "Runs P1 to P8: the functional ECO of the forwarded outputs" (checksums of the start, ``frozen`` figures) and "Release run R19"
+     - run records "Runs P1 to P8: the functional ECO of the forwarded outputs" (checksums of the start, ``frozen`` figures) and "Release run R20"
    * - E2
      - serious
      - A clear through an asynchronous arc is not timed, so the outputs could be cleared late or early without a report.
@@ -286,4 +286,9 @@ Release 1.1 (run R18) left two findings, H1 and H2. Release 1.2 carries a functi
      - The closure ECO's edit scripts cannot be reused (they add the tester's delay cells and the trunk rule again and repair the whole top), and the new nets exceed the fanout limit of 8.
      - The patch is its own stage that sources none of them. It takes each input from the nearest buffer copy of its net that can drive one more load, splits every net above 8 loads behind buffers of its own, and stops before routing above 100 added cells.
      - the patch log of cells added per step, sign-off's ``electrical`` and ``frozen`` items
+   * - H3
+     - serious
+     - The chip bench judged the forwarded outputs from time 0. At power-up ``rst_n`` starts low with no fall, and the RTL's registers with an asynchronous reset take it only at their first clock edge, so from a random start ``res_clk`` rose and ``res_data`` changed at the first ``clk`` edges. The partition's sign-off of run R19 runs the chip bench on its netlist with the top as RTL from random starts, and failed all 24 gate-level runs. The top's own gate-level runs, on its netlists, passed.
+     - The bench judges nothing until the second rising ``clk`` edge, and the release of the power-up reset counts as a launch edge for the window checks.
+     - the partition's ``gatesim`` (24 of 24 on the fixed bench, and in R20)
 

@@ -3,7 +3,7 @@ raintree integration notes
 
 raintree is handed over as a complete die of 2,570.4 um square with its own ring of 66 pads, a seal ring and fill. The retracker partition ``retrack`` is merged into the chip's GDS, so you place and bond one die and need no other block. You also get the netlists, parasitics and constraints of both levels for timing and simulation at the board or package level, and the abstract and timing views of ``retrack`` in case the partition is reused.
 
-These notes describe release 1.1, run R18 (``make signoff`` at commit daff5b1 from an empty build folder). The partition ``retrack`` is signed off, and passes the release bars too (``SIGNOFF PASS`` in its sign-off and release runs). Its layout is release 1.0's, byte for byte. The top ends ``SIGNOFF OPEN`` on one item, a fault of the sign-off command, so the chip is not signed off, and the top's release run fails on that item alone. The open items are listed under Known misses below.
+These notes describe release 1.2, run R20 (``make signoff`` at commit 401084b from an empty build folder). Release 1.2 changes the top's result link and range-gate port so that their pins change only at their launch edges, in a datapath reset too (see the interface, "Outputs in a reset"). The change was made as a functional ECO on release 1.1's routed top, so the top's ring, pins, placement and clock tree are release 1.1's, and 97 cells were added. The partition ``retrack`` is release 1.1's, byte for byte, and is signed off: it passes the release bars too (``SIGNOFF PASS`` in its sign-off and release runs). The patched top ends ``SIGNOFF OPEN`` on one item, a fault of the sign-off command, so the chip is not signed off, and the top's release run fails on that item alone. The open items are listed under Known misses below.
 
 Views and corners
 -----------------
@@ -77,7 +77,7 @@ Tables after power-up
 
 The target stops with exit status 2 and writes nothing when any input is missing, and it lists every missing file. It also stops when a level's final netlist differs from the netlist that its sign-off run exported from the layout, because the parasitics and timed constraints would then belong to another layout. Cells without connections (pad fillers, corners and supply pads) are left out of that comparison, since the sign-off export drops them. ``make handoff-test`` runs the target on an empty build folder and passes only when it fails in this way.
 
-On the build of run R18 (release 1.1, commit daff5b1), ``make handoff`` wrote 31 files (412.4 MB). On the build of run R15, it wrote 31 files (413.8 MB) and ``MANIFEST`` in the checkout that ran ``make signoff``, on commit 20b5617, the release. Every file has the same size as on R14's build; the GDS and SPEF files differ from R14's only in their date fields. ``MANIFEST`` records the verdict of each sign-off run that it used: OPEN for the top and PASS for ``retrack``.
+On the build of run R20 (release 1.2, commit 401084b), ``make handoff`` wrote 31 files (413.1 MB), with the patched top's GDS and netlist, and ``MANIFEST`` with the verdicts OPEN for the top and PASS for ``retrack``. On the build of run R18 (release 1.1, commit daff5b1), it wrote 31 files (412.4 MB). On the build of run R15, it wrote 31 files (413.8 MB) and ``MANIFEST`` in the checkout that ran ``make signoff``, on commit 20b5617, the release. Every file has the same size as on R14's build; the GDS and SPEF files differ from R14's only in their date fields. ``MANIFEST`` records the verdict of each sign-off run that it used: OPEN for the top and PASS for ``retrack``.
 
 An earlier build shows the check on the netlists at work. On the reference build of run R10 the full sign-off run of the top had exported the layout that it started on, which lacked three antenna diodes of the final database, and ``make handoff`` stopped::
 
@@ -243,7 +243,7 @@ Sign-off's gatesim check runs the whole workload too, on each level's netlist wi
 Known misses
 ------------
 
-This list stands for run R18. ``signoff/pending`` holds the first row, with its figure and cause.
+This list stands for run R20. ``signoff/pending`` holds the first row, with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +254,8 @@ This list stands for run R18. ``signoff/pending`` holds the first row, with its 
      - a fault of the sign-off command (version 1.6d), which counts the bond pads' TopMetal2 pins of the 50 signal pads as signal wiring above Metal5; no signal wire of the router lies above Metal5, and the floorplan check's routing-layer test stands in. The top's sign-off therefore ends ``SIGNOFF OPEN``, and its release run fails on this row alone.
    * - the partition's ECO
      - one pass only, because the second pass's repair session crashes in OpenROAD (signal 11 in ``GlobalRouter::addDirtyNet``). The partition signs off after the one pass.
+   * - ``last_word`` off the scan chains
+     - the ECO's one new register, which marks a gate update's last word on the ``rg_*`` pins, is a plain flip-flop, so a scan test leaves its D and Q pins and the gates of its own D input untested (see the verification notes, Flip-flop off the chains)
    * - mutant 19 of the partition under load
      - sign-off proves it equivalent under a fixed limit of 20 s of CPU time, and the proof needs 15.6 to 20.7 s of it with the machine to itself. When it stays undecided the partition's mutants check counts 25 of 30 against 26. ``make signoff`` signs off one level at a time once both stand to GDS. Start the release runs and ``make workload-gates`` only after it ends.
 

@@ -6,7 +6,7 @@ The chip has 66 pads in one ring: 25 inputs (``sg13g2_IOPadIn``), 25 outputs (``
 Pad list
 --------
 
-The committed list comes from the top's final database of run R15 (``build/raintree/final/6_final.odb``, ``make signoff`` at commit 20b5617, flow of commit 13d15a8, RTL of commit 8bc46f4, the same layout as run R14), whose die is 2,570.4 um square. The first line of the file names its source. Release 1.1 (run R18) rebuilt the top but kept the pads and the ring: its pad list, written by ``scripts/pad_list.py`` to a scratch file, equals the committed one line for line apart from the source line, so the list and the bond diagram were not regenerated.
+The committed list comes from the top's final database of run R15 (``build/raintree/final/6_final.odb``, ``make signoff`` at commit 20b5617, flow of commit 13d15a8, RTL of commit 8bc46f4, the same layout as run R14), whose die is 2,570.4 um square. The first line of the file names its source. Release 1.1 (run R18) rebuilt the top but kept the pads and the ring: its pad list, written by ``scripts/pad_list.py`` to a scratch file, equals the committed one line for line apart from the source line, so the list and the bond diagram were not regenerated. Release 1.2 (run R20) patched the top by a functional ECO that keeps every port, pin and pad, and the pad list written from its patched database (``make pad-list PAD_RUN='run R20'`` in the release checkout, then reverted there) again equals the committed one line for line apart from the source line, so neither was regenerated.
 
 .. csv-table::
    :file: pads.csv

@@ -219,7 +219,7 @@ The functional constraints time ``res_*`` and ``rg_*`` with multicycle paths, wh
      - ``set_multicycle_path 3 -hold -start -from [get_clocks clk] -to $rg_outputs``
      - at or after an ``rg_clk`` rise and before the next launch edge
 
-The checks hold from power-up on, in a datapath reset as everywhere else, and pause only while ``rst_n`` is low. ``rst_n`` clears the outputs and stops both forwarded clocks without a clock edge, so its fall counts as a launch edge, and nothing may change again before the first launch edge after the ``clk`` domain has left reset. The retrack constraints have no multicycle or false path, and the other exceptions of ``constraints/raintree.sdc`` are on asynchronous inputs or between asynchronous clocks, so they have no assertion here.
+The checks hold from power-up on, in a datapath reset as everywhere else, and pause only while ``rst_n`` is low. ``rst_n`` clears the outputs and stops both forwarded clocks without a clock edge, so its fall counts as a launch edge, and nothing may change again before the first launch edge after the ``clk`` domain has left reset. At power-up ``rst_n`` starts low with no fall, and a register with an asynchronous reset takes it in the RTL only at its first clock edge, from whatever state the simulator gave it. The bench therefore judges nothing until the second rising ``clk`` edge, and the release of the power-up reset counts as the launch edge. Without that, the partition's sign-off of run R19 failed every gate-level run, with the top as RTL from a random start (``res_data or res_valid changed at 4.167 ns``, and ``res_clk`` rising at 4 ns while ``rst_n`` was low). The retrack constraints have no multicycle or false path, and the other exceptions of ``constraints/raintree.sdc`` are on asynchronous inputs or between asynchronous clocks, so they have no assertion here.
 
 Each assertion was seen to fail once in ``workload`` on a deliberately wrong check, made as a temporary edit of the bench and then reverted:
 
@@ -294,7 +294,7 @@ Coverage
 
 Sign-off measures line and branch coverage over all twelve runs (``signoff run signoff/raintree.toml --only lock,design,bench,coverage,mutants`` for the chip, and ``signoff run signoff/retrack.toml --only lock,design,bench,coverage`` for the partition in place). The bar is 90% of each, and ``make bench`` runs the chip's check on every landing. The figures before are those of the same commands on the bench of commit 7463473. The figures now come from the runs ``build/mut-top`` and ``build/mut-base`` on commit cc7a57b (see Mutants). The counts fall where exclusions take points out.
 
-With the datapath resets at the ports, ``make bench`` stops at the failure of ``test_mode`` on the RTL of commit 2e2fdc6 (see Results), so its ``coverage`` and ``mutants`` checks do not run. The same command on a copy of the design whose ``clock_reset`` masks the reset flag in the port clear with ``test_mode``, made outside the repository, passed ``bench``, ``coverage`` with 99.81% of lines (1,561 of 1,564) and 99.26% of branches (803 of 809), and ``mutants`` with 27 of 30 caught and 17 of 20 in control logic. Its survivors were the six faults of the chip-level table under Mutants.
+With the datapath resets at the ports, ``make bench`` stopped at the failure of ``test_mode`` on the RTL of commit 2e2fdc6 (see Results), so its ``coverage`` and ``mutants`` checks did not run. On the RTL of commit fea1534 and later, which masks the reset flag in the port clear with ``test_mode``, the top's sign-off of release run R20 (commit 401084b) passed ``coverage`` with 99.81% of lines and 99.26% of branches, and ``mutants`` with 27 of 30 caught and 17 of 20 in control logic. The new RTL moves the draw in ``res_tx`` and ``rg_tx``, but the survivors are again the six faults of the chip-level table under Mutants (8, 13 and 25 over all modules, 97, 100 and 103 in control, in that run's numbering).
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +554,7 @@ The chip bench misses six of these seven control faults of the run ``build/mut-g
      - survives
      - The rise and the bin change only when a bin is taken, and the best rise has already taken them by the next cycle, so the extra updates repeat the last one. The only cycle in which they differ follows ``fit_start``, which clears the rise, and bin 15 always sets the edge bin again. Words in adjacent cycles remove the repeats rather than add any. No port changed with ``low_tone`` (a tied largest rise) or with eight waveforms in which a single-bin spike competes with a step edge, tried with temporary vectors.
 
-These survive at the chip level, and no pin-level test was found for them. The run ``build/mut-top`` drew the same six and numbers them 8, 13, 24, 99, 97 and 102 in the order of the table:
+These survive at the chip level, and no pin-level test was found for them. The run ``build/mut-top`` drew the same six and numbers them 8, 13, 24, 99, 97 and 102 in the order of the table, and the top's sign-off of release run R20, on the new RTL of the result link and range-gate port, numbers them 8, 13, 25, 100, 97 and 103:
 
 .. list-table::
    :header-rows: 1

@@ -240,6 +240,42 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
      - 0
      - 0
      - 347,439
+   * - :doc:`patch_first` (P1 to P8)
+     - raintree
+     - functional ECO of the forwarded outputs on R18's routed top, from P1 (stopped) to P8 (routed, GDS, sign-off of a snapshot)
+     - P5 -1.12; P8 +0.001 in the flow's report
+     - not read
+     - P8 +0.30 (fast, flow's report)
+     - 0
+     - 0
+     - not read
+   * - :doc:`release_run_r20` (R19)
+     - retrack
+     - release 1.2's ``make signoff`` at commit 0ed25a2, stopped when the partition's ``gatesim`` failed at power-up
+     - not read
+     - not read
+     - not read
+     - 0
+     - not reached
+     - 756,590
+   * - :doc:`release_run_r20` (R20)
+     - retrack
+     - release 1.2's ``make signoff`` from an empty build folder; R18's layout again
+     - +0.043
+     - 0
+     - +0.029 (fast)
+     - 0
+     - 0, extra rule decks included; SIGNOFF PASS, and PASS at a release
+     - 756,590
+   * - :doc:`release_run_r20` (R20)
+     - raintree
+     - the same run; R18's layout with the functional ECO (97 cells added)
+     - +0.177; shift +0.808
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 348,514
    * - :doc:`placement_first`, before
      - retrack
      - detailed placement
@@ -315,7 +351,7 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
 
 Runs P1 to P3 were read in the flow's own sessions, with both corners loaded and the test inputs free, and the ``placement_first`` rows with the slow corner alone and the constraints of normal operation, as each record says. The records name the commits of the flow and the RTL behind each run.
 
-The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 from that of commit 4f46178, R11 and R12 from that of commit cc7a57b, and R13 to R18 from that of commit 8bc46f4, each with the flow of the commit named in its record. R15 is release 1.0's ``make signoff``, one uninterrupted run at commit 20b5617 from an empty build folder, which rebuilt R14's netlists and DEFs byte for byte. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. :doc:`mutant_proof_load` records why the partition's proof of mutant 19 fails under load and why the sign-off runs now wait for both layouts. Stage wall times of run R15, on eight threads, with the other level's stages or sign-off running beside each of them:
+The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 from that of commit 4f46178, R11 and R12 from that of commit cc7a57b, and R13 to R18 from that of commit 8bc46f4, each with the flow of the commit named in its record. R19 and R20 build the top's start from release 1.1's sources and the functional ECO from the RTL of commit fea1534 (R19 at commit 0ed25a2, R20 at commit 401084b). R20 is release 1.2's ``make signoff``. R15 is release 1.0's ``make signoff``, one uninterrupted run at commit 20b5617 from an empty build folder, which rebuilt R14's netlists and DEFs byte for byte. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. :doc:`mutant_proof_load` records why the partition's proof of mutant 19 fails under load and why the sign-off runs now wait for both layouts. :doc:`patch_first` records how the functional ECO of release 1.2 was built. ``bench_release_1_1.txt`` holds the chip bench's failing lines on release 1.1's sources. Stage wall times of run R15, on eight threads, with the other level's stages or sign-off running beside each of them:
 
 .. list-table::
    :header-rows: 1

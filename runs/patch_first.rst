@@ -1,7 +1,7 @@
 Runs P1 to P8: the functional ECO of the forwarded outputs
 ==========================================================
 
-Release 1.2 loads the ``res_*`` and ``rg_*`` output registers only at their launch edges and takes the datapath reset there as a clear (see the interface, "Outputs in a reset"). The change reaches the routed top of release 1.1 as a functional ECO, the stage ``flow/raintree/patch``, and the runs P1 to P8 built that stage on one build folder under /var/cache, each from the start below. P8 is the patch of commit 0ed25a2, which release 1.2's run R19 repeated.
+Release 1.2 loads the ``res_*`` and ``rg_*`` output registers only at their launch edges and takes the datapath reset there as a clear (see the interface, "Outputs in a reset"). The change reaches the routed top of release 1.1 as a functional ECO, the stage ``flow/raintree/patch``, and the runs P1 to P8 built that stage on one build folder under /var/cache, each from the start below. P8 is the patch of commit 0ed25a2, which runs R19 and R20 repeat (the later commits change the bench and the documents).
 
 The start
 ---------
@@ -60,4 +60,4 @@ What each run decided
 
 P5's sign-off (of a snapshot of its database) passed ``frozen`` (``cells_added`` 88, ``cells_moved`` 0), ``equiv``, ``rtl``, ``structure``, ``crossings``, ``electrical``, ``parasitics``, ``antenna``, ``placement``, ``grid``, ``ir``, ``power``, ``bench``, ``gatesim``, ``coverage`` and ``mutants``. Its ``lvs`` stopped on the partition's GDS, which the build folder had rebuilt without a sign-off of its own, and it was stopped before ``routing`` and ``drc``. The sign-off command counts neither the diodes nor the fill in ``cells_added``.
 
-P8's sign-off, again of a snapshot, passed ``lock``, ``design``, ``size``, ``structure``, ``crossings``, ``equiv``, ``bench``, ``antenna``, ``coverage``, ``frozen``, ``parasitics``, ``electrical``, ``slack``, ``corners``, ``placement``, ``constrained``, ``clocks``, ``exceptions``, ``sdc``, ``power``, ``grid``, ``macros``, ``ir`` and ``gatesim`` before it was left to R19. The flow's report of P8 (``make ports``, flow constraints with ``test_mode`` free) gives the output registers' D pins +0.001 to +0.36 ns of setup at slow and +0.30 ns of hold at fast or more. The worst path runs from the reset flag through the test-mode multiplexer of the synchronized reset, which sign-off's functional mode holds still. ``make scan-shift`` passed on P8's netlists with ``last_word`` named, and failed without the name.
+P8's sign-off, again of a snapshot, passed ``lock``, ``design``, ``size``, ``structure``, ``crossings``, ``equiv``, ``bench``, ``antenna``, ``coverage``, ``frozen``, ``parasitics``, ``electrical``, ``slack``, ``corners``, ``placement``, ``constrained``, ``clocks``, ``exceptions``, ``sdc``, ``power``, ``grid``, ``macros``, ``ir`` and ``gatesim`` before it was stopped for the release run. The flow's report of P8 (``make ports``, flow constraints with ``test_mode`` free) gives the output registers' D pins +0.001 to +0.36 ns of setup at slow and +0.30 ns of hold at fast or more. The worst path runs from the reset flag through the test-mode multiplexer of the synchronized reset, which sign-off's functional mode holds still. ``make scan-shift`` passed on P8's netlists with ``last_word`` named, and failed without the name.
