@@ -265,7 +265,7 @@ Release 1.1 (run R18) left two findings, H1 and H2, and release 1.2's first run 
      - serious
      - A start built from the new RTL makes an empty ECO, and an ECO that writes the start's database leaves nothing to compare.
      - The top's layout is built from release 1.1's sources, kept in ``designs/release-1.1`` and listed in ``designs/raintree_start.json``, and its final netlist and DEF are checked against R18's by their checksums. The ECO writes ``build/raintree/11_patch.odb`` and ``build/raintree/patch/``, and never the final database, which sign-off's ``[frozen]`` takes as the start.
-     - run records "Runs P1 to P8: the functional ECO of the forwarded outputs" (checksums of the start, ``frozen`` figures) and "Release run R20"
+     - run records "Runs P1 to P8: the functional ECO of the forwarded outputs" (checksums of the start, ``frozen`` figures) and "Release runs R19 and R20"
    * - E2
      - serious
      - A clear through an asynchronous arc is not timed, so the outputs could be cleared late or early without a report.

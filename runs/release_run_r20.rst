@@ -120,4 +120,28 @@ The project's checks
 * Clock insertion 3.250 ns and skew 0.456 ns at slow, 1.506 and 0.269 ns at fast. ``res_clk``'s data is valid 13.30 ns before its edge and held 2.83 ns after at slow, ``rg_clk``'s 28.82 and 3.49 ns.
 * Flat timing: setup +0.04 ns and hold +0.03 ns, every budget row agreeing (the result link's and range-gate port's rows are in the budget sheet).
 
-@AFTER@
+Release runs and after
+----------------------
+
+Once ``make signoff`` had ended, the release runs (outside the build folder, so that the top's ``levels`` item reads only the partition's sign-off), ``make workload-gates`` and ``make handoff`` ran side by side in the same checkout:
+
+.. code-block:: text
+
+   signoff run signoff/retrack.toml --release -j 8 --out /var/cache/raintree/release-r20/retrack
+   PASS  mutants      2 of 2 items passed, 739 s
+   SIGNOFF PASS retrack: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+   signoff run signoff/raintree.toml --release -j 6 --out /var/cache/raintree/release-r20/raintree
+   PASS  frozen       7 of 7 items passed, 112 s
+   FAIL  routing      5 of 6 items passed, 347 s
+   PASS  mutants      2 of 2 items passed, 1060 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL raintree (not signed off): 31 passed; failed: routing; not applicable: rebuilt, faults
+
+The partition's release run, with the chip bench alone, caught 26 of 30 mutants over all modules and 14 of 20 in control, and proved mutant 19 beside the top's release run and the workload on gates. The top's release run failed on the open ``tool:`` row alone, and its ``record`` item passed against the figures that the sign-off run had just written.
+
+* ``make workload-gates``: PASS, echo 5,474 cycles and latency 19,069 cycles (158.9 us) on both final netlists together, the patched top's included, 1,712 s wall on three threads.
+* ``make handoff``: 31 files (413.1 MB) and ``MANIFEST``, with the verdicts OPEN for the top and PASS for ``retrack``.
+* The pad list written from the patched database equals the committed one apart from its source line, so the pad list and the bond diagram were not regenerated.

@@ -6,9 +6,9 @@ raintree is the echo processor and range tracker of a Ka-band deramp radar altim
 
 **Release 1.2: a hand-off with one open item, not signed off.** The partition `retrack` is signed off: its sign-off ends `SIGNOFF PASS`, and so does its release run (`signoff run --release`). The patched top `raintree` ends `SIGNOFF OPEN`, and its one open item is a fault of the sign-off command, which counts the bond pads' pins on TopMetal2 as routing above Metal5. `frozen`, `equiv`, `rtl` and the ECO's goals pass on the patched top. The top's release run fails on the open item alone. The chip is therefore not signed off. Every project check passes on the final netlists, flat timing across both levels included.
 
-Release 1.2 is commit 401084b. Its figures below come from run R20, one `make -j 2 signoff JOBS=14 SIGNOFF_FLAGS=--record` in a fresh clone of commit 401084b, started from an empty build folder, followed in the same checkout by `signoff run --release` on each level, `make workload-gates` and `make handoff` (see "Release run R20" in the runs records). The run took 7,300 s, and the start's final netlist and DEF have R18's SHA-256 checksums (`ed14739c...` and `64ce3721...`). `.ci/run` passed on a clean clone of commit 401084b with an empty HOME (1,266 s). Later commits change only documents, the routed picture, the runs records and `runs/signoff.csv`.
+Release 1.2 is commit 401084b. Its figures below come from run R20, one `make -j 2 signoff JOBS=14 SIGNOFF_FLAGS=--record` in a fresh clone of commit 401084b, started from an empty build folder, followed in the same checkout by `signoff run --release` on each level, `make workload-gates` and `make handoff` (see "Release runs R19 and R20" in the runs records). The run took 7,300 s, and the start's final netlist and DEF have R18's SHA-256 checksums (`ed14739c...` and `64ce3721...`). `.ci/run` passed on a clean clone of commit 401084b with an empty HOME (1,266 s). Later commits change only documents, the routed picture, the runs records and `runs/signoff.csv`.
 
-Release 1.2 differs from release 1.1 in the top's result link and range-gate port. Their output registers now load only at their launch edges, and a datapath reset reaches them as a clear taken there, so no pin changes inside the board's window in a reset (the interface, "Outputs in a reset"). A flag beside the `rg_*` registers marks the gate update's last word, so the chip counts an update that the board received whole. The change reaches release 1.1's routed top as a functional ECO (`flow/raintree/patch`): the new RTL is synthesized alone, the 23 output registers' fan-in cones are copied into the final database, and nothing else of the top is placed or routed again. The top's layout is built first from release 1.1's sources (`designs/release-1.1`, `designs/raintree_start.json`), so `make gds-raintree` still builds release 1.1's top from this checkout, and its final netlist and DEF carry R18's checksums. The partition is release 1.1's, unchanged. `make signoff` now signs off one level at a time with nothing of its own beside it, and `runs/signoff.csv` holds R20's figures.
+Release 1.2 differs from release 1.1 in the top's result link and range-gate port. Their output registers now load only at their launch edges, and a datapath reset reaches them as a clear taken there, so no pin changes inside the board's window in a reset (the interface, "Outputs in a reset"). A flag beside the `rg_*` registers marks the gate update's last word, so the chip counts an update that the board received whole. The change reaches release 1.1's routed top as a functional ECO (`flow/raintree/patch`): the new RTL is synthesized alone, the fan-in cones of 23 output and handshake registers and one new register are copied into the final database, and nothing else of the top is placed or routed again. The top's layout is built first from release 1.1's sources (`designs/release-1.1`, `designs/raintree_start.json`), so `make gds-raintree` still builds release 1.1's top from this checkout, and its final netlist and DEF carry R18's checksums. The partition is release 1.1's, unchanged. `make signoff` now signs off one level at a time with nothing of its own beside it, and `runs/signoff.csv` holds R20's figures.
 
 ## Targets and results
 
@@ -16,8 +16,8 @@ Sign-off figures are per corner with extracted parasitics and 5% OCV. The clock 
 
 | Target | Limit | Measured (R20) | Source |
 | --- | --- | --- | --- |
-| Echo processing time | at most 6,000 cycles | 5,475 cycles on the RTL, @GATES_ECHO@ on both final netlists | bench `workload`, `make workload-gates` |
-| Last sample to new gate on the pads | at most 24,000 cycles | 19,070 cycles (158.9 us at 120 MHz) on the RTL, @GATES_LATENCY@ on both final netlists together | bench `workload`, `make workload-gates` |
+| Echo processing time | at most 6,000 cycles | 5,475 cycles on the RTL, 5,474 on both final netlists | bench `workload`, `make workload-gates` |
+| Last sample to new gate on the pads | at most 24,000 cycles | 19,070 cycles (158.9 us at 120 MHz) on the RTL, 19,069 on both final netlists together | bench `workload`, `make workload-gates` |
 | Bench runs | all pass | every run on RTL and on both final netlists (gatesim 24 of 24 at each level), each predictable fit on time at the pins, every change of `res_*` and `rg_*` at a launch edge in every reset | sign-off bench, gatesim |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% on the chip, 99.6% and 98.4% on `retrack` | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20 (the draw of the new RTL); `retrack` 26 of 30 and 17 of 20 with its unit bench, 26 of 30 and 14 of 20 with the chip bench alone, which a release counts | sign-off mutants, partition's release run |
