@@ -7,7 +7,7 @@ override FLOW_THREADS := 8
 FLOW_LEVELS   = retrack raintree
 
 DESIGN_JSON_retrack  ?= designs/retrack.json
-DESIGN_JSON_raintree ?= designs/raintree_start.json
+DESIGN_JSON_raintree ?= designs/raintree.json
 
 STAMP = flow/stamp.sh
 STAGE = $(MAKE) --no-print-directory -f flow/stage.mk FLOW_BUILD=$(FLOW_BUILD) THREADS=$(FLOW_THREADS)

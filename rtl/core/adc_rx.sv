@@ -3,7 +3,7 @@
 module adc_rx (
     input  logic        adc_clk,
     input  logic        rst_n,
-    input  logic        rx_rst_n,
+    input  logic        rx_clear,
 
     input  logic        adc_frame,
     input  logic [11:0] adc_data,
@@ -80,7 +80,11 @@ module adc_rx (
     logic [2:0] pending;
     logic       room;
 
-    assign pending = write_count - read_count;
+    // The count of finished echoes includes the one being counted, so that a
+    // gate that starts right after the previous gate's last sample sees it.
+    logic [2:0] write_next;
+
+    assign pending = write_next - read_count;
     assign room    = run_sync & ~(pending[2] | pending[1]);
 
     // gate 256 samples from a rising frame
@@ -96,9 +100,16 @@ module adc_rx (
     assign gate_end   = gating & (sample_index == 8'd255);
 
     // Frame history resets high so that a frame already high at the
-    // release does not open a gate in mid-burst.
-    always_ff @(posedge adc_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    // release does not open a gate in mid-burst. The receiver reset is a
+    // synchronous clear, so it never meets an edge that counts an echo.
+    always_ff @(posedge adc_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_last   <= 1'b1;
+            gating       <= 1'b0;
+            keep         <= 1'b0;
+            sample_index <= 8'd0;
+            tag          <= 2'd0;
+        end else if (rx_clear) begin
             frame_last   <= 1'b1;
             gating       <= 1'b0;
             keep         <= 1'b0;
@@ -131,8 +142,11 @@ module adc_rx (
 
     assign write = gate_start ? room : gating & keep;
 
-    always_ff @(posedge adc_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always_ff @(posedge adc_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ibuf_wen     <= 1'b0;
+            echo_written <= 1'b0;
+        end else if (rx_clear) begin
             ibuf_wen     <= 1'b0;
             echo_written <= 1'b0;
         end else begin
@@ -142,13 +156,11 @@ module adc_rx (
     end
 
     always_ff @(posedge adc_clk) begin
-        ibuf_waddr <= {write_count[0], sample_index};
+        ibuf_waddr <= {write_next[0], sample_index};
         ibuf_wdata <= {i_sample, q_capture, gating ? tag : gate_tag, clip, 5'd0};
     end
 
     // count echoes once their last word is in the buffer
-    logic [2:0] write_next;
-
     assign write_next = write_count + {2'd0, echo_written};
 
     always_ff @(posedge adc_clk or negedge rst_n) begin

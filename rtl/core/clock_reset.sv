@@ -16,7 +16,7 @@ module clock_reset (
     output logic clk_rst_n,
     output logic datapath_rst_n,
     output logic adc_rst_n,
-    output logic adc_rx_rst_n,
+    output logic adc_rx_clear,
     output logic cmd_rst_n,
 
     output logic res_clk_div,
@@ -101,12 +101,10 @@ module clock_reset (
     // The active flags are flip-flop outputs, so the reset inputs below
     // cannot glitch. A shift could load them with ones, hence the mask.
     logic datapath_reset_in_n;
-    logic adc_rx_reset_in_n;
 
     assign datapath_reset_in_n = rst_n & ~(datapath_reset_active & ~test_mode);
-    assign adc_rx_reset_in_n   = rst_n & ~(adc_reset_active & ~test_mode);
 
-    // release the command resets through their own synchronizers
+    // release the datapath reset through its own synchronizer
     sync_reset u_datapath_reset (
         .clk        (clk),
         .rst_n      (datapath_reset_in_n),
@@ -114,14 +112,20 @@ module clock_reset (
         .rst_sync_n (datapath_rst_n)
     );
 
-    // An ADC receiver reset shorter than an adc_clk period still holds
-    // for two adc_clk edges, since this synchronizer releases it.
-    sync_reset u_adc_rx_reset (
-        .clk        (adc_clk),
-        .rst_n      (adc_rx_reset_in_n),
-        .test_mode  (test_mode),
-        .rst_sync_n (adc_rx_rst_n)
+    // Pass the ADC receiver reset to adc_clk as a synchronous clear. An
+    // asynchronous clear there could meet the edge that counts an echo and
+    // leave the count and its Gray copy apart. The 16 clk cycles span at
+    // least three adc_clk edges, so the synchronizer never misses one.
+    logic adc_reset_sync;
+
+    sync_bit u_adc_rx_clear (
+        .clk   (adc_clk),
+        .rst_n (adc_rst_n),
+        .d     (adc_reset_active),
+        .q     (adc_reset_sync)
     );
+
+    assign adc_rx_clear = adc_reset_sync & ~test_mode;
 
     // divide clk by 2 and by 4 for the forwarded clocks
     always_ff @(posedge clk or negedge clk_rst_n) begin

@@ -33,7 +33,7 @@ module raintree_core (
     logic clk_rst_n;
     logic datapath_rst_n;
     logic adc_rst_n;
-    logic adc_rx_rst_n;
+    logic adc_rx_clear;
     logic cmd_rst_n;
     logic res_tick;
     logic rg_tick;
@@ -56,7 +56,7 @@ module raintree_core (
         .clk_rst_n              (clk_rst_n),
         .datapath_rst_n         (datapath_rst_n),
         .adc_rst_n              (adc_rst_n),
-        .adc_rx_rst_n           (adc_rx_rst_n),
+        .adc_rx_clear           (adc_rx_clear),
         .cmd_rst_n              (cmd_rst_n),
         .res_clk_div            (res_clk),
         .rg_clk_div             (rg_clk),
@@ -167,7 +167,7 @@ module raintree_core (
     adc_rx u_adc_rx (
         .adc_clk    (adc_clk_tree),
         .rst_n      (adc_rst_n),
-        .rx_rst_n   (adc_rx_rst_n),
+        .rx_clear   (adc_rx_clear),
         .adc_frame  (adc_frame),
         .adc_data   (adc_data),
         .run        (run),

@@ -17,31 +17,58 @@ module rg_tx (
     output logic [11:0] rg_data
 );
 
-    // queue one update behind the one in progress
-    logic        pending;
+    // queue each update with the gate and gain it was sent with
+    // Two entries serve, since an update takes 12 clk cycles and GATE
+    // packets come at most every 38, with at most one fit update between.
+    logic        head_valid;
+    logic [23:0] head_delay;
+    logic [5:0]  head_gain;
+    logic        tail_valid;
+    logic [23:0] tail_delay;
+    logic [5:0]  tail_gain;
     logic [1:0]  word_index;
     logic        start;
+
+    assign start = tick & head_valid & (word_index == 2'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_valid <= 1'b0;
+            tail_valid <= 1'b0;
+        end else begin
+            head_valid <= send | tail_valid | (head_valid & ~start);
+            tail_valid <= start ? send & tail_valid : tail_valid | (send & head_valid);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start | ~head_valid) begin
+            head_delay <= tail_valid ? tail_delay : delay;
+            head_gain  <= tail_valid ? tail_gain : gain;
+        end
+
+        if (send) begin
+            tail_delay <= delay;
+            tail_gain  <= gain;
+        end
+    end
+
+    // step through the three words at each rising edge of rg_clk
     logic [11:0] delay_low;
     logic [5:0]  gain_word;
     logic        strobe_next;
     logic [11:0] data_next;
 
-    assign start = tick & pending & (word_index == 2'd0);
-
-    // step through the three words at each rising edge of rg_clk
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pending     <= 1'b0;
             word_index  <= 2'd0;
             strobe_next <= 1'b0;
             data_next   <= 12'd0;
         end else begin
-            pending     <= send | (pending & ~start);
-
             if (start) begin
                 word_index  <= 2'd1;
                 strobe_next <= 1'b1;
-                data_next   <= delay[23:12];
+                data_next   <= head_delay[23:12];
             end else if (tick & (word_index == 2'd1)) begin
                 word_index <= 2'd2;
                 data_next  <= delay_low;
@@ -57,8 +84,8 @@ module rg_tx (
 
     always_ff @(posedge clk) begin
         if (start) begin
-            delay_low <= delay[11:0];
-            gain_word <= gain;
+            delay_low <= head_delay[11:0];
+            gain_word <= head_gain;
         end
     end
 

@@ -12,7 +12,7 @@ module adc_rx_tb;
     always #20 adc_clk = ~adc_clk;
 
     logic        rst_n = 1'b0;
-    logic        rx_rst_n = 1'b0;
+    logic        rx_clear = 1'b1;
     logic        adc_frame = 1'b0;
     logic [11:0] adc_data = 12'd0;
     logic        run = 1'b1;
@@ -26,7 +26,7 @@ module adc_rx_tb;
     adc_rx u_adc_rx (
         .adc_clk    (adc_clk),
         .rst_n      (rst_n),
-        .rx_rst_n   (rx_rst_n),
+        .rx_clear   (rx_clear),
         .adc_frame  (adc_frame),
         .adc_data   (adc_data),
         .run        (run),
@@ -121,7 +121,7 @@ module adc_rx_tb;
         #130;
         rst_n = 1'b1;
         #40;
-        rx_rst_n = 1'b1;
+        rx_clear = 1'b0;
         idle(4, 1'b1);
         idle(6);
         if (ibuf_writes != 0) begin
@@ -193,10 +193,10 @@ module adc_rx_tb;
             drive(samples[n], n == 0);
         end
         @(negedge adc_clk);
-        rx_rst_n = 1'b0;
+        rx_clear = 1'b1;
         idle(2);
         @(negedge adc_clk);
-        rx_rst_n = 1'b1;
+        rx_clear = 1'b0;
         idle(160);
         expect_count("receiver reset", 4);
         echo(3);

@@ -39,7 +39,7 @@ module result_tb;
         .clk_rst_n              (clk_rst_n),
         .datapath_rst_n         (datapath_rst_n),
         .adc_rst_n              (),
-        .adc_rx_rst_n           (),
+        .adc_rx_clear           (),
         .cmd_rst_n              (),
         .res_clk_div            (res_clk),
         .rg_clk_div             (rg_clk),
