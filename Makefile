@@ -41,7 +41,7 @@ ci: model xcheck bench bench-retrack early figures-test flat-timing-test check_f
 
 # full sign-off of each level, retrack first, then the checks of the
 # project's own across both levels
-layout: gds-retrack views-final patch timing-retrack timing-raintree
+layout: gds-retrack views-final gds-raintree timing-retrack timing-raintree
 
 signoff: signoff-levels
 	$(MAKE) timing-retrack timing-raintree ports scan-shift clock-tree flat-timing figures
@@ -51,7 +51,7 @@ signoff: signoff-levels
 # the partition's proof of mutant 19 needs 15.6 to 20.7 s of it with the
 # machine to itself, so any layout stage beside it can push it over.
 .PHONY: signoff-levels signoff-partition
-signoff-partition: gds-retrack views-final patch
+signoff-partition: gds-retrack views-final gds-raintree
 	signoff run signoff/retrack.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/retrack
 
 signoff-levels: signoff-partition

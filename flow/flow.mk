@@ -218,70 +218,20 @@ partition-antennas: $(FLOW_BUILD)/raintree/final/6_final.odb $(RETRACK_FINAL_VIE
 	    grep -q "^partition_antennas: .* boundary nets" $(FLOW_BUILD)/raintree/reports/partition_antennas_$$state.log || exit 1; \
 	done
 
-# Functional ECO of the routed top: the new RTL is synthesized alone, the
-# changed registers' cones are copied into the final database, and the
-# patched top gets a database, netlist, parasitics and GDS of its own.
-PATCH        = $(FLOW_BUILD)/raintree/patch
-PATCH_DESIGN = designs/raintree.json
-PATCH_LIBS   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-               $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-
-$(PATCH)/synth/synth.stamp: FORCE
-	@$(STAMP) $@ flow/raintree/config.mk $(wildcard flow/raintree/synth_*.tcl) flow/design_files.py $(PATCH_DESIGN) \
-	    $(shell python3 flow/design_files.py $(PATCH_DESIGN))
-
-$(PATCH)/synth/1_2_yosys.v: $(PATCH)/synth/synth.stamp
-	@echo "flow: raintree synthesis of the new RTL"
-	$(ORFS) DESIGN_CONFIG=flow/raintree/config.mk DESIGN_JSON=$(PATCH_DESIGN) WORK_HOME=$(PATCH)/orfs \
-	    do-yosys-canonicalize do-yosys > $(PATCH)/synth/synth.log 2>&1 || { tail -20 $(PATCH)/synth/synth.log; exit 1; }
-	cp $(PATCH)/orfs/results/ihp-sg13g2/raintree/base/1_2_yosys.v $@
-
-$(PATCH)/plan.stamp: $(PATCH)/synth/1_2_yosys.v FORCE
-	@$(STAMP) $@ $< flow/patch_cones.py flow/raintree/patch/registers.txt
-
-$(PATCH)/plan.tcl: $(PATCH)/plan.stamp
-	python3 flow/patch_cones.py $(PATCH)/synth/1_2_yosys.v $@ --registers flow/raintree/patch/registers.txt \
-	    $(foreach lib,$(PATCH_LIBS),--lib $(lib))
-
-$(PATCH)/patch.stamp: $(FLOW_BUILD)/raintree/final/6_final.odb $(PATCH)/plan.tcl $(RETRACK_FINAL_VIEWS) FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/raintree/final/6_final.odb $(PATCH)/plan.tcl $(FLOW_COMMON) $(call level_config,raintree) \
-	    flow/raintree/patch/patch.tcl flow/raintree/patch/patch_final.tcl flow/extract.tcl flow/raintree/route.mk \
-	    THREADS=$(FLOW_THREADS)
-
-PATCH_VIEWS = BLOCK_LEFS=$(FLOW_BUILD)/retrack/views_cts/retrack.lef BLOCK_SLOW_LIBS=$(FLOW_BUILD)/retrack/final/retrack_slow.lib \
+# the forwarded outputs' and the changed units' setup and hold, at each corner
+PORTS_VIEWS = BLOCK_LEFS=$(FLOW_BUILD)/retrack/views_cts/retrack.lef BLOCK_SLOW_LIBS=$(FLOW_BUILD)/retrack/final/retrack_slow.lib \
     BLOCK_FAST_LIBS=$(FLOW_BUILD)/retrack/final/retrack_fast.lib BLOCK_TYP_LIBS=$(FLOW_BUILD)/retrack/final/retrack_typ.lib
 
-$(FLOW_BUILD)/raintree/11_patch.odb: $(PATCH)/patch.stamp
-	@$(STAGE) LEVEL=raintree STAGE=patch SCRIPT=flow/raintree/patch/patch.tcl DESIGN_JSON=$(DESIGN_JSON_raintree) $(PATCH_VIEWS)
-
-$(PATCH)/6_final.odb: $(FLOW_BUILD)/raintree/11_patch.odb
-	@$(STAGE) LEVEL=raintree STAGE=patch_final SCRIPT=flow/raintree/patch/patch_final.tcl DESIGN_JSON=$(DESIGN_JSON_raintree) $(PATCH_VIEWS)
-
-$(PATCH)/gds.stamp: $(PATCH)/6_final.odb $(FLOW_BUILD)/retrack/final/6_final.gds FORCE
-	@$(STAMP) $@ $(PATCH)/6_final.odb $(PATCH)/6_final.def flow/gds.sh $(EXTRA_gds_raintree)
-
-$(PATCH)/6_final.gds: $(PATCH)/gds.stamp
-	@/usr/bin/time -f 'gds wall %e s, peak %M kB' -o $(FLOW_BUILD)/raintree/logs/patch_gds.time \
-	    env GDS_DIR=$(PATCH) flow/gds.sh raintree $$($(MAKE) --no-print-directory -s -f flow/stage.mk LEVEL=raintree lefs)
-
-.PHONY: patch
-patch: $(PATCH)/6_final.gds
-
-# the forwarded outputs' setup and hold before and after the patch, at each corner
 .PHONY: ports
-ports: $(PATCH)/6_final.odb
-	@for label in start patch; do \
-	    db=$$([ $$label = start ] && echo final/6_final || echo patch/6_final); \
-	    for corner in slow typ fast; do \
-	        $(STAGE) LEVEL=raintree STAGE=ports SCRIPT=flow/raintree/patch/ports.tcl CORNERS=$$corner \
-	            PORTS_DB=$$db PORTS_LABEL=$$label DESIGN_JSON=$(DESIGN_JSON_raintree) $(PATCH_VIEWS) > /dev/null || exit 1; \
-	    done; \
+ports: $(FLOW_BUILD)/raintree/final/6_final.odb $(RETRACK_FINAL_VIEWS)
+	@for corner in slow typ fast; do \
+	    $(STAGE) LEVEL=raintree STAGE=ports SCRIPT=flow/raintree/ports.tcl CORNERS=$$corner \
+	        PORTS_DB=final/6_final PORTS_LABEL=final DESIGN_JSON=$(DESIGN_JSON_raintree) $(PORTS_VIEWS) > /dev/null || exit 1; \
 	done
-	@awk 'FNR == 1 { file += 1; next } { slack[$$1, file] = $$2 " " $$3; if (file == 4) order[++rows] = $$1 } \
-	    END { printf "%-44s %17s %17s %17s %17s %17s %17s\n", "endpoint, setup and hold", "start slow", "start typ", \
-	              "start fast", "patch slow", "patch typ", "patch fast"; \
-	          for (row = 1; row <= rows; row += 1) { printf "%-44s", order[row]; \
-	              for (file = 1; file <= 6; file += 1) printf " %17s", ((order[row], file) in slack ? slack[order[row], file] : "- -"); \
+	@awk 'FNR == 1 { file += 1; next } { slack[$$1, file] = $$2 " " $$3; if (file == 1) order[++rows] = $$1 } \
+	    END { printf "%-52s %17s %17s %17s\n", "endpoint, setup and hold", "slow", "typ", "fast"; \
+	          for (row = 1; row <= rows; row += 1) { printf "%-52s", order[row]; \
+	              for (file = 1; file <= 3; file += 1) printf " %17s", ((order[row], file) in slack ? slack[order[row], file] : "- -"); \
 	              printf "\n" } }' \
-	    $(foreach label,start patch,$(foreach corner,slow typ fast,$(FLOW_BUILD)/raintree/reports/ports_$(label)_$(corner).txt)) \
+	    $(foreach corner,slow typ fast,$(FLOW_BUILD)/raintree/reports/ports_final_$(corner).txt) \
 	    | tee $(FLOW_BUILD)/raintree/reports/ports.txt

@@ -12,8 +12,7 @@ from collections import Counter
 from pathlib import Path
 
 LEVELS = ["raintree", "retrack"]
-# the patched top is handed off, and the partition as routed
-FINAL = {"raintree": "raintree/patch", "retrack": "retrack/final"}
+FINAL = {"raintree": "raintree/final", "retrack": "retrack/final"}
 MODES = ["func", "shift"]
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 LIBERTY_CORNERS = ["slow", "typ", "fast"]

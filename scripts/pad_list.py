@@ -129,7 +129,7 @@ def centre(block, box):
 
 
 parser = argparse.ArgumentParser(description="Edge, order, position, port, drive and supply of every pad of the chip")
-parser.add_argument("database", nargs="?", default="build/raintree/patch/6_final.odb",
+parser.add_argument("database", nargs="?", default="build/raintree/final/6_final.odb",
                     help="database (.odb) or DEF of the top")
 parser.add_argument("--output", default="doc/pads.csv", help="CSV file to write")
 parser.add_argument("--run", default="", help="run and commit that made the database, for the header line")

@@ -223,7 +223,7 @@ def derive_length(driven, seen):
 
 def main():
     parser = argparse.ArgumentParser(description="Shift random patterns through every scan chain of both levels.")
-    parser.add_argument("--top", type=Path, default=Path("build/raintree/patch/6_final.v"))
+    parser.add_argument("--top", type=Path, default=Path("build/raintree/final/6_final.v"))
     parser.add_argument("--block", type=Path, default=Path("build/retrack/final/6_final.v"))
     parser.add_argument("--top-module", default="raintree")
     parser.add_argument("--block-module", default="retrack")

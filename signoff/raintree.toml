@@ -3,32 +3,10 @@ include = "signoff/raintree.limits.toml"
 design = "designs/raintree.json"
 patience = 4
 
-# The top is release 1.1's routed layout with a functional ECO on it: the
-# new RTL's netlist is its synthesis, and the patched database its layout.
 [files]
-synth = "build/raintree/patch/synth/1_2_yosys.v"
-odb = "build/raintree/patch/6_final.odb"
-gds = "build/raintree/patch/6_final.gds"
-
-[frozen]
-start = "build/raintree/final/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    "u_core.u_res_tx.res_data*$_DFF_N__*",
-    "u_core.u_rg_tx.rg_data*$_DFF_N__*",
-    "u_core.u_rg_tx.wire5063",
-    "u_core.u_rg_tx.last_word*",
-]
-reason = "the output registers' reset pins take the chip reset, so the tie cells that held them high go, and so does the buffer that fed only release 1.1's datapath reset to rg_strobe; last_word is a new register beside the rg_* outputs on their clock"
-
-# the ECO's own targets
-[[goal]]
-figure = "cells_added"
-max = 100
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+synth = "build/raintree/synth/1_2_yosys.v"
+odb = "build/raintree/final/6_final.odb"
+gds = "build/raintree/final/6_final.gds"
 
 # The kit's extra rule decks take over an hour each on this die and are
 # left out, as a release run leaves them out above 10,000 cells. The
@@ -133,10 +111,16 @@ from = ["u_core.u_adc_rx.write_count[2]", "u_core.u_adc_rx.write_gray", "u_core.
 reason = "Gray-coded pointers and counts of the input buffer, the command FIFO, the echo queue and the gate generation, and the static run bit, each into a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.adc_reset_active"]
+to = ["u_core.u_clock_reset.u_adc_rx_clear.meta"]
+reason = "the ADC receiver reset flag of the clk domain reaches adc_clk through a two-stage synchronizer and clears the receiver synchronously there"
+
+[[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_clock_reset.adc_reset_active"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "the chip reset and the ADC reset request are asserted asynchronously and released through a reset synchronizer in each domain"
+reason = "the chip reset clears every register of every domain that holds a count, pointer or flag, so no register keeps a part of an update across the assertion, and each domain releases it through its own reset synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -19,7 +19,6 @@ figures:
 	@mkdir -p $(FIGURES_BUILD)
 	@for level in retrack raintree; do \
 	    source=build/$$level/final/6_final.odb; \
-	    [ $$level = raintree ] && source=build/raintree/patch/6_final.odb; \
 	    [ -f $$source ] || source=build/$$level/6_detail_place.odb; \
 	    echo "figures: copying $$source"; \
 	    cp $$source $(FIGURES_BUILD)/$$level.odb || exit 2; \

@@ -10,7 +10,7 @@ FLAT_MODES   ?= func shift
 FLAT_SOURCE ?= final
 
 # final netlists, and the folders of sign-off's extraction by corner
-FLAT_TOP_NETLIST          ?= build/raintree/patch/6_final.v
+FLAT_TOP_NETLIST          ?= build/raintree/final/6_final.v
 FLAT_PARTITION_NETLIST    ?= build/retrack/final/6_final.v
 FLAT_TOP_PARASITICS       ?= build/signoff/raintree/parasitics
 FLAT_PARTITION_PARASITICS ?= build/signoff/retrack/parasitics

@@ -1,7 +1,7 @@
 # Workload on the final netlists of both levels
 
 GATES_DIR     ?= build/gates
-GATES_TOP     ?= $(FLOW_BUILD)/raintree/patch/6_final.v
+GATES_TOP     ?= $(FLOW_BUILD)/raintree/final/6_final.v
 GATES_BLOCK   ?= $(FLOW_BUILD)/retrack/final/6_final.v
 GATES_THREADS ?= 3
 

@@ -20,7 +20,7 @@ handoff-test:
 	@status=0; $(PYTHON) scripts/handoff.py --build $(HANDOFF_TEST)/empty --out $(HANDOFF_TEST)/out \
 	    > $(HANDOFF_TEST)/empty.log 2>&1 || status=$$?; \
 	grep -E "missing|ERROR" $(HANDOFF_TEST)/empty.log | tail -3; \
-	if [ $$status -ne 2 ] || ! grep -q "^handoff: missing .*/raintree/patch/6_final.gds" $(HANDOFF_TEST)/empty.log \
+	if [ $$status -ne 2 ] || ! grep -q "^handoff: missing .*/raintree/final/6_final.gds" $(HANDOFF_TEST)/empty.log \
 	        || ! grep -q "^handoff: ERROR [0-9]* inputs are missing" $(HANDOFF_TEST)/empty.log; then \
 	    echo "handoff-test: FAIL, exit $$status, expected 2 and the chip GDS reported missing"; exit 1; \
 	fi; \

@@ -1,6 +1,6 @@
 # Pad list and bond diagram
 
-PAD_DB        ?= build/raintree/patch/6_final.odb
+PAD_DB        ?= build/raintree/final/6_final.odb
 PAD_RUN       ?=
 HANDOFF_BUILD ?= build/handoff
 HANDOFF_TEST   = $(HANDOFF_BUILD)/test

@@ -2,12 +2,9 @@
 
 PYTHON ?= python3
 
-SCAN_TOP   ?= build/raintree/patch/6_final.v
+SCAN_TOP   ?= build/raintree/final/6_final.v
 SCAN_BLOCK ?= build/retrack/final/6_final.v
-# The functional ECO's last-word flag is a plain flip-flop, which the
-# verification notes list with the faults that it leaves untested.
-SCAN_PLAIN  = 'u_core/u_rg_tx/last_word$$_DFFE_NN0P_'
-SCAN_SHIFT  = $(PYTHON) scripts/scan_shift.py --top $(SCAN_TOP) --block $(SCAN_BLOCK) --without-scan $(SCAN_PLAIN)
+SCAN_SHIFT  = $(PYTHON) scripts/scan_shift.py --top $(SCAN_TOP) --block $(SCAN_BLOCK)
 
 .PHONY: scan-shift scan-shift-test scan-netlists-placed scan-shift-placed
 

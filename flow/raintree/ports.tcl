@@ -1,4 +1,4 @@
-# Forwarded outputs' timing at one corner
+# Forwarded outputs' and changed units' timing at one corner
 
 source flow/load.tcl
 set ::clock_tree_built 1
@@ -27,7 +27,7 @@ proc slack {kind args} {
 
 # output pins, the registers before them, and the clear and launch paths
 set report [open $reports/ports_${label}_$corner.txt w]
-puts $report [format "%-44s %8s %8s" endpoint setup hold]
+puts $report [format "%-52s %8s %8s" endpoint setup hold]
 foreach pattern {res_valid res_data* rg_strobe rg_data*} {
     foreach port [lsort [lmap object [get_ports $pattern] {get_full_name $object}]] {
         puts $report [format "%-44s %8s %8s" $port [slack max -to [get_ports $port]] [slack min -to [get_ports $port]]]
@@ -55,6 +55,26 @@ foreach {name pattern} {
     }
     set to [get_pins -quiet [lmap register $registers {string cat $register /D}]]
     puts $report [format "%-44s %8s %8s" "from:$name" [slack max -from $from -to $to] [slack min -from $from -to $to]]
+}
+
+# the units changed in release 1.3, by register group
+foreach {name pattern} {
+    adc_rx u_core/u_adc_rx/*
+    adc_rx_clear u_core/u_clock_reset/u_adc_rx_clear/*
+    rg_tx_queue u_core/u_rg_tx/*_valid*
+    rg_tx_entries u_core/u_rg_tx/*_delay*
+    rg_tx_gains u_core/u_rg_tx/*_gain*
+} {
+    set cells [get_cells -quiet $pattern]
+    set to [get_pins -quiet -of_objects $cells]
+    set to [lmap pin $to {
+        if {![regexp {/(D|SCD|SCE|RESET_B)$} [get_full_name $pin]]} continue
+        set pin
+    }]
+    if {[llength $to] == 0} {
+        error "ports: no register inputs in $pattern"
+    }
+    puts $report [format "%-52s %8s %8s" "to:$name ([llength $to] pins)" [slack max -to $to] [slack min -to $to]]
 }
 close $report
 puts [exec cat $reports/ports_${label}_$corner.txt]
