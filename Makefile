@@ -37,14 +37,15 @@ early: ci-flow synth-raintree
 
 # checks that run on every landing
 ci: model xcheck bench bench-retrack early figures-test flat-timing-test check_floorplan_core_test \
-    pad-list-test bond-diagram-test handoff-test workload-gates-test
+    check_routing_test pad-list-test bond-diagram-test handoff-test workload-gates-test
 
 # full sign-off of each level, retrack first, then the checks of the
 # project's own across both levels
 layout: gds-retrack views-final patch timing-retrack timing-raintree
 
 signoff: signoff-levels
-	$(MAKE) timing-retrack timing-raintree ports scan-shift clock-tree flat-timing figures
+	$(MAKE) timing-retrack timing-raintree ports scan-shift clock-tree flat-timing figures \
+	    check_routing-retrack check_routing-raintree
 
 # Start a level's sign-off only once both levels stand to GDS, and one level
 # at a time. The command gives each mutant proof a fixed 20 s of CPU, and

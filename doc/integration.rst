@@ -256,7 +256,7 @@ This list stands for run R20. ``signoff/pending`` holds the first row, with its 
    * - Item
      - Miss
    * - ``raintree:routing:top_layer``
-     - a fault of the sign-off command (version 1.6d), which counts the bond pads' TopMetal2 pins of the 50 signal pads as signal wiring above Metal5; no signal wire of the router lies above Metal5, and the floorplan check's routing-layer test stands in. The top's sign-off therefore ends ``SIGNOFF OPEN``, and its release run fails on this row alone.
+     - a fault of the sign-off command (version 1.6d), which counts the bond pads' TopMetal2 pins of the 50 signal pads as signal wiring above Metal5; no signal wire of the router lies above Metal5, and ``scripts/check_routing.py``, which ``make signoff`` runs on the top's routed and patched databases, stands in. The top's sign-off therefore ends ``SIGNOFF OPEN``, and its release run fails on this row alone.
    * - the partition's ECO
      - one pass only, because the second pass's repair session crashes in OpenROAD (signal 11 in ``GlobalRouter::addDirtyNet``). The partition signs off after the one pass.
    * - ``last_word`` off the scan chains

@@ -267,6 +267,19 @@ $(PATCH)/6_final.gds: $(PATCH)/gds.stamp
 .PHONY: patch
 patch: $(PATCH)/6_final.gds
 
+# Signal routing layers of each routed level. The top is read as routed and
+# as patched, since the patch routes its own cells and its GDS is the one
+# handed over.
+.PHONY: check_routing check_routing-retrack check_routing-raintree
+check_routing: check_routing-retrack check_routing-raintree
+
+check_routing-retrack: $(FLOW_BUILD)/retrack/final/6_final.odb
+	scripts/check_routing.py retrack --db $<
+
+check_routing-raintree: $(FLOW_BUILD)/raintree/final/6_final.odb $(PATCH)/6_final.odb
+	scripts/check_routing.py raintree --db $(FLOW_BUILD)/raintree/final/6_final.odb
+	scripts/check_routing.py raintree --db $(PATCH)/6_final.odb
+
 # the forwarded outputs' setup and hold before and after the patch, at each corner
 .PHONY: ports
 ports: $(PATCH)/6_final.odb

@@ -46,7 +46,7 @@ Closed: the specification with the exact fit length, fit timing and the forwarde
 
 Open:
 
-- **`raintree:routing:top_layer`** (in `signoff/pending`): the sign-off command reads the bond pads' pins on TopMetal2 of the 50 signal pads as signal wiring above Metal5, again on version 1.6d in R20. No signal wire of the router lies above Metal5. That is a fault of the command, and the floorplan check's routing-layer test stands in for it. It keeps the top at `SIGNOFF OPEN` and fails the top's release run.
+- **`raintree:routing:top_layer`** (in `signoff/pending`): the sign-off command reads the bond pads' pins on TopMetal2 of the 50 signal pads as signal wiring above Metal5, again on version 1.6d in R20. No signal wire of the router lies above Metal5. That is a fault of the command, and `scripts/check_routing.py`, which `make signoff` runs on the top's routed and patched databases, stands in for it. It keeps the top at `SIGNOFF OPEN` and fails the top's release run.
 - **One-pass partition ECO:** its second pass crashes in OpenROAD (signal 11 in `GlobalRouter::addDirtyNet`); the partition signs off after the first.
 - **Mutant 19 of the partition (weakness):** sign-off proves it equivalent under a fixed limit of 20 s of CPU time, which no setting changes, and the proof needs 15.6 to 20.7 s of it even with the machine to itself. When it stays undecided the partition counts 25 of 30 against the bar of 26. No test can catch another of the partition's survivors, since none of them changes a port of `retrack` (see the verification notes, Mutants), so the count has no margin. `make signoff` signs off one level at a time with nothing of its own beside it.
 - **Hold chains on the command FIFO's read paths (weakness):** 171 chains remain in the FIFO. They serve the shift mode's hold on those paths, which sign-off checks, but they are placed at the tree stage on placement parasitics, and a run without them passed routed hold there (R16).
@@ -65,9 +65,10 @@ You need the tools of the build machine: Yosys with `read_slang`, Verilator, Ica
 | `make layout` | builds both levels to GDS under `build/`, the partition first, and the top's functional ECO on release 1.1's routed top |
 | `make patch` | the functional ECO alone: synthesizes the RTL, copies the changed registers' cones into the top's final database and writes the patched top to `build/raintree/patch/` (database, netlist, DEF, parasitics, GDS) |
 | `make ports` | setup and hold of the forwarded outputs and their registers, and of the clear and launch paths, before and after the ECO at each corner (`build/raintree/reports/ports.txt`) |
-| `make signoff` | `make layout`, the full sign-off of the partition and then of the patched top, then the flow's routed timing, `make ports`, the scan shift simulation, the clock tree and flat timing scripts and the figures; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `make -j 2 signoff` builds both levels side by side and starts the sign-off runs, one at a time, once both stand to GDS. Start nothing else beside it, release runs and `make workload-gates` included |
+| `make signoff` | `make layout`, the full sign-off of the partition and then of the patched top, then the flow's routed timing, `make ports`, the scan shift simulation, the clock tree and flat timing scripts, the figures and the routing-layer check of both levels; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `make -j 2 signoff` builds both levels side by side and starts the sign-off runs, one at a time, once both stand to GDS. Start nothing else beside it, release runs and `make workload-gates` included |
 | `make signoff-retrack`, `make signoff-raintree` | the sign-off of one level from what is built |
 | `make timing-retrack`, `make timing-raintree` | the flow's routed timing of one level, one corner a session, with the capacitance read as sign-off reads it (`build/LEVEL/final/timing.txt`) |
+| `make check_routing-retrack`, `make check_routing-raintree` | the routing-layer check of a routed level (`scripts/check_routing.py`), on the top's final and patched databases: no wire or via of a signal net above Metal5, and no signal pin there off its own pad; `make check_routing_test` runs it on the small cases in `tests/cases/check_floorplan` |
 | `make partition-antennas` | the antenna check of the top's boundary nets to the partition, before the global router's repair and in the final layout, with the diodes on them |
 | `make scan-shift`, `make clock-tree`, `make flat-timing`, `make figures` | the project's own checks on the final netlists and parasitics |
 | `make pad-list PAD_DB=... PAD_RUN=...`, `make bond-diagram` | the hand-off pad list and bond diagram from a final database of the top (`doc/pads.rst`, `doc/bond.rst`) |
