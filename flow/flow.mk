@@ -222,6 +222,13 @@ partition-antennas: $(FLOW_BUILD)/raintree/final/6_final.odb $(RETRACK_FINAL_VIE
 PORTS_VIEWS = BLOCK_LEFS=$(FLOW_BUILD)/retrack/views_cts/retrack.lef BLOCK_SLOW_LIBS=$(FLOW_BUILD)/retrack/final/retrack_slow.lib \
     BLOCK_FAST_LIBS=$(FLOW_BUILD)/retrack/final/retrack_fast.lib BLOCK_TYP_LIBS=$(FLOW_BUILD)/retrack/final/retrack_typ.lib
 
+# signal routing layers of each routed level
+.PHONY: check_routing check_routing-retrack check_routing-raintree
+check_routing: check_routing-retrack check_routing-raintree
+
+check_routing-%: $(FLOW_BUILD)/%/final/6_final.odb
+	scripts/check_routing.py $* --db $<
+
 .PHONY: ports
 ports: $(FLOW_BUILD)/raintree/final/6_final.odb $(RETRACK_FINAL_VIEWS)
 	@for corner in slow typ fast; do \
