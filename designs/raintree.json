@@ -90,8 +90,8 @@
       "+test=tone",
       "+test=noise",
       "+test=commands",
-      "+test=gate_timing",
-      "+test=buffers_full",
+      "+test=gate_timing,gate_meets_fit",
+      "+test=buffers_full,gates_back_to_back",
       "+test=test_mode"
     ]
   },

@@ -31,9 +31,9 @@ What the bench drives
    * - ``adc_clk``, ``adc_frame``, ``adc_data``
      - 40 ns. I is launched at the rising edge and Q at the falling edge, each valid from 9 ns to 22 ns after its edge. Outside that window the bench drives the inverted word, so a capture on the wrong edge reads other data. ``adc_frame`` is high for the first sample of a gate, and every third echo of a stream carries a second frame pulse at sample 100 that must be ignored. Idle samples are random.
    * - ``cmd_clk``, ``cmd_valid``, ``cmd_data``
-     - 40 ns (39.97 ns in ``reset_datapath``, so that the link drifts against the ADC). Each nibble changes 2 ns to 18 ns after a rising edge, and packets are separated by at least two idle cycles. After ``rst_n`` the first nibble is taken at the third rising edge.
+     - 40 ns (39.97 ns in ``reset_datapath`` and ``gate_meets_fit``, so that the link drifts against the ADC). Each nibble changes 2 ns to 18 ns after a rising edge, and packets are separated by at least two idle cycles. After ``rst_n`` the first nibble is taken at the third rising edge.
    * - ``prf_sync``
-     - one pulse of 110 ns to 300 ns ahead of each echo, held back while a gate update is on the pins and for 30 cycles after it
+     - one pulse of 110 ns to 300 ns ahead of each echo, held back while a gate update is on the pins and for 30 cycles after it. In ``gate_meets_fit`` only the first echo of a period has a pulse, and in ``gates_back_to_back`` only the first echo under the new gate.
    * - ``rst_n``
      - 500 ns at power-up, exactly 200 ns in ``reset_chip``
    * - ``test_mode``, ``scan_en``
@@ -52,7 +52,7 @@ Every run checks the following:
 * each waveform record's period number, echo count, PRF count, flags, exponent, tag and 512 bins;
 * each fit record's period number, exponent, and, when the period matches a model group fitted with the same fit registers and decay table as the chip held when the period closed, its status, steps, epoch, width, amplitude and noise;
 * with ``track`` set, the new gate delay, gain and failure count in each fit record, computed by the rules of the raintree interface (Range and gain loop) from the fit as sent, and the gate update that follows;
-* every gate update on ``rg_*`` against the expected sequence of ``GATE`` commands and fits, with exactly three strobed words unless a datapath reset cut it, and ``rg_data`` held at the last word between updates, or at 0 after a reset;
+* every gate update on ``rg_*`` against the expected sequence of ``GATE`` commands and fits, with exactly three strobed words unless a datapath reset cut it, at least one ``rg_clk`` cycle with ``rg_strobe`` low before the next update, and ``rg_data`` held at the last word between updates, or at 0 after a reset;
 * the time from the last sample of each fitted period to the first byte of its fit record and to the third word of its gate update, against the window of the raintree interface (Fit timing), as described under Fit timing below;
 * ``status`` rising only for a requested reservation and falling only after ``RELEASE``, and low in reset;
 * ``res_clk``, ``rg_clk``, ``res_valid``, ``res_data``, ``rg_strobe`` and ``rg_data`` low as soon as ``rst_n`` falls, and both forwarded clocks still low at the second rising ``clk`` edge after it rises;
@@ -65,6 +65,8 @@ The waveform comparison tolerates gaps in ``res_valid`` inside a record.
 
 Runs
 ----
+
+Sign-off allows twelve runs, so a run can list several tests separated by commas (``+test=gate_timing,gate_meets_fit``), which follow each other from power-up. ``gate_meets_fit`` runs after ``gate_timing`` and ``gates_back_to_back`` after ``buffers_full``. ``--only`` picks every run that lists one of the names given, and fails on a name that no run lists.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +98,12 @@ Runs
      - S1, R7
    * - ``buffers_full``
      - Four echoes 1,300 cycles apart. The fourth starts while two echoes wait in both input halves and is dropped whole, which the PRF count shows. Then a new tag reaches the detector while one waveform buffer is being fitted and the other holds a one-echo period, so that echo is dropped and the next one starts a period.
+     - none (raintree interface, Meeting requests)
+   * - ``gates_back_to_back``
+     - Two echoes 257 samples apart fill both input halves under the first tag, and a ``GATE`` and its ``prf_sync`` pulse move to the next tag. Two pairs of gates 2,500 samples apart follow, each second gate starting in the sample after the last one of the first, and the four echoes must make one exact period. Then three gates 257 samples apart, so that the first is transformed, the second waits and the third fills the first one's half, and a fourth gate in the sample after the third one's last sample, which finds both halves holding echoes not yet taken and must be dropped whole. A last echo completes that period. The run fails unless every gate started at its planned sample.
+     - none (raintree interface, ADC link)
+   * - ``gate_meets_fit``
+     - ``clean16`` periods of four with ``fit`` and ``track`` set and one echo every 5,700 cycles, so that every fit ends when the raintree interface gives (Fit timing). Each period brings new values in ``GATE_HI``, ``GATE_LO`` and ``GAIN_INIT`` and a ``GATE`` word decoded 8 to 22 cycles after the fit's ``fit_done``. The updates of each round must be one of the outcomes of the rules, each sent once with its own values: the ``GATE``'s and then the ``GATE``'s with the loop step, the ``GATE``'s alone when both meet in one cycle, or the loop's and then the ``GATE``'s. The fit record must report the gate in force after the fit's update, a second update must follow the first by 16 cycles, and an update sent in the fit's cycle must keep the fit's window. The run fails unless the rounds reach every decode cycle from 8 to 22 and all three outcomes (see GATE sweep over a fit's update).
      - none (raintree interface, Meeting requests)
    * - ``reset_datapath``
      - A datapath ``RESET`` while an echo is captured, another is detected and a ``GATE`` packet follows on the link, then the next echo and the ``GATE`` are checked. A datapath and ADC receiver reset together while a waveform record is on the link and an echo is captured. Then 14 points that sweep the end of an echo across the end of the reset, about one ``clk`` cycle apart. Each echo there may be dropped or kept, but a kept echo must be exact. Last, datapath resets in both ``clk`` cycles of a byte of a waveform record and in each of the 12 cycles of a fit's gate update, each followed by a ``prf_sync`` pulse, a ``GATE`` and an echo whose update and record must come out whole. The run fails unless every cycle was hit (see Datapath resets at the ports).
@@ -157,6 +165,14 @@ The runs were last made on the RTL listed in ``designs/raintree.json``.
      - pass
      - 1.1 ms
      - 4 waveform, 1 fit, 3 updates
+   * - ``gates_back_to_back``
+     - pass
+     - 0.62 ms
+     - 3 waveform, 1 update
+   * - ``gate_meets_fit``
+     - pass
+     - 4.14 ms
+     - 20 waveform, 20 fit, 39 updates
    * - ``reset_datapath``
      - pass
      - 10.6 ms
@@ -180,14 +196,14 @@ The runs were last made on the RTL listed in ``designs/raintree.json``.
 
 The clear of the forwarded outputs (``port_clear`` in ``clock_reset``) took the command's reset flag before the test-mode mask. Commit fea1534 masks the flag with ``test_mode`` in that term, and all twelve runs of ``python3 tests/bench/run_bench.py`` pass on it.
 
-The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 19,070, against the specification's limits of 6,000 and 24,000. The latency comes from the ten-step fits. The two fits that converge in four steps took at most 11,554 cycles. The plan's budget for ten steps is 19,688 cycles. The twelve runs took 15.7 s of simulation together in the run ``build/mut-g1`` (sign-off's ``rtl_simulation_s``), 17.5 s in ``build/mut-top-g1`` and 19.4 s in ``build/rel-g1``, against 13.6 s in the partition's last sign-off run of R15, all on a machine shared with other jobs. The fit timing check adds a few operations a fit and costs no measurable time: run one after another from the same build options, the twelve runs took 19.3 s and 22.4 s with it and 18.7 s to 22.1 s without it, and the spread comes from the load of the machine. Of the twelve, ``tone`` takes about 4 s and ``test_mode`` about 1 s. With the datapath resets at the ports, ``reset_datapath`` takes 7 s to 10 s, and sign-off's ``rtl_simulation_s`` for the twelve runs rose to 23.8 s to 28.6 s in three sign-off runs of the new bench, against the limit of 40 s. The bench builds in about 15 s. ``--corrupt`` makes all twelve runs fail. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised (see Coverage).
+The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 19,070, against the specification's limits of 6,000 and 24,000. The latency comes from the ten-step fits. The two fits that converge in four steps took at most 11,554 cycles. The plan's budget for ten steps is 19,688 cycles. The twelve runs took 15.7 s of simulation together in the run ``build/mut-g1`` (sign-off's ``rtl_simulation_s``), 17.5 s in ``build/mut-top-g1`` and 19.4 s in ``build/rel-g1``, against 13.6 s in the partition's last sign-off run of R15, all on a machine shared with other jobs. The fit timing check adds a few operations a fit and costs no measurable time: run one after another from the same build options, the twelve runs took 19.3 s and 22.4 s with it and 18.7 s to 22.1 s without it, and the spread comes from the load of the machine. Of the twelve, ``tone`` takes about 4 s and ``test_mode`` about 1 s. With the datapath resets at the ports, ``reset_datapath`` takes 7 s to 10 s, and sign-off's ``rtl_simulation_s`` for the twelve runs rose to 23.8 s to 28.6 s in three sign-off runs of the new bench, against the limit of 40 s. With ``gates_back_to_back`` and ``gate_meets_fit`` it was 26.2 s and 29.7 s in two runs of the design and bench checks, and ``gate_meets_fit`` alone takes about 3 s. The bench builds in about 15 s. ``--corrupt`` makes all twelve runs fail, and ``gates_back_to_back`` and ``gate_meets_fit`` also fail when run alone on the corrupted vectors. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised (see Coverage).
 
 Fit timing
 ----------
 
 For every fit record and every fit's gate update, the bench predicts the window in which the board samples the record's first byte and the update's third word, as the raintree interface gives it (Fit timing). It counts from the rising ``adc_clk`` edge that takes Q of the period's last sample, adds two ``adc_clk`` cycles and 5,459 ``clk`` cycles, then the fit length, then 24 cycles to the record or 32 to the update. The window is 2 cycles wide for the record and 4 for the update, for the synchronizer and the phase of ``res_clk`` or ``rg_clk``. A record that follows a waveform record must start 4 cycles after that record's last byte, or later if its fit ends later. The fit length comes from line 517 of the group file of the period's model group, which the reference model writes (``fit_cycles``). For a period that matches no model group, the bench takes it from the steps and status of the record, and for status 1 it allows every pivot. The bench measures the ``clk`` period from the pins, because the simulator rounds each half period to its 1 ps step (8.334 ns for ``+period_ns=8.333``), which over 19,000 cycles would move the window by two cycles.
 
-A fit is not timed when its last echo found the FFT busy or the twiddle table reserved, when the previous fit's record started 5,459 cycles or more after the period's write count changed, so that its fit may still have run when the period closed, or when a datapath reset came after the last sample. The bench follows the FFT's queue with the plan's budget of 5,664 cycles an echo. A gate update is not timed when another update ended less than 16 cycles before its window. Each case is printed as a note. In the twelve runs, 33 of the 35 fit records and 24 gate updates of fits are timed. The two records left out are those of ``table_reload`` whose echoes waited through the twiddle reload. ``test_mode`` leaves out the two updates that follow a ``GATE`` update by 16 cycles, and the updates of its sweep, which may be lost to a ``GATE``. ``commands`` and ``buffers_full`` fit with ``track`` clear, so their fits send no update. ``workload`` fails unless it times at least four records and four updates.
+A fit is not timed when its last echo found the FFT busy or the twiddle table reserved, when the previous fit's record started 5,459 cycles or more after the period's write count changed, so that its fit may still have run when the period closed, or when a datapath reset came after the last sample. The bench follows the FFT's queue with the plan's budget of 5,664 cycles an echo. A gate update is not timed when another update ended less than 16 cycles before its window. Each case is printed as a note. In the twelve runs, 53 of the 55 fit records and 30 gate updates of fits are timed. The two records left out are those of ``table_reload`` whose echoes waited through the twiddle reload. ``test_mode`` leaves out the two updates that follow a ``GATE`` update by 16 cycles, and the updates of its sweep, which may be lost to a ``GATE``. ``gate_meets_fit`` times the fit's update in the rounds where it comes first or meets the ``GATE``, and holds the others to 16 cycles after the ``GATE``'s update. ``commands`` and ``buffers_full`` fit with ``track`` clear, so their fits send no update. ``workload`` fails unless it times at least four records and four updates.
 
 The check was seen to fail on mutant 109 of the partition's draw in the run ``build/mut-g1`` (the solver's ``running`` flag inverted after each issue, so that the solver issues at most every second cycle and each step takes 1,268 cycles instead of 1,253). ``table_reload``, the first run that fails, reports::
 
@@ -288,6 +304,15 @@ The checks were seen to fail on copies of the RTL with one change each, made out
      - ``ERROR echo after the combined reset: 1 of 2 waveform and 0 of 0 fit records after 20000 cycles`` at 589.861 us
 
 The unit bench ``tests/unit/core/result_tb.sv`` connects ``rg_tx`` and ``res_tx`` as ``raintree_core`` does and holds them to the same rules. Every change of ``res_*`` and ``rg_*`` must fall on its launch edge, and only the fall of ``rst_n`` clears them, with both forwarded clocks, without an edge. A reset in mid-record starts where ``res_clk`` falls, and a sweep over the 12 cycles of a ``GATE`` update checks the words that get through, zeros to the release, and that the next ``prf_sync`` pulse counts a generation only after all three words. You run it with ``tests/unit/core/run.sh``. It fails on the first three changes above.
+
+GATE sweep over a fit's update
+------------------------------
+
+``fit_done`` is not seen at the pins. The bench derives it from the period's last sample by the rules of the raintree interface (Fit timing): the first rising ``clk`` edge after the two ``adc_clk`` cycles that follow the edge taking Q of the last sample, then 5,459 cycles and the fit length of the vectors. The loop's update is sent 18 cycles after ``fit_done``. The decode of a ``GATE`` word is taken as the first rising ``clk`` edge a fixed time after the ``cmd_clk`` edge that takes its last nibble, which the interface gives as about 9 cycles. The bench starts from 6 to 12 cycles and narrows that time with every round. An update of the ``GATE`` that comes first puts the decode before the loop's update, one that comes alone puts it in the same cycle, and one that follows the loop's puts it later. A round that no time left can explain fails the run.
+
+The first rounds take the ``cmd_clk`` edge that splits the times left most evenly, and the later ones the edge whose decode cycle is certain and reached least so far. ``cmd_clk`` runs at 39.97 ns, and the last echo of each period can be shifted by up to nine ``adc_clk`` cycles, so that such an edge exists. The sweep runs at least 20 rounds and goes on until every cycle from 8 to 22 after ``fit_done`` has been reached, at most 30 rounds. A round whose decode cycle the time left does not fix counts for none. In the last run on the current sources the time lay between 8.66 and 8.95 cycles after the edge, and 20 rounds reached every cycle from 8 to 22 once or twice. Of these, 14 rounds sent the ``GATE``'s update first, 2 sent it alone and 4 sent the loop's first. In the rounds where the ``GATE``'s update came first, the port started it at ``rg_clk`` rises from 8 cycles before to 4 cycles after the loop's update, taking the rise 12 cycles before its third word. The bench prints these cycles but does not steer the sweep to them, so a run is not sure to reach every one of them. At ``clk`` periods from 8.25 ns to 8.45 ns the sweep took 20 to 22 rounds.
+
+The run record "Chip bench on release 1.2's input buffer and gate updates" shows ``gates_back_to_back`` and ``gate_meets_fit`` failing on the RTL of release 1.2 (commit 097f175). There a ``GATE`` decoded one cycle before the loop's update gave one update with the loop step added to the ``GATE``'s gate, and one decoded one to three cycles after it gave the ``GATE``'s values twice, or once with the fit record reporting the loop's gate.
 
 Coverage
 --------

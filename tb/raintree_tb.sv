@@ -409,6 +409,42 @@ module raintree_tb;
   int fit_updates_matched = 0;
   int updates_seen = 0;
   bit meeting_sweep = 0;
+  bit rg_gap_due = 0;
+
+  // GATE swept over a fit's update. Each round keeps the cmd_clk edge that took the GATE word and the fit_done
+  // that the Fit timing rules give, and the chip's answer narrows the time from that edge to the decode.
+  localparam int LOOP_UPDATE = 18;
+  localparam int SWEEP_FIRST = 8;
+  localparam int SWEEP_LAST = 22;
+  localparam int SWEEP_ROUNDS = 20;
+  localparam int SWEEP_ROUNDS_MAX = 30;
+  localparam int SWEEP_SPACING = 5700;
+  localparam int GATE_FIRST = 0;
+  localparam int GATE_ALONE = 1;
+  localparam int LOOP_FIRST = 2;
+  bit sweep_on = 0;
+  real sweep_word_ns = -1.0;
+  int sweep_gate_delay = 0;
+  int sweep_gate_gain = 0;
+  int sweep_fits = 0;
+  int sweep_record_delay = 0;
+  int sweep_record_gain = 0;
+  int sweep_record_fails = 0;
+  int sweep_fit_status = 0;
+  int sweep_fit_tau = 0;
+  int sweep_fit_exponent = 0;
+  bit sweep_fit_clipped = 0;
+  real sweep_low_ns = 0.0;
+  real sweep_high_ns = 0.0;
+  real decode_low_ns = 0.0;
+  real decode_high_ns = 0.0;
+  bit decode_broken = 0;
+  real round_word_ns [$];
+  real round_fit_done_ns [$];
+  int round_outcome [$];
+  int round_start_cycles [$];
+  real adc_rise_ns = -1.0;
+  real cmd_measured = CMD_PERIOD;
 
   // Figures
   real echo_cycles_max = -1.0;
@@ -933,6 +969,7 @@ module raintree_tb;
       echoes_held = 0;
       record_bytes.delete();
       gate_words.delete();
+      rg_gap_due = 0;
       generation = 0;
       update_pending = 0;
       pulse_ns.delete();
@@ -1437,9 +1474,15 @@ module raintree_tb;
           end
         end
         OP_GATE: begin
-          loop_delay = ((shadow[R_GATE_HI] & 12'hFFF) << 12) | (shadow[R_GATE_LO] & 12'hFFF);
-          loop_gain = shadow[R_GAIN_INIT] & 6'h3F;
-          expect_update(loop_delay, loop_gain, -1.0, 0, optional_update, "GATE command");
+          if (sweep_on) begin
+            sweep_word_ns = $realtime;
+            sweep_gate_delay = ((shadow[R_GATE_HI] & 12'hFFF) << 12) | (shadow[R_GATE_LO] & 12'hFFF);
+            sweep_gate_gain = shadow[R_GAIN_INIT] & 6'h3F;
+          end else begin
+            loop_delay = ((shadow[R_GATE_HI] & 12'hFFF) << 12) | (shadow[R_GATE_LO] & 12'hFFF);
+            loop_gain = shadow[R_GAIN_INIT] & 6'h3F;
+            expect_update(loop_delay, loop_gain, -1.0, 0, optional_update, "GATE command");
+          end
         end
         default: begin
           bad_pending = 1;
@@ -1822,8 +1865,22 @@ module raintree_tb;
                          fit_status));
       end
 
-      // Range and gain loop, from the fit as sent
-      if ((shadow[R_CTRL] & CTRL_TRACK) != 0) begin
+      // Range and gain loop, from the fit as sent. In the GATE sweep the round judges the gate and its updates.
+      if ((shadow[R_CTRL] & CTRL_TRACK) != 0 && sweep_on) begin
+        sweep_fits++;
+        sweep_record_delay = delay;
+        sweep_record_gain = gain;
+        sweep_record_fails = fails;
+        sweep_fit_status = fit_status;
+        sweep_fit_tau = tau;
+        sweep_fit_exponent = exponent;
+        sweep_fit_clipped = p.clipped_seen;
+        sweep_low_ns = origin_ns + (SYNC_TO_FIT + shortest + FIT_TO_GATE) * clk_measured;
+        sweep_high_ns = origin_ns + (SYNC_TO_FIT + longest + FIT_TO_GATE + GATE_WINDOW) * clk_measured;
+        if (!timed)
+          fail($sformatf("fit of period %0d in the GATE sweep may have waited, so its fit_done is not known",
+                         number));
+      end else if ((shadow[R_CTRL] & CTRL_TRACK) != 0) begin
         reported = loop_step(fit_status, tau, exponent, p.clipped_seen);
         if (delay != loop_delay || gain != loop_gain || fails != reported)
           fail($sformatf("fit record of period %0d: gate %06h gain %0d failures %0d, expected %06h %0d %0d", number,
@@ -2335,6 +2392,476 @@ module raintree_tb;
       wait_records(4, 1, 40000.0, "periods around the full buffers");
       drain(2000.0);
     endtask
+
+    // First rising adc_clk edge at or after a time
+    static function automatic real adc_edge(real time_ns);
+      return adc_rise_ns + ADC_PERIOD * $ceil((time_ns - adc_rise_ns) / ADC_PERIOD - 1.0e-6);
+    endfunction
+
+    // Gates that start in the sample after the last one of the gate before. Two echoes under the first tag fill
+    // both input halves first, so that word 0 of each half holds an older sample and tag.
+    static task automatic run_gates_back_to_back();
+      int indices [$];
+      int samples [$];
+      int ids [$];
+      int id;
+      int dropped;
+      int records_before;
+      real base;
+      if (!load_scenario(OCEAN))
+        return;
+      power_up();
+      load_table(TABLE_TWIDDLE, WINDOW_HANN);
+      set_control(CTRL_RUN);
+      records_before = waveform_records;
+
+      // Place every gate by its first sample, counted from the first gate. The warm-up pair sits under tag 0
+      // and the PRF pulse ahead of sample 2600 applies tag 1.
+      indices = '{8, 9, 0, 1, 2, 3, 4, 5, 6, 12, 7};
+      samples = '{0, 257, 2600, 2856, 5100, 5356, 7600, 7857, 8114, 8370, 10100};
+      base = adc_edge(after_cycles(600.0));
+      note("warm-up gates at samples 0 and 257 fill both input halves under tag 0");
+      foreach (indices[k]) begin
+        echo_at(OCEAN, indices[k], base + samples[k] * ADC_PERIOD - 10.0, (samples[k] == 2600) ? 1000.0 : 0.0, 0,
+                id);
+        ids.push_back(id);
+      end
+      dropped = ids[9];
+      echo_dropped[dropped] = 1;
+      gate_command(24'h003400, 30, "GATE ahead of the back-to-back gates");
+
+      // Wait for two pairs of gates, each second gate in the sample after the last one of the first
+      while (echo_start_ns[ids[2]] < 0.0)
+        wait_cycles(20.0);
+      note("gates at samples 2600 and 2856, then 5100 and 5356, make one period of four");
+
+      // Wait for three gates, of which the first is transformed while the second waits and the third fills the
+      // first one's half. The gate right after the third must find both halves taken.
+      while (echo_start_ns[ids[6]] < 0.0)
+        wait_cycles(20.0);
+      note($sformatf("gates at samples 7600, 7857 and 8114, and echo %0d at sample 8370, which must be dropped whole",
+                     dropped));
+      wait_echo(ids[ids.size() - 1], 20000.0);
+      wait_records(records_before + 3, fit_records, 20000.0, "periods of the back-to-back gates");
+      drain(2000.0);
+
+      // Check that every gate started at its planned sample
+      foreach (ids[k])
+        if (echo_start_ns[ids[k]] < base + samples[k] * ADC_PERIOD - 0.01
+            || echo_start_ns[ids[k]] > base + samples[k] * ADC_PERIOD + 0.01)
+          fail($sformatf("bench schedule: echo %0d started at %.3f us, planned at sample %0d (%.3f us)", ids[k],
+                         echo_start_ns[ids[k]] / 1000.0, samples[k], (base + samples[k] * ADC_PERIOD) / 1000.0));
+    endtask
+
+    // A GATE word whose decode is swept from 8 to 22 cycles after the fit_done of a fitted period. The echoes
+    // come every 5,700 cycles, so every fit starts and ends at the times of the Fit timing rules. Only the first
+    // echo of a period has a PRF pulse, so the updates of a round apply with the period after next.
+    static task automatic run_gate_meets_fit();
+      real frame_ns;
+      real last_frame_ns;
+      real edge_ns;
+      real start_ns;
+      real fit_done_ns;
+      real limit;
+      int first;
+      int fit_cycles;
+      int shift;
+      int target;
+      int id;
+      int fits_before;
+      bit more;
+      bit sent;
+      logic [31:0] words [$];
+      if (!load_scenario(CLEAN16))
+        return;
+
+      // Let cmd_clk drift against adc_clk, so the GATE word meets the fits in every phase
+      cmd_period = 39.97;
+      power_up();
+      load_table(TABLE_TWIDDLE, WINDOW_HANN);
+      load_table(TABLE_ERF, WINDOW_NONE);
+      set_control(CTRL_RUN | CTRL_FIT | CTRL_TRACK);
+      gate_command(24'h100000, 20, "GATE ahead of the sweep");
+      sweep_registers(0);
+      sweep_on = 1;
+      decode_low_ns = 6.0 * clk_measured;
+      decode_high_ns = 12.0 * clk_measured;
+      decode_broken = 0;
+      round_word_ns.delete();
+      round_fit_done_ns.delete();
+      round_outcome.delete();
+      round_start_cycles.delete();
+      words.push_back(header(OP_GATE, 8'd0, 16'd0));
+
+      // Load the decay table while the first period fills
+      fork
+        load_table(TABLE_DECAY, DECAY_LINEAR);
+      join_none
+      frame_ns = adc_edge(after_cycles(3000.0)) - 10.0;
+      sweep_period(0, frame_ns, last_frame_ns);
+
+      for (int round = 0; round < SWEEP_ROUNDS_MAX; round++) begin
+        first = round % 13;
+        fit_cycles = int'(group_memory[group_at[group_key(CLEAN16, first, 4)] + 517]);
+
+        // Place the period's last echo and the GATE word, then queue the next period
+        frame_ns = adc_edge(last_frame_ns + 10.0 + SWEEP_SPACING * clk_period) - 10.0;
+        sweep_choose(round, frame_ns, fit_cycles, shift, edge_ns, target);
+        if (edge_ns < 0.0) begin
+          fail($sformatf("bench schedule: no cmd_clk edge for the GATE of round %0d", round));
+          break;
+        end
+        frame_ns = frame_ns + shift * ADC_PERIOD;
+        echo_at(CLEAN16, first + 3, frame_ns, 0.0, 0, id);
+        fits_before = sweep_fits;
+        more = round + 1 < SWEEP_ROUNDS || !sweep_covered(target);
+        if (more && round + 1 < SWEEP_ROUNDS_MAX)
+          sweep_period(round + 1, adc_edge(frame_ns + 10.0 + SWEEP_SPACING * clk_period) - 10.0, last_frame_ns);
+
+        // Derive fit_done from the last sample
+        wait_echo(id, 30000.0);
+        start_ns = frame_ns + 10.0;
+        if (echo_start_ns[id] < start_ns - 0.01 || echo_start_ns[id] > start_ns + 0.01) begin
+          fail($sformatf("bench schedule: last echo of round %0d started at %.3f us, planned at %.3f us", round,
+                         echo_start_ns[id] / 1000.0, start_ns / 1000.0));
+          break;
+        end
+        fit_done_ns = rise_after(clk_rise_ns, echo_last_ns[id] + 2.0 * ADC_PERIOD)
+                      + (SYNC_TO_FIT + fit_cycles) * clk_measured;
+
+        // Send the GATE word so that its last nibble is taken at the chosen edge
+        send_packet(words, edge_ns - 8.0 * cmd_measured + 0.5, PACKET_TAKEN, sent);
+        if (!sent || sweep_word_ns < edge_ns - 0.01 || sweep_word_ns > edge_ns + 0.01) begin
+          fail($sformatf("bench schedule: GATE word of round %0d taken at %.3f us instead of %.3f us", round,
+                         sweep_word_ns / 1000.0, edge_ns / 1000.0));
+          break;
+        end
+        round_word_ns.push_back(edge_ns);
+        round_fit_done_ns.push_back(fit_done_ns);
+        round_outcome.push_back(-1);
+        if (more)
+          sweep_registers(round + 1);
+
+        // Judge the round once its record and updates are out
+        limit = fit_done_ns + 400.0 * clk_measured;
+        while ($realtime < limit && (sweep_fits == fits_before || $realtime < fit_done_ns + 120.0 * clk_measured))
+          wait_cycles(4.0);
+        if (sweep_fits == fits_before) begin
+          fail($sformatf("round %0d: no fit record", round));
+          break;
+        end
+        sweep_judge(round);
+        if (!more)
+          break;
+      end
+      sweep_on = 0;
+      sweep_report();
+      drain(4000.0);
+    endtask
+
+    // Write new gate registers for each round, so every GATE sends values of its own
+    static task automatic sweep_registers(int round);
+      int delay;
+      delay = 24'h200000 + round * 24'h010203;
+      write_register(R_GATE_HI, (delay >> 12) & 12'hFFF);
+      write_register(R_GATE_LO, delay & 12'hFFF);
+      write_register(R_GAIN_INIT, 10 + (2 * round) % 50);
+    endtask
+
+    // Queue the first three echoes of a period, the first behind its PRF pulse
+    static task automatic sweep_period(int round, real frame_ns, output real last_frame_ns);
+      int id;
+      for (int k = 0; k < 3; k++) begin
+        echo_at(CLEAN16, round % 13 + k, frame_ns, (k == 0) ? 2500.0 : 0.0, 0, id);
+        last_frame_ns = frame_ns;
+        frame_ns = adc_edge(frame_ns + 10.0 + SWEEP_SPACING * clk_period) - 10.0;
+      end
+    endtask
+
+    // Decode cycle after fit_done, for a cmd_clk edge and a time from that edge to the decode
+    static function automatic int decode_offset(real word_ns, real fit_done_ns, real latency_ns);
+      return int'($floor((rise_after(clk_rise_ns, word_ns + latency_ns) - fit_done_ns) / clk_measured + 0.5));
+    endfunction
+
+    // Offset of a round when the decode times still possible all give the same cycle, or -1
+    static function automatic int sweep_offset(int round);
+      int low;
+      int high;
+      low = decode_offset(round_word_ns[round], round_fit_done_ns[round], decode_low_ns);
+      high = decode_offset(round_word_ns[round], round_fit_done_ns[round], decode_high_ns - 0.001);
+      return (low == high) ? low : -1;
+    endfunction
+
+    static function automatic bit sweep_covered(int extra);
+      bit seen [SWEEP_LAST + 1];
+      foreach (seen[d])
+        seen[d] = (d == extra);
+      foreach (round_word_ns[r])
+        if (sweep_offset(r) >= SWEEP_FIRST && sweep_offset(r) <= SWEEP_LAST)
+          seen[sweep_offset(r)] = 1;
+      for (int d = SWEEP_FIRST; d <= SWEEP_LAST; d++)
+        if (!seen[d])
+          return 0;
+      return 1;
+    endfunction
+
+    // Pick the shift of the period's last echo in adc_clk cycles and the cmd_clk edge of the GATE word. The
+    // first rounds split the decode times still possible into three even parts, the later ones aim at the
+    // offset reached least so far with an edge whose offset is certain.
+    static function automatic void sweep_choose(int round, real frame_ns, int fit_cycles, output int shift,
+                                                output real edge_ns, output int target);
+      int hits [SWEEP_LAST + 1];
+      bit met;
+      bit calibrate;
+      bit sure;
+      int offset;
+      real best;
+      real score;
+      real fit_done_ns;
+      real meet_ns;
+      real word_ns;
+      real split;
+      real first_part;
+      real alone_part;
+      real after_part;
+      foreach (hits[d])
+        hits[d] = 0;
+      met = 0;
+      foreach (round_outcome[r]) begin
+        met |= (round_outcome[r] == GATE_ALONE);
+        if (sweep_offset(r) >= SWEEP_FIRST && sweep_offset(r) <= SWEEP_LAST)
+          hits[sweep_offset(r)]++;
+      end
+      calibrate = round < 6 && (!met || decode_high_ns - decode_low_ns > 0.6 * clk_measured);
+      best = 1.0e12;
+      shift = 0;
+      edge_ns = -1.0;
+      target = -1;
+      for (int m = 0; m < 10; m++) begin
+        fit_done_ns = rise_after(clk_rise_ns, frame_ns + 10.0 + (m + SAMPLES + 2) * ADC_PERIOD)
+                      + (SYNC_TO_FIT + fit_cycles) * clk_measured;
+        meet_ns = fit_done_ns + LOOP_UPDATE * clk_measured;
+        word_ns = cmd_rise_ns + cmd_measured * $ceil((fit_done_ns + (SWEEP_FIRST - 4) * clk_measured - decode_high_ns
+                                                      - cmd_rise_ns) / cmd_measured);
+        while (word_ns < fit_done_ns + (SWEEP_LAST + 4) * clk_measured - decode_low_ns) begin
+          offset = decode_offset(word_ns, fit_done_ns, 0.5 * (decode_low_ns + decode_high_ns));
+          sure = offset == decode_offset(word_ns, fit_done_ns, decode_low_ns)
+                 && offset == decode_offset(word_ns, fit_done_ns, decode_high_ns - 0.001);
+          if (offset < SWEEP_FIRST || offset > SWEEP_LAST)
+            score = 1.0e9;
+          else if (calibrate) begin
+            split = meet_ns - clk_measured - word_ns;
+            first_part = ((split < decode_high_ns) ? split : decode_high_ns) - decode_low_ns;
+            alone_part = ((meet_ns - word_ns < decode_high_ns) ? meet_ns - word_ns : decode_high_ns)
+                         - ((split > decode_low_ns) ? split : decode_low_ns);
+            after_part = decode_high_ns - ((meet_ns - word_ns > decode_low_ns) ? meet_ns - word_ns : decode_low_ns);
+            score = (first_part > alone_part) ? first_part : alone_part;
+            score = (after_part > score) ? after_part : score;
+          end else
+            score = (sure ? 0.0 : 1000.0) + 10.0 * hits[offset];
+          score += 0.001 * m;
+          if (score < best) begin
+            best = score;
+            shift = m;
+            edge_ns = word_ns;
+            target = sure ? offset : -1;
+          end
+          word_ns += cmd_measured;
+        end
+      end
+    endfunction
+
+    // Compare a round's updates and fit record with the three outcomes of the rules, then narrow the decode time
+    static function automatic void sweep_judge(int round);
+      int old_fails;
+      int delays [3][$];
+      int gains [3][$];
+      int record_delay [3];
+      int record_gain [3];
+      int reported [3];
+      int end_delay [3];
+      int end_gain [3];
+      int end_fails [3];
+      int outcome;
+      bit same;
+      string names [3];
+      string text;
+      real meet_ns;
+      real word_ns;
+      real low;
+      real high;
+      names = '{"GATE, then GATE with the loop step", "GATE alone", "the loop step, then GATE"};
+      word_ns = round_word_ns[round];
+      meet_ns = round_fit_done_ns[round] + LOOP_UPDATE * clk_measured;
+      old_fails = loop_fails;
+
+      // Step the loop from the old gate and from the GATE's
+      reported[LOOP_FIRST] = loop_step(sweep_fit_status, sweep_fit_tau, sweep_fit_exponent, sweep_fit_clipped);
+      delays[LOOP_FIRST] = '{loop_delay, sweep_gate_delay};
+      gains[LOOP_FIRST] = '{loop_gain, sweep_gate_gain};
+      record_delay[LOOP_FIRST] = loop_delay;
+      record_gain[LOOP_FIRST] = loop_gain;
+      end_fails[LOOP_FIRST] = loop_fails;
+      end_fails[GATE_ALONE] = loop_fails;
+      reported[GATE_ALONE] = reported[LOOP_FIRST];
+      loop_delay = sweep_gate_delay;
+      loop_gain = sweep_gate_gain;
+      loop_fails = old_fails;
+      reported[GATE_FIRST] = loop_step(sweep_fit_status, sweep_fit_tau, sweep_fit_exponent, sweep_fit_clipped);
+      delays[GATE_FIRST] = '{sweep_gate_delay, loop_delay};
+      gains[GATE_FIRST] = '{sweep_gate_gain, loop_gain};
+      record_delay[GATE_FIRST] = loop_delay;
+      record_gain[GATE_FIRST] = loop_gain;
+      end_delay[GATE_FIRST] = loop_delay;
+      end_gain[GATE_FIRST] = loop_gain;
+      end_fails[GATE_FIRST] = loop_fails;
+      delays[GATE_ALONE] = '{sweep_gate_delay};
+      gains[GATE_ALONE] = '{sweep_gate_gain};
+      record_delay[GATE_ALONE] = sweep_gate_delay;
+      record_gain[GATE_ALONE] = sweep_gate_gain;
+      end_delay[GATE_ALONE] = sweep_gate_delay;
+      end_gain[GATE_ALONE] = sweep_gate_gain;
+      end_delay[LOOP_FIRST] = sweep_gate_delay;
+      end_gain[LOOP_FIRST] = sweep_gate_gain;
+
+      // Find the outcome that the updates show
+      outcome = -1;
+      for (int o = 0; o < 3; o++) begin
+        same = seen_delay.size() == delays[o].size();
+        for (int k = 0; same && k < seen_delay.size(); k++)
+          same = seen_delay[k] == delays[o][k] && seen_gain[k] == gains[o][k];
+        if (same)
+          outcome = o;
+      end
+      text = "";
+      foreach (seen_delay[k]) begin
+        if (k > 0)
+          text = {text, ", "};
+        text = {text, $sformatf("%06h/%0d", seen_delay[k], seen_gain[k])};
+      end
+      if (outcome < 0) begin
+        fail($sformatf("round %0d: gate updates [%s], expected [%06h/%0d, %06h/%0d] or [%06h/%0d] or [%06h/%0d, %06h/%0d] (delay/gain)",
+                       round, text, delays[GATE_FIRST][0], gains[GATE_FIRST][0], delays[GATE_FIRST][1],
+                       gains[GATE_FIRST][1], delays[GATE_ALONE][0], gains[GATE_ALONE][0], delays[LOOP_FIRST][0],
+                       gains[LOOP_FIRST][0], delays[LOOP_FIRST][1], gains[LOOP_FIRST][1]));
+        loop_delay = (seen_delay.size() > 0) ? seen_delay[seen_delay.size() - 1] : sweep_gate_delay;
+        loop_gain = (seen_gain.size() > 0) ? seen_gain[seen_gain.size() - 1] : sweep_gate_gain;
+        loop_fails = end_fails[LOOP_FIRST];
+      end else begin
+        note($sformatf("round %0d: gate updates [%s], which is %s", round, text, names[outcome]));
+        round_outcome[round] = outcome;
+
+        // Check the gate that the fit record reports, which is the one in force after the fit's update
+        if (sweep_record_delay != record_delay[outcome] || sweep_record_gain != record_gain[outcome]
+            || sweep_record_fails != reported[outcome])
+          fail($sformatf("round %0d: fit record gate %06h gain %0d failures %0d, expected %06h %0d %0d (%s)", round,
+                         sweep_record_delay, sweep_record_gain, sweep_record_fails, record_delay[outcome],
+                         record_gain[outcome], reported[outcome], names[outcome]));
+
+        // Check that a second update follows the words of the first after one idle rg_clk cycle, and that an
+        // update sent in the fit's cycle keeps the fit's timing
+        if (outcome != GATE_ALONE && (seen_ns[1] - seen_ns[0] < GATE_SPACING * clk_measured - 0.01
+                                      || seen_ns[1] - seen_ns[0] > GATE_SPACING * clk_measured + 0.01))
+          fail($sformatf("round %0d: second gate update %.2f cycles after the first, expected %0d", round,
+                         (seen_ns[1] - seen_ns[0]) / clk_measured, GATE_SPACING));
+        if (outcome != GATE_FIRST)
+          updates_timed++;
+        if (outcome != GATE_FIRST && (seen_ns[0] < sweep_low_ns - 0.01 || seen_ns[0] > sweep_high_ns + 0.01))
+          fail($sformatf("round %0d: first gate update %.2f cycles after fit_done, expected %.2f to %.2f", round,
+                         (seen_ns[0] - round_fit_done_ns[round]) / clk_measured,
+                         (sweep_low_ns - round_fit_done_ns[round]) / clk_measured,
+                         (sweep_high_ns - round_fit_done_ns[round]) / clk_measured));
+        // Note the rg_clk rise at which the port started the GATE's update, counted from the loop's update
+        if (outcome == GATE_FIRST) begin
+          round_start_cycles.push_back(int'($floor((seen_ns[0] - 12.0 * clk_measured - meet_ns) / clk_measured + 0.5)));
+          note($sformatf("round %0d: the port started the GATE's update %0d cycles after the loop's update", round,
+                         round_start_cycles[round_start_cycles.size() - 1]));
+        end
+        updates_matched += seen_delay.size();
+        loop_delay = end_delay[outcome];
+        loop_gain = end_gain[outcome];
+        loop_fails = end_fails[outcome];
+
+        // Narrow the time from the cmd_clk edge to the decode
+        low = decode_low_ns;
+        high = decode_high_ns;
+        if (outcome == GATE_FIRST && meet_ns - clk_measured - word_ns < high)
+          high = meet_ns - clk_measured - word_ns;
+        if (outcome == GATE_ALONE) begin
+          if (meet_ns - clk_measured - word_ns > low)
+            low = meet_ns - clk_measured - word_ns;
+          if (meet_ns - word_ns < high)
+            high = meet_ns - word_ns;
+        end
+        if (outcome == LOOP_FIRST && meet_ns - word_ns > low)
+          low = meet_ns - word_ns;
+        if (high - low < 0.0005) begin
+          if (!decode_broken)
+            fail($sformatf("round %0d: %s, which no fixed time from the cmd_clk edge to the decode explains together with the rounds before",
+                           round, names[outcome]));
+          decode_broken = 1;
+        end else begin
+          decode_low_ns = low;
+          decode_high_ns = high;
+        end
+      end
+      note($sformatf("round %0d: GATE word taken %.2f cycles after fit_done, decoded %s cycles after it", round,
+                     (word_ns - round_fit_done_ns[round]) / clk_measured,
+                     (sweep_offset(round) >= 0) ? $sformatf("%0d", sweep_offset(round))
+                     : $sformatf("%0d or %0d", decode_offset(word_ns, round_fit_done_ns[round], decode_low_ns),
+                                 decode_offset(word_ns, round_fit_done_ns[round], decode_high_ns - 0.001))));
+      seen_delay.delete();
+      seen_gain.delete();
+      seen_ns.delete();
+      seen_prior_ns.delete();
+    endfunction
+
+    // The sweep must reach every decode cycle of the window and each of the three outcomes
+    static function automatic void sweep_report();
+      int hits [SWEEP_LAST + 1];
+      int outcomes [3];
+      int unsure;
+      string text;
+      foreach (hits[d])
+        hits[d] = 0;
+      foreach (outcomes[o])
+        outcomes[o] = 0;
+      unsure = 0;
+      foreach (round_outcome[r]) begin
+        if (round_outcome[r] >= 0)
+          outcomes[round_outcome[r]]++;
+        if (sweep_offset(r) < 0)
+          unsure++;
+        else if (sweep_offset(r) <= SWEEP_LAST)
+          hits[sweep_offset(r)]++;
+      end
+      text = "";
+      for (int d = SWEEP_FIRST; d <= SWEEP_LAST; d++) begin
+        if (d > SWEEP_FIRST)
+          text = {text, " "};
+        text = {text, $sformatf("%0d", hits[d])};
+      end
+      note($sformatf("GATE sweep: %0d rounds, decode %.2f to %.2f cycles after the cmd_clk edge of the last nibble",
+                     round_outcome.size(), decode_low_ns / clk_measured, decode_high_ns / clk_measured));
+      note($sformatf("GATE sweep: rounds decoded %0d to %0d cycles after fit_done: %s, %0d not pinned to a cycle",
+                     SWEEP_FIRST, SWEEP_LAST, text, unsure));
+      note($sformatf("GATE sweep: %0d rounds GATE first, %0d GATE alone, %0d loop first", outcomes[GATE_FIRST],
+                     outcomes[GATE_ALONE], outcomes[LOOP_FIRST]));
+      text = "";
+      foreach (round_start_cycles[k]) begin
+        if (k > 0)
+          text = {text, " "};
+        text = {text, $sformatf("%0d", round_start_cycles[k])};
+      end
+      note($sformatf("GATE sweep: the port started the GATE's update at these cycles from the loop's update: %s",
+                     text));
+      if (round_outcome.size() < SWEEP_ROUNDS)
+        fail($sformatf("GATE sweep: %0d rounds, expected at least %0d", round_outcome.size(), SWEEP_ROUNDS));
+      if (!sweep_covered(-1))
+        fail("GATE sweep: a decode cycle from 8 to 22 after fit_done was not reached");
+      if (outcomes[GATE_FIRST] == 0 || outcomes[GATE_ALONE] == 0 || outcomes[LOOP_FIRST] == 0)
+        fail("GATE sweep: an outcome of the rules was never seen");
+    endfunction
 
     // Registers, flags and a reservation during a fit
     static task automatic run_commands();
@@ -3283,12 +3810,19 @@ module raintree_tb;
         rg_zero_until_ns = rg_launch_ns + 14.0 * clk_measured - 0.01;
       end
 
+      // Updates are separated by at least one rg_clk cycle with rg_strobe low
+      if (rg_strobe === 1'b1 && rg_gap_due)
+        fail("gate update started in the rg_clk cycle after the last word of the update before it");
+      rg_gap_due = 0;
+
       if (rg_strobe === 1'b1) begin
         gate_words.push_back(rg_data);
         if (gate_words.size() == 1)
           update_launch_ns = rg_launch_ns;
-        if (gate_words.size() == 3)
+        if (gate_words.size() == 3) begin
           Bench::gate_update_seen();
+          rg_gap_due = 1;
+        end
       end else begin
         if (gate_words.size() != 0 && reset_cut_ns > 0.0) begin
           note($sformatf("gate update cut by the datapath reset after %0d words", gate_words.size()));
@@ -3391,8 +3925,14 @@ module raintree_tb;
     if (reset_cut_ns > 0.0 && $realtime >= reset_cut_ns)
       Bench::model_reset_cut();
 
-  always @(posedge cmd_clk)
+  always @(posedge cmd_clk) begin
+    if (cmd_rise_ns >= 0.0)
+      cmd_measured = $realtime - cmd_rise_ns;
     cmd_rise_ns = $realtime;
+  end
+
+  always @(posedge adc_clk)
+    adc_rise_ns = $realtime;
 
   always @(fit_records)
     fit_record_ns = record_start_ns;
@@ -3406,6 +3946,9 @@ module raintree_tb;
 
   initial begin
     real limit_us;
+    real begin_us;
+    string tests [$];
+    int first;
     foreach (shadow[r])
       shadow[r] = reset_value[r];
     for (int i = 0; i < 512; i++) begin
@@ -3429,16 +3972,27 @@ module raintree_tb;
     if (!Bench::load_tables())
       finish_run();
 
+    // A run may list several tests, separated by commas, which follow each other from power-up
+    tests.delete();
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+
     // Watchdog
-    case (test_name)
-      "tone": limit_us = 9000.0;
-      "fits": limit_us = 5500.0;
-      "commands": limit_us = 3000.0;
-      "workload", "table_reload": limit_us = 2500.0;
-      "reset_datapath": limit_us = 16000.0;
-      "test_mode": limit_us = 4000.0;
-      default: limit_us = 2000.0;
-    endcase
+    limit_us = 0.0;
+    foreach (tests[t])
+      case (tests[t])
+        "tone": limit_us += 9000.0;
+        "fits", "gate_meets_fit": limit_us += 5500.0;
+        "commands": limit_us += 3000.0;
+        "workload", "table_reload": limit_us += 2500.0;
+        "reset_datapath": limit_us += 16000.0;
+        "test_mode": limit_us += 4000.0;
+        default: limit_us += 2000.0;
+      endcase
     fork
       begin
         #(limit_us * 1000.0);
@@ -3447,21 +4001,29 @@ module raintree_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": Bench::run_workload(0);
-      "table_reload": Bench::run_workload(1);
-      "fits": Bench::run_fits();
-      "tone": Bench::run_tone();
-      "noise": Bench::run_noise();
-      "gate_timing": Bench::run_gate_timing();
-      "buffers_full": Bench::run_buffers_full();
-      "commands": Bench::run_commands();
-      "reset_datapath": Bench::run_reset_datapath();
-      "reset_adc": Bench::run_reset_adc();
-      "reset_chip": Bench::run_reset_chip();
-      "test_mode": Bench::run_test_mode();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[t]) begin
+      begin_us = $realtime / 1000.0;
+      if (tests.size() > 1)
+        note($sformatf("test %s starts", tests[t]));
+      case (tests[t])
+        "workload": Bench::run_workload(0);
+        "table_reload": Bench::run_workload(1);
+        "fits": Bench::run_fits();
+        "tone": Bench::run_tone();
+        "noise": Bench::run_noise();
+        "gate_timing": Bench::run_gate_timing();
+        "buffers_full": Bench::run_buffers_full();
+        "gates_back_to_back": Bench::run_gates_back_to_back();
+        "gate_meets_fit": Bench::run_gate_meets_fit();
+        "commands": Bench::run_commands();
+        "reset_datapath": Bench::run_reset_datapath();
+        "reset_adc": Bench::run_reset_adc();
+        "reset_chip": Bench::run_reset_chip();
+        "test_mode": Bench::run_test_mode();
+        default: fail($sformatf("unknown test %s", tests[t]));
+      endcase
+      note($sformatf("test %s took %.1f us of simulated time", tests[t], $realtime / 1000.0 - begin_us));
+    end
     note($sformatf("%0d echoes sent, %0d waveform and %0d fit records and %0d gate updates checked", echoes_sent,
                    waveform_records, fit_records, updates_matched));
     note($sformatf("%0d fit records and %0d gate updates timed from the last sample, clk period %.3f ns",

@@ -14,6 +14,7 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 MODELS = pathlib.Path(__file__).resolve().parent / "models"
 
+# Sign-off allows twelve runs, so a run may list several tests, which the bench runs one after another
 RUNS = [
     "+test=workload",
     "+test=reset_datapath",
@@ -24,8 +25,8 @@ RUNS = [
     "+test=tone",
     "+test=noise",
     "+test=commands",
-    "+test=gate_timing",
-    "+test=buffers_full",
+    "+test=gate_timing,gate_meets_fit",
+    "+test=buffers_full,gates_back_to_back",
     "+test=test_mode",
 ]
 
@@ -101,7 +102,7 @@ def corrupt_cases(target):
 
 def main():
     parser = argparse.ArgumentParser(description="Build the raintree bench with Verilator and run it.")
-    parser.add_argument("--only", nargs="*", help="run names, for example workload tone")
+    parser.add_argument("--only", nargs="*", help="tests, for example workload tone; a run is kept when it lists one")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--threads", type=int, default=2, help="build jobs and parallel runs")
     parser.add_argument("--period", default="8.333", help="clk period in ns")
@@ -119,7 +120,12 @@ def main():
     print(f"bench: sources of {arguments.design}", flush=True)
     if not arguments.no_build:
         build(config, arguments.threads, folder)
-    runs = [entry for entry in RUNS if not arguments.only or entry.split()[0].split("=")[1] in arguments.only]
+    tests = {entry: set(entry.split()[0].split("=")[1].split(",")) for entry in RUNS}
+    unknown = set(arguments.only or []) - set().union(*tests.values())
+    if unknown:
+        print(f"bench: no run lists {', '.join(sorted(unknown))}", flush=True)
+        return 1
+    runs = [entry for entry in RUNS if not arguments.only or tests[entry] & set(arguments.only)]
     cases = None
     if arguments.corrupt:
         cases = folder / "corrupt_cases"
