@@ -292,3 +292,43 @@ Release 1.1 (run R18) left two findings, H1 and H2, and release 1.2's first run 
      - The bench judges nothing until the second rising ``clk`` edge, and the release of the power-up reset counts as a launch edge for the window checks.
      - the partition's ``gatesim`` (24 of 24 on the fixed bench, and in R20)
 
+Review of release 1.2
+---------------------
+
+Release 1.2 had three faults in the core's RTL, each shown by a case worked through the interface's rules, and two checks weaker than the requirements ask. Release 1.3 mends them in a new layout of the top. Rows K1 to K5 give each one with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - serious
+     - A gate that starts in the sample after the previous gate's last one. The ADC receiver counted the finished echo one ``adc_clk`` cycle after its last word, but took the write half and the free-half test from the count, so the new gate's first word went to word 0 of the previous echo's half and the buffer was judged one echo short of full. The waveform record matched no sum of the echoes, a stale tag closed periods early, and a third gate overwrote an echo that the FFT had not taken.
+     - The write half and the free-half test take the count that includes the echo being counted, as the Gray count already did.
+     - ``gates_back_to_back`` of the chip bench (in the run ``buffers_full,gates_back_to_back``), which fails on release 1.2's RTL (``runs/bench_release_1_2.txt``)
+   * - K2
+     - serious
+     - A ``GATE`` decoded within a few cycles of a fit's update. The range-gate port kept one pending bit for any number of sends and read the tracker's live gate and gain when it started, so two updates became one, a send in the cycle of a start sent the started update twice with the newer values, and a fit record could report values that never reached the pins.
+     - The port queues each send with its own gate and gain, two entries behind the update in progress, so every update leaves once, with its own values, in the order sent.
+     - ``gate_meets_fit`` of the chip bench (in the run ``gate_timing,gate_meets_fit``), a sweep of the decode over 8 to 22 cycles after ``fit_done``, which fails on release 1.2's RTL (``runs/bench_release_1_2.txt``)
+   * - K3
+     - serious
+     - An ADC receiver reset that falls inside the window of the ``adc_clk`` edge that counts an echo. The reset was asserted asynchronously, a gate delay after a ``clk`` edge, into ``echo_written``, one flip-flop ahead of the echo count and its Gray copy, which only ``rst_n`` clears, so the count could take the increment in part. The crossing row of the reset named the ADC reset flag, with a reason that covered only the release.
+     - The reset flag reaches ``adc_clk`` through a two-stage synchronizer and clears the receiver synchronously. It has a synchronizer row of its own, and the reset row names ``rst_n`` alone, with a reason that covers its assertion.
+     - sign-off's ``crossings`` on release 1.2's netlist without the flag in the reset row (fails) and on release 1.3's (passes), in the run record of release 1.3
+   * - K4
+     - moderate
+     - CI's early sign-off of the top read the synthesized netlist of release 1.1's sources, from which the patched top's start was built, not the RTL that shipped.
+     - The top is laid out from its own RTL again, and the early run reads that synthesis.
+     - ``make early`` in CI
+   * - K5
+     - moderate
+     - The routing-layer rule of the top had no working check. The sign-off command's routing check fails on the bond pads' pins, and the project's stand-in read settings and a placed database, outside ``make signoff``.
+     - ``scripts/check_routing.py`` reads each level's final database and fails on any wire or via of a non-supply net above Metal5, and on a signal pin there off its own pad. ``make signoff`` runs it on both levels.
+     - ``make check_routing_test`` in CI (eight small cases) and ``make check_routing-raintree`` in ``make signoff``
+
