@@ -93,9 +93,9 @@ ADC link
 
 The ADC launches I with the rising edge of ``adc_clk`` and Q with the falling edge. At the chip's pins each word is valid from 9 ns to 22 ns after its launching edge, which is at most 9 ns of delay and at least 2 ns of hold against the following edge. The chip captures I on the falling edge that follows its launch and Q on the next rising edge. One sample is the I launched at a rising edge together with the Q launched at the falling edge 20 ns later. ``adc_frame`` is launched and captured with I.
 
-A range gate starts at the first sample whose ``adc_frame`` is 1 after a sample whose ``adc_frame`` was 0, and holds 256 consecutive samples. Frames that rise during a gate are ignored. The next gate needs a new rising edge of ``adc_frame``. A sample clips when I or Q is -2048 or +2047, and the echo is then marked as clipped.
+A range gate starts at the first sample whose ``adc_frame`` is 1 after a sample whose ``adc_frame`` was 0, and holds 256 consecutive samples. Frames that rise during a gate are ignored. The next gate needs a new rising edge of ``adc_frame``, and it can start at the sample right after the previous gate's last sample. An ADC receiver reset ends the gate in progress, and the next rising edge of ``adc_frame`` after the reset starts a new one (see "Resets"). A sample clips when I or Q is -2048 or +2047, and the echo is then marked as clipped.
 
-The input buffer holds two echoes. An echo whose gate starts while both halves hold echoes not yet taken by the FFT is dropped whole. Dropped echoes appear as the difference between the PRF count and the echo count of the next waveform record.
+The input buffer holds two echoes. An echo whose gate starts while both halves hold echoes not yet taken by the FFT (including one that ended at the sample before) is dropped whole. Dropped echoes appear as the difference between the PRF count and the echo count of the next waveform record.
 
 Each echo is tagged, at its first sample, with the gate generation in force (see "Range-gate port"). The tag travels with the echo through the FFT to the detector.
 
@@ -148,89 +148,109 @@ The words cross into ``clk`` through an eight-word asynchronous FIFO. The decode
 Registers
 ---------
 
-Registers are 16 bits wide and write-only. Unused bits are ignored. Each unit samples its registers when it starts a job (an averaging period, a fit, a loop update), so a write during a job applies from the next job.
+Registers are 16 bits wide and write-only. Only the bits given in the table are used, and the others are ignored, so ``GAIN_INIT`` = 64 gives gain 0, not 63. Each unit samples its registers when it starts a job (an averaging period, a fit, a loop update), so a write during a job applies from the next job.
 
 .. list-table::
    :header-rows: 1
 
    * - Address
      - Name
+     - Bits
      - Reset
      - Function
    * - ``0x00``
      - ``CTRL``
+     - 2:0
      - 0
-     - bit 0 ``run``: echoes are accepted; bit 1 ``fit``: full periods are fitted; bit 2 ``track``: fits update the gate
+     - bit 0 ``run``: echoes are accepted; bit 1 ``fit``: full periods are fitted (``fit`` is taken when a period starts); bit 2 ``track``: fits update the gate
    * - ``0x01``
      - ``NAVG``
+     - 15:0
      - 4
      - echoes per averaging period, 4 to 128 (values outside are clamped)
    * - ``0x02``
      - ``GATE_HI``
+     - 11:0
      - 0
      - initial gate delay, bits 23:12
    * - ``0x03``
      - ``GATE_LO``
+     - 11:0
      - 0
      - initial gate delay, bits 11:0
    * - ``0x04``
      - ``GAIN_INIT``
+     - 5:0
      - 32
      - initial gain, 0 to 63
    * - ``0x05``
      - ``TAU_REF``
+     - 15:0
      - 16384
      - tracking point, bins in Q9.7 (128.0)
    * - ``0x06``
      - ``LOOP_K``
+     - 15:0
      - 128
      - range loop gain, Q0.8 (0.5)
    * - ``0x07``
      - ``AGC_TARGET``
+     - 5:0
      - 32
      - waveform exponent that the gain loop aims at, 0 to 63
    * - ``0x08``
      - ``SIGMA_INIT``
+     - 15:0
      - 4096
      - first width of the fit, bins in Q5.11 (2.0); must be at least 512
    * - ``0x09``
      - ``NOISE_START``
+     - 15:0
      - 8
      - first bin of the 32-bin noise window, 0 to 480
    * - ``0x0A``
      - ``PIVOT_FLOOR``
+     - 15:0
      - 16
      - smallest pivot of the 3x3 solve, Q.16
    * - ``0x0B``
      - ``CONV_TAU``
+     - 15:0
      - 8
      - convergence step of the epoch, Q9.7
    * - ``0x0C``
      - ``CONV_SIGMA``
+     - 15:0
      - 64
      - convergence step of the width, Q5.11
    * - ``0x0D``
      - ``ACQ_FAILS``
+     - 3:0
      - 4
      - failed fits in a row before the gate is stepped, 1 to 15 (0 acts as 1)
    * - ``0x0E``
      - ``ACQ_STEP``
+     - 15:0
      - 1024
      - gate step in acquisition, signed, Q.7 bins (8.0)
    * - ``0x0F``
      - ``TAU_MIN``
+     - 15:0
      - 2048
      - lowest epoch, Q9.7 (16.0)
    * - ``0x10``
      - ``TAU_MAX``
+     - 15:0
      - 63488
      - highest epoch, Q9.7 (496.0)
    * - ``0x11``
      - ``SIGMA_MIN``
+     - 15:0
      - 512
      - narrowest width, Q5.11 (0.25); values below 512 act as 512
    * - ``0x12``
      - ``SIGMA_MAX``
+     - 15:0
      - 63488
      - widest width, Q5.11 (31.0)
 
@@ -265,9 +285,11 @@ Three tables are loaded through the command link.
      - retracker
      - decay of bin k in bits 15:0 of word k
 
-A load is three packets. ``RESERVE`` asks the owning unit to finish its current job and start no new one. The reservation is granted once the unit is idle, and ``status`` is then high. The host must wait for ``status`` before it sends ``TABLE``. ``TABLE`` words go to consecutive addresses, and words past the table's end are dropped. ``RELEASE`` ends the reservation, the unit resumes, and ``status`` falls. A ``TABLE`` packet for a table that is not granted writes nothing and sets the ``table_refused`` flag of the next waveform record. Only one table can be reserved at a time. A ``RESERVE`` while another table is reserved replaces that reservation, and a ``RESERVE`` of the table already reserved restarts the grant. A ``RESERVE`` of table 3 is ignored, and ``RELEASE`` ends any reservation whatever its table number.
+A load is three packets. ``RESERVE`` asks the owning unit to finish its current job and start no new one. The reservation is granted once the unit is idle, and ``status`` is then high. With the owner idle, ``status`` rises within 16 ``clk`` cycles after the ``cmd_clk`` edge that takes the ``RESERVE``'s last nibble. The host must wait for ``status`` before it sends ``TABLE``. ``TABLE`` words go to consecutive addresses, and words past the table's end are dropped. ``RELEASE`` ends the reservation, the unit resumes, and ``status`` falls. A ``TABLE`` packet for a table that is not granted writes nothing and sets the ``table_refused`` flag, when its header is taken, for the next waveform record. Only one table can be reserved at a time. A ``RESERVE`` while another table is reserved replaces that reservation, and a ``RESERVE`` of the table already reserved restarts the grant. A ``RESERVE`` of table 3 is ignored, and ``RELEASE`` ends any reservation whatever its table number.
 
-While the twiddle table is reserved, echoes wait in the input buffer or are dropped as above. While a retracker table is reserved, full periods are not fitted. Their waveform records carry the ``not_fitted`` flag, which is set only for a full period closed while ``fit`` is set and a retracker table is reserved. The tables hold no defined content after power-up and keep their content through every reset.
+``status`` falls when the chip takes a ``RESERVE`` or ``RELEASE``, 8 to 10 ``clk`` cycles after the ``cmd_clk`` edge that takes its last nibble, and always within 12. Until then it shows the old grant, so after a ``RESERVE`` that replaces or restarts a granted reservation, read it for the new grant only after that time.
+
+While the twiddle table is reserved, echoes wait in the input buffer or are dropped as above. While a retracker table is reserved, no fit starts, and full periods that close in that time are not fitted. Their waveform records carry the ``not_fitted`` flag, which is set only for a full period that started while ``fit`` was set and closed while a retracker table is reserved. A period that waits for its fit when the chip takes the ``RESERVE`` is fitted after ``RELEASE`` (see "Meeting requests"). The tables hold no defined content after power-up and keep their content through every reset.
 
 Result link
 -----------
@@ -369,9 +391,9 @@ Range-gate port
    * - 3
      - gain in bits 5:0, bits 11:6 zero
 
-Between updates ``rg_strobe`` is low for at least one ``rg_clk`` cycle and ``rg_data`` holds the last word, or 0 after a reset. The gate delay counts in 1/128 of a bin, like the epoch.
+Between updates ``rg_strobe`` is low for at least one ``rg_clk`` cycle and ``rg_data`` holds the last word, or 0 after a reset. The gate delay counts in 1/128 of a bin, like the epoch. Up to two updates wait behind the one in progress, each with the delay and gain that it was made with, and every update is sent once, in the order made.
 
-The board applies a new gate from the first ``prf_sync`` pulse after the update's last word. The chip counts the same pulse as a new gate generation (two bits, wrapping), and tags every echo that starts after it. When the first echo of a new tag reaches the detector, the current averaging period is closed before that echo is added, so every waveform holds echoes of one gate and one gain. A period closed in this way is sent with the ``closed_early`` flag and is not fitted.
+The board applies a new gate from the first ``prf_sync`` pulse after the update's last word. The chip counts the same pulse as a new gate generation (two bits, wrapping), and tags every echo that starts after it. An echo whose gate starts at least 200 ns after a counted pulse carries the new tag, and one that starts less than 200 ns after it may carry either. Because ``prf_sync`` is asynchronous, a pulse that rises within two ``clk`` cycles before the ``rg_clk`` rise that samples the third word may or may not be counted, and the echoes after it can then hold two gates. When the first echo of a new tag reaches the detector, the current averaging period is closed before that echo is added, so every waveform holds echoes of one gate and one gain. A period closed in this way is sent with the ``closed_early`` flag and is not fitted.
 
 Range and gain loop
 -------------------
@@ -382,7 +404,7 @@ After a converged fit, with ``track`` set, the tracker computes::
     gain  = gain - 1   if exponent > AGC_TARGET (not below 0)
     gain  = gain + 1   if exponent < AGC_TARGET (not above 63)
 
-and clears the count of failed fits. After a failed fit the delay is kept. The gain falls by 2 if the period clipped, and otherwise rises by 2 if the waveform exponent is below ``AGC_TARGET``. It is kept in every other case. The count of failed fits then rises, and the fit record reports this count. When it reaches ``ACQ_FAILS`` the delay moves by ``ACQ_STEP`` and the count restarts at 0 after the record. Each gain stays within 0 to 63. The loop sends an update after every fit while ``track`` is set, and ``GATE`` sends one at once. With ``track`` clear the tracker keeps its delay, gain and count of failed fits, and the fit record reports them unchanged. ``GATE`` keeps the count of failed fits. The fit record reports the gate in force after the update.
+and clears the count of failed fits. After a failed fit the delay is kept. The gain falls by 2 if the period clipped, and otherwise rises by 2 if the waveform exponent is below ``AGC_TARGET``. It is kept in every other case. The count of failed fits then rises, and the fit record reports this count. When it reaches or passes ``ACQ_FAILS`` the delay moves by ``ACQ_STEP`` and the count restarts at 0 after the record. Each gain stays within 0 to 63. The loop sends an update after every fit while ``track`` is set, and ``GATE`` sends one at once. The first word of a ``GATE`` update is sampled within 24 ``clk`` cycles after the ``cmd_clk`` edge that takes the packet's last nibble, unless earlier updates are in progress or waiting. With ``track`` clear the tracker keeps its delay, gain and count of failed fits, and the fit record reports them unchanged. ``GATE`` keeps the count of failed fits. The fit record reports the gate in force after the fit's update, or the ``GATE`` values when a ``GATE`` meets the update in one cycle.
 
 Fit timing
 ----------
@@ -421,13 +443,14 @@ These times hold when nothing else holds the fit back. In sustained operation at
 
 * The last echo finds the FFT still busy with an earlier echo, or the twiddle table reserved, and waits in the input buffer.
 * The retracker is still fitting the previous period when the period closes.
-* A waveform record is on the result link when the fit ends. The fit record then follows its last byte after one ``res_clk`` cycle with ``res_valid`` low, 4 T from the last byte to the first.
-* Another gate update is on the range-gate port, and the fit's update follows it.
+* A retracker table is reserved before the fit starts. The fit then starts after ``RELEASE``, with the tables as loaded.
+* A waveform record has started on the result link when the fit record is ready, 20 T after ``fit_done``, so that its first byte comes no later than the fit record's nominal time. The fit record then follows its last byte after one ``res_clk`` cycle with ``res_valid`` low, 4 T from the last byte to the first.
+* Other gate updates are on the range-gate port or wait for it, and the fit's update follows them.
 
 Status
 ------
 
-``status`` is high while a table reservation is granted and low otherwise. It is low in reset.
+``status`` is high while a table reservation is granted and low otherwise. It is low in a chip reset, and a datapath or ADC receiver reset leaves it as it is.
 
 Meeting requests
 ----------------
@@ -450,13 +473,17 @@ Meeting requests
    * - fit record ready while a waveform record is being sent
      - it follows the waveform record
    * - fit done while the range-gate port is sending
-     - the update follows the words in progress
+     - the update follows the update in progress and any that wait before it
    * - ``TABLE`` while the owner is busy
      - nothing is written; the owner is busy only if ``status`` is low
+   * - ``RESERVE`` of a retracker table while a closed period waits for its fit
+     - the fit starts after ``RELEASE``, and its buffer stays in use until the fit is done
    * - register write during a job
      - applies from the next job
    * - ``GATE`` and a fit update in one cycle
      - ``GATE`` wins, and the fit update is not sent
+   * - ``GATE`` decoded before or after a fit's update
+     - two updates, each with its own delay and gain, in the order the tracker made them
 
 Resets
 ------
@@ -476,16 +503,16 @@ Resets
      - table and waveform memory contents
    * - datapath (``RESET`` bit 0)
      - 16 ``clk`` cycles, generated on chip
-     - FFT, detector, waveform buffers' state, retracker, tracker, result link and range-gate port
-     - registers, command link, echo counts, gate generation, tables
+     - FFT, detector, waveform buffers' state, retracker, tracker, result link, range-gate port and PRF count
+     - registers, command link, echo counts, gate generation, tables, table reservations and ``status``, and the ``table_refused`` and ``bad_opcode`` flags not yet sent
    * - ADC receiver (``RESET`` bit 1)
-     - 16 ``clk`` cycles, stretched to at least two ``adc_clk`` edges
+     - 16 ``clk`` cycles, generated on chip from the rising ``clk`` edge at which the chip takes the command and passed to ``adc_clk`` through a two-stage synchronizer. It takes effect at the third rising edge of ``adc_clk`` after that ``clk`` edge. It ends at the second rising edge of ``adc_clk`` after its 16 ``clk`` cycles, and the first gate that can start is one whose first I is launched at that edge, after a sample with ``adc_frame`` low.
      - the echo being captured
      - the echo count and the echoes already written
 
 No port accepts a transfer while the logic behind it is in reset. The ADC receiver ignores samples, and the command link ignores nibbles, until their domain has left reset. The result link and the range-gate port send nothing in reset, as the next section gives. The side of a crossing that is not in reset sees the side in reset as empty.
 
-Only ``rst_n`` resets the echo counts of the input buffer, the command FIFO pointers, the gate generation and their synchronizers, because a Gray count that jumps back to zero changes several bits at once. An ADC receiver reset drops the echo in progress without advancing the write count. At the end of a datapath reset the FFT's read count is loaded from the synchronized write count, so echoes that were waiting are dropped. The tracker restarts from ``GATE_HI``, ``GATE_LO`` and ``GAIN_INIT`` as they stand when the reset ends, and sends nothing until the next ``GATE`` command or fit. During the reset the read count steps up to the write count one echo at a time, so the Gray count never changes two bits at once, and the reset lasts 18 ``clk`` cycles with its release.
+Only ``rst_n`` resets the echo counts of the input buffer, the command FIFO pointers, the gate generation and their synchronizers, because a Gray count that jumps back to zero changes several bits at once. An ADC receiver reset drops the echo in progress without advancing the write count. It clears the receiver synchronously on ``adc_clk``, so at any phase of the reset the echo count advances by one or not at all, and an echo that ends as the reset takes effect is either counted whole or dropped. Its start and its end can each come one ``adc_clk`` cycle later when the synchronizer's first stage samples the flag inside its setup and hold window. At the end of a datapath reset the FFT's read count is loaded from the synchronized write count, so echoes that were waiting are dropped. The tracker restarts from ``GATE_HI``, ``GATE_LO`` and ``GAIN_INIT`` as they stand when the reset ends, and sends nothing until the next ``GATE`` command or fit. During the reset the read count steps up to the write count one echo at a time, so the Gray count never changes two bits at once, and the reset lasts 18 ``clk`` cycles with its release.
 
 In test mode every domain reset follows ``rst_n`` directly and the command resets are masked, so a shift cannot clear its own chains. ``rst_n`` is held high during shift and pulsed on the return to normal operation.
 
@@ -514,4 +541,4 @@ The ``res_*`` and ``rg_*`` outputs change only at their launch edges, in a datap
 
 After the release, ``res_valid`` stays low until the next record, which starts with its first header byte, and ``rg_strobe`` stays low until the next gate update, which the tracker sends only after the next ``GATE`` command or fit.
 
-A chip reset clears the outputs at once. While ``rst_n`` is low, ``res_clk``, ``res_valid``, ``res_data``, ``rg_clk``, ``rg_strobe`` and ``rg_data`` are all low, from the fall of ``rst_n`` without a clock edge. After ``rst_n`` rises, ``res_clk`` first rises at the third rising edge of ``clk`` and ``rg_clk`` at the fourth. The outputs stay low until the first record and the first gate update.
+A chip reset clears the outputs at once. While ``rst_n`` is low, ``res_clk``, ``res_valid``, ``res_data``, ``rg_clk``, ``rg_strobe`` and ``rg_data`` are all low, from the fall of ``rst_n`` without a clock edge. After ``rst_n`` rises, ``res_clk`` first rises at the third rising edge of ``clk`` and ``rg_clk`` at the fourth (the first and second in test mode, where the resets follow ``rst_n`` directly). The outputs stay low until the first record and the first gate update.

@@ -185,7 +185,7 @@ Normalized words (M bit 25 set whenever E > 0) stay normalized under this sum, s
 Periods
 ~~~~~~~
 
-A period starts with the first echo that the detector accepts into a free buffer, and takes ``NAVG`` from that moment. It closes when its echo count reaches ``NAVG``, or early, before the first bin of an echo whose gate tag differs from the period's. A full period is fitted when ``fit`` is set and the retracker tables are not reserved. A buffer is free again once its waveform record has been sent and its fit, if any, is done.
+A period starts with the first echo that the detector accepts into a free buffer, and takes ``NAVG`` from that moment. It closes when its echo count reaches ``NAVG``, or early, before the first bin of an echo whose gate tag differs from the period's. A full period is fitted when ``fit`` was set as the period started and no retracker table is reserved as it closes. A fit that a reservation holds back starts after the release. A buffer is free again once its waveform record has been sent and its fit, if any, is done.
 
 Retracker arithmetic
 --------------------
@@ -309,29 +309,29 @@ A Newton step reads 512 bins through ``LANES`` lanes at one bin every four cycle
 Fit length
 ~~~~~~~~~~
 
-The budgets above are limits. The RTL takes the exact counts below, seen at the ports of ``retrack`` and counted from the cycle in which it takes ``fit_start`` (cycle 0). R is the waveform read latency, the cycles from ``wave_req`` to ``wave_valid``, which is 3 in the chip. The counts do not depend on the waveform, the registers or the table content, only on R, ``LANES``, the step count n and the way the fit ends.
+The budgets above are limits. The RTL takes the exact counts below, seen at the ports of ``retrack`` and counted from the cycle in which it takes ``fit_start`` (cycle 0). R is the waveform read latency, the cycles from ``wave_req`` to ``wave_valid``, which is 3 in the chip. P is the step length, 1,253, 913 or 743 cycles at ``LANES`` = 2, 3 or 4. The counts do not depend on the waveform, the registers or the table content, only on R, ``LANES``, the step count n and the way the fit ends.
 
 .. list-table::
    :header-rows: 1
 
    * - Part of a fit
-     - Cycles at ``LANES`` = 2
+     - Cycles
    * - initial estimate: bins 0 to 511 are read one every second cycle
      - reads at cycles 3 to 1,025
    * - first read of step 1, after the estimate and the first step's preparation
      - at cycle 1,064 + R
    * - each step, from its first read to the first read of the next: pass, solve, update and the next step's preparation (32 cycles)
-     - 1,253 (913 at ``LANES`` = 3, 743 at 4)
+     - P
    * - last step, from its first read to ``fit_done``, when it converges, leaves the bounds or is the tenth
-     - 1,221
+     - P - 32 (1,221 at ``LANES`` = 2)
    * - the same, when the solve stops at the first, second or third pivot
-     - 1,056, 1,093 or 1,155
+     - P - 32 - S, with S = 165, 128 or 66 (1,056, 1,093 or 1,155 at ``LANES`` = 2)
 
 A fit that ends in step n therefore raises ``fit_done`` at cycle::
 
-    C = 1,032 + R + 1,253 n - S        S = 0, or 165, 128, 66 for a stop at pivot 1, 2, 3
+    C = 1,032 + R + P n - S        S = 0, or 165, 128, 66 for a stop at pivot 1, 2, 3
 
-In the chip (R = 3) a fit of four steps takes 6,047 cycles and one of ten steps 13,565, and a zero waveform (pivot 1 in step 1) 2,123. With read latencies that change from read to read, only the read that ends the initial estimate moves the fit, so C lies between its values at the shortest and the longest latency. Every step stays inside the budget of 1,280 cycles. The reference model gives C for every fit (``fit_cycles``), and the test vectors carry it. What this count becomes at the pins is given in the interface document (Fit timing).
+S is the same at every ``LANES``, and the partition's unit testbench holds every fit to C at ``LANES`` = 2, 3 and 4. In the chip (R = 3) a fit of four steps takes 6,047 cycles and one of ten steps 13,565, and a zero waveform (pivot 1 in step 1) 2,123. With read latencies that change from read to read, only the read that ends the initial estimate moves the fit, so C lies between its values at the shortest and the longest latency. Every step stays inside the budget of 1,280 cycles. The reference model gives C for every fit (``fit_cycles``), and the test vectors carry it. What this count becomes at the pins is given in the interface document (Fit timing).
 
 Internal interfaces
 -------------------
@@ -399,10 +399,10 @@ The two boundaries below are registered on both sides.
      - start a fit of the waveform with this exponent
    * - ``hold``, ``idle``
      - in, out
-     - reservation of the erf or decay table, and no fit in progress
+     - reservation of the erf or decay table, and no fit in progress. ``idle`` is low from the third cycle after ``fit_start`` until ``fit_done``, and ``fit_start`` is ignored while ``hold`` is high.
    * - ``wave_req``, ``wave_addr[8:0]``, ``wave_valid``, ``wave_data[31:0]``
      - out, out, in, in
-     - waveform reads, returned in order
+     - waveform reads, returned in order. The read latency R is 1 to 7 cycles.
    * - ``cfg_sigma_init``, ``cfg_noise_start``, ``cfg_pivot_floor``, ``cfg_conv_tau``, ``cfg_conv_sigma``, ``cfg_tau_min``, ``cfg_tau_max``, ``cfg_sigma_min``, ``cfg_sigma_max``
      - in
      - registers, sampled at ``fit_start``
@@ -474,8 +474,8 @@ Crossings
      - reset synchronizer
    * - ``clk``
      - ``adc_clk``
-     - ADC receiver reset request
-     - reset synchronizer
+     - ADC receiver reset flag
+     - two-flop synchronizer, applied as a synchronous clear
 
 Floorplan
 ---------
