@@ -348,8 +348,8 @@ Every run also resets the partition three times in mid-fit with a fit in the fir
 The bench reads the plan as follows:
 
 * "Held from the ``fit_done`` pulse to the next fit" means held until the next fit's own ``fit_done``, so the results may not follow a fit while it runs.
-* The plan does not say when ``idle`` falls. The partition keeps it high for two cycles after it takes ``fit_start``, so a reservation that looked at ``idle`` in those cycles would meet a fit. The bench waits three cycles after it raises ``hold``.
-* The plan gives no largest latency for waveform reads. The bench stays within 7 cycles, since the queue assertion in ``retrack_fetch`` fires at 8.
+* ``idle`` falls only in the third cycle after ``fit_start``, so a reservation that looked at ``idle`` in the two cycles before would meet a fit. The bench waits three cycles after it raises ``hold``.
+* Waveform reads stay within the plan's 1 to 7 cycles. The queue assertion in ``retrack_fetch`` fires at 8.
 
 Each new check was seen to fail. Mutants 96 and 98 below fail the result check (``fit result changed from 0464271a456f410590 to 3464271a456f410590 without fit_done``). Temporary edits of the bench, since reverted, made the other checks fail on the committed vectors:
 
