@@ -79,7 +79,7 @@ The flow sizes each level from its own cells and macros at 52%, as the Floorplan
 RTL freeze
 ----------
 
-The RTL is frozen at commit a4d6c2f, the last commit that changes ``rtl/``. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and that reason is given with the change.
+The RTL was frozen at commit a4d6c2f. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit message gives that reason.
 
 .. list-table::
    :header-rows: 1
@@ -99,11 +99,23 @@ The RTL is frozen at commit a4d6c2f, the last commit that changes ``rtl/``. From
    * - ``retrack`` outline
      - 1,282.56 x 1,224.72 um, core 1,262.40 x 1,202.04 um, at 52% of its core for cells and SRAMs at the floorplan
 
-One change has been made since the freeze, at commit 4f46178. The divider takes its two quotient bits a cycle from three comparisons side by side, because the first sign-off of ``retrack`` missed setup by 0.27 ns on two restoring steps in series, and the lanes clear their valid bits when a pass is loaded, because a gate-level run from a random start failed its first fit. The division still takes 16 iterations. ``retrack`` then has 49,213 cells after synthesis and an outline of 1,288.3 x 1,228.5 um, and ``raintree`` 16,833.
+The RTL has changed since the freeze at these commits:
 
-A second change was made at commit cc7a57b. The solver's multiply base reads zero when the 4-bit multiply target names no entry of the 11-entry register file, because from a random start such a target read past the end of the array and the RTL and netlist disagreed (the partition's random-start comparison, 34 of 64 runs, run R8).
+.. list-table::
+   :header-rows: 1
 
-A third change was made at commit 8bc46f4, since that comparison still differed in 35 of 64 runs after the second (run R11). The solver's multiply target now has a reset. Without one, synthesis folded the target into the register file's read port for the multiply base and rebuilt it there as four unnamed flip-flops beside the named register. Neither copy was reset, so from a random start the two disagreed until the first multiply loaded both. Normal operation is unchanged, because every multiply loads the target before it reads the base.
+   * - Commit
+     - Change
+   * - 4f46178
+     - the divider takes two quotient bits a cycle from three comparisons side by side, and the lanes clear their valid bits when a pass is loaded
+   * - cc7a57b
+     - the solver's multiply base reads zero when the multiply target names no register
+   * - 8bc46f4
+     - the solver's multiply target has a reset
+   * - 2e2fdc6, fea1534
+     - the ``res_*`` and ``rg_*`` output registers load only at their launch edges, a datapath reset reaches them as a synchronous clear, and ``last_word`` drives ``update_sent`` (release 1.2)
+   * - 2dea83d
+     - the ADC receiver counts the echo being counted in its write half and free-half test, the range-gate port queues each update with its own values, and the ADC receiver reset is a synchronous clear on ``adc_clk`` (release 1.3)
 
 Memories
 --------
