@@ -74,7 +74,7 @@ foreach {name pattern} {
     if {[llength $to] == 0} {
         error "ports: no register inputs in $pattern"
     }
-    puts $report [format "%-52s %8s %8s" "to:$name ([llength $to] pins)" [slack max -to $to] [slack min -to $to]]
+    puts $report [format "%-52s %8s %8s" "to:$name:[llength $to]_pins" [slack max -to $to] [slack min -to $to]]
 }
 close $report
 puts [exec cat $reports/ports_${label}_$corner.txt]
