@@ -12,7 +12,7 @@ You build and run every run locally with::
 
 The script builds the bench with Verilator (``--binary --timing``) from the file list in ``designs/raintree.json``, with the kit's SRAM models (``FUNCTIONAL`` defined) and the small pad, clock gate and multiplexer models in ``tests/bench/models/``. Sign-off builds its own cell models from Liberty, so those files serve local runs only. Logs go to ``build/bench/logs/``. Use ``--only NAME`` to pick runs and ``--no-build`` to reuse the last build. Two runs go in parallel by default (``--threads``).
 
-``--design FILE`` takes the sources from another design file, and its build and logs then go to ``build/bench_NAME/``. With ``--design designs/raintree_start.json`` the bench runs on release 1.1's result link and range-gate port, which the functional ECO starts from.
+``--design FILE`` takes the sources from another design file, and its build and logs then go to ``build/bench_NAME/``. The run records use it to show a test failing on an earlier release's sources.
 
 ``--corrupt`` copies ``tests/cases`` to ``build/bench/corrupt_cases``, flips one bit of sample 128 of every echo, and runs the bench on that copy. Every run must then print ``BENCH FAIL``, which shows that the comparisons can fail.
 

@@ -107,7 +107,7 @@ def main():
     parser.add_argument("--threads", type=int, default=2, help="build jobs and parallel runs")
     parser.add_argument("--period", default="8.333", help="clk period in ns")
     parser.add_argument("--design", default="designs/raintree.json",
-                        help="design file whose sources are simulated, for example designs/raintree_start.json")
+                        help="design file whose sources are simulated, by default the chip's")
     parser.add_argument("--corrupt", action="store_true",
                         help="run against vectors with a flipped bit; every run must then fail")
     arguments = parser.parse_args()
