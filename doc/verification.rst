@@ -103,7 +103,7 @@ Sign-off allows twelve runs, so a run can list several tests separated by commas
      - Two echoes 257 samples apart fill both input halves under the first tag, and a ``GATE`` and its ``prf_sync`` pulse move to the next tag. Two pairs of gates 2,500 samples apart follow, each second gate starting in the sample after the last one of the first, and the four echoes must make one exact period. Then three gates 257 samples apart, so that the first is transformed, the second waits and the third fills the first one's half, and a fourth gate in the sample after the third one's last sample, which finds both halves holding echoes not yet taken and must be dropped whole. A last echo completes that period. The run fails unless every gate started at its planned sample.
      - none (raintree interface, ADC link)
    * - ``gate_meets_fit``
-     - ``clean16`` periods of four with ``fit`` and ``track`` set and one echo every 5,700 cycles, so that every fit ends when the raintree interface gives (Fit timing). Each period brings new values in ``GATE_HI``, ``GATE_LO`` and ``GAIN_INIT`` and a ``GATE`` word decoded 8 to 22 cycles after the fit's ``fit_done``. The updates of each round must be one of the outcomes of the rules, each sent once with its own values: the ``GATE``'s and then the ``GATE``'s with the loop step, the ``GATE``'s alone when both meet in one cycle, or the loop's and then the ``GATE``'s. The fit record must report the gate in force after the fit's update, a second update must follow the first by 16 cycles, and an update sent in the fit's cycle must keep the fit's window. The run fails unless the rounds reach every decode cycle from 8 to 22 and all three outcomes (see GATE sweep over a fit's update).
+     - ``clean16`` periods of four with ``fit`` and ``track`` set and one echo every 5,700 cycles, so that every fit ends when the raintree interface gives (Fit timing). Each period brings new values in ``GATE_HI``, ``GATE_LO`` and ``GAIN_INIT`` and a ``GATE`` word decoded 8 to 22 cycles after the fit's ``fit_done``. The updates of each round must be one of the outcomes of the rules, each sent once with its own values: the ``GATE``'s and then the ``GATE``'s with the loop step, the ``GATE``'s alone when both meet in one cycle, or the loop's and then the ``GATE``'s. The fit record must report the gate in force after the fit's update, a second update must follow the first by 16 cycles, and an update sent in the fit's cycle must keep the fit's window. The run fails unless the rounds reach every decode cycle from 8 to 22 and all three outcomes, and unless every bit of the delay and gain has been sent at 1 and at 0, both over all updates and over the updates that waited behind one not yet started (see GATE sweep over a fit's update).
      - none (raintree interface, Meeting requests)
    * - ``reset_datapath``
      - A datapath ``RESET`` while an echo is captured, another is detected and a ``GATE`` packet follows on the link, then the next echo and the ``GATE`` are checked. A datapath and ADC receiver reset together while a waveform record is on the link and an echo is captured. Then 14 points that sweep the end of an echo across the end of the reset, about one ``clk`` cycle apart. Each echo there may be dropped or kept, but a kept echo must be exact. Last, datapath resets in both ``clk`` cycles of a byte of a waveform record and in each of the 12 cycles of a fit's gate update, each followed by a ``prf_sync`` pulse, a ``GATE`` and an echo whose update and record must come out whole. The run fails unless every cycle was hit (see Datapath resets at the ports).
@@ -196,7 +196,7 @@ The runs were last made on the RTL listed in ``designs/raintree.json``.
 
 The clear of the forwarded outputs (``port_clear`` in ``clock_reset``) took the command's reset flag before the test-mode mask. Commit fea1534 masks the flag with ``test_mode`` in that term, and all twelve runs of ``python3 tests/bench/run_bench.py`` pass on it.
 
-The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 19,070, against the specification's limits of 6,000 and 24,000. The latency comes from the ten-step fits. The two fits that converge in four steps took at most 11,554 cycles. The plan's budget for ten steps is 19,688 cycles. The twelve runs took 15.7 s of simulation together in the run ``build/mut-g1`` (sign-off's ``rtl_simulation_s``), 17.5 s in ``build/mut-top-g1`` and 19.4 s in ``build/rel-g1``, against 13.6 s in the partition's last sign-off run of R15, all on a machine shared with other jobs. The fit timing check adds a few operations a fit and costs no measurable time: run one after another from the same build options, the twelve runs took 19.3 s and 22.4 s with it and 18.7 s to 22.1 s without it, and the spread comes from the load of the machine. Of the twelve, ``tone`` takes about 4 s and ``test_mode`` about 1 s. With the datapath resets at the ports, ``reset_datapath`` takes 7 s to 10 s, and sign-off's ``rtl_simulation_s`` for the twelve runs rose to 23.8 s to 28.6 s in three sign-off runs of the new bench, against the limit of 40 s. With ``gates_back_to_back`` and ``gate_meets_fit`` it was 26.2 s and 29.7 s in two runs of the design and bench checks, and ``gate_meets_fit`` alone takes about 3 s. The bench builds in about 15 s. ``--corrupt`` makes all twelve runs fail, and ``gates_back_to_back`` and ``gate_meets_fit`` also fail when run alone on the corrupted vectors. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised (see Coverage).
+The workload gave ``echo_cycles`` 5,475 and ``latency_cycles`` 19,070, against the specification's limits of 6,000 and 24,000. The latency comes from the ten-step fits. The two fits that converge in four steps took at most 11,554 cycles. The plan's budget for ten steps is 19,688 cycles. The twelve runs took 15.7 s of simulation together in the run ``build/mut-g1`` (sign-off's ``rtl_simulation_s``), 17.5 s in ``build/mut-top-g1`` and 19.4 s in ``build/rel-g1``, against 13.6 s in the partition's last sign-off run of R15, all on a machine shared with other jobs. The fit timing check adds a few operations a fit and costs no measurable time: run one after another from the same build options, the twelve runs took 19.3 s and 22.4 s with it and 18.7 s to 22.1 s without it, and the spread comes from the load of the machine. Of the twelve, ``tone`` takes about 4 s and ``test_mode`` about 1 s. With the datapath resets at the ports, ``reset_datapath`` takes 7 s to 10 s, and sign-off's ``rtl_simulation_s`` for the twelve runs rose to 23.8 s to 28.6 s in three sign-off runs of the new bench, against the limit of 40 s. With ``gates_back_to_back`` and ``gate_meets_fit`` it was 26.2 s and 29.7 s in two runs of the design and bench checks, and ``gate_meets_fit`` alone takes about 3 s. With the bit coverage of the queued gate values, which left ``gate_meets_fit`` at 20 rounds, one such run gave 31.4 s on a machine shared with layout runs. The bench builds in about 15 s. ``--corrupt`` makes all twelve runs fail, and ``gates_back_to_back`` and ``gate_meets_fit`` also fail when run alone on the corrupted vectors. In the workload ``res_valid`` never fell inside a record, so the wait for the waveform buffer of R6 was not exercised (see Coverage).
 
 Fit timing
 ----------
@@ -311,6 +311,8 @@ GATE sweep over a fit's update
 ``fit_done`` is not seen at the pins. The bench derives it from the period's last sample by the rules of the raintree interface (Fit timing): the first rising ``clk`` edge after the two ``adc_clk`` cycles that follow the edge taking Q of the last sample, then 5,459 cycles and the fit length of the vectors. The loop's update is sent 18 cycles after ``fit_done``. The decode of a ``GATE`` word is taken as the first rising ``clk`` edge a fixed time after the ``cmd_clk`` edge that takes its last nibble, which the interface gives as about 9 cycles. The bench starts from 6 to 12 cycles and narrows that time with every round. An update of the ``GATE`` that comes first puts the decode before the loop's update, one that comes alone puts it in the same cycle, and one that follows the loop's puts it later. A round that no time left can explain fails the run.
 
 The first rounds take the ``cmd_clk`` edge that splits the times left most evenly, and the later ones the edge whose decode cycle is certain and reached least so far. ``cmd_clk`` runs at 39.97 ns, and the last echo of each period can be shifted by up to nine ``adc_clk`` cycles, so that such an edge exists. The sweep runs at least 20 rounds and goes on until every cycle from 8 to 22 after ``fit_done`` has been reached, at most 30 rounds. A round whose decode cycle the time left does not fix counts for none. In the last run on the current sources the time lay between 8.66 and 8.95 cycles after the edge, and 20 rounds reached every cycle from 8 to 22 once or twice. Of these, 14 rounds sent the ``GATE``'s update first, 2 sent it alone and 4 sent the loop's first. In the rounds where the ``GATE``'s update came first, the port started it at ``rg_clk`` rises from 8 cycles before to 4 cycles after the loop's update, taking the rise 12 cycles before its third word. The bench prints these cycles but does not steer the sweep to them, so a run is not sure to reach every one of them. At ``clk`` periods from 8.25 ns to 8.45 ns the sweep took 20 to 22 rounds.
+
+The port keeps a second entry for an update made while the one before it still waits for its first ``rg_clk`` rise, so a round counts as queued when its second update was decoded at least two cycles before the rise that started the first (12 cycles before that update's third word). The rounds alternate the gate values ``2DA55AC3`` (gain, then delay, in hexadecimal) and its complement with one bit swept across them, and while the queued values lack a bit at 1 or at 0, the sweep aims a ``GATE`` behind the loop's update before that update starts, with every missing bit set or cleared. At 8.25 ns to 8.45 ns, 2 to 6 rounds were queued, one of them aimed, and the sweep took 20 or 21 rounds. A copy of the bench that did not count the rounds where the loop's update waits behind the ``GATE``'s needed two aimed rounds and 22 rounds at 8.333 ns.
 
 The run record "Chip bench on release 1.2's input buffer and gate updates" shows ``gates_back_to_back`` and ``gate_meets_fit`` failing on the RTL of release 1.2 (commit 097f175). There a ``GATE`` decoded one cycle before the loop's update gave one update with the loop step added to the ``GATE``'s gate, and one decoded one to three cycles after it gave the ``GATE``'s values twice, or once with the fit record reporting the loop's gate.
 

@@ -443,6 +443,16 @@ module raintree_tb;
   real round_fit_done_ns [$];
   int round_outcome [$];
   int round_start_cycles [$];
+
+  // Bits of the gate values seen at 1 and at 0, as {gain, delay}, over every update of the sweep and over the
+  // updates that waited behind one not yet started
+  localparam int GATE_BITS = 32'h3FFFFFFF;
+  int sent_ones = 0;
+  int sent_zeros = 0;
+  int queued_ones = 0;
+  int queued_zeros = 0;
+  int queued_rounds = 0;
+  int steered_rounds = 0;
   real adc_rise_ns = -1.0;
   real cmd_measured = CMD_PERIOD;
 
@@ -2469,8 +2479,10 @@ module raintree_tb;
       int target;
       int id;
       int fits_before;
+      int value;
       bit more;
       bit sent;
+      bit steer;
       logic [31:0] words [$];
       if (!load_scenario(CLEAN16))
         return;
@@ -2482,7 +2494,7 @@ module raintree_tb;
       load_table(TABLE_ERF, WINDOW_NONE);
       set_control(CTRL_RUN | CTRL_FIT | CTRL_TRACK);
       gate_command(24'h100000, 20, "GATE ahead of the sweep");
-      sweep_registers(0);
+      sweep_registers(0, 0, value);
       sweep_on = 1;
       decode_low_ns = 6.0 * clk_measured;
       decode_high_ns = 12.0 * clk_measured;
@@ -2491,6 +2503,12 @@ module raintree_tb;
       round_fit_done_ns.delete();
       round_outcome.delete();
       round_start_cycles.delete();
+      sent_ones = 0;
+      sent_zeros = 0;
+      queued_ones = 0;
+      queued_zeros = 0;
+      queued_rounds = 0;
+      steered_rounds = 0;
       words.push_back(header(OP_GATE, 8'd0, 16'd0));
 
       // Load the decay table while the first period fills
@@ -2506,7 +2524,7 @@ module raintree_tb;
 
         // Place the period's last echo and the GATE word, then queue the next period
         frame_ns = adc_edge(last_frame_ns + 10.0 + SWEEP_SPACING * clk_period) - 10.0;
-        sweep_choose(round, frame_ns, fit_cycles, shift, edge_ns, target);
+        sweep_choose(round, frame_ns, fit_cycles, shift, edge_ns, target, steer);
         if (edge_ns < 0.0) begin
           fail($sformatf("bench schedule: no cmd_clk edge for the GATE of round %0d", round));
           break;
@@ -2514,7 +2532,17 @@ module raintree_tb;
         frame_ns = frame_ns + shift * ADC_PERIOD;
         echo_at(CLEAN16, first + 3, frame_ns, 0.0, 0, id);
         fits_before = sweep_fits;
-        more = round + 1 < SWEEP_ROUNDS || !sweep_covered(target);
+
+        // Write the round's gate values now that its GATE is placed. A GATE aimed behind the loop's update
+        // that has not started yet carries the bits that the queued values still lack.
+        if (round > 0)
+          sweep_registers(round, steer, value);
+        if (steer) begin
+          steered_rounds++;
+          note($sformatf("round %0d: GATE aimed to wait behind the loop's update with %06h/%0d", round,
+                         value & 24'hFFFFFF, value >> 24));
+        end
+        more = round + 1 < SWEEP_ROUNDS || !sweep_covered(target) || !gate_bits_covered(steer, value);
         if (more && round + 1 < SWEEP_ROUNDS_MAX)
           sweep_period(round + 1, adc_edge(frame_ns + 10.0 + SWEEP_SPACING * clk_period) - 10.0, last_frame_ns);
 
@@ -2539,8 +2567,6 @@ module raintree_tb;
         round_word_ns.push_back(edge_ns);
         round_fit_done_ns.push_back(fit_done_ns);
         round_outcome.push_back(-1);
-        if (more)
-          sweep_registers(round + 1);
 
         // Judge the round once its record and updates are out
         limit = fit_done_ns + 400.0 * clk_measured;
@@ -2559,14 +2585,38 @@ module raintree_tb;
       drain(4000.0);
     endtask
 
-    // Write new gate registers for each round, so every GATE sends values of its own
-    static task automatic sweep_registers(int round);
-      int delay;
-      delay = 24'h200000 + round * 24'h010203;
-      write_register(R_GATE_HI, (delay >> 12) & 12'hFFF);
-      write_register(R_GATE_LO, delay & 12'hFFF);
-      write_register(R_GAIN_INIT, 10 + (2 * round) % 50);
+    // Write new gate registers for each round, so every GATE sends values of its own. The rounds alternate a
+    // pattern and its complement with one bit swept across it. A steered round sets every bit that the queued
+    // values have not yet shown at 1 and clears every one not yet shown at 0.
+    static task automatic sweep_registers(int round, bit steer, output int value);
+      int only_one;
+      int only_zero;
+      value = (round % 2 == 0) ? 32'h2DA55AC3 : 32'h125AA53C;
+      value ^= 1 << (round % 30);
+      if (steer) begin
+        only_one = ~queued_ones & queued_zeros & GATE_BITS;
+        only_zero = ~queued_zeros & queued_ones & GATE_BITS;
+        value = (value | only_one) & ~only_zero;
+      end
+      write_register(R_GATE_HI, (value >> 12) & 12'hFFF);
+      write_register(R_GATE_LO, value & 12'hFFF);
+      write_register(R_GAIN_INIT, (value >> 24) & 6'h3F);
     endtask
+
+    // Whether every bit of the gate values has been seen at 1 and at 0, in every update and in the queued ones,
+    // counting a value still to come
+    static function automatic bit gate_bits_covered(bit extra, int value);
+      int ones;
+      int zeros;
+      ones = queued_ones | (extra ? value : 0);
+      zeros = queued_zeros | (extra ? ~value & GATE_BITS : 0);
+      return ones == GATE_BITS && zeros == GATE_BITS && sent_ones == GATE_BITS && sent_zeros == GATE_BITS;
+    endfunction
+
+    // First rg_clk rise at or after a time, which is where the port can start an update
+    static function automatic real rg_rise_from(real time_ns);
+      return rg_rise_ns + 4.0 * clk_measured * $ceil((time_ns - rg_rise_ns) / (4.0 * clk_measured) - 1.0e-6);
+    endfunction
 
     // Queue the first three echoes of a period, the first behind its PRF pulse
     static task automatic sweep_period(int round, real frame_ns, output real last_frame_ns);
@@ -2607,14 +2657,18 @@ module raintree_tb;
 
     // Pick the shift of the period's last echo in adc_clk cycles and the cmd_clk edge of the GATE word. The
     // first rounds split the decode times still possible into three even parts, the later ones aim at the
-    // offset reached least so far with an edge whose offset is certain.
+    // offset reached least so far with an edge whose offset is certain. While the queued values lack a bit,
+    // an edge that decodes the GATE behind the loop's update before the port starts it comes first.
     static function automatic void sweep_choose(int round, real frame_ns, int fit_cycles, output int shift,
-                                                output real edge_ns, output int target);
+                                                output real edge_ns, output int target, output bit steer);
       int hits [SWEEP_LAST + 1];
       bit met;
       bit calibrate;
       bit sure;
+      bit behind;
+      bit lacking;
       int offset;
+      int loop_start;
       real best;
       real score;
       real fit_done_ns;
@@ -2633,22 +2687,28 @@ module raintree_tb;
           hits[sweep_offset(r)]++;
       end
       calibrate = round < 6 && (!met || decode_high_ns - decode_low_ns > 0.6 * clk_measured);
+      lacking = !gate_bits_covered(0, 0);
       best = 1.0e12;
       shift = 0;
       edge_ns = -1.0;
       target = -1;
+      steer = 0;
       for (int m = 0; m < 10; m++) begin
         fit_done_ns = rise_after(clk_rise_ns, frame_ns + 10.0 + (m + SAMPLES + 2) * ADC_PERIOD)
                       + (SYNC_TO_FIT + fit_cycles) * clk_measured;
         meet_ns = fit_done_ns + LOOP_UPDATE * clk_measured;
+        loop_start = int'($floor((rg_rise_from(meet_ns + 2.0 * clk_measured) - fit_done_ns) / clk_measured + 0.5));
         word_ns = cmd_rise_ns + cmd_measured * $ceil((fit_done_ns + (SWEEP_FIRST - 4) * clk_measured - decode_high_ns
                                                       - cmd_rise_ns) / cmd_measured);
         while (word_ns < fit_done_ns + (SWEEP_LAST + 4) * clk_measured - decode_low_ns) begin
           offset = decode_offset(word_ns, fit_done_ns, 0.5 * (decode_low_ns + decode_high_ns));
           sure = offset == decode_offset(word_ns, fit_done_ns, decode_low_ns)
                  && offset == decode_offset(word_ns, fit_done_ns, decode_high_ns - 0.001);
+          behind = sure && offset > LOOP_UPDATE && offset <= loop_start - 2;
           if (offset < SWEEP_FIRST || offset > SWEEP_LAST)
             score = 1.0e9;
+          else if (!calibrate && lacking && behind)
+            score = -100.0 + 10.0 * hits[offset];
           else if (calibrate) begin
             split = meet_ns - clk_measured - word_ns;
             first_part = ((split < decode_high_ns) ? split : decode_high_ns) - decode_low_ns;
@@ -2665,6 +2725,7 @@ module raintree_tb;
             shift = m;
             edge_ns = word_ns;
             target = sure ? offset : -1;
+            steer = !calibrate && lacking && behind;
           end
           word_ns += cmd_measured;
         end
@@ -2683,6 +2744,9 @@ module raintree_tb;
       int end_gain [3];
       int end_fails [3];
       int outcome;
+      int value;
+      int start;
+      int second;
       bit same;
       string names [3];
       string text;
@@ -2804,6 +2868,26 @@ module raintree_tb;
           decode_low_ns = low;
           decode_high_ns = high;
         end
+
+        // Count the bits of every update, and of the second one when it was decoded at least two cycles before
+        // the rg_clk rise that started the first. Such an update waits behind one not yet started, where the
+        // port keeps a second entry. The later of the decode cycles still possible decides.
+        for (int k = 0; k < delays[outcome].size(); k++) begin
+          value = (gains[outcome][k] << 24) | delays[outcome][k];
+          sent_ones |= value;
+          sent_zeros |= ~value & GATE_BITS;
+        end
+        start = int'($floor((seen_ns[0] - 12.0 * clk_measured - round_fit_done_ns[round]) / clk_measured + 0.5));
+        second = (outcome == GATE_FIRST) ? LOOP_UPDATE
+                 : decode_offset(word_ns, round_fit_done_ns[round], decode_high_ns - 0.001);
+        if (outcome != GATE_ALONE && second <= start - 2) begin
+          value = (gains[outcome][1] << 24) | delays[outcome][1];
+          queued_ones |= value;
+          queued_zeros |= ~value & GATE_BITS;
+          queued_rounds++;
+          note($sformatf("round %0d: %06h/%0d waited behind the update started %0d cycles after fit_done", round,
+                         delays[outcome][1], gains[outcome][1], start));
+        end
       end
       note($sformatf("round %0d: GATE word taken %.2f cycles after fit_done, decoded %s cycles after it", round,
                      (word_ns - round_fit_done_ns[round]) / clk_measured,
@@ -2861,6 +2945,21 @@ module raintree_tb;
         fail("GATE sweep: a decode cycle from 8 to 22 after fit_done was not reached");
       if (outcomes[GATE_FIRST] == 0 || outcomes[GATE_ALONE] == 0 || outcomes[LOOP_FIRST] == 0)
         fail("GATE sweep: an outcome of the rules was never seen");
+
+      // Every bit of the gate values must have been sent at 1 and at 0, in all updates and in the queued ones
+      note($sformatf("GATE sweep: %0d rounds queued an update behind one not yet started, %0d GATE words aimed there",
+                     queued_rounds, steered_rounds));
+      note($sformatf("GATE sweep: queued values showed %0d of 30 bits at 1 and %0d at 0, all updates %0d and %0d",
+                     $countones(queued_ones), $countones(queued_zeros), $countones(sent_ones),
+                     $countones(sent_zeros)));
+      if (queued_ones != GATE_BITS || queued_zeros != GATE_BITS)
+        fail($sformatf("GATE sweep: queued values never showed delay bits %06h or gain bits %02h at 1, or delay bits %06h or gain bits %02h at 0",
+                       ~queued_ones & 24'hFFFFFF, (~queued_ones >> 24) & 6'h3F, ~queued_zeros & 24'hFFFFFF,
+                       (~queued_zeros >> 24) & 6'h3F));
+      if (sent_ones != GATE_BITS || sent_zeros != GATE_BITS)
+        fail($sformatf("GATE sweep: updates never showed delay bits %06h or gain bits %02h at 1, or delay bits %06h or gain bits %02h at 0",
+                       ~sent_ones & 24'hFFFFFF, (~sent_ones >> 24) & 6'h3F, ~sent_zeros & 24'hFFFFFF,
+                       (~sent_zeros >> 24) & 6'h3F));
     endfunction
 
     // Registers, flags and a reservation during a fit
