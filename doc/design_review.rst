@@ -320,7 +320,7 @@ Release 1.2 had three faults in the core's RTL, each shown by a case worked thro
      - serious
      - An ADC receiver reset that falls inside the window of the ``adc_clk`` edge that counts an echo. The reset was asserted asynchronously, a gate delay after a ``clk`` edge, into ``echo_written``, one flip-flop ahead of the echo count and its Gray copy, which only ``rst_n`` clears, so the count could take the increment in part. The crossing row of the reset named the ADC reset flag, with a reason that covered only the release.
      - The reset flag reaches ``adc_clk`` through a two-stage synchronizer and clears the receiver synchronously. It has a synchronizer row of its own, and the reset row names ``rst_n`` alone, with a reason that covers its assertion.
-     - sign-off's ``crossings`` on release 1.2's netlist without the flag in the reset row (fails) and on release 1.3's (passes), in the run record of release 1.3
+     - sign-off's ``crossings`` on the synthesized top of release 1.2 with ``rst_n`` alone in the reset row, which fails on the flag's path, and of release 1.3, where that path passes (run record "Runs R21 to R23: release 1.3"); the whole check on the routed top of R21 and R23
    * - K4
      - moderate
      - CI's early sign-off of the top read the synthesized netlist of release 1.1's sources, from which the patched top's start was built, not the RTL that shipped.

@@ -43,11 +43,11 @@ Regenerating the list
 
 Run the script on the final database of the top from the top of the checkout, and give the run and commit that made the database, so that the first line of the file names them::
 
-    make pad-list PAD_DB=build/raintree/patch/6_final.odb PAD_RUN='run R11, flow of commit 1234567'
+    make pad-list PAD_DB=build/raintree/final/6_final.odb PAD_RUN='run R11, flow of commit 1234567'
 
 This is the same as::
 
-    scripts/pad_list.py build/raintree/patch/6_final.odb --output doc/pads.csv --run 'run R11, flow of commit 1234567'
+    scripts/pad_list.py build/raintree/final/6_final.odb --output doc/pads.csv --run 'run R11, flow of commit 1234567'
 
 The script also reads a DEF, with ``--lef`` naming the technology LEF first and then the pad and bond pad LEFs. It writes the file only when every check below passes. Otherwise it prints a ``FAIL`` line for each fault, writes nothing and exits with 1. It exits with 2 when the database or the Liberty file cannot be read, or when a pad cell is missing from the Liberty file.
 
