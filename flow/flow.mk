@@ -226,8 +226,12 @@ PORTS_VIEWS = BLOCK_LEFS=$(FLOW_BUILD)/retrack/views_cts/retrack.lef BLOCK_SLOW_
 .PHONY: check_routing check_routing-retrack check_routing-raintree
 check_routing: check_routing-retrack check_routing-raintree
 
-check_routing-%: $(FLOW_BUILD)/%/final/6_final.odb
-	scripts/check_routing.py $* --db $<
+# Make applies no pattern rule to a phony target, so each level has its own.
+check_routing-retrack: $(FLOW_BUILD)/retrack/final/6_final.odb
+	scripts/check_routing.py retrack --db $<
+
+check_routing-raintree: $(FLOW_BUILD)/raintree/final/6_final.odb
+	scripts/check_routing.py raintree --db $<
 
 .PHONY: ports
 ports: $(FLOW_BUILD)/raintree/final/6_final.odb $(RETRACK_FINAL_VIEWS)
