@@ -264,7 +264,7 @@ The budgets above are checked on the whole chip by two scripts of the project's 
     make clock-tree
     make flat-timing
 
-By default they read the final netlists ``build/raintree/patch/6_final.v`` (the top after its functional ECO) and ``build/retrack/final/6_final.v`` and sign-off's extraction of each corner under ``build/signoff/raintree/parasitics`` and ``build/signoff/retrack/parasitics`` (``slow_1p08V_125C.spef``, ``fast_1p32V_m40C.spef``). You can point them elsewhere with ``FLAT_TOP_NETLIST``, ``FLAT_PARTITION_NETLIST``, ``FLAT_TOP_PARASITICS`` and ``FLAT_PARTITION_PARASITICS`` (the last two are folders). With ``FLAT_SOURCE=7_cts`` or ``FLAT_SOURCE=6_detail_place`` they read a copy of that stage's database of each level instead, with wires estimated from the placement, so you can follow the figures before routing. Before the tree is built the timing run uses ideal clocks. Figures and paths are written to ``build/flat`` (or ``FLAT_DIR``), and ``summary.txt`` there holds the comparison.
+By default they read the final netlists ``build/raintree/final/6_final.v`` and ``build/retrack/final/6_final.v`` and sign-off's extraction of each corner under ``build/signoff/raintree/parasitics`` and ``build/signoff/retrack/parasitics`` (``slow_1p08V_125C.spef``, ``fast_1p32V_m40C.spef``). You can point them elsewhere with ``FLAT_TOP_NETLIST``, ``FLAT_PARTITION_NETLIST``, ``FLAT_TOP_PARASITICS`` and ``FLAT_PARTITION_PARASITICS`` (the last two are folders). With ``FLAT_SOURCE=7_cts`` or ``FLAT_SOURCE=6_detail_place`` they read a copy of that stage's database of each level instead, with wires estimated from the placement, so you can follow the figures before routing. Before the tree is built the timing run uses ideal clocks. Figures and paths are written to ``build/flat`` (or ``FLAT_DIR``), and ``summary.txt`` there holds the comparison.
 
 A session stops with an error when a loaded net inside the core has no parasitics or only part of them. On the reference build below, a session that read the top's SPEF in place of the partition's stopped with ``2779 drivers are only partly annotated``.
 
@@ -282,18 +282,7 @@ The comparison (``scripts/flat/compare_budget.py``, run by ``make flat-timing``)
 Results on the reference build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 changed the result link and the range-gate port by a functional ECO on the top, so run R20 (``make signoff`` at commit 401084b from an empty build folder) compared their rows with the flat run again, on the patched top's netlist and sign-off's extraction of it. Every row of that run agrees and every path across the partition's boundary lies inside its budget. The whole chip met setup by 0.04, 2.44, 0.81 and 6.01 ns and hold by 0.17, 0.03, 0.17 and 0.03 ns (functional slow and fast, shift slow and fast). The forwarded outputs' rows:
-
-==============================  =====  ======  ==========  ============  ==========  ============  =====  =======
-Row, R20                        Check  Budget  Flat, slow  Margin, slow  Flat, fast  Margin, fast  Sheet  Verdict
-==============================  =====  ======  ==========  ============  ==========  ============  =====  =======
-result link                     setup  7.50    12.35       4.85          12.32       4.82          2.99   AGREES
-result link                     hold   -1.11   -2.09       0.99          -3.00       1.90          2.63   AGREES
-range-gate port                 setup  13.00   27.86       14.86         28.59       15.59         14.15  AGREES
-range-gate port                 hold   -1.59   -2.77       1.18          -3.25       1.66          2.15   AGREES
-==============================  =====  ======  ==========  ============  ==========  ============  =====  =======
-
-The range-gate port's setup margin rose by 0.12 ns at slow and its hold margin fell by 0.11 ns, since the ECO moved the ``rg_*`` registers' D-input logic but not their clocks or outputs. Run R18 (release 1.1) rebuilt the top, and its flat run passed with setup +0.043 ns and hold +0.033 ns and every row agreeing, but its summary was not copied into the rows below, which still give R14's. The figures below come from run R14, and run R15 (release 1.0's ``make signoff`` from an empty build folder) gave the same summary byte for byte: the final netlists of both levels (RTL of commit 8bc46f4, flow of commit 725d791 for ``retrack`` and 13d15a8 for the top) and sign-off's extraction of each, read in the build folder of the checkout by the targets that ``make signoff`` runs after both levels' sign-off::
+The figures below come from run R23, release 1.3's ``make signoff`` at commit 6e70fc8 from an empty build folder: the final netlists of both levels and sign-off's extraction of each, read in the build folder of that checkout by the targets that ``make signoff`` runs after both levels' sign-off::
 
     make scan-shift clock-tree flat-timing
 
@@ -304,17 +293,17 @@ The tree meets both limits at both corners, and the forwarded outputs keep their
 ====================================  =========  =========  =====
 Figure (ns)                           Slow       Fast       Limit
 ====================================  =========  =========  =====
-``clk`` insertion, latest pin         3.28       1.49       3.5
-``clk`` insertion, earliest pin       2.81       1.23
-``clk`` skew                          0.47       0.26       0.6
-``raintree`` pins                     2.91-3.28  1.23-1.49
-``retrack`` pins                      2.81-3.10  1.27-1.40
-SRAM clock pins (10)                  3.08-3.28  1.37-1.41
-falling-edge pins (22)                2.91-3.06  1.23-1.29
-``res_*`` data valid before the edge  13.30      12.87      7.5
-``res_*`` data held after the edge    2.83       3.34       1.5
-``rg_*`` data valid before the edge   28.70      29.09      13.0
-``rg_*`` data held after the edge     3.58       3.61       1.5
+``clk`` insertion, latest pin         3.29       1.53       3.5
+``clk`` insertion, earliest pin       2.80       1.26
+``clk`` skew                          0.49       0.27       0.6
+``raintree`` pins                     2.92-3.29  1.26-1.53
+``retrack`` pins                      2.80-3.09  1.26-1.39
+SRAM clock pins (10)                  3.07-3.25  1.36-1.39
+falling-edge pins (23)                2.96-3.10  1.26-1.32
+``res_*`` data valid before the edge  12.89      12.71      7.5
+``res_*`` data held after the edge    3.23       3.50       1.5
+``rg_*`` data valid before the edge   28.53      29.09      13.0
+``rg_*`` data held after the edge     3.62       3.62       1.5
 ====================================  =========  =========  =====
 
 The whole chip meets setup and hold in both modes at both corners.
@@ -322,66 +311,66 @@ The whole chip meets setup and hold in both modes at both corners.
 =========  =========  =========  ==========  ==========
 Chip (ns)  Func slow  Func fast  Shift slow  Shift fast
 =========  =========  =========  ==========  ==========
-setup WNS  0.04       2.62       0.80        6.01
+setup WNS  0.04       2.50       0.64        6.00
 setup TNS  0.00       0.00       0.00        0.00
-hold WNS   0.16       0.03       0.16        0.03
+hold WNS   0.13       0.03       0.13        0.03
 hold TNS   0.00       0.00       0.00        0.00
 =========  =========  =========  ==========  ==========
 
-Every row of the sheet agrees with the flat run at both corners, and every constraint that the flat run read is the sheet's. The tightest are the tester's other inputs in shift for hold (0.69 ns at slow, 0.19 ns at fast) and the tester's other outputs in shift for setup (0.79 ns at slow). The sheet is optimistic on the ADC setup, where the delay cells of the tester's inputs take about 4.5 ns, and on scan-in, whose worst flat path ends on a falling-edge ADC capture flip-flop at half a period instead of on the first flip-flop of a chain. It is pessimistic on the result link and scan-out, whose falling-edge flip-flops are clocked earlier than the sheet's assumed clock paths.
+Every row of the sheet agrees with the flat run at both corners, and every constraint that the flat run read is the sheet's. The tightest are the tester's other inputs in shift for hold (0.69 ns at slow, 0.19 ns at fast) and the tester's other outputs in shift for setup (0.64 ns at slow). The sheet is optimistic on the ADC setup, where the delay cells of the tester's inputs take about 4.5 ns, and on scan-in, whose worst flat path ends on a falling-edge ADC capture flip-flop at half a period instead of on the first flip-flop of a chain. It is pessimistic on the result link and scan-out, whose falling-edge flip-flops are clocked earlier than the sheet's assumed clock paths.
 
 ==============================  =====  ======  ==========  ============  ==========  ============  =====  =======
 Row                             Check  Budget  Flat, slow  Margin, slow  Flat, fast  Margin, fast  Sheet  Verdict
 ==============================  =====  ======  ==========  ============  ==========  ============  =====  =======
-ADC, I on the falling edge      setup  9.04    14.66       5.62          17.76       8.71          11.27  AGREES
-ADC, I on the falling edge      hold   1.96    -1.17       3.13          -0.48       2.43          0.38   AGREES
-ADC, Q on the rising edge       setup  9.04    13.78       4.73          17.39       8.35          10.45  AGREES
-ADC, Q on the rising edge       hold   1.96    -3.11       5.07          -1.29       3.25          1.29   AGREES
-command link                    setup  18.00   33.84       15.84         37.37       19.37         19.79  AGREES
-command link                    hold   0.00    -3.68       3.68          -1.45       1.45          0.81   AGREES
-PRF sync                        setup  8.33    2.78        5.55          1.19        7.15          7.17   AGREES
-reset                           setup  8.33    2.58        5.76          1.02        7.31          7.17   AGREES
-result link                     setup  7.50    12.35       4.85          12.32       4.82          2.99   AGREES
-result link                     hold   -1.11   -2.10       0.99          -3.01       1.90          2.63   AGREES
-range-gate port                 setup  13.00   27.74       14.74         28.54       15.54         14.15  AGREES
-range-gate port                 hold   -1.59   -2.87       1.29          -3.29       1.70          2.15   AGREES
-status                          setup  8.33    6.20        2.13          2.58        5.76          3.05   AGREES
-status                          hold   0.00    -8.10       8.10          -3.21       3.21                 AGREES
-tester, scan-in adc_data[3:0]   setup  10.00   15.59       5.59          18.14       8.14          26.80  AGREES
-tester, scan-in adc_data[3:0]   hold   0.00    -2.10       2.10          -0.87       0.87          1.09   AGREES
-tester, other inputs            setup  10.00   15.87       5.87          18.18       8.18          7.76   AGREES
+ADC, I on the falling edge      setup  9.04    14.70       5.66          17.76       8.71          11.27  AGREES
+ADC, I on the falling edge      hold   1.96    -1.20       3.16          -0.48       2.43          0.38   AGREES
+ADC, Q on the rising edge       setup  9.04    13.98       4.94          17.45       8.41          10.45  AGREES
+ADC, Q on the rising edge       hold   1.96    -3.49       5.45          -1.44       3.40          1.29   AGREES
+command link                    setup  18.00   33.71       15.71         37.46       19.46         19.79  AGREES
+command link                    hold   0.00    -3.28       3.28          -1.37       1.37          0.81   AGREES
+PRF sync                        setup  8.33    2.78        5.56          1.19        7.15          7.17   AGREES
+reset                           setup  8.33    2.78        5.55          1.10        7.24          7.17   AGREES
+result link                     setup  7.50    11.96       4.46          12.16       4.66          2.99   AGREES
+result link                     hold   -1.11   -2.52       1.41          -3.17       2.06          2.63   AGREES
+range-gate port                 setup  13.00   27.57       14.57         28.53       15.53         14.15  AGREES
+range-gate port                 hold   -1.59   -2.91       1.32          -3.30       1.71          2.15   AGREES
+status                          setup  8.33    5.93        2.40          2.48        5.85          3.05   AGREES
+status                          hold   0.00    -7.88       7.88          -3.12       3.12                 AGREES
+tester, scan-in adc_data[3:0]   setup  10.00   15.15       5.15          17.93       7.93          26.80  AGREES
+tester, scan-in adc_data[3:0]   hold   0.00    -2.55       2.55          -0.85       0.85          1.09   AGREES
+tester, other inputs            setup  10.00   15.00       5.00          17.87       7.87          7.76   AGREES
 tester, other inputs            hold   0.00    -0.69       0.69          -0.19       0.19          0.64   AGREES
-reset in shift                  setup  10.00   4.91        5.09          1.81        8.19          8.84   AGREES
-tester, scan-out res_data[3:0]  setup  10.00   11.55       1.55          16.27       6.27          0.13   AGREES
-tester, scan-out res_data[3:0]  hold   0.00    -26.95      26.95         -22.71      22.71         28.30  AGREES
-tester, other outputs           setup  10.00   10.79       0.79          16.01       6.01          0.13   AGREES
+reset in shift                  setup  10.00   4.56        5.44          1.73        8.27          8.84   AGREES
+tester, scan-out res_data[3:0]  setup  10.00   11.55       1.55          16.26       6.26          0.13   AGREES
+tester, scan-out res_data[3:0]  hold   0.00    -27.00      27.00         -22.74      22.74         28.30  AGREES
+tester, other outputs           setup  10.00   10.64       0.64          16.00       6.00          0.13   AGREES
 tester, other outputs           hold   0.00    -7.37       7.37          -2.94       2.94          28.30  AGREES
 ==============================  =====  ======  ==========  ============  ==========  ============  =====  =======
 
 The sheet column is the sheet's margin at slow.
 
-The scan links across the boundary keep at least 20.45 ns of hold and 16.56 ns of setup in shift, because the first flip-flop of each chain outside the partition (``adc_rx`` I capture or ``rg_tx`` data) captures on the falling edge of ``clk``, half a period after the partition's last flip-flop launches.
+The scan links across the boundary keep at least 20.60 ns of hold and 16.35 ns of setup in shift, because the first flip-flop of each chain outside the partition (``adc_rx`` I capture or ``rg_tx`` data) captures on the falling edge of ``clk``, half a period after the partition's last flip-flop launches.
 
 ===============  ==========  ==========  ===========  ===========
 Pin              Hold, slow  Hold, fast  Setup, slow  Setup, fast
 ===============  ==========  ==========  ===========  ===========
-``scan_out[3]``  21.05       20.45       17.83        18.91
-``scan_out[2]``  21.48       20.64       17.43        18.73
-``scan_out[1]``  21.36       20.59       17.48        18.77
-``scan_out[0]``  22.08       20.80       16.56        18.47
+``scan_out[3]``  22.05       20.80       16.78        18.55
+``scan_out[2]``  22.52       21.02       16.35        18.33
+``scan_out[1]``  21.39       20.60       17.44        18.76
+``scan_out[0]``  21.84       20.71       16.87        18.58
 ===============  ==========  ==========  ===========  ===========
 
-At the boundary every path meets its timing and keeps the partition's port budget (Partition boundary above). The latest output is ``fit_tau[1]`` at 4.92 ns outside, 0.58 ns inside its 5.5 ns, and the latest input ``tbl_wdata[31]`` at 2.29 ns, 0.71 ns inside its 3.0 ns. On the hold side the earliest output is ``scan_out[3]`` in shift at -0.08 ns, 0.12 ns inside the -0.2 ns that the partition holds.
+At the boundary every path meets its timing and keeps the partition's port budget (Partition boundary above). The latest output is ``wave_req`` at 5.06 ns outside, 0.44 ns inside its 5.5 ns, and the latest input ``cfg_tau_min[6]`` at 1.91 ns, 1.09 ns inside its 3.0 ns. On the hold side the earliest output is ``wave_req`` at -0.10 ns, 0.10 ns inside the -0.2 ns that the partition holds.
 
-=====  ======  =====  =============  =========================================================  ==================================================  =============================
-Mode   Side    Paths  Budget         Earliest outside, slow and fast                            Latest outside, slow and fast                       Outside budget, slow and fast
-=====  ======  =====  =============  =========================================================  ==================================================  =============================
-func   input   233    0.10 to 3.00   0.53 (``cfg_sigma_init[9]``), 0.19 (``cfg_sigma_max[0]``)  2.29 (``tbl_wdata[31]``), 0.83 (``tbl_wdata[31]``)  0, 0
-func   output  85     -0.20 to 5.50  -0.04 (``idle``), -0.01 (``idle``)                         4.92 (``fit_tau[1]``), 1.98 (``fit_tau[1]``)        0, 0
-shift  input   233    0.10 to 3.00   0.53 (``cfg_sigma_init[9]``), 0.19 (``cfg_sigma_max[0]``)  2.29 (``tbl_wdata[31]``), 0.83 (``tbl_wdata[31]``)  0, 0
-shift  output  85     -0.20 to 5.50  -0.08 (``scan_out[3]``), -0.01 (``idle``)                  4.92 (``fit_tau[1]``), 1.98 (``fit_tau[1]``)        0, 0
-=====  ======  =====  =============  =========================================================  ==================================================  =============================
+=====  ======  =====  =============  ==========================================================  ====================================================  =============================
+Mode   Side    Paths  Budget         Earliest outside, slow and fast                             Latest outside, slow and fast                         Outside budget, slow and fast
+=====  ======  =====  =============  ==========================================================  ====================================================  =============================
+func   input   233    0.10 to 3.00   0.55 (``cfg_conv_sigma[0]``), 0.20 (``cfg_conv_sigma[0]``)  1.91 (``cfg_tau_min[6]``), 0.71 (``cfg_tau_min[6]``)  0, 0
+func   output  85     -0.20 to 5.50  -0.10 (``wave_req``), -0.07 (``wave_addr[7]``)              5.06 (``wave_req``), 1.95 (``fit_tau[1]``)            0, 0
+shift  input   233    0.10 to 3.00   0.55 (``cfg_conv_sigma[0]``), 0.20 (``cfg_conv_sigma[0]``)  1.91 (``cfg_tau_min[6]``), 0.71 (``cfg_tau_min[6]``)  0, 0
+shift  output  85     -0.20 to 5.50  -0.10 (``wave_req``), -0.07 (``wave_addr[7]``)              5.06 (``wave_req``), 1.95 (``fit_tau[1]``)            0, 0
+=====  ======  =====  =============  ==========================================================  ====================================================  =============================
 
 The top's constraints bound the ADC pins into the partition's scan inputs at a partition pin, which is a hierarchical pin in the flat netlist and no endpoint. The timing run therefore sets the same 20 ns bound through those pins. Not run: the typical corner, and the stage databases (``FLAT_SOURCE``) with these scripts. The sheet's margins are estimates from the assumed structures above, so a row can agree with the flat run while its sheet margin differs from the flat one by several nanoseconds.
 
-Earlier runs are recorded in the runs records. R8 with R10 (first full pass) missed setup by 0.09 ns and hold by 0.17 ns flat. In R11 every row agreed but the tester's outputs in shift at slow (``rg_data[0]``, 9.962 ns against 10.0 ns). In R13 all rows agreed and the chip met setup and hold, but with the budget of 2.0 ns on each side 78 partition outputs and 4 inputs took more than their budget outside the partition at slow (``wave_req`` 4.95 ns).
+Earlier runs are recorded in the runs records.

@@ -3,7 +3,7 @@ raintree integration notes
 
 raintree is handed over as a complete die of 2,570.4 um square with its own ring of 66 pads, a seal ring and fill. The retracker partition ``retrack`` is merged into the chip's GDS, so you place and bond one die and need no other block. You also get the netlists, parasitics and constraints of both levels for timing and simulation at the board or package level, and the abstract and timing views of ``retrack`` in case the partition is reused.
 
-These notes describe release 1.2, run R20 (``make signoff`` at commit 401084b from an empty build folder). Release 1.2 changes the top's result link and range-gate port so that their pins change only at their launch edges, in a datapath reset too (see the interface, "Outputs in a reset"). The change was made as a functional ECO on release 1.1's routed top, so the top's ring, pins, placement and clock tree are release 1.1's, and 97 cells were added. The partition ``retrack`` is release 1.1's, byte for byte, and is signed off: it passes the release bars too (``SIGNOFF PASS`` in its sign-off and release runs). The patched top ends ``SIGNOFF OPEN`` on one item, a fault of the sign-off command, so the chip is not signed off, and the top's release run fails on that item alone. The open items are listed under Known misses below.
+These notes describe release 1.3, run R23 (``make signoff`` at commit 6e70fc8 from an empty build folder). Release 1.3 mends three faults of the core: a gate that starts at the sample after the previous gate's last one, a ``GATE`` that meets a fit's gate update, and the ADC receiver reset, which now clears the receiver synchronously to ``adc_clk`` (see the interface, ADC link, Range-gate port and Resets). The top is laid out from that RTL, with no ECO. The partition ``retrack`` is unchanged and is signed off: it passes the release bars too (``SIGNOFF PASS`` in its sign-off and release runs). The top ends ``SIGNOFF OPEN`` on one item, a fault of the sign-off command, so the chip is not signed off. The open items are listed under Known misses below.
 
 Views and corners
 -----------------
@@ -20,7 +20,7 @@ Views and corners
      - Taken from
    * - ``gds/raintree.gds``
      - the chip, with ``retrack``, seal ring, Activ fill and metal fill
-     - ``build/raintree/patch/6_final.gds``, the top after its functional ECO
+     - ``build/raintree/final/6_final.gds``
    * - ``lef/retrack.lef``
      - abstract of the routed partition, with the antenna areas of its pins
      - ``build/retrack/final/retrack.lef``
@@ -29,7 +29,7 @@ Views and corners
      - ``build/retrack/final/``
    * - ``netlist/raintree.v``, ``netlist/retrack.v``
      - final netlist of each level, ``retrack`` instantiated in the top by name
-     - ``build/raintree/patch/6_final.v`` and ``build/retrack/final/6_final.v``
+     - ``build/raintree/final/6_final.v`` and ``build/retrack/final/6_final.v``
    * - ``spef/LEVEL_CORNER.spef``
      - parasitics of each level at each corner
      - ``build/signoff/LEVEL/parasitics/``
@@ -77,7 +77,7 @@ Tables after power-up
 
 The target stops with exit status 2 and writes nothing when any input is missing, and it lists every missing file. It also stops when a level's final netlist differs from the netlist that its sign-off run exported from the layout, because the parasitics and timed constraints would then belong to another layout. Cells without connections (pad fillers, corners and supply pads) are left out of that comparison, since the sign-off export drops them. ``make handoff-test`` runs the target on an empty build folder and passes only when it fails in this way.
 
-On the build of run R20 (release 1.2, commit 401084b), ``make handoff`` wrote 31 files (413.1 MB), with the patched top's GDS and netlist, and ``MANIFEST`` with the verdicts OPEN for the top and PASS for ``retrack``. On the build of run R18 (release 1.1, commit daff5b1), it wrote 31 files (412.4 MB). On the build of run R15, it wrote 31 files (413.8 MB) and ``MANIFEST`` in the checkout that ran ``make signoff``, on commit 20b5617, the release. Every file has the same size as on R14's build; the GDS and SPEF files differ from R14's only in their date fields. ``MANIFEST`` records the verdict of each sign-off run that it used: OPEN for the top and PASS for ``retrack``.
+On the build of run R23 (release 1.3), ``make handoff`` wrote 31 files (414.6 MB) and ``MANIFEST``, with the verdicts OPEN for the top and PASS for ``retrack``. It ran in the checkout that had run ``make signoff``, after that checkout had taken commit be772e2, which changes only a make rule and documents. Earlier releases wrote the same 31 files.
 
 An earlier build shows the check on the netlists at work. On the reference build of run R10 the full sign-off run of the top had exported the layout that it started on, which lacked three antenna diodes of the final database, and ``make handoff`` stopped::
 
@@ -230,6 +230,11 @@ From the last sample of an averaging period to the new gate on the pads, the spe
      - 5,474 cycles, 45.61 us
      - 19,069 cycles, 158.9 us
      - 79.5%
+   * - both final netlists, run R23
+     - release 1.3's netlists, at commit 6e70fc8
+     - 5,474 cycles, 45.61 us
+     - 19,069 cycles, 158.9 us
+     - 79.5%
 
 The longest latency leaves 63 us of the 222 us echo period at 4.5 kHz. Fits that end after four steps took at most 11,554 cycles (96.3 us) on the RTL and 11,552 on the netlists.
 
@@ -237,7 +242,7 @@ The RTL runs were made with ``python3 tests/bench/run_bench.py --only workload -
 
     make workload-gates FLOW_BUILD=/var/cache/raintree/build-b
 
-and the run on R14's netlists with ``make workload-gates`` in the build folder of the checkout that ran ``make signoff`` (1,762 s wall on three threads), again on R15's netlists at commit 20b5617 (1,527 s), and on R18's at commit daff5b1 (1,793 s, beside the layout and sign-off runs), and on R20's at commit 401084b (1,712 s, beside both release runs).
+and the run on R14's netlists with ``make workload-gates`` in the build folder of the checkout that ran ``make signoff`` (1,762 s wall on three threads), again on R15's netlists at commit 20b5617 (1,527 s), and on R18's at commit daff5b1 (1,793 s, beside the layout and sign-off runs), on R20's at commit 401084b (1,712 s, beside both release runs), and on R23's at commit 6e70fc8 (1,760 s, beside the top's sign-off and then both release runs).
 
 ``make workload-gates`` builds the bench with Verilator on the top's final netlist, the partition's final netlist in place of its RTL, and the kit's cell, pad and SRAM models, and runs ``+test=workload``. It then reads the log with ``scripts/performance.py``. ``GATES_TOP``, ``GATES_BLOCK``, ``GATES_DIR`` (default ``build/gates``) and ``GATES_THREADS`` (default 3) change its inputs, output and build jobs. The simulation itself runs on one thread. On the reference netlists the build took 311 s and the run 1,273 s, 26 minutes in all, with a peak of 3.5 GB. ``make workload-gates-test`` gives it netlists that do not exist and passes only when it stops with exit status 2. Both test targets run in ``make ci``.
 
@@ -248,7 +253,7 @@ Sign-off's gatesim check runs the whole workload too, on each level's netlist wi
 Known misses
 ------------
 
-This list stands for run R20. ``signoff/pending`` holds the first row, with its figure and cause.
+This list stands for run R23. ``signoff/pending`` holds the first row, with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -256,11 +261,9 @@ This list stands for run R20. ``signoff/pending`` holds the first row, with its 
    * - Item
      - Miss
    * - ``raintree:routing:top_layer``
-     - a fault of the sign-off command (version 1.6d), which counts the bond pads' TopMetal2 pins of the 50 signal pads as signal wiring above Metal5; no signal wire of the router lies above Metal5, and ``scripts/check_routing.py``, which ``make signoff`` runs on the top's routed and patched databases, stands in. The top's sign-off therefore ends ``SIGNOFF OPEN``, and its release run fails on this row alone.
+     - a fault of the sign-off command (version 1.6d), which counts the bond pads' TopMetal2 pins of the 50 signal pads as signal wiring above Metal5. ``scripts/check_routing.py``, which ``make signoff`` runs on each level's routed database, stands in, and found no signal wire or via above Metal5 and every signal pin there on its own pad. The top's sign-off therefore ends ``SIGNOFF OPEN``, and its release run fails on this row alone.
    * - the partition's ECO
      - one pass only, because the second pass's repair session crashes in OpenROAD (signal 11 in ``GlobalRouter::addDirtyNet``). The partition signs off after the one pass.
-   * - ``last_word`` off the scan chains
-     - the ECO's one new register, which marks a gate update's last word on the ``rg_*`` pins, is a plain flip-flop, so a scan test leaves its D and Q pins and the gates of its own D input untested (see the verification notes, Flip-flop off the chains)
    * - mutant 19 of the partition under load
      - sign-off proves it equivalent under a fixed limit of 20 s of CPU time, and the proof needs 15.6 to 20.7 s of it with the machine to itself. When it stays undecided the partition's mutants check counts 25 of 30 against 26. ``make signoff`` signs off one level at a time once both stand to GDS. Start the release runs and ``make workload-gates`` only after it ends.
 

@@ -438,6 +438,10 @@ The table gives each level's latest figures and the runs that gave them. The par
      - All modules
      - Control
    * - ``raintree``
+     - R23 (release 1.3) and CI on commit 6e70fc8
+     - 27 of 30
+     - 17 of 20
+   * - ``raintree``
      - ``build/mut-top`` and ``build/mut-top-g1``
      - 27 of 30
      - 17 of 20
@@ -453,6 +457,8 @@ The table gives each level's latest figures and the runs that gave them. The par
      - ``build/release``, with mutant 19 proved
      - (26)
      - (14)
+
+Release 1.3's RTL moved the chip's draw. Its sign-off in run R21 caught 26 of 30, and its one new survivor was a fault of the range-gate queue, bit 14 of the waiting entry's gate held at 0 (survivor 10), since only two rounds of ``gate_meets_fit`` left an update waiting there, both with that bit at 0. Since commit 6e70fc8 the test sends every bit of both entries at 1 and at 0 and fails when it has not, and it catches that fault.
 
 The fit timing check catches mutant 109 of the partition's control draw, the solver's ``running`` flag inverted after each issue, in the chip bench (``table_reload``) and in the unit bench, which brings the chip bench alone to the bar of 14 of 20. Its survivors in control are now 96, 98, 99, 104, 110 and 111, and the unit bench catches the first three. The chip's draw is unchanged, with survivors 8, 13, 24, 97, 99 and 102.
 
@@ -581,7 +587,7 @@ The chip bench misses six of these seven control faults of the run ``build/mut-g
      - survives
      - The rise and the bin change only when a bin is taken, and the best rise has already taken them by the next cycle, so the extra updates repeat the last one. The only cycle in which they differ follows ``fit_start``, which clears the rise, and bin 15 always sets the edge bin again. Words in adjacent cycles remove the repeats rather than add any. No port changed with ``low_tone`` (a tied largest rise) or with eight waveforms in which a single-bin spike competes with a step edge, tried with temporary vectors.
 
-These survive at the chip level, and no pin-level test was found for them. The run ``build/mut-top`` drew the same six and numbers them 8, 13, 24, 99, 97 and 102 in the order of the table, and the top's sign-off of release run R20, on the new RTL of the result link and range-gate port, numbers them 8, 13, 25, 100, 97 and 103:
+These survive at the chip level, and no pin-level test was found for them. The run ``build/mut-top`` drew the same six and numbers them 8, 13, 24, 99, 97 and 102 in the order of the table, the top's sign-off of release run R20, on the new RTL of the result link and range-gate port, numbers them 8, 13, 25, 100, 97 and 103, and that of release run R23 numbers them 8, 14, 26, 100, 97 and 103:
 
 .. list-table::
    :header-rows: 1
@@ -643,21 +649,11 @@ You run it on the final netlists of both levels with::
 
 ``make scan-shift-placed`` writes netlists from the detailed placement databases first and runs the same check on them. ``SCAN_TOP`` and ``SCAN_BLOCK`` name other netlists. Output goes to ``build/scan/``.
 
-Before it simulates, ``scripts/scan_shift.py`` traces each chain in the netlist. It starts at the ``adc_data`` pad, follows the scan data pins through buffers and inverters into ``scan_in`` of the partition, out of its ``scan_out`` and through the top's flip-flops, and must end on the flip-flop that drives the chain's ``res_data`` pad. Every scan flip-flop of both levels must lie on one of the four chains, and no flip-flop may lack scan. Each flip-flop's clock is traced back to the ``clk`` pad through the tree, the clock gates and the test clock multiplexers, which gives its edge.
+Before it simulates, ``scripts/scan_shift.py`` traces each chain in the netlist. It starts at the ``adc_data`` pad, follows the scan data pins through buffers and inverters into ``scan_in`` of the partition, out of its ``scan_out`` and through the top's flip-flops, and must end on the flip-flop that drives the chain's ``res_data`` pad. Every scan flip-flop of both levels must lie on one of the four chains, and no flip-flop may lack scan. ``--without-scan NAME`` lets a flip-flop without scan stand, and the check then fails on any other and on a listed name that is not one. The netlists of both levels have none. Each flip-flop's clock is traced back to the ``clk`` pad through the tree, the clock gates and the test clock multiplexers, which gives its edge.
 
 The traced length counts the edges. A falling-edge flip-flop that follows a rising one takes the bit that the rising one took half a cycle before, so it holds no bit of its own. Each chain therefore shifts in two cycles fewer than it has flip-flops: one at the first falling-edge flip-flop of the top, which follows the partition's rising ones, and one at the ``res_data`` flip-flop at the end. The run lasts 500 cycles longer than the longest chain. For each chain the script then finds every delay at which the pads repeat the driven bits, and the chain passes only when that delay is exactly the traced length and every pattern after it arrives with no mismatch and no X or Z. Chains that cannot be traced, a missing netlist, model or tool, a compile or simulation error and a truncated result file all fail.
 
 Icarus evaluates the kit's flip-flop models in the same time step as their clock, so a flip-flop deeper in the clock tree than its neighbour takes the neighbour's new value. The script therefore gives every flip-flop model a copy with 0.1 ns on ``Q`` (``build/scan/<run>/cells.v``). On a netlist of ``retrack`` after clock tree synthesis, the kit's models without that delay lost 1 to 20 bits a chain and about half of the patterns mismatched.
-
-Flip-flop off the chains
-------------------------
-
-The functional ECO of release 1.2 adds one register, ``u_core/u_rg_tx/last_word``, which marks the gate update's last word on the ``rg_*`` pins. Putting it on a chain would rewire the scan input of a register that the ECO must keep as it is, so it stays a plain flip-flop (``sg13g2_dfrbpq_1``) and ``make scan-shift`` names it with ``--without-scan``. The check fails on any other flip-flop without scan, and on a listed name that is not one. Run on the patched netlists of run P8 without the name, it failed as it must::
-
-    scan: netlist raintree: without scan: \u_core/u_rg_tx/last_word$_DFFE_NN0P_
-    scan: FAIL: the netlist trace failed
-
-A scan test cannot load or observe ``last_word``, so it leaves untested the stuck-at faults on its D and Q pins, on the gates that only its D input uses (the compare of ``word_index`` with 3 and its load at the launch edge) and on the ``last_word`` input of the gate in front of ``update_sent``. The chip bench covers its function (see Datapath resets at the ports).
 
 Failure test
 ------------
@@ -671,7 +667,7 @@ Failure test
 Results
 -------
 
-The first routed pass gave the first row, on the final netlists of both levels. The other rows used netlists written from the stage databases.
+The first two rows are on the final netlists of both levels. The other rows used netlists written from the stage databases.
 
 .. list-table::
    :header-rows: 1
@@ -681,6 +677,11 @@ The first routed pass gave the first row, on the final netlists of both levels. 
      - Shift length per chain
      - Result
      - Run time
+   * - final netlists of both levels, release 1.3 (run R23)
+     - 1,565, 1,565, 1,565, 1,566
+     - 1,563, 1,563, 1,563, 1,564
+     - pass, 500 to 501 patterns a chain, no mismatch and no X
+     - 201 s
    * - final netlists of both levels (runs R3 and R4)
      - 1,541, 1,543, 1,542, 1,543
      - 1,539, 1,541, 1,540, 1,541

@@ -276,6 +276,51 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
      - 0
      - 0
      - 348,514
+   * - :doc:`release_run_r23` (R21)
+     - retrack
+     - release 1.2's partition rebuilt in the working build folder; GDS, no sign-off
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+   * - :doc:`release_run_r23` (R21)
+     - raintree
+     - laid out again from release 1.3's RTL (commit 2dea83d); GDS, sign-off of the top alone, which named survivor 10 in the new queue
+     - +0.089; shift +0.643
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 355,243
+   * - :doc:`release_run_r23` (R22)
+     - both
+     - ``make signoff`` at commit 7bf3da6 from an empty build folder; R21's netlists and DEFs again, stopped in the partition's sign-off
+     - not read
+     - not read
+     - not read
+     - 0
+     - not reached
+     - not read
+   * - :doc:`release_run_r23` (R23)
+     - retrack
+     - release 1.3's ``make signoff`` from an empty build folder; R21's layout again
+     - +0.043
+     - 0
+     - +0.029 (fast)
+     - 0
+     - 0, extra rule decks included; SIGNOFF PASS, and PASS at a release
+     - 756,590
+   * - :doc:`release_run_r23` (R23)
+     - raintree
+     - the same run; R21's layout again
+     - +0.089; shift +0.643
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 355,243
    * - :doc:`placement_first`, before
      - retrack
      - detailed placement
@@ -351,7 +396,7 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
 
 Runs P1 to P3 were read in the flow's own sessions, with both corners loaded and the test inputs free, and the ``placement_first`` rows with the slow corner alone and the constraints of normal operation, as each record says. The records name the commits of the flow and the RTL behind each run.
 
-The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 from that of commit 4f46178, R11 and R12 from that of commit cc7a57b, and R13 to R18 from that of commit 8bc46f4, each with the flow of the commit named in its record. R19 and R20 build the top's start from release 1.1's sources and the functional ECO from the RTL of commit fea1534 (R19 at commit 0ed25a2, R20 at commit 401084b). R20 is release 1.2's ``make signoff``. R15 is release 1.0's ``make signoff``, one uninterrupted run at commit 20b5617 from an empty build folder, which rebuilt R14's netlists and DEFs byte for byte. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. :doc:`mutant_proof_load` records why the partition's proof of mutant 19 fails under load and why the sign-off runs now wait for both layouts. :doc:`patch_first` records how the functional ECO of release 1.2 was built. ``bench_release_1_1.txt`` holds the chip bench's failing lines on release 1.1's sources. Stage wall times of run R15, on eight threads, with the other level's stages or sign-off running beside each of them:
+The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 from that of commit 4f46178, R11 and R12 from that of commit cc7a57b, and R13 to R18 from that of commit 8bc46f4, each with the flow of the commit named in its record. R19 and R20 build the top's start from release 1.1's sources and the functional ECO from the RTL of commit fea1534 (R19 at commit 0ed25a2, R20 at commit 401084b). R20 is release 1.2's ``make signoff``. R21 to R23 lay the top out again from the RTL of commit 2dea83d, release 1.3's (R21 in the working build folder, R22 at commit 7bf3da6, stopped, and R23 at commit 6e70fc8), and R23 is release 1.3's ``make signoff``. R15 is release 1.0's ``make signoff``, one uninterrupted run at commit 20b5617 from an empty build folder, which rebuilt R14's netlists and DEFs byte for byte. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. :doc:`mutant_proof_load` records why the partition's proof of mutant 19 fails under load and why the sign-off runs now wait for both layouts. :doc:`patch_first` records how the functional ECO of release 1.2 was built. ``bench_release_1_1.txt`` holds the chip bench's failing lines on release 1.1's sources, and ``bench_release_1_2.txt`` those of the tests of release 1.3 on release 1.2's RTL. :doc:`release_run_r23` also records the crossing check that fails on release 1.2's ADC receiver reset. Stage wall times of run R15, on eight threads, with the other level's stages or sign-off running beside each of them:
 
 .. list-table::
    :header-rows: 1
@@ -399,4 +444,4 @@ The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 fro
 Pictures
 --------
 
-``pictures/raintree_placed.png`` and ``pictures/retrack_placed.png`` are the placed layouts of run P3, drawn by the flow's detailed placement stage. ``pictures/raintree_routed.png`` and ``pictures/retrack_routed.png`` are the routed layouts of run R14, drawn by the flow's final stage of each level.
+``pictures/raintree_placed.png`` and ``pictures/retrack_placed.png`` are the placed layouts of run P3, drawn by the flow's detailed placement stage. ``pictures/raintree_routed.png`` and ``pictures/retrack_routed.png`` are the routed layouts of run R23, drawn by the flow's final stage of each level.

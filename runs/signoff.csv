@@ -1,20 +1,20 @@
 name,figure,value
 raintree,bench_echo_cycles,5475
 raintree,bench_latency_cycles,19070
-raintree,cell_area_um2,348514
-raintree,core_area_um2,3.17723e+06
+raintree,cell_area_um2,355243
+raintree,core_area_um2,3.18237e+06
 raintree,die_area_um2,6.60696e+06
-raintree,excepted_endpoints,1831
+raintree,excepted_endpoints,1815
 raintree,exceptions,22
-raintree,hold_slack_ns,0.051166
+raintree,hold_slack_ns,0.049175
 raintree,max_delays_ns,38.333
 raintree,multicycles,10
 raintree,period_ns,8.333
-raintree,power_mw,64.3049
-raintree,setup_slack_ns,0.177401
-raintree,synth_cells,16874
-raintree,timed_endpoints,11608
-raintree,wire_length_um,1.52159e+06
+raintree,power_mw,64.5891
+raintree,setup_slack_ns,0.088588
+raintree,synth_cells,17210
+raintree,timed_endpoints,11852
+raintree,wire_length_um,1.57137e+06
 retrack,bench_echo_cycles,5475
 retrack,bench_latency_cycles,19070
 retrack,cell_area_um2,756590

@@ -2,56 +2,60 @@
 
 raintree is the echo processor and range tracker of a Ka-band deramp radar altimeter, in IHP SG13G2 at 120 MHz. It captures deramped I and Q samples from the ADC, windows and transforms each echo with a 512-point FFT in block floating point, averages 4 to 128 power spectra into a waveform, fits the Brown model to the waveform by maximum likelihood in at most ten Newton steps, and sends the new range gate and gain on the range-gate port. Waveforms and fits leave on the result link, and configuration and tables arrive on the command link. The chip has 66 pads and 10 SRAMs and is built as two levels: the top `raintree` and the hardened retracker partition `retrack`.
 
-<img src="runs/pictures/raintree_routed.png" alt="raintree routed, run R20" width="360">
+<img src="runs/pictures/raintree_routed.png" alt="raintree routed, run R23" width="360">
 
-**Release 1.2: a hand-off with one open item, not signed off.** The partition `retrack` is signed off: its sign-off ends `SIGNOFF PASS`, and so does its release run (`signoff run --release`). The patched top `raintree` ends `SIGNOFF OPEN`, and its one open item is a fault of the sign-off command, which counts the bond pads' pins on TopMetal2 as routing above Metal5. `frozen`, `equiv`, `rtl` and the ECO's goals pass on the patched top. The top's release run fails on the open item alone. The chip is therefore not signed off. Every project check passes on the final netlists, flat timing across both levels included.
+**Release 1.3: a hand-off with one open item, not signed off.** The partition `retrack` is signed off: its sign-off ends `SIGNOFF PASS`, and so does its release run (`signoff run --release`). The top `raintree` ends `SIGNOFF OPEN`, and its one open item is a fault of the sign-off command, which counts the bond pads' pins on TopMetal2 as routing above Metal5. The project's own routing-layer check passes on the top's routed database in its place. The top's release run fails on the open item alone. The chip is therefore not signed off. Every project check passes on the final netlists, flat timing across both levels included.
 
-Release 1.2 is commit 401084b. Its figures below come from run R20, one `make -j 2 signoff JOBS=14 SIGNOFF_FLAGS=--record` in a fresh clone of commit 401084b, started from an empty build folder, followed in the same checkout by `signoff run --release` on each level, `make workload-gates` and `make handoff` (see "Release runs R19 and R20" in the runs records). The run took 7,300 s, and the start's final netlist and DEF have R18's SHA-256 checksums (`ed14739c...` and `64ce3721...`). `.ci/run` passed on a clean clone of commit 401084b with an empty HOME (1,266 s). Later commits change only documents, the routed picture, the runs records and `runs/signoff.csv`.
+Release 1.3 is commit 6e70fc8. Its figures below come from run R23, one `make -j 2 signoff JOBS=14 SIGNOFF_FLAGS=--record` in a fresh clone of commit 6e70fc8, started from an empty build folder, followed in the same checkout by `signoff run --release` on each level, `make workload-gates` and `make handoff` (see "Runs R21 to R23: release 1.3" in the runs records). The run took 7,061 s. `.ci/run` passed on a clean clone of commit 6e70fc8 with an empty HOME (1,485 s). Later commits change documents, the routed picture, the runs records and `runs/signoff.csv`, and one make rule: commit be772e2 gives each level its own routing-check rule, since R23's `make signoff` skipped the pattern rule that stood there before. The check then ran in R23's checkout on both final databases and passed.
 
-Release 1.2 differs from release 1.1 in the top's result link and range-gate port. Their output registers now load only at their launch edges, and a datapath reset reaches them as a clear taken there, so no pin changes inside the board's window in a reset (the interface, "Outputs in a reset"). A flag beside the `rg_*` registers marks the gate update's last word, so the chip counts an update that the board received whole. The change reaches release 1.1's routed top as a functional ECO (`flow/raintree/patch`): the new RTL is synthesized alone, the fan-in cones of 23 output and handshake registers and one new register are copied into the final database, and nothing else of the top is placed or routed again. The top's layout is built first from release 1.1's sources (`designs/release-1.1`, `designs/raintree_start.json`), so `make gds-raintree` still builds release 1.1's top from this checkout, and its final netlist and DEF carry R18's checksums. The partition is release 1.1's, unchanged. `make signoff` now signs off one level at a time with nothing of its own beside it, and `runs/signoff.csv` holds R20's figures.
+Release 1.3 mends three faults of the core's RTL, each with a test of the chip bench or a sign-off check that fails on release 1.2:
+- A gate that starts at the sample after the previous gate's last one now goes to its own half of the input buffer, and a gate that finds both halves taken, the echo just finished included, is dropped whole (`gates_back_to_back`).
+- The range-gate port queues each update with its own gate and gain, so a `GATE` that meets a fit's update gives each update once, with its own values, in the order made (`gate_meets_fit`).
+- The ADC receiver reset reaches `adc_clk` through a two-stage synchronizer and clears the receiver synchronously, so it can no longer update the echo count in part (sign-off's `crossings`, with the reset row naming `rst_n` alone).
+
+The top is laid out from its own RTL again. Release 1.2's functional ECO (`flow/patch_cones.py`, `flow/raintree/patch/`, `designs/release-1.1/` and `designs/raintree_start.json`) stays in the tree, outside the build and CI, and runs at commit 401084b. CI's early sign-off of the top reads the synthesis of the RTL that ships, and `make signoff` runs the routing-layer check on each level's routed database. The partition's sources and flow are release 1.2's, and R23 rebuilt its netlist and DEF byte for byte as R21 and R22 did. `runs/signoff.csv` holds R23's figures.
 
 ## Targets and results
 
-Sign-off figures are per corner with extracted parasitics and 5% OCV. The clock and flat figures come from the project's own scripts on the final netlists of R20 (the patched top and the partition), with sign-off's extraction of each level.
+Sign-off figures are per corner with extracted parasitics and 5% OCV. The clock and flat figures come from the project's own scripts on the final netlists of R23, with sign-off's extraction of each level.
 
-| Target | Limit | Measured (R20) | Source |
+| Target | Limit | Measured (R23) | Source |
 | --- | --- | --- | --- |
 | Echo processing time | at most 6,000 cycles | 5,475 cycles on the RTL, 5,474 on both final netlists | bench `workload`, `make workload-gates` |
 | Last sample to new gate on the pads | at most 24,000 cycles | 19,070 cycles (158.9 us at 120 MHz) on the RTL, 19,069 on both final netlists together | bench `workload`, `make workload-gates` |
-| Bench runs | all pass | every run on RTL and on both final netlists (gatesim 24 of 24 at each level), each predictable fit on time at the pins, every change of `res_*` and `rg_*` at a launch edge in every reset | sign-off bench, gatesim |
+| Bench runs | all pass | every run on RTL and on both final netlists (gatesim 24 of 24 at each level), each predictable fit on time at the pins, every change of `res_*` and `rg_*` at a launch edge in every reset, back-to-back gates and every outcome of a `GATE` against a fit's update | sign-off bench, gatesim |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% on the chip, 99.6% and 98.4% on `retrack` | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20 (the draw of the new RTL); `retrack` 26 of 30 and 17 of 20 with its unit bench, 26 of 30 and 14 of 20 with the chip bench alone, which a release counts | sign-off mutants, partition's release run |
-| Cells after synthesis | about 33,000 in all | 16,874 top (new RTL) and 49,361 `retrack` | synthesis |
-| Setup at 120 MHz, slow corner | no violation | top +0.177 ns, `retrack` +0.043 ns, flat +0.04 ns; shift mode +0.808 ns at the top | sign-off slack, `make flat-timing` |
-| Hold, every corner and mode | no violation | top +0.051 ns, `retrack` +0.029 ns, flat +0.03 ns (all at fast) | sign-off slack, `make flat-timing` |
-| Clock insertion, pad to every register and SRAM | at most 3.5 ns | 3.250 ns at slow, 1.506 ns at fast | `make clock-tree` |
-| Clock skew over the same pins | at most 0.6 ns | 0.456 ns at slow, 0.269 ns at fast | `make clock-tree` |
-| Forwarded clocks against their data | 7.5 ns setup and 13.0 ns at the receiver | `res_clk` 13.30 ns and `rg_clk` 28.82 ns valid before the edge, 2.83 and 3.49 ns held after, at slow (12.87, 29.14, 3.34 and 3.58 ns at fast) | `make clock-tree` |
-| Port registers' clock skew | at most 1.2 ns | 1.09 ns at the top (0.66 ns in release 1.0) | sign-off clocks |
-| Forwarded outputs after the ECO | no violation | output registers' D pins +0.001 ns setup at slow in the flow's report with `test_mode` free (at least +0.177 ns in sign-off's functional mode), +0.30 ns hold at fast; at the output pins at least 4.82 ns of setup and 0.98 ns of hold at every corner (4.79 and 1.05 ns in release 1.1), no pin moving by more than 0.2 ns | `make ports`, sign-off slack |
-| ECO size | at most 100 cells added, no start cell moved | 97 added, 21 removed, none resized or moved, 284 nets rerouted (11 diodes and 5 fill cells not counted) | sign-off frozen and goals |
-| Interface budgets and partition ports | flat timing agrees with the budget sheet | all rows agree; every partition port inside its budget (latest output 4.88 ns of 5.5, latest input 2.32 ns of 3.0) | `make flat-timing` |
-| Scan chains | four, shifting | four of 1,549 and 1,550 flip-flops (1,547 and 1,548 traced), 500 patterns each, no mismatch; the ECO's `last_word` listed off the chains | `make scan-shift` |
-| Static IR drop | 2% top, 1% `retrack` | 0.238% top, 0.085% `retrack` | sign-off ir, `make figures` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20; `retrack` 26 of 30 and 17 of 20 with its unit bench, 26 of 30 and 14 of 20 with the chip bench alone, which a release counts | sign-off mutants, partition's release run |
+| Cells after synthesis | about 33,000 in all | 17,210 top and 49,361 `retrack` | synthesis |
+| Setup at 120 MHz, slow corner | no violation | top +0.089 ns, `retrack` +0.043 ns, flat +0.04 ns; shift mode +0.643 ns at the top | sign-off slack, `make flat-timing` |
+| Hold, every corner and mode | no violation | top +0.049 ns, `retrack` +0.029 ns, flat +0.03 ns (all at fast) | sign-off slack, `make flat-timing` |
+| Clock insertion, pad to every register and SRAM | at most 3.5 ns | 3.287 ns at slow, 1.535 ns at fast | `make clock-tree` |
+| Clock skew over the same pins | at most 0.6 ns | 0.487 ns at slow, 0.273 ns at fast | `make clock-tree` |
+| Forwarded clocks against their data | 7.5 ns setup and 13.0 ns at the receiver | `res_clk` 12.89 ns and `rg_clk` 28.53 ns valid before the edge, 3.23 and 3.62 ns held after, at slow (12.71, 29.09, 3.50 and 3.62 ns at fast) | `make clock-tree` |
+| Port registers' clock skew | at most 1.2 ns | 1.10 ns at the top | sign-off clocks |
+| Forwarded outputs and the changed units | no violation | at the output pins at least 4.46 ns of setup and 1.32 ns of hold at every corner; into the output registers at least +0.173 ns of setup at slow and +0.305 ns of hold at fast in the flow's constraints with `test_mode` free; into the range-gate queue +1.417 ns and +0.086 ns, into the ADC receiver and its clear +31.3 ns and +0.216 ns | `make ports` |
+| Interface budgets and partition ports | flat timing agrees with the budget sheet | all rows agree; every partition port inside its budget (latest output 5.06 ns of 5.5, latest input 1.91 ns of 3.0) | `make flat-timing` |
+| Scan chains | four, shifting | four of 1,565, 1,565, 1,565 and 1,566 flip-flops (1,563 to 1,564 traced), 500 patterns each, no mismatch, every flip-flop on a chain | `make scan-shift` |
+| Signals on Metal1 to Metal5 | no signal above Metal5 | no signal wire or via above Metal5 on either level; the 50 signal pins on TopMetal2 all on their own pads | `make check_routing-raintree`, `make check_routing-retrack` (sign-off's check is open, see below) |
+| Static IR drop | 2% top, 1% `retrack` | 0.215% top, 0.085% `retrack` | sign-off ir, `make figures` |
 | DRC | no violation | both levels clean, the kit's extra rule decks included on `retrack` | sign-off drc |
 | LVS | no violation | both levels clean | sign-off lvs |
-| Utilization at the floorplan | 52% within 2 points | `retrack` 52.0% of its core, top 52.9% of its region (chip 48.3%, not held) | `make figures` |
-| Die | square, at most 6.61 mm2 | 2,570.40 um (6.607 mm2), core 1,780.80 x 1,784.16 um, `retrack` 1,645.44 x 997.92 um | floorplan stage |
-| Power | none given | 64.3 mW for the chip in the workload (18.0 mW of it in `retrack`) | sign-off power |
-| Bonding | 68-lead flat pack, wires within the package's limits | every wire passes: longest 2,001 um, worst angle 34.0 degrees, closest pair 95.6 um | `make bond-diagram` |
+| Utilization at the floorplan | 52% within 2 points | `retrack` 52.0% of its core, top 53.1% of its region (chip 48.4%, not held) | `make figures` |
+| Die | square, at most 6.61 mm2 | 2,570.40 um (6.607 mm2), core 1,783.68 x 1,784.16 um, `retrack` 1,645.44 x 997.92 um | floorplan stage |
+| Power | none given | 64.6 mW for the chip in the workload (18.0 mW of it in `retrack`) | sign-off power |
+| Bonding | 68-lead flat pack, wires within the package's limits | every wire passes: longest 2,001 um, worst angle 34.0 degrees, closest pair 95.6 um (pad list unchanged from R15) | `make bond-diagram` |
 
 ## What is closed and what is open
 
-Closed: the specification with the exact fit length, fit timing and the forwarded outputs in every reset, the reference model, the RTL of both levels at full size, the testbench and the partition's unit bench with the fit timing checks and resets swept over every cycle of a record byte and a gate update, coverage in CI, the four-state reset check, the constraints of both modes with the partition's port budgets, the flow from synthesis to GDS for both levels with the closure ECO on the extracted parasitics, the functional ECO on release 1.1's routed top, the partition's abstract with its antenna areas, the floorplan sized by area with both levels at 52% within 2 points, the pad ring at 17 pads an edge for the 68-lead flat pack and its bond diagram, the clock tree across both levels, timing in both modes at both levels and flat, DRC and LVS of both levels, the partition's sign-off and its release run, the scan chains and their shift simulation, the workload on the final netlists, the pad list, the hand-off views, the integration notes, and release 1.2's `make signoff` from an empty build folder (R20).
+Closed: the specification with the exact fit length, fit timing, the forwarded outputs in every reset, back-to-back gates and the queued gate updates, the reference model, the RTL of both levels at full size, the testbench and the partition's unit bench with the fit timing checks, resets swept over every cycle of a record byte and a gate update, back-to-back gates and a `GATE` swept over a fit's update, coverage in CI, the four-state reset check, the constraints of both modes with the partition's port budgets, every crossing listed with a reason that holds for each path it covers, the flow from synthesis to GDS for both levels with the closure ECO on the extracted parasitics, the partition's abstract with its antenna areas, the floorplan sized by area with both levels at 52% within 2 points, the pad ring at 17 pads an edge for the 68-lead flat pack and its bond diagram, the clock tree across both levels, timing in both modes at both levels and flat, DRC and LVS of both levels, the routing layers of both routed levels by the project's own check, the partition's sign-off and its release run, the scan chains through every flip-flop and their shift simulation, the workload on the final netlists, the pad list, the hand-off views, the integration notes, and release 1.3's `make signoff` from an empty build folder (R23).
 
 Open:
 
-- **`raintree:routing:top_layer`** (in `signoff/pending`): the sign-off command reads the bond pads' pins on TopMetal2 of the 50 signal pads as signal wiring above Metal5, again on version 1.6d in R20. No signal wire of the router lies above Metal5. That is a fault of the command, and `scripts/check_routing.py`, which `make signoff` runs on the top's routed and patched databases, stands in for it. It keeps the top at `SIGNOFF OPEN` and fails the top's release run.
+- **`raintree:routing:top_layer`** (in `signoff/pending`): the sign-off command reads the bond pads' pins on TopMetal2 of the 50 signal pads as signal wiring above Metal5, again on version 1.6d in R23. That is a fault of the command. `scripts/check_routing.py`, which `make signoff` runs on each level's routed database, stands in: in R23 it found no signal wire or via above Metal5 and the 50 pins on their own pads. The row keeps the top at `SIGNOFF OPEN` and fails the top's release run.
 - **One-pass partition ECO:** its second pass crashes in OpenROAD (signal 11 in `GlobalRouter::addDirtyNet`); the partition signs off after the first.
 - **Mutant 19 of the partition (weakness):** sign-off proves it equivalent under a fixed limit of 20 s of CPU time, which no setting changes, and the proof needs 15.6 to 20.7 s of it even with the machine to itself. When it stays undecided the partition counts 25 of 30 against the bar of 26. No test can catch another of the partition's survivors, since none of them changes a port of `retrack` (see the verification notes, Mutants), so the count has no margin. `make signoff` signs off one level at a time with nothing of its own beside it.
-- **Hold chains on the command FIFO's read paths (weakness):** 171 chains remain in the FIFO. They serve the shift mode's hold on those paths, which sign-off checks, but they are placed at the tree stage on placement parasitics, and a run without them passed routed hold there (R16).
-- **`last_word` off the scan chains (weakness):** the ECO's one new register is a plain flip-flop, since a place on a chain would rewire a kept register's scan input. A scan test leaves its D and Q pins and the gates of its own D input untested; the chip bench covers its function (see the verification notes, Flip-flop off the chains).
-- **The ECO's margins:** the patch adds 97 cells against its bound of 100. In the flow's report, with `test_mode` free, the reset flag reaches the `rg_data[7]` register with +0.001 ns at slow through the test-mode multiplexer of the synchronized reset; sign-off's functional mode holds that multiplexer still and finds no path under +0.177 ns. The detailed router moved five clock trunks beside the new cells, which the patch routes again whole; insertion and skew stay at 3.250 and 0.456 ns against 3.5 and 0.6.
+- **Hold chains on the command FIFO's read paths (weakness):** 200 chains (of 635 hold cells in the top) remain in the FIFO. They serve the shift mode's hold on those paths, which sign-off checks, but they are placed at the tree stage on placement parasitics.
+- **Setup of the top at +0.089 ns:** the worst functional path is the release of the chip reset's synchronizer to the `res_data` registers, which clock on the falling edge, half a cycle later (recovery at slow). It meets its limit with less margin than release 1.2's +0.177 ns.
 
 ## Using the repository
 
@@ -62,13 +66,12 @@ You need the tools of the build machine: Yosys with `read_slang`, Verilator, Ica
 | `.ci/run` | the test command: installs what it needs and runs `make ci` |
 | `make ci` | model tests, the four-state reset check, bench, coverage and mutants through `signoff`, retrack's flow through detailed placement, the early sign-off of both levels, the floorplan check and the tests of the project's own scripts |
 | `make cases` | regenerates `tests/cases` from the reference model |
-| `make layout` | builds both levels to GDS under `build/`, the partition first, and the top's functional ECO on release 1.1's routed top |
-| `make patch` | the functional ECO alone: synthesizes the RTL, copies the changed registers' cones into the top's final database and writes the patched top to `build/raintree/patch/` (database, netlist, DEF, parasitics, GDS) |
-| `make ports` | setup and hold of the forwarded outputs and their registers, and of the clear and launch paths, before and after the ECO at each corner (`build/raintree/reports/ports.txt`) |
-| `make signoff` | `make layout`, the full sign-off of the partition and then of the patched top, then the flow's routed timing, `make ports`, the scan shift simulation, the clock tree and flat timing scripts, the figures and the routing-layer check of both levels; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `make -j 2 signoff` builds both levels side by side and starts the sign-off runs, one at a time, once both stand to GDS. Start nothing else beside it, release runs and `make workload-gates` included |
+| `make layout` | builds both levels to GDS under `build/`, the partition first |
+| `make ports` | setup and hold of the forwarded outputs and their registers, of the clear and launch paths, and into the ADC receiver and the range-gate queue, at each corner (`build/raintree/reports/ports.txt`) |
+| `make signoff` | `make layout`, the full sign-off of the partition and then of the top, then the flow's routed timing, `make ports`, the scan shift simulation, the clock tree and flat timing scripts, the figures and the routing-layer check of both levels; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `make -j 2 signoff` builds both levels side by side and starts the sign-off runs, one at a time, once both stand to GDS. Start nothing else beside it, release runs and `make workload-gates` included |
 | `make signoff-retrack`, `make signoff-raintree` | the sign-off of one level from what is built |
 | `make timing-retrack`, `make timing-raintree` | the flow's routed timing of one level, one corner a session, with the capacitance read as sign-off reads it (`build/LEVEL/final/timing.txt`) |
-| `make check_routing-retrack`, `make check_routing-raintree` | the routing-layer check of a routed level (`scripts/check_routing.py`), on the top's final and patched databases: no wire or via of a signal net above Metal5, and no signal pin there off its own pad; `make check_routing_test` runs it on the small cases in `tests/cases/check_floorplan` |
+| `make check_routing-retrack`, `make check_routing-raintree` | the routing-layer check of a routed level's final database (`scripts/check_routing.py`): no wire or via of a signal net above Metal5, and no signal pin there off its own pad; `make check_routing_test` runs it on the small cases in `tests/cases/check_floorplan` |
 | `make partition-antennas` | the antenna check of the top's boundary nets to the partition, before the global router's repair and in the final layout, with the diodes on them |
 | `make scan-shift`, `make clock-tree`, `make flat-timing`, `make figures` | the project's own checks on the final netlists and parasitics |
 | `make pad-list PAD_DB=... PAD_RUN=...`, `make bond-diagram` | the hand-off pad list and bond diagram from a final database of the top (`doc/pads.rst`, `doc/bond.rst`) |
@@ -76,4 +79,4 @@ You need the tools of the build machine: Yosys with `read_slang`, Verilator, Ica
 | `make handoff`, `make handoff-test` | copies the integration views (GDS, LEF, Liberty, netlists, SPEF and SDC by corner) into `build/handoff` with a checksum list (see the integration notes) |
 | `make workload-gates`, `make workload-gates-test` | runs the bench's workload on the final netlists of both levels with the kit's cell models in Verilator |
 
-Make `build/` a link to a folder with room for the flow's databases before you start. The documents are in `doc/`: the plan (the specification), the interface, the design review, the budget sheet, verification and integration notes, the pad list and the bond diagram. Runs are recorded in `runs/`; `runs/signoff.csv` is the sign-off command's record of the main figures, which its `record` check compares against. It holds the figures of R20's sign-off runs of both levels (release 1.2), written by `--record`; up to release 1.1 it held R14's.
+Make `build/` a link to a folder with room for the flow's databases before you start. The documents are in `doc/`: the plan (the specification), the interface, the design review, the budget sheet, verification and integration notes, the pad list and the bond diagram. Runs are recorded in `runs/`; `runs/signoff.csv` is the sign-off command's record of the main figures, which its `record` check compares against. It holds the figures of R23's sign-off runs of both levels (release 1.3), written by `--record`.
