@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 source flow/checks.tcl
+source flow/diodes.tcl
 set ::clock_tree_built 1
 open_stage 9_detail_route
 set_propagated_clock [all_clocks]
@@ -136,6 +137,13 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
         source flow/$level/eco/after_changes.tcl
     }
 
+    # diodes beside the macros' pins that the changes gave new gates or nets
+    lassign [place_pin_diodes] diode_cells diode_nets
+    foreach name $diode_cells {
+        dict set ::eco_cells $name 1
+    }
+    lappend ::eco_net_names {*}$diode_nets
+
     # legalize the new and resized cells alone, and those that the edits made
     set locked {}
     foreach inst [$block getInsts] {
@@ -215,6 +223,7 @@ puts $report "drc_violations $drc_count"
 puts $report "antenna_nets [check_antennas]"
 close $report
 puts [exec cat $reports/${stage}_violations.txt]
+report_pin_diodes $reports/${stage}_pin_diodes.txt
 
 save_image -resolution 2.0 $reports/$stage.png
 save_stage $stage

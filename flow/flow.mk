@@ -68,8 +68,10 @@ endef
 $(eval $(call route_stage,7,cts,6_detail_place.odb))
 $(eval $(call route_stage,8,global_route,7_cts.odb))
 $(eval $(call route_stage,9,detail_route,8_global_route.odb))
-EXTRA_eco_retrack = flow/extract.tcl flow/spef.tcl flow/eco_plan.tcl $(wildcard flow/retrack/eco/*)
-EXTRA_eco_raintree = flow/extract.tcl flow/spef.tcl flow/eco_plan.tcl flow/retrack/eco/each_pass.tcl $(wildcard flow/raintree/eco/*)
+EXTRA_global_route_retrack = flow/diodes.tcl
+EXTRA_global_route_raintree = flow/diodes.tcl
+EXTRA_eco_retrack = flow/extract.tcl flow/spef.tcl flow/eco_plan.tcl flow/diodes.tcl $(wildcard flow/retrack/eco/*)
+EXTRA_eco_raintree = flow/extract.tcl flow/spef.tcl flow/eco_plan.tcl flow/diodes.tcl flow/retrack/eco/each_pass.tcl $(wildcard flow/raintree/eco/*)
 $(eval $(call route_stage,10,eco,9_detail_route.odb))
 
 # the top places retrack from the abstract of its placed database

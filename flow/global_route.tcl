@@ -64,6 +64,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_timing.rpt
 
+# diodes beside the macros' pins, whose inner metal the router does not see
+source flow/diodes.tcl
+global_route -start_incremental
+place_pin_diodes
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_diodes.rpt
+
 # antenna diodes on the long nets
 check_antennas -report_file $reports/${stage}_antennas_before_repair.txt
 repair_antennas -iterations 5 -ratio_margin 20
