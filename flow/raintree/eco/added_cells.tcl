@@ -63,37 +63,56 @@ foreach port {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_da
 }
 puts "flow: $delayed tester inputs behind delay chains"
 
-# Buffer behind a single-drive gate on a long net
+# Buffer behind a weak driver on a long net
 # The arbiter's o21ai_1 drives det_rdata[11] across the core to the
 # detector's adder, with 2.71 ns of slew against 2.51 ns at slow (run R13),
-# which the repair left, and the kit has no larger o21ai. A buffer beside
-# the gate takes its loads.
+# which the repair left, and the kit has no larger o21ai. The detector's
+# gate on det_addr[0] reached 2.509 ns at its loads in the arbiter, which
+# the repair left at its margin (run R24). The partition's output
+# fit_tau[9] crosses the core to the tracker and the result link, and
+# reached 2.70 ns there with sign-off's views of the routed partition,
+# whose output drive is weaker than the clocked views that the repair
+# reads (run R24). A buffer beside each driver takes its loads; the
+# diodes beside the partition's loads follow in flow/diodes.tcl.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-foreach driver_name {u_core/u_echo/u_arb/_432_} {
+foreach {driver_name pin_name} {u_core/u_echo/u_arb/_432_ Y u_core/u_echo/u_detect/_338_ Y u_core/u_retrack fit_tau[9]} {
     set driver [$block findInst $driver_name]
     if {$driver eq "NULL"} {
         error "eco: no instance $driver_name"
     }
-    set output [$driver findITerm Y]
+    set output [$driver findITerm $pin_name]
+    if {$output eq "NULL"} {
+        error "eco: no pin $pin_name on $driver_name"
+    }
     set net [$output getNet]
     set loads {}
     foreach iterm [$net getITerms] {
-        if {$iterm ne $output} {
+        if {$iterm ne $output && ![string match pin_diode_* [[$iterm getInst] getName]]} {
             lappend loads $iterm
         }
     }
-    set name "slew_buffer_[llength $loads]_[string map {/ _} $driver_name]"
+    set driver_label [expr {[[$driver getMaster] isBlock] ? "${driver_name}/$pin_name" : $driver_name}]
+    set name "slew_buffer_[llength $loads]_[regsub -all {[^A-Za-z0-9_]} [string map {/ _} $driver_label] _]"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    lassign [$driver getLocation] x y
+    if {[[$driver getMaster] isBlock]} {
+        set box [$output getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+        lassign [$driver getLocation] x y
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set buffered_net [odb::dbNet_create $block "${name}_net"]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffered_net
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $buffered_net
     }
+    $net setDoNotTouch $kept
+    [$buffer findITerm X] connect $buffered_net
     lappend ::eco_nets $net $buffered_net
-    puts "flow: [llength $loads] loads of $driver_name moved behind a buffer"
+    puts "flow: [llength $loads] loads of $driver_label moved behind a buffer"
 }
