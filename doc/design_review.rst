@@ -225,7 +225,7 @@ Release 1.0 (run R15) was reviewed against the requirements, the sign-off report
      - serious
      - The partition's abstract carried no antenna areas, so the top's check and repair saw no gate behind the partition's inputs, and an integrator routing to the partition from its LEF would be as blind. The top stood a diode beside every partition pin instead (370 in R15).
      - The flow gives each input pin of the abstract the gate area that it drives inside the partition, and each pin the diffusion area of its drivers and diodes, summed from the kit's cell views. The top's blanket diodes are gone, and its own check and repair protect the boundary nets.
-     - ``make partition-antennas`` on R15 and R17 (Runs R16 and R17), and the sign-off antenna check of R18
+     - ``make partition-antennas`` on R15 and R17 (Runs R16 and R17), and the sign-off antenna check of R18. The top again stands a diode beside each partition pin, and beside each gate that the partition drives, since row L1.
    * - G3
      - serious
      - A project script judged the chip's antennas with a modified copy of the kit's antenna deck, which copies a sign-off check.
@@ -332,3 +332,23 @@ Release 1.2 had three faults in the core's RTL, each shown by a case worked thro
      - ``scripts/check_routing.py`` reads each level's final database and fails on any wire or via of a non-supply net above Metal5, and on a signal pin there off its own pad. ``make signoff`` runs it on both levels.
      - ``make check_routing_test`` in CI (eight small cases) and ``make check_routing-raintree`` in ``make signoff``
 
+
+Review of release 1.3
+---------------------
+
+Release 1.3's layout had nets over the antenna ratio that neither the flow's check nor the sign-off command's antenna check sees, since both read the database. Row L1 gives the case and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - serious
+     - Nets across the partition's edge, read on the chip's GDS with the macros' metal and gates in it, by the kit's antenna deck changed to count a diode or driver only from the metal that joins it. On release 1.3's GDS (commit 5bde050) five nets lay over the technology LEF's ratio of 200 on Metal4: the partition output ``wave_addr[5]`` at the arbiter's hold buffer ``hold5495`` (1,589), and the partition inputs ``pivot_floor[12]`` (252), ``wave_data[13]`` (240), ``table_wdata[10]`` (231) and ``table_wdata[25]`` (230). The partition's abstract gives its pins gate and diffusion areas but none of its metal, nor the layer at which a driver inside it joins a net. These figures are the ones reported for that GDS; the reading was not repeated on it here.
+     - The flow stands an ``sg13g2_antennanp`` beside each signal input of the partition, each gate at the top that a partition output drives, and each SRAM input at both levels (``flow/diodes.tcl``), after timing repair at global routing and again after each ECO pass's edits, ahead of the router's own antenna repair. The partition's abstract keeps its antenna areas.
+     - the strict reading of the top's GDS of runs R24 and R25, run by hand (run record "Runs R24 and R25: antenna diodes at the macros' pins"): in both no gate over 200 but one cell inside the partition, the input buffer of ``cfg_pivot_floor[13]`` at 206.1 on Metal4, within the 220 that may stand and listed as a weakness. Neither ``make signoff`` nor CI runs this reading.

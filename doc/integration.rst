@@ -40,7 +40,7 @@ Views and corners
      - the committed constraint files, with the reason for every exception
      - ``constraints/``
 
-The top is placed and routed with the abstract of the clocked partition (``build/retrack/views_cts/retrack.lef``). On the reference build it has the same pins and obstructions as ``lef/retrack.lef``. Each input pin of the abstract carries the gate area (``ANTENNAGATEAREA``) of the cells that it drives inside the partition, and each pin the diffusion area (``ANTENNADIFFAREA``) of its drivers and diodes, so an antenna check and repair at the top sees the partition's gates. The top's own repair uses them, and stands no other diode at the partition's edge.
+The top is placed and routed with the abstract of the clocked partition (``build/retrack/views_cts/retrack.lef``). On the reference build it has the same pins and obstructions as ``lef/retrack.lef``. Each input pin of the abstract carries the gate area (``ANTENNAGATEAREA``) of the cells that it drives inside the partition, and each pin the diffusion area (``ANTENNADIFFAREA``) of its drivers and diodes, so an antenna check and repair at the top sees the partition's gates. The top's own repair uses them. The abstract carries none of the metal inside the partition, nor the layer at which a driver inside it joins a net, so the top also stands an antenna diode (``sg13g2_antennanp``) beside each of the partition's input pins and beside each gate that its outputs drive, and beside each SRAM input (``flow/diodes.tcl``). An integrator routing to the partition from its LEF needs the same diodes.
 
 Use the SDC files under ``sdc/`` for timing. They name every object, so they need neither the checkout nor the sign-off command. The sign-off timing writes them with loads in fF and no unit, while every Liberty file in use is in pF, so ``make handoff`` converts the loads to pF and adds ``set_units -time ns -capacitance pF``. It stops on any other capacitance that it would have to convert. Read the SDC before the SPEF, because a load set after the parasitics is timed wrongly until they are read again. The files under ``sdc/source`` are read from the root of the checkout, and those of ``retrack`` source the sign-off command's Tcl procedures for port budgets (``/opt/signoff/sdc.tcl``), so they serve as the record of intent. In the partition's files the port delays count from a reference register's clock pin, which moves with the corner. The top's files are the same at every corner.
 

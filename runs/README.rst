@@ -321,6 +321,42 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
      - 0
      - 0
      - 355,243
+   * - :doc:`antenna_diodes` (R24)
+     - retrack
+     - antenna diodes at the SRAM inputs, from global routing; GDS, SIGNOFF PASS on the second invocation
+     - +0.059
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 759,187
+   * - :doc:`antenna_diodes` (R24)
+     - raintree
+     - antenna diodes at the partition's pins, its loads and the SRAM inputs, from global routing; GDS, sign-off failed ``electrical`` (slew 2.70 ns of 2.507 at slow) and was stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - not reached
+     - not read
+   * - :doc:`antenna_diodes` (R25)
+     - retrack
+     - ``make layout`` and ``make signoff`` at commit 50effac from an empty build folder; R24's netlist and DEF again; SIGNOFF PASS on the third invocation
+     - +0.059
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0, extra rule decks included
+     - 759,187
+   * - :doc:`antenna_diodes` (R25)
+     - raintree
+     - the same run, with the two slew buffers of commit 50effac; SIGNOFF OPEN on the ``tool:`` row
+     - +0.143; shift +0.651
+     - 0
+     - +0.050 (shift, fast)
+     - 0
+     - 0
+     - 363,417
    * - :doc:`placement_first`, before
      - retrack
      - detailed placement
@@ -396,7 +432,7 @@ Each row is a run of the flow that decided something. Setup is at the slow corne
 
 Runs P1 to P3 were read in the flow's own sessions, with both corners loaded and the test inputs free, and the ``placement_first`` rows with the slow corner alone and the constraints of normal operation, as each record says. The records name the commits of the flow and the RTL behind each run.
 
-The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 from that of commit 4f46178, R11 and R12 from that of commit cc7a57b, and R13 to R18 from that of commit 8bc46f4, each with the flow of the commit named in its record. R19 and R20 build the top's start from release 1.1's sources and the functional ECO from the RTL of commit fea1534 (R19 at commit 0ed25a2, R20 at commit 401084b). R20 is release 1.2's ``make signoff``. R21 to R23 lay the top out again from the RTL of commit 2dea83d, release 1.3's (R21 in the working build folder, R22 at commit 7bf3da6, stopped, and R23 at commit 6e70fc8), and R23 is release 1.3's ``make signoff``. R15 is release 1.0's ``make signoff``, one uninterrupted run at commit 20b5617 from an empty build folder, which rebuilt R14's netlists and DEFs byte for byte. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. :doc:`mutant_proof_load` records why the partition's proof of mutant 19 fails under load and why the sign-off runs now wait for both layouts. :doc:`patch_first` records how the functional ECO of release 1.2 was built. ``bench_release_1_1.txt`` holds the chip bench's failing lines on release 1.1's sources, and ``bench_release_1_2.txt`` those of the tests of release 1.3 on release 1.2's RTL. :doc:`release_run_r23` also records the crossing check that fails on release 1.2's ADC receiver reset. Stage wall times of run R15, on eight threads, with the other level's stages or sign-off running beside each of them:
+The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 from that of commit 4f46178, R11 and R12 from that of commit cc7a57b, and R13 to R18 from that of commit 8bc46f4, each with the flow of the commit named in its record. R19 and R20 build the top's start from release 1.1's sources and the functional ECO from the RTL of commit fea1534 (R19 at commit 0ed25a2, R20 at commit 401084b). R20 is release 1.2's ``make signoff``. R21 to R23 lay the top out again from the RTL of commit 2dea83d, release 1.3's (R21 in the working build folder, R22 at commit 7bf3da6, stopped, and R23 at commit 6e70fc8), and R23 is release 1.3's ``make signoff``. R24 lays both levels out again from global routing with the antenna diodes of commit 18f77da, in the working build folder, and R25 builds both from an empty build folder at commit 50effac, whose top buffers two long nets more; :doc:`antenna_diodes` records both and the strict antenna reading of each top GDS. R15 is release 1.0's ``make signoff``, one uninterrupted run at commit 20b5617 from an empty build folder, which rebuilt R14's netlists and DEFs byte for byte. :doc:`clock_balance` records how the top's tree was balanced against the partition. :doc:`fill_density` records the fill of both levels' GDS against the kit's density rules. :doc:`mutant_proof_load` records why the partition's proof of mutant 19 fails under load and why the sign-off runs now wait for both layouts. :doc:`patch_first` records how the functional ECO of release 1.2 was built. ``bench_release_1_1.txt`` holds the chip bench's failing lines on release 1.1's sources, and ``bench_release_1_2.txt`` those of the tests of release 1.3 on release 1.2's RTL. :doc:`release_run_r23` also records the crossing check that fails on release 1.2's ADC receiver reset. Stage wall times of run R15, on eight threads, with the other level's stages or sign-off running beside each of them:
 
 .. list-table::
    :header-rows: 1
@@ -444,4 +480,4 @@ The routed runs R1 to R4 were made from the RTL of commit a4d6c2f, R5 to R10 fro
 Pictures
 --------
 
-``pictures/raintree_placed.png`` and ``pictures/retrack_placed.png`` are the placed layouts of run P3, drawn by the flow's detailed placement stage. ``pictures/raintree_routed.png`` and ``pictures/retrack_routed.png`` are the routed layouts of run R23, drawn by the flow's final stage of each level.
+``pictures/raintree_placed.png`` and ``pictures/retrack_placed.png`` are the placed layouts of run P3, drawn by the flow's detailed placement stage. ``pictures/raintree_routed.png`` and ``pictures/retrack_routed.png`` are the routed layouts of run R25, drawn by the flow's final stage of each level.
