@@ -235,6 +235,11 @@ From the last sample of an averaging period to the new gate on the pads, the spe
      - 5,474 cycles, 45.61 us
      - 19,069 cycles, 158.9 us
      - 79.5%
+   * - both final netlists, run R25
+     - the netlists with the antenna diodes at the macros' pins and the top's slew buffers, at commit 50effac
+     - 5,474 cycles, 45.61 us
+     - 19,069 cycles, 158.9 us
+     - 79.5%
 
 The longest latency leaves 63 us of the 222 us echo period at 4.5 kHz. Fits that end after four steps took at most 11,554 cycles (96.3 us) on the RTL and 11,552 on the netlists.
 
@@ -242,7 +247,7 @@ The RTL runs were made with ``python3 tests/bench/run_bench.py --only workload -
 
     make workload-gates FLOW_BUILD=/var/cache/raintree/build-b
 
-and the run on R14's netlists with ``make workload-gates`` in the build folder of the checkout that ran ``make signoff`` (1,762 s wall on three threads), again on R15's netlists at commit 20b5617 (1,527 s), and on R18's at commit daff5b1 (1,793 s, beside the layout and sign-off runs), on R20's at commit 401084b (1,712 s, beside both release runs), and on R23's at commit 6e70fc8 (1,760 s, beside the top's sign-off and then both release runs).
+and the run on R14's netlists with ``make workload-gates`` in the build folder of the checkout that ran ``make signoff`` (1,762 s wall on three threads), again on R15's netlists at commit 20b5617 (1,527 s), and on R18's at commit daff5b1 (1,793 s, beside the layout and sign-off runs), on R20's at commit 401084b (1,712 s, beside both release runs), on R23's at commit 6e70fc8 (1,760 s, beside the top's sign-off and then both release runs), and on R25's at commit 50effac (1,844 s, beside the end of the top's sign-off and the project's checks).
 
 ``make workload-gates`` builds the bench with Verilator on the top's final netlist, the partition's final netlist in place of its RTL, and the kit's cell, pad and SRAM models, and runs ``+test=workload``. It then reads the log with ``scripts/performance.py``. ``GATES_TOP``, ``GATES_BLOCK``, ``GATES_DIR`` (default ``build/gates``) and ``GATES_THREADS`` (default 3) change its inputs, output and build jobs. The simulation itself runs on one thread. On the reference netlists the build took 311 s and the run 1,273 s, 26 minutes in all, with a peak of 3.5 GB. ``make workload-gates-test`` gives it netlists that do not exist and passes only when it stops with exit status 2. Both test targets run in ``make ci``.
 

@@ -122,7 +122,7 @@ Commit 50effac extends the ECO's slew-buffer step (``flow/raintree/eco/added_cel
 Run R25
 -------
 
-R25 is ``make -j 2 layout`` and then ``make -j 2 signoff JOBS=14 SIGNOFF_FLAGS=--record`` in the working checkout at commit 50effac, from an empty build folder on a new machine. The layout took 57 minutes. The partition's final netlist and DEF equal R24's byte for byte (hashes above). The top's are new:
+R25 is ``make -j 2 layout`` and then ``make -j 2 signoff JOBS=14 SIGNOFF_FLAGS=--record`` in the working checkout, from an empty build folder on a new machine, with the flow and RTL of commit 50effac (the commit was made while the layout ran, from the files it read). The layout took 56 minutes. ``make signoff`` was stopped after the partition's first sign-off had failed (below); the partition's later invocations were ``make signoff-partition JOBS=14 SIGNOFF_FLAGS=--record``, and the top's sign-off and the project's checks were then run by hand with the commands of ``make signoff``'s recipes (``signoff run signoff/raintree.toml -j 14 --record --out build/signoff/raintree``, then ``make ports scan-shift clock-tree flat-timing check_routing-retrack check_routing-raintree`` and ``make figures``; the flow's routed timing came from ``make layout``). The partition's final netlist and DEF equal R24's byte for byte (hashes above). The top's are new:
 
 .. code-block:: text
 
@@ -164,14 +164,14 @@ The top's pins with a diode beside them are 1,086 SRAM inputs, 236 partition inp
 R25's strict antenna reading
 ----------------------------
 
-The same deck, from a fresh copy made by the same command, ran on R25's top GDS (SHA-256 ``175bc373…``) in 2,175 s (peak 3.8 GB), beside the partition's sign-off DRC and the top's sign-off. Its report has the same eight items on the same two gate polygons, at (832.4, 1,236.7 to 1,239.1) um: ``input4116`` (``sg13g2_buf_1``) inside ``retrack`` on its input pin ``cfg_pivot_floor[13]``, at a cumulative ratio of 206.13 up to Metal4 (201.08 of it on Metal4; no diode joins the gate at or below Metal4). The cell was named from the final databases of both levels, with the partition placed at (461.28, 1,107.54) um in R0. No other gate reaches 200, and no other antenna rule reports an item. This cell is the one miss of row L1 that remains; it lies within the 220 that may stand.
+The same deck, from a fresh copy made by the same command, ran on R25's top GDS (SHA-256 ``175bc373…``) in 2,175 s (peak 3.8 GB), beside the DRC and LVS of the partition's third sign-off; it ended as the top's sign-off began. Its report has the same eight items on the same two gate polygons, at (832.4, 1,236.7 to 1,239.1) um: ``input4116`` (``sg13g2_buf_1``) inside ``retrack`` on its input pin ``cfg_pivot_floor[13]``, at a cumulative ratio of 206.13 up to Metal4 (201.08 of it on Metal4; no diode joins the gate at or below Metal4). The cell was named from the final databases of both levels, with the partition placed at (461.28, 1,107.54) um in R0. No other gate reaches 200, and no other antenna rule reports an item. This cell is the one miss of row L1 that remains; it lies within the 220 that may stand.
 
 R25's sign-off
 --------------
 
 The partition's sign-off ran three times on the same build, the first two alone on the machine and the third alone until its mutants check had ended, when the strict reading above started beside it. The first two counted 25 of 30 mutants, with the proof of mutant 19 undecided at the command's 20 s of CPU (the second's log ends, as before, at ``Reached limit on the number of timeframes (8).``); each was stopped once its mutants check had failed. The third ended ``SIGNOFF PASS retrack: 28 passed``, with 26 of 30 and 17 of 20 mutants, and renewed the partition's rows of ``runs/signoff.csv`` with figures equal to R24's.
 
-The top's sign-off then ran alone, except that the strict reading above and, after its mutants check had ended, ``make ports scan-shift clock-tree flat-timing`` with both routing-layer checks and ``make workload-gates`` ran beside it. It ended ``SIGNOFF OPEN raintree (not signed off): 29 passed; open: routing``. ``electrical`` passed (19 of 19), so the two slew misses of R24 are mended; ``routing`` failed only on the ``tool:`` row ``raintree:routing:top_layer`` (50 bond-pad pins on TopMetal2, version 1.6d again). Its DRC took 1,678 s.
+The top's sign-off then ran alone, except that, after its mutants check had ended, ``make ports scan-shift clock-tree flat-timing`` with both routing-layer checks and ``make workload-gates`` ran beside it. It ended ``SIGNOFF OPEN raintree (not signed off): 29 passed; open: routing``. ``electrical`` passed (19 of 19), so the two slew misses of R24 are mended; ``routing`` failed only on the ``tool:`` row ``raintree:routing:top_layer`` (50 bond-pad pins on TopMetal2, version 1.6d again). Its DRC took 1,678 s.
 
 .. list-table::
    :header-rows: 1
@@ -201,5 +201,5 @@ The top's sign-off then ran alone, except that the strict reading above and, aft
      - 18.06
      - 64.66 for the chip
 
-The project's own checks on R25's final netlists and sign-off parasitics all passed: flat timing +0.059 ns of setup at slow and +0.050 ns of hold at fast, every budget row and partition port inside its budget; clock insertion at most 3.308 ns and skew 0.507 ns at slow; four scan chains shifting 500 or 501 patterns with no mismatch; no signal wire, via or pin above Metal5 off its own pad on either level; static IR drop 0.218% on the top's VDD. ``make workload-gates`` is recorded in the README.
+The project's own checks on R25's final netlists and sign-off parasitics all passed: flat timing +0.059 ns of setup at slow and +0.050 ns of hold at fast, every budget row and partition port inside its budget; clock insertion at most 3.308 ns and skew 0.507 ns at slow; four scan chains shifting 500 or 501 patterns with no mismatch; no signal wire, via or pin above Metal5 off its own pad on either level; static IR drop 0.218% on the top's VDD. ``make workload-gates`` passed on both final netlists together: echo 5,474 cycles and latency 19,069 cycles (158.9 us), 1,844 s wall on three threads.
 

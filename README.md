@@ -6,7 +6,7 @@ raintree is the echo processor and range tracker of a Ka-band deramp radar altim
 
 **Release 1.3 with antenna diodes at the macros' pins: one open item, not signed off.** The partition `retrack` is signed off: its sign-off in run R25 ends `SIGNOFF PASS`. The top `raintree` ends `SIGNOFF OPEN`, and its one open item is a fault of the sign-off command, which counts the bond pads' pins on TopMetal2 as routing above Metal5. The project's own routing-layer check passes on the top's routed database in its place. The chip is therefore not signed off. Every project check passes on R25's final netlists, flat timing across both levels included. The release runs (`signoff run --release`) were not repeated on R25's layout; on release 1.3's (R23) the partition's passed and the top's failed on the open item alone.
 
-Release 1.3 is commit 6e70fc8, signed off as far as above in run R23. Since then the flow stands an antenna diode beside each signal input of the partition, each gate at the top that a partition output drives and each SRAM input at both levels (`flow/diodes.tcl`, commit 18f77da), since release 1.3's GDS had five nets over the antenna ratio across the partition's edge that neither the flow's nor the sign-off command's antenna check sees (design review, row L1). Commit 50effac buffers two long nets at the top whose slew then failed sign-off (run R24). The figures below come from run R25: `make -j 2 layout` and then `make -j 2 signoff JOBS=14 SIGNOFF_FLAGS=--record` at commit 50effac, from an empty build folder. The partition's sign-off failed twice on mutant 19 (see Open) and passed on its third invocation; the top's sign-off, the project's checks and `make workload-gates` then ran by hand with the same commands that `make signoff` gives (run record "Runs R24 and R25: antenna diodes at the macros' pins"). The kit's antenna deck, changed to count a diode or driver only from the metal that joins it, was run by hand on R25's top GDS: no gate over the ratio of 200 but one inside the partition at 206.1 (see Open). Later commits change only documents, the routed pictures and `runs/signoff.csv`, which holds R25's figures.
+Release 1.3 is commit 6e70fc8, built and signed off in run R23 with the same two verdicts. Since then the flow stands an antenna diode beside each signal input of the partition, each gate at the top that a partition output drives and each SRAM input at both levels (`flow/diodes.tcl`, commit 18f77da), since release 1.3's GDS had five nets over the antenna ratio across the partition's edge that neither the flow's nor the sign-off command's antenna check sees (design review, row L1). Commit 50effac buffers two long nets at the top whose slew then failed sign-off (run R24). The figures below come from run R25: `make -j 2 layout` and then `make -j 2 signoff JOBS=14 SIGNOFF_FLAGS=--record` at commit 50effac, from an empty build folder. The partition's sign-off failed twice on mutant 19 (see Open) and passed on its third invocation; the top's sign-off, the project's checks and `make workload-gates` then ran by hand with the same commands that `make signoff` gives (run record "Runs R24 and R25: antenna diodes at the macros' pins"). The kit's antenna deck, changed to count a diode or driver only from the metal that joins it, was run by hand on R25's top GDS: no gate over the ratio of 200 but one inside the partition at 206.1 (see Open). Later commits change only documents, the routed pictures and `runs/signoff.csv`, which holds R25's figures. `.ci/run` passed on a clean clone of commit 0b0740f with an empty HOME (1,330 s); the commit after it changes documents only.
 
 Release 1.3 mends three faults of the core's RTL, each with a test of the chip bench or a sign-off check that fails on release 1.2:
 - A gate that starts at the sample after the previous gate's last one now goes to its own half of the input buffer, and a gate that finds both halves taken, the echo just finished included, is dropped whole (`gates_back_to_back`).
@@ -81,4 +81,4 @@ You need the tools of the build machine: Yosys with `read_slang`, Verilator, Ica
 | `make handoff`, `make handoff-test` | copies the integration views (GDS, LEF, Liberty, netlists, SPEF and SDC by corner) into `build/handoff` with a checksum list (see the integration notes) |
 | `make workload-gates`, `make workload-gates-test` | runs the bench's workload on the final netlists of both levels with the kit's cell models in Verilator |
 
-Make `build/` a link to a folder with room for the flow's databases before you start. The documents are in `doc/`: the plan (the specification), the interface, the design review, the budget sheet, verification and integration notes, the pad list and the bond diagram. Runs are recorded in `runs/`; `runs/signoff.csv` is the sign-off command's record of the main figures, which its `record` check compares against. It holds the figures of R23's sign-off runs of both levels (release 1.3), written by `--record`.
+Make `build/` a link to a folder with room for the flow's databases before you start. The documents are in `doc/`: the plan (the specification), the interface, the design review, the budget sheet, verification and integration notes, the pad list and the bond diagram. Runs are recorded in `runs/`; `runs/signoff.csv` is the sign-off command's record of the main figures, which its `record` check compares against. It holds the figures of R25's sign-off runs of both levels, written by `--record`.
